@@ -1,0 +1,159 @@
+==========================
+Namangan-TCF design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it step by step and reported only faults they could show. Rows DR-1 to DR-7
+are the serious findings and M-1 to M-13 the minor ones. Rows S-1 to S-5 come from a second review of the revised
+plan. The specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With the cluster queue as deep as the pipeline (N), a credit comes back about N + 3 cycles after it was taken
+       and the arbiter grants about 0.9 per cycle. At the peak pattern with ``cluster_ready`` high the lane queues
+       overflow in the second burst, about 80 cycles in.
+     - Serious
+     - Depth N + L + 1 and a credit counter at the arbiter
+     - ``peak`` (zero overflow, one cluster per cycle), ``model/credit_loop.py`` (depth N + L loses)
+   * - DR-2
+     - A lane queue of P/4 + 1 at its lane, 1.5 mm from the arbiter, sees grants two or three cycles late. At P = 28,
+       34 windows are left per active bin (9, 9, 8, 8) and two are lost per 56 cycles. A grant on a delayed
+       "not empty" can grant a drained queue again.
+     - Serious
+     - Queues at the spine behind a push-only pipeline, grants on true occupancy, depth ceil((P+2)/4) + 1
+     - ``peak``, ``peak_p20``, ``shapes`` (a lane draining its last three windows, no duplicate)
+   * - DR-3
+     - The map window opened when run fell. A map write reached the core four to six cycles later while up to 30
+       queued and 18 in-flight windows still read the banks, and either corrupted a corner or was dropped with OKAY.
+     - Serious
+     - Lanes stop at the next bin start and the queues drain, ``idle`` status, map SLVERR unless run = 0 and idle,
+       assertion in the bank wrapper
+     - ``stop``
+   * - DR-4
+     - A stop and restart in mid-bin mixed two frames in the history (about 75 false centres per lane). A bin of 27 or
+       29 samples shifted all taps for two bins. Lanes with skewed bin starts counted one bin apart for a whole run,
+       and a 9-bit count wrapped to drift node 0.
+     - Serious
+     - History valid count, bin-error counter, invalid taps read zero, one time-bin count from a common bin start
+       with a stated skew bound
+     - ``restart``
+   * - DR-5
+     - ``mbist_start`` in traffic raised ``A_BIST_EN`` next to an active ``A_MEN``, which the SRAM datasheet forbids.
+       Clusters were then corrected with march data, point-buffer writes were lost and the builder's pointers aimed at
+       march data.
+     - Serious
+     - BIST only with run = 0 and idle, enables low a cycle around each ``*_BIST_EN`` change, clear at the end
+     - ``mbist``, the BIST netlist simulation with the enable assertion
+   * - DR-6
+     - A saturated L-shaped plateau at (t, 3), (t+1, 1), (t+1, 2), or a V shape at (10, 5), (10, 7), (11, 6), gives
+       two maxima with overlapping windows, against the stated one cluster per flat top.
+     - Serious
+     - Guarantee restated as no two adjacent maxima, reference model uses the same comparison
+     - ``shapes``
+   * - DR-7
+     - A 0.3 to 0.6 ns SRAM clock lead misses SRAM input hold (1.08 ns on bank data, 1.03 ns on buffers, up to
+       1.17 ns with slew), by -0.21 to -0.30 ns at slow and -0.07 to -0.22 ns at fast on about 2,800 pins.
+     - Serious
+     - Lead of about 1.0 ns at slow (0.45 ns at fast), hold cells for the rest
+     - Hold at slow and fast into each SRAM data, mask and address pin in ``func`` and ``mbist``, in placed
+       timing and in signoff, after clock tree synthesis, to come
+   * - M-1
+     - The latency table missed the SRAM's own sampling edge. The corrected point is ready after 9 cycles, not 8.
+     - Minor
+     - Counted as 9 of the 13 allowed
+     - RTL latency assertion, in all runs
+   * - M-2
+     - Lane 3's radial position 7.0 lies on the last node, where a 5-bit fraction cannot express 32/32.
+     - Minor
+     - Upper corner past the last node with a wrapped address and zero weight
+     - ``shapes`` (map with rows 6 and 7 different)
+   * - M-3
+     - Rows of one bin reach the builder about 32 cycles apart, and the two-port macro has no same-address conflict
+       handling.
+     - Minor
+     - Linking waits G + LAG bins, at most 255 live entries keep reads off the write slot
+     - ``tracklets``
+   * - M-4
+     - A core reset held only ``axi_awready`` and ``axi_arready`` low, and a write data beat could still be taken.
+     - Minor
+     - ``axi_wready`` low too, SLVERR for a transfer taken before the reset was seen
+     - ``core_reset``
+   * - M-5
+     - A core-to-AXI pulse of one core cycle can fall between two ``clk_axi`` edges.
+     - Minor
+     - Answers held for a whole AXI cycle
+     - ``map``, ``core_reset``, ``axi_reset``
+   * - M-6
+     - Pairing a node's two writes by count shifts all later nodes after an AXI reset.
+     - Minor
+     - Paired by address, written on the high word
+     - ``map``, ``axi_reset``
+   * - M-7
+     - Clock-gate test enable on ``test_mode`` keeps the gates open during capture, and their enables go untested.
+     - Minor
+     - Test enable on ``scan_en``
+     - Scan shift simulation through each chain, after stitching, to come
+   * - M-8
+     - A ``clk_core`` register driving an ``axi_*`` output has 7.142 ns less a 7.856 ns budget.
+     - Minor
+     - All ``axi_*`` outputs from ``clk_axi`` registers
+     - Port budgets in placed timing and signoff, ``func`` and ``mbist``
+   * - M-9
+     - The 4,000 x 1,000 um outline gives 48.8% with the planned area, and 52% needs 3.75 mm2 of core.
+     - Minor
+     - Outline set at RTL freeze from the measured area, macros placed relative to the spine
+     - Floorplan check in CI (``scripts/check_floorplan.py``)
+   * - M-10
+     - Registers and clock were estimated low, and the point buffers can draw up to 33 mW.
+     - Minor
+     - Power estimate 115 to 130 mW, TopMetal2 160 um per rail
+     - IR and EM at the peak workload, to come
+   * - M-11
+     - The 32,000 instances are counted without buffers and ties, while the placed design will be near 40,000.
+     - Minor
+     - Counting rule stated
+     - Synthesis cell count, signoff's cell limit
+   * - M-12
+     - Counter width, saturation and clear rule were not stated.
+     - Minor
+     - 16-bit saturating counters, cleared by COUNTER_CLEAR and core reset
+     - ``random`` (delivered plus overflow equals found). Saturation at 0xFFFF is reached by no run.
+   * - M-13
+     - A cut layer's current limit read as a current per cut overstates it, and single-cut via stacks fail it.
+     - Minor
+     - Limits read in the LEF's own unit, at least two cuts a level
+     - EM at the peak workload, to come
+   * - S-1
+     - The time-bin count saturated at 480. After 96 us of drift, cluster times repeat and linking stops.
+     - Serious
+     - 16-bit count modulo 2^16, late flag holds the drift coordinate at the last node, tracklet comparisons modulo
+     - ``tracklets`` (a run past bin 512)
+   * - S-2
+     - Corrected points do not arrive in time order within a row, and a linking rule that relies on corrected-time
+       order misses valid tracklets.
+     - Serious
+     - Rows judged by uncorrected bins with span G and LAG, corrected times only tested against the window
+     - ``tracklets`` (map with pad-dependent Dt)
+   * - S-3
+     - ``idle`` was set while lanes could still find clusters and while output was undelivered.
+     - Serious
+     - ``idle`` needs stopped lanes and all queues, pipelines, builder and output queues empty
+     - ``stop``
+   * - S-4
+     - Points left at the end of a run were never linked, and then mixed with the next run.
+     - Serious
+     - Flush at the end of a run searches all seeds and empties the rows, a run starts only when drained
+     - ``stop``
+   * - S-5
+     - The AXI slave accepted transfers during a core reset, and a one-cycle core reset could hang it.
+     - Serious
+     - AXI readies lowered first, core reset of at least two AXI cycles, transfers caught in it end with SLVERR
+     - ``core_reset``

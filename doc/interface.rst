@@ -1,0 +1,288 @@
+======================
+Namangan-TCF interface
+======================
+
+Namangan-TCF takes four sample streams from the front end at its south edge and delivers corrected clusters and
+tracklets on two 64-bit valid/ready streams to the serializer at its north edge. An AXI4-Lite slave on the west edge
+loads the distortion map, sets thresholds and windows, starts and stops readout and reads the counters. The stream
+ports are on ``clk_core`` (7.142 ns), the AXI4-Lite ports on ``clk_axi`` (14.284 ns), which is synchronous to
+``clk_core`` and rises with every second ``clk_core`` edge. How the units behave is described in the Namangan-TCF
+specification.
+
+Ports
+=====
+
+Budgets are the share of the port's clock period taken outside the block, counted from the mean clock arrival at the
+registers. In ``shift`` mode both clocks run at 40 ns. Each ``fe<k>`` group exists for k = 0 to 3.
+
+==========================  ===  =====  ==========  ============  =========================================================
+Port                        Dir  Width  Clock       Budget        Meaning
+==========================  ===  =====  ==========  ============  =========================================================
+``fe<k>_sample``            in   10     clk_core    input 40%     ADC sample of the current pad of row k
+``fe<k>_valid``             in   1      clk_core    input 40%     Sample valid
+``fe<k>_bin_start``         in   1      clk_core    input 40%     With valid, marks pad 0 of a new time bin
+``cluster_data``            out  64     clk_core    output 45%    Corrected cluster word
+``cluster_valid``           out  1      clk_core    output 45%    Cluster word valid
+``cluster_ready``           in   1      clk_core    input 45%     Serializer takes a cluster word
+``tracklet_data``           out  64     clk_core    output 45%    Tracklet word
+``tracklet_valid``          out  1      clk_core    output 45%    Tracklet word valid
+``tracklet_ready``          in   1      clk_core    input 45%     Serializer takes a tracklet word
+``axi_awaddr``              in   16     clk_axi     input 55%     Write address (byte address)
+``axi_awvalid``             in   1      clk_axi     input 55%     Write address valid
+``axi_awready``             out  1      clk_axi     output 55%    Write address ready
+``axi_wdata``               in   32     clk_axi     input 55%     Write data
+``axi_wstrb``               in   4      clk_axi     input 55%     Write byte strobes
+``axi_wvalid``              in   1      clk_axi     input 55%     Write data valid
+``axi_wready``              out  1      clk_axi     output 55%    Write data ready
+``axi_bresp``               out  2      clk_axi     output 55%    Write response (OKAY or SLVERR)
+``axi_bvalid``              out  1      clk_axi     output 55%    Write response valid
+``axi_bready``              in   1      clk_axi     input 55%     Write response ready
+``axi_araddr``              in   16     clk_axi     input 55%     Read address (byte address)
+``axi_arvalid``             in   1      clk_axi     input 55%     Read address valid
+``axi_arready``             out  1      clk_axi     output 55%    Read address ready
+``axi_rdata``               out  32     clk_axi     output 55%    Read data
+``axi_rresp``               out  2      clk_axi     output 55%    Read response (OKAY or SLVERR)
+``axi_rvalid``              out  1      clk_axi     output 55%    Read data valid
+``axi_rready``              in   1      clk_axi     input 55%     Read data ready
+``clk_core``                in   1                                Core clock, 140 MHz
+``clk_axi``                 in   1                                AXI clock, 70 MHz, from the same source as ``clk_core``
+``rst_core_n``              in   1      clk_core    input 50%     Core reset, active low, synchronized inside
+``rst_axi_n``               in   1      clk_axi     input 50%     AXI reset, active low, synchronized inside
+``scan_en``                 in   1      clk_core    input 50%     Scan shift enable, also opens the clock gates
+``test_mode``               in   1      clk_core    input 50%     Test mode, bypasses the reset synchronizers
+``scan_in``                 in   8      clk_core    input 50%     Scan chain inputs
+``scan_out``                out  8      clk_core    output 50%    Scan chain outputs, low until the chains are stitched
+``mbist_start``             in   1      clk_core    input 50%     Rising edge requests memory BIST
+``mbist_done``              out  1      clk_core    output 50%    BIST finished, held until the next start
+``mbist_fail``              out  1      clk_core    output 50%    BIST found a fault, valid with ``mbist_done``
+``VDD``, ``VSS``            sup                                   Three TopMetal2 taps each at the west and east edges
+==========================  ===  =====  ==========  ============  =========================================================
+
+The
+resets, ``scan_en``, ``test_mode`` and ``mbist_start`` change far more slowly than the clocks and are synchronized or
+sampled by a register at the west pins, and half a period is ample for them. ``scan_en`` and ``test_mode`` are held
+for a whole mode (1 in ``shift``, 0 in ``func`` and ``mbist``).
+
+Sample streams
+==============
+
+Each lane samples its three inputs at every rising edge of ``clk_core``. A sample counts only with ``fe<k>_valid``
+high, and ``fe<k>_bin_start`` is looked at only then. A lane takes at most one sample per cycle, and cycles without a
+sample may fall anywhere. A bin must hold exactly ``PADS_PER_LANE`` samples (28 by default), the first one with
+``bin_start`` high, in pad order. A bin of another length is counted in ``BIN_ERROR_k`` and clears the lane's history.
+
+The lanes' bin starts must stay within the front-end skew bound (the specification, section Run start and stop) for a
+run to start with one common time-bin origin. Samples that arrive while a lane is stopped or in reset are ignored, apart from the bin-length
+check, which runs whenever the block is out of reset.
+
+Output streams
+==============
+
+Both streams follow the usual valid/ready rule. A word moves at a rising edge of ``clk_core`` at which valid and ready
+are both high. Once valid is high, it stays high and the data stays stable until that edge. Valid does not depend on
+ready within a cycle, since both outputs come from registers. With ready held high each stream can move one word per
+cycle.
+
+Clusters of one lane leave in the order the lane found them (by time bin, then pad). Clusters of different lanes
+interleave in the order of arbitration, which is not specified. Tracklets leave in the order of their seeds.
+
+``cluster_ready`` low holds the cluster queue. The lanes go on finding clusters, and windows that find their lane
+queue full are dropped and counted in ``OVERFLOW_k``. ``tracklet_ready`` low fills the four-entry tracklet queue, and
+further tracklets are dropped and counted in ``TRACKLET_OVERFLOW``. Neither stream holds the other.
+
+Cluster word
+------------
+
+=======  =====  ==========  ====================================================================================
+Bits     Width  Field       Meaning
+=======  =====  ==========  ====================================================================================
+63       1      sat         1 when ``row_c`` or ``pad_c`` was clamped
+62       1                  0
+61:60    2      lane        Pad row (lane) of the cluster
+59:46    14     Q           Charge, sum of the nine window samples
+45:38    8      row_c       Corrected radial position, unit 1/32 row node, clamped to 0 to 255
+37:24    14     pad_c       Corrected pad position, unit 1/256 pad, clamped to 0 to 16383
+23:0     24     time_c      Corrected time, unit 1/256 bin, modulo 2^24 (bin counted from the run's start)
+=======  =====  ==========  ====================================================================================
+
+For example, a cluster of lane 1 with Q = 150 at row 75 (2.34 row nodes), pad 10.33 (``pad_c`` = 0x0A55) and time
+bin 40.5 (``time_c`` = 0x002880) reads 0x1025_92CA_5500_2880.
+
+Tracklet word
+-------------
+
+=======  =====  ===============================================================================================
+Bits     Width  Field
+=======  =====  ===============================================================================================
+63:54    10     Pad of the row 0 point, unit 1/16 pad
+53:40    14     Time of the row 0 point, unit 1/16 bin, modulo 2^14
+39:30    10     Pad of the row 1 point
+29:20    10     Pad of the row 2 point
+19:10    10     Pad of the row 3 point
+9:0      10     Time of the row 3 point less that of row 0, modulo 2^10 (reads as signed, since 3 Wt < 512)
+=======  =====  ===============================================================================================
+
+Register map
+============
+
+Registers are 32 bits wide at 16-bit byte addresses. Address bits [1:0] are not decoded. Unused bits read 0 and
+ignore writes. Writes to RW registers honour ``axi_wstrb`` per byte. The configuration registers live on ``clk_core``
+and take effect in the core cycle in which the write is taken.
+
+========  =====================  ======  ==========================================================  ===========
+Offset    Name                   Access  Fields                                                      Reset
+========  =====================  ======  ==========================================================  ===========
+0x000     CONTROL                RW      [0] run                                                     0x00000000
+0x004     STATUS                 RO      [0] idle, [1] lanes_stopped, [2] mbist_busy,                0x00000003
+                                         [3] mbist_done, [4] mbist_fail
+0x008     THRESHOLD_01           RW      [9:0] lane 0, [25:16] lane 1                                0x00140014
+0x00C     THRESHOLD_23           RW      [9:0] lane 2, [25:16] lane 3                                0x00140014
+0x010     RADIAL                 RW      [7:0] lane 0, [15:8] lane 1, [23:16] lane 2,                0xE0954B00
+                                         [31:24] lane 3, unit 1/32 row node
+0x014     LINK                   RW      [6:0] Wp (1/16 pad), [14:8] Wt (1/16 bin),                  0x00082020
+                                         [20:16] G (bins)
+0x018     TIME_BIN               RO      [15:0] lane 0's time-bin count                              0x00000000
+0x01C     COUNTER_CLEAR          WO      [0] write 1 to clear all counters, reads 0                  0x00000000
+0x020     OVERFLOW_0 to _3       RO      [15:0] lane queue overflows, at 0x020 + 4k                  0x00000000
+0x030     BIN_ERROR_0 to _3      RO      [15:0] bin-length errors, at 0x030 + 4k                     0x00000000
+0x040     SEEDS_DROPPED          RO      [15:0] unsearched row 0 points overwritten                  0x00000000
+0x044     TRACKLET_OVERFLOW      RO      [15:0] tracklets dropped at a full queue                    0x00000000
+0x4000    MAP_LOW(n)             RW      [15:0] Dr, [31:16] Dp of node n, at 0x4000 + 8n             not reset
+0x4004    MAP_HIGH(n)            RW      [15:0] Dt of node n, [31:16] read 0, at 0x4004 + 8n         not reset
+========  =====================  ======  ==========================================================  ===========
+
+A threshold is the value that a cluster centre must exceed. The reset thresholds are 20. The reset radial positions
+are 7k/3 row nodes for lane k (0, 2.34, 4.66 and 7.0), and values above 0xE0 act as 7.0. The reset link windows are two
+pads and two bins with a span of 8 bins. STATUS reads 0x3 after reset, because a reset block is drained and stopped.
+The remaining addresses (0x048 to 0x3FFF and 0x8000 to 0xFFFF) are unmapped.
+
+Map window
+----------
+
+The map occupies 0x4000 to 0x7FFF, two words per node. The node index is n = {r[2:0], p[3:0], d[3:0]} = 256 r + 16 p
++ d, with r the radial node (0 to 7), p the pad node (0 to 15) and d the drift node (0 to 15). Address bits [13:3] hold
+n and bit [2] selects the high word. All three displacements are signed 16-bit, Dr in 1/256 row node, Dp in 1/256 pad
+and Dt in 1/256 bin.
+
+For example, node (2, 5, 9) has n = 0x259, its MAP_LOW word at 0x52C8 and its MAP_HIGH word at 0x52CC. It is stored in
+bank 3 at address 0x54.
+
+Every map access answers SLVERR and changes nothing unless CONTROL.run = 0 and STATUS.idle = 1. A map write needs
+``axi_wstrb`` = 0xF. A MAP_LOW write stores its node number and data in a staging register, replacing anything staged.
+A MAP_HIGH write of node n writes Dr, Dp and Dt to the map when node n is staged, and clears the staging. When another
+node or nothing is staged it answers SLVERR, writes nothing and leaves the staging as it was. Map reads return the
+stored node, not the staging register. The map keeps its contents through a core reset and an AXI reset. After BIST it
+holds march data and must be loaded again.
+
+AXI4-Lite responses
+===================
+
+The slave serves one transfer at a time. Write address and write data may come in either order or together. A
+response stays valid until the master takes it. An access takes a few AXI cycles, and the master must not rely on a
+fixed latency. Only OKAY (0b00) and SLVERR (0b10) are returned. Read data is 0 with every SLVERR.
+
+==========================================================  ============================  ===============================
+Access                                                      Write                         Read
+==========================================================  ============================  ===============================
+RW register                                                 OKAY, bytes by WSTRB          OKAY, value
+CONTROL while BIST runs                                     SLVERR, no change             OKAY, value
+RO register                                                 SLVERR, no change             OKAY, value
+COUNTER_CLEAR                                               OKAY, clears if bit 0 is 1    OKAY, 0
+                                                            with WSTRB[0]
+Unmapped address                                            SLVERR                        SLVERR
+Map window with run = 1 or idle = 0                         SLVERR, no change             SLVERR
+Map window, WSTRB other than 0xF                            SLVERR, no change
+MAP_LOW, window open                                        OKAY, staged                  OKAY, Dr and Dp
+MAP_HIGH of the staged node, window open                    OKAY, node written            OKAY, Dt
+MAP_HIGH of another node or with nothing staged             SLVERR, nothing written
+Transfer accepted before a core reset and not yet answered  SLVERR                        SLVERR
+==========================================================  ============================  ===============================
+
+Counters
+========
+
+All counters are 16 bits wide, saturate at 0xFFFF and are read through their registers. A write of 1 to
+COUNTER_CLEAR bit 0 and a core reset clear all of them. BIST, an AXI reset and a run start keep them.
+
+======================  ===================================================================================
+Counter                 Counts
+======================  ===================================================================================
+``OVERFLOW_k``          Windows of lane k dropped at a full lane queue
+``BIN_ERROR_k``         Bins of lane k whose length was not P, once per bin, also while the lane is stopped
+``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before their search
+``TRACKLET_OVERFLOW``   Tracklets dropped at a full tracklet queue
+======================  ===================================================================================
+
+Memory BIST
+===========
+
+``mbist_start`` is registered, and its rising edge starts BIST only while CONTROL.run = 0 and the block is drained
+(STATUS.idle = 1). Any other rising edge is ignored. ``mbist_done`` and ``mbist_fail`` are 0 after a core reset. At the
+start both fall and STATUS.mbist_busy rises. BIST takes about 2,570 ``clk_core`` cycles (18.3 us). At the end
+``mbist_done`` rises, ``mbist_fail`` is 1 when any of the 12 SRAMs failed, and both hold until the next start. STATUS
+mirrors them. When BIST ends the lanes, queues and tracklet buffers are empty, the configuration and counters are kept,
+and the map must be loaded again.
+
+Reset behaviour at the ports
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - Core reset alone
+     - AXI reset alone
+   * - ``fe<k>_*``
+     - Ignored
+     - Taken as usual
+   * - ``cluster_valid``, ``tracklet_valid``
+     - Low
+     - Words keep coming
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - Low from the first ``clk_axi`` edge that sees the synchronized reset until the core is out of reset
+     - Low
+   * - ``axi_bvalid``, ``axi_rvalid``
+     - A transfer caught in the reset completes with SLVERR
+     - Low, and a transfer in progress gets no response
+   * - ``mbist_done``, ``mbist_fail``
+     - Low
+     - Kept
+
+A core reset seen at one ``clk_core`` edge is enough. The AXI readies drop within two AXI cycles of ``rst_core_n``
+falling, before the core's own registers reset, and the core stays in reset for at least two AXI cycles. After a core
+reset the registers hold their reset values, the counters are 0, readout is stopped, and the map is kept. An access
+that the master issues in the first AXI cycle after ``rst_core_n`` rises is held off by the readies until the core is
+out of reset, and then served normally.
+
+An AXI reset alone leaves the core running. A request that the core had already taken completes inside the block (a
+register or map write takes effect) but is not answered, so software should read back what it wrote before the reset.
+An access issued in the first AXI cycle after ``rst_axi_n`` rises is served normally.
+
+Requests that meet
+==================
+
+==============================================  ===================================================================
+Requests                                        Outcome
+==============================================  ===================================================================
+A complete write and a read waiting together    The write is served first. A read of the same register returns the
+                                                new value.
+Map write and a pipeline read of one bank       Cannot meet. Map accesses are served only while idle, when the
+                                                lanes are stopped and the pipeline is empty, and a run cannot start
+                                                while a map access is in progress.
+COUNTER_CLEAR and an increment in one cycle     The clear wins and the increment is lost.
+``mbist_start`` during traffic                  Ignored. Readout and outputs are not affected.
+``mbist_start`` during BIST or a map access     Ignored, because the block is not drained.
+CONTROL write during BIST                       SLVERR, run unchanged. Other registers are written as usual.
+Map access during BIST                          SLVERR, because idle is low.
+MAP_LOW twice before MAP_HIGH                   The second replaces the first. MAP_HIGH of the second node writes
+                                                it, and MAP_HIGH of the first node answers SLVERR.
+A tracklet into a full tracklet queue           Dropped and counted in ``TRACKLET_OVERFLOW``. The queue is
+                                                unchanged.
+A point into a full row buffer                  The row's oldest entry is dropped to make room. It counts in
+                                                ``SEEDS_DROPPED`` when it is an unsearched row 0 point.
+A window into a full lane queue                 Dropped and counted in ``OVERFLOW_k``, unless the arbiter pops the
+                                                queue in the same cycle, in which case it is taken.
+run = 1 written before the block is drained     The run starts once the block is drained.
+run = 0 written while lanes wait for a start    The lanes return to stopped without a run.
+==============================================  ===================================================================

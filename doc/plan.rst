@@ -1,0 +1,715 @@
+==========================
+Namangan-TCF specification
+==========================
+
+Namangan-TCF is the digital back end of the TPC readout ASIC. It takes one sample stream from each of the four pad
+rows, finds clusters as local maxima in a 3x3 pad-by-time window, computes each cluster's charge-weighted centroid,
+corrects the centroid for space charge with a 3D distortion map, and chains the corrected points of the four rows into
+tracklets. Corrected clusters and tracklets leave on two 64-bit valid/ready streams to the serializer. The block is
+flat on IHP SG13G2, runs on ``clk_core`` at 140 MHz (7.142 ns), contains 12 SRAMs and is planned at about 32,000
+instances. Ports, registers and word layouts are given in the Namangan-TCF interface.
+
+Data flow
+=========
+
+Each ASIC reads 112 pads, four rows of ``PADS_PER_LANE`` (P) pads, at 5 MS/s per pad. P is 28 in the plan and may be
+set from 20 to 28 after trial synthesis, and everything below holds for any P in that range. At P = 28 a lane carries
+one sample per cycle, pad after pad within a time bin.
+
+A cluster takes this path:
+
+#. Lane k registers its sample at the pins, keeps the last two bins of its row and tests one 3x3 window per sample.
+#. A window that passes is pushed through three pipeline registers to the lane's queue at the spine.
+#. The arbiter grants one queue per cycle, round robin, while it holds an output credit.
+#. The centroid unit sums the charge and divides the pad and time moments.
+#. The correction pipeline reads the eight corners of the map cell, interpolates the displacement and adds it.
+#. The corrected cluster goes into the cluster queue and out on ``cluster_data``. The same point is written into the
+   tracklet builder's buffer of its row.
+
+================================================  ==================================================================
+Unit                                              Function (place)
+================================================  ==================================================================
+``tcf_lane`` (x4)                                 Input register, pad counter, history of 2P+3 samples with a valid
+                                                  count, window test, time-bin count (under its pins)
+``tcf_push_pipeline`` (x4)                        Three registers from the lane to its queue, push only (lane band)
+``tcf_lane_queue`` (x4)                           Window queue with saturating overflow counter (spine, lane band)
+``tcf_arbiter``                                   Round-robin grant on true queue occupancy, credit counter (spine)
+``tcf_centroid``, ``tcf_divider``                 Charge sum, moments, two pipelined dividers (spine, centre channel)
+``tcf_map_address``                               Map coordinates, clamping, bank addresses, swap selects (spine)
+``tcf_map_memory``, ``tcf_map_bank`` (x8)         256x48 single-port banks with address and capture registers, load
+                                                  and BIST muxes (bank rows)
+``tcf_interpolator``, ``tcf_lerp``                Trilinear tree (drift, pad, row) on three components (centre
+                                                  channel)
+``tcf_corrector``                                 Adds the displacement, saturates, builds the cluster word (spine)
+``tcf_stream_fifo``                               Cluster queue and output registers (spine, tracklet band)
+``tcf_tracklet_builder``                          Four 256x32 two-port point buffers, linking search, tracklet queue
+                                                  (tracklet band and top row)
+``tcf_axi_slave``, ``tcf_config``                 AXI4-Lite slave on ``clk_axi``, registers, idle (west end)
+``tcf_run_control``                               Common run start of the four lanes (spine)
+``tcf_mbist``                                     March sequencer for the 12 SRAMs (centre channel, mid-length)
+================================================  ==================================================================
+
+Lanes
+=====
+
+Samples and bins
+----------------
+
+Each lane takes ``fe<k>_sample``, ``fe<k>_valid`` and ``fe<k>_bin_start`` into an input register by its pins, and
+everything below refers to that registered sample. A bin is the run of valid samples from one ``bin_start`` sample up
+to the next. The pad index is 0 for the ``bin_start`` sample and counts up by one with each further valid sample, and a
+correct bin holds pads 0 to P-1. A lane accepts at most one sample per cycle, and gaps (valid low) are allowed anywhere.
+
+History and window
+------------------
+
+The history is a shift register of the last 2P+3 accepted samples, with age 0 the newest, and a valid count V
+(0 to 2P+3, saturating). An accepted sample shifts in and increments V.
+
+When the sample of bin t and pad p is accepted, the lane evaluates the window whose centre is the sample of age P+1.
+That is pad p-1 of bin t-1, or pad P-1 of bin t-2 when p = 0. The nine taps are numbered i = 3(dt+1) + (dp+1), with dt
+the time step (-1 is the earlier bin) and dp the pad step (-1 is the lower pad). A tap's age is (P+1) - dt P - dp.
+
+========  ========  =======  =======  =======  ==========  =======  =======  =======  =======
+Tap       0         1        2        3        4 (centre)  5        6        7        8
+(dt, dp)  (-1, -1)  (-1, 0)  (-1, 1)  (0, -1)  (0, 0)      (0, 1)   (1, -1)  (1, 0)   (1, 1)
+Age       2P+2      2P+1     2P       P+2      P+1         P        2        1        0
+========  ========  =======  =======  =======  ==========  =======  =======  =======  =======
+
+A tap reads zero when its age is V or more (the sample is not valid), when dp = -1 and the centre is pad 0, and when
+dp = +1 and the centre is pad P-1. A window is evaluated only while its centre is valid (P+1 < V).
+
+Local maximum and the tie rule
+------------------------------
+
+A window passes when the centre is above the lane's threshold (unsigned 10-bit compare), strictly greater than its four
+earlier neighbours (taps 0 to 3) and greater than or equal to its four later neighbours (taps 5 to 8). Zero taps take
+part like any other value. A centre that passes is at least 1, and the charge sum is never zero.
+
+The rule guarantees no two adjacent maxima. It does not give one cluster per flat top. With a saturated L-shaped
+plateau at (t, 3), (t+1, 1) and (t+1, 2), both (t, 3) and (t+1, 1) pass because each one's equal neighbour lies later in
+order, and their windows overlap. A V shape at (10, 5), (10, 7), (11, 6) does the same. The reference model applies the
+same comparison, and such pairs are expected output.
+
+A passing window is pushed with its nine samples, the centre pad (5 bits), the centre's time bin (16 bits) and the late
+flag. A lane pushes at most one window per accepted sample.
+
+Time-bin count
+--------------
+
+Each lane keeps a 16-bit count B of its bins since its run started. B is 0 for the bin that starts the run and counts
+up at each later ``bin_start`` that the lane accepts, modulo 2^16. A window's time bin is B of its centre's bin, that
+is B - 1 for p >= 1 and B - 2 for p = 0. The four copies agree because all lanes start their run at the same physical
+bin (section Run start and stop). Lane 0's B is readable as ``TIME_BIN``, and its low eight bits are the front-end
+progress F used by the tracklet builder.
+
+The late flag is set once B reaches 512 and stays set until the next run starts. Each window carries the flag's value
+when it is evaluated. The map's last drift node is bin 480 (15 nodes of 32 bins, 96 us at 5 MS/s). From bin 480 to 511
+the drift coordinate is clamped at the last node anyway. From bin 512 on the late flag keeps it there, because
+``time_pos`` wraps with B and would otherwise fall back to the first node.
+
+Queues, arbiter and credits
+===========================
+
+Each lane's push pipeline has ``PUSH_STAGES`` = 3 registers and no back pressure. Its last stage writes into the
+lane's queue at the spine. A window that finds its queue full is dropped and counted in the lane's overflow counter. A
+push and a pop in the same cycle on a full queue are both taken and do not count as overflow.
+
+In each cycle in which the credit counter is above zero and some queue holds a window, the arbiter grants one queue and
+pops it in the same cycle. The search starts at the lane after the last one granted (lane 0 after reset). It decides on
+the queues' true occupancy, not on a delayed flag, and a queue that has just given its last window is not granted
+again. The granted window and its lane number are registered at the arbiter output and enter the centroid.
+
+Lane queue depth
+----------------
+
+At the peak pattern each lane has a maximum on every second pad in alternate bins. In an active bin the four lanes
+push 2P windows in P cycles (56 at P = 28) and none in the next bin. The arbiter then has one window per cycle on
+average and no slack. The first grant of a bin comes two cycles after the bin's first push reaches the spine, which
+leaves P - 2 grants in the active bin and P + 2 windows over. Round robin shares that backlog evenly, and no lane holds
+more than ceil((P+2)/4). We add one entry of margin.
+
+=========================================  ====================  ======  ======
+Queue                                      Depth                 P = 28  P = 20
+=========================================  ====================  ======  ======
+Lane queue (``LANE_QUEUE_DEPTH``)          ceil((P+2)/4) + 1     9       7
+Cluster queue (``CLUSTER_QUEUE_DEPTH``)    N + L + 1 = N + 3     N + 3   N + 3
+Tracklet queue                             fixed                 4       4
+=========================================  ====================  ======  ======
+
+The leftover windows drain in the quiet bin, and the last two bridge the gap to the next bin's first push, which keeps
+the grants going without a pause. This needs the queues beside the arbiter. With a registered link of 1.5 mm between a
+queue and the arbiter, a grant would see a push two or three cycles late and the backlog would exceed the depth.
+
+Cluster queue depth and the credit loop
+---------------------------------------
+
+The pipeline after the arbiter never stalls, and the arbiter must know that a window it grants will find room in the
+cluster queue. It keeps a credit counter that starts at ``CLUSTER_QUEUE_DEPTH``, takes one credit per grant and gets
+one back per pop of the cluster queue, delayed by ``CREDIT_RETURN_STAGES`` = 2 registers.
+
+Let N be the number of cycles from a grant to the write into the cluster queue, and L = 2 the cycles a pop needs to
+return its credit. A credit spent in cycle g is written into the queue at g + N, popped one cycle later at the
+earliest, and counted again at g + N + L + 1. With depth D the arbiter can grant at most D times in any N + L + 1
+cycles, and D = N + L + 1 is the smallest depth at which ``cluster_ready`` held high sustains one cluster per cycle.
+With D = N the rate would be N / (N + 3), and the lane queues would overflow within the second burst.
+
+N is fixed by the RTL as the sum of its stage latencies in ``tcf_pkg`` (arbiter output register,
+``CENTROID_LATENCY``, the nine correction cycles and the queue write). The credit-loop model (``model/credit_loop.py``)
+takes N and L and shows one grant per cycle with zero overflow at the peak pattern for D = N + L + 1, and losses for
+D = N + L.
+
+When ``cluster_ready`` is low the credits run out, grants stop, and the lane queues fill and count their overflow. An
+RTL assertion checks that a push never finds the cluster queue full.
+
+Throughput
+----------
+
+The block must deliver one corrected cluster per cycle, sustained, with all four lanes at one sample per cycle. We
+measure it on the peak run with ``cluster_ready`` high for at least 20 bins. The steady window runs from the first to
+the last cluster handshake of the run, both included. The figure is the number of handshakes in the window divided by
+its length in cycles. The specification's limit is 1.0, which means a handshake in each cycle of the window. All four
+overflow counters must read zero at the end of the run. The same run at P = 20 must meet both.
+
+Centroid
+========
+
+From the nine window samples s0 to s8 (by tap number):
+
+==============  =========================================  ==========================================
+Quantity        Definition                                 Range and unit
+==============  =========================================  ==========================================
+Charge Q        s0 + s1 + ... + s8                         14 bits unsigned, at most 9,207
+Pad moment Mp   (s2 + s5 + s8) - (s0 + s3 + s6)            signed
+Time moment Mt  (s6 + s7 + s8) - (s0 + s1 + s2)            signed
+Offset          off = sign(M) floor(abs(M) x 256 / Q)      abs(off) <= 255, since abs(M) < Q
+``pad_pos``     256 pad + off_p                            signed 14 bits, 1/256 pad
+``time_pos``    (256 bin + off_t) mod 2^24                 24 bits, 1/256 bin
+==============  =========================================  ==========================================
+
+Each divider is a pipelined restoring divider giving eight fraction bits, with the latency ``CENTROID_LATENCY``. For
+example, a centre of 100 with 50 on its upper pad neighbour and zeros elsewhere gives Q = 150, Mp = 50 and off_p =
+floor(50 x 256 / 150) = 85.
+
+The centroid output register carries the lane, Q, ``pad_pos``, ``time_pos``, the low eight bits of the uncorrected bin
+(``bin_low``) and the late flag. The correction latency counts from this register.
+
+Space-charge correction
+=======================
+
+Map and banks
+-------------
+
+The distortion map has nodes (r, p, d) with r from 0 to 7 (radial), p from 0 to 15 (pad, two pads apart) and d from 0
+to 15 (drift, 32 bins apart). Each node holds three signed 16-bit displacements, Dr in 1/256 row node, Dp in 1/256 pad
+and Dt in 1/256 bin. The nodes are spread over eight single-port 256x48 banks by index parity. Node (r, p, d) lies in
+bank {r[0], p[0], d[0]} at address {r[2:1], p[3:1], d[3:1]}. The eight corners of any cell then lie in eight different
+banks and are read in one cycle. For example, node (2, 5, 9) is in bank 3 (binary 011) at address 0x54.
+
+Coordinates and clamping
+------------------------
+
+Coordinates are fixed point with five fraction bits (1/32 node). With a pad node every two pads, 1/32 node is 1/16
+pad, and ``pad_pos >>> 4`` is already the pad coordinate. With a drift node every 32 bins, 1/32 node is one bin, and
+``time_pos >>> 8`` is the drift coordinate. No multiplier is needed ahead of the banks.
+
+=====  ==================================================================  ==========================
+Axis   Coordinate                                                          Node and fraction
+=====  ==================================================================  ==========================
+Row    Rc = min(R, 224), R the lane's ``RADIAL`` field (3.5 bits)          r0 = Rc[7:5], fr = Rc[4:0]
+Pad    uc = clamp(``pad_pos`` >>> 4, 0, 480)                               p0 = uc[8:5], fp = uc[4:0]
+Drift  vc = 480 when late, else clamp(``time_pos`` >>> 8, 0, 480), with    d0 = vc[8:5], fd = vc[4:0]
+       ``time_pos`` taken as signed 24 bits
+=====  ==================================================================  ==========================
+
+The shifts are arithmetic (floor). The lower corner on each axis is the integer part x0. In the bank of parity b the
+corner index is x0 when x0[0] = b and x0 + 1 otherwise. The swap selects sr = r0[0], sp = p0[0] and sd = d0[0] tell the
+tree which bank holds the lower corner.
+
+At the last node the upper corner lies one past the end (r = 8, p = 16 or d = 16). Its address takes the low bits and
+wraps to node 0 of that axis, and its weight is zero because the fraction there is zero. Lane 3's reset radial position
+of 7.0 (0xE0) hits this case on each of its clusters, and the tests use a map whose rows 6 and 7 differ to show a wrong
+corner.
+
+Interpolation
+-------------
+
+Each component is interpolated on its own with
+
+   lerp(a, b, f) = (32 a + (b - a) f) >>> 5
+
+for signed 16-bit a and b and f from 0 to 31. The result lies between a and b (lerp(100, 200, 8) = 4000 >>> 5 = 125,
+and lerp(-1, 0, 1) = -1). The order is part of the bit-exact result:
+
+#. Drift. Column c = {r[0], p[0]} (0 to 3, west to east) has bank {c, 0} in the south row and {c, 1} in the north row.
+   The lower value is the north bank's when sd = 1. col[c] = lerp(lower, upper, fd).
+#. Pad. Half h = r[0] combines col{h, 0} and col{h, 1}, lower chosen by sp. half[h] = lerp(lower, upper, fp).
+#. Row. D = lerp(lower, upper, fr) over half[0] and half[1], lower chosen by sr.
+
+Corrector
+---------
+
+==========  ==================================================  ==============
+Field       Value                                               Unit
+==========  ==================================================  ==============
+``row_c``   Rc + (Dr >>> 3), clamped to 0 to 255                1/32 row node
+``pad_c``   ``pad_pos`` + Dp, clamped to 0 to 16383             1/256 pad
+``time_c``  (``time_pos`` + Dt) mod 2^24, Dt sign-extended      1/256 bin
+``sat``     1 when ``row_c`` or ``pad_c`` was clamped
+==========  ==================================================  ==============
+
+The cluster word carries ``sat``, the lane, Q, ``row_c``, ``pad_c`` and ``time_c``. The tracklet builder gets the lane,
+``pad_c``, ``time_c`` and ``bin_low`` of the same point.
+
+Latency
+-------
+
+The corrected point is in the corrector's output register nine cycles after the centroid output register. The
+specification's limit is 13 cycles, which lets two lerps take a second cycle if placed timing asks for it. An RTL
+assertion holds the figure both ways (a centroid output at n gives a corrected point at n + 9, and no corrected point
+appears without one).
+
+=====  =====================================================  ===================
+Cycle  Step                                                   Place
+=====  =====================================================  ===================
+1      Map coordinates, clamp, bank addresses, swap selects   Spine
+2      Bank address register                                  At each bank
+3      SRAM samples the address                               Each bank
+4      Read data in the capture register                      Each bank, pin side
+5      Drift lerp of the two banks of a column                Each column
+6      Pad lerp of two columns                                Each half
+7      Transport to the spine
+8      Row lerp                                               Spine
+9      Add and saturate, cluster word                         Spine
+=====  =====================================================  ===================
+
+Ahead of this, a sample passes the input register, the window evaluation, three push registers, the lane queue, the
+arbiter output register and the centroid. Behind it, the word is written into the cluster queue and leaves from its
+output register.
+
+Tracklet builder
+================
+
+The builder keeps one point buffer per row (row k is lane k), each a ring of 256 entries in a two-port 256x32 SRAM
+written on port A and read on port B. A row holds at most 255 live entries. The write slot then stays outside the live
+range, and a search cannot read the entry being written, which matters because the two-port macro has no same-address
+conflict handling. An entry holds the pad (``pad_c[13:4]``, 1/16 pad), the time (``time_c[17:4]``, 1/16 bin, modulo
+2^14) and the uncorrected bin (``bin_low``, modulo 256).
+
+Each corrected point is written at its row's write pointer in arrival order. Within a row, arrival order is the order
+of uncorrected bins, because a lane's windows keep their order through its queue and the pipeline. Corrected times do
+not keep that order, since Dt depends on the pad. When a row already holds 255 live entries its oldest one is dropped,
+and dropping a row 0 entry that has not been searched counts in ``SEEDS_DROPPED``.
+
+Rows of one bin can reach the builder up to about 32 cycles apart, and the queues add their own delay. A seed is
+therefore searched only when the front end has moved well past it. The configuration gives a pad window Wp (1/16 pad),
+a time window Wt (1/16 bin) and a span G in bins. LAG is fixed at 6 bins.
+
+* Seeds are row 0 entries, searched one at a time in arrival order.
+* Seed s is eligible when (F - s.bin) mod 256 >= G + LAG, or at once while the builder flushes.
+* For each row r = 1, 2, 3 in turn, the search scans row r's live entries from its low pointer lo[r] in arrival order.
+  With delta = (c.bin - s.bin) as a signed 8-bit number, an entry with delta < -G is too old for this and all later
+  seeds, and lo[r] moves past it. An entry with delta > G ends the row without a match. Otherwise the entry matches
+  when abs(c.pad - prev.pad) <= Wp and abs(c.time - prev.time) <= Wt, with the time difference taken as a signed 14-bit
+  number. prev starts as the seed and becomes the matched entry.
+* The first matching entry of a row is taken and the search moves to the next row. A row without a match ends the
+  seed without a tracklet, and a match in row 3 gives a tracklet. Either way the seed is then done.
+* A point may belong to several tracklets.
+
+For example, with G = 8 and LAG = 6, a seed from bin 40 is searched once lane 0 is in bin 54, and it looks at entries
+of bins 32 to 48 in rows 1 to 3. Rows are judged by uncorrected bins, and a point whose correction moves it ahead of or
+behind its neighbours in time is still found.
+
+The tracklet word holds the pads of all four rows, the time of row 0 and the time difference from row 0 to row 3
+(modulo 2^10). It goes into a four-entry tracklet queue. A tracklet that finds the queue full is dropped and counted in
+``TRACKLET_OVERFLOW``. The builder never stalls the cluster pipeline.
+
+At the peak a row receives P/4 points per bin on average (7 at P = 28). A seed waits G + LAG bins, and an entry of
+rows 1 to 3 must stay live until the last seed within G bins of it has been searched, about 2G + LAG bins after its own
+bin. With 255 live entries that holds at the peak for G up to 15 at P = 28. A larger span can lose links at the peak,
+and only the row 0 losses are counted. The reference model assumes that all points of bins up to s.bin + G have
+arrived before seed s is searched, which holds without back pressure. Runs with back pressure check tracklets only as
+valid chains.
+
+Control and special cases
+=========================
+
+Run start and stop
+------------------
+
+``CONTROL.run`` starts and stops readout. Each lane runs a small state machine.
+
+==========  ===========================================================================================================
+State       Behaviour
+==========  ===========================================================================================================
+STOPPED     Accepts nothing. Goes to WAIT when run = 1 and the block is drained.
+WAIT        Reports ``mid_bin`` while its current bin holds at least floor(P/2) samples after a seen bin start. Goes to
+            ARMED on ``arm``, to STOPPED when run = 0.
+ARMED       At its next ``bin_start`` sample, clears V, sets B = 0, clears the late flag, accepts the sample and goes
+            to RUNNING. Goes to STOPPED when run = 0.
+RUNNING     Accepts samples. Goes to STOPPING when run = 0.
+STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
+==========  ===========================================================================================================
+
+The run control at the spine raises ``arm`` when all four lanes are in WAIT and report ``mid_bin``, with one register
+in each direction. Each lane then starts at the first bin start after the common middle of a bin, which gives all lanes
+the same origin for B even when their bin starts are a few cycles apart.
+
+The earliest lane sees ``arm`` about four cycles after the latest lane reached the middle of its bin, and it must
+still be inside that same bin. The origin is common only while the lanes' bin starts are less than P/2 - 4 cycles
+apart (10 cycles at P = 28, 6 at P = 20). This is the specification's skew bound for the front end. Beyond it a lane
+can start one bin later than the others, and its B stays one lower for the whole run.
+
+The first bin of a run is evaluated with an empty earlier bin, because V was cleared. On a stop, the ``bin_start``
+sample that ends STOPPING still evaluates the last centre two bins back. The last bin whose centres are all tested is
+therefore the one before the last complete bin.
+
+History validity and bin-length errors
+--------------------------------------
+
+A bin whose length is not P would shift each tap by a pad for two bins. The lane counts such a bin once in its 16-bit
+saturating bin-error counter and clears V.
+
+===========  ==========================================================================================================
+Case         Action
+===========  ==========================================================================================================
+Short bin    A ``bin_start`` arrives after fewer than P samples of the previous bin. Counted, and V is cleared before the
+             new sample shifts in. The first bin start after reset or a clear is not an error.
+Long bin     A sample without ``bin_start`` arrives after P samples. Counted, V cleared, and the lane ignores all samples
+             up to the next ``bin_start``, which is not counted again.
+No bin yet   Samples before the first ``bin_start`` since reset or a clear are ignored and not counted.
+===========  ==========================================================================================================
+
+V is also cleared on reset, when a lane starts a run and by the BIST clear. Bin errors are counted whether or not the
+lane runs. A stop and restart in mid-bin cannot mix frames, because the restart clears V and waits for a bin start.
+
+Drained, idle and flush
+-----------------------
+
+==================  =================================================================================================
+Term                True when
+==================  =================================================================================================
+``flush``           All four lanes are STOPPED, and the push pipelines, lane queues, arbiter output, centroid and
+                    correction pipeline are empty
+``drained``         ``flush`` holds, the tracklet builder has no live entry and no search, the tracklet and cluster
+                    queues are empty, no BIST runs and no map access is in progress
+``STATUS.idle``     run = 0 and ``drained``
+==================  =================================================================================================
+
+When run falls, each lane stops at its next bin start and everything it found drains to the outputs. Once ``flush``
+holds, all seeds become eligible. When all seeds are done the builder empties its four rows and reports empty. The
+points of the last bins are linked in their own run and do not mix into the next one. ``idle`` rises only after the
+last cluster and tracklet have left through the ports, and a stalled serializer keeps it low. A run starts only from a
+drained block, and a write of run = 1 before that waits.
+
+Map loading
+-----------
+
+The map is written and read over AXI4-Lite through a window of two words per node. A map access answers SLVERR and
+changes nothing unless run = 0 and ``idle`` = 1. The banks are single port, and this rule keeps a load from meeting a
+pipeline read. An assertion in the bank wrapper checks it.
+
+A node takes two writes. The low word (Dr, Dp) goes into a staging register with its node number, replacing anything
+staged before. The high word (Dt) of the same node writes all 48 bits to the bank and clears the staging. A high word
+whose node does not match the staged one answers SLVERR and writes nothing. Pairing by address rather than by count
+keeps an interrupted load from shifting later nodes. Map reads return the bank contents, and map writes need all four
+byte strobes.
+
+Memory BIST
+-----------
+
+BIST covers all 12 SRAMs through their BIST ports. A rising edge on ``mbist_start`` starts it only while run = 0 and
+the block is drained, and is ignored otherwise.
+
+#. Both memory enables are held low for one cycle, ``*_BIST_EN`` rises, and the enables stay low one more cycle. The
+   SRAM datasheet forbids an active enable in the cycle on either side of a change of ``*_BIST_EN``.
+#. March C- runs on all 12 SRAMs in parallel, one operation per cycle over addresses 0 to 255, with all-zero or
+   all-one data and all mask bits set: up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0). The banks
+   use port A. The point buffers write on port A and read on port B. That is 2,560 operations (about 18.3 us).
+#. The enables go low for a cycle, ``*_BIST_EN`` falls, and after one more cycle ``mbist_done`` rises.
+
+Each wrapper compares its own read data with the expected pattern in a local register and keeps a sticky fail bit.
+``mbist_fail`` is the OR of the 12. When BIST ends, a clear pulse empties the lane histories (lanes STOPPED, no bin
+start seen), push pipelines, lane queues and the builder's rows and queue. The map holds march data afterwards and
+must be loaded again. Configuration and counters are kept. An RTL assertion in each wrapper checks the enable rule at
+the SRAM pins. A core reset during BIST ends it with ``mbist_done`` and ``mbist_fail`` low and leaves march data in the
+SRAMs.
+
+Reset of one clock domain
+-------------------------
+
+Each reset is synchronized by two flops in its own domain, and asserts and deasserts on that domain's clock. In
+``test_mode`` the synchronizers are bypassed.
+
+A core reset alone must not leave the AXI slave waiting for an answer that the core will not give. It runs in this
+order:
+
+#. A low level on ``rst_core_n`` passes the two-flop synchronizer and sets the synchronized request.
+#. The AXI slave samples the request at its next ``clk_axi`` edge, sets its hold flag and from that edge drives
+   ``axi_awready``, ``axi_wready`` and ``axi_arready`` low.
+#. The core's internal reset asserts only after the core sees the hold flag. It lasts at least four core cycles (two
+   AXI cycles) and until the synchronized request clears.
+#. A transfer accepted before the hold flag rose, and not yet answered, ends with SLVERR (read data zero).
+#. The slave clears the hold flag when the request has cleared and the internal reset has ended, and the readies
+   return.
+
+A low level on ``rst_core_n`` seen at a single ``clk_core`` edge still gives a complete reset of at least two AXI
+cycles. The core reset empties the pipeline, queues and point buffers, returns configuration and counters to their
+reset values, stops the lanes and keeps the map. During it the lanes ignore samples and both output streams hold
+``valid`` low.
+
+An AXI reset alone resets the slave's registers, and a transfer in progress ends without a response. The core keeps
+running and finishes any request it had taken (a write still takes effect), and its answer is ignored. A new request cannot pick up that stale answer,
+because requests and answers are matched by a one-bit tag.
+
+Clocks and resets
+=================
+
+``clk_axi`` (14.284 ns) comes from the same source as ``clk_core``, and its rising edges coincide with every second
+``clk_core`` edge. It has its own port and tree. The two are timed as one synchronous system with no exception between
+them and no synchronizer on the crossings. The core learns the AXI clock's phase from ``axi_phase``, an AXI register
+that toggles every AXI cycle. It takes an AXI request only in the first core cycle of an AXI cycle and holds each
+answer for at least a whole AXI cycle, which keeps a pulse from falling between two ``clk_axi`` edges. All ``axi_*``
+outputs come from ``clk_axi`` registers, because a ``clk_core`` launch would have 7.142 ns less the 7.856 ns output
+budget.
+
+======  ============  ================  ======================  ================
+Mode    ``clk_core``  ``clk_axi``       Setup uncertainty       Hold uncertainty
+======  ============  ================  ======================  ================
+func    7.142 ns      14.284 ns         0.215 / 0.429 ns (3%)   50 ps
+mbist   7.142 ns      14.284 ns         0.215 / 0.429 ns (3%)   50 ps
+shift   40 ns         40 ns, in phase   1.2 ns                  50 ps
+======  ============  ================  ======================  ================
+
+Clock tree
+----------
+
+The ``clk_core`` pin is on the west edge. A buffered trunk carries it to the spine at mid-length, and a balanced tree
+spreads it from there, which gives both ends of the 3.9 mm block the same insertion delay. ``clk_axi`` serves only the
+AXI slave at the west end, and its insertion delay is matched to that of ``clk_core`` there within 150 ps. OCV on the
+two unshared trees costs about 0.25 ns on the crossings, which the timing repair absorbs.
+
+The SRAM clock pins are tapped ahead of the registers around them, by about 1.0 ns at the slow corner and 0.45 ns at
+the fast corner. We need the lead for hold. The SRAMs' input hold at the slow corner is 1.08 ns on the single-port
+data and mask pins, 1.03 ns on the two-port ones and 0.85 ns on addresses, and it rises to about 1.17 ns at 0.107 ns
+clock slew. A register beside a bank changes its output about 0.32 ns after its own clock edge. With a 0.6 ns lead that
+is 0.92 ns after the SRAM edge, a slack of -0.21 to -0.30 ns on some 2,800 pins. With 1.0 ns it is 1.32 ns, about
+0.1 ns clear of the worst hold plus uncertainty. Hold cells close what the lead leaves, mainly at the fast corner.
+
+The lead also helps the read path. The SRAM clock-to-output of 5.3 to 5.6 ns (5.84 ns derated) leaves only about
+0.9 ns to the capture register without it. The paths into the SRAMs lose the 1.0 ns and keep about 4.5 ns after SRAM
+setup, and they start at registers next to the SRAM with no logic between.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_axi_n`` are active low, one per domain, each through ``tcf_reset_sync`` (two flops). The
+core's internal reset comes from ``tcf_core_reset``, which stretches it and waits for the AXI slave as described in
+section Reset of one clock domain. Each control register has an asynchronous reset driven from these synchronized
+signals, and a reset changes a domain's registers only at that domain's clock edges. Wide data arrays (queue storage,
+the history shift register) have no reset, while their valid bits do.
+
+Scan and clock gating
+=====================
+
+Scan is full, with eight chains stitched by location after placement and balanced within 10%. At about 11,000 scan
+flops a chain is about 1,375 flops long and shifts in 55 us at 25 MHz. A lockup latch is placed wherever a chain
+passes from ``clk_axi`` to ``clk_core`` registers, because in shift the two clocks come from separate ports and trees
+and their skew is not controlled. Each clock gate is ``sg13g2_slgcp_1`` inside ``tcf_clock_gate``, with its test enable
+on ``scan_en``. The gates are open in shift, and capture exercises the functional enables. ``test_mode`` bypasses the
+reset synchronizers to give the tester the resets. ``scan_out`` is tied low in the RTL until the chains are stitched.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 4:1 rectangle with the front end at the south edge and the serializer at the north edge. Its size is
+set at RTL freeze from the measured area, such that standard cells (with their scan flops) plus macros fill 52% of the
+core:
+
+   A_core = (A_cells + A_macros) / 0.52,   height = sqrt(A_core / 4),   width = 4 x height
+
+======================================================================  ==========================
+Item                                                                    Area
+======================================================================  ==========================
+8 banks, 596.48 x 118.78 um                                             0.567 mm2
+4 point buffers, 702.83 x 136.97 um                                     0.385 mm2
+Cells, planned (about 11,000 scan flops at 69 um2, 21,000 other cells)  about 1.0 mm2
+Core at 52%                                                             3.75 mm2 (3,875 x 969 um)
+======================================================================  ==========================
+
+Each 0.1 mm2 of cell area moves the width by about 100 um. The first floorplan uses 4,000 x 1,000 um until synthesis
+measures the area, which gives 48.8% with the planned figure. The outline is set at RTL freeze from the measured
+figure. Macro positions are given relative to the spine and move with the outline.
+
+The 32,000 instances are counted on the synthesized netlist without buffers and ties, before scan, the clock tree and
+repair. Those add the clock, reset and scan-enable trees (IHP's fanout limit is 8), ties and hold cells, and the placed
+count will be near 40,000.
+
+Bands
+-----
+
+Data flows north along a spine at mid-length. The three macro rows have fixed heights, and the free height is shared
+between the lane band, the centre channel and the tracklet band in the ratio 290 : 200 : 130. The 1,000 um column
+assumes a 10 um core margin.
+
+=================  ========  ======  =============================================================================
+Band               1,000 um  969 um  Contents
+=================  ========  ======  =============================================================================
+Lane band          283       278     Lane k under its pins in the k-th quarter, push pipelines toward the spine,
+                                     lane queues and arbiter at the spine
+South bank row     119       119     Four banks with d even, flipped (MX) with their pins facing north, in two pairs
+                                     from 1,293 to 100 um west of the spine and 100 to 1,293 um east of it
+Centre channel     195       192     Capture registers along both pin rows, drift lerps per column, pad lerps per
+                                     half, centroid, row lerp and corrector at the spine, BIST sequencer, map loader,
+                                     AXI slave and configuration at the west end
+North bank row     119       119     Four banks with d odd, R0, pins facing south, above their partners
+Tracklet band      127       124     Cluster queue and output registers at the spine, tracklet builder
+Point buffer row   137       137     Four two-port buffers, R0, pins facing south, two on each side of a 300 um gap
+                                     at the spine
+=================  ========  ======  =============================================================================
+
+Bank columns from west to east hold (r[0], p[0]) = 00, 01, 10, 11, and the interpolation tree follows the layout. The
+map data stays in the centre channel between the two bank rows and does not cross a macro, where Metal5 belongs to the
+grid. The 200 um gap in each bank row at the spine carries the granted window north into the centroid and the
+corrected point north to the outputs.
+
+The lane queues are the largest group of flops at the spine (four queues of nine 112-bit windows, about 4,000 flops
+and 0.28 mm2). They spread about 1.5 mm along the lane band around the spine. The longest push pipeline, from the
+middle of lane 0 to the spine, is about 1.45 mm and is registered three times.
+
+Pins
+----
+
+=============  ===================================================================  =====
+Edge           Pins                                                                 Count
+=============  ===================================================================  =====
+South          ``fe0`` to ``fe3``, each lane under its own quarter, west to east    48
+North          ``cluster_*`` and ``tracklet_*`` on about 280 um at the spine        132
+West           AXI4-Lite                                                            114
+West           Clocks, resets, scan, test and BIST                                  25
+West and east  Three ``VDD`` and three ``VSS`` TopMetal2 taps at each end
+=============  ===================================================================  =====
+
+The north pins are about 2.1 um apart. The west edge takes 139 pins on 969 um.
+
+Power grid
+==========
+
+The ASIC's core ring reaches the block only at its short ends. TopMetal2 carries three ``VDD`` and three ``VSS`` straps
+along the full length, each ending in a tap at the west and the east edge, six taps per rail. TopMetal1 straps run
+north to south about every 100 um. Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to
+``VDD``, ``VSS!`` to ``VSS``). The Metal1 rails join TopMetal1 through via stacks of at least two cuts a level at each
+crossing. Metal2 to Metal4, and Metal5 outside the SRAMs, carry no straps, which leaves those tracks to the map data and
+the long pipelines.
+
+Load
+----
+
+These figures are plan estimates at the typical corner. Signoff's power figure replaces them once the peak workload
+runs on a netlist.
+
+=====================================================================  ==============================
+Load at the peak workload (estimate)                                   Power
+=====================================================================  ==============================
+Map reads, 8 x 37.8 pJ at 140 MHz                                      42 mW
+Point buffers, up to a write and a read in each buffer every cycle     17 to 33 mW
+Registers and clock tree (0.022 pJ per flop clock pin, plus the tree)  30 mW
+Other logic                                                            25 mW
+Total                                                                  115 to 130 mW, up to 108 mA
+At 1.25 times peak power                                               135 mA
+=====================================================================  ==============================
+
+IR drop
+-------
+
+The specification allows a static drop of 2% per rail (24 mV at 1.2 V) at 1.25 times peak-workload power. Static drop
+scales with current, and at the workload's own power the same grid must stay under 24 / 1.25 = 19.2 mV, which is 1.6%.
+Signoff runs at the workload's own power and checks 1.6%. The block is flat and this is its only level, and the drop
+in the ASIC's ring ahead of the taps is outside this limit.
+
+Fed from both ends, straps of total width W per rail drop between I R / 4 (load spread evenly) and I R / 2 (load at
+mid-length), with R the resistance of half the length. TopMetal2 has 0.0145 ohm per square.
+
+=====================================  ==================================================  ================
+Part (per rail, 1.25 times peak)       Derivation (estimate)                               Drop
+=====================================  ==================================================  ================
+TopMetal2, W = 160 um (3 x 53 um)      R = 0.0145 x 2,000 / 160 = 0.181 ohm, I = 135 mA    6.1 to 12.2 mV
+TopMetal1, via stacks, Metal1 rails    the rest of the budget                              up to 11.8 mV
+Total                                  specification's limit                               24 mV
+=====================================  ==================================================  ================
+
+The worst drop is expected under the interpolator at the spine, where the load is densest and farthest from the taps.
+If the run shows TopMetal1 or the rails taking more than their share, the TopMetal1 pitch is reduced at the spine.
+
+Electromigration
+----------------
+
+Current density must stay under 70% of the technology LEF's DC limit on each supply wire and via, at 1.25 times peak
+power. The project's own script reads signoff's per-segment currents and compares each with the LEF's limit in the
+LEF's own unit. For wires that is mA per um of width. For cut layers it is mA per square um of cut area, which the
+script multiplies by the cut area instead of reading it as a current per cut.
+
+============================  ==========  =================  ====================================
+Layer                         LEF limit   70% of it          Expected worst (estimate)
+============================  ==========  =================  ====================================
+TopMetal2 strap, 53 um        16 mA/um    594 mA per strap   about 45 mA at a tap
+TopMetal1 strap, 10 um        15 mA/um    105 mA per strap   a few mA
+Metal1 rail, 0.44 um          1 mA/um     0.31 mA            below 0.1 mA
+TopVia2, 0.9 um cut           10 mA/um2   5.7 mA per cut     large arrays at each crossing
+TopVia1, 0.42 um cut          1.4 mA/um2  0.17 mA per cut    arrays at each crossing
+Via1 to Via4, 0.19 um cut     0.4 mA/um2  10 uA per cut      tens of uA per rail crossing
+============================  ==========  =================  ====================================
+
+The small cuts of Via1 to Via4 are the tightest element. A rail crossing under a TopMetal1 strap gets a row of cuts
+along the rail across the strap's width, well above the minimum of two a level. The report also gives the per-tap
+currents that the hand-off needs.
+
+Timing budgets
+==============
+
+All figures are at the slow corner (1.08 V, 125 C) with 5% OCV. Hold is checked at the fast corner too.
+
+=============================================  ==========================================  ===========================
+Path                                           Room (ns)                                   Plan
+=============================================  ==========================================  ===========================
+``fe*`` input to first register                7.142 - 2.857 - 0.215 = 4.07                Input register by the pins
+Register to ``cluster_*``, ``tracklet_*``      7.142 - 3.214 - 0.215 = 3.71                Output registers by the
+                                                                                           north pins
+``*_ready`` input to first register            7.142 - 3.214 - 0.215 = 3.71                Queues by the north pins
+``axi_*`` to or from a register                14.284 - 7.856 - 0.429 = 6.00               Slave at the west end
+``clk_core`` to ``clk_axi`` and back           7.142 - 0.215, less about 0.25 of OCV       Crossings at the west end
+SRAM clock to capture register                 7.142 - 0.215 - 5.84 - setup = about 0.9,   No logic, capture within
+                                               plus the 1.0 lead                           100 um
+Register to SRAM input                         about 4.5 after the lead and SRAM setup     Registers at the bank
+Lane to its queue, up to 1.5 mm                one cycle per hop                           Push-only pipeline
+Address to the farthest bank, 1.3 mm           one cycle                                   Registered at the bank
+Control and test ports                         50% of the port's clock                     Synchronized or sampled
+                                                                                           by the west pins
+=============================================  ==========================================  ===========================
+
+Verification
+============
+
+A bit-exact reference model computes each cluster word per lane, each tracklet, the counters and the AXI responses.
+The self-checking testbench drives the ports from generated cases and compares with the model. A separate cycle model
+of the queues and credits (``model/credit_loop.py``) checks the depth rule.
+
+===============  ==================================================================================================
+Run              Checks
+===============  ==================================================================================================
+``peak``         Peak pattern at P = 28 for at least 20 bins, zero overflow, throughput over the steady window
+``peak_p20``     The same at P = 20, in a build of its own
+``random``       Random clusters with back pressure on both streams, delivered plus overflow equals found
+``map``          Map load and readback, pairing by address, SLVERR cases, a write and a read together
+``core_reset``   Core reset alone in traffic, SLVERR for a transfer caught in it, an access right after it
+``axi_reset``    AXI reset alone in traffic, clusters keep coming, an access right after it
+``stop``         Stop during the peak pattern, map writes refused until idle, tracklet flush, new map in the next run
+``restart``      Restart in mid-bin, early and late bin starts, run rising between skewed lane bin starts
+``mbist``        BIST request in traffic ignored, then stop, BIST, reload and run
+``shapes``       Plateaus, an inclined saturated track, map edges, lane 3 at radial 7.0, one lane draining its last
+                 windows
+``tracklets``    Corrected times out of order within a row, window edges, a run past bin 512
+===============  ==================================================================================================
