@@ -1,0 +1,975 @@
+#!/usr/bin/env python3
+"""Writes the simulation cases in tests/cases from the reference model."""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, COUNTER_CLEAR,
+                       END, FLAG_CHECK, FLAG_COLLIDE, FLAG_CONCURRENT, FLAG_OVERFLOW_TALLY,
+                       FLAG_SAME_CYCLE, FLAG_SLVERR, LANES, LAST_NODE, LAST_ROW, LINK, MAP_BASE,
+                       MBIST_START, OKAY, OVERFLOW, RADIAL, READ, RESET_RADIAL, SEEDS_DROPPED,
+                       SLOW, SLVERR, STATUS, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
+                       TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
+                       DistortionMap, Model, ModelError, Operation, Stimulus, Window, centroid,
+                       clamp, corner_nodes, correct, displacement, map_coordinates,
+                       search_tracklets, to_signed)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+# meta.hex check flags
+CLUSTERS_EXACT = 0x01
+TRACKLETS_EXACT = 0x02
+CLUSTERS_SUBSEQUENCE = 0x04
+TRACKLETS_CHAINS = 0x08
+THROUGHPUT = 0x10
+
+RESET_RADIAL_WORD = sum(value << (8 * lane) for lane, value in enumerate(RESET_RADIAL))
+
+# One row region for every lane, so that short cases load few nodes
+SHARED_ROWS = 0x18081000
+QUIET = 19
+
+
+def link_word(pad_window, time_window, span):
+    return pad_window | time_window << 8 | span << 16
+
+
+def map_words(value):
+    row_shift, pad_shift, time_shift = value
+    return (pad_shift & 0xFFFF) << 16 | (row_shift & 0xFFFF), time_shift & 0xFFFF
+
+
+def needed_nodes(radial, lanes, pads, bins, late=False):
+    """Every node a cluster of these lanes, pads and bins can read."""
+    nodes = set()
+    pad_low = clamp((pads[0] * 256 - 255) >> 4, 0, LAST_NODE) >> 5
+    pad_high = clamp((pads[1] * 256 + 255) >> 4, 0, LAST_NODE) >> 5
+    drift_low = clamp(bins[0] - 1, 0, LAST_NODE) >> 5
+    drift_high = clamp(bins[1], 0, LAST_NODE) >> 5
+    if late:
+        drift_high = LAST_NODE >> 5
+    for lane in lanes:
+        row = min(radial >> (8 * lane) & 0xFF, LAST_ROW)
+        for pad in range(pad_low, pad_high + 1):
+            for drift in range(drift_low, drift_high + 1):
+                nodes.update(corner_nodes(Coordinates(row, pad << 5, drift << 5)))
+    return nodes
+
+
+def random_map(rng, row_range, pad_range, time_range):
+    return [(rng.randint(-row_range, row_range), rng.randint(-pad_range, pad_range),
+             rng.randint(-time_range, time_range)) for _ in range(2048)]
+
+
+class Case:
+    """Stimulus and operations of one test, checked against every timing set."""
+
+    def __init__(self, name, pads=28, seed=1):
+        self.name = name
+        self.pads = pads
+        self.rng = random.Random(seed)
+        self.lines = 0
+        self.samples = [{} for _ in range(LANES)]
+        self.cluster_ready = {}
+        self.tracklet_ready = {}
+        self.operations = []
+        self.expected = []
+        self.deadlines = {}
+        self.clock = 0
+        self.flags = CLUSTERS_EXACT | TRACKLETS_EXACT
+        self.allow_overflow = False
+        self.window = None
+
+    # Stimulus
+
+    def put(self, lane, cycle, sample, start):
+        self.samples[lane][cycle] = (sample, start)
+        self.lines = max(self.lines, cycle + 1)
+
+    def lay(self, first_cycle, frame, skew=(0, 0, 0, 0)):
+        """Lay out frame[lane][bin] from first_cycle and return each lane's bin start cycles."""
+        starts = []
+        for lane in range(LANES):
+            cycle = first_cycle + skew[lane]
+            lane_starts = []
+            for samples in frame[lane]:
+                lane_starts.append(cycle)
+                for index, sample in enumerate(samples):
+                    self.put(lane, cycle, sample, index == 0)
+                    cycle += 1
+            starts.append(lane_starts)
+        return starts
+
+    def quiet(self, bins, high=QUIET):
+        return [[[self.rng.randint(0, high) for _ in range(self.pads)] for _ in range(bins)]
+                for _ in range(LANES)]
+
+    def hold_ready(self, stream, first, last, value):
+        for cycle in range(first, last):
+            stream[cycle] = value
+        self.lines = max(self.lines, last)
+
+    def stimulus(self):
+        stimulus = Stimulus(self.lines)
+        for lane in range(LANES):
+            for cycle, (sample, start) in self.samples[lane].items():
+                stimulus.valid[lane][cycle] = 1
+                stimulus.start[lane][cycle] = int(start)
+                stimulus.sample[lane][cycle] = sample
+        for cycle, value in self.cluster_ready.items():
+            stimulus.cluster_ready[cycle] = value
+        for cycle, value in self.tracklet_ready.items():
+            stimulus.tracklet_ready[cycle] = value
+        return stimulus
+
+    # Operations
+
+    def add(self, operation, expected=None, deadline=None, duration=SLOW.axi_cycles):
+        if operation.flags & FLAG_CONCURRENT:
+            start = operation.at
+        else:
+            start = max(operation.at, self.clock)
+        self.clock = max(self.clock, start + duration)
+        if deadline is not None:
+            self.deadlines[len(self.operations)] = deadline
+        self.operations.append(operation)
+        self.expected.append(expected)
+        return len(self.operations) - 1
+
+    def write(self, address, data, strobe=0xF, at=0, response=OKAY, check=True,
+              same_cycle=True, concurrent=False, deadline=None):
+        flags = FLAG_CHECK if check else 0
+        flags |= FLAG_SAME_CYCLE if same_cycle else 0
+        flags |= FLAG_CONCURRENT if concurrent else 0
+        if at and deadline is None:
+            deadline = at
+        return self.add(Operation(WRITE, at, flags, address, data & 0xFFFFFFFF, strobe),
+                        expected=response if check else None, deadline=deadline)
+
+    def read(self, address, mask=0xFFFFFFFF, at=0, response=OKAY, check=True, collide=False,
+             tally=False, value=None):
+        flags = FLAG_CHECK if check else 0
+        flags |= FLAG_COLLIDE if collide else 0
+        flags |= FLAG_OVERFLOW_TALLY if tally else 0
+        duration = 2 if collide else SLOW.axi_cycles
+        return self.add(Operation(READ, at, flags, address, 0, mask),
+                        expected=(response, value) if check else None, duration=duration)
+
+    def core_reset(self, cycles, at, concurrent=False):
+        flags = FLAG_CONCURRENT if concurrent else 0
+        return self.add(Operation(CORE_RESET, at, flags, 0, cycles, 0), deadline=at,
+                        duration=cycles + SLOW.reset_exit)
+
+    def axi_reset(self, cycles, at):
+        return self.add(Operation(AXI_RESET, at, 0, 0, cycles, 0), deadline=at,
+                        duration=2 * cycles)
+
+    def after_reset(self, which):
+        return self.add(Operation(AFTER_RESET, 0, 0, 0, which, 0), duration=0)
+
+    def mbist_start(self, cycles, at=0):
+        return self.add(Operation(MBIST_START, at, 0, 0, cycles, 0), deadline=at or None,
+                        duration=cycles)
+
+    def wait_idle(self, until):
+        """Poll for idle, planned to be seen by cycle until."""
+        self.clock = max(self.clock, until)
+        return self.add(Operation(WAIT_IDLE), duration=SLOW.poll)
+
+    def wait_mbist(self, until):
+        self.clock = max(self.clock, until)
+        return self.add(Operation(WAIT_MBIST, 0, 0, 0, 0, 0), duration=SLOW.poll)
+
+    def end(self):
+        return self.add(Operation(END), duration=0)
+
+    def load_map(self, values, nodes):
+        for number in sorted(nodes):
+            low, high = map_words(values[number])
+            self.write(MAP_BASE + 8 * number, low, same_cycle=False)
+            self.write(MAP_BASE + 8 * number + 4, high)
+
+    def read_counters(self, overflow_tally=False):
+        for lane in range(LANES):
+            if overflow_tally:
+                self.read(OVERFLOW + 4 * lane, mask=0, tally=True)
+            else:
+                self.read(OVERFLOW + 4 * lane, mask=0xFFFF, value=0)
+        for lane in range(LANES):
+            self.read(BIN_ERROR + 4 * lane, mask=0xFFFF)
+
+    # Model runs
+
+    def build(self):
+        stimulus = self.stimulus()
+        outcomes = {}
+        for label, timing in VARIANTS.items():
+            model = Model(self.pads, timing, allow_overflow=self.allow_overflow)
+            try:
+                outcomes[label] = model.execute(stimulus, self.operations)
+            except ModelError as error:
+                raise ModelError(f"{self.name} ({label}): {error}") from None
+        nominal = outcomes["nominal"]
+
+        # Every timing set must give the same words and responses.
+        reference = self.observed(nominal)
+        for label, result in outcomes.items():
+            if self.observed(result) != reference:
+                raise ModelError(f"{self.name}: outcome depends on timing ({label})")
+            for index, deadline in self.deadlines.items():
+                start = result.operations[index].start
+                if start > deadline:
+                    raise ModelError(f"{self.name} ({label}): operation {index} starts at "
+                                     f"{start}, after its deadline {deadline}")
+
+        # Expected values from the model, cross-checked with the generator's own
+        for index, operation in enumerate(self.operations):
+            result = nominal.operations[index]
+            expected = self.expected[index]
+            if operation.kind == READ:
+                data = result.data
+                if data is None:
+                    if operation.mask:
+                        raise ModelError(f"{self.name}: read {index} of an unknown map node")
+                    data = 0
+                operation.data = data & operation.mask
+                if expected is not None:
+                    response, value = expected
+                    wrong_value = value is not None and value & operation.mask != operation.data
+                    if result.response != response or wrong_value:
+                        raise ModelError(f"{self.name}: read {index} at {operation.address:#06x} "
+                                         f"gives {result.response}/{data:#x}, expected "
+                                         f"{response}/{value}")
+            if operation.kind in (READ, WRITE) and operation.flags & FLAG_CHECK:
+                if operation.kind == WRITE and expected is not None and result.response != expected:
+                    raise ModelError(f"{self.name}: write {index} at {operation.address:#06x} "
+                                     f"answers {result.response}, expected {expected}")
+                if result.response == SLVERR:
+                    operation.flags |= FLAG_SLVERR
+        self.result = nominal
+        self.outcomes = outcomes
+        return nominal
+
+    def observed(self, result):
+        clusters = [(cluster.lane, cluster.word) for cluster in result.clusters]
+        responses = []
+        for index, operation in enumerate(self.operations):
+            if operation.kind not in (READ, WRITE) or not operation.flags & FLAG_CHECK:
+                continue
+            outcome = result.operations[index]
+            data = outcome.data if operation.kind == READ else 0
+            data = 0 if data is None else data & operation.mask
+            responses.append((index, outcome.response, data))
+        return clusters, result.tracklets, responses
+
+    # Files
+
+    def write_files(self, folder):
+        result = self.result
+        stimulus = self.stimulus()
+        target = folder / self.name
+        target.mkdir(parents=True, exist_ok=True)
+        clusters = sorted(result.clusters, key=lambda item: (item.cycle, item.lane))
+        first, last = self.window if self.window else (0, 0)
+
+        lines = {
+            "stim.hex": [f"{stimulus.line(cycle):016x}" for cycle in range(stimulus.length)],
+            "ops.hex": [self.operation_line(operation) for operation in self.operations],
+            "clusters.hex": [f"{cluster.word:016x}" for cluster in clusters] or ["0" * 16],
+            "tracklets.hex": [f"{word:016x}" for word in result.tracklets] or ["0" * 16],
+            "meta.hex": [f"{value:08x}" for value in (len(clusters), len(result.tracklets),
+                                                      self.flags, stimulus.length, first, last)],
+        }
+        for name, content in lines.items():
+            (target / name).write_text("\n".join(content) + "\n")
+
+    @staticmethod
+    def operation_line(operation):
+        word = (operation.at << 96 | operation.kind << 88 | operation.flags << 80
+                | operation.address << 64 | (operation.data & 0xFFFFFFFF) << 32
+                | operation.mask & 0xFFFFFFFF)
+        return f"{word:032x}"
+
+    def summary(self):
+        result = self.result
+        slow = self.outcomes["slow"]
+        lanes = [sum(1 for cluster in result.clusters if cluster.lane == lane)
+                 for lane in range(LANES)]
+        return (f"{self.name:11s} lines {self.lines:6d}  end {slow.cycles:6d}  "
+                f"clusters {len(result.clusters):4d} {lanes}  "
+                f"tracklets {len(result.tracklets):3d}  runs {len(result.runs)}  "
+                f"operations {len(self.operations)}")
+
+
+# Frames
+
+def blob(centre, left=0, right=0, before=0, after=0, corners=(0, 0, 0, 0)):
+    """3x3 cluster, rows earlier bin to later bin, columns lower pad to higher pad."""
+    return [[corners[0], before, corners[1]],
+            [left, centre, right],
+            [corners[2], after, corners[3]]]
+
+
+def place(frame, lane, time_bin, pad, shape):
+    bins = frame[lane]
+    for dt in (-1, 0, 1):
+        for dp in (-1, 0, 1):
+            row, column = time_bin + dt, pad + dp
+            if 0 <= row < len(bins) and 0 <= column < len(bins[row]):
+                bins[row][column] = shape[dt + 1][dp + 1]
+
+
+def random_blob(rng, low=100, high=1023):
+    centre = rng.randint(low, high)
+    return [[rng.randint(0, centre // 2) for _ in range(3)],
+            [rng.randint(0, centre - 1), centre, rng.randint(0, centre)],
+            [rng.randint(0, centre) for _ in range(3)]]
+
+
+def peak_frame(case, bins, first_maximum):
+    """Maxima on every odd pad in alternate bins, quiet in between."""
+    frame = case.quiet(bins)
+    rng = case.rng
+    for lane in range(LANES):
+        for time_bin in range(first_maximum, bins, 2):
+            row = frame[lane][time_bin]
+            for pad in range(1, case.pads, 2):
+                row[pad] = rng.randint(300, 1023)
+            for pad in range(0, case.pads, 2):
+                neighbours = [row[column] for column in (pad - 1, pad + 1)
+                              if 0 <= column < case.pads]
+                row[pad] = rng.randint(QUIET + 2, min(neighbours) - 1)
+    return frame
+
+
+def scatter(case, frame, bins, per_bin):
+    """Up to per_bin random clusters in each of the given frame bins."""
+    rng = case.rng
+    for lane in range(LANES):
+        for time_bin in bins:
+            for _ in range(rng.randint(0, per_bin)):
+                place(frame, lane, time_bin, rng.randint(0, case.pads - 1), random_blob(rng))
+
+
+def track(frame, time_bin, pad, rng):
+    """Straight track: one cluster per row at the same bin and pad."""
+    for lane in range(LANES):
+        place(frame, lane, time_bin, pad, random_blob(rng, 300, 900))
+
+
+# Tests
+
+def peak(pads):
+    name = "peak" if pads == 28 else "peak_p20"
+    case = Case(name, pads, seed=pads)
+    case.flags |= THROUGHPUT
+    values = random_map(case.rng, 400, 40, 200)
+    bins = 27
+    case.write(LINK, link_word(24, 48, 1))
+    case.load_map(values, needed_nodes(RESET_RADIAL_WORD, range(LANES), (0, pads - 1), (0, bins)))
+
+    # The lanes have seen no bin start, so the run starts at frame bin 1.
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    frame = peak_frame(case, bins, 2)
+    starts = case.lay(traffic, frame)
+    case.write(CONTROL, 0, at=starts[0][25] + 4)
+
+    case.wait_idle(starts[0][26] + 4000)
+    case.read_counters()
+    case.read(STATUS, mask=0x1F, value=0x3)
+    case.read(TIME_BIN, mask=0xFFFF, value=25)
+    case.end()
+    result = case.build()
+    case.window = (0, len(result.clusters) - 1)
+    return case
+
+
+def random_traffic():
+    case = Case("random", seed=7)
+    case.flags = CLUSTERS_SUBSEQUENCE | TRACKLETS_CHAINS
+    case.allow_overflow = True
+    values = random_map(case.rng, 300, 200, 300)
+    bins = 44
+    case.write(THRESHOLD_01, 30 | 45 << 16)
+    case.write(THRESHOLD_23, 25 | 60 << 16)
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(127, 127, 8))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, 27), (0, bins)))
+
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    frame = case.quiet(bins)
+    scatter(case, frame, range(2, 38), 5)
+    for time_bin in range(4, 38, 6):
+        track(frame, time_bin, case.rng.randint(2, 25), case.rng)
+    starts = case.lay(traffic, frame)
+
+    # Back pressure in bursts on both streams, released before the stop
+    cycle = traffic
+    while cycle < starts[0][38]:
+        high = case.rng.randint(10, 60)
+        low = case.rng.randint(40, 260)
+        case.hold_ready(case.cluster_ready, cycle + high, cycle + high + low, 0)
+        cycle += high + low
+    cycle = traffic
+    while cycle < starts[0][40]:
+        case.hold_ready(case.tracklet_ready, cycle, cycle + 40, case.rng.randint(0, 1))
+        cycle += 40
+    case.write(CONTROL, 0, at=starts[0][41] + 4)
+
+    case.wait_idle(starts[0][43] + 6000)
+    case.read_counters(overflow_tally=True)
+    case.read(TRACKLET_OVERFLOW, mask=0)
+    case.read(SEEDS_DROPPED, mask=0)
+    case.end()
+    case.build()
+    return case
+
+
+def map_access():
+    case = Case("map", seed=3)
+    case.lines = 64
+
+    # Reset values
+    case.read(CONTROL, value=0)
+    case.read(STATUS, value=0x3)
+    case.read(THRESHOLD_01, value=0x00140014)
+    case.read(THRESHOLD_23, value=0x00140014)
+    case.read(RADIAL, value=RESET_RADIAL_WORD)
+    case.read(LINK, value=0x00082020)
+    case.read(TIME_BIN, value=0)
+    case.read(COUNTER_CLEAR, value=0)
+    case.read_counters()
+    case.read(SEEDS_DROPPED, value=0)
+    case.read(TRACKLET_OVERFLOW, value=0)
+
+    # Byte strobes and unused bits
+    case.write(THRESHOLD_01, 0xFFFFFFFF, strobe=0x3)
+    case.read(THRESHOLD_01, value=0x001403FF)
+    case.write(THRESHOLD_23, 0xFFFFFFFF)
+    case.read(THRESHOLD_23, value=0x03FF03FF)
+    case.write(RADIAL, 0x12345678, strobe=0x8, same_cycle=False)
+    case.read(RADIAL, value=0x12954B00)
+    case.write(LINK, 0xFFFFFFFF, strobe=0x4)
+    case.read(LINK, value=0x001F2020)
+    case.write(CONTROL, 1, strobe=0x0)
+    case.read(CONTROL, value=0)
+
+    # Read-only and unmapped addresses
+    for address in (STATUS, TIME_BIN, OVERFLOW + 4, BIN_ERROR + 12, SEEDS_DROPPED,
+                    TRACKLET_OVERFLOW):
+        case.write(address, 0x1234, response=SLVERR)
+    case.read(TIME_BIN, value=0)
+    for address in (0x0048, 0x0100, 0x3FFC, 0x8000, 0xC004, 0xFFFC):
+        case.read(address, response=SLVERR, value=0)
+    for address in (0x0048, 0x2000, 0x9000):
+        case.write(address, 0xFFFFFFFF, response=SLVERR)
+    case.write(COUNTER_CLEAR, 1)
+
+    # Load and read back nodes in every bank, both ends of the window
+    rng = case.rng
+    values = random_map(rng, 32767, 32767, 32767)
+    values[0] = (-32768, 32767, -1)
+    values[2047] = (32767, -32768, 0x7FFF)
+    nodes = [0, 2047] + [rng.randrange(2048) for _ in range(14)]
+    nodes += [(bank & 1) | (bank & 2) << 3 | (bank & 4) << 6 for bank in range(8)]
+    nodes = sorted(set(nodes))
+    for index, number in enumerate(nodes):
+        low, high = map_words(values[number])
+        case.write(MAP_BASE + 8 * number, low, same_cycle=bool(index & 1))
+        case.write(MAP_BASE + 8 * number + 4, high, same_cycle=not index & 2)
+    for number in nodes:
+        low, high = map_words(values[number])
+        case.read(MAP_BASE + 8 * number, value=low)
+        case.read(MAP_BASE + 8 * number + 4, value=high)
+
+    # Pairing by address
+    first, second, kept, refused = 0x155, 0x2AA, 0x4E1, 0x71F
+    loaded = nodes[5]
+    case.write(MAP_BASE + 8 * first, 0x11112222)
+    case.write(MAP_BASE + 8 * second, 0x33334444)
+    case.write(MAP_BASE + 8 * first + 4, 0x5555, response=SLVERR)
+    case.write(THRESHOLD_01, 0x00200020)
+    case.write(MAP_BASE + 8 * second + 4, 0x6666)
+    case.read(MAP_BASE + 8 * second, value=0x33334444)
+    case.read(MAP_BASE + 8 * second + 4, value=0x6666)
+    case.write(MAP_BASE + 8 * loaded + 4, 0x7777, response=SLVERR)
+    case.write(MAP_BASE + 8 * kept, 0x0BAD0BAD)
+    case.write(MAP_BASE + 8 * kept + 4, 0xFFFF, strobe=0x7, response=SLVERR)
+    case.write(MAP_BASE + 8 * kept + 4, 0x8001)
+    case.read(MAP_BASE + 8 * kept, value=0x0BAD0BAD)
+    case.read(MAP_BASE + 8 * kept + 4, value=0x8001)
+    case.write(MAP_BASE + 8 * refused, 0x12345678, strobe=0xE, response=SLVERR)
+    case.write(MAP_BASE + 8 * refused + 4, 0x9999, response=SLVERR)
+    case.write(MAP_BASE + 8 * first, 0x0000AAAA)
+    case.write(MAP_BASE + 8 * first + 4, 0x1234)
+    case.read(MAP_BASE + 8 * first, value=0x0000AAAA)
+    case.read(MAP_BASE + 8 * first + 4, value=0x1234)
+
+    # The map window is closed while run is set
+    case.write(CONTROL, 1)
+    case.read(CONTROL, value=1)
+    case.read(STATUS, mask=0x3, value=0)
+    case.read(MAP_BASE + 8 * first, response=SLVERR, value=0)
+    case.write(MAP_BASE + 8 * first, 0x0, response=SLVERR)
+    case.write(MAP_BASE + 8 * first + 4, 0x0, response=SLVERR)
+    case.write(CONTROL, 0)
+    case.wait_idle(case.clock + 100)
+    case.read(MAP_BASE + 8 * first, value=0x0000AAAA)
+    case.read(MAP_BASE + 8 * first + 4, value=0x1234)
+
+    # A write and a read issued together: the write is served first.
+    case.write(RADIAL, 0x01020304)
+    case.read(RADIAL, collide=True, value=0x01020304)
+    case.write(MAP_BASE + 8 * loaded, 0x00050006)
+    case.read(MAP_BASE + 8 * loaded, collide=True, value=map_words(values[loaded])[0])
+    case.write(MAP_BASE + 8 * loaded + 4, 0x0007)
+    case.read(MAP_BASE + 8 * loaded + 4, collide=True, value=0x0007)
+    case.read(MAP_BASE + 8 * loaded, value=0x00050006)
+    case.end()
+    case.build()
+    return case
+
+
+def core_reset():
+    case = Case("core_reset", seed=11)
+    pads = case.pads
+    values = random_map(case.rng, 300, 300, 300)
+    case.write(RADIAL, SHARED_ROWS)
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 40)))
+
+    # First run, quiet for the last 18 bins so that every tracklet is out
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    bins = 72
+    frame = case.quiet(bins)
+    scatter(case, frame, range(2, 8), 3)
+    track(frame, 4, 12, case.rng)
+    scatter(case, frame, range(47, 56), 3)
+    track(frame, 49, 20, case.rng)
+    track(frame, 52, 7, case.rng)
+    starts = case.lay(traffic, frame)
+
+    # Core reset in mid-traffic with a write in flight
+    reset_at = starts[0][27] + 10
+    case.write(THRESHOLD_01, 0x00300030, at=reset_at, response=SLVERR)
+    case.core_reset(8, at=reset_at, concurrent=True)
+    case.after_reset(1)
+    case.read(THRESHOLD_01, value=0x00140014)
+    case.read(CONTROL, value=0)
+    case.read(RADIAL, value=RESET_RADIAL_WORD)
+    case.wait_idle(case.clock + 200)
+    probe = sorted(needed_nodes(SHARED_ROWS, [0], (10, 10), (0, 0)))[0]
+    case.read(MAP_BASE + 8 * probe, value=map_words(values[probe])[0])
+    case.read_counters()
+
+    # Second run from a mid-bin write
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(CONTROL, 1, at=starts[0][44] + 4)
+    case.write(CONTROL, 0, at=starts[0][62] + 4)
+    case.wait_idle(starts[0][63] + 3000)
+    case.read_counters()
+    case.read(TIME_BIN, mask=0xFFFF)
+    case.end()
+    case.build()
+    return case
+
+
+def axi_reset():
+    case = Case("axi_reset", seed=13)
+    values = random_map(case.rng, 300, 300, 300)
+    case.write(RADIAL, SHARED_ROWS)
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, case.pads - 1), (0, 30)))
+
+    case.write(LINK, link_word(24, 48, 1))
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    frame = peak_frame(case, 26, 2)
+    starts = case.lay(traffic, frame)
+
+    # AXI reset while the clusters stream out
+    case.axi_reset(6, at=starts[0][9] + 5)
+    case.after_reset(2)
+    case.read(CONTROL, value=1)
+    case.read(STATUS, mask=0x3, value=0)
+    case.read(THRESHOLD_23, value=0x00140014)
+    case.write(CONTROL, 0, at=starts[0][24] + 4)
+    case.wait_idle(starts[0][25] + 4000)
+    case.read_counters()
+    case.end()
+    case.build()
+    return case
+
+
+def stop():
+    case = Case("stop", seed=17)
+    pads = case.pads
+    old = random_map(case.rng, 400, 40, 200)
+    new = random_map(case.rng, 400, 40, 200)
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(24, 48, 1))
+    old_nodes = needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 24))
+    case.load_map(old, old_nodes)
+
+    # Peak pattern, run = 0 in bin 20, lanes stop at bin 21
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    frame = peak_frame(case, 24, 2)
+    starts = case.lay(traffic, frame)
+    stop_at = starts[0][22]
+    case.write(CONTROL, 0, at=starts[0][21] + 4)
+
+    # Output held so that idle cannot come before these writes end
+    case.hold_ready(case.cluster_ready, stop_at + 3, stop_at + 400, 0)
+    for number in sorted(old_nodes)[:5]:
+        low, high = map_words(new[number])
+        case.write(MAP_BASE + 8 * number, low, response=SLVERR)
+        case.write(MAP_BASE + 8 * number + 4, high, response=SLVERR)
+    if case.clock > stop_at + 380:
+        raise ModelError("stop: map writes outlast the held output")
+    case.wait_idle(stop_at + 6000)
+
+    # New map for the second run, which starts at the first bin after the gap
+    new_nodes = needed_nodes(SHARED_ROWS, range(LANES), (2, 14), (0, 10))
+    case.load_map(new, new_nodes)
+    case.read(MAP_BASE + 8 * min(new_nodes), value=map_words(new[min(new_nodes)])[0])
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(12)
+    for time_bin in (1, 3, 5):
+        for lane in range(LANES):
+            for pad in range(3, 14, 3):
+                place(frame, lane, time_bin, pad, random_blob(case.rng, 300, 900))
+    starts = case.lay(resume, frame)
+    case.write(CONTROL, 0, at=starts[0][9] + 4)
+    case.wait_idle(starts[0][10] + 3000)
+    case.read_counters()
+    case.read(TIME_BIN, mask=0xFFFF, value=10)
+    case.end()
+    case.build()
+    return case
+
+
+def restart():
+    case = Case("restart", seed=19)
+    pads = case.pads
+    values = random_map(case.rng, 300, 300, 300)
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(32, 32, 4))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 40)))
+
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+
+    # Run 1 with a short bin on lane 1 and a long one on lane 2
+    frame = case.quiet(17)
+    scatter(case, frame, range(2, 15), 4)
+    for time_bin in (5, 6, 9, 10):
+        for lane in range(LANES):
+            place(frame, lane, time_bin, 2 + 5 * lane, random_blob(case.rng, 300, 900))
+    frame[1][6] = frame[1][6][:-1]
+    frame[2][9] = frame[2][9] + [7]
+    starts = case.lay(traffic, frame)
+    case.write(CONTROL, 0, at=starts[0][14] + 4)
+
+    # Stopped, still counting: a short bin on lane 3
+    ends = [starts[lane][-1] + len(frame[lane][-1]) for lane in range(LANES)]
+    after = max(ends)
+    skew = [ends[lane] - after for lane in range(LANES)]
+    frame = case.quiet(100)
+    frame[3][30] = frame[3][30][:-2]
+    scatter(case, frame, range(66, 82), 4)
+    track(frame, 70, 10, case.rng)
+    starts = case.lay(after, frame, skew)
+    case.wait_idle(starts[0][60])
+
+    # Restart from a mid-bin write
+    case.write(CONTROL, 1, at=starts[0][63] + 4)
+    case.write(CONTROL, 0, at=starts[0][85] + 4)
+
+    # Lanes skewed by 0, 2, 4 and 6 cycles, run rising between their bin starts
+    ends = [starts[lane][-1] + len(frame[lane][-1]) for lane in range(LANES)]
+    after = max(ends)
+    frame = case.quiet(75)
+    scatter(case, frame, range(52, 66), 4)
+    track(frame, 56, 16, case.rng)
+    skew = [2 * lane for lane in range(LANES)]
+    starts = case.lay(after, frame, skew)
+    case.wait_idle(starts[0][45])
+    case.write(CONTROL, 1, at=starts[0][48] + 1)
+    case.write(CONTROL, 0, at=starts[0][69] + 8)
+    case.wait_idle(starts[0][71] + 3000)
+    case.read_counters()
+    case.end()
+    case.build()
+    return case
+
+
+def mbist():
+    case = Case("mbist", seed=23)
+    pads = case.pads
+    values = random_map(case.rng, 300, 300, 300)
+    nodes = needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 20))
+    case.write(RADIAL, SHARED_ROWS)
+    case.load_map(values, nodes)
+
+    # BIST start during traffic is ignored
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    frame = case.quiet(16)
+    scatter(case, frame, range(2, 13), 4)
+    track(frame, 6, 14, case.rng)
+    starts = case.lay(traffic, frame)
+    case.mbist_start(4, at=starts[0][7] + 3)
+    case.read(STATUS, mask=0x1C, value=0)
+    case.write(CONTROL, 0, at=starts[0][13] + 4)
+    case.wait_idle(starts[0][14] + 3000)
+
+    # BIST from idle, with CONTROL and the map closed meanwhile
+    case.mbist_start(4)
+    case.read(STATUS, mask=0x1C, value=0x4)
+    case.write(CONTROL, 1, response=SLVERR)
+    case.read(MAP_BASE, response=SLVERR, value=0)
+    case.wait_mbist(case.clock + SLOW.bist_cycles)
+    case.read(STATUS, mask=0x1F, value=0xB)
+    case.read(CONTROL, value=0)
+
+    # Reload and run from a cleared front end
+    case.load_map(values, nodes)
+    case.read(MAP_BASE + 8 * min(nodes), value=map_words(values[min(nodes)])[0])
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(16)
+    scatter(case, frame, range(2, 13), 4)
+    track(frame, 6, 14, case.rng)
+    starts = case.lay(resume, frame)
+    case.write(CONTROL, 0, at=starts[0][14] + 4)
+    case.wait_idle(starts[0][15] + 3000)
+    case.read_counters()
+    case.read(STATUS, mask=0x1F, value=0xB)
+    case.end()
+    case.build()
+    return case
+
+
+def shapes():
+    case = Case("shapes", seed=29)
+    pads = case.pads
+    rng = case.rng
+    values = random_map(rng, 300, 300, 300)
+
+    # Map edges: pad saturation at both ends, row saturation on lanes 0 and 3,
+    # rows 6 and 7 far apart so that a wrong row shows.
+    for number in range(2048):
+        row, pad = number >> 8, number >> 4 & 15
+        row_shift, pad_shift, time_shift = values[number]
+        if pad <= 1:
+            pad_shift = -3000
+        if pad >= 13:
+            pad_shift = 20000
+        if row == 0:
+            row_shift = -1500
+        if row == 7:
+            row_shift, time_shift = 1500, 4000
+        if row == 6:
+            row_shift, time_shift = -900, -4000
+        values[number] = (row_shift, pad_shift, time_shift)
+    case.write(THRESHOLD_01, 20 | 100 << 16)
+    nodes = needed_nodes(RESET_RADIAL_WORD, range(LANES), (0, pads - 1), (0, 20))
+    nodes |= needed_nodes(0xFFDF4B00, range(LANES), (0, pads - 1), (0, 20))
+    case.load_map(values, nodes)
+
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    frame = case.quiet(20)
+    full = 1023
+
+    # Plateaus: L on lane 0, V on lane 1, flat block on lane 3
+    for time_bin, pad in ((3, 3), (4, 1), (4, 2)):
+        frame[0][time_bin][pad] = full
+    for time_bin, pad in ((3, 5), (3, 7), (4, 6)):
+        frame[1][time_bin][pad] = full
+    for time_bin in (3, 4, 5):
+        for pad in (10, 11, 12):
+            frame[3][time_bin][pad] = full
+
+    # Inclined and anti-inclined saturated tracks on lane 2 and lane 0
+    for step in range(5):
+        frame[2][3 + step][8 + step] = full
+        frame[0][7 + step][20 - step] = full
+
+    # Largest charge a maximum can have: earlier neighbours one below full scale
+    place(frame, 1, 11, 22, blob(full, full - 1, full, full - 1, full,
+                                 (full - 1, full - 1, full, full)))
+
+    # Threshold edge on lane 1 (threshold 100) and the edge pads everywhere
+    frame[1][8][14] = 100
+    frame[1][8][18] = 101
+    for lane in range(LANES):
+        place(frame, lane, 10, 0, blob(700, 0, 200, 100, 50))
+        place(frame, lane, 10, pads - 1, blob(700, 200, 0, 50, 100))
+        place(frame, lane, 1, 0, blob(600, 0, 100, 0, 300))
+
+    # A burst where lane 3 drains its last windows alone
+    for lane in range(LANES):
+        for pad in range(1, pads if lane == 3 else 14, 2):
+            frame[lane][14][pad] = rng.randint(300, 1023)
+    starts = case.lay(traffic, frame)
+    case.write(CONTROL, 0, at=starts[0][17] + 4)
+    case.wait_idle(starts[0][18] + 3000)
+
+    # Second run: radial past 7.0 clamps, lane 2 between rows 6 and 7
+    case.write(RADIAL, 0xFFDF4B00)
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(8)
+    for lane in range(LANES):
+        place(frame, lane, 2, 6, random_blob(rng, 300, 900))
+        place(frame, lane, 4, 21, random_blob(rng, 300, 900))
+    starts = case.lay(resume, frame)
+    case.write(CONTROL, 0, at=starts[0][6] + 4)
+    case.wait_idle(starts[0][7] + 3000)
+    case.read_counters()
+    case.end()
+    case.build()
+    return case
+
+
+def tracklets():
+    case = Case("tracklets", seed=31)
+    rng = case.rng
+    radial = 0x20202020
+    pad_window, time_window, span = 20, 40, 2
+
+    # Drift displacement falls by 600/256 bin per pad node, so corrected times
+    # leave arrival order within a row.
+    values = []
+    for number in range(2048):
+        pad, drift = number >> 4 & 15, number & 15
+        values.append((rng.randint(-200, 200), rng.randint(-24, 24),
+                       1200 - 600 * (pad - 2) + 16 * drift))
+    case.write(RADIAL, radial)
+    case.write(LINK, link_word(pad_window, time_window, span))
+    case.load_map(values, needed_nodes(radial, range(LANES), (5, 7), (0, 600), late=True))
+    preview = DistortionMap(lambda number: values[number])
+
+    # Frame bin f is run bin f - 1.
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    bins = 545
+    frame = case.quiet(bins)
+
+    def entry(lane, frame_bin, pad, shape):
+        run_bin = frame_bin - 1
+        taps = tuple(value for row in shape for value in row)
+        point = centroid(Window(lane, taps, pad, run_bin & 0xFFFF, run_bin >= 512, 0, run_bin))
+        coordinates = map_coordinates(point, radial >> (8 * lane) & 0xFF)
+        shift, _ = displacement(preview, coordinates)
+        _, buffer_pad, buffer_time = correct(point, coordinates, shift)
+        return buffer_pad, buffer_time
+
+    def find(lane, previous, pad_target, time_target, frame_bins):
+        """A cluster whose buffer entry lies at the given distances from previous."""
+        for _ in range(50000):
+            frame_bin = rng.choice(frame_bins)
+            pad = rng.randint(5, 7)
+            centre = rng.randint(300, 900)
+            shape = blob(centre, *(rng.randint(0, centre - 1) for _ in range(4)))
+            buffer_pad, buffer_time = entry(lane, frame_bin, pad, shape)
+            pad_gap = buffer_pad - previous[0]
+            time_gap = to_signed(buffer_time - previous[1], 14)
+            if pad_target(pad_gap) and time_target(time_gap):
+                place(frame, lane, frame_bin, pad, shape)
+                return frame_bin, (buffer_pad, buffer_time)
+        raise ModelError(f"tracklets: no cluster of lane {lane} meets the window target "
+                         f"near frame bin {frame_bins[0]}")
+
+    pad_inside = lambda gap: abs(gap) <= pad_window - 4
+    time_inside = lambda gap: abs(gap) <= time_window - 4
+    nearby = lambda offset: range(offset - span, offset + span + 1)
+    edges = [
+        (lambda gap: gap == pad_window, time_inside, nearby(0), True),
+        (lambda gap: gap == -pad_window, time_inside, nearby(0), True),
+        (lambda gap: gap == pad_window + 1, time_inside, nearby(0), False),
+        (pad_inside, lambda gap: gap == time_window, nearby(0), True),
+        (pad_inside, lambda gap: gap == -time_window, nearby(0), True),
+        (pad_inside, lambda gap: gap == -time_window - 1, nearby(0), False),
+        (pad_inside, time_inside, [span], True),
+        (pad_inside, time_inside, [-span], True),
+        (pad_inside, time_inside, [span + 1], False),
+        (pad_inside, time_inside, [-span - 1], False),
+    ]
+
+    # Window and span edges between rows 0 and 1, one track every 20 bins
+    frame_bin = 6
+    expected = []
+    for pad_target, time_target, offsets, linked in edges:
+        seed_shape = blob(700, 60, 60, 60, 60)
+        place(frame, 0, frame_bin, 6, seed_shape)
+        seed = entry(0, frame_bin, 6, seed_shape)
+        row_bin, previous = find(1, seed, pad_target, time_target,
+                                 [frame_bin + offset for offset in offsets])
+        for lane in (2, 3):
+            _, previous = find(lane, previous, pad_inside, time_inside, [row_bin])
+        expected.append(linked)
+        frame_bin += 20
+
+    # Plain tracks through bin 256, the last drift node and bin 512
+    for frame_bin in range(frame_bin, 535, 13):
+        pad = rng.randint(5, 7)
+        for lane in range(LANES):
+            place(frame, lane, frame_bin, pad, random_blob(rng, 300, 900))
+    for lane, frame_bin in enumerate((255, 256, 257, 257)):
+        place(frame, lane, frame_bin, 6, blob(800, 50, 50))
+
+    starts = case.lay(traffic, frame)
+    case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
+    case.wait_idle(starts[0][bins - 2] + 3000)
+    case.read_counters()
+    case.read(TIME_BIN, mask=0xFFFF, value=bins - 3)
+    case.end()
+    result = case.build()
+
+    # The edge tracks must link exactly as planned.
+    run = result.runs[0]
+    words, _ = search_tracklets(run.rows, run.rows[0], run.link)
+    found = [word is not None for word in words[:len(edges)]]
+    if found != expected:
+        raise ModelError(f"tracklets: edge tracks link as {found}, planned {expected}")
+    return case
+
+
+TESTS = {
+    "peak": lambda: peak(28),
+    "peak_p20": lambda: peak(20),
+    "random": random_traffic,
+    "map": map_access,
+    "core_reset": core_reset,
+    "axi_reset": axi_reset,
+    "stop": stop,
+    "restart": restart,
+    "mbist": mbist,
+    "shapes": shapes,
+    "tracklets": tracklets,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("tests", nargs="*", default=list(TESTS))
+    parser.add_argument("--output", type=Path, default=CASES)
+    arguments = parser.parse_args()
+    for name in arguments.tests:
+        try:
+            case = TESTS[name]()
+        except ModelError as error:
+            sys.exit(f"error: {error}")
+        case.write_files(arguments.output)
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()

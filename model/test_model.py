@@ -1,0 +1,168 @@
+"""Hand-worked checks of the reference model."""
+
+import unittest
+
+from tcf_model import (ARMED, CONTROL, LINK, MAP_BASE, OKAY, SLVERR, Lane,
+                       Model, Window, centroid, correct, corner_nodes, displacement,
+                       is_local_maximum, lerp, map_coordinates, node_number, DistortionMap)
+
+
+def linear_map(number):
+    row, pad, drift = number >> 8, number >> 4 & 15, number & 15
+    return (row * 64, pad * 32, drift * 256)
+
+
+def feed(lane, bins, threshold=20):
+    """Push whole bins through a lane; return the windows found."""
+    windows = []
+    cycle = 0
+    for samples in bins:
+        for pad, sample in enumerate(samples):
+            window = lane.take(sample, pad == 0, threshold, cycle)
+            if window is not None:
+                windows.append(window)
+            cycle += 1
+    return windows
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_lerp_floors(self):
+        self.assertEqual(lerp(100, 200, 8), 125)
+        self.assertEqual(lerp(-100, 50, 31), 45)
+        self.assertEqual(lerp(50, -100, 1), 45)
+        self.assertEqual(lerp(0, -1, 16), -1)
+        self.assertEqual(lerp(-32768, 32767, 31), 30719)
+
+    def test_centroid_by_hand(self):
+        # Q = 280, pad moment 80 - 40 = 40, time moment 60 - 40 = 20
+        taps = (10, 20, 10, 30, 100, 50, 0, 40, 20)
+        point = centroid(Window(1, taps, 5, 7, False, 0, 7))
+        self.assertEqual(point.charge, 280)
+        self.assertEqual(point.pad_pos, 5 * 256 + 36)
+        self.assertEqual(point.time_pos, 7 * 256 + 18)
+
+        # Negative moments round toward zero: 150 * 256 / 250 = 153.6
+        taps = (50, 0, 0, 50, 100, 0, 50, 0, 0)
+        point = centroid(Window(0, taps, 4, 0, False, 0, 0))
+        self.assertEqual(point.pad_pos, 4 * 256 - 153)
+
+    def test_correction_by_hand(self):
+        taps = (10, 20, 10, 30, 100, 50, 0, 40, 20)
+        point = centroid(Window(1, taps, 5, 7, False, 0, 7))
+        coordinates = map_coordinates(point, 0x4B)
+
+        # u = 1316 >> 4 = 82 (node 2, 18/32); v = 7 (node 0, 7/32); row 75 (node 2, 11/32)
+        self.assertEqual((coordinates.row, coordinates.pad, coordinates.drift), (75, 82, 7))
+        shift, _ = displacement(DistortionMap(linear_map), coordinates)
+
+        # Dt = 256 * 7 / 32 = 56, Dp = 64 + 32 * 18 / 32 = 82, Dr = 128 + 64 * 11 / 32 = 150
+        self.assertEqual(shift, (150, 82, 56))
+        word, pad, time = correct(point, coordinates, shift)
+        self.assertEqual(word >> 38 & 0xFF, 75 + (150 >> 3))
+        self.assertEqual(word >> 24 & 0x3FFF, 1316 + 82)
+        self.assertEqual(word & 0xFFFFFF, 1810 + 56)
+        self.assertEqual(word >> 46 & 0x3FFF, 280)
+        self.assertEqual(word >> 60 & 3, 1)
+        self.assertEqual(word >> 63, 0)
+        self.assertEqual((pad, time), (1398 >> 4, 1866 >> 4))
+
+    def test_saturation(self):
+        point = centroid(Window(3, (0, 0, 0, 0, 900, 0, 0, 0, 0), 0, 0, False, 0, 0))
+        coordinates = map_coordinates(point, 0xE0)
+        word, _, _ = correct(point, coordinates, (800, -300, -10))
+        self.assertEqual(word >> 63, 1)
+        self.assertEqual(word >> 38 & 0xFF, 255)
+        self.assertEqual(word >> 24 & 0x3FFF, 0)
+        self.assertEqual(word & 0xFFFFFF, (1 << 24) - 10)
+
+
+class LastNode(unittest.TestCase):
+
+    def test_upper_corners_wrap_with_zero_weight(self):
+        # Radial above 7.0 clamps to 224, drift past bin 480 clamps to the last node.
+        point = centroid(Window(3, (0, 0, 0, 0, 500, 0, 0, 0, 0), 2, 490, False, 0, 490))
+        coordinates = map_coordinates(point, 0xFF)
+        self.assertEqual((coordinates.row, coordinates.pad, coordinates.drift), (224, 32, 480))
+        nodes = corner_nodes(coordinates)
+        self.assertIn(node_number(7, 1, 15), nodes)
+        self.assertIn(node_number(0, 2, 0), nodes)
+
+        values = DistortionMap(lambda number: (number, -number, 3 * number))
+        shift, _ = displacement(values, coordinates)
+        last = node_number(7, 1, 15)
+        self.assertEqual(shift, (last, -last, 3 * last))
+
+    def test_late_flag_holds_the_last_drift_node(self):
+        point = centroid(Window(0, (0, 0, 0, 0, 500, 0, 0, 0, 0), 3, 2, True, 0, 514))
+        self.assertEqual(map_coordinates(point, 0).drift, 480)
+
+
+class TieRule(unittest.TestCase):
+
+    def test_adjacent_equal_samples(self):
+        # Equal earlier neighbour blocks the centre, an equal later one does not.
+        plateau = [0, 0, 0, 0, 1023, 1023, 0, 0, 0]
+        self.assertTrue(is_local_maximum(plateau, 20))
+        plateau = [0, 0, 0, 1023, 1023, 0, 0, 0, 0]
+        self.assertFalse(is_local_maximum(plateau, 20))
+        self.assertFalse(is_local_maximum([0, 0, 0, 0, 20, 0, 0, 0, 0], 20))
+        self.assertTrue(is_local_maximum([0, 0, 0, 0, 21, 0, 0, 0, 0], 20))
+
+    def run_plateau(self, cells, pads=20, bins=6):
+        lane = Lane(0, pads)
+        lane.state = ARMED
+        frame = [[0] * pads for _ in range(bins)]
+        for time_bin, pad in cells:
+            frame[time_bin][pad] = 1023
+        return sorted((window.bin, window.pad) for window in feed(lane, frame))
+
+    def test_l_plateau_gives_two_clusters(self):
+        self.assertEqual(self.run_plateau([(1, 3), (2, 1), (2, 2)]), [(1, 3), (2, 1)])
+
+    def test_v_plateau_gives_two_clusters(self):
+        self.assertEqual(self.run_plateau([(1, 5), (1, 7), (2, 6)]), [(1, 5), (1, 7)])
+
+    def test_flat_block_gives_one_cluster(self):
+        block = [(t, p) for t in (1, 2, 3) for p in (4, 5, 6)]
+        self.assertEqual(self.run_plateau(block), [(1, 4)])
+
+    def test_edge_pads_have_no_outer_neighbours(self):
+        self.assertEqual(self.run_plateau([(1, 0), (1, 19)]), [(1, 0), (1, 19)])
+
+
+class BinChecks(unittest.TestCase):
+
+    def test_short_and_long_bins(self):
+        lane = Lane(2, 20)
+        lane.state = ARMED
+        bins = [[5] * 20, [5] * 19, [5] * 21, [5] * 20]
+        feed(lane, bins)
+        self.assertEqual(lane.bin_errors, 2)
+        self.assertEqual(lane.bin_count, 3)
+
+
+class Registers(unittest.TestCase):
+
+    def test_map_pairing(self):
+        model = Model(28)
+        low, high = MAP_BASE + 8 * 5, MAP_BASE + 8 * 5 + 4
+        self.assertEqual(model.access(True, high, 7, 0xF, 0), (SLVERR, 0))
+        self.assertEqual(model.access(True, low, 0x00020001, 0xF, 0), (OKAY, 0))
+        self.assertEqual(model.access(True, MAP_BASE + 8 * 6 + 4, 7, 0xF, 0), (SLVERR, 0))
+        self.assertEqual(model.access(True, high, 0xFFFF, 0x7, 0), (SLVERR, 0))
+        self.assertEqual(model.access(True, high, 0xFFFF, 0xF, 0), (OKAY, 0))
+        self.assertEqual(model.map.nodes[5], (1, 2, -1))
+        self.assertEqual(model.access(False, high, 0, 0xF, 0), (OKAY, 0xFFFF))
+
+    def test_strobes_and_map_window_while_running(self):
+        model = Model(28)
+        model.access(True, LINK, 0xFFFFFFFF, 0x4, 0)
+        self.assertEqual(model.access(False, LINK, 0, 0xF, 0), (OKAY, 0x001F2020))
+        model.access(True, CONTROL, 1, 0xF, 0)
+        self.assertEqual(model.access(False, MAP_BASE, 0, 0xF, 0), (SLVERR, 0))
+        self.assertEqual(model.access(False, 0x0048, 0, 0xF, 0), (SLVERR, 0))
+
+
+if __name__ == "__main__":
+    unittest.main()
