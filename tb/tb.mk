@@ -1,0 +1,47 @@
+# Testbench builds and runs in the simulator, from the project root
+
+TB_BUILD := build/tb
+TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets
+
+PDK_ROOT ?= /opt/pdk
+TB_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+TB_SRAM_MODELS := $(TB_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+                  $(TB_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(TB_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                  $(TB_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+TB_RTL := rtl/tcf_pkg.sv $(filter-out rtl/tcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TB_SOURCES := $(TB_RTL) tb/cells/sg13g2_slgcp_1.v tb/tcf_tb.sv
+TB_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+            +define+FUNCTIONAL --top-module tcf_tb -j 0
+
+# Prints one verdict line per run and fails if any run fails
+define tb_run
+	@failed=0; \
+	for test in $(2); do \
+	  $(1)/Vtcf_tb +test=$$test > $(1)/$$test.log 2>&1; \
+	  verdict=$$(grep -h "^BENCH " $(1)/$$test.log | tail -n 1); \
+	  echo "$$test: $${verdict:-no verdict, see $(1)/$$test.log}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done; \
+	exit $$failed
+endef
+
+$(TB_BUILD)/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
+	@mkdir -p $(TB_BUILD)
+	verilator $(TB_FLAGS) --Mdir $(TB_BUILD) $(TB_SRAM_MODELS) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
+	  || (tail -n 20 $(TB_BUILD)/build.log; exit 1)
+
+$(TB_BUILD)/p20/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
+	@mkdir -p $(TB_BUILD)/p20
+	verilator $(TB_FLAGS) +define+TB_PADS_PER_LANE=20 --Mdir $(TB_BUILD)/p20 $(TB_SRAM_MODELS) $(TB_SOURCES) \
+	  > $(TB_BUILD)/p20/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/p20/build.log; exit 1)
+
+sim: $(TB_BUILD)/Vtcf_tb
+	$(call tb_run,$(TB_BUILD),$(TB_TESTS))
+
+# The P = 20 peak run, in a build of its own
+sim-p20: $(TB_BUILD)/p20/Vtcf_tb
+	$(call tb_run,$(TB_BUILD)/p20,peak_p20)
+
+.PHONY: sim sim-p20
