@@ -1,0 +1,126 @@
+# Power grid: TopMetal2 along the length, fed only at the short ends
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage scan
+
+# Supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_height [expr {double([[$block getCoreArea] dy]) / $dbu}]
+
+# Core grid
+# Three VDD and three VSS straps on TopMetal2 share the core height evenly.
+# TopMetal1 runs over the whole height, so that it also crosses the point
+# buffer row, above which no row or strap would hold it.
+set tm2_pitch [expr {$core_height / 3.0}]
+set tm2_spacing [expr {$tm2_pitch / 2.0 - $tm2_strap_width}]
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
+    -spacing [expr {$tm1_strap_pitch / 2.0 - $tm1_strap_width}] -offset [expr {$tm1_strap_pitch / 4.0}] \
+    -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_pitch \
+    -spacing $tm2_spacing -offset [expr {$tm2_spacing / 2.0}] -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# The SRAMs stay cut off until the second pass, so this pass does not warn.
+suppress_message PSM 9098
+suppress_message PDN 259
+pdngen
+unsuppress_message PSM 9098
+unsuppress_message PDN 259
+
+# SRAM grids
+# Metal5 straps within each macro cross its Metal4 supply pins and meet the
+# TopMetal1 straps above. They are added in a second pass onto the finished
+# core grid, because a macro grid that reaches TopMetal1 would cut the core's
+# straps at the macro.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name core -existing
+foreach master [list $bank_master $buffer_master] {
+    set height [expr {double([[[ord::get_db] findMaster $master] getHeight]) / $dbu}]
+    set m5_sets [expr {int(floor(($height - $m5_strap_pitch) / $m5_strap_pitch)) + 1}]
+    define_pdn_grid -macro -name $master -cells [list $master] -grid_over_boundary -halo 0
+    add_pdn_stripe -grid $master -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch \
+        -spacing [expr {$m5_strap_pitch / 2.0 - $m5_strap_width}] -offset [expr {$m5_strap_pitch / 4.0}] \
+        -number_of_straps $m5_sets
+    add_pdn_connect -grid $master -layers {Metal4 Metal5}
+    add_pdn_connect -grid $master -layers {Metal5 TopMetal1}
+}
+pdngen
+
+# Taps
+# Each TopMetal2 strap gets a pin at the west and at the east die edge only,
+# so the grid is fed from the short ends as the chip's ring feeds it.
+set die [$block getDieArea]
+set depth [expr {int(round($pad_pin_depth * $dbu))}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set bterm [$block findBTerm $net_name]
+    if {$bterm eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $net_name]
+    }
+    foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+    set taps 0
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} {
+                continue
+            }
+            foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $depth}] [expr {[$die xMax] - $depth}] [$die xMax]] {
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin [$wire getTechLayer] $x0 [$wire yMin] $x1 [$wire yMax]
+                $pin setPlacementStatus FIRM
+                incr taps
+            }
+        }
+    }
+    if {$taps != 6} {
+        error "$net_name has $taps TopMetal2 taps, expected 6"
+    }
+}
+
+# Via stacks
+# Every level of every supply via needs two cuts at least.
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia]} {
+                continue
+            }
+            set via [$wire getTechVia]
+            if {$via eq "NULL"} {
+                set via [$wire getBlockVia]
+            }
+            set cuts 0
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getType] eq "CUT"} {
+                    incr cuts
+                }
+            }
+            if {$cuts < 2} {
+                error "$net_name via [$via getName] at ([$wire xMin], [$wire yMin]) has $cuts cut"
+            }
+        }
+    }
+}
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_stage pdn

@@ -1,0 +1,69 @@
+# Libraries, corners and parasitics common to every stage
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build $::env(BUILD_DIR)
+set top tcf_top
+
+# Cells as sign-off takes them, from the platform. The SRAM views come from
+# the kit, because the platform's copy of the 1P Liberty gives its outputs a
+# limit of 6.4e-14 pF where the kit has 0.064 pF.
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set_thread_count $threads
+
+# Corners
+define_corners {*}$corners
+foreach corner $corners {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$liberty_corner($corner).lib
+    foreach macro [list $bank_master $buffer_master] {
+        read_liberty -corner $corner $sram_views/lib/${macro}_$sram_corner($corner).lib
+    }
+}
+
+# Physical views
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro [list $bank_master $buffer_master] {
+    read_lef $sram_views/lef/$macro.lef
+}
+
+proc load_stage {stage} {
+    read_db $::build/$stage/$::top.odb
+}
+
+# Constraints
+# Every query of the SDC must match, and the read is echoed into the log.
+proc read_constraints {mode} {
+    utl::teeStringBegin
+    read_sdc constraints/tcf_$mode.sdc
+    set messages [utl::teeStringEnd]
+    if {[regexp -line {^.*not found.*$} $messages unmatched]} {
+        error "constraints/tcf_$mode.sdc names something the design lacks: $unmatched"
+    }
+}
+
+# Parasitics
+proc set_parasitics {} {
+    source $::platform/setRC.tcl
+}
+
+proc write_stage {stage} {
+    file mkdir $::build/$stage
+    write_db $::build/$stage/$::top.odb
+    write_def $::build/$stage/$::top.def
+}
+
+# Scan twin of a flop master, such as sg13g2_sdfrbpq_1 for sg13g2_dfrbpq_1
+proc scan_twin {master} {
+    set name [$master getName]
+    if {![regsub {^sg13g2_df} $name sg13g2_sdf twin_name]} {
+        return ""
+    }
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
