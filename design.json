@@ -4,6 +4,7 @@
     "rtl/tcf_pkg.sv",
     "rtl/tcf_clock_gate.sv",
     "rtl/tcf_reset_sync.sv",
+    "rtl/tcf_reset_copy.sv",
     "rtl/tcf_core_reset.sv",
     "rtl/tcf_lane.sv",
     "rtl/tcf_run_control.sv",
@@ -39,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=peak"]
+    "plusargs": ["+test=peak", "+test=random", "+test=map", "+test=core_reset", "+test=axi_reset", "+test=stop", "+test=restart", "+test=mbist", "+test=shapes", "+test=tracklets", "+test=backlog"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tcf_model.py",

@@ -2,7 +2,7 @@
 //
 // The first stage adds the nine samples to the charge and forms the magnitude and sign of the
 // pad and time moments. Two dividers turn each moment into an offset of eight fraction bits over
-// four stages, and the last stage adds the signed offsets to the centre pad and time bin.
+// eight stages, and the last stage adds the signed offsets to the centre pad and time bin.
 module tcf_centroid
   import tcf_pkg::*;
 (
@@ -16,7 +16,7 @@ module tcf_centroid
   output logic       busy
 );
 
-  localparam int DIVIDE_STAGES = 4;
+  localparam int DIVIDE_STAGES = 8;
 
   // Window sums
   logic [8:0][9:0] sample;

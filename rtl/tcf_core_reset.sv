@@ -28,7 +28,15 @@ module tcf_core_reset (
     end
   end
 
-  assign core_reset_active = pending | stretch[3];
+  // Every region takes the reset through a copy register, so the reset counts
+  // as active until the copies have released as well.
+  logic copies_held;
+
+  always_ff @(posedge clk) begin
+    copies_held <= stretch[3];
+  end
+
+  assign core_reset_active = pending | stretch[3] | copies_held;
   assign core_rst_n = test_mode ? rst_pin_n : ~stretch[3];
 
 endmodule

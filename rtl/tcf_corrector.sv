@@ -20,8 +20,8 @@ module tcf_corrector
   output logic [7:0]    out_bin
 );
 
-  // Point delay, cycles 2 to 8
-  localparam int DELAY = 7;
+  // Point delay, cycles 2 to 10
+  localparam int DELAY = CORRECTION_LATENCY - 2;
 
   map_point_t point [DELAY];
 
@@ -67,6 +67,35 @@ module tcf_corrector
     end
   end
 
+  // Time modulo 2^24
+  // The upper byte moves by the carry of the low half minus the sign of Dt, so its three
+  // outcomes are formed beside the 16-bit add and picked by the carry, which keeps the
+  // 24-bit ripple out of the cycle.
+  logic [16:0] time_low;
+  logic [7:0]  time_high;
+  logic [7:0]  time_high_up;
+  logic [7:0]  time_high_down;
+  logic [7:0]  time_high_corrected;
+  logic        time_carry;
+  logic        time_sign;
+
+  assign time_low = {1'b0, delayed.time_pos[15:0]} + {1'b0, in_displacement.dt};
+  assign time_high = delayed.time_pos[23:16];
+  assign time_high_up = time_high + 8'd1;
+  assign time_high_down = time_high - 8'd1;
+  assign time_carry = time_low[16];
+  assign time_sign = in_displacement.dt[15];
+
+  always_comb begin
+    if (time_carry == time_sign) begin
+      time_high_corrected = time_high;
+    end else if (time_carry) begin
+      time_high_corrected = time_high_up;
+    end else begin
+      time_high_corrected = time_high_down;
+    end
+  end
+
   // Output register
   logic        saturated;
   logic [13:0] charge;
@@ -86,20 +115,22 @@ module tcf_corrector
     charge <= delayed.charge;
     row <= row_corrected;
     out_pad <= pad_corrected;
-    out_time <= delayed.time_pos + 24'(in_displacement.dt);
+    out_time <= {time_high_corrected, time_low[15:0]};
     out_bin <= delayed.bin_low;
   end
 
   assign out_cluster = {saturated, 1'b0, out_lane, charge, row, out_pad, out_time};
 
-  // Corrected point exactly nine cycles after the centroid output register
+  // Corrected point exactly CORRECTION_LATENCY cycles after the centroid output register
   // A core reset in between flushes the point, so the forward check asks for the reset to have
-  // stayed released over the eight cycles between.
+  // stayed released over the ten cycles between. Verilator takes no sequence after an
+  // implication, so those cycles are listed one by one and must follow the latency.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       latency_from_centroid: assert (out_valid | !$past(centroid_valid, CORRECTION_LATENCY)
         | !$past(rst_n, 1) | !$past(rst_n, 2) | !$past(rst_n, 3) | !$past(rst_n, 4)
-        | !$past(rst_n, 5) | !$past(rst_n, 6) | !$past(rst_n, 7) | !$past(rst_n, 8));
+        | !$past(rst_n, 5) | !$past(rst_n, 6) | !$past(rst_n, 7) | !$past(rst_n, 8)
+        | !$past(rst_n, 9) | !$past(rst_n, 10));
       no_point_without_centroid: assert (!out_valid | $past(centroid_valid, CORRECTION_LATENCY));
     end
   end

@@ -37,18 +37,19 @@ module tcf_mbist
 
   // Start pin
   // The edge detector resets high so that a pin held high through reset
-  // does not start a test.
+  // does not start a test. The rise is decoded a cycle early to keep the
+  // path from the allowed input to the state registers short.
   logic start_seen;
-  logic start_before;
+  logic start_rise;
   logic launch;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= 1'b1;
-      start_before <= 1'b1;
+      start_rise <= 1'b0;
     end else begin
       start_seen <= start;
-      start_before <= start_seen;
+      start_rise <= start & !start_seen;
     end
   end
 
@@ -64,7 +65,7 @@ module tcf_mbist
   logic       op_read;
   logic       op_data;
 
-  assign launch = state == IDLE & start_seen & !start_before & allowed;
+  assign launch = state == IDLE & start_rise & allowed;
   assign descending = element == 3'd3 | element == 3'd4;
   assign two_ops = element != 3'd0 & element != 3'd5;
   assign element_end = descending ? address == 8'd0 : address == 8'd255;
@@ -93,7 +94,6 @@ module tcf_mbist
         IDLE: begin
           if (launch) begin
             state <= ENTER;
-            step <= '0;
             busy <= 1'b1;
             done <= 1'b0;
             fail <= 1'b0;
@@ -151,19 +151,23 @@ module tcf_mbist
           end
         end
 
+        // The step count returns to zero here, so IDLE need not load it.
         DRAIN: begin
-          step <= step + 1'b1;
           if (step == 3'(DRAIN_CYCLES - 1)) begin
             state <= IDLE;
+            step <= '0;
             busy <= 1'b0;
             done <= 1'b1;
             fail <= |fail_bits;
             clear <= 1'b1;
+          end else begin
+            step <= step + 1'b1;
           end
         end
 
         default: begin
           state <= IDLE;
+          step <= '0;
         end
       endcase
     end

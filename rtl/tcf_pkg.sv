@@ -37,12 +37,12 @@ package tcf_pkg;
   localparam int CREDIT_RETURN_STAGES = 2;
 
   // Centroid output register to corrected point
-  localparam int CORRECTION_LATENCY = 9;
+  localparam int CORRECTION_LATENCY = 11;
 
   // Centroid and space-charge correction
 
   // Arbiter output register to centroid output register
-  localparam int CENTROID_LATENCY = 6;
+  localparam int CENTROID_LATENCY = 10;
 
   // Map word and interpolated displacement, units 1/256 row node, pad and bin
   typedef struct packed {
@@ -81,7 +81,7 @@ package tcf_pkg;
   // Cluster queue and its credits
 
   // A grant reaches the cluster queue after the arbiter register, the centroid,
-  // the correction and the queue's own write: N = 1 + 6 + 9 + 1 = 17.
+  // the correction and the queue's own write: N = 1 + 10 + 11 + 1 = 23.
   localparam int GRANT_TO_QUEUE = CENTROID_LATENCY + CORRECTION_LATENCY + 2;
   localparam int CLUSTER_QUEUE_DEPTH = GRANT_TO_QUEUE + CREDIT_RETURN_STAGES + 1;
 

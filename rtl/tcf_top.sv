@@ -2,7 +2,7 @@
 module tcf_top
   import tcf_pkg::*;
 #(
-  parameter int PADS_PER_LANE = 28
+  parameter int PADS_PER_LANE = 20
 ) (
   // Front end
   input  logic [9:0]  fe0_sample,
@@ -95,6 +95,55 @@ module tcf_top
     .rst_sync_n (axi_rst_n)
   );
 
+  // Core reset copies
+  // Every region takes the core reset from a copy register of its own, so that
+  // the recovery paths start close to the registers they reach.
+  logic queue_rst_n;
+  logic correction_rst_n;
+  logic map_rst_n;
+  logic tracklet_rst_n;
+  logic control_rst_n;
+
+  tcf_reset_copy u_queue_reset (
+    .clk        (clk_core),
+    .core_rst_n (core_rst_n),
+    .rst_pin_n  (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_copy_n (queue_rst_n)
+  );
+
+  tcf_reset_copy u_correction_reset (
+    .clk        (clk_core),
+    .core_rst_n (core_rst_n),
+    .rst_pin_n  (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_copy_n (correction_rst_n)
+  );
+
+  tcf_reset_copy u_map_reset (
+    .clk        (clk_core),
+    .core_rst_n (core_rst_n),
+    .rst_pin_n  (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_copy_n (map_rst_n)
+  );
+
+  tcf_reset_copy u_tracklet_reset (
+    .clk        (clk_core),
+    .core_rst_n (core_rst_n),
+    .rst_pin_n  (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_copy_n (tracklet_rst_n)
+  );
+
+  tcf_reset_copy u_control_reset (
+    .clk        (clk_core),
+    .core_rst_n (core_rst_n),
+    .rst_pin_n  (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_copy_n (control_rst_n)
+  );
+
   // Scan chains are stitched after placement
   assign scan_out = '0;
 
@@ -137,11 +186,21 @@ module tcf_top
   assign fe_bin_start = {fe3_bin_start, fe2_bin_start, fe1_bin_start, fe0_bin_start};
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic lane_rst_n;
+
+    tcf_reset_copy u_lane_reset (
+      .clk        (clk_core),
+      .core_rst_n (core_rst_n),
+      .rst_pin_n  (rst_core_n),
+      .test_mode  (test_mode),
+      .rst_copy_n (lane_rst_n)
+    );
+
     tcf_lane #(
       .P (PADS_PER_LANE)
     ) u_lane (
       .clk           (clk_core),
-      .rst_n         (core_rst_n),
+      .rst_n         (lane_rst_n),
       .scan_en       (scan_en),
       .sample        (fe_sample[lane]),
       .sample_valid  (fe_valid[lane]),
@@ -166,7 +225,7 @@ module tcf_top
       .STAGES (PUSH_STAGES)
     ) u_push (
       .clk       (clk_core),
-      .rst_n     (core_rst_n),
+      .rst_n     (lane_rst_n),
       .clear     (bist_clear),
       .in_valid  (lane_window_valid[lane]),
       .in_data   (lane_window[lane]),
@@ -179,7 +238,7 @@ module tcf_top
       .DEPTH (LANE_QUEUE_DEPTH)
     ) u_queue (
       .clk           (clk_core),
-      .rst_n         (core_rst_n),
+      .rst_n         (queue_rst_n),
       .scan_en       (scan_en),
       .clear         (bist_clear),
       .counter_clear (counter_clear),
@@ -194,7 +253,7 @@ module tcf_top
 
   tcf_run_control u_run_control (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (control_rst_n),
     .run          (run),
     .drained      (drained),
     .lane_waiting (lane_waiting),
@@ -217,7 +276,7 @@ module tcf_top
     .CREDITS (CLUSTER_QUEUE_DEPTH)
   ) u_arbiter (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (correction_rst_n),
     .head_valid    (head_valid),
     .head_window   (head_window),
     .credit_return (credit_return),
@@ -230,7 +289,7 @@ module tcf_top
 
   tcf_centroid u_centroid (
     .clk       (clk_core),
-    .rst_n     (core_rst_n),
+    .rst_n     (correction_rst_n),
     .in_valid  (grant_valid),
     .in_lane   (grant_lane),
     .in_window (grant_window),
@@ -266,7 +325,7 @@ module tcf_top
 
   tcf_map_address u_map_address (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (correction_rst_n),
     .in_valid   (centroid_valid),
     .in         (centroid),
     .radial     (radial),
@@ -278,7 +337,7 @@ module tcf_top
 
   tcf_map_memory u_map (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (map_rst_n),
     .scan_en     (scan_en),
     .read_valid  (address_valid),
     .bank_addr   (bank_addr),
@@ -296,7 +355,7 @@ module tcf_top
 
   tcf_interpolator u_interpolator (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (correction_rst_n),
     .in_valid         (address_valid),
     .in_weight        (weight),
     .corner           (corner),
@@ -307,7 +366,7 @@ module tcf_top
 
   tcf_corrector u_corrector (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (correction_rst_n),
     .centroid_valid  (centroid_valid),
     .in_point        (point),
     .in_valid        (displacement_valid),
@@ -328,7 +387,7 @@ module tcf_top
     .DEPTH (CLUSTER_QUEUE_DEPTH)
   ) u_cluster_queue (
     .clk       (clk_core),
-    .rst_n     (core_rst_n),
+    .rst_n     (correction_rst_n),
     .scan_en   (scan_en),
     .clear     (1'b0),
     .push      (corrected_valid),
@@ -348,7 +407,7 @@ module tcf_top
 
   tcf_tracklet_builder u_tracklet (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (tracklet_rst_n),
     .scan_en            (scan_en),
     .clear              (bist_clear),
     .flush              (flush),
@@ -429,7 +488,7 @@ module tcf_top
 
   tcf_config u_config (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (control_rst_n),
     .axi_phase          (axi_phase),
     .req_valid          (req_valid),
     .req_tag            (req_tag),
@@ -474,7 +533,7 @@ module tcf_top
   // Memory BIST
   tcf_mbist u_mbist (
     .clk       (clk_core),
-    .rst_n     (core_rst_n),
+    .rst_n     (control_rst_n),
     .start     (mbist_start),
     .allowed   (idle),
     .fail_bits ({buffer_bist_fail, map_bist_fail}),
