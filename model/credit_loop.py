@@ -7,6 +7,7 @@ from collections import deque
 from pathlib import Path
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "tcf_pkg.sv"
+TOP = PACKAGE.with_name("tcf_top.sv")
 LANES = 4
 
 
@@ -24,6 +25,15 @@ def package_figures(path=PACKAGE):
         except (NameError, SyntaxError):
             continue
     return figures
+
+
+def default_pads(path=TOP):
+    """PADS_PER_LANE as the top level sets it, else the planned 28."""
+    if path.exists():
+        found = re.search(r"parameter\s+int\s+PADS_PER_LANE\s*=\s*(\d+)", path.read_text())
+        if found:
+            return int(found.group(1))
+    return 28
 
 
 def lane_queue_depth(pads):
@@ -93,7 +103,7 @@ def simulate(pushes, pads, stages, returns, depth, ready=lambda cycle: True):
 def main():
     figures = package_figures()
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--pads", type=int, default=28)
+    parser.add_argument("--pads", type=int, default=default_pads())
     parser.add_argument("--stages", type=int, default=figures.get("GRANT_TO_QUEUE", 17),
                         help="N, cycles from a grant to the cluster queue write")
     parser.add_argument("--returns", type=int, default=figures.get("CREDIT_RETURN_STAGES", 2),

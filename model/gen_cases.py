@@ -7,9 +7,10 @@ import sys
 from pathlib import Path
 
 from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, COUNTER_CLEAR,
-                       END, FLAG_CHECK, FLAG_COLLIDE, FLAG_CONCURRENT, FLAG_OVERFLOW_TALLY,
-                       FLAG_SAME_CYCLE, FLAG_SLVERR, LANES, LAST_NODE, LAST_ROW, LINK, MAP_BASE,
-                       MBIST_START, OKAY, OVERFLOW, RADIAL, READ, RESET_RADIAL, SEEDS_DROPPED,
+                       END, FLAG_CHECK, FLAG_COLLIDE, FLAG_CONCURRENT, FLAG_DATA_FIRST,
+                       FLAG_OVERFLOW_TALLY, FLAG_SAME_CYCLE, FLAG_SLVERR, LANES, LAST_NODE,
+                       LAST_ROW, LINK, MAP_BASE, MBIST_START, OKAY, OVERFLOW, RADIAL, READ,
+                       RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
                        SLOW, SLVERR, STATUS, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
                        TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
                        DistortionMap, Model, ModelError, Operation, Stimulus, Window, centroid,
@@ -24,12 +25,22 @@ TRACKLETS_EXACT = 0x02
 CLUSTERS_SUBSEQUENCE = 0x04
 TRACKLETS_CHAINS = 0x08
 THROUGHPUT = 0x10
+TRACKLETS_SUBSEQUENCE = 0x20
 
 RESET_RADIAL_WORD = sum(value << (8 * lane) for lane, value in enumerate(RESET_RADIAL))
 
 # One row region for every lane, so that short cases load few nodes
 SHARED_ROWS = 0x18081000
 QUIET = 19
+
+# The front end sends a bin every 200 ns (5 MS/s), 28 core cycles, whatever P is.
+FRONT_END_BIN = 28
+
+# Tracklets leave the builder at least 12 cycles apart (three rows of four-cycle reads), so
+# tracklet_ready gaps of at most 24 cycles with at least 4 ready cycles between them leave at
+# most three tracklets waiting in the four-entry queue.
+TRACKLET_GAP = 24
+TRACKLET_HIGH = 4
 
 
 def link_word(pad_window, time_window, span):
@@ -66,9 +77,10 @@ def random_map(rng, row_range, pad_range, time_range):
 class Case:
     """Stimulus and operations of one test, checked against every timing set."""
 
-    def __init__(self, name, pads=28, seed=1):
+    def __init__(self, name, pads=20, seed=1, bin_cycles=FRONT_END_BIN):
         self.name = name
         self.pads = pads
+        self.period = max(bin_cycles, pads)
         self.rng = random.Random(seed)
         self.lines = 0
         self.samples = [{} for _ in range(LANES)]
@@ -80,6 +92,7 @@ class Case:
         self.clock = 0
         self.flags = CLUSTERS_EXACT | TRACKLETS_EXACT
         self.allow_overflow = False
+        self.allow_row_drop = False
         self.window = None
 
     # Stimulus
@@ -88,19 +101,30 @@ class Case:
         self.samples[lane][cycle] = (sample, start)
         self.lines = max(self.lines, cycle + 1)
 
-    def lay(self, first_cycle, frame, skew=(0, 0, 0, 0)):
-        """Lay out frame[lane][bin] from first_cycle and return each lane's bin start cycles."""
+    def lay(self, first_cycle, frame, skew=(0, 0, 0, 0), pause=None):
+        """Lay out frame[lane][bin] from first_cycle and return each lane's bin start cycles.
+
+        A bin starts every period cycles, or after its last sample if it holds more.
+        pause = (bin, pad, cycles) holds every lane for that many cycles ahead of that sample.
+        """
         starts = []
         for lane in range(LANES):
             cycle = first_cycle + skew[lane]
             lane_starts = []
-            for samples in frame[lane]:
+            for time_bin, samples in enumerate(frame[lane]):
                 lane_starts.append(cycle)
+                held = 0
                 for index, sample in enumerate(samples):
-                    self.put(lane, cycle, sample, index == 0)
-                    cycle += 1
+                    if pause and (time_bin, index) == pause[:2]:
+                        held = pause[2]
+                    self.put(lane, cycle + index + held, sample, index == 0)
+                cycle += max(len(samples), self.period) + held
             starts.append(lane_starts)
         return starts
+
+    def ends(self, starts, frame):
+        """Cycle after each lane's last bin."""
+        return [starts[lane][-1] + max(len(frame[lane][-1]), self.period) for lane in range(LANES)]
 
     def quiet(self, bins, high=QUIET):
         return [[[self.rng.randint(0, high) for _ in range(self.pads)] for _ in range(bins)]
@@ -110,6 +134,15 @@ class Case:
         for cycle in range(first, last):
             stream[cycle] = value
         self.lines = max(self.lines, last)
+
+    def tracklet_gaps(self, first, last):
+        """Short tracklet_ready gaps, few enough that the tracklet queue never fills."""
+        cycle = first
+        while cycle < last:
+            high = self.rng.randint(TRACKLET_HIGH, 30)
+            low = self.rng.randint(6, TRACKLET_GAP)
+            self.hold_ready(self.tracklet_ready, cycle + high, cycle + high + low, 0)
+            cycle += high + low
 
     def stimulus(self):
         stimulus = Stimulus(self.lines)
@@ -139,10 +172,11 @@ class Case:
         return len(self.operations) - 1
 
     def write(self, address, data, strobe=0xF, at=0, response=OKAY, check=True,
-              same_cycle=True, concurrent=False, deadline=None):
+              same_cycle=True, concurrent=False, deadline=None, data_first=False):
         flags = FLAG_CHECK if check else 0
-        flags |= FLAG_SAME_CYCLE if same_cycle else 0
+        flags |= FLAG_SAME_CYCLE if same_cycle and not data_first else 0
         flags |= FLAG_CONCURRENT if concurrent else 0
+        flags |= FLAG_DATA_FIRST if data_first else 0
         if at and deadline is None:
             deadline = at
         return self.add(Operation(WRITE, at, flags, address, data & 0xFFFFFFFF, strobe),
@@ -206,7 +240,8 @@ class Case:
         stimulus = self.stimulus()
         outcomes = {}
         for label, timing in VARIANTS.items():
-            model = Model(self.pads, timing, allow_overflow=self.allow_overflow)
+            model = Model(self.pads, timing, allow_overflow=self.allow_overflow,
+                          allow_row_drop=self.allow_row_drop)
             try:
                 outcomes[label] = model.execute(stimulus, self.operations)
             except ModelError as error:
@@ -362,8 +397,9 @@ def track(frame, time_bin, pad, rng):
 # Tests
 
 def peak(pads):
-    name = "peak" if pads == 28 else "peak_p20"
-    case = Case(name, pads, seed=pads)
+    # Every lane at one sample per cycle, so bins follow back to back.
+    name = "peak" if pads == 20 else f"peak_p{pads}"
+    case = Case(name, pads, seed=pads, bin_cycles=pads)
     case.flags |= THROUGHPUT
     values = random_map(case.rng, 400, 40, 200)
     bins = 27
@@ -397,14 +433,14 @@ def random_traffic():
     case.write(THRESHOLD_23, 25 | 60 << 16)
     case.write(RADIAL, SHARED_ROWS)
     case.write(LINK, link_word(127, 127, 8))
-    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, 27), (0, bins)))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, case.pads - 1), (0, bins)))
 
     traffic = case.clock + 100
     case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
     frame = case.quiet(bins)
     scatter(case, frame, range(2, 38), 5)
     for time_bin in range(4, 38, 6):
-        track(frame, time_bin, case.rng.randint(2, 25), case.rng)
+        track(frame, time_bin, case.rng.randint(2, case.pads - 3), case.rng)
     starts = case.lay(traffic, frame)
 
     # Back pressure in bursts on both streams, released before the stop
@@ -449,7 +485,7 @@ def map_access():
     # Byte strobes and unused bits
     case.write(THRESHOLD_01, 0xFFFFFFFF, strobe=0x3)
     case.read(THRESHOLD_01, value=0x001403FF)
-    case.write(THRESHOLD_23, 0xFFFFFFFF)
+    case.write(THRESHOLD_23, 0xFFFFFFFF, data_first=True)
     case.read(THRESHOLD_23, value=0x03FF03FF)
     case.write(RADIAL, 0x12345678, strobe=0x8, same_cycle=False)
     case.read(RADIAL, value=0x12954B00)
@@ -461,7 +497,7 @@ def map_access():
     # Read-only and unmapped addresses
     for address in (STATUS, TIME_BIN, OVERFLOW + 4, BIN_ERROR + 12, SEEDS_DROPPED,
                     TRACKLET_OVERFLOW):
-        case.write(address, 0x1234, response=SLVERR)
+        case.write(address, 0x1234, response=SLVERR, data_first=address == TIME_BIN)
     case.read(TIME_BIN, value=0)
     for address in (0x0048, 0x0100, 0x3FFC, 0x8000, 0xC004, 0xFFFC):
         case.read(address, response=SLVERR, value=0)
@@ -479,8 +515,10 @@ def map_access():
     nodes = sorted(set(nodes))
     for index, number in enumerate(nodes):
         low, high = map_words(values[number])
-        case.write(MAP_BASE + 8 * number, low, same_cycle=bool(index & 1))
-        case.write(MAP_BASE + 8 * number + 4, high, same_cycle=not index & 2)
+        case.write(MAP_BASE + 8 * number, low, same_cycle=bool(index & 1),
+                   data_first=index % 3 == 2)
+        case.write(MAP_BASE + 8 * number + 4, high, same_cycle=not index & 2,
+                   data_first=index % 5 == 4)
     for number in nodes:
         low, high = map_words(values[number])
         case.read(MAP_BASE + 8 * number, value=low)
@@ -549,7 +587,7 @@ def core_reset():
     scatter(case, frame, range(2, 8), 3)
     track(frame, 4, 12, case.rng)
     scatter(case, frame, range(47, 56), 3)
-    track(frame, 49, 20, case.rng)
+    track(frame, 49, 16, case.rng)
     track(frame, 52, 7, case.rng)
     starts = case.lay(traffic, frame)
 
@@ -573,6 +611,14 @@ def core_reset():
     case.wait_idle(starts[0][63] + 3000)
     case.read_counters()
     case.read(TIME_BIN, mask=0xFFFF)
+
+    # Core resets a few cycles into a write, some while it waits for its answer. Whether the
+    # write lands depends on the latencies, so its response is not checked.
+    for delay in (3, 5, 7, 9):
+        at = case.clock + 20
+        case.write(THRESHOLD_23, 0x00500050, at=at, check=False)
+        case.core_reset(8, at=at + delay, concurrent=True)
+    case.read(THRESHOLD_23, value=0x00140014)
     case.end()
     case.build()
     return case
@@ -645,6 +691,9 @@ def stop():
                 place(frame, lane, time_bin, pad, random_blob(case.rng, 300, 900))
     starts = case.lay(resume, frame)
     case.write(CONTROL, 0, at=starts[0][9] + 4)
+
+    # The seeds of a bin are searched back to back, so a few tracklets wait in the gaps.
+    case.tracklet_gaps(traffic, starts[0][11] + 800)
     case.wait_idle(starts[0][10] + 3000)
     case.read_counters()
     case.read(TIME_BIN, mask=0xFFFF, value=10)
@@ -676,27 +725,38 @@ def restart():
     case.write(CONTROL, 0, at=starts[0][14] + 4)
 
     # Stopped, still counting: a short bin on lane 3
-    ends = [starts[lane][-1] + len(frame[lane][-1]) for lane in range(LANES)]
+    ends = case.ends(starts, frame)
     after = max(ends)
     skew = [ends[lane] - after for lane in range(LANES)]
     frame = case.quiet(100)
     frame[3][30] = frame[3][30][:-2]
+
+    # A bin long enough for the pad count to wrap, were it not held after the error
+    for lane in range(LANES):
+        frame[lane][20] = frame[lane][20] + [7] * 16
     scatter(case, frame, range(66, 82), 4)
     track(frame, 70, 10, case.rng)
-    starts = case.lay(after, frame, skew)
+    pause = (45, 12, 200)
+    starts = case.lay(after, frame, skew, pause=pause)
+    case.wait_idle(starts[0][40])
+
+    # The front end pauses in mid-bin, so the lanes arm and wait there until run falls.
+    paused = starts[0][pause[0]] + pause[1]
+    case.write(CONTROL, 1, at=paused + 10)
+    case.read(STATUS, mask=0x3, value=0)
+    case.write(CONTROL, 0, at=paused + 100)
     case.wait_idle(starts[0][60])
 
     # Restart from a mid-bin write
     case.write(CONTROL, 1, at=starts[0][63] + 4)
     case.write(CONTROL, 0, at=starts[0][85] + 4)
 
-    # Lanes skewed by 0, 2, 4 and 6 cycles, run rising between their bin starts
-    ends = [starts[lane][-1] + len(frame[lane][-1]) for lane in range(LANES)]
-    after = max(ends)
+    # Lanes skewed by up to 5 cycles, run rising between their bin starts
+    after = max(case.ends(starts, frame))
     frame = case.quiet(75)
     scatter(case, frame, range(52, 66), 4)
     track(frame, 56, 16, case.rng)
-    skew = [2 * lane for lane in range(LANES)]
+    skew = [0, 1, 3, 5]
     starts = case.lay(after, frame, skew)
     case.wait_idle(starts[0][45])
     case.write(CONTROL, 1, at=starts[0][48] + 1)
@@ -768,7 +828,7 @@ def shapes():
         row_shift, pad_shift, time_shift = values[number]
         if pad <= 1:
             pad_shift = -3000
-        if pad >= 13:
+        if pad >= pads // 2 - 2:
             pad_shift = 20000
         if row == 0:
             row_shift = -1500
@@ -799,10 +859,10 @@ def shapes():
     # Inclined and anti-inclined saturated tracks on lane 2 and lane 0
     for step in range(5):
         frame[2][3 + step][8 + step] = full
-        frame[0][7 + step][20 - step] = full
+        frame[0][7 + step][pads - 1 - step] = full
 
     # Largest charge a maximum can have: earlier neighbours one below full scale
-    place(frame, 1, 11, 22, blob(full, full - 1, full, full - 1, full,
+    place(frame, 1, 11, pads - 4, blob(full, full - 1, full, full - 1, full,
                                  (full - 1, full - 1, full, full)))
 
     # Threshold edge on lane 1 (threshold 100) and the edge pads everywhere
@@ -828,7 +888,7 @@ def shapes():
     frame = case.quiet(8)
     for lane in range(LANES):
         place(frame, lane, 2, 6, random_blob(rng, 300, 900))
-        place(frame, lane, 4, 21, random_blob(rng, 300, 900))
+        place(frame, lane, 4, pads - 5, random_blob(rng, 300, 900))
     starts = case.lay(resume, frame)
     case.write(CONTROL, 0, at=starts[0][6] + 4)
     case.wait_idle(starts[0][7] + 3000)
@@ -935,16 +995,84 @@ def tracklets():
 
     # The edge tracks must link exactly as planned.
     run = result.runs[0]
-    words, _ = search_tracklets(run.rows, run.rows[0], run.link)
+    words, _, _ = search_tracklets(run.rows, run.rows[0], run.link)
     found = [word is not None for word in words[:len(edges)]]
     if found != expected:
         raise ModelError(f"tracklets: edge tracks link as {found}, planned {expected}")
     return case
 
 
+def backlog():
+    case = Case("backlog", seed=37)
+    pads = case.pads
+    rng = case.rng
+    case.flags = CLUSTERS_EXACT | TRACKLETS_SUBSEQUENCE
+    case.allow_row_drop = True
+
+    # Lane 0 at the peak rate, so the bins follow back to back.
+    case.period = pads
+    values = random_map(rng, 100, 20, 40)
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(127, 64, 0))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 110)))
+
+    # Run 1: rows 1 to 3 pass 255 live entries around one track. Its points are some
+    # 250 entries into each row and are searched some 20 entries later, after the drops
+    # have moved the low pointers. A search from a stale low pointer misses them.
+    traffic = case.clock + 100
+    case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
+    bins = 72
+    frame = case.quiet(bins)
+    dense = peak_frame(case, 64, 2)
+    for lane in (1, 2, 3):
+        frame[lane][:64] = dense[lane]
+    track(frame, 51, rng.randint(3, pads - 4), rng)
+    starts = case.lay(traffic, frame)
+    case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
+    case.wait_idle(starts[0][bins - 2] + 3000)
+
+    # Run 2: a seed every 4 cycles, each on a track through sparse rows 1 to 3. The
+    # searches fall behind, row 0 fills and its oldest unsearched seeds are dropped.
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    bins = 104
+    frame = case.quiet(bins)
+    frame[0][:bins - 4] = peak_frame(case, bins - 4, 2)[0]
+    for time_bin in range(2, bins - 4, 2):
+        for lane in (1, 2, 3):
+            for pad in (4, 14):
+                place(frame, lane, time_bin, pad, blob(rng.randint(300, 900), 40, 40, 60, 60))
+    starts = case.lay(resume, frame)
+    case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
+    case.tracklet_gaps(resume, starts[0][bins - 1] + 6000)
+    case.wait_idle(starts[0][bins - 2] + 8000)
+    case.read_counters()
+    case.read(SEEDS_DROPPED, mask=0, tally=True)
+    case.read(TRACKLET_OVERFLOW, value=0)
+    case.end()
+    result = case.build()
+
+    # Each dropped seed must cost exactly one tracklet, and no search may need a dropped
+    # entry of rows 1 to 3, even when it runs during the flush.
+    first, second = result.runs
+    for run in result.runs:
+        words, _, places = search_tracklets(run.rows, run.rows[0], run.link)
+        if None in words:
+            raise ModelError("backlog: a seed without a tracklet")
+        for chain in places:
+            for row, index in zip((1, 2, 3), chain):
+                if index < len(run.rows[row]) - ROW_ENTRIES:
+                    raise ModelError(f"backlog: a match in row {row} may be dropped")
+    if min(len(row) for row in first.rows[1:]) <= ROW_ENTRIES:
+        raise ModelError("backlog: run 1 does not fill rows 1 to 3")
+    if len(second.rows[0]) <= ROW_ENTRIES:
+        raise ModelError("backlog: run 2 does not fill row 0")
+    return case
+
+
 TESTS = {
-    "peak": lambda: peak(28),
-    "peak_p20": lambda: peak(20),
+    "peak": lambda: peak(20),
+    "peak_p28": lambda: peak(28),
     "random": random_traffic,
     "map": map_access,
     "core_reset": core_reset,
@@ -954,6 +1082,7 @@ TESTS = {
     "mbist": mbist,
     "shapes": shapes,
     "tracklets": tracklets,
+    "backlog": backlog,
 }
 
 

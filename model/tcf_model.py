@@ -43,6 +43,7 @@ FLAG_SAME_CYCLE = 0x08
 FLAG_COLLIDE = 0x10
 FLAG_CONCURRENT = 0x20
 FLAG_OVERFLOW_TALLY = 0x40
+FLAG_DATA_FIRST = 0x80
 
 STOPPED, WAIT, ARMED, RUNNING, STOPPING = range(5)
 
@@ -324,14 +325,16 @@ class Lane:
 
 
 def search_tracklets(rows, seeds, link):
-    """Link each seed through rows 1 to 3 and count the entries read."""
+    """Link each seed through rows 1 to 3, count the entries read and note the matches' places."""
     pad_window, time_window, span = link
     low = [0] * LANES
     words = []
     reads = []
+    places = []
     for seed in seeds:
         previous = seed
         chain = [seed]
+        place = []
         count = 0
         for row_index in (1, 2, 3):
             row = rows[row_index]
@@ -361,13 +364,15 @@ def search_tracklets(rows, seeds, link):
             if match is None:
                 break
             chain.append(match)
+            place.append(index)
             previous = match
         reads.append(count)
+        places.append(tuple(place))
         if len(chain) == 4:
             words.append(tracklet_word(chain))
         else:
             words.append(None)
-    return words, reads
+    return words, reads, places
 
 
 def tracklet_word(chain):
@@ -479,12 +484,13 @@ class Result:
 class Model:
     """The block at transaction level, stepped once per clk_core cycle."""
 
-    def __init__(self, pads=28, timing=NOMINAL, allow_overflow=False):
+    def __init__(self, pads=20, timing=NOMINAL, allow_overflow=False, allow_row_drop=False):
         if not 20 <= pads <= 28:
             raise ValueError("PADS_PER_LANE must lie in 20..28")
         self.pads = pads
         self.timing = timing
         self.allow_overflow = allow_overflow
+        self.allow_row_drop = allow_row_drop
         self.lane_queue_depth = -(-(pads + 2) // 4) + 1
         self.lanes = [Lane(k, pads) for k in range(LANES)]
         self.map = DistortionMap()
@@ -684,11 +690,13 @@ class Model:
         run = self.run
         self.run = None
         run.closed_by = "reset" if reset else "flush"
+        # With row drops allowed the words assume that nothing is dropped, and the
+        # case must show that no search depends on a dropped entry.
         for row in run.rows:
-            if len(row) > ROW_ENTRIES:
+            if len(row) > ROW_ENTRIES and not self.allow_row_drop:
                 raise ModelError("a point buffer wraps within one run")
         seeds = run.rows[0]
-        words, reads = search_tracklets(run.rows, seeds, run.link)
+        words, reads, _ = search_tracklets(run.rows, seeds, run.link)
         span = run.link[2]
         cluster_done = self.cluster_drain(run.clusters, stimulus)
         if reset and cluster_done + self.timing.drain_margin > cycle:

@@ -145,7 +145,7 @@ class BinChecks(unittest.TestCase):
 class Registers(unittest.TestCase):
 
     def test_map_pairing(self):
-        model = Model(28)
+        model = Model()
         low, high = MAP_BASE + 8 * 5, MAP_BASE + 8 * 5 + 4
         self.assertEqual(model.access(True, high, 7, 0xF, 0), (SLVERR, 0))
         self.assertEqual(model.access(True, low, 0x00020001, 0xF, 0), (OKAY, 0))
@@ -156,7 +156,7 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.access(False, high, 0, 0xF, 0), (OKAY, 0xFFFF))
 
     def test_strobes_and_map_window_while_running(self):
-        model = Model(28)
+        model = Model()
         model.access(True, LINK, 0xFFFFFFFF, 0x4, 0)
         self.assertEqual(model.access(False, LINK, 0, 0xF, 0), (OKAY, 0x001F2020))
         model.access(True, CONTROL, 1, 0xF, 0)
