@@ -1,7 +1,7 @@
 # Testbench builds and runs in the simulator, from the project root
 
 TB_BUILD := build/tb
-TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets
+TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets backlog
 
 PDK_ROOT ?= /opt/pdk
 TB_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -32,16 +32,16 @@ $(TB_BUILD)/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
 	verilator $(TB_FLAGS) --Mdir $(TB_BUILD) $(TB_SRAM_MODELS) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
 	  || (tail -n 20 $(TB_BUILD)/build.log; exit 1)
 
-$(TB_BUILD)/p20/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
-	@mkdir -p $(TB_BUILD)/p20
-	verilator $(TB_FLAGS) +define+TB_PADS_PER_LANE=20 --Mdir $(TB_BUILD)/p20 $(TB_SRAM_MODELS) $(TB_SOURCES) \
-	  > $(TB_BUILD)/p20/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/p20/build.log; exit 1)
+$(TB_BUILD)/p28/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
+	@mkdir -p $(TB_BUILD)/p28
+	verilator $(TB_FLAGS) +define+TB_PADS_PER_LANE=28 --Mdir $(TB_BUILD)/p28 $(TB_SRAM_MODELS) $(TB_SOURCES) \
+	  > $(TB_BUILD)/p28/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/p28/build.log; exit 1)
 
 sim: $(TB_BUILD)/Vtcf_tb
 	$(call tb_run,$(TB_BUILD),$(TB_TESTS))
 
-# The P = 20 peak run, in a build of its own
-sim-p20: $(TB_BUILD)/p20/Vtcf_tb
-	$(call tb_run,$(TB_BUILD)/p20,peak_p20)
+# The P = 28 peak run, in a build of its own
+sim-p28: $(TB_BUILD)/p28/Vtcf_tb
+	$(call tb_run,$(TB_BUILD)/p28,peak_p28)
 
-.PHONY: sim sim-p20
+.PHONY: sim sim-p28

@@ -1,7 +1,7 @@
 // Top-level testbench of the cluster finder, run once per generated case (+test=NAME)
 `timescale 1ns/1ps
 
-// The reduced-size build sets the pad count by a define, because -G reaches only the bench's own top module.
+// The P = 28 build sets the pad count by a define, because -G reaches only the bench's own top module.
 `ifdef TB_PADS_PER_LANE
 `define TB_DUT_PARAMETERS #(.PADS_PER_LANE(`TB_PADS_PER_LANE))
 `else
@@ -46,6 +46,7 @@ module tcf_tb;
   localparam int FLAG_COLLIDE = 4;
   localparam int FLAG_CONCURRENT = 5;
   localparam int FLAG_OVERFLOW_TALLY = 6;
+  localparam int FLAG_DATA_FIRST = 7;
 
   // Check flags of the case
   localparam int CLUSTERS_EXACT = 0;
@@ -53,11 +54,14 @@ module tcf_tb;
   localparam int CLUSTERS_SUBSEQUENCE = 2;
   localparam int TRACKLETS_CHAINED = 3;
   localparam int MEASURE_THROUGHPUT = 4;
+  localparam int TRACKLETS_SUBSEQUENCE = 5;
 
   // Registers the bench follows
   localparam logic [15:0] CONTROL = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
   localparam logic [15:0] LINK = 16'h0014;
+  localparam logic [15:0] SEEDS_DROPPED = 16'h0040;
+  localparam logic [15:0] TRACKLET_OVERFLOW = 16'h0044;
   localparam logic [31:0] LINK_RESET = 32'h0008_2020;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -202,6 +206,8 @@ module tcf_tb;
   logic [31:0] link_value = LINK_RESET;
   logic [15:0] overflow_read [4] = '{default: '0};
   bit          overflow_known [4] = '{default: 1'b0};
+  logic [15:0] tracklet_loss_read [2] = '{default: '0};
+  bit          tracklet_loss_known = 1'b0;
 
   // Run state
   int    cycle = -RESET_CYCLES;
@@ -358,6 +364,7 @@ module tcf_tb;
   endfunction
 
   function automatic void take_tracklet(input logic [63:0] word);
+    int index;
     seen_tracklets.push_back(word);
     seen_tracklet_link.push_back(link_value);
     if (check_flags[TRACKLETS_EXACT]) begin
@@ -371,6 +378,17 @@ module tcf_tb;
         return;
       end
       tracklet_next++;
+    end else if (check_flags[TRACKLETS_SUBSEQUENCE]) begin
+      index = tracklet_next;
+      while (index < tracklet_count && tracklet_list[index] !== word) begin
+        index++;
+      end
+      if (index >= tracklet_count) begin
+        fail($sformatf("tracklet at cycle %0d: %h is not among the %0d remaining expected words",
+                       cycle, word, tracklet_count - tracklet_next));
+        return;
+      end
+      tracklet_next = index + 1;
     end
   endfunction
 
@@ -555,8 +573,10 @@ module tcf_tb;
   end
 
   // AXI4-Lite master. Every task starts and ends on a clk_core falling edge and samples on clk_axi rising edges.
-  // The response ready is held back for zero to two AXI cycles in turn, so the slave must hold its response. During
-  // a reset it is not, so that a transfer cut short by the reset ends with it.
+  // The second part of a write follows the first by one to three AXI cycles, and the response ready rises zero to two
+  // AXI cycles after the response is seen, both in turn, so the slave must wait for the parts and hold its response.
+  // The longest lag comes with an undelayed ready. During a reset the ready is not held back, so that a transfer cut
+  // short by the reset ends with it.
   int transfer_number = 0;
   int longest_transfer = 0;
 
@@ -567,15 +587,19 @@ module tcf_tb;
   endfunction
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input bit together, output logic [1:0] response, output bit answered);
+                           input bit together, input bit data_first, output logic [1:0] response,
+                           output bit answered);
     bit address_done;
     bit data_done;
     bit address_fire;
     bit data_fire;
     bit response_fire;
+    bit response_seen;
     bit aborted;
     int waited;
     int ready_delay;
+    int lag;
+    int elapsed;
     int started;
 
     started = cycle;
@@ -588,18 +612,21 @@ module tcf_tb;
       idle_seen = 1'b0;
     end
     axi_awaddr = address;
-    axi_awvalid = 1'b1;
+    axi_awvalid = !data_first;
     axi_wdata = data;
     axi_wstrb = strobe;
-    axi_wvalid = together;
+    axi_wvalid = together || data_first;
 
-    // Unless both go together, the data follows the address one AXI cycle later, whether or not it was taken
+    // Unless both go together, the second part follows the first, whether or not that was taken
+    lag = (transfer_number % 3 == 0) ? 3 : 1 + transfer_number % 2;
+    elapsed = 0;
     while (!(address_done && data_done)) begin
       @(posedge clk_axi);
       address_fire = axi_awvalid && axi_awready;
       data_fire = axi_wvalid && axi_wready;
       aborted = !rst_axi_n;
       @(negedge clk_core);
+      elapsed++;
       if (aborted) begin
         axi_awvalid = 1'b0;
         axi_wvalid = 1'b0;
@@ -608,26 +635,24 @@ module tcf_tb;
       if (address_fire) begin
         axi_awvalid = 1'b0;
         address_done = 1'b1;
+      end else if (!address_done && elapsed >= lag) begin
+        axi_awvalid = 1'b1;
       end
       if (data_fire) begin
         axi_wvalid = 1'b0;
         data_done = 1'b1;
-      end else if (!data_done) begin
+      end else if (!data_done && elapsed >= lag) begin
         axi_wvalid = 1'b1;
       end
     end
 
     waited = 0;
     ready_delay = (rst_core_n && rst_axi_n) ? transfer_number % 3 : 0;
-    repeat (ready_delay) begin
-      @(posedge clk_axi);
-      @(negedge clk_core);
-      waited++;
-    end
-    axi_bready = 1'b1;
+    axi_bready = ready_delay == 0;
     forever begin
       @(posedge clk_axi);
       response_fire = axi_bvalid && axi_bready;
+      response_seen = axi_bvalid;
       response = axi_bresp;
       aborted = !rst_axi_n;
       @(negedge clk_core);
@@ -636,6 +661,10 @@ module tcf_tb;
         answered = response_fire;
         note_transfer(started);
         return;
+      end
+      if (response_seen && !axi_bready) begin
+        ready_delay--;
+        axi_bready = ready_delay <= 0 || !rst_core_n;
       end
       waited++;
       if (waited > AXI_RESPONSE_LIMIT) begin
@@ -649,6 +678,7 @@ module tcf_tb;
                           output bit answered);
     bit address_fire;
     bit response_fire;
+    bit response_seen;
     bit aborted;
     int waited;
     int ready_delay;
@@ -675,15 +705,11 @@ module tcf_tb;
 
     waited = 0;
     ready_delay = (rst_core_n && rst_axi_n) ? transfer_number % 3 : 0;
-    repeat (ready_delay) begin
-      @(posedge clk_axi);
-      @(negedge clk_core);
-      waited++;
-    end
-    axi_rready = 1'b1;
+    axi_rready = ready_delay == 0;
     forever begin
       @(posedge clk_axi);
       response_fire = axi_rvalid && axi_rready;
+      response_seen = axi_rvalid;
       response = axi_rresp;
       data = axi_rdata;
       aborted = !rst_axi_n;
@@ -696,6 +722,10 @@ module tcf_tb;
           idle_seen = 1'b1;
         end
         return;
+      end
+      if (response_seen && !axi_rready) begin
+        ready_delay--;
+        axi_rready = ready_delay <= 0 || !rst_core_n;
       end
       waited++;
       if (waited > AXI_RESPONSE_LIMIT) begin
@@ -747,8 +777,13 @@ module tcf_tb;
                      index, address, data, expected, mask));
     end
     if (operation[80 + FLAG_OVERFLOW_TALLY] && response === OKAY) begin
-      overflow_read[address[3:2]] = data[15:0];
-      overflow_known[address[3:2]] = 1'b1;
+      if (address == SEEDS_DROPPED || address == TRACKLET_OVERFLOW) begin
+        tracklet_loss_read[address[2]] = data[15:0];
+        tracklet_loss_known = 1'b1;
+      end else begin
+        overflow_read[address[3:2]] = data[15:0];
+        overflow_known[address[3:2]] = 1'b1;
+      end
     end
   endtask
 
@@ -865,6 +900,17 @@ module tcf_tb;
       end
     end
 
+    // Each seed dropped or tracklet lost to a full queue accounts for one expected tracklet
+    if (check_flags[TRACKLETS_SUBSEQUENCE] && tracklet_loss_known) begin
+      $display("tracklets: %0d delivered, %0d seeds dropped, %0d lost to a full queue, %0d expected",
+               seen_tracklets.size(), tracklet_loss_read[0], tracklet_loss_read[1], tracklet_count);
+      if (seen_tracklets.size() + int'(tracklet_loss_read[0]) + int'(tracklet_loss_read[1]) != tracklet_count) begin
+        fail($sformatf("%0d tracklets expected, %0d delivered, %0d seeds dropped and %0d lost to a full queue",
+                       tracklet_count, seen_tracklets.size(), tracklet_loss_read[0], tracklet_loss_read[1]));
+        return;
+      end
+    end
+
     // Steady window between two cluster handshakes, counted in arrival order
     if (check_flags[MEASURE_THROUGHPUT]) begin
       if (window_last >= handshake_cycles.size() || window_first > window_last) begin
@@ -913,13 +959,15 @@ module tcf_tb;
         partner = operations[index + 1];
         if (index + 1 < operation_count && partner[95:88] == OP_READ && partner[80 + FLAG_COLLIDE]) begin
           fork
-            axi_write(operation[79:64], data, operation[3:0], operation[80 + FLAG_TOGETHER], response, answered);
+            axi_write(operation[79:64], data, operation[3:0], operation[80 + FLAG_TOGETHER],
+                      operation[80 + FLAG_DATA_FIRST], response, answered);
             axi_read(partner[79:64], read_response, read_data, read_answered);
           join
           check_write(index, operation, response, answered);
           check_read(index + 1, partner, read_response, read_data, read_answered);
         end else begin
-          axi_write(operation[79:64], data, operation[3:0], operation[80 + FLAG_TOGETHER], response, answered);
+          axi_write(operation[79:64], data, operation[3:0], operation[80 + FLAG_TOGETHER],
+                    operation[80 + FLAG_DATA_FIRST], response, answered);
           check_write(index, operation, response, answered);
         end
         axi_busy = 1'b0;
