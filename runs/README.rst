@@ -1,0 +1,16 @@
+Runs
+====
+
+One line per run that decided something. Slack at the slow corner in ``func`` unless noted;
+hold is not judged before the clock tree. Area is that of cells and SRAMs.
+
+======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
+Run     RTL       Stage reached      WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC    Area (mm2)  Record
+======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
+r01     68a4a58   synthesis, P = 28  -1.11      n/a        n/a        n/a       n/a    1.896       r01 Trial synthesis
+r01     68a4a58   synthesis, P = 20  -1.12      n/a        n/a        n/a       n/a    1.813       r01 Trial synthesis
+r02a    68a4a58   placement, P = 28  -1.470     -17.08     n/a        n/a       n/a    n/a         r02 First placement
+r02b    aacb87d   placement, P = 20  +0.152     0.000      n/a        n/a       n/a    2.172       r02 First placement
+======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
+
+Synthesis slack is the synthesis tool's own estimate before layout buffering.
