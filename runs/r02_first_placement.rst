@@ -35,9 +35,11 @@ Setup WNS, func (ns)        -1.470      +0.152
 Setup TNS, func (ns)        -17.08      0.000
 Setup WNS, mbist (ns)       -1.470      +0.152
 Cells after synthesis       41,013      40,333
+Without buffers and ties    40,003      39,369
 Utilization after placing   not kept    54.4%
 ==========================  ==========  ==========
 
 The worst path of r02b is the recovery of the point buffers' write registers from the tracklet
 builder's reset copy (+0.152 ns). Hold is not judged before the clock tree (ideal clocks).
-The target of this stage, setup within 5% of the period (-0.36 ns), is met in both modes.
+The split lerps and the reset copies add about 1,470 cells at P = 20 (37,899 in r01, 39,369
+here), so the count is now 23% above the planned 32,000. The target of this stage, setup within 5% of the period (-0.36 ns), is met in both modes.
