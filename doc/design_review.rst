@@ -5,7 +5,8 @@ Namangan-TCF design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it step by step and reported only faults they could show. Rows DR-1 to DR-7
 are the serious findings and M-1 to M-13 the minor ones. Rows S-1 to S-5 come from a second review of the revised
-plan. The specification carries each fix.
+plan. The specification carries each fix. Row I-1 was found later, by reasoning over the RTL and by the ``backlog``
+run, and has no fix in this revision.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +23,15 @@ plan. The specification carries each fix.
        overflow in the second burst, about 80 cycles in.
      - Serious
      - Depth N + L + 1 and a credit counter at the arbiter
-     - ``peak`` (zero overflow, one cluster per cycle), ``model/credit_loop.py`` (depth N + L loses)
+     - ``peak`` (zero overflow, one cluster per cycle), ``model/credit_loop.py`` (with N = 23 and L = 2, depth 26
+       gives 1.000 per cycle, depth 25 gives 0.963 with 11 overflows)
    * - DR-2
      - A lane queue of P/4 + 1 at its lane, 1.5 mm from the arbiter, sees grants two or three cycles late. At P = 28,
        34 windows are left per active bin (9, 9, 8, 8) and two are lost per 56 cycles. A grant on a delayed
        "not empty" can grant a drained queue again.
      - Serious
      - Queues at the spine behind a push-only pipeline, grants on true occupancy, depth ceil((P+2)/4) + 1
-     - ``peak``, ``peak_p20``, ``shapes`` (a lane draining its last three windows, no duplicate)
+     - ``peak``, ``peak_p28``, ``shapes`` (a lane draining its last three windows, no duplicate)
    * - DR-3
      - The map window opened when run fell. A map write reached the core four to six cycles later while up to 30
        queued and 18 in-flight windows still read the banks, and either corrupted a corner or was dropped with OKAY.
@@ -68,7 +70,7 @@ plan. The specification carries each fix.
    * - M-1
      - The latency table missed the SRAM's own sampling edge. The corrected point is ready after 9 cycles, not 8.
      - Minor
-     - Counted as 9 of the 13 allowed
+     - Counted in the latency table. With two-cycle lerps the latency is 11 of the 13 allowed.
      - RTL latency assertion, in all runs
    * - M-2
      - Lane 3's radial position 7.0 lies on the last node, where a 5-bit fraction cannot express 32/32.
@@ -80,7 +82,7 @@ plan. The specification carries each fix.
        handling.
      - Minor
      - Linking waits G + LAG bins, at most 255 live entries keep reads off the write slot
-     - ``tracklets``
+     - ``tracklets``, ``backlog`` (rows 1 to 3 past 255 live entries)
    * - M-4
      - A core reset held only ``axi_awready`` and ``axi_arready`` low, and a write data beat could still be taken.
      - Minor
@@ -119,13 +121,15 @@ plan. The specification carries each fix.
    * - M-11
      - The 32,000 instances are counted without buffers and ties, while the placed design will be near 40,000.
      - Minor
-     - Counting rule stated
-     - Synthesis cell count, signoff's cell limit
+     - Counting rule stated. The trial synthesis counts 37,899 at P = 20, about 18% above the estimate, and P is set
+       to 20 without padding or cutting the design.
+     - Run record "r01 Trial synthesis and the pads per lane", synthesis cell count, signoff's cell limit
    * - M-12
      - Counter width, saturation and clear rule were not stated.
      - Minor
      - 16-bit saturating counters, cleared by COUNTER_CLEAR and core reset
-     - ``random`` (delivered plus overflow equals found). Saturation at 0xFFFF is reached by no run.
+     - ``random`` (delivered plus overflow equals found), ``backlog`` (delivered tracklets plus ``SEEDS_DROPPED``).
+       Saturation at 0xFFFF is reached by no run.
    * - M-13
      - A cut layer's current limit read as a current per cut overstates it, and single-cut via stacks fail it.
      - Minor
@@ -155,5 +159,14 @@ plan. The specification carries each fix.
    * - S-5
      - The AXI slave accepted transfers during a core reset, and a one-cycle core reset could hang it.
      - Serious
-     - AXI readies lowered first, core reset of at least two AXI cycles, transfers caught in it end with SLVERR
+     - AXI readies lowered first, core reset of at least two AXI cycles, transfers caught in it end with SLVERR,
+       readies held until every region's reset copy has released
      - ``core_reset``
+   * - I-1
+     - At the peak pattern lane 0 offers a seed every 4 cycles, while a search takes about 15 cycles with sparse rows
+       and 40 to 110 at the peak, because each seed rescans the entries within span G of every row. Row 0 fills
+       with unsearched seeds, and those beyond the 255-entry backlog are dropped with their tracklets.
+     - Serious
+     - None in this revision. Drops are counted in ``SEEDS_DROPPED``. The candidate fix is a faster search, with one
+       scanner per row or reads on a buffer's write port while its row is not written.
+     - ``backlog`` (delivered tracklets plus ``SEEDS_DROPPED`` against the model)

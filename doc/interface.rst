@@ -58,9 +58,8 @@ Port                        Dir  Width  Clock       Budget        Meaning
 ``VDD``, ``VSS``            sup                                   Three TopMetal2 taps each at the west and east edges
 ==========================  ===  =====  ==========  ============  =========================================================
 
-The
-resets, ``scan_en``, ``test_mode`` and ``mbist_start`` change far more slowly than the clocks and are synchronized or
-sampled by a register at the west pins, and half a period is ample for them. ``scan_en`` and ``test_mode`` are held
+The resets, ``scan_en``, ``test_mode`` and ``mbist_start`` change far more slowly than the clocks and are synchronized
+or sampled by a register at the west pins, and half a period is ample for them. ``scan_en`` and ``test_mode`` are held
 for a whole mode (1 in ``shift``, 0 in ``func`` and ``mbist``).
 
 Sample streams
@@ -68,12 +67,13 @@ Sample streams
 
 Each lane samples its three inputs at every rising edge of ``clk_core``. A sample counts only with ``fe<k>_valid``
 high, and ``fe<k>_bin_start`` is looked at only then. A lane takes at most one sample per cycle, and cycles without a
-sample may fall anywhere. A bin must hold exactly ``PADS_PER_LANE`` samples (28 by default), the first one with
-``bin_start`` high, in pad order. A bin of another length is counted in ``BIN_ERROR_k`` and clears the lane's history.
+sample may fall anywhere. A bin must hold exactly ``PADS_PER_LANE`` samples (20 by default), the first one with
+``bin_start`` high, in pad order. At 5 MS/s a bin starts every 28 cycles, so at P = 20 its 20 samples are followed by
+8 cycles without a sample. A bin of another length is counted in ``BIN_ERROR_k`` and clears the lane's history.
 
 The lanes' bin starts must stay within the front-end skew bound (the specification, section Run start and stop) for a
-run to start with one common time-bin origin. Samples that arrive while a lane is stopped or in reset are ignored, apart from the bin-length
-check, which runs whenever the block is out of reset.
+run to start with one common time-bin origin. Samples that arrive while a lane is stopped or in reset are ignored,
+apart from the bin-length check, which runs whenever the block is out of reset.
 
 Output streams
 ==============
@@ -125,9 +125,9 @@ Bits     Width  Field
 Register map
 ============
 
-Registers are 32 bits wide at 16-bit byte addresses. Address bits [1:0] are not decoded. Unused bits read 0 and
-ignore writes. Writes to RW registers honour ``axi_wstrb`` per byte. The configuration registers live on ``clk_core``
-and take effect in the core cycle in which the write is taken.
+Registers are 32 bits wide at 16-bit byte addresses. The decode uses address bits [15:2], and bits [1:0] are ignored.
+Unused bits read 0 and ignore writes. Writes to RW registers honour ``axi_wstrb`` per byte. The configuration registers
+live on ``clk_core`` and take effect in the core cycle in which the write is taken.
 
 ========  =====================  ======  ==========================================================  ===========
 Offset    Name                   Access  Fields                                                      Reset
@@ -151,10 +151,10 @@ Offset    Name                   Access  Fields                                 
 0x4004    MAP_HIGH(n)            RW      [15:0] Dt of node n, [31:16] read 0, at 0x4004 + 8n         not reset
 ========  =====================  ======  ==========================================================  ===========
 
-A threshold is the value that a cluster centre must exceed. The reset thresholds are 20. The reset radial positions
-are 7k/3 row nodes for lane k (0, 2.34, 4.66 and 7.0), and values above 0xE0 act as 7.0. The reset link windows are two
-pads and two bins with a span of 8 bins. STATUS reads 0x3 after reset, because a reset block is drained and stopped.
-The remaining addresses (0x048 to 0x3FFF and 0x8000 to 0xFFFF) are unmapped.
+A threshold is the value that a cluster centre must exceed. The reset thresholds are 20. The reset radial positions are
+7k/3 row nodes for lane k (0, 2.34, 4.66 and 7.0), and values above 0xE0 act as 7.0. The reset link windows are two pads
+and two bins with a span of 8 bins. STATUS reads 0x3 after reset, because a reset block is drained and stopped. TIME_BIN
+returns to 0 on a core reset. The remaining addresses (0x048 to 0x3FFF and 0x8000 to 0xFFFF) are unmapped.
 
 Map window
 ----------
@@ -168,11 +168,12 @@ For example, node (2, 5, 9) has n = 0x259, its MAP_LOW word at 0x52C8 and its MA
 bank 3 at address 0x54.
 
 Every map access answers SLVERR and changes nothing unless CONTROL.run = 0 and STATUS.idle = 1. A map write needs
-``axi_wstrb`` = 0xF. A MAP_LOW write stores its node number and data in a staging register, replacing anything staged.
-A MAP_HIGH write of node n writes Dr, Dp and Dt to the map when node n is staged, and clears the staging. When another
-node or nothing is staged it answers SLVERR, writes nothing and leaves the staging as it was. Map reads return the
-stored node, not the staging register. The map keeps its contents through a core reset and an AXI reset. After BIST it
-holds march data and must be loaded again.
+``axi_wstrb`` = 0xF. A MAP_LOW write stores its node number and data in a staging register, replacing anything staged. A
+MAP_HIGH write of node n writes Dr, Dp and Dt to the map when node n is staged, and clears the staging. When another
+node or nothing is staged it answers SLVERR, writes nothing and leaves the staging as it was. Every other refused map
+write also leaves the staging as it was (a MAP_LOW or MAP_HIGH without all four strobes, or any map write while the
+window is closed), and a core reset clears it. Map reads return the stored node, not the staging register. The map keeps
+its contents through a core reset and an AXI reset. After BIST it holds march data and must be loaded again.
 
 AXI4-Lite responses
 ===================
@@ -185,16 +186,19 @@ fixed latency. Only OKAY (0b00) and SLVERR (0b10) are returned. Read data is 0 w
 Access                                                      Write                         Read
 ==========================================================  ============================  ===============================
 RW register                                                 OKAY, bytes by WSTRB          OKAY, value
+CONTROL with WSTRB[0] = 0                                   OKAY, no change
 CONTROL while BIST runs                                     SLVERR, no change             OKAY, value
 RO register                                                 SLVERR, no change             OKAY, value
 COUNTER_CLEAR                                               OKAY, clears if bit 0 is 1    OKAY, 0
                                                             with WSTRB[0]
 Unmapped address                                            SLVERR                        SLVERR
 Map window with run = 1 or idle = 0                         SLVERR, no change             SLVERR
-Map window, WSTRB other than 0xF                            SLVERR, no change
+Map window, WSTRB other than 0xF                            SLVERR, no change, staging
+                                                            kept
 MAP_LOW, window open                                        OKAY, staged                  OKAY, Dr and Dp
 MAP_HIGH of the staged node, window open                    OKAY, node written            OKAY, Dt
-MAP_HIGH of another node or with nothing staged             SLVERR, nothing written
+MAP_HIGH of another node or with nothing staged             SLVERR, nothing written,
+                                                            staging kept
 Transfer accepted before a core reset and not yet answered  SLVERR                        SLVERR
 ==========================================================  ============================  ===============================
 
@@ -209,7 +213,8 @@ Counter                 Counts
 ======================  ===================================================================================
 ``OVERFLOW_k``          Windows of lane k dropped at a full lane queue
 ``BIN_ERROR_k``         Bins of lane k whose length was not P, once per bin, also while the lane is stopped
-``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before their search
+``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before their search started, including one
+                        already read ahead for the next search
 ``TRACKLET_OVERFLOW``   Tracklets dropped at a full tracklet queue
 ======================  ===================================================================================
 
@@ -217,11 +222,12 @@ Memory BIST
 ===========
 
 ``mbist_start`` is registered, and its rising edge starts BIST only while CONTROL.run = 0 and the block is drained
-(STATUS.idle = 1). Any other rising edge is ignored. ``mbist_done`` and ``mbist_fail`` are 0 after a core reset. At the
-start both fall and STATUS.mbist_busy rises. BIST takes about 2,570 ``clk_core`` cycles (18.3 us). At the end
-``mbist_done`` rises, ``mbist_fail`` is 1 when any of the 12 SRAMs failed, and both hold until the next start. STATUS
-mirrors them. When BIST ends the lanes, queues and tracklet buffers are empty, the configuration and counters are kept,
-and the map must be loaded again.
+(STATUS.idle = 1). Any other rising edge is ignored. The edge detector resets high, so a pin held high through a core
+reset does not start BIST until it has fallen and risen again. ``mbist_done`` and ``mbist_fail`` are 0 after a core
+reset. At the start both fall and STATUS.mbist_busy rises. BIST takes about 2,570 ``clk_core`` cycles (18.3 us). At the
+end ``mbist_done`` rises, ``mbist_fail`` is 1 when any of the 12 SRAMs failed, and both hold until the next start.
+STATUS mirrors them. When BIST ends the lanes, queues and tracklet buffers are empty, the configuration, counters and
+TIME_BIN are kept, and the map must be loaded again.
 
 Reset behaviour at the ports
 ============================
@@ -240,7 +246,8 @@ Reset behaviour at the ports
      - Low
      - Words keep coming
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - Low from the first ``clk_axi`` edge that sees the synchronized reset until the core is out of reset
+     - Low from the first ``clk_axi`` edge that sees the synchronized reset until every region of the core is out
+       of reset
      - Low
    * - ``axi_bvalid``, ``axi_rvalid``
      - A transfer caught in the reset completes with SLVERR
@@ -265,8 +272,8 @@ Requests that meet
 ==============================================  ===================================================================
 Requests                                        Outcome
 ==============================================  ===================================================================
-A complete write and a read waiting together    The write is served first. A read of the same register returns the
-                                                new value.
+A write and a read in the same cycle            When AW or W has arrived, the write is served first, and a read of
+                                                the same register returns the new value.
 Map write and a pipeline read of one bank       Cannot meet. Map accesses are served only while idle, when the
                                                 lanes are stopped and the pipeline is empty, and a run cannot start
                                                 while a map access is in progress.
@@ -277,8 +284,8 @@ CONTROL write during BIST                       SLVERR, run unchanged. Other reg
 Map access during BIST                          SLVERR, because idle is low.
 MAP_LOW twice before MAP_HIGH                   The second replaces the first. MAP_HIGH of the second node writes
                                                 it, and MAP_HIGH of the first node answers SLVERR.
-A tracklet into a full tracklet queue           Dropped and counted in ``TRACKLET_OVERFLOW``. The queue is
-                                                unchanged.
+A tracklet into a full tracklet queue           Dropped and counted in ``TRACKLET_OVERFLOW``, even when the queue
+                                                is popped in the same cycle. The queue is unchanged.
 A point into a full row buffer                  The row's oldest entry is dropped to make room. It counts in
                                                 ``SEEDS_DROPPED`` when it is an unsearched row 0 point.
 A window into a full lane queue                 Dropped and counted in ``OVERFLOW_k``, unless the arbiter pops the

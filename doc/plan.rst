@@ -6,15 +6,17 @@ Namangan-TCF is the digital back end of the TPC readout ASIC. It takes one sampl
 rows, finds clusters as local maxima in a 3x3 pad-by-time window, computes each cluster's charge-weighted centroid,
 corrects the centroid for space charge with a 3D distortion map, and chains the corrected points of the four rows into
 tracklets. Corrected clusters and tracklets leave on two 64-bit valid/ready streams to the serializer. The block is
-flat on IHP SG13G2, runs on ``clk_core`` at 140 MHz (7.142 ns), contains 12 SRAMs and is planned at about 32,000
-instances. Ports, registers and word layouts are given in the Namangan-TCF interface.
+flat on IHP SG13G2, runs on ``clk_core`` at 140 MHz (7.142 ns) and contains 12 SRAMs. Ports, registers and word
+layouts are given in the Namangan-TCF interface.
 
 Data flow
 =========
 
-Each ASIC reads 112 pads, four rows of ``PADS_PER_LANE`` (P) pads, at 5 MS/s per pad. P is 28 in the plan and may be
-set from 20 to 28 after trial synthesis, and everything below holds for any P in that range. At P = 28 a lane carries
-one sample per cycle, pad after pad within a time bin.
+Each lane reads one pad row of ``PADS_PER_LANE`` (P) pads at 5 MS/s per pad, pad after pad within a time bin. P was
+planned at 28 (112 pads) and accepted from 20 to 28 after trial synthesis. It is set to 20 (section Outline), and every
+rule below holds for any P from 20 to 28. A bin starts every 200 ns (28 cycles), so at P = 20 a bin holds 20 samples
+followed by 8 cycles without a sample. The block is nevertheless sized for one sample per cycle on every lane with
+bins back to back, which is how the peak case drives it.
 
 A cluster takes this path:
 
@@ -103,10 +105,10 @@ is B - 1 for p >= 1 and B - 2 for p = 0. The four copies agree because all lanes
 bin (section Run start and stop). Lane 0's B is readable as ``TIME_BIN``, and its low eight bits are the front-end
 progress F used by the tracklet builder.
 
-The late flag is set once B reaches 512 and stays set until the next run starts. Each window carries the flag's value
-when it is evaluated. The map's last drift node is bin 480 (15 nodes of 32 bins, 96 us at 5 MS/s). From bin 480 to 511
-the drift coordinate is clamped at the last node anyway. From bin 512 on the late flag keeps it there, because
-``time_pos`` wraps with B and would otherwise fall back to the first node.
+The late flag is set at the bin start that brings B to 512 and stays set until the next run starts. Each window carries
+the flag's value when it is evaluated. The map's last drift node is bin 480 (15 nodes of 32 bins, 96 us at 5 MS/s). From
+bin 480 to 511 the drift coordinate is clamped at the last node anyway. From bin 512 on the late flag keeps it there,
+because ``time_pos`` wraps with B and would otherwise fall back to the first node.
 
 Queues, arbiter and credits
 ===========================
@@ -133,7 +135,7 @@ more than ceil((P+2)/4). We add one entry of margin.
 Queue                                      Depth                 P = 28  P = 20
 =========================================  ====================  ======  ======
 Lane queue (``LANE_QUEUE_DEPTH``)          ceil((P+2)/4) + 1     9       7
-Cluster queue (``CLUSTER_QUEUE_DEPTH``)    N + L + 1 = N + 3     N + 3   N + 3
+Cluster queue (``CLUSTER_QUEUE_DEPTH``)    N + L + 1             26      26
 Tracklet queue                             fixed                 4       4
 =========================================  ====================  ======  ======
 
@@ -154,10 +156,21 @@ earliest, and counted again at g + N + L + 1. With depth D the arbiter can grant
 cycles, and D = N + L + 1 is the smallest depth at which ``cluster_ready`` held high sustains one cluster per cycle.
 With D = N the rate would be N / (N + 3), and the lane queues would overflow within the second burst.
 
-N is fixed by the RTL as the sum of its stage latencies in ``tcf_pkg`` (arbiter output register,
-``CENTROID_LATENCY``, the nine correction cycles and the queue write). The credit-loop model (``model/credit_loop.py``)
-takes N and L and shows one grant per cycle with zero overflow at the peak pattern for D = N + L + 1, and losses for
-D = N + L.
+N is the sum of the stage latencies in ``tcf_pkg``:
+
+==============================================  ======
+Stage                                           Cycles
+==============================================  ======
+Arbiter output register                         1
+Centroid (``CENTROID_LATENCY``)                 10
+Correction (``CORRECTION_LATENCY``)             11
+Cluster queue write                             1
+N (``GRANT_TO_QUEUE``)                          23
+==============================================  ======
+
+With L = 2 the depth is 26. The credit-loop model (``model/credit_loop.py``) reads N and L from the package and runs
+the peak pattern at P = 20. At depth 26 it delivers 1.000 clusters per cycle with no overflow. At depth 25 it delivers
+0.963 per cycle and 11 windows overflow.
 
 When ``cluster_ready`` is low the credits run out, grants stop, and the lane queues fill and count their overflow. An
 RTL assertion checks that a push never finds the cluster queue full.
@@ -166,10 +179,13 @@ Throughput
 ----------
 
 The block must deliver one corrected cluster per cycle, sustained, with all four lanes at one sample per cycle. We
-measure it on the peak run with ``cluster_ready`` high for at least 20 bins. The steady window runs from the first to
-the last cluster handshake of the run, both included. The figure is the number of handshakes in the window divided by
-its length in cycles. The specification's limit is 1.0, which means a handshake in each cycle of the window. All four
-overflow counters must read zero at the end of the run. The same run at P = 20 must meet both.
+measure it on the peak run with ``cluster_ready`` high for at least 20 bins. The peak run sends its bins back to back
+(20 cycles each at P = 20), so the four lanes offer exactly one window per cycle. The other runs send a bin every 28
+cycles, 20 samples and 8 idle, at which the same pattern offers only 40 windows in 56 cycles. The steady window runs
+from the first to the last cluster handshake of the run, both included. The figure is the number of handshakes in the
+window divided by its length in cycles. The specification's limit is 1.0, which means a handshake in each cycle of the
+window. All four overflow counters must read zero at the end of the run. The same run at P = 28 (``peak_p28``), in a
+build of its own, must meet both.
 
 Centroid
 ========
@@ -187,9 +203,10 @@ Offset          off = sign(M) floor(abs(M) x 256 / Q)      abs(off) <= 255, sinc
 ``time_pos``    (256 bin + off_t) mod 2^24                 24 bits, 1/256 bin
 ==============  =========================================  ==========================================
 
-Each divider is a pipelined restoring divider giving eight fraction bits, with the latency ``CENTROID_LATENCY``. For
-example, a centre of 100 with 50 on its upper pad neighbour and zeros elsewhere gives Q = 150, Mp = 50 and off_p =
-floor(50 x 256 / 150) = 85.
+Each divider is a pipelined restoring divider with one quotient bit per stage, eight stages for the eight fraction bits.
+With the sum register ahead of the dividers and the output register behind them, the centroid output register is
+``CENTROID_LATENCY`` = 10 cycles after the arbiter output register. For example, a centre of 100 with 50 on its upper
+pad neighbour and zeros elsewhere gives Q = 150, Mp = 50 and off_p = floor(50 x 256 / 150) = 85.
 
 The centroid output register carries the lane, Q, ``pad_pos``, ``time_pos``, the low eight bits of the uncorrected bin
 (``bin_low``) and the late flag. The correction latency counts from this register.
@@ -221,6 +238,12 @@ Pad    uc = clamp(``pad_pos`` >>> 4, 0, 480)                               p0 = 
 Drift  vc = 480 when late, else clamp(``time_pos`` >>> 8, 0, 480), with    d0 = vc[8:5], fd = vc[4:0]
        ``time_pos`` taken as signed 24 bits
 =====  ==================================================================  ==========================
+
+Only the row limit and the drift clamp at the top act in practice. At P <= 28 the highest centre pad is 27, so
+``pad_pos`` stays below 28 x 256 and the pad coordinate is at most 447, below the last node at 480. The RTL therefore
+builds no upper pad clamp. The centroid never gives a negative ``pad_pos``, nor a negative ``time_pos`` before the
+late flag is set, because the earlier neighbours of a centre at pad 0 or in the first valid bin read zero and its
+offset there is not negative. The lower clamps are built but never act.
 
 The shifts are arithmetic (floor). The lower corner on each axis is the integer part x0. In the bank of parity b the
 corner index is x0 when x0[0] = b and x0 + 1 otherwise. The swap selects sr = r0[0], sp = p0[0] and sd = d0[0] tell the
@@ -264,10 +287,11 @@ The cluster word carries ``sat``, the lane, Q, ``row_c``, ``pad_c`` and ``time_c
 Latency
 -------
 
-The corrected point is in the corrector's output register nine cycles after the centroid output register. The
-specification's limit is 13 cycles, which lets two lerps take a second cycle if placed timing asks for it. An RTL
-assertion holds the figure both ways (a centroid output at n gives a corrected point at n + 9, and no corrected point
-appears without one).
+The corrected point is in the corrector's output register ``CORRECTION_LATENCY`` = 11 cycles after the centroid
+output register. The specification's limit is 13 cycles, which leaves two to spare. Each lerp takes two cycles, the
+swap and the difference in the first and the product, sum and shift in the second, which keeps the 17-bit subtraction
+out of the multiplier's cycle. An RTL assertion holds the figure both ways (a centroid output at n gives a corrected
+point at n + 11, and no corrected point appears without one).
 
 =====  =====================================================  ===================
 Cycle  Step                                                   Place
@@ -276,11 +300,13 @@ Cycle  Step                                                   Place
 2      Bank address register                                  At each bank
 3      SRAM samples the address                               Each bank
 4      Read data in the capture register                      Each bank, pin side
-5      Drift lerp of the two banks of a column                Each column
-6      Pad lerp of two columns                                Each half
-7      Transport to the spine
-8      Row lerp                                               Spine
-9      Add and saturate, cluster word                         Spine
+5      Drift lerp, swap and difference                        Each column
+6      Drift lerp, product                                    Each column
+7      Pad lerp, swap and difference                          Each half
+8      Pad lerp, product                                      Each half
+9      Transport to the spine, row lerp swap and difference   Spine
+10     Row lerp, product                                      Spine
+11     Add and saturate, cluster word                         Spine
 =====  =====================================================  ===================
 
 Ahead of this, a sample passes the input register, the window evaluation, three push registers, the lane queue, the
@@ -299,7 +325,8 @@ conflict handling. An entry holds the pad (``pad_c[13:4]``, 1/16 pad), the time 
 Each corrected point is written at its row's write pointer in arrival order. Within a row, arrival order is the order
 of uncorrected bins, because a lane's windows keep their order through its queue and the pipeline. Corrected times do
 not keep that order, since Dt depends on the pad. When a row already holds 255 live entries its oldest one is dropped,
-and dropping a row 0 entry that has not been searched counts in ``SEEDS_DROPPED``.
+and dropping a row 0 entry that has not been searched counts in ``SEEDS_DROPPED``. The builder reads the next seed
+ahead into a register, and a seed that is dropped while it waits there still counts as unsearched.
 
 Rows of one bin can reach the builder up to about 32 cycles apart, and the queues add their own delay. A seed is
 therefore searched only when the front end has moved well past it. The configuration gives a pad window Wp (1/16 pad),
@@ -309,11 +336,13 @@ a time window Wt (1/16 bin) and a span G in bins. LAG is fixed at 6 bins.
 * Seed s is eligible when (F - s.bin) mod 256 >= G + LAG, or at once while the builder flushes.
 * For each row r = 1, 2, 3 in turn, the search scans row r's live entries from its low pointer lo[r] in arrival order.
   With delta = (c.bin - s.bin) as a signed 8-bit number, an entry with delta < -G is too old for this and all later
-  seeds, and lo[r] moves past it. An entry with delta > G ends the row without a match. Otherwise the entry matches
-  when abs(c.pad - prev.pad) <= Wp and abs(c.time - prev.time) <= Wt, with the time difference taken as a signed 14-bit
-  number. prev starts as the seed and becomes the matched entry.
+  seeds, and lo[r] is set to that entry's index plus one. An entry with delta > G ends the row without a match.
+  Otherwise the entry matches when abs(c.pad - prev.pad) <= Wp and abs(c.time - prev.time) <= Wt, with the time
+  difference taken as a signed 14-bit number. prev starts as the seed and becomes the matched entry.
 * The first matching entry of a row is taken and the search moves to the next row. A row without a match ends the
   seed without a tracklet, and a match in row 3 gives a tracklet. Either way the seed is then done.
+* A scan that reaches the newest entry of its row without a match ends the row one cycle later. A point written into
+  that row in the cycle between is not scanned for this seed.
 * A point may belong to several tracklets.
 
 For example, with G = 8 and LAG = 6, a seed from bin 40 is searched once lane 0 is in bin 54, and it looks at entries
@@ -322,14 +351,27 @@ behind its neighbours in time is still found.
 
 The tracklet word holds the pads of all four rows, the time of row 0 and the time difference from row 0 to row 3
 (modulo 2^10). It goes into a four-entry tracklet queue. A tracklet that finds the queue full is dropped and counted in
-``TRACKLET_OVERFLOW``. The builder never stalls the cluster pipeline.
+``TRACKLET_OVERFLOW``, even when the queue is popped in the same cycle. The builder never stalls the cluster pipeline.
 
-At the peak a row receives P/4 points per bin on average (7 at P = 28). A seed waits G + LAG bins, and an entry of
-rows 1 to 3 must stay live until the last seed within G bins of it has been searched, about 2G + LAG bins after its own
-bin. With 255 live entries that holds at the peak for G up to 15 at P = 28. A larger span can lose links at the peak,
-and only the row 0 losses are counted. The reference model assumes that all points of bins up to s.bin + G have
-arrived before seed s is searched, which holds without back pressure. Runs with back pressure check tracklets only as
-valid chains.
+At the peak a row receives P/4 points per bin on average (5 at P = 20, 7 at P = 28). A seed waits G + LAG bins, and an
+entry of rows 1 to 3 must stay live until the last seed within G bins of it has been searched, about 2G + LAG bins after
+its own bin. With 255 live entries that holds for G up to 22 at P = 20 and 15 at P = 28, as long as the search keeps up.
+A larger span can lose links at the peak, and only the row 0 losses are counted. The reference model assumes that all
+points of bins up to s.bin + G have arrived before seed s is searched, which holds without back pressure. Runs with back
+pressure check tracklets only as valid chains.
+
+Search rate
+-----------
+
+The search does not keep up with the peak pattern, and this revision has no fix for it. A search reads one entry per
+cycle, with a four-cycle read and decision at each change of row, and lo[r] moves only past entries that are too old
+for every later seed. Each seed therefore rescans the entries within G bins of it in every row. A seed takes about 15
+cycles when the rows are sparse and 40 to 110 cycles at the peak pattern, while lane 0 offers one seed every 4 cycles
+there. Unsearched seeds pile up in row 0, and after roughly 1,100 cycles of sustained peak (about 55 bins back to back)
+row 0 holds 255 of them. From then on each new row 0 point drops the oldest unsearched seed, which counts in
+``SEEDS_DROPPED``, and its tracklet is lost. The ``backlog`` run shows this and checks delivered tracklets plus
+``SEEDS_DROPPED`` against the model. The candidate fix is a faster search, either with one scanner per row or with
+reads through a buffer's write port in cycles in which its row is not written.
 
 Control and special cases
 =========================
@@ -343,11 +385,13 @@ Run start and stop
 State       Behaviour
 ==========  ===========================================================================================================
 STOPPED     Accepts nothing. Goes to WAIT when run = 1 and the block is drained.
-WAIT        Reports ``mid_bin`` while its current bin holds at least floor(P/2) samples after a seen bin start. Goes to
-            ARMED on ``arm``, to STOPPED when run = 0.
+WAIT        Reports ``mid_bin`` while its pad count (samples since the last bin start) is at least floor(P/2) and at
+            most P, so not before the first bin start and not for the rest of a long bin. Goes to ARMED on ``arm``,
+            to STOPPED when run = 0.
 ARMED       At its next ``bin_start`` sample, clears V, sets B = 0, clears the late flag, accepts the sample and goes
-            to RUNNING. Goes to STOPPED when run = 0.
-RUNNING     Accepts samples. Goes to STOPPING when run = 0.
+            to RUNNING. Goes to STOPPED when run = 0, and a ``bin_start`` sample in that cycle is not accepted.
+RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` sample in that cycle is accepted as usual,
+            and the lane stops at the bin start after it.
 STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
 ==========  ===========================================================================================================
 
@@ -356,9 +400,10 @@ in each direction. Each lane then starts at the first bin start after the common
 the same origin for B even when their bin starts are a few cycles apart.
 
 The earliest lane sees ``arm`` about four cycles after the latest lane reached the middle of its bin, and it must
-still be inside that same bin. The origin is common only while the lanes' bin starts are less than P/2 - 4 cycles
-apart (10 cycles at P = 28, 6 at P = 20). This is the specification's skew bound for the front end. Beyond it a lane
-can start one bin later than the others, and its B stays one lower for the whole run.
+still be inside that same bin. With T cycles from one bin start to the next, the origin is common only while the
+lanes' bin starts are less than T - floor(P/2) - 4 cycles apart. That is 14 cycles at 5 MS/s (T = 28) and P = 20,
+and 6 cycles with bins back to back at P = 20 (10 at P = 28). This is the specification's skew bound for the front
+end. Beyond it a lane can start one bin later than the others, and its B stays one lower for the whole run.
 
 The first bin of a run is evaluated with an empty earlier bin, because V was cleared. On a stop, the ``bin_start``
 sample that ends STOPPING still evaluates the last centre two bins back. The last bin whose centres are all tested is
@@ -392,7 +437,8 @@ Term                True when
 ``flush``           All four lanes are STOPPED, and the push pipelines, lane queues, arbiter output, centroid and
                     correction pipeline are empty
 ``drained``         ``flush`` holds, the tracklet builder has no live entry and no search, the tracklet and cluster
-                    queues are empty, no BIST runs and no map access is in progress
+                    queues are empty, no BIST runs, no map access is in progress and the map load port has no
+                    request or read in flight
 ``STATUS.idle``     run = 0 and ``drained``
 ==================  =================================================================================================
 
@@ -413,13 +459,15 @@ A node takes two writes. The low word (Dr, Dp) goes into a staging register with
 staged before. The high word (Dt) of the same node writes all 48 bits to the bank and clears the staging. A high word
 whose node does not match the staged one answers SLVERR and writes nothing. Pairing by address rather than by count
 keeps an interrupted load from shifting later nodes. Map reads return the bank contents, and map writes need all four
-byte strobes.
+byte strobes. A refused write leaves the staging as it was, whether it is a high word of another node, a high word or
+low word without all four strobes, or any map write outside the window. A core reset clears the staging.
 
 Memory BIST
 -----------
 
 BIST covers all 12 SRAMs through their BIST ports. A rising edge on ``mbist_start`` starts it only while run = 0 and
-the block is drained, and is ignored otherwise.
+the block is drained, and is ignored otherwise. The edge detector resets high, so a pin held high through a core reset
+starts nothing until it has fallen and risen again.
 
 #. Both memory enables are held low for one cycle, ``*_BIST_EN`` rises, and the enables stay low one more cycle. The
    SRAM datasheet forbids an active enable in the cycle on either side of a change of ``*_BIST_EN``.
@@ -430,10 +478,10 @@ the block is drained, and is ignored otherwise.
 
 Each wrapper compares its own read data with the expected pattern in a local register and keeps a sticky fail bit.
 ``mbist_fail`` is the OR of the 12. When BIST ends, a clear pulse empties the lane histories (lanes STOPPED, no bin
-start seen), push pipelines, lane queues and the builder's rows and queue. The map holds march data afterwards and
-must be loaded again. Configuration and counters are kept. An RTL assertion in each wrapper checks the enable rule at
-the SRAM pins. A core reset during BIST ends it with ``mbist_done`` and ``mbist_fail`` low and leaves march data in the
-SRAMs.
+start seen), push pipelines, lane queues and the builder's rows and queue. The map holds march data afterwards and must
+be loaded again. Configuration, counters, B and the late flag are kept. An RTL assertion in each wrapper checks the
+enable rule at the SRAM pins. A core reset during BIST ends it with ``mbist_done`` and ``mbist_fail`` low and leaves
+march data in the SRAMs.
 
 Reset of one clock domain
 -------------------------
@@ -449,18 +497,24 @@ order:
    ``axi_awready``, ``axi_wready`` and ``axi_arready`` low.
 #. The core's internal reset asserts only after the core sees the hold flag. It lasts at least four core cycles (two
    AXI cycles) and until the synchronized request clears.
+#. Each region takes the internal reset through a copy register of its own (``tcf_reset_copy``), one cycle later. The
+   regions are each lane with its push pipeline, the lane queues, the correction path from the arbiter to the cluster
+   queue, the map, the tracklet builder and the control (configuration, run control and BIST).
 #. A transfer accepted before the hold flag rose, and not yet answered, ends with SLVERR (read data zero).
 #. The slave clears the hold flag when the request has cleared and the internal reset has ended, and the readies
-   return.
+   return. The core reports its reset as active until the copies have released too, so the readies return only after
+   every region is out of reset.
 
 A low level on ``rst_core_n`` seen at a single ``clk_core`` edge still gives a complete reset of at least two AXI
 cycles. The core reset empties the pipeline, queues and point buffers, returns configuration and counters to their
-reset values, stops the lanes and keeps the map. During it the lanes ignore samples and both output streams hold
-``valid`` low.
+reset values, sets B to 0, clears the map staging, stops the lanes and keeps the map. During it the lanes ignore
+samples and both output streams hold ``valid`` low. In ``test_mode`` the copy registers are bypassed like the
+synchronizers.
 
 An AXI reset alone resets the slave's registers, and a transfer in progress ends without a response. The core keeps
-running and finishes any request it had taken (a write still takes effect), and its answer is ignored. A new request cannot pick up that stale answer,
-because requests and answers are matched by a one-bit tag.
+running and finishes any request it had taken (a write still takes effect), and its answer is ignored. A new request
+cannot pick up that stale answer, because requests and answers are matched by a one-bit tag. The hold flag is 1 while
+the slave is in reset, so a core reset that arrives during an AXI reset goes ahead without waiting for the slave.
 
 Clocks and resets
 =================
@@ -503,21 +557,23 @@ setup, and they start at registers next to the SRAM with no logic between.
 Resets
 ------
 
-``rst_core_n`` and ``rst_axi_n`` are active low, one per domain, each through ``tcf_reset_sync`` (two flops). The
-core's internal reset comes from ``tcf_core_reset``, which stretches it and waits for the AXI slave as described in
-section Reset of one clock domain. Each control register has an asynchronous reset driven from these synchronized
-signals, and a reset changes a domain's registers only at that domain's clock edges. Wide data arrays (queue storage,
-the history shift register) have no reset, while their valid bits do.
+``rst_core_n`` and ``rst_axi_n`` are active low, one per domain, each through ``tcf_reset_sync`` (two flops). The core's
+internal reset comes from ``tcf_core_reset``, which stretches it and waits for the AXI slave as described in section
+Reset of one clock domain. It reaches each region of the core through a copy register of its own, placed in that region,
+so the reset tree and its recovery paths start close to the registers they reach. Each control register has an
+asynchronous reset driven from these registered signals, and a reset changes a domain's registers only at that domain's
+clock edges. Wide data arrays (queue storage, the history shift register) have no reset, while their valid bits do.
 
 Scan and clock gating
 =====================
 
-Scan is full, with eight chains stitched by location after placement and balanced within 10%. At about 11,000 scan
-flops a chain is about 1,375 flops long and shifts in 55 us at 25 MHz. A lockup latch is placed wherever a chain
-passes from ``clk_axi`` to ``clk_core`` registers, because in shift the two clocks come from separate ports and trees
-and their skew is not controlled. Each clock gate is ``sg13g2_slgcp_1`` inside ``tcf_clock_gate``, with its test enable
-on ``scan_en``. The gates are open in shift, and capture exercises the functional enables. ``test_mode`` bypasses the
-reset synchronizers to give the tester the resets. ``scan_out`` is tied low in the RTL until the chains are stitched.
+Scan is full, with eight chains stitched by location after placement and balanced within 10%. At about 12,400 flops (the
+trial synthesis at P = 20) a chain is about 1,550 flops long and shifts in 62 us at 25 MHz. A lockup latch is placed
+wherever a chain passes from ``clk_axi`` to ``clk_core`` registers, because in shift the two clocks come from separate
+ports and trees and their skew is not controlled. Each clock gate is ``sg13g2_slgcp_1`` inside ``tcf_clock_gate``, with
+its test enable on ``scan_en``. The gates are open in shift, and capture exercises the functional enables. ``test_mode``
+bypasses the reset synchronizers and copy registers to give the tester the resets. ``scan_out`` is tied low in the RTL
+until the chains are stitched.
 
 Floorplan
 =========
@@ -544,9 +600,15 @@ Each 0.1 mm2 of cell area moves the width by about 100 um. The first floorplan u
 measures the area, which gives 48.8% with the planned figure. The outline is set at RTL freeze from the measured
 figure. Macro positions are given relative to the spine and move with the outline.
 
-The 32,000 instances are counted on the synthesized netlist without buffers and ties, before scan, the clock tree and
-repair. Those add the clock, reset and scan-enable trees (IHP's fanout limit is 8), ties and hold cells, and the placed
-count will be near 40,000.
+Instances are counted on the synthesized netlist without buffers and ties, before scan, the clock tree and repair, and
+the count includes the 12 SRAMs. The plan estimated about 32,000. The trial synthesis (run record "r01 Trial synthesis
+and the pads per lane") counts 40,003 at P = 28 and 37,899 at P = 20. Even at the low end of the accepted range the
+block stays about 18% above the estimate. We set P = 20 and state the difference, and the design is neither padded nor
+cut. The excess lies mainly in the registers (about 12,400 against the planned 11,000, most of them in the four lane
+queues, the cluster queue and the payload that travels beside the correction pipeline) and in the interpolator, whose 21
+lerps take about 10,600 cells. That synthesis came before the two-cycle lerps, the one-bit divider stages and the
+26-entry cluster queue, which add registers, and the count is measured again at RTL freeze. The placed design adds the
+clock, reset and scan-enable trees (IHP's fanout limit is 8), ties and hold cells on top.
 
 Bands
 -----
@@ -576,8 +638,8 @@ map data stays in the centre channel between the two bank rows and does not cros
 grid. The 200 um gap in each bank row at the spine carries the granted window north into the centroid and the
 corrected point north to the outputs.
 
-The lane queues are the largest group of flops at the spine (four queues of nine 112-bit windows, about 4,000 flops
-and 0.28 mm2). They spread about 1.5 mm along the lane band around the spine. The longest push pipeline, from the
+The lane queues are the largest group of flops at the spine (four queues of seven 112-bit windows at P = 20, about 3,100
+flops and 0.22 mm2). They spread about 1.5 mm along the lane band around the spine. The longest push pipeline, from the
 middle of lane 0 to the spine, is about 1.45 mm and is registered three times.
 
 Pins
@@ -700,8 +762,9 @@ of the queues and credits (``model/credit_loop.py``) checks the depth rule.
 ===============  ==================================================================================================
 Run              Checks
 ===============  ==================================================================================================
-``peak``         Peak pattern at P = 28 for at least 20 bins, zero overflow, throughput over the steady window
-``peak_p20``     The same at P = 20, in a build of its own
+``peak``         Peak pattern at P = 20 for 25 bins sent back to back, zero overflow, throughput over the steady
+                 window
+``peak_p28``     The same at P = 28, in a build of its own
 ``random``       Random clusters with back pressure on both streams, delivered plus overflow equals found
 ``map``          Map load and readback, pairing by address, SLVERR cases, a write and a read together
 ``core_reset``   Core reset alone in traffic, SLVERR for a transfer caught in it, an access right after it
@@ -712,4 +775,6 @@ Run              Checks
 ``shapes``       Plateaus, an inclined saturated track, map edges, lane 3 at radial 7.0, one lane draining its last
                  windows
 ``tracklets``    Corrected times out of order within a row, window edges, a run past bin 512
+``backlog``      Rows 1 to 3 past 255 live entries, then a seed every 4 cycles so that the search falls behind,
+                 delivered tracklets plus ``SEEDS_DROPPED`` equal the model's count
 ===============  ==================================================================================================
