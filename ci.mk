@@ -1,0 +1,21 @@
+# Continuous integration, the test command of the README: make ci
+
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-signoff ci-model ci-sim-p28
+
+# The first sign-off groups on the sources: lock, design, bench, coverage and mutants
+ci-signoff:
+	@mkdir -p $(CI_OUT)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff \
+		> $(CI_OUT)/signoff.log 2>&1 || { tail -40 $(CI_OUT)/signoff.log; exit 1; }
+	@tail -3 $(CI_OUT)/signoff.log
+
+# The model's own checks on hand-worked cases
+ci-model:
+	python3 model/test_model.py
+
+ci-sim-p28: sim-p28
+
+ci: ci-model ci-signoff ci-sim-p28 flow-ci
+	@echo "ci: model, sign-off groups, P = 28 peak run and flow through placement passed"
