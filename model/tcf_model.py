@@ -239,7 +239,7 @@ class Lane:
 
     @property
     def mid_bin(self):
-        return self.bin_seen and self.pad_count >= self.pads // 2
+        return self.bin_seen and not self.skipping and self.pad_count >= self.pads // 2
 
     def bin_error(self):
         self.bin_errors = min(self.bin_errors + 1, COUNTER_LIMIT)
@@ -254,7 +254,10 @@ class Lane:
                 self.state = STOPPED
             elif self.state == WAIT and arm:
                 self.state = ARMED
-        elif self.state == RUNNING and not run:
+
+    def follow_run(self, run):
+        """A running lane sees run fall after it has taken this cycle's sample."""
+        if self.state == RUNNING and not run:
             self.state = STOPPING
 
     def take(self, sample, bin_start, threshold, cycle):
@@ -877,6 +880,7 @@ class Model:
                             self.run.bin_cycles.setdefault(lane.run_bins, cycle)
                         if window is not None:
                             self.process_window(window)
+                    lane.follow_run(self.run_bit)
                     all_waiting = all_waiting and lane.state == WAIT and lane.mid_bin
                 if self.run is not None and self.lanes_stopped():
                     self.close_run(cycle, stimulus)

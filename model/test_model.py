@@ -2,7 +2,7 @@
 
 import unittest
 
-from tcf_model import (ARMED, CONTROL, LINK, MAP_BASE, OKAY, SLVERR, Lane,
+from tcf_model import (ARMED, RUNNING, STOPPED, STOPPING, CONTROL, LINK, MAP_BASE, OKAY, SLVERR, Lane,
                        Model, Window, centroid, correct, corner_nodes, displacement,
                        is_local_maximum, lerp, map_coordinates, node_number, DistortionMap)
 
@@ -140,6 +140,31 @@ class BinChecks(unittest.TestCase):
         feed(lane, bins)
         self.assertEqual(lane.bin_errors, 2)
         self.assertEqual(lane.bin_count, 3)
+
+
+class RunEdges(unittest.TestCase):
+
+    def test_run_falling_on_a_bin_start(self):
+        # The bin start of that cycle is still taken as running; the lane stops at the next one.
+        lane = Lane(0, 4)
+        lane.state = ARMED
+        feed(lane, [[30, 30, 30, 30]])
+        self.assertEqual(lane.state, RUNNING)
+        lane.take(30, True, 20, 10)
+        lane.follow_run(False)
+        self.assertEqual(lane.state, STOPPING)
+        lane.take(30, False, 20, 11)
+        self.assertEqual(lane.state, STOPPING)
+        lane.take(30, True, 20, 12)
+        self.assertEqual(lane.state, STOPPED)
+
+    def test_no_mid_bin_in_a_long_bin(self):
+        lane = Lane(0, 4)
+        feed(lane, [[30, 30, 30, 30, 30]])
+        self.assertFalse(lane.mid_bin)
+        lane.take(30, True, 20, 5)
+        lane.take(30, False, 20, 6)
+        self.assertTrue(lane.mid_bin)
 
 
 class Registers(unittest.TestCase):
