@@ -8,7 +8,7 @@ from pathlib import Path
 
 from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, COUNTER_CLEAR,
                        END, FLAG_CHECK, FLAG_COLLIDE, FLAG_CONCURRENT, FLAG_DATA_FIRST,
-                       FLAG_OVERFLOW_TALLY, FLAG_SAME_CYCLE, FLAG_SLVERR, LANES, LAST_NODE,
+                       FLAG_OVERFLOW_TALLY, FLAG_SAME_CYCLE, FLAG_SLVERR, LAG, LANES, LAST_NODE,
                        LAST_ROW, LINK, MAP_BASE, MBIST_START, OKAY, OVERFLOW, RADIAL, READ,
                        RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
                        SLOW, SLVERR, STATUS, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
@@ -41,6 +41,28 @@ FRONT_END_BIN = 28
 # most three tracklets waiting in the four-entry queue.
 TRACKLET_GAP = 24
 TRACKLET_HIGH = 4
+
+# Sparse stop of stop: rounds of map writes, the front-end pause (bin, pad, cycles) and
+# the writes that must be refused under every timing set
+STOP_ROUNDS = 3
+STOP_PAUSE = (4, 3, 150)
+STOP_REFUSED = 8
+
+# One-cycle core resets of core_reset: transfer, its lead in cycles, 1 for a reset on an
+# odd cycle (between clk_axi edges), address and data together. With a lead of 2 on an even
+# cycle the reset falls in the very cycle the slave accepts the write.
+SHORT_RESETS = [
+    (WRITE, 2, 0, True),
+    (WRITE, 2, 1, True),
+    (WRITE, 1, 0, False),
+    (WRITE, 0, 1, True),
+    (READ, 2, 0, None),
+    (READ, 1, 1, None),
+    (READ, 0, 0, None),
+]
+
+# Cycles the outputs stay held after the lanes stop in mbist
+MBIST_HOLD = 300
 
 
 def link_word(pad_window, time_window, span):
@@ -94,6 +116,8 @@ class Case:
         self.allow_overflow = False
         self.allow_row_drop = False
         self.window = None
+        self.loose = set()
+        self.unsettled = []
 
     # Stimulus
 
@@ -172,24 +196,34 @@ class Case:
         return len(self.operations) - 1
 
     def write(self, address, data, strobe=0xF, at=0, response=OKAY, check=True,
-              same_cycle=True, concurrent=False, deadline=None, data_first=False):
+              same_cycle=True, concurrent=False, deadline=None, data_first=False, settle=False):
+        """An AXI write. With settle the model gives the response, which is checked only
+        where every timing set agrees."""
         flags = FLAG_CHECK if check else 0
         flags |= FLAG_SAME_CYCLE if same_cycle and not data_first else 0
         flags |= FLAG_CONCURRENT if concurrent else 0
         flags |= FLAG_DATA_FIRST if data_first else 0
         if at and deadline is None:
             deadline = at
-        return self.add(Operation(WRITE, at, flags, address, data & 0xFFFFFFFF, strobe),
-                        expected=response if check else None, deadline=deadline)
+        index = self.add(Operation(WRITE, at, flags, address, data & 0xFFFFFFFF, strobe),
+                         expected=response if check and not settle else None,
+                         deadline=deadline)
+        if settle:
+            self.loose.add(index)
+        return index
 
     def read(self, address, mask=0xFFFFFFFF, at=0, response=OKAY, check=True, collide=False,
-             tally=False, value=None):
+             tally=False, value=None, settle=False):
         flags = FLAG_CHECK if check else 0
         flags |= FLAG_COLLIDE if collide else 0
         flags |= FLAG_OVERFLOW_TALLY if tally else 0
         duration = 2 if collide else SLOW.axi_cycles
-        return self.add(Operation(READ, at, flags, address, 0, mask),
-                        expected=(response, value) if check else None, duration=duration)
+        index = self.add(Operation(READ, at, flags, address, 0, mask),
+                         expected=(response, value) if check else None,
+                         deadline=at or None, duration=duration)
+        if settle:
+            self.loose.add(index)
+        return index
 
     def core_reset(self, cycles, at, concurrent=False):
         flags = FLAG_CONCURRENT if concurrent else 0
@@ -248,6 +282,19 @@ class Case:
                 raise ModelError(f"{self.name} ({label}): {error}") from None
         nominal = outcomes["nominal"]
 
+        # Loose transfers whose outcome differs between the timing sets go unchecked: a
+        # write keeps no response check and a read no data check.
+        for index in sorted(self.loose):
+            operation = self.operations[index]
+            seen = {self.outcome(result, index, operation.mask) for result in outcomes.values()}
+            if len(seen) > 1:
+                if operation.kind == WRITE:
+                    operation.flags &= ~FLAG_CHECK
+                else:
+                    operation.mask = 0
+                self.expected[index] = None
+                self.unsettled.append(index)
+
         # Every timing set must give the same words and responses.
         reference = self.observed(nominal)
         for label, result in outcomes.items():
@@ -287,16 +334,18 @@ class Case:
         self.outcomes = outcomes
         return nominal
 
+    def outcome(self, result, index, mask):
+        outcome = result.operations[index]
+        data = outcome.data if self.operations[index].kind == READ else 0
+        return outcome.response, 0 if data is None else data & mask
+
     def observed(self, result):
         clusters = [(cluster.lane, cluster.word) for cluster in result.clusters]
         responses = []
         for index, operation in enumerate(self.operations):
             if operation.kind not in (READ, WRITE) or not operation.flags & FLAG_CHECK:
                 continue
-            outcome = result.operations[index]
-            data = outcome.data if operation.kind == READ else 0
-            data = 0 if data is None else data & operation.mask
-            responses.append((index, outcome.response, data))
+            responses.append((index, *self.outcome(result, index, operation.mask)))
         return clusters, result.tracklets, responses
 
     # Files
@@ -335,7 +384,8 @@ class Case:
         return (f"{self.name:11s} lines {self.lines:6d}  end {slow.cycles:6d}  "
                 f"clusters {len(result.clusters):4d} {lanes}  "
                 f"tracklets {len(result.tracklets):3d}  runs {len(result.runs)}  "
-                f"operations {len(self.operations)}")
+                f"operations {len(self.operations)}"
+                + (f"  unsettled {len(self.unsettled)}" if self.unsettled else ""))
 
 
 # Frames
@@ -619,6 +669,31 @@ def core_reset():
         case.write(THRESHOLD_23, 0x00500050, at=at, check=False)
         case.core_reset(8, at=at + delay, concurrent=True)
     case.read(THRESHOLD_23, value=0x00140014)
+
+    # One-cycle core resets falling with a transfer or one or two cycles into it. The slave
+    # has taken the transfer before it sees the reset, so it ends with SLVERR, and the next
+    # access finds the configuration reset. Even cycles are clk_axi edges.
+    for kind, lead, phase, together in SHORT_RESETS:
+        case.write(THRESHOLD_01, 0x00330033)
+        reset_at = case.clock + 20
+        reset_at += (reset_at + phase) % 2
+        if kind == WRITE:
+            case.write(THRESHOLD_23, 0x00440044, at=reset_at - lead, response=SLVERR,
+                       same_cycle=together)
+        else:
+            case.read(RADIAL, at=reset_at - lead, response=SLVERR, value=0)
+        case.core_reset(1, at=reset_at, concurrent=True)
+        case.read(THRESHOLD_01, value=0x00140014)
+        case.read(THRESHOLD_23, value=0x00140014)
+
+    # Transfers that start once the slave holds them wait for the reset and complete.
+    reset_at = case.clock + 20
+    case.core_reset(1, at=reset_at)
+    case.write(THRESHOLD_23, 0x00550055, at=reset_at + SLOW.reset_entry)
+    case.read(THRESHOLD_23, value=0x00550055)
+    reset_at = case.clock + 21
+    case.core_reset(1, at=reset_at)
+    case.read(THRESHOLD_23, at=reset_at + SLOW.reset_entry, value=0x00140014)
     case.end()
     case.build()
     return case
@@ -697,8 +772,52 @@ def stop():
     case.wait_idle(starts[0][10] + 3000)
     case.read_counters()
     case.read(TIME_BIN, mask=0xFFFF, value=10)
+
+    # Third run, sparse: the only maxima sit on the last pad of bin 3, and the lanes find
+    # them with the bin start that stops them. The front end pauses early in bin 4, so the
+    # lanes still run with every pipeline, queue and point buffer empty while the first
+    # map writes come in.
+    late_nodes = needed_nodes(SHARED_ROWS, range(LANES), (pads - 1, pads - 1), (3, 3))
+    case.load_map(new, late_nodes - new_nodes)
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(6)
+    for lane in range(LANES):
+        place(frame, lane, 3, pads - 1, random_blob(case.rng, 300, 900))
+    starts = case.lay(resume, frame, pause=STOP_PAUSE)
+    case.write(CONTROL, 0, at=starts[0][4] + 2)
+
+    # Map writes back to back from the stop on, in rounds over the nodes those late
+    # clusters read, each round with new values. They answer SLVERR until the lanes have
+    # stopped and everything has drained. Where idle comes depends on the latencies, so
+    # the responses near it and the readback go unchecked here.
+    writes = []
+    for _ in range(STOP_ROUNDS):
+        late = random_map(case.rng, 400, 40, 200)
+        for number in sorted(late_nodes):
+            low, high = map_words(late[number])
+            writes.append(case.write(MAP_BASE + 8 * number, low, same_cycle=False,
+                                     settle=True))
+            writes.append(case.write(MAP_BASE + 8 * number + 4, high, settle=True))
+    case.wait_idle(starts[0][5] + 3000)
+    for number in sorted(late_nodes):
+        case.read(MAP_BASE + 8 * number, settle=True)
+        case.read(MAP_BASE + 8 * number + 4, settle=True)
+    case.read(TIME_BIN, mask=0xFFFF, value=5)
     case.end()
-    case.build()
+    result = case.build()
+
+    # The writes that reach the core before the lanes stop must be refused in every timing
+    # set. The later responses and the readback are left to the testbench, which checks
+    # every map read against the writes it saw answered OKAY.
+    settled = [index for index in writes[:STOP_REFUSED] if index not in case.unsettled]
+    refused = [result.operations[index].response for index in settled]
+    if len(settled) < STOP_REFUSED or refused != [SLVERR] * STOP_REFUSED:
+        raise ModelError(f"stop: the first {STOP_REFUSED} map writes are not refused in "
+                         f"every timing set")
+    late_pads = [cluster.window.pad for cluster in result.runs[-1].clusters]
+    if late_pads != [pads - 1] * LANES:
+        raise ModelError("stop: the third run finds other clusters than the late ones")
     return case
 
 
@@ -797,21 +916,60 @@ def mbist():
     case.read(STATUS, mask=0x1F, value=0xB)
     case.read(CONTROL, value=0)
 
-    # Reload and run from a cleared front end
+    # Reload and run from a cleared front end. With no span the seeds are searched during
+    # the run, and only the track in bin 12 waits for the flush.
     case.load_map(values, nodes)
     case.read(MAP_BASE + 8 * min(nodes), value=map_words(values[min(nodes)])[0])
+    case.write(LINK, link_word(32, 32, 0))
     resume = case.clock + 400
     case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
     frame = case.quiet(16)
-    scatter(case, frame, range(2, 13), 4)
+    scatter(case, frame, range(2, 9), 4)
     track(frame, 6, 14, case.rng)
+    track(frame, 12, 5, case.rng)
+    for lane in (1, 2, 3):
+        for time_bin in (11, 13):
+            for pad in (9, 14):
+                place(frame, lane, time_bin, pad + case.rng.randint(0, 3),
+                      random_blob(case.rng, 300, 900))
     starts = case.lay(resume, frame)
     case.write(CONTROL, 0, at=starts[0][14] + 4)
-    case.wait_idle(starts[0][15] + 3000)
+
+    # Outputs held over the stop, so that clusters wait in the cluster queue and a tracklet
+    # in the builder when the lanes have stopped. A BIST start then finds run = 0 but the
+    # block not drained, and is ignored.
+    stop_at = starts[0][15]
+    release = stop_at + MBIST_HOLD
+    case.hold_ready(case.cluster_ready, starts[0][12], release, 0)
+    case.hold_ready(case.tracklet_ready, starts[0][14], release, 0)
+    case.mbist_start(4, at=stop_at + 20)
+    case.read(STATUS, mask=0x1F, value=0xA)
+    if case.clock > release - 40:
+        raise ModelError("mbist: the ignored BIST start outlasts the held outputs")
+    case.wait_idle(release + 3000)
     case.read_counters()
     case.read(STATUS, mask=0x1F, value=0xB)
+
+    # A BIST start from idle runs.
+    case.mbist_start(4)
+    case.read(STATUS, mask=0x1C, value=0x4)
+    case.wait_mbist(case.clock + SLOW.bist_cycles)
+    case.read(STATUS, mask=0x1F, value=0xB)
     case.end()
-    case.build()
+    result = case.build()
+
+    # Every held window fits its lane queue, the tracklet queue takes every tracklet of the
+    # run, and the last seed is searched only in the flush.
+    run = result.runs[-1]
+    held = [sum(1 for cluster in run.clusters if cluster.lane == lane
+                and cluster.cycle >= starts[0][12]) for lane in range(LANES)]
+    if not 0 < max(held) <= Model(pads).lane_queue_depth:
+        raise ModelError(f"mbist: {held} clusters per lane found with the output held")
+    words, _, _ = search_tracklets(run.rows, run.rows[0], run.link)
+    last = run.rows[0][-1]
+    if (not 0 < len(run.tracklets) <= 3 or words[-1] is None
+            or last.run_bin + run.link[2] + LAG in run.bin_cycles):
+        raise ModelError("mbist: the second run must end with one tracklet left for the flush")
     return case
 
 

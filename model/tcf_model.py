@@ -787,6 +787,12 @@ class Model:
             result.start = cycle
             kind = operation.kind
             if kind in (WRITE, READ):
+                # A transfer that starts after the pin falls but before the slave holds it
+                # may be caught by the reset or wait for it, depending on the latencies.
+                for fall, entry, _ in resets:
+                    if fall < cycle < entry:
+                        raise ModelError(f"a transfer starts at cycle {cycle}, between the core "
+                                         f"reset at {fall} and its internal reset at {entry}")
                 if operation.flags & FLAG_COLLIDE:
                     result.effect = results[index - 1].effect
                 else:
@@ -797,19 +803,22 @@ class Model:
             elif kind == CORE_RESET:
                 entry = cycle + timing.reset_entry
                 release = cycle + operation.data + timing.reset_exit
-                resets.append((entry, release))
+                resets.append((cycle, entry, release))
                 hold_until = release
                 result.effect = entry
                 result.end = cycle + operation.data
 
-                # Transfers the slave holds when the reset arrives end with SLVERR.
+                # Transfers the slave holds when the reset arrives end with SLVERR, at the
+                # latest when the internal reset starts.
+                free_at = result.end
                 for other in range(index):
                     if operations[other].kind in (WRITE, READ) and results[other].effect >= cycle:
                         results[other].aborted = True
                         results[other].response = SLVERR
                         results[other].data = 0
+                        results[other].end = entry
+                        free_at = max(free_at, entry)
                 schedule(entry, lambda now: self.core_reset(now, stimulus))
-                free_at = result.end
             elif kind == AXI_RESET:
                 result.end = cycle + 2 * operation.data
                 free_at = result.end
@@ -861,7 +870,7 @@ class Model:
                     waiting = None
 
             # Lanes
-            in_reset = any(entry <= cycle <= release for entry, release in resets)
+            in_reset = any(entry <= cycle <= release for _, entry, release in resets)
             arm = arm_history[0]
             all_waiting = not in_reset
             if not in_reset:

@@ -2,9 +2,11 @@
 
 import unittest
 
-from tcf_model import (ARMED, RUNNING, STOPPED, STOPPING, CONTROL, LINK, MAP_BASE, OKAY, SLVERR, Lane,
-                       Model, Window, centroid, correct, corner_nodes, displacement,
-                       is_local_maximum, lerp, map_coordinates, node_number, DistortionMap)
+from tcf_model import (ARMED, RUNNING, STOPPED, STOPPING, CONTROL, CORE_RESET, FLAG_CONCURRENT,
+                       LINK, MAP_BASE, OKAY, READ, SLVERR, THRESHOLD_01, WRITE, Lane, Model,
+                       ModelError, Operation, Stimulus, Window, centroid, correct, corner_nodes,
+                       displacement, is_local_maximum, lerp, map_coordinates, node_number,
+                       DistortionMap)
 
 
 def linear_map(number):
@@ -187,6 +189,34 @@ class Registers(unittest.TestCase):
         model.access(True, CONTROL, 1, 0xF, 0)
         self.assertEqual(model.access(False, MAP_BASE, 0, 0xF, 0), (SLVERR, 0))
         self.assertEqual(model.access(False, 0x0048, 0, 0xF, 0), (SLVERR, 0))
+
+
+class ShortCoreReset(unittest.TestCase):
+
+    def run_operations(self, *operations):
+        return Model().execute(Stimulus(0), list(operations)).operations
+
+    def test_transfer_caught_by_a_one_cycle_reset(self):
+        results = self.run_operations(
+            Operation(WRITE, 20, 0, THRESHOLD_01, 0x00330033, 0xF),
+            Operation(CORE_RESET, 22, FLAG_CONCURRENT, 0, 1, 0),
+            Operation(READ, 0, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
+        self.assertEqual(results[0].response, SLVERR)
+        self.assertGreaterEqual(results[2].start, results[1].effect)
+        self.assertEqual((results[2].response, results[2].data), (OKAY, 0x00140014))
+
+    def test_transfer_started_while_the_reset_enters(self):
+        with self.assertRaises(ModelError):
+            self.run_operations(Operation(CORE_RESET, 20, 0, 0, 1, 0),
+                                Operation(READ, 23, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
+
+    def test_transfer_held_by_the_reset_completes(self):
+        results = self.run_operations(
+            Operation(CORE_RESET, 20, 0, 0, 1, 0),
+            Operation(WRITE, 28, 0, THRESHOLD_01, 0x00330033, 0xF),
+            Operation(READ, 0, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
+        self.assertEqual(results[1].response, OKAY)
+        self.assertEqual(results[2].data, 0x00330033)
 
 
 if __name__ == "__main__":

@@ -28,6 +28,7 @@ module tcf_tb;
   localparam int MBIST_LIMIT = 2700;
   localparam int MARCH_CYCLES = 2560;
   localparam int MARCH_OVERHEAD = 40;
+  localparam int RESET_REACH = 16;
 
   // Operation kinds
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -63,6 +64,7 @@ module tcf_tb;
   localparam logic [15:0] SEEDS_DROPPED = 16'h0040;
   localparam logic [15:0] TRACKLET_OVERFLOW = 16'h0044;
   localparam logic [31:0] LINK_RESET = 32'h0008_2020;
+  localparam int MAP_NODES = 2048;
 
   localparam logic [1:0] OKAY = 2'b00;
 
@@ -208,6 +210,17 @@ module tcf_tb;
   bit          overflow_known [4] = '{default: 1'b0};
   logic [15:0] tracklet_loss_read [2] = '{default: '0};
   bit          tracklet_loss_known = 1'b0;
+
+  // Map contents as committed by the writes answered OKAY, with the staged low word
+  logic [31:0] map_low [MAP_NODES];
+  logic [15:0] map_high [MAP_NODES];
+  bit          map_known [MAP_NODES];
+  bit          staged_valid = 1'b0;
+  bit          staged_known = 1'b1;
+  logic [10:0] staged_node = '0;
+  logic [31:0] staged_word = '0;
+  int          map_reads_checked = 0;
+  int          reset_seen = -1000000;
 
   // Run state
   int    cycle = -RESET_CYCLES;
@@ -424,6 +437,9 @@ module tcf_tb;
       axi_edge = (cycle[0] == 1'b0);
 
       // Reset pins
+      if (!rst_core_n || !rst_axi_n) begin
+        reset_seen = cycle;
+      end
       if (!rst_core_n) begin
         core_reset_low++;
         core_reset_since = 0;
@@ -735,16 +751,74 @@ module tcf_tb;
     end
   endtask
 
+  // Map writes as the block must have taken them. A write cut short or answered near a reset may have been
+  // committed or not, and a reset may have cleared the staged word, so the bench forgets what it cannot know.
+  function automatic bit in_map(input logic [15:0] address);
+    return address[15:14] == 2'b01;
+  endfunction
+
+  function automatic void note_map_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                         input logic [1:0] response, input bit answered, input bit disturbed);
+    int node;
+    node = int'(address[13:3]);
+    if (!answered || response !== OKAY) begin
+      if (!answered || disturbed) begin
+        map_known[node] = 1'b0;
+        staged_known = 1'b0;
+      end
+      return;
+    end
+    if (strobe != 4'hF) begin
+      fail($sformatf("map write to 0x%04h with WSTRB %b answered OKAY", address, strobe));
+      return;
+    end
+
+    if (!address[2]) begin
+      staged_valid = 1'b1;
+      staged_known = 1'b1;
+      staged_node = address[13:3];
+      staged_word = data;
+    end else begin
+      if (staged_known && !(staged_valid && staged_node == address[13:3])) begin
+        fail($sformatf("map write to 0x%04h answered OKAY without the low word of node %0d staged", address, node));
+        return;
+      end
+      map_known[node] = staged_known;
+      map_low[node] = staged_word;
+      map_high[node] = data[15:0];
+      staged_valid = 1'b0;
+    end
+    if (disturbed) begin
+      staged_known = 1'b0;
+    end
+  endfunction
+
+  function automatic void forget_map();
+    for (int node = 0; node < MAP_NODES; node++) begin
+      map_known[node] = 1'b0;
+    end
+    staged_known = 1'b0;
+  endfunction
+
   // Response and data checks of one operation
-  task automatic check_write(input int index, input logic [127:0] operation, input logic [1:0] response, input bit answered);
+  task automatic check_write(input int index, input logic [127:0] operation, input logic [1:0] response, input bit answered,
+                             input bit disturbed);
     logic [15:0] address;
     logic [31:0] data;
     logic [3:0]  strobe;
     address = operation[79:64];
     data = operation[63:32];
     strobe = operation[3:0];
+    if (in_map(address)) begin
+      note_map_write(address, data, strobe, response, answered, disturbed);
+    end
     if (!answered) begin
       return;
+    end
+
+    // A map access is taken only while the block is idle
+    if (in_map(address) && response === OKAY) begin
+      idle_seen = 1'b1;
     end
     if (operation[80 + FLAG_CHECK_RESPONSE] && response !== operation[82:81]) begin
       fail($sformatf("operation %0d, write 0x%08h to 0x%04h: response %0d, expected %0d",
@@ -764,6 +838,8 @@ module tcf_tb;
     logic [15:0] address;
     logic [31:0] expected;
     logic [31:0] mask;
+    logic [31:0] written;
+    int          node;
     address = operation[79:64];
     expected = operation[63:32];
     mask = operation[31:0];
@@ -775,6 +851,20 @@ module tcf_tb;
     end else if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("operation %0d, read of 0x%04h: data 0x%08h, expected 0x%08h under mask 0x%08h",
                      index, address, data, expected, mask));
+    end
+
+    // Every map read returns what the writes answered OKAY left there, whatever the case expects
+    if (in_map(address) && response === OKAY) begin
+      idle_seen = 1'b1;
+      node = int'(address[13:3]);
+      if (map_known[node]) begin
+        written = address[2] ? {16'h0000, map_high[node]} : map_low[node];
+        map_reads_checked++;
+        if (data !== written) begin
+          fail($sformatf("operation %0d, read of 0x%04h: data 0x%08h, but the writes answered OKAY left 0x%08h",
+                         index, address, data, written));
+        end
+      end
     end
     if (operation[80 + FLAG_OVERFLOW_TALLY] && response === OKAY) begin
       if (address == SEEDS_DROPPED || address == TRACKLET_OVERFLOW) begin
@@ -927,7 +1017,8 @@ module tcf_tb;
 
     $display("delivered %0d clusters (lanes %0d %0d %0d %0d) and %0d tracklets", handshake_cycles.size(),
              delivered[0], delivered[1], delivered[2], delivered[3], seen_tracklets.size());
-    $display("%0d AXI transfers, the longest in %0d cycles", transfer_number, longest_transfer);
+    $display("%0d AXI transfers, the longest in %0d cycles, %0d map reads checked against the writes",
+             transfer_number, longest_transfer, map_reads_checked);
     $display("FIGURE cycles %0d", cycle);
     if (!finished) begin
       finished = 1'b1;
@@ -950,12 +1041,14 @@ module tcf_tb;
     logic [31:0]  read_data;
     bit           answered;
     bit           read_answered;
+    int           begun;
 
     operation = operations[index];
     data = operation[63:32];
     case (operation[95:88])
       OP_WRITE: begin
         claim_master();
+        begun = cycle;
         partner = operations[index + 1];
         if (index + 1 < operation_count && partner[95:88] == OP_READ && partner[80 + FLAG_COLLIDE]) begin
           fork
@@ -963,12 +1056,12 @@ module tcf_tb;
                       operation[80 + FLAG_DATA_FIRST], response, answered);
             axi_read(partner[79:64], read_response, read_data, read_answered);
           join
-          check_write(index, operation, response, answered);
+          check_write(index, operation, response, answered, reset_seen >= begun - RESET_REACH);
           check_read(index + 1, partner, read_response, read_data, read_answered);
         end else begin
           axi_write(operation[79:64], data, operation[3:0], operation[80 + FLAG_TOGETHER],
                     operation[80 + FLAG_DATA_FIRST], response, answered);
-          check_write(index, operation, response, answered);
+          check_write(index, operation, response, answered, reset_seen >= begun - RESET_REACH);
         end
         axi_busy = 1'b0;
       end
@@ -981,6 +1074,7 @@ module tcf_tb;
       end
 
       OP_CORE_RESET: begin
+        staged_valid = 1'b0;
         rst_core_n = 1'b0;
         repeat (data) begin
           @(negedge clk_core);
@@ -999,7 +1093,9 @@ module tcf_tb;
         reset_released[1] = cycle;
       end
 
+      // BIST leaves the map unknown, and the bench cannot see whether a start was taken
       OP_MBIST_START: begin
+        forget_map();
         bist_started = 1'b0;
         mbist_start = 1'b1;
         repeat (data) begin
