@@ -10,25 +10,39 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 THREADS := $(shell sed -n 's/^set threads //p' flow/settings.tcl)
 FLOW_BASE := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
 
+# Views of the kit for the GDS merge
+KIT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan scan pdn place timing picture equiv early check-floorplan \
-	check-floorplan-bad flow-ci clean
+.PHONY: all synth floorplan scan pdn global chains place timing routed-timing cts repair groute route gds picture \
+	sram-hold equiv early signoff signoff-timing power-sources check-floorplan check-floorplan-bad flow-ci clean
 .DELETE_ON_ERROR:
 
-all: place timing picture
+all: gds picture sram-hold routed-timing
 
 synth: $(BUILD)/synth/$(TOP).v
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 scan: $(BUILD)/scan/$(TOP).odb
 pdn: $(BUILD)/pdn/$(TOP).odb
+global: $(BUILD)/global/$(TOP).odb
+chains: $(BUILD)/chains/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 timing: $(BUILD)/place/timing_func.rpt $(BUILD)/place/timing_mbist.rpt
-picture: $(BUILD)/place/$(TOP).png
+routed-timing: $(foreach mode,func shift mbist,$(BUILD)/route/timing_$(mode).rpt)
+cts: $(BUILD)/cts/$(TOP).odb
+repair: $(BUILD)/repair/$(TOP).odb
+groute: $(BUILD)/groute/$(TOP).odb
+route: $(BUILD)/route/$(TOP).odb
+gds: $(BUILD)/final/$(TOP).gds
+picture: $(BUILD)/final/$(TOP).png
+sram-hold: $(foreach stage,cts repair route,$(foreach mode,func mbist,$(BUILD)/$(stage)/sram_hold_$(mode).rpt))
 equiv: $(BUILD)/equiv/run.log
 early: $(BUILD)/signoff/tcf.early/report.json
 
@@ -47,31 +61,57 @@ $(BUILD)/synth/inputs.sha: $(DESIGN) $(RTL) $(CONSTRAINTS) $(TOOL_FILES)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(RTL))
 
-# Floorplan, scan flops, power grid, placement
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(TOOL_FILES)
+# Floorplan, scan flops, power grid
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(LAYOUT_TOOL_FILES)
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call run-layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 
-$(BUILD)/scan/inputs.sha: $(BUILD)/floorplan/$(TOP).odb $(FLOW_BASE) flow/scan.tcl $(TOOL_FILES)
-$(BUILD)/scan/$(TOP).odb: $(BUILD)/scan/inputs.sha
-	$(call run-layout,flow/scan.tcl,$(@D)/scan.log)
+# Each later stage reads the database of the one before it.
+define layout-stage
+$(BUILD)/$(1)/inputs.sha: $(BUILD)/$(2)/$(TOP).odb $(FLOW_BASE) flow/$(1).tcl $(LAYOUT_TOOL_FILES)
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	$$(call run-layout,flow/$(1).tcl,$$(@D)/$(1).log)
+$(BUILD)/$(1)/$(TOP).def: $(BUILD)/$(1)/$(TOP).odb
+endef
 
-$(BUILD)/pdn/inputs.sha: $(BUILD)/scan/$(TOP).odb $(FLOW_BASE) flow/pdn.tcl $(TOOL_FILES)
-$(BUILD)/pdn/$(TOP).odb: $(BUILD)/pdn/inputs.sha
-	$(call run-layout,flow/pdn.tcl,$(@D)/pdn.log)
+# Scan flops, power grid, global placement, scan chains, placement
+$(eval $(call layout-stage,scan,floorplan))
+$(eval $(call layout-stage,pdn,scan))
+$(eval $(call layout-stage,global,pdn))
+$(eval $(call layout-stage,chains,global))
+$(eval $(call layout-stage,place,chains))
+$(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb
 
-$(BUILD)/place/inputs.sha: $(BUILD)/pdn/$(TOP).odb $(FLOW_BASE) flow/place.tcl $(TOOL_FILES)
-$(BUILD)/place/$(TOP).odb: $(BUILD)/place/inputs.sha
-	$(call run-layout,flow/place.tcl,$(@D)/place.log)
-$(BUILD)/place/$(TOP).def $(BUILD)/place/$(TOP).v: $(BUILD)/place/$(TOP).odb
+# Clock trees, timing repair, global and detailed route
+$(eval $(call layout-stage,cts,place))
+$(eval $(call layout-stage,repair,cts))
+$(eval $(call layout-stage,groute,repair))
+$(eval $(call layout-stage,route,groute))
 
-# Placed timing at the slow corner
-$(BUILD)/timing/inputs.sha: $(BUILD)/place/$(TOP).odb $(FLOW_BASE) flow/report.tcl $(TOOL_FILES)
+# Merged GDS of the routed layout
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(TOP).def scripts/merge_gds.py
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/inputs.sha
+	cp $(BUILD)/route/$(TOP).def $(BUILD)/route/$(TOP).v $(@D)/
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(@D)/$(TOP).def --top $(TOP) --map $(KIT_CELLS)/sg13g2.map \
+		--lef $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(MACROS:%=$(KIT_SRAM)/lef/%.lef) \
+		--gds $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT_SRAM)/gds/%.gds) --out $@ > $(@D)/merge.log 2>&1 \
+		|| { tail -20 $(@D)/merge.log; exit 1; }
+$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v: $(BUILD)/final/$(TOP).gds
+
+# Hold into the SRAM pins by corner, before and after repair
+$(BUILD)/%/sram_hold_func.rpt $(BUILD)/%/sram_hold_mbist.rpt: $(BUILD)/%/$(TOP).odb flow/sram_hold.tcl $(FLOW_BASE)
+	TIMING_STAGE=$* TIMING_MODE=func $(call run-layout,flow/sram_hold.tcl,$(BUILD)/$*/sram_hold_func.log)
+	TIMING_STAGE=$* TIMING_MODE=mbist $(call run-layout,flow/sram_hold.tcl,$(BUILD)/$*/sram_hold_mbist.log)
+
+# Timing by mode, placed and routed
+$(BUILD)/timing/inputs.sha: $(BUILD)/place/$(TOP).odb $(FLOW_BASE) flow/report.tcl $(LAYOUT_TOOL_FILES)
 $(BUILD)/place/timing_%.rpt: $(BUILD)/timing/inputs.sha
 	TIMING_MODE=$* $(call run-layout,flow/report.tcl,$(BUILD)/place/timing_$*.log)
+$(BUILD)/route/timing_%.rpt: $(BUILD)/route/$(TOP).odb flow/report.tcl
+	TIMING_STAGE=route TIMING_MODE=$* $(call run-layout,flow/report.tcl,$(BUILD)/route/timing_$*.log)
 
-# Layout picture
-$(BUILD)/place/$(TOP).png: $(BUILD)/place/$(TOP).def flow/picture.tcl
+# Layout pictures
+$(BUILD)/%/$(TOP).png: $(BUILD)/%/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
 		|| { tail -20 $(@D)/picture.log; exit 1; }
 
@@ -82,6 +122,21 @@ $(BUILD)/equiv/run.log: $(BUILD)/place/$(TOP).v $(BUILD)/synth/$(TOP).v
 # Sign-off of constraints and taps on the placed layout
 $(BUILD)/signoff/tcf.early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF) $(CONSTRAINTS) $(DESIGN)
 	signoff run $(SIGNOFF) --early $< --out $(@D)
+
+# Full sign-off of the routed layout, and its timing groups alone between layouts
+power-sources: $(BUILD)/final/$(TOP).def
+	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
+
+# The sign-off command, then the project's own checks on the same layout,
+# whatever the command's verdict was.
+signoff: gds power-sources
+	signoff run $(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
+		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
+		$(MAKE) --no-print-directory checks check-floorplan || status=1; exit $$status
+
+signoff-timing: gds
+	signoff run $(SIGNOFF) --only slack,electrical,clocks --out $(BUILD)/signoff/timing \
+		> $(BUILD)/signoff/timing.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff/timing.log; exit $$status
 
 # Floorplan and scan targets of the placed layout
 check-floorplan: $(BUILD)/place/$(TOP).def
@@ -100,5 +155,11 @@ check-floorplan-bad:
 flow-ci: place timing check-floorplan check-floorplan-bad equiv early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/timing \
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/chains \
+		$(BUILD)/place $(BUILD)/timing $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/final \
 		$(BUILD)/equiv $(BUILD)/signoff/tcf.early $(BUILD)/check_floorplan_bad.log
+
+# Simulation and continuous integration
+include tb/tb.mk
+include checks.mk
+include ci.mk

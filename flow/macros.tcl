@@ -32,18 +32,19 @@ proc snap {value origin pitch {rounding round}} {
 
 # West edge of a macro in a row split by a gap at the spine. Places -2 and
 # -1 lie west of the gap, 0 and 1 east of it. Each macro is laid outwards
-# from its inner neighbour and rounded away from it to the site grid, so
-# neighbours abut within a site and never overlap.
+# from its inner neighbour, macro_spacing away and rounded away from it to
+# the site grid. SRAMs that abut within a site leave their obstructions on
+# Metal1 to Metal4 closer than the metal spacing.
 proc pair_x {place width gap} {
     if {$place < 0} {
         set x [snap [expr {$::spine - $gap / 2.0}] $::core_x0 $::site_width floor]
         for {set step 0} {$step > $place} {incr step -1} {
-            set x [snap [expr {$x - $width}] $::core_x0 $::site_width floor]
+            set x [snap [expr {$x - $width - ($step < 0 ? $::macro_spacing : 0)}] $::core_x0 $::site_width floor]
         }
     } else {
         set x [snap [expr {$::spine + $gap / 2.0}] $::core_x0 $::site_width ceil]
         for {set step 0} {$step < $place} {incr step} {
-            set x [snap [expr {$x + $width}] $::core_x0 $::site_width ceil]
+            set x [snap [expr {$x + $width + $::macro_spacing}] $::core_x0 $::site_width ceil]
         }
     }
     return $x

@@ -1,36 +1,23 @@
-# Placement: global, repair, detailed
+# Placement repair and legalization
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage pdn
+load_stage chains
 read_constraints func
 
-# scan_en stays free here, so that it gets a buffer tree and shift paths are
-# timed too. Sign-off's modes hold it by case analysis.
+# scan_en stays free, so that it gets a buffer tree like any other net.
 unset_case_analysis [get_ports scan_en]
 
 set_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-# Constraint gaps
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock
-set gaps [utl::teeStringEnd]
-if {[string trim $gaps] ne ""} {
-    error "timing is incomplete:\n$gaps"
-}
-
-# Global placement
-if {$timing_driven} {
-    global_placement -timing_driven -density $place_density
-} else {
-    global_placement -density $place_density
-}
-write_stage global
+# Ports
+# Every port that switches gets its own buffer, the scan ports too.
+buffer_ports
 
 # Repair and legalize
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $design_margin -slew_margin $design_margin
 detailed_placement
 check_placement -verbose
 

@@ -33,6 +33,7 @@ set tracklet_band 130
 set bank_gap 200
 set buffer_gap 300
 set macro_halo 10.0
+set macro_spacing 2.88
 
 # Pins
 set pin_layer_horizontal Metal3
@@ -53,3 +54,43 @@ set pad_pin_depth 10.0
 set signal_layers Metal2-Metal5
 set place_density 0.62
 set timing_driven 1
+# Extraction at sign-off reads about a tenth more load than the estimates,
+# so slew and capacitance are repaired with that much in hand (percent).
+set design_margin 20
+
+# Scan chains
+set scan_chains 8
+set scan_balance 0.10
+set scan_row_band 15.0
+set lockup_cell sg13g2_dllrq_1
+set tie_high_cell sg13g2_tiehi
+
+# Clock tree
+set clock_trunk_cell sg13g2_buf_16
+set clock_trunk_spacing 250.0
+set clock_max_skew 0.15
+set clock_sink_cluster 8
+# Leaf clusters wider than this left clock pins at over 0.2 ns of slew.
+set clock_cluster_diameter 60.0
+set sram_clock_lead 1.0
+set clock_match_span 400.0
+set clock_match_tolerance 0.15
+set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
+
+# Timing repair
+# Hold into the SRAMs needs a margin of about 0.1 ns at sign-off.
+set setup_margin 0.1
+set hold_margin 0.1
+
+# Global route
+set route_layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route and fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Sign-off scales the nominal extraction by 1.12 at the slow corner and by
+# 0.88 at the fast one. It read setup about 0.37 ns and hold about 0.08 ns
+# worse than the routed extraction here, so the routed repair keeps more.
+set routed_setup_margin 0.4
+set routed_hold_margin 0.15

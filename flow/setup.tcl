@@ -29,6 +29,13 @@ foreach macro [list $bank_master $buffer_master] {
     read_lef $sram_views/lef/$macro.lef
 }
 
+# Tool options of a stage, kept with the tool's own make include
+proc source_hook {stage} {
+    if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/$stage.tcl]} {
+        uplevel #0 [list source $::env(LAYOUT_HOOKS)/$stage.tcl]
+    }
+}
+
 proc load_stage {stage} {
     read_db $::build/$stage/$::top.odb
 }
@@ -47,6 +54,7 @@ proc read_constraints {mode} {
 # Parasitics
 proc set_parasitics {} {
     source $::platform/setRC.tcl
+    source_hook parasitics
 }
 
 proc write_stage {stage} {

@@ -78,9 +78,70 @@ def read_def(path):
         if len(ends) == 2:
             layout["straps"].append((layer, int(width) / scale, shape, ends))
     nets = re.search(r"^NETS\b.*?;(.*?)^END NETS", text, re.S | re.M)
+    layout["nets"] = {}
     if nets:
         layout["routes"] = re.findall(r"(?:ROUTED|NEW)\s+(\w+)", nets[1])
+        for block in re.split(r"^\s*-\s+", nets[1], flags=re.M)[1:]:
+            name, _, rest = block.partition(" ")
+            connections = rest.split("+", 1)[0]
+            layout["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
     return layout
+
+
+def trace_chains(layout, count):
+    """Follows each chain from scan_in[k] through scan data pins, lockup latches and buffers to scan_out[k]."""
+    masters = {name: master for name, master, *_ in layout["components"]}
+    pin_net = {}
+    for net, pins in layout["nets"].items():
+        for pin in pins:
+            pin_net[pin] = net
+    outputs = {"sg13g2_sdf": "Q", "sg13g2_dllrq": "Q", "sg13g2_buf": "X", "sg13g2_inv": "Y"}
+
+    def next_links(net):
+        found, seen, queue = [], {net}, [net]
+        while queue:
+            for inst, pin in layout["nets"].get(queue.pop(), []):
+                master = masters.get(inst, "")
+                if inst == "PIN":
+                    if pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                elif master.startswith("sg13g2_sdf") and pin == "SCD":
+                    found.append(("flop", inst))
+                elif master.startswith("sg13g2_dllrq") and pin == "D":
+                    found.append(("lockup", inst))
+                elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
+                    out = pin_net.get((inst, outputs[master[:master.index("_", 7)]]))
+                    if out and out not in seen:
+                        seen.add(out)
+                        queue.append(out)
+        return found
+
+    chains, problems = [], []
+    for chain in range(count):
+        port = f"scan_in[{chain}]"
+        net = next((name for name, pins in layout["nets"].items() if ("PIN", port) in pins
+                    or ("PIN", port.replace("[", "\\[").replace("]", "\\]")) in pins), None)
+        flops, lockups, end = [], 0, None
+        while net and end is None and len(flops) < 10 * len(masters):
+            links = next_links(net)
+            if len(links) != 1:
+                problems.append(f"chain {chain} forks or stops after {len(flops)} flops ({len(links)} ways on)")
+                break
+            kind, name = links[0]
+            if kind == "port":
+                end = name
+            else:
+                if kind == "flop":
+                    flops.append(name)
+                else:
+                    lockups += 1
+                net = pin_net.get((name, "Q"))
+        if end is None and not problems:
+            problems.append(f"chain {chain} never reaches a scan output")
+        elif end is not None and end.replace("\\", "") != f"scan_out[{chain}]":
+            problems.append(f"chain {chain} ends at {end}")
+        chains.append((flops, lockups))
+    return chains, problems
 
 
 class Report:
@@ -271,7 +332,22 @@ def main():
     report.check(f"scan flops: {len(flops) - len(plain)} of {len(flops)}", [f"{name} is no scan flop" for name in plain] or (
         ["the layout has no flops"] if not flops else []))
 
-    print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} of 8 checks failed on {options.layout}")
+    # Scan chains, once stitched
+    chains, problems = trace_chains(layout, int(settings.get("scan_chains", 8)))
+    lengths = [len(flops) for flops, _ in chains]
+    members = [flop for flops, _ in chains for flop in flops]
+    scan_flops = {one[0] for one in flops if one[1].startswith("sg13g2_sdf")}
+    if lengths and min(lengths) > 0:
+        if max(lengths) > (1 + float(settings.get("scan_balance", 0.1))) * min(lengths):
+            problems.append(f"chains range from {min(lengths)} to {max(lengths)} flops")
+        if len(members) != len(set(members)) or set(members) != scan_flops:
+            problems.append(f"the chains hold {len(set(members))} of {len(scan_flops)} scan flops, {len(members) - len(set(members))} twice")
+        for index, (chain_flops, _) in enumerate(chains):
+            if chain_flops and re.search(r"reset_sync\.stages\\?\[0\\?\]", chain_flops[-1]):
+                problems.append(f"chain {index} ends on the synchronizer stage {chain_flops[-1]}")
+    report.check(f"scan chains: {lengths} flops, {sum(lockups for _, lockups in chains)} lockup latches", problems)
+
+    print(f"{'FAIL' if report.failed else 'PASS'}: {report.failed} of 9 checks failed on {options.layout}")
     return 1 if report.failed else 0
 
 

@@ -59,10 +59,43 @@ modes = ["shift"]
 input_pct = [0.0, 55.0]
 output_pct = [0.0, 55.0]
 
-# Scan flops are swapped in after synthesis, so the netlist of files.synth
-# has none. Their chains are compared with scan_en held low.
+# Scan flops are swapped in after synthesis and stitched after placement, so
+# the netlist of files.synth has none. Their chains are compared with scan_en
+# held low.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after the floorplan and are stitched after placement"
+
+# A chain that passes from clk_axi to clk_core registers does so through a
+# latch, open while clk_axi is low, so shift holds whichever clock is early.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clk_axi and clk_core parts of scan chain 0"
+
+# The slave answers only OKAY and SLVERR, whose low response bit is 0.
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "AXI responses are OKAY or SLVERR only, so bit 0 of bresp and rresp is always 0"
+
+# Every register and map word is 32 bits wide and word aligned, so the decode
+# reads no byte offset.
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "word-aligned 32-bit accesses: address bits 1 and 0 are not decoded"
+
+# Peak workload, fed at the six TopMetal2 taps of each rail at the west and
+# east edges. scripts/power_sources.py holds these points to the layout.
+[power]
+mode = "func"
+workload = "test=peak"
+sources.VDD = [["TopMetal2", 5.0, 233.375], ["TopMetal2", 5.0, 564.755], ["TopMetal2", 5.0, 896.135], ["TopMetal2", 4062.52, 233.375], ["TopMetal2", 4062.52, 564.755], ["TopMetal2", 4062.52, 896.135]]
+sources.VSS = [["TopMetal2", 5.0, 67.685], ["TopMetal2", 5.0, 399.065], ["TopMetal2", 5.0, 730.445], ["TopMetal2", 4062.52, 67.685], ["TopMetal2", 4062.52, 399.065], ["TopMetal2", 4062.52, 730.445]]
+
+# Over 10,000 cells the release leaves out the extra rules too.
+[decks]
+extra_rules = false
