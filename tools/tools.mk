@@ -22,6 +22,12 @@ define run-layout
 BUILD_DIR=$(BUILD) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
+# Layout script that is meant to fail: $(1) script, $(2) log, $(3) file for
+# the exit status
+define run-layout-status
+BUILD_DIR=$(BUILD) LAYOUT_HOOKS=tools/hooks laypnr -exit $(1) > $(2) 2>&1; echo $$? > $(3)
+endef
+
 # Equivalence: $(1) work folder, $(2) netlist, $(3) synthesis folder
 # The checker refuses a path through a link and inputs in its own folder,
 # so it runs in the real folder with its inputs one level below. scan_en is
