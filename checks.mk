@@ -22,7 +22,7 @@ SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 MBIST_SOURCES := tb/netlist/sram_access_counter.sv tb/netlist/mbist_tb.sv
 
 .PHONY: checks check-em check-scan check-xprop check-mbist-netlist check-bad \
-	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad
+	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad
 
 checks: check-em check-scan check-xprop check-mbist-netlist check-bad
 
@@ -83,7 +83,7 @@ check-mbist-netlist:
 	$(call expect-pass,$(CHECKS)/mbist/sim.log,$$(cat $(CHECKS)/mbist/status),MBIST PASS)
 
 # Each check on an input that it must reject
-check-bad: check-em-bad check-scan-bad check-xprop-bad check-mbist-bad
+check-bad: check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad
 
 check-em-bad:
 	@mkdir -p $(CHECKS)/em_bad
@@ -119,3 +119,19 @@ check-mbist-bad:
 		$(MBIST_SOURCES))
 	$(call simulate,$(CHECKS)/mbist_bad,mbist_tb,)
 	$(call expect-fail,$(CHECKS)/mbist_bad/sim.log,$$(cat $(CHECKS)/mbist_bad/status),mbist_fail = 1)
+
+# The flow's own checks in flow/setup.tcl, each on the placed layout with one
+# fault made in memory: $(1) script in tests/cases/bad/flow, $(2) error text
+FLOW_BAD := $(BUILD)/checks/flow_bad
+
+define flow-bad-case
+@$(call run-layout-status,tests/cases/bad/flow/$(1).tcl,$(FLOW_BAD)/$(1).log,$(FLOW_BAD)/$(1).status)
+$(call expect-fail,$(FLOW_BAD)/$(1).log,$$(cat $(FLOW_BAD)/$(1).status),$(2))
+endef
+
+check-flow-bad: $(BUILD)/place/$(TOP).odb
+	@mkdir -p $(FLOW_BAD)
+	$(call flow-bad-case,constraint_unmatched,names something the design lacks)
+	$(call flow-bad-case,timing_gap,timing is incomplete)
+	$(call flow-bad-case,macro_overlap,macros .* overlap)
+	$(call flow-bad-case,supply_open,is not connected to VDD)

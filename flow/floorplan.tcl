@@ -31,18 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is a 4:1 rectangle whose core, inside fixed margins, holds the
-# measured area at the target utilization, in whole rows and sites.
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set linear [expr {2 * $outline_aspect * $core_margin_y + 2 * $core_margin_x}]
-set constant [expr {4 * $core_margin_x * $core_margin_y - $core_area}]
-set die_height [expr {($linear + sqrt($linear * $linear - 4 * $outline_aspect * $constant)) / (2 * $outline_aspect)}]
-set rows [expr {int(round(($die_height - 2 * $core_margin_y) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
-set sites [expr {int(round(($outline_aspect * $die_height - 2 * $core_margin_x) / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+# The die is a 4:1 rectangle, fixed at RTL freeze in whole sites and rows. The
+# measured area over it gives the utilization, which the floorplan check holds
+# to its target.
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

@@ -12,13 +12,7 @@ set_parasitics
 set_routing_layers -signal $signal_layers
 set_dont_use $dont_use_cells
 
-# Constraint gaps
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints -no_clock
-set gaps [utl::teeStringEnd]
-if {[string trim $gaps] ne ""} {
-    error "timing is incomplete:\n$gaps"
-}
+check_timing_gaps
 
 if {$timing_driven} {
     global_placement -timing_driven -density $place_density

@@ -120,7 +120,6 @@ foreach net_name {VDD VSS} {
     }
 }
 
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
 write_stage pdn

@@ -23,34 +23,9 @@ check_placement -verbose
 
 # Supplies of the new buffers
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_supplies
 
-# Macros
-# Each SRAM must lie in the core, fixed, and clear of the others.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
-set macros {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set box [$inst getBBox]
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        error "macro [$inst getName] is not fixed"
-    }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        error "macro [$inst getName] lies outside the core"
-    }
-    foreach other $macros {
-        set other_box [$other getBBox]
-        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
-            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            error "macros [$inst getName] and [$other getName] overlap"
-        }
-    }
-    lappend macros $inst
-}
+check_macros
 
 write_stage place
 write_verilog $build/place/$top.v

@@ -17,6 +17,10 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2 
 # Standard cells, counted with their scan flops, plus macros over the core.
 set core_utilization 0.52
 set outline_aspect 4.0
+# Core fixed at RTL freeze (commit aacb87d): 8,432 sites by 263 rows, 4,047.36 x
+# 994.14 um, which gave 52.0% with the synthesized area of that commit.
+set core_sites 8432
+set core_rows 263
 # Whole sites and tracks across, whole rows up, so rows and tracks agree
 set core_margin_x 10.08
 set core_margin_y 11.34

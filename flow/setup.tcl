@@ -42,13 +42,75 @@ proc load_stage {stage} {
 
 # Constraints
 # Every query of the SDC must match, and the read is echoed into the log.
-proc read_constraints {mode} {
+# A test can name another SDC in place of the mode's own.
+proc read_constraints {mode {sdc ""}} {
+    if {$sdc eq ""} {
+        set sdc constraints/tcf_$mode.sdc
+    }
     utl::teeStringBegin
-    read_sdc constraints/tcf_$mode.sdc
+    read_sdc $sdc
     set messages [utl::teeStringEnd]
     if {[regexp -line {^.*not found.*$} $messages unmatched]} {
-        error "constraints/tcf_$mode.sdc names something the design lacks: $unmatched"
+        error "$sdc names something the design lacks: $unmatched"
     }
+}
+
+# Every endpoint timed and every register clocked
+proc check_timing_gaps {} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -no_clock
+    set gaps [utl::teeStringEnd]
+    if {[string trim $gaps] ne ""} {
+        error "timing is incomplete:\n$gaps"
+    }
+}
+
+# Each SRAM must lie in the core, fixed, and clear of the others.
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro [$inst getName] is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro [$inst getName] lies outside the core"
+        }
+        foreach other $macros {
+            set other_box [$other getBBox]
+            if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+                [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+                error "macros [$inst getName] and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+}
+
+# Supplies
+# The grid check follows only shapes, so it passes a cell whose supply pin has
+# no net. Every supply pin is looked at first for that reason.
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            switch [$iterm getSigType] {
+                POWER { set supply VDD }
+                GROUND { set supply VSS }
+                default { continue }
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $supply} {
+                error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected to $supply"
+            }
+        }
+    }
+    check_power_grid -net VDD
+    check_power_grid -net VSS
 }
 
 # Parasitics
