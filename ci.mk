@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-model ci-sim-p28
+.PHONY: ci ci-signoff ci-model ci-sim-p28 ci-checks
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants
 ci-signoff:
@@ -17,5 +17,9 @@ ci-model:
 
 ci-sim-p28: sim-p28
 
-ci: ci-model ci-signoff ci-sim-p28 flow-ci
-	@echo "ci: model, sign-off groups, P = 28 peak run and flow through placement passed"
+# The project's own checks on the placed netlist, and each of them on its bad input
+ci-checks: flow-ci
+	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
+
+ci: ci-model ci-signoff ci-sim-p28 flow-ci ci-checks
+	@echo "ci: model, sign-off groups, P = 28 peak run, flow through placement and own checks passed"
