@@ -596,9 +596,15 @@ Cells, planned (about 11,000 scan flops at 69 um2, 21,000 other cells)  about 1.
 Core at 52%                                                             3.75 mm2 (3,875 x 969 um)
 ======================================================================  ==========================
 
-Each 0.1 mm2 of cell area moves the width by about 100 um. The first floorplan uses 4,000 x 1,000 um until synthesis
-measures the area, which gives 48.8% with the planned figure. The outline is set at RTL freeze from the measured
-figure. Macro positions are given relative to the spine and move with the outline.
+Each 0.1 mm2 of cell area moves the width by about 100 um. The first floorplan used 4,000 x 1,000 um until synthesis
+measured the area, which gives 48.8% with the planned figure. Macro positions are given relative to the spine and move
+with the outline.
+
+The RTL is frozen at commit aacb87d. Its synthesized cells take 1.143 mm2 counted with their scan flops, and the SRAMs
+0.952 mm2, so the core is fixed at 8,432 sites by 263 rows (4,047.36 x 994.14 um) in a die of 4,067.52 x 1,016.82 um,
+4.000:1, which gives 52.0% at the floorplan (run record "r03 Routed layout and the first full sign-off"). After the
+clock tree, repair and hold cells the routed layout fills 57.2%. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Instances are counted on the synthesized netlist without buffers and ties, before scan, the clock tree and repair, and
 the count includes the 12 SRAMs. The plan estimated about 32,000. The trial synthesis (run record "r01 Trial synthesis
@@ -606,8 +612,9 @@ and the pads per lane") counts 40,003 at P = 28 and 37,899 at P = 20. Even at th
 block stays about 18% above the estimate. We set P = 20 and state the difference, and the design is neither padded nor
 cut. The excess lies mainly in the registers (about 12,400 against the planned 11,000, most of them in the four lane
 queues, the cluster queue and the payload that travels beside the correction pipeline) and in the interpolator, whose 21
-lerps take about 10,600 cells. That synthesis came before the two-cycle lerps, the one-bit divider stages and the
-26-entry cluster queue, which add registers, and the count is measured again at RTL freeze. The placed design adds the
+lerps take about 10,600 cells. That synthesis came before the two-cycle lerps, the one-bit divider stages, the reset copies and the
+26-entry cluster queue. At RTL freeze the count is 39,369 at P = 20 (run record "r02 First placement and the long
+paths"), 23% above the estimate, with 13,997 registers. The placed design adds the
 clock, reset and scan-enable trees (IHP's fanout limit is 8), ties and hold cells on top.
 
 Bands
@@ -683,6 +690,10 @@ Other logic                                                            25 mW
 Total                                                                  115 to 130 mW, up to 108 mA
 At 1.25 times peak power                                               135 mA
 =====================================================================  ==============================
+
+The first full sign-off (run record "r03 Routed layout and the first full sign-off") measured 54.7 mW at the typical
+corner over the peak run at P = 20, less than half of the estimate, and a static drop of 0.235% (2.8 mV) fed at the
+twelve taps. The grid is kept as planned, so its margin is larger than derived below.
 
 IR drop
 -------
