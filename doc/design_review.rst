@@ -65,8 +65,9 @@ run, and has no fix in this revision.
        1.17 ns with slew), by -0.21 to -0.30 ns at slow and -0.07 to -0.22 ns at fast on about 2,800 pins.
      - Serious
      - Lead of about 1.0 ns at slow (0.45 ns at fast), hold cells for the rest
-     - Hold at slow and fast into each SRAM data, mask and address pin in ``func`` and ``mbist``, in placed
-       timing and in signoff, after clock tree synthesis, to come
+     - Run r03: worst hold into SRAM data and address pins after the tree 0.169 ns slow and 0.071 ns fast before
+       repair, 0.340 and 0.153 ns routed; sign-off hold met in ``func`` and ``mbist`` at every corner (mask pins
+       are tied, so nothing is timed into them)
    * - M-1
      - The latency table missed the SRAM's own sampling edge. The corrected point is ready after 9 cycles, not 8.
      - Minor
@@ -102,7 +103,8 @@ run, and has no fix in this revision.
      - Clock-gate test enable on ``test_mode`` keeps the gates open during capture, and their enables go untested.
      - Minor
      - Test enable on ``scan_en``
-     - Scan shift simulation through each chain, after stitching, to come
+     - ``make check-scan``: a pattern shifted through all eight chains of the netlist passes every gated register,
+       so the test enable opens each gate in shift. Capture through the gates' enables is not simulated.
    * - M-8
      - A ``clk_core`` register driving an ``axi_*`` output has 7.142 ns less a 7.856 ns budget.
      - Minor
@@ -150,7 +152,8 @@ run, and has no fix in this revision.
      - ``idle`` was set while lanes could still find clusters and while output was undelivered.
      - Serious
      - ``idle`` needs stopped lanes and all queues, pipelines, builder and output queues empty
-     - ``stop``
+     - ``stop`` (run falls early in a sparse bin, map writes at once answer SLVERR until drained), ``mbist``
+       (``mbist_start`` ignored while output is held with words waiting)
    * - S-4
      - Points left at the end of a run were never linked, and then mixed with the next run.
      - Serious
@@ -161,7 +164,8 @@ run, and has no fix in this revision.
      - Serious
      - AXI readies lowered first, core reset of at least two AXI cycles, transfers caught in it end with SLVERR,
        readies held until every region's reset copy has released
-     - ``core_reset``
+     - ``core_reset`` (seven one-cycle resets against transfers in flight, one in the cycle the write is
+       accepted)
    * - I-1
      - At the peak pattern lane 0 offers a seed every 4 cycles, while a search takes about 15 cycles with sparse rows
        and 40 to 110 at the peak, because each seed rescans the entries within span G of every row. Row 0 fills

@@ -11,6 +11,10 @@ r01     68a4a58   synthesis, P = 28  -1.11      n/a        n/a        n/a       
 r01     68a4a58   synthesis, P = 20  -1.12      n/a        n/a        n/a       n/a    1.813       r01 Trial synthesis
 r02a    68a4a58   placement, P = 28  -1.470     -17.08     n/a        n/a       n/a    n/a         r02 First placement
 r02b    aacb87d   placement, P = 20  +0.152     0.000      n/a        n/a       n/a    2.172       r02 First placement
+r03     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   0      2.301       r03 Routed layout
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
-Synthesis slack is the synthesis tool's own estimate before layout buffering.
+Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
+the worst at the fast corner; its overflow is none over the real capacity, with nine gcell
+edges (*) one track over the derated capacity at global route. Its area counts the cells and
+SRAMs without fill. The sign-off figures of the recorded runs are in ``runs/signoff.csv``.
