@@ -57,11 +57,12 @@ check-em:
 	$(CHECK_TIMEOUT) python3 scripts/check_em.py --run $(SIGNOFF_RUN) --config $(SIGNOFF) --lef $(TECH_LEF) \
 		--report $(CHECKS)/em/report.txt
 
-# Scan shift through the eight chains of the netlist. A netlist older than
-# the chain report comes from an earlier stitch, so its lengths are not known.
+# Scan shift through the eight chains of the netlist, with the lengths of the
+# chain report. Stages are redone on new content only, so a netlist may be
+# older than a report of the same stitch; a netlist of another stitch fails
+# the shift itself, since each pattern must come out after exactly its length.
 check-scan:
 	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
-	@test ! $(NETLIST) -ot $(CHAIN_REPORT) || { echo "$(NETLIST) is older than $(CHAIN_REPORT)"; exit 1; }
 	@echo "netlist $(NETLIST)"
 	$(call file-list,$(CHECKS)/scan,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(NETLIST) tb/netlist/scan_shift_tb.sv)
 	python3 tb/netlist/scan_lengths.py $(CHAIN_REPORT) > $(CHECKS)/scan/lengths.args
