@@ -130,11 +130,13 @@ power-sources: $(BUILD)/final/$(TOP).def
 # The sign-off command, then the project's own checks on the same layout,
 # whatever the command's verdict was.
 signoff: gds power-sources
+	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
 		$(MAKE) --no-print-directory checks check-floorplan || status=1; exit $$status
 
 signoff-timing: gds
+	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF) --only slack,electrical,clocks --out $(BUILD)/signoff/timing \
 		> $(BUILD)/signoff/timing.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff/timing.log; exit $$status
 
