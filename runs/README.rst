@@ -13,6 +13,7 @@ r02a    68a4a58   placement, P = 28  -1.470     -17.08     n/a        n/a       
 r02b    aacb87d   placement, P = 20  +0.152     0.000      n/a        n/a       n/a    2.172       r02 First placement
 r03     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   0      2.301       r03 Routed layout
 r04     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   0      2.301       r04 Recorded sign-off
+r05     aacb87d   clean sign-off     +0.347     0.000      +0.040     0 (9 *)   0      2.301       r05 Clean checkout
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
