@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 plan. They worked concrete cases through it step by step and reported only faults they could show. Rows DR-1 to DR-7
 are the serious findings and M-1 to M-13 the minor ones. Rows S-1 to S-5 come from a second review of the revised
 plan. The specification carries each fix. Row I-1 was found later, by reasoning over the RTL and by the ``backlog``
-run, and has no fix in this revision.
+run. Its fix, a new tracklet builder, changed the architecture, and the changed plan went through the same kind of
+review. Rows T-1 to T-10 are its findings.
 
 .. list-table::
    :header-rows: 1
@@ -167,10 +168,73 @@ run, and has no fix in this revision.
      - ``core_reset`` (seven one-cycle resets against transfers in flight, one in the cycle the write is
        accepted)
    * - I-1
-     - At the peak pattern lane 0 offers a seed every 4 cycles, while a search takes about 15 cycles with sparse rows
-       and 40 to 110 at the peak, because each seed rescans the entries within span G of every row. Row 0 fills
-       with unsearched seeds, and those beyond the 255-entry backlog are dropped with their tracklets.
+     - At the peak pattern lane 0 offers a seed every 4 cycles, while a search took about 15 cycles with sparse rows
+       and 40 to 110 at the peak, because each seed rescanned the entries within span G of every row. Row 0 filled
+       with unsearched seeds, and those beyond the 255-entry backlog were dropped with their tracklets.
      - Serious
-     - None in this revision. Drops are counted in ``SEEDS_DROPPED``. The candidate fix is a faster search, with one
-       scanner per row or reads on a buffer's write port while its row is not written.
-     - ``backlog`` (delivered tracklets plus ``SEEDS_DROPPED`` against the model)
+     - Seeds of one bin searched as a group with all slots compared in parallel, three pipelined row stages, the
+       search starting at the seed's bin, and a pointer advancer on the buffers' write ports
+     - ``peak`` and ``peak_p28`` sustained over 150 bins (``seeds_dropped`` and ``tracklets_missed`` 0),
+       ``peak_span`` at G = 31
+   * - T-1
+     - Peak pattern with the reset Wp of 2 pads. Maxima of one bin lie exactly 2 pads apart, so with the first match
+       in arrival order the seed at pad 9 links pads 7, 5 and 3. Nine of ten tracklets per peak bin follow
+       neighbouring tracks.
+     - Serious
+     - In the first bin holding a candidate, the candidate nearest in pad is taken
+     - ``peak`` (every model tracklet straight), model tests of the order
+   * - T-2
+     - A seed whose partners lie only behind it, with no later point in a row when the run stops. If a pointer at the
+       write pointer were not in place, the stage would wait for a write that never comes, and the block would not
+       drain. Taken as in place, the forward part would read the address being written.
+     - Serious
+     - A pointer at the write pointer is in place, and the forward part never reads the write slot
+     - ``tracklets`` (partners only behind the seed at the end of a run)
+   * - T-3
+     - A backlog of more than 128 - G bins (slow sweeps over unmatched seeds at G = 31) makes 8-bit bin differences
+       wrap, and later chains are lost.
+     - Serious
+     - The loader discards a group 96 bins behind the front end and counts its seeds in ``SEEDS_DROPPED``
+     - ``backlog``
+   * - T-4
+     - The wrap part from a low pointer had no fixed bounds, and the pointer could not be in place when a group
+       entered its stage without missing the peak budget.
+     - Serious
+     - Backward part from the group's own start entry, bounded by delta from -1 to -G, no low pointer
+     - ``tracklets`` (partners behind the seed)
+   * - T-5
+     - A seed read ahead by the loader had no defined status, so ``SEEDS_DROPPED`` and its tracklet depended on the
+       implementation.
+     - Minor
+     - A seed is taken when its read is issued and leaves row 0's live range
+     - ``backlog`` (delivered tracklets plus ``SEEDS_DROPPED``)
+   * - T-6
+     - A full row drops its oldest entry while a sweep has it as its next address. One cycle later a second point is
+       written there while port B reads it, which the macro does not allow.
+     - Serious
+     - A port B read at the port A write address of the same cycle is not issued, with an assertion in the wrapper
+     - Assertion in every run, ``peak_span`` and ``backlog`` (full rows)
+   * - T-7
+     - ``tracklet_ready`` low for 500 cycles at the peak: the four-entry queue fills and about 121 of 125 tracklets
+       are dropped, although the buffers could hold them.
+     - Minor
+     - None in this revision. The tracklet stream keeps its counted losses so that a stalled serializer never holds
+       the search. The four entries include the word on ``tracklet_data``.
+     - ``random`` (``tracklet_ready`` held low in stretches of 40 cycles)
+   * - T-8
+     - The stage budget left out stage 3's pushes, and the advancer budget held only with reads issued ahead of
+       the decisions.
+     - Minor
+     - Budgets restated with pushes and discarded reads, advancer reads issued ahead
+     - ``peak``, ``peak_p28``
+   * - T-9
+     - With rows 1 to 3 full, whether a search finds a row's oldest entry depends on the cycle of the next write,
+       which the model does not see.
+     - Minor
+     - ``backlog`` checks tracklets as a subsequence, and the tally only while rows stay under 255 entries
+     - ``backlog``
+   * - T-10
+     - LINK written during a run changes searches in progress, and the output depends on the cycle of the write.
+     - Minor
+     - LINK is written only while run is 0 (interface rule)
+     - None (a rule for software)

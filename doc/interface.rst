@@ -87,8 +87,8 @@ Clusters of one lane leave in the order the lane found them (by time bin, then p
 interleave in the order of arbitration, which is not specified. Tracklets leave in the order of their seeds.
 
 ``cluster_ready`` low holds the cluster queue. The lanes go on finding clusters, and windows that find their lane
-queue full are dropped and counted in ``OVERFLOW_k``. ``tracklet_ready`` low fills the four-entry tracklet queue, and
-further tracklets are dropped and counted in ``TRACKLET_OVERFLOW``. Neither stream holds the other.
+queue full are dropped and counted in ``OVERFLOW_k``. ``tracklet_ready`` low fills the four-entry tracklet queue (the word on ``tracklet_data`` is one of
+the four), and further tracklets are dropped and counted in ``TRACKLET_OVERFLOW``. Neither stream holds the other.
 
 Cluster word
 ------------
@@ -153,7 +153,7 @@ Offset    Name                   Access  Fields                                 
 
 A threshold is the value that a cluster centre must exceed. The reset thresholds are 20. The reset radial positions are
 7k/3 row nodes for lane k (0, 2.34, 4.66 and 7.0), and values above 0xE0 act as 7.0. The reset link windows are two pads
-and two bins with a span of 8 bins. STATUS reads 0x3 after reset, because a reset block is drained and stopped. TIME_BIN
+and two bins with a span of 8 bins, and LINK is written only while run is 0. STATUS reads 0x3 after reset, because a reset block is drained and stopped. TIME_BIN
 returns to 0 on a core reset. The remaining addresses (0x048 to 0x3FFF and 0x8000 to 0xFFFF) are unmapped.
 
 Map window
@@ -213,8 +213,8 @@ Counter                 Counts
 ======================  ===================================================================================
 ``OVERFLOW_k``          Windows of lane k dropped at a full lane queue
 ``BIN_ERROR_k``         Bins of lane k whose length was not P, once per bin, also while the lane is stopped
-``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before their search started, including one
-                        already read ahead for the next search
+``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before the seed loader read them, and seeds
+                        discarded 96 bins behind the front end before their search
 ``TRACKLET_OVERFLOW``   Tracklets dropped at a full tracklet queue
 ======================  ===================================================================================
 

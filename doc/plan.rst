@@ -44,7 +44,7 @@ Unit                                              Function (place)
                                                   channel)
 ``tcf_corrector``                                 Adds the displacement, saturates, builds the cluster word (spine)
 ``tcf_stream_fifo``                               Cluster queue and output registers (spine, tracklet band)
-``tcf_tracklet_builder``                          Four 256x32 two-port point buffers, linking search, tracklet queue
+``tcf_tracklet_builder``                          Four 256x32 two-port point buffers, grouped search in three stages, tracklet queue
                                                   (tracklet band and top row)
 ``tcf_axi_slave``, ``tcf_config``                 AXI4-Lite slave on ``clk_axi``, registers, idle (west end)
 ``tcf_run_control``                               Common run start of the four lanes (spine)
@@ -316,62 +316,132 @@ output register.
 Tracklet builder
 ================
 
-The builder keeps one point buffer per row (row k is lane k), each a ring of 256 entries in a two-port 256x32 SRAM
-written on port A and read on port B. A row holds at most 255 live entries. The write slot then stays outside the live
-range, and a search cannot read the entry being written, which matters because the two-port macro has no same-address
-conflict handling. An entry holds the pad (``pad_c[13:4]``, 1/16 pad), the time (``time_c[17:4]``, 1/16 bin, modulo
-2^14) and the uncorrected bin (``bin_low``, modulo 256).
+The builder keeps one point buffer per row (row k is lane k), each a ring of 256 entries in a two-port 256x32 SRAM.
+Points are written on port A. Searches and the seed loader read on port B, and the pointer advancer reads on port A in
+cycles in which that row is not written. A row holds at most 255 live entries. The write slot then stays outside the
+live range, so no read on either port targets the entry being written, which matters because the macro has no
+same-address conflict handling. A port B read whose address equals the port A write address of the same cycle is not
+issued at all (it can only be an entry that the write has just dropped), and the wrapper asserts this rule. An entry
+holds the pad (``pad_c[13:4]``, 1/16 pad), the time (``time_c[17:4]``, 1/16 bin, modulo 2^14) and the uncorrected bin
+(``bin_low``, modulo 256).
 
 Each corrected point is written at its row's write pointer in arrival order. Within a row, arrival order is the order
 of uncorrected bins, because a lane's windows keep their order through its queue and the pipeline. Corrected times do
-not keep that order, since Dt depends on the pad. When a row already holds 255 live entries its oldest one is dropped,
-and dropping a row 0 entry that has not been searched counts in ``SEEDS_DROPPED``. The builder reads the next seed
-ahead into a register, and a seed that is dropped while it waits there still counts as unsearched.
+not keep that order, since Dt depends on the pad. When a row already holds 255 live entries its oldest one is dropped.
+
+Linking rule
+------------
 
 Rows of one bin can reach the builder up to about 32 cycles apart, and the queues add their own delay. A seed is
 therefore searched only when the front end has moved well past it. The configuration gives a pad window Wp (1/16 pad),
-a time window Wt (1/16 bin) and a span G in bins. LAG is fixed at 6 bins.
+a time window Wt (1/16 bin) and a span G in bins. LAG is fixed at 6 bins, and F is lane 0's 8-bit bin count. Software
+writes LINK only while run is 0, because the builder reads it at all times and a change during a run would alter
+searches in progress.
 
-* Seeds are row 0 entries, searched one at a time in arrival order.
+* Seeds are row 0 entries, searched in arrival order.
 * Seed s is eligible when (F - s.bin) mod 256 >= G + LAG, or at once while the builder flushes.
-* For each row r = 1, 2, 3 in turn, the search scans row r's live entries from its low pointer lo[r] in arrival order.
-  With delta = (c.bin - s.bin) as a signed 8-bit number, an entry with delta < -G is too old for this and all later
-  seeds, and lo[r] is set to that entry's index plus one. An entry with delta > G ends the row without a match.
-  Otherwise the entry matches when abs(c.pad - prev.pad) <= Wp and abs(c.time - prev.time) <= Wt, with the time
-  difference taken as a signed 14-bit number. prev starts as the seed and becomes the matched entry.
-* The first matching entry of a row is taken and the search moves to the next row. A row without a match ends the
-  seed without a tracklet, and a match in row 3 gives a tracklet. Either way the seed is then done.
-* A scan that reaches the newest entry of its row without a match ends the row one cycle later. A point written into
-  that row in the cycle between is not scanned for this seed.
+* For an entry c of row r, delta = (c.bin - s.bin) taken as a signed 8-bit number. Only entries with -G <= delta <= G
+  are candidates, and a candidate is inside the windows when abs(c.pad - prev.pad) <= Wp and
+  abs(c.time - prev.time) <= Wt, with the time difference taken as a signed 14-bit number. prev starts as the seed and
+  becomes the match.
+* Row r = 1, 2, 3 is searched bin by bin in the order s.bin, s.bin + 1, ..., s.bin + G, then s.bin - 1, s.bin - 2,
+  ..., s.bin - G. In the first of these bins that holds a candidate inside the windows, the candidate with the
+  smallest pad distance abs(c.pad - prev.pad) is taken, the earlier in arrival order on a tie.
+* A row without a match ends the seed without a tracklet, and a match in row 3 gives a tracklet.
 * A point may belong to several tracklets.
 
-For example, with G = 8 and LAG = 6, a seed from bin 40 is searched once lane 0 is in bin 54, and it looks at entries
-of bins 32 to 48 in rows 1 to 3. Rows are judged by uncorrected bins, and a point whose correction moves it ahead of or
-behind its neighbours in time is still found.
+For example, with G = 8 and LAG = 6, a seed from bin 40 is searched once lane 0 is in bin 54. In each row it looks at
+bin 40 first, then at bins 41 to 48, then at bins 39 down to 32. Rows are judged by uncorrected bins, and a point
+whose correction moves it ahead of or behind its neighbours in time is still found.
+
+Earlier revisions scanned each row from the oldest candidate and took the first one inside the windows. In a dense
+timeframe that is often a neighbouring track: at the peak pattern with the reset windows, 63% of row 1 matches lay 2
+bins before the seed, and maxima exactly 2 pads apart (the reset Wp) made the lower neighbour pass the pad window. It
+also made every seed read the whole older half of its span before reaching its own bin. Starting at the seed's bin
+and taking the nearest pad there links the straight partner when there is one, and lets the search end after the
+seed's bin.
 
 The tracklet word holds the pads of all four rows, the time of row 0 and the time difference from row 0 to row 3
-(modulo 2^10). It goes into a four-entry tracklet queue. A tracklet that finds the queue full is dropped and counted in
-``TRACKLET_OVERFLOW``, even when the queue is popped in the same cycle. The builder never stalls the cluster pipeline.
+(modulo 2^10). Tracklets leave in seed order through a four-entry tracklet queue, whose four entries include the word
+on ``tracklet_data``. A tracklet that finds the queue full is dropped and counted in ``TRACKLET_OVERFLOW``, even when
+the queue is popped in the same cycle. The builder never stalls the cluster pipeline.
 
-At the peak a row receives P/4 points per bin on average (5 at P = 20, 7 at P = 28). A seed waits G + LAG bins, and an
-entry of rows 1 to 3 must stay live until the last seed within G bins of it has been searched, about 2G + LAG bins after
-its own bin. With 255 live entries that holds for G up to 22 at P = 20 and 15 at P = 28, as long as the search keeps up.
-A larger span can lose links at the peak, and only the row 0 losses are counted. The reference model assumes that all
-points of bins up to s.bin + G have arrived before seed s is searched, which holds without back pressure. Runs with back
-pressure check tracklets only as valid chains.
+Seed groups and search stages
+-----------------------------
 
-Search rate
------------
+The search works on groups of seeds, and each row is read once for a whole group. A group is all seeds of one bin,
+at most P/2 by the tie rule, so the builder has S = P/2 slots in each stage (10 at P = 20, 14 at P = 28). The loader
+reads seeds from row 0 on port B in arrival order. A seed is taken when its read is issued, and it then leaves row
+0's live range. The loader closes a group when it reads a seed of another bin, which opens the next group, or when
+row 0 holds no further seed and the group is eligible. The open group waits in the loader until it is eligible and
+stage 1 is free.
 
-The search does not keep up with the peak pattern, and this revision has no fix for it. A search reads one entry per
-cycle, with a four-cycle read and decision at each change of row, and lo[r] moves only past entries that are too old
-for every later seed. Each seed therefore rescans the entries within G bins of it in every row. A seed takes about 15
-cycles when the rows are sparse and 40 to 110 cycles at the peak pattern, while lane 0 offers one seed every 4 cycles
-there. Unsearched seeds pile up in row 0, and after roughly 1,100 cycles of sustained peak (about 55 bins back to back)
-row 0 holds 255 of them. From then on each new row 0 point drops the oldest unsearched seed, which counts in
-``SEEDS_DROPPED``, and its tracklet is lost. The ``backlog`` run shows this and checks delivered tracklets plus
-``SEEDS_DROPPED`` against the model. The candidate fix is a faster search, either with one scanner per row or with
-reads through a buffer's write port in cycles in which its row is not written.
+Three search stages follow, one for each of rows 1 to 3. A group moves from the loader to stage 1, then to stage 2,
+then to stage 3, and each stage works on a different group. A slot holds its seed, the pads found so far, the window
+of prev and its best candidate with its pad distance. Stage r reads its row on port B, one entry per cycle, and every
+slot compares each entry with its own window at once. The decision follows the read by four cycles (address, SRAM
+output, capture, compare), and reads are issued ahead of the decisions. The sweep has two parts:
+
+#. Forward part, from the group's start entry (``mid[r]`` when the group entered the stage) upwards in arrival order,
+   while delta <= G. When it reaches the newest entry of the row it ends one cycle later, and a point written in
+   between is not read. Eligibility makes sure that every point of bins up to s.bin + G has been written by then.
+#. Backward part, for slots still without a match, from the entry below the start entry downwards, while
+   -G <= delta <= -1, and never below the oldest live entry.
+
+A slot with a candidate locks it when the sweep reads an entry of another bin, or when the part ends. The sweep ends
+as soon as every slot is locked or has passed both parts. Reads in flight at that point are discarded. Slots without a
+match in row r are emptied, and the group moves on when the next stage is free. A group with no slot left is dropped.
+Stage 3 pushes one tracklet per cycle into the tracklet queue in slot order, and takes the next group after its last
+push.
+
+At the peak pattern at P = 20 (maxima on every odd pad in alternate bins, reset windows) each row gets 10 points in
+every second bin, and a bin lasts 20 cycles. A peak bin's 10 seeds form one group, and every slot locks a partner in
+its own bin when the sweep reads the first entry of the next peak bin, after 11 reads. A stage then spends about 11
+reads, 4 cycles of latency and 1 cycle of hand-over per group, and stage 3 adds 10 pushes: 26 of the 40 cycles
+between peak bins. At P = 28 it is 15 + 4 + 1 + 14 = 34 of 56 cycles.
+
+Pointers and the advancer
+-------------------------
+
+Each of rows 1 to 3 keeps ``mid[r]``, the first entry whose bin is not older than the next group that stage r will
+take. The advancer moves it with reads on port A, one read in each cycle in which the row is not written, issued
+ahead of the decisions, and reads in flight are discarded when it stops. It moves ``mid[r]`` past entries with
+delta < 0 against the bin of the next group for stage r (in an earlier stage or the loader), or, when no group is
+waiting, against the oldest seed in row 0, or against F - LAG when row 0 holds none. A pointer that reaches the write
+pointer is in place there. A group enters stage r only when ``mid[r]`` is in place for it, and the stage keeps its own
+copy as the start entry, so the advancer can go on for the next group.
+
+At the peak the advancer moves past each entry once, 10 reads per 40 cycles at P = 20 with 30 cycles free, and 14 per
+56 at P = 28 with 42 free, plus about 3 discarded reads at each stop.
+
+When a full row drops its oldest entry, a pointer or start entry on it moves one entry on, a backward part that
+reaches it ends, and a read of it in flight is discarded, as if the drop had come first.
+
+Span, live range and wrap
+-------------------------
+
+Bin differences are taken modulo 256 and are valid while the entries compared lie within 128 bins of each other. The
+loader therefore discards its open group, and counts its seeds in ``SEEDS_DROPPED``, when (F - s.bin) mod 256 >= 96
+before the group has entered stage 1. Groups in the stages are then less than 96 bins plus one sweep behind F,
+``mid[r]`` follows them, and the backward part stops at the first entry outside -G..-1, so no comparison that decides
+a match wraps.
+
+An entry of rows 1 to 3 must stay live until the last group within G bins of it has passed its row, about 2G + LAG
+bins plus the groups in the pipeline after its own bin. At the peak a row receives P/4 points per bin on average (5 at
+P = 20, 7 at P = 28). With 255 live entries the backward part is complete for G up to 21 at P = 20 and 14 at P = 28.
+Row 0 must hold the seeds of G + LAG bins and the groups being loaded, which allows G up to 31 (the largest value of
+the field) at P = 20 and 28 at P = 28.
+
+At the peak pattern every match lies in the seed's own bin, so the forward part decides alone, and the builder keeps
+up at every span up to those row 0 limits. The ``peak_span`` run shows it at G = 31 and P = 20. Entries that a row
+drops in rows 1 to 3 are not counted, and a search that needed one does not find it. The reference model assumes that
+all points of bins up to s.bin + G have arrived before seed s is searched, which holds without back pressure. Runs
+with back pressure check tracklets only as valid chains.
+
+A sweep that finds no match reads the whole span, 2G + 1 bins. Where many seeds have no partner in dense rows, the
+loader falls behind and row 0 drops the oldest seeds, which count in ``SEEDS_DROPPED``. The ``backlog`` run shows
+this. It checks that the delivered tracklets are a subsequence of the model's, and, where rows 1 to 3 stay under 255
+entries, that delivered tracklets plus ``SEEDS_DROPPED`` reach the model's count.
 
 Control and special cases
 =========================
