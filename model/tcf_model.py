@@ -1,5 +1,6 @@
 """Bit-exact transaction model of the Namangan-TCF cluster finder."""
 
+from bisect import bisect_left
 from collections import deque
 from dataclasses import dataclass, field, replace
 
@@ -327,10 +328,62 @@ class Lane:
                       self.run_bins - bins_back)
 
 
-def search_tracklets(rows, seeds, link):
-    """Link each seed through rows 1 to 3, count the entries read and note the matches' places."""
+def sweep(row, run_bins, seed, previous, link):
+    """Index of the entry that a row gives a seed, or None, and the entries read for it.
+
+    Bins are visited in the order s, s + 1, ..., s + G, then s - 1, ..., s - G. In the first
+    bin holding an entry inside the windows, the entry nearest in pad is taken, the earlier
+    one on a tie. The count follows the sweep: the forward part reads upwards from the first
+    entry of the seed's bin, and the backward part downwards from the entry below it. A
+    found entry is locked when an entry of another bin is read, or when the part ends.
+    Bins are compared as run bins. The builder keeps the entries that it compares within
+    128 bins of each other, so its 8-bit differences agree with them.
+    """
     pad_window, time_window, span = link
-    low = [0] * LANES
+    middle = bisect_left(run_bins, seed.run_bin)
+
+    def distance(index):
+        entry = row[index]
+        time_gap = to_signed(entry.time - previous.time, 14)
+        if abs(time_gap) > time_window:
+            return None
+        pad_gap = abs(entry.pad - previous.pad)
+        return pad_gap if pad_gap <= pad_window else None
+
+    count = 0
+    best = None
+    for index in range(middle, len(row)):
+        count += 1
+        if best is not None and run_bins[index] != run_bins[best]:
+            return best, count
+        if run_bins[index] > seed.run_bin + span:
+            break
+        gap = distance(index)
+        if gap is not None and (best is None or gap < distance(best)):
+            best = index
+    if best is not None:
+        return best, count
+
+    # Downwards, an equal distance belongs to the earlier entry.
+    for index in range(middle - 1, -1, -1):
+        count += 1
+        if best is not None and run_bins[index] != run_bins[best]:
+            return best, count
+        if run_bins[index] < seed.run_bin - span:
+            break
+        gap = distance(index)
+        if gap is not None and (best is None or gap <= distance(best)):
+            best = index
+    return best, count
+
+
+def search_tracklets(rows, seeds, link):
+    """Link each seed through rows 1 to 3.
+
+    Gives each seed's word (None without a tracklet), the entries read in each row and the
+    indices of its matches.
+    """
+    run_bins = [[entry.run_bin for entry in row] for row in rows]
     words = []
     reads = []
     places = []
@@ -338,43 +391,18 @@ def search_tracklets(rows, seeds, link):
         previous = seed
         chain = [seed]
         place = []
-        count = 0
+        counts = []
         for row_index in (1, 2, 3):
-            row = rows[row_index]
-            match = None
-            index = low[row_index]
-            while index < len(row):
-                entry = row[index]
-                count += 1
-
-                # An entry past the span ends the scan, so points that arrive later
-                # never change the outcome.
-                if entry.run_bin > seed.run_bin + span:
-                    break
-                delta = to_signed(entry.bin - seed.bin, 8)
-                if delta < -span:
-                    low[row_index] = index + 1
-                    index += 1
-                    continue
-                if delta > span:
-                    break
-                pad_gap = abs(entry.pad - previous.pad)
-                time_gap = abs(to_signed(entry.time - previous.time, 14))
-                if pad_gap <= pad_window and time_gap <= time_window:
-                    match = entry
-                    break
-                index += 1
-            if match is None:
+            index, count = sweep(rows[row_index], run_bins[row_index], seed, previous, link)
+            counts.append(count)
+            if index is None:
                 break
-            chain.append(match)
+            previous = rows[row_index][index]
+            chain.append(previous)
             place.append(index)
-            previous = match
-        reads.append(count)
+        reads.append(tuple(counts))
         places.append(tuple(place))
-        if len(chain) == 4:
-            words.append(tracklet_word(chain))
-        else:
-            words.append(None)
+        words.append(tracklet_word(chain) if len(chain) == 4 else None)
     return words, reads, places
 
 
@@ -708,7 +736,8 @@ class Model:
         # A flush searches every seed, a core reset keeps those searched before it
         tracklets = []
         flush_reads = 0
-        for seed, word, count in zip(seeds, words, reads):
+        for seed, word, row_reads in zip(seeds, words, reads):
+            count = sum(row_reads)
             eligible = run.bin_cycles.get(seed.run_bin + span + LAG)
             if reset:
                 if eligible is None or eligible > cycle:

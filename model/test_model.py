@@ -4,9 +4,9 @@ import unittest
 
 from tcf_model import (ARMED, RUNNING, STOPPED, STOPPING, CONTROL, CORE_RESET, FLAG_CONCURRENT,
                        LINK, MAP_BASE, OKAY, READ, SLVERR, THRESHOLD_01, WRITE, Lane, Model,
-                       ModelError, Operation, Stimulus, Window, centroid, correct, corner_nodes,
-                       displacement, is_local_maximum, lerp, map_coordinates, node_number,
-                       DistortionMap)
+                       ModelError, Operation, Point, Stimulus, Window, centroid, correct,
+                       corner_nodes, displacement, is_local_maximum, lerp, map_coordinates,
+                       node_number, search_tracklets, tracklet_word, DistortionMap)
 
 
 def linear_map(number):
@@ -167,6 +167,98 @@ class RunEdges(unittest.TestCase):
         lane.take(30, True, 20, 5)
         lane.take(30, False, 20, 6)
         self.assertTrue(lane.mid_bin)
+
+
+def point(run_bin, pad, offset=0):
+    """Buffer entry of a run bin, pad in 1/16 pad, time offset in 1/16 bin."""
+    return Point(pad, (run_bin * 16 + offset) % (1 << 14), run_bin & 0xFF, run_bin)
+
+
+class SearchOrder(unittest.TestCase):
+
+    def search(self, seed, rows, link=(32, 32, 8)):
+        words, reads, places = search_tracklets([[seed]] + rows, [seed], link)
+        return words[0], reads[0], places[0]
+
+    def test_same_bin_partner_before_an_older_one(self):
+        # Row 1 holds an in-window entry two bins before the seed, which earlier
+        # revisions took, and the seed's own partner behind it.
+        seed = point(40, 100)
+        older = point(38, 100, 20)
+        partner = point(40, 104, 3)
+        rows = [[older, partner], [point(40, 100)], [point(41, 96)]]
+        word, reads, places = self.search(seed, rows)
+        self.assertEqual(places, (1, 0, 0))
+        self.assertEqual(word, tracklet_word([seed, partner, rows[1][0], rows[2][0]]))
+        self.assertEqual(reads, (1, 1, 1))
+
+    def test_nearest_pad_in_the_first_bin(self):
+        # Bin 40 holds three entries inside the windows. Pads 98 and 102 tie, and the
+        # earlier one wins. The nearer pad of bin 41 comes too late, and its read locks.
+        seed = point(40, 100)
+        row = [point(40, 70), point(40, 98), point(40, 102), point(41, 100)]
+        _, reads, places = self.search(seed, [row, [point(40, 98)], [point(40, 98)]])
+        self.assertEqual((places[0], reads[0]), (1, 4))
+
+        # Downwards the tie still goes to the earlier entry, read second.
+        row = [point(38, 100), point(39, 97), point(39, 103), point(44, 100, -100)]
+        _, reads, places = self.search(seed, [row, [point(40, 97)], [point(40, 97)]])
+        self.assertEqual((places[0], reads[0]), (1, 4))
+
+    def test_backward_part_only_without_a_forward_match(self):
+        # Forward part: bin 40 outside the pad window, bin 44 outside the time window, and
+        # bin 49 past the span ends it. The backward part finds bin 36 and locks it on
+        # reading bin 31.
+        seed = point(40, 100)
+        row = [point(31, 100), point(36, 90, 40), point(40, 140), point(44, 100), point(49, 100)]
+        word, reads, places = self.search(seed, [row, [point(38, 90)], [point(37, 92)]])
+        self.assertEqual(places, (1, 0, 0))
+        self.assertEqual(reads[0], 5)
+        self.assertIsNotNone(word)
+
+        # With a match in bin 44 the in-window entry of bin 36 is never read.
+        row[3] = point(44, 100, -60)
+        later = [[point(44, 100, -60)], [point(44, 100, -60)]]
+        _, reads, places = self.search(seed, [row] + later)
+        self.assertEqual((places[0], reads[0]), (3, 3))
+
+    def test_windows_follow_the_previous_match(self):
+        # Row 2 is judged against the row 1 match, and its bins against the seed.
+        seed = point(40, 100)
+        rows = [[point(39, 130)], [point(40, 97), point(40, 160)], [point(40, 190)]]
+        _, _, places = self.search(seed, rows)
+        self.assertEqual(places, (0, 1, 0))
+
+    def test_span_limits(self):
+        # G = 2 with a wide time window: bins 38 to 42 are candidates, 37 and 43 are not.
+        link = (32, 127, 2)
+        seed = point(40, 100)
+        tail = [[point(40, 100)], [point(40, 100)]]
+        word, reads, _ = self.search(seed, [[point(37, 100), point(43, 100)]] + tail, link)
+        self.assertIsNone(word)
+        self.assertEqual(reads, (2,))
+        row = [point(37, 100), point(38, 100), point(42, 140), point(43, 100)]
+        _, reads, places = self.search(seed, [row] + tail, link)
+        self.assertEqual((places[0], reads[0]), (1, 4))
+        row[2] = point(42, 100)
+        _, reads, places = self.search(seed, [row] + tail, link)
+        self.assertEqual((places[0], reads[0]), (2, 2))
+
+    def test_bin_wrap_at_255(self):
+        # Run bin 1023 is bin 255 and time 16368, run bin 1024 is bin 0 and time 0.
+        link = (32, 24, 3)
+        seed = point(1023, 50)
+        row = [point(1020, 50, 40), point(1023, 50, 40), point(1024, 52), point(1027, 50)]
+        word, reads, places = self.search(seed, [row, [point(1025, 54)], [point(1024, 50, 10)]],
+                                          link)
+        self.assertEqual(places, (2, 0, 0))
+        self.assertEqual(reads, (3, 1, 1))
+        self.assertEqual(word & 0x3FF, 26)
+
+        # Without the bin 0 entry the backward part reaches bin 1020 (252), inside G.
+        del row[2]
+        _, reads, places = self.search(seed, [row, [point(1021, 50)], [point(1022, 50)]], link)
+        self.assertEqual((places, reads[0]), ((0, 0, 0), 3))
 
 
 class Registers(unittest.TestCase):
