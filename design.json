@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=peak", "+test=random", "+test=map", "+test=core_reset", "+test=axi_reset", "+test=stop", "+test=restart", "+test=mbist", "+test=shapes", "+test=tracklets", "+test=backlog"]
+    "plusargs": ["+test=peak", "+test=random", "+test=map", "+test=core_reset", "+test=axi_reset", "+test=stop", "+test=restart", "+test=mbist", "+test=shapes", "+test=tracklets", "+test=backlog", "+test=peak_span"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tcf_model.py",

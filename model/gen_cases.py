@@ -4,13 +4,14 @@
 import argparse
 import random
 import sys
+from bisect import bisect_left, bisect_right
 from pathlib import Path
 
 from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, COUNTER_CLEAR,
                        END, FLAG_CHECK, FLAG_COLLIDE, FLAG_CONCURRENT, FLAG_DATA_FIRST,
                        FLAG_OVERFLOW_TALLY, FLAG_SAME_CYCLE, FLAG_SLVERR, LAG, LANES, LAST_NODE,
-                       LAST_ROW, LINK, MAP_BASE, MBIST_START, OKAY, OVERFLOW, RADIAL, READ,
-                       RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
+                       LAST_ROW, LINK, MAP_BASE, MBIST_START, NOMINAL, OKAY, OVERFLOW, RADIAL,
+                       READ, RESET_LINK, RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
                        SLOW, SLVERR, STATUS, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
                        TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
                        DistortionMap, Model, ModelError, Operation, Stimulus, Window, centroid,
@@ -26,6 +27,9 @@ CLUSTERS_SUBSEQUENCE = 0x04
 TRACKLETS_CHAINS = 0x08
 THROUGHPUT = 0x10
 TRACKLETS_SUBSEQUENCE = 0x20
+TRACKLETS_COMPLETE = 0x40
+DROPS_SHOWN = 0x80
+LOSSES_EXACT = 0x100
 
 RESET_RADIAL_WORD = sum(value << (8 * lane) for lane, value in enumerate(RESET_RADIAL))
 
@@ -36,11 +40,34 @@ QUIET = 19
 # The front end sends a bin every 200 ns (5 MS/s), 28 core cycles, whatever P is.
 FRONT_END_BIN = 28
 
-# Tracklets leave the builder at least 12 cycles apart (three rows of four-cycle reads), so
-# tracklet_ready gaps of at most 24 cycles with at least 4 ready cycles between them leave at
-# most three tracklets waiting in the four-entry queue.
+# Stage 3 pushes the tracklets of a group in consecutive cycles, and a push into a full
+# queue is lost. tracklet_ready gaps of at most 24 cycles with at least 4 ready cycles between
+# them are therefore laid only where groups of at most four tracklets finish at least 56
+# cycles apart, which rules out a flush.
 TRACKLET_GAP = 24
 TRACKLET_HIGH = 4
+
+# Sustained runs measure this many bins once every point buffer holds its steady state.
+STEADY_BINS = 150
+
+# A builder that keeps up has read every row for a seed within this many bins after the seed
+# became eligible (at the peak a group leaves stage 3 within four peak-bin periods).
+SEARCH_ALLOWANCE = 8
+
+# Decision latency and hand-over of one sweep, for the estimate of the builder's rate
+SWEEP_OVERHEAD = 5
+
+# The loader discards a group this many bins behind the front end.
+DISCARD_BINS = 96
+
+# Second run of backlog: span, time shift of the filler in bins, bins with seeds, the bins
+# with filler in rows 1 to 3 counted from the first seed bin, and the seeds that the
+# estimate must drop at twice its rate
+BACKLOG_SPAN = 31
+BACKLOG_AWAY = 64
+BACKLOG_SEED_BINS = 200
+BACKLOG_FILLER = (10, 100)
+BACKLOG_MARGIN = 40
 
 # Sparse stop of stop: rounds of map writes, the front-end pause (bin, pad, cycles) and
 # the writes that must be refused under every timing set
@@ -115,7 +142,10 @@ class Case:
         self.flags = CLUSTERS_EXACT | TRACKLETS_EXACT
         self.allow_overflow = False
         self.allow_row_drop = False
+        self.search_allowance = SEARCH_ALLOWANCE * self.period
         self.window = None
+        self.steady = None
+        self.estimate = None
         self.loose = set()
         self.unsettled = []
 
@@ -281,6 +311,9 @@ class Case:
             except ModelError as error:
                 raise ModelError(f"{self.name} ({label}): {error}") from None
         nominal = outcomes["nominal"]
+        if self.allow_row_drop:
+            for run in nominal.runs:
+                check_live_matches(run, self.search_allowance, self.name)
 
         # Loose transfers whose outcome differs between the timing sets go unchecked: a
         # write keeps no response check and a read no data check.
@@ -357,6 +390,7 @@ class Case:
         target.mkdir(parents=True, exist_ok=True)
         clusters = sorted(result.clusters, key=lambda item: (item.cycle, item.lane))
         first, last = self.window if self.window else (0, 0)
+        steady_first, steady_last = self.steady if self.steady else (0, 0)
 
         lines = {
             "stim.hex": [f"{stimulus.line(cycle):016x}" for cycle in range(stimulus.length)],
@@ -364,7 +398,8 @@ class Case:
             "clusters.hex": [f"{cluster.word:016x}" for cluster in clusters] or ["0" * 16],
             "tracklets.hex": [f"{word:016x}" for word in result.tracklets] or ["0" * 16],
             "meta.hex": [f"{value:08x}" for value in (len(clusters), len(result.tracklets),
-                                                      self.flags, stimulus.length, first, last)],
+                                                      self.flags, stimulus.length, first, last,
+                                                      steady_first, steady_last)],
         }
         for name, content in lines.items():
             (target / name).write_text("\n".join(content) + "\n")
@@ -385,7 +420,103 @@ class Case:
                 f"clusters {len(result.clusters):4d} {lanes}  "
                 f"tracklets {len(result.tracklets):3d}  runs {len(result.runs)}  "
                 f"operations {len(self.operations)}"
-                + (f"  unsettled {len(self.unsettled)}" if self.unsettled else ""))
+                + (f"  unsettled {len(self.unsettled)}" if self.unsettled else "")
+                + ("  seeds {} dropped {} (at twice the rate {})".format(*self.estimate)
+                   if self.estimate else ""))
+
+
+def check_live_matches(run, allowance, name):
+    """Every entry of a match's bin must still be in its row when the search reads it.
+
+    A row that holds 255 entries drops its oldest at each write, and the model does not see
+    when a search reads. A seed's rows are taken as read at the latest allowance cycles after
+    the seed became eligible, or at the end of the run for a seed searched in the flush.
+    Entries count from their window evaluation, ahead of their write.
+    """
+    span = run.link[2]
+    arrivals = [[cluster.cycle for cluster in run.clusters if cluster.lane == row]
+                for row in range(LANES)]
+    run_bins = [[entry.run_bin for entry in row] for row in run.rows]
+    _, _, places = search_tracklets(run.rows, run.rows[0], run.link)
+    for seed, chain in zip(run.rows[0], places):
+        eligible = run.bin_cycles.get(seed.run_bin + span + LAG)
+        for row, index in zip((1, 2, 3), chain):
+            first = bisect_left(run_bins[row], run_bins[row][index])
+            if eligible is None:
+                written = len(run.rows[row])
+            else:
+                written = bisect_right(arrivals[row], eligible + allowance)
+            if written > first + ROW_ENTRIES:
+                raise ModelError(f"{name}: the row {row} match of the seed of run bin "
+                                 f"{seed.run_bin} may have left its row")
+
+
+def estimate_drops(run, pads, speed=1.0):
+    """Seeds that row 0 drops, by our estimate of the builder's rate.
+
+    A group is the seeds of one bin. A stage spends the reads of its slowest slot plus
+    SWEEP_OVERHEAD, and stage 3 also a cycle per tracklet, all divided by speed. A group
+    holds its stage until the next one is free. The loader holds one group, whose seeds
+    leave row 0 when it takes them. A seed that finds 255 untaken seeds in row 0 drops the
+    oldest, and a group still in the loader DISCARD_BINS behind the front end is dropped.
+    """
+    span = run.link[2]
+    seeds = run.rows[0]
+    words, reads, places = search_tracklets(run.rows, seeds, run.link)
+    arrivals = [cluster.cycle + NOMINAL.pipeline for cluster in run.clusters if cluster.lane == 0]
+    front = sorted((cycle, run_bin) for run_bin, cycle in run.bin_cycles.items())
+    stop = front[-1][0]
+
+    def cost(members, row):
+        reading = [reads[seed][row - 1] for seed in members if len(reads[seed]) >= row]
+        pushes = sum(1 for seed in members if words[seed] is not None) if row == 3 else 0
+        return (max(reading) + SWEEP_OVERHEAD + pushes) / speed
+
+    untaken = []
+    dropped = 0
+    arrived = 0
+    loader = None
+    stages = [None, None, None]
+    cycle = arrivals[0]
+    while arrived < len(seeds) or untaken or loader or any(stages):
+        while arrived < len(seeds) and arrivals[arrived] <= cycle:
+            untaken.append(arrived)
+            arrived += 1
+            if len(untaken) > ROW_ENTRIES:
+                untaken.pop(0)
+                dropped += 1
+        bin_now = front[bisect_right(front, (cycle, 1 << 30)) - 1][1]
+
+        # Stages from the last one back, each handing its group on when the next is free
+        for row in (3, 2, 1):
+            stage = stages[row - 1]
+            if stage is None or cycle < stage[1]:
+                continue
+            members = [seed for seed in stage[0] if len(places[seed]) >= row]
+            if row == 3 or not members:
+                stages[row - 1] = None
+            elif stages[row] is None:
+                stages[row] = (members, cycle + cost(members, row + 1))
+                stages[row - 1] = None
+
+        # Loader
+        if loader is not None and stages[0] is None:
+            first_bin = seeds[loader[0]].run_bin
+            if bin_now - first_bin >= DISCARD_BINS:
+                dropped += len(loader)
+                loader = None
+            elif bin_now >= first_bin + span + LAG or cycle >= stop:
+                stages[0] = (loader, cycle + cost(loader, 1))
+                loader = None
+        if loader is None and untaken:
+            first_bin = seeds[untaken[0]].run_bin
+            complete = (seeds[untaken[-1]].run_bin != first_bin
+                        or (arrived == len(seeds) and cycle >= stop))
+            if complete:
+                loader = [seed for seed in untaken if seeds[seed].run_bin == first_bin]
+                untaken = untaken[len(loader):]
+        cycle += 1
+    return dropped
 
 
 # Frames
@@ -446,14 +577,22 @@ def track(frame, time_bin, pad, rng):
 
 # Tests
 
-def peak(pads):
+def sustained_peak(name, pads, seed, span=RESET_LINK[2]):
     # Every lane at one sample per cycle, so bins follow back to back.
-    name = "peak" if pads == 20 else f"peak_p{pads}"
-    case = Case(name, pads, seed=pads, bin_cycles=pads)
-    case.flags |= THROUGHPUT
+    case = Case(name, pads, seed=seed, bin_cycles=pads)
+    case.flags = CLUSTERS_EXACT | TRACKLETS_COMPLETE | THROUGHPUT
+    case.allow_row_drop = True
     values = random_map(case.rng, 400, 40, 200)
-    bins = 27
-    case.write(LINK, link_word(24, 48, 1))
+    if span != RESET_LINK[2]:
+        case.write(LINK, link_word(*RESET_LINK[:2], span))
+
+    # Rows 1 to 3 keep their last 255 entries, P/2 of which come in every second bin from
+    # run bin 1 on, and row 0 holds the seeds of the last G + LAG bins. The steady state
+    # starts two bins after the later of the two.
+    full = 1 + 2 * (-(-ROW_ENTRIES // (pads // 2)) - 1)
+    fill = max(full, 1 + span + LAG) + 2
+    run_bins = fill + STEADY_BINS
+    bins = run_bins + 2
     case.load_map(values, needed_nodes(RESET_RADIAL_WORD, range(LANES), (0, pads - 1), (0, bins)))
 
     # The lanes have seen no bin start, so the run starts at frame bin 1.
@@ -461,15 +600,36 @@ def peak(pads):
     case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
     frame = peak_frame(case, bins, 2)
     starts = case.lay(traffic, frame)
-    case.write(CONTROL, 0, at=starts[0][25] + 4)
+    case.steady = (starts[0][fill + 1], starts[0][run_bins + 1])
+    case.write(CONTROL, 0, at=starts[0][run_bins] + 4)
 
-    case.wait_idle(starts[0][26] + 4000)
+    case.wait_idle(starts[0][run_bins + 1] + 4000)
     case.read_counters()
+    case.read(SEEDS_DROPPED, mask=0, tally=True)
+    case.read(TRACKLET_OVERFLOW, mask=0, tally=True)
     case.read(STATUS, mask=0x1F, value=0x3)
-    case.read(TIME_BIN, mask=0xFFFF, value=25)
+    case.read(TIME_BIN, mask=0xFFFF, value=run_bins)
     case.end()
     result = case.build()
     case.window = (0, len(result.clusters) - 1)
+
+    # Every seed links the maxima of its own pad and bin, and the buffers are full before
+    # the measured bins begin.
+    run = result.runs[0]
+    _, _, places = search_tracklets(run.rows, run.rows[0], run.link)
+    windows = [[cluster.window for cluster in run.clusters if cluster.lane == lane]
+               for lane in range(LANES)]
+    for seed, chain in zip(windows[0], places):
+        partners = [windows[row][index] for row, index in zip((1, 2, 3), chain)]
+        if len(partners) < 3 or any((window.run_bin, window.pad) != (seed.run_bin, seed.pad)
+                                    for window in partners):
+            raise ModelError(f"{name}: the seed of run bin {seed.run_bin}, pad {seed.pad} "
+                             f"gives no straight tracklet")
+    for lane in (1, 2, 3):
+        if windows[lane][ROW_ENTRIES - 1].cycle >= case.steady[0]:
+            raise ModelError(f"{name}: row {lane} fills only after the steady state starts")
+    if run.bin_cycles[1 + span + LAG] >= case.steady[0]:
+        raise ModelError(f"{name}: the first seed is searched only after the steady state starts")
     return case
 
 
@@ -767,8 +927,9 @@ def stop():
     starts = case.lay(resume, frame)
     case.write(CONTROL, 0, at=starts[0][9] + 4)
 
-    # The seeds of a bin are searched back to back, so a few tracklets wait in the gaps.
-    case.tracklet_gaps(traffic, starts[0][11] + 800)
+    # A group of four tracklets waits in the queue through a gap. The gaps end before the
+    # flush, which may push two groups close together.
+    case.tracklet_gaps(resume, starts[0][9])
     case.wait_idle(starts[0][10] + 3000)
     case.read_counters()
     case.read(TIME_BIN, mask=0xFFFF, value=10)
@@ -1143,6 +1304,11 @@ def tracklets():
     for lane, frame_bin in enumerate((255, 256, 257, 257)):
         place(frame, lane, frame_bin, 6, blob(800, 50, 50))
 
+    # The last track has its points of rows 1 to 3 a bin before the seed and nothing after
+    # them, and its seed is searched in the flush.
+    for lane, frame_bin in enumerate((bins - 5, bins - 6, bins - 6, bins - 6)):
+        place(frame, lane, frame_bin, 6, blob(800, 50, 50))
+
     starts = case.lay(traffic, frame)
     case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
     case.wait_idle(starts[0][bins - 2] + 3000)
@@ -1157,6 +1323,10 @@ def tracklets():
     found = [word is not None for word in words[:len(edges)]]
     if found != expected:
         raise ModelError(f"tracklets: edge tracks link as {found}, planned {expected}")
+    last = run.rows[0][-1]
+    if (words[-1] is None or any(row[-1].run_bin >= last.run_bin for row in run.rows[1:])
+            or last.run_bin + span + LAG in run.bin_cycles):
+        raise ModelError("tracklets: the last seed must link behind it in the flush")
     return case
 
 
@@ -1164,7 +1334,7 @@ def backlog():
     case = Case("backlog", seed=37)
     pads = case.pads
     rng = case.rng
-    case.flags = CLUSTERS_EXACT | TRACKLETS_SUBSEQUENCE
+    case.flags = CLUSTERS_EXACT | TRACKLETS_SUBSEQUENCE | DROPS_SHOWN | LOSSES_EXACT
     case.allow_row_drop = True
 
     # Lane 0 at the peak rate, so the bins follow back to back.
@@ -1174,9 +1344,9 @@ def backlog():
     case.write(LINK, link_word(127, 64, 0))
     case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 110)))
 
-    # Run 1: rows 1 to 3 pass 255 live entries around one track. Its points are some
-    # 250 entries into each row and are searched some 20 entries later, after the drops
-    # have moved the low pointers. A search from a stale low pointer misses them.
+    # Run 1: rows 1 to 3 pass 255 entries around one track. Its points are some 250
+    # entries into each row and are searched some 20 entries later, while every write
+    # drops a row's oldest entry. A pointer that does not move with the drops misses them.
     traffic = case.clock + 100
     case.write(CONTROL, 1, at=traffic - 60, deadline=traffic - 12)
     bins = 72
@@ -1189,48 +1359,87 @@ def backlog():
     case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
     case.wait_idle(starts[0][bins - 2] + 3000)
 
-    # Run 2: a seed every 4 cycles, each on a track through sparse rows 1 to 3. The
-    # searches fall behind, row 0 fills and its oldest unsearched seeds are dropped.
+    # Run 2 at G = 31. Lanes 1 to 3 sit on row node 1. Its pad nodes 0 to 4 move time back
+    # by G bins, so a point of bin b on pads 0 to 8 lies at the time of bin b - G, and its
+    # higher pad nodes move time forward by BACKLOG_AWAY bins, out of every window. Lane 0
+    # has three seeds in every bin. Rows 1 to 3 hold a point on pad 5 in every eighth bin,
+    # which with Wt = 7.5 bins serves the seeds of eight bins, and filler points on pads 11
+    # to 19 in the bins of BACKLOG_FILLER. The first bin of a seed's span that holds a
+    # candidate inside the windows is therefore 24 to 31 bins after the seed, so every
+    # sweep reads the filler in between before it locks.
+    span = BACKLOG_SPAN
+    radial = 0x20202000
+    shifted = random_map(rng, 100, 20, 16)
+    for number in range(2048):
+        if number >> 8 == 1:
+            row_shift, pad_shift, time_shift = shifted[number]
+            away = -span if (number >> 4 & 15) < 5 else BACKLOG_AWAY
+            shifted[number] = (row_shift, pad_shift, time_shift + 256 * away)
+    first_seed = 2
+    seed_bins = range(first_seed, first_seed + BACKLOG_SEED_BINS)
+    served_bins = range(first_seed + span - 7, seed_bins[-1] + span + 1, 8)
+    filler_bins = range(first_seed + BACKLOG_FILLER[0], first_seed + BACKLOG_FILLER[1])
+    bins = seed_bins[-1] + span + LAG + 4
+    case.write(RADIAL, radial)
+    case.write(LINK, link_word(127, 120, span))
+    case.load_map(shifted, needed_nodes(radial, range(LANES), (0, pads - 1), (0, bins)))
+
+    # Maxima of neighbouring bins lie two pads apart, each on a plateau under the threshold.
+    def plateau(lane, time_bin, maxima):
+        frame[lane][time_bin] = [QUIET - 4] * pads
+        for pad in maxima:
+            frame[lane][time_bin][pad] = rng.randint(300, 1023)
+
     resume = case.clock + 400
     case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
-    bins = 104
     frame = case.quiet(bins)
-    frame[0][:bins - 4] = peak_frame(case, bins - 4, 2)[0]
-    for time_bin in range(2, bins - 4, 2):
-        for lane in (1, 2, 3):
-            for pad in (4, 14):
-                place(frame, lane, time_bin, pad, blob(rng.randint(300, 900), 40, 40, 60, 60))
+    frame[0] = [[0] * pads for _ in range(bins)]
+    for time_bin in range(seed_bins[0] - 1, seed_bins[-1] + 2):
+        plateau(0, time_bin, range(1 + 2 * (time_bin % 2), 12, 4) if time_bin in seed_bins else [])
+    for lane in (1, 2, 3):
+        for time_bin in range(min(filler_bins[0], served_bins[0]) - 1, bins - 1):
+            maxima = [pad for pad in range(11 + 2 * (time_bin % 2), pads, 4)
+                      if time_bin in filler_bins]
+            if time_bin in served_bins:
+                maxima.append(5)
+            plateau(lane, time_bin, maxima)
     starts = case.lay(resume, frame)
     case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
-    case.tracklet_gaps(resume, starts[0][bins - 1] + 6000)
     case.wait_idle(starts[0][bins - 2] + 8000)
     case.read_counters()
     case.read(SEEDS_DROPPED, mask=0, tally=True)
-    case.read(TRACKLET_OVERFLOW, value=0)
+    case.read(TRACKLET_OVERFLOW, mask=0, tally=True)
     case.end()
     result = case.build()
 
-    # Each dropped seed must cost exactly one tracklet, and no search may need a dropped
-    # entry of rows 1 to 3, even when it runs during the flush.
+    # Every seed has a tracklet, so each dropped seed costs one, and rows 1 to 3 of run 2
+    # stay under 255 entries, so every search finds what the model finds.
     first, second = result.runs
     for run in result.runs:
-        words, _, places = search_tracklets(run.rows, run.rows[0], run.link)
+        words, _, _ = search_tracklets(run.rows, run.rows[0], run.link)
         if None in words:
             raise ModelError("backlog: a seed without a tracklet")
-        for chain in places:
-            for row, index in zip((1, 2, 3), chain):
-                if index < len(run.rows[row]) - ROW_ENTRIES:
-                    raise ModelError(f"backlog: a match in row {row} may be dropped")
     if min(len(row) for row in first.rows[1:]) <= ROW_ENTRIES:
         raise ModelError("backlog: run 1 does not fill rows 1 to 3")
-    if len(second.rows[0]) <= ROW_ENTRIES:
-        raise ModelError("backlog: run 2 does not fill row 0")
+    if max(len(row) for row in second.rows[1:]) >= ROW_ENTRIES:
+        raise ModelError("backlog: run 2 fills a row of rows 1 to 3")
+
+    # By our estimate of the plan's rate the run drops 196 of its 600 seeds, and 82 with a
+    # builder twice as fast. Below BACKLOG_MARGIN at twice the rate the case is refused.
+    seeds = len(second.rows[0])
+    dropped = estimate_drops(second, pads)
+    faster = estimate_drops(second, pads, speed=2)
+    case.estimate = (seeds, dropped, faster)
+    if faster < BACKLOG_MARGIN:
+        raise ModelError(f"backlog: {dropped} of {seeds} seeds dropped by the estimate, "
+                         f"{faster} at twice the rate")
     return case
 
 
 TESTS = {
-    "peak": lambda: peak(20),
-    "peak_p28": lambda: peak(28),
+    "peak": lambda: sustained_peak("peak", 20, 20),
+    "peak_p28": lambda: sustained_peak("peak_p28", 28, 28),
+    "peak_span": lambda: sustained_peak("peak_span", 20, 31, span=31),
     "random": random_traffic,
     "map": map_access,
     "core_reset": core_reset,

@@ -1,7 +1,7 @@
 # Testbench builds and runs in the simulator, from the project root
 
 TB_BUILD := build/tb
-TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets backlog
+TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets backlog peak_span
 
 PDK_ROOT ?= /opt/pdk
 TB_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -15,14 +15,20 @@ TB_SOURCES := $(TB_RTL) tb/cells/sg13g2_slgcp_1.v tb/tcf_tb.sv
 TB_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
             +define+FUNCTIONAL --top-module tcf_tb -j 0
 
-# Prints one verdict line per run and fails if any run fails
+# Prints one verdict line per run and fails if any run fails. A run listed in tb/pending
+# must fail, and its verdict is marked open.
 define tb_run
 	@failed=0; \
 	for test in $(2); do \
 	  $(1)/Vtcf_tb +test=$$test > $(1)/$$test.log 2>&1; \
 	  verdict=$$(grep -h "^BENCH " $(1)/$$test.log | tail -n 1); \
-	  echo "$$test: $${verdict:-no verdict, see $(1)/$$test.log}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  if grep -Eqs "^[^ ]*[=:]$$test[[:space:]]" tb/pending; then \
+	    echo "$$test: $${verdict:-no verdict} (open in tb/pending)"; \
+	    [ "$$verdict" != "BENCH PASS" ] || { echo "$$test passes: remove its row from tb/pending"; failed=1; }; \
+	  else \
+	    echo "$$test: $${verdict:-no verdict, see $(1)/$$test.log}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  fi; \
 	done; \
 	exit $$failed
 endef

@@ -20,7 +20,6 @@ module tcf_tb;
   // Run limits, in clk_core cycles unless named otherwise
   localparam int RESET_CYCLES = 48;
   localparam int AXI_RESET_RELEASE = 32;
-  localparam int WATCHDOG_MARGIN = 12000;
   localparam int AXI_RESPONSE_LIMIT = 64;
   localparam int RESET_SETTLE = 8;
   localparam int AXI_RESET_SETTLE = 3;
@@ -29,6 +28,10 @@ module tcf_tb;
   localparam int MARCH_CYCLES = 2560;
   localparam int MARCH_OVERHEAD = 40;
   localparam int RESET_REACH = 16;
+
+  // A builder far behind its seeds takes tens of thousands of cycles to flush, and its run must still end with its
+  // figures.
+  localparam int WATCHDOG_MARGIN = 100000;
 
   // Operation kinds
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -56,6 +59,9 @@ module tcf_tb;
   localparam int TRACKLETS_CHAINED = 3;
   localparam int MEASURE_THROUGHPUT = 4;
   localparam int TRACKLETS_SUBSEQUENCE = 5;
+  localparam int TRACKLETS_COMPLETE = 6;
+  localparam int DROPS_SHOWN = 7;
+  localparam int LOSSES_EXACT = 8;
 
   // Registers the bench follows
   localparam logic [15:0] CONTROL = 16'h0000;
@@ -188,6 +194,8 @@ module tcf_tb;
   logic [31:0]  check_flags = '0;
   int           window_first = 0;
   int           window_last = 0;
+  int           steady_first = 0;
+  int           steady_last = 0;
   int           watchdog_limit = 1000000;
   bit           loaded = 1'b0;
 
@@ -201,6 +209,8 @@ module tcf_tb;
   logic [63:0] seen_clusters [4][$];
   int          handshake_cycles [$];
   int          tracklet_next = 0;
+  int          tracklets_matched = 0;
+  int          tracklets_wrong = 0;
   logic [63:0] seen_tracklets [$];
   logic [31:0] seen_tracklet_link [$];
 
@@ -249,6 +259,21 @@ module tcf_tb;
     cycle <= cycle + 1;
   end
 
+  // Edges of the steady window, for the power window
+  real steady_first_ns = 0.0;
+  real steady_last_ns = 0.0;
+
+  always @(posedge clk_core) begin
+    if (loaded && steady_last > 0) begin
+      if (cycle == steady_first) begin
+        steady_first_ns = $realtime;
+      end
+      if (cycle == steady_last) begin
+        steady_last_ns = $realtime;
+      end
+    end
+  end
+
   function automatic void fail(input string reason);
     if (!finished) begin
       finished = 1'b1;
@@ -293,6 +318,8 @@ module tcf_tb;
     stimulus_lines = meta[3];
     window_first = meta[4];
     window_last = meta[5];
+    steady_first = meta[6];
+    steady_last = meta[7];
     if (stimulus_lines > STIMULUS_DEPTH || cluster_count > CLUSTER_DEPTH || tracklet_count > TRACKLET_DEPTH) begin
       fail($sformatf("case %s is larger than the bench holds", test_name));
     end
@@ -402,6 +429,22 @@ module tcf_tb;
         return;
       end
       tracklet_next = index + 1;
+    end else if (check_flags[TRACKLETS_COMPLETE]) begin
+      // A word outside the expected list is counted, not fatal, so that the run still gives its figures
+      index = tracklet_next;
+      while (index < tracklet_count && tracklet_list[index] !== word) begin
+        index++;
+      end
+      if (index >= tracklet_count) begin
+        tracklets_wrong++;
+        if (tracklets_wrong == 1) begin
+          $display("tracklet at cycle %0d: %h is not among the %0d remaining expected words",
+                   cycle, word, tracklet_count - tracklet_next);
+        end
+      end else begin
+        tracklet_next = index + 1;
+        tracklets_matched++;
+      end
     end
   endfunction
 
@@ -969,6 +1012,25 @@ module tcf_tb;
       return;
     end
 
+    // Steady window between two cluster handshakes, counted in arrival order
+    if (check_flags[MEASURE_THROUGHPUT]) begin
+      if (window_last >= handshake_cycles.size() || window_first > window_last) begin
+        fail($sformatf("throughput window %0d to %0d, but %0d clusters delivered",
+                       window_first, window_last, handshake_cycles.size()));
+        return;
+      end
+      first_cycle = handshake_cycles[window_first];
+      last_cycle = handshake_cycles[window_last];
+      count = window_last - window_first + 1;
+      $display("throughput window: %0d clusters in cycles %0d to %0d", count, first_cycle, last_cycle);
+      $display("FIGURE clusters_per_cycle %.4f", real'(count) / real'(last_cycle - first_cycle + 1));
+    end
+    if (steady_last > 0) begin
+      $display("steady state from cycle %0d to %0d", steady_first, steady_last);
+      $display("FIGURE steady_start_ns %.3f", steady_first_ns);
+      $display("FIGURE steady_end_ns %.3f", steady_last_ns);
+    end
+
     // Every tracklet must be built from clusters that left the block
     if (check_flags[TRACKLETS_CHAINED]) begin
       foreach (seen_tracklets[i]) begin
@@ -990,29 +1052,40 @@ module tcf_tb;
       end
     end
 
-    // Each seed dropped or tracklet lost to a full queue accounts for one expected tracklet
+    // A dropped seed may have had no tracklet, so delivered tracklets and the losses must reach the expected count,
+    // and equal it where every seed of the case has a tracklet
     if (check_flags[TRACKLETS_SUBSEQUENCE] && tracklet_loss_known) begin
       $display("tracklets: %0d delivered, %0d seeds dropped, %0d lost to a full queue, %0d expected",
                seen_tracklets.size(), tracklet_loss_read[0], tracklet_loss_read[1], tracklet_count);
-      if (seen_tracklets.size() + int'(tracklet_loss_read[0]) + int'(tracklet_loss_read[1]) != tracklet_count) begin
+      count = seen_tracklets.size() + int'(tracklet_loss_read[0]) + int'(tracklet_loss_read[1]);
+      if (count < tracklet_count || (check_flags[LOSSES_EXACT] && count != tracklet_count)) begin
         fail($sformatf("%0d tracklets expected, %0d delivered, %0d seeds dropped and %0d lost to a full queue",
                        tracklet_count, seen_tracklets.size(), tracklet_loss_read[0], tracklet_loss_read[1]));
         return;
       end
-    end
-
-    // Steady window between two cluster handshakes, counted in arrival order
-    if (check_flags[MEASURE_THROUGHPUT]) begin
-      if (window_last >= handshake_cycles.size() || window_first > window_last) begin
-        fail($sformatf("throughput window %0d to %0d, but %0d clusters delivered",
-                       window_first, window_last, handshake_cycles.size()));
+      if (check_flags[DROPS_SHOWN] && tracklet_loss_read[0] == 0) begin
+        fail("no seed dropped, where the case is built to make the builder drop seeds");
         return;
       end
-      first_cycle = handshake_cycles[window_first];
-      last_cycle = handshake_cycles[window_last];
-      count = window_last - window_first + 1;
-      $display("throughput window: %0d clusters in cycles %0d to %0d", count, first_cycle, last_cycle);
-      $display("FIGURE clusters_per_cycle %.4f", real'(count) / real'(last_cycle - first_cycle + 1));
+    end
+
+    // Every expected tracklet delivered, no other word, and nothing counted as lost
+    if (check_flags[TRACKLETS_COMPLETE]) begin
+      if (!tracklet_loss_known) begin
+        fail("SEEDS_DROPPED and TRACKLET_OVERFLOW were not read");
+        return;
+      end
+      $display("tracklets: %0d delivered, %0d of %0d expected, %0d not expected, %0d lost to a full queue",
+               seen_tracklets.size(), tracklets_matched, tracklet_count, tracklets_wrong, tracklet_loss_read[1]);
+      $display("FIGURE seeds_dropped %0d", tracklet_loss_read[0]);
+      $display("FIGURE tracklets_missed %0d", tracklet_count - tracklets_matched);
+      if (tracklet_loss_read[0] != 0 || tracklets_matched != tracklet_count || tracklets_wrong != 0
+          || tracklet_loss_read[1] != 0) begin
+        fail($sformatf("%0d seeds dropped, %0d of %0d tracklets missed, %0d not expected, %0d lost to a full queue",
+                       tracklet_loss_read[0], tracklet_count - tracklets_matched, tracklet_count, tracklets_wrong,
+                       tracklet_loss_read[1]));
+        return;
+      end
     end
 
     $display("delivered %0d clusters (lanes %0d %0d %0d %0d) and %0d tracklets", handshake_cycles.size(),
