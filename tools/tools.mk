@@ -1,5 +1,6 @@
-# How each step calls its tool: synthesis (gatesyn), layout (laypnr) and
-# equivalence (eqcheck). The Makefile uses only the names defined here.
+# How each step calls its tool: synthesis (gatesyn), layout (laypnr),
+# equivalence (eqcheck) and simulation (poppy). The Makefile uses only the
+# names defined here.
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -64,7 +65,20 @@ cd $$(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 r
 endef
 
 # ---------------------------------------------------------------------------
-# Simulator (poppy) for the checks in checks.mk
+# Simulator (poppy) for the testbench and the checks in checks.mk
+
+# Testbench program that a build leaves: $(1) build folder, $(2) top module
+bench-program = $(1)/V$(2)
+
+# Testbench build: $(1) build folder, $(2) top module, $(3) defines, $(4)
+# sources. poppy verilate takes Verilator's options, and the bench must also
+# build in Verilator, where sign-off runs it. Beside the program the folder
+# holds poppy's own files.
+define build-bench
+poppy verilate --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	$(addprefix +define+,$(3)) --top-module $(2) -j 4 --Mdir $(1) $(4) > $(1)/build.log 2>&1 \
+	|| { tail -n 20 $(1)/build.log; exit 1; }
+endef
 
 # Four-state run: $(1) work folder holding files.f, $(2) top, $(3) plusargs.
 # Path delays and timing checks are off, so a netlist runs with zero delay
