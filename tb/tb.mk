@@ -12,15 +12,15 @@ TB_SRAM_MODELS := $(TB_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 
 TB_RTL := rtl/tcf_pkg.sv $(filter-out rtl/tcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_SOURCES := $(TB_RTL) tb/cells/sg13g2_slgcp_1.v tb/tcf_tb.sv
-TB_FLAGS := --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-            +define+FUNCTIONAL --top-module tcf_tb -j 0
+TB_PROGRAM := $(call bench-program,$(TB_BUILD),tcf_tb)
+TB_PROGRAM_P28 := $(call bench-program,$(TB_BUILD)/p28,tcf_tb)
 
 # Prints one verdict line per run and fails if any run fails. A run listed in tb/pending
 # must fail, and its verdict is marked open.
 define tb_run
 	@failed=0; \
-	for test in $(2); do \
-	  $(1)/Vtcf_tb +test=$$test > $(1)/$$test.log 2>&1; \
+	for test in $(3); do \
+	  $(2) +test=$$test > $(1)/$$test.log 2>&1; \
 	  verdict=$$(grep -h "^BENCH " $(1)/$$test.log | tail -n 1); \
 	  if grep -Eqs "^[^ ]*[=:]$$test[[:space:]]" tb/pending; then \
 	    echo "$$test: $${verdict:-no verdict} (open in tb/pending)"; \
@@ -33,21 +33,19 @@ define tb_run
 	exit $$failed
 endef
 
-$(TB_BUILD)/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
+$(TB_PROGRAM): $(TB_SOURCES) $(TB_SRAM_MODELS) tools/tools.mk
 	@mkdir -p $(TB_BUILD)
-	verilator $(TB_FLAGS) --Mdir $(TB_BUILD) $(TB_SRAM_MODELS) $(TB_SOURCES) > $(TB_BUILD)/build.log 2>&1 \
-	  || (tail -n 20 $(TB_BUILD)/build.log; exit 1)
+	$(call build-bench,$(TB_BUILD),tcf_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(TB_SOURCES))
 
-$(TB_BUILD)/p28/Vtcf_tb: $(TB_SOURCES) $(TB_SRAM_MODELS)
+$(TB_PROGRAM_P28): $(TB_SOURCES) $(TB_SRAM_MODELS) tools/tools.mk
 	@mkdir -p $(TB_BUILD)/p28
-	verilator $(TB_FLAGS) +define+TB_PADS_PER_LANE=28 --Mdir $(TB_BUILD)/p28 $(TB_SRAM_MODELS) $(TB_SOURCES) \
-	  > $(TB_BUILD)/p28/build.log 2>&1 || (tail -n 20 $(TB_BUILD)/p28/build.log; exit 1)
+	$(call build-bench,$(TB_BUILD)/p28,tcf_tb,FUNCTIONAL TB_PADS_PER_LANE=28,$(TB_SRAM_MODELS) $(TB_SOURCES))
 
-sim: $(TB_BUILD)/Vtcf_tb
-	$(call tb_run,$(TB_BUILD),$(TB_TESTS))
+sim: $(TB_PROGRAM)
+	$(call tb_run,$(TB_BUILD),$(TB_PROGRAM),$(TB_TESTS))
 
 # The P = 28 peak run, in a build of its own
-sim-p28: $(TB_BUILD)/p28/Vtcf_tb
-	$(call tb_run,$(TB_BUILD)/p28,peak_p28)
+sim-p28: $(TB_PROGRAM_P28)
+	$(call tb_run,$(TB_BUILD)/p28,$(TB_PROGRAM_P28),peak_p28)
 
 .PHONY: sim sim-p28
