@@ -94,6 +94,7 @@ reason = "word-aligned 32-bit accesses: address bits 1 and 0 are not decoded"
 mode = "func"
 workload = "test=peak"
 from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
 sources.VDD = [["TopMetal2", 5.0, 233.375], ["TopMetal2", 5.0, 564.755], ["TopMetal2", 5.0, 896.135], ["TopMetal2", 4062.52, 233.375], ["TopMetal2", 4062.52, 564.755], ["TopMetal2", 4062.52, 896.135]]
 sources.VSS = [["TopMetal2", 5.0, 67.685], ["TopMetal2", 5.0, 399.065], ["TopMetal2", 5.0, 730.445], ["TopMetal2", 4062.52, 67.685], ["TopMetal2", 4062.52, 399.065], ["TopMetal2", 4062.52, 730.445]]
 
