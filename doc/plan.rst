@@ -843,9 +843,11 @@ of the queues and credits (``model/credit_loop.py``) checks the depth rule.
 ===============  ==================================================================================================
 Run              Checks
 ===============  ==================================================================================================
-``peak``         Peak pattern at P = 20 for 25 bins sent back to back, zero overflow, throughput over the steady
-                 window
+``peak``         Peak pattern at P = 20 with the reset link windows, 150 bins back to back after the point buffers
+                 reach their steady state, zero overflow, one cluster per cycle, every tracklet of the model
+                 delivered (``seeds_dropped`` and ``tracklets_missed`` 0). It is also the power workload.
 ``peak_p28``     The same at P = 28, in a build of its own
+``peak_span``    The sustained peak at G = 31, the largest span
 ``random``       Random clusters with back pressure on both streams, delivered plus overflow equals found
 ``map``          Map load and readback, pairing by address, SLVERR cases, a write and a read together
 ``core_reset``   Core reset alone in traffic, SLVERR for a transfer caught in it, an access right after it
@@ -855,7 +857,9 @@ Run              Checks
 ``mbist``        BIST request in traffic ignored, then stop, BIST, reload and run
 ``shapes``       Plateaus, an inclined saturated track, map edges, lane 3 at radial 7.0, one lane draining its last
                  windows
-``tracklets``    Corrected times out of order within a row, window edges, a run past bin 512
-``backlog``      Rows 1 to 3 past 255 live entries, then a seed every 4 cycles so that the search falls behind,
-                 delivered tracklets plus ``SEEDS_DROPPED`` equal the model's count
+``tracklets``    Corrected times out of order within a row, window edges, a run past bin 512, a seed whose
+                 partners lie only behind it at the end of a run
+``backlog``      Rows 1 to 3 past 255 live entries with pointers moved by the drops, then sweeps that read most of
+                 a span of 31 bins before their match, so that the loader falls behind and row 0 drops seeds;
+                 delivered tracklets plus the counted losses equal the model's count
 ===============  ==================================================================================================
