@@ -165,3 +165,4 @@ clean:
 include tb/tb.mk
 include checks.mk
 include ci.mk
+include handoff.mk

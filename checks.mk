@@ -21,10 +21,10 @@ SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 
 MBIST_SOURCES := tb/netlist/sram_access_counter.sv tb/netlist/mbist_tb.sv
 
-.PHONY: checks check-em check-scan check-xprop check-mbist-netlist check-bad \
-	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad
+.PHONY: checks check-em check-scan check-xprop check-mbist-netlist check-handoff check-bad \
+	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad check-handoff-bad
 
-checks: check-em check-scan check-xprop check-mbist-netlist check-bad
+checks: check-em check-scan check-xprop check-mbist-netlist check-handoff check-bad
 
 # File list: $(1) folder, $(2) sources
 define file-list
@@ -84,7 +84,7 @@ check-mbist-netlist:
 	$(call expect-pass,$(CHECKS)/mbist/sim.log,$$(cat $(CHECKS)/mbist/status),MBIST PASS)
 
 # Each check on an input that it must reject
-check-bad: check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad
+check-bad: check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad check-handoff-bad
 
 check-em-bad:
 	@mkdir -p $(CHECKS)/em_bad
