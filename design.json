@@ -21,6 +21,10 @@
     "rtl/tcf_corrector.sv",
     "rtl/tcf_stream_fifo.sv",
     "rtl/tcf_point_buffer.sv",
+    "rtl/tcf_seed_loader.sv",
+    "rtl/tcf_row_advancer.sv",
+    "rtl/tcf_search_slot.sv",
+    "rtl/tcf_search_stage.sv",
     "rtl/tcf_tracklet_builder.sv",
     "rtl/tcf_mbist.sv",
     "rtl/tcf_axi_slave.sv",

@@ -30,6 +30,16 @@ package tcf_pkg;
     logic       check;
   } bist_bus_t;
 
+  // Point buffer entry: pad in 1/16 pad, time in 1/16 bin modulo 2^14, uncorrected bin modulo 256
+  typedef struct packed {
+    logic [9:0]  pad;
+    logic [13:0] timestamp;
+    logic [7:0]  bin;
+  } buffer_entry_t;
+
+  // Bins between a seed and the front end beyond the link span, for the pipeline and the lane skew
+  localparam int LINK_LAG = 6;
+
   // Push pipeline from each lane to its queue at the spine
   localparam int PUSH_STAGES = 3;
 

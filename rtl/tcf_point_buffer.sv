@@ -1,73 +1,85 @@
 // One point buffer of the tracklet builder
 //
-// Port A of the two-port SRAM writes and port B reads, each behind its own registers at the macro,
-// and the read data land in a capture register, so a read returns its word three cycles after the
-// request. A local register drives the BIST pins, writing on port A and reading on port B, and the
+// Port A of the two-port SRAM writes points and, in cycles without a write, serves the reads of the
+// row's pointer advancer. Port B serves the seed loader or the search stage. Each port has its own
+// registers at the macro and its own capture register, so a read returns its word three cycles after
+// the request. A local register drives the BIST pins, writing on port A and reading on port B, and the
 // captured BIST reads are compared here against the march pattern into a sticky fail bit.
 module tcf_point_buffer
   import tcf_pkg::*;
-(
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
-  input  logic        write_valid,
-  input  logic [7:0]  write_address,
-  input  logic [31:0] write_data,
-  input  logic        read_valid,
-  input  logic [7:0]  read_address,
-  output logic [31:0] read_data,
-  input  bist_bus_t   bist,
-  output logic        bist_fail
+#(
+  parameter bit PORT_A_READS = 1'b1
+) (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic          write_valid,
+  input  logic [7:0]    write_address,
+  input  buffer_entry_t write_data,
+  input  logic          a_read_valid,
+  input  logic [7:0]    a_read_address,
+  output logic [7:0]    a_read_bin,
+  input  logic          b_read_valid,
+  input  logic [7:0]    b_read_address,
+  output buffer_entry_t b_read_data,
+  input  bist_bus_t     bist,
+  output logic          bist_fail
 );
 
   // Port registers at the macro
-  logic        sram_write;
-  logic        sram_read;
-  logic [7:0]  sram_write_address;
-  logic [31:0] sram_write_data;
-  logic [7:0]  sram_read_address;
-  logic        write_clock;
-  logic        read_clock;
+  logic          sram_write;
+  logic          sram_a_read;
+  logic          sram_b_read;
+  logic          a_access;
+  logic [7:0]    a_address;
+  logic [7:0]    sram_a_address;
+  buffer_entry_t sram_write_data;
+  logic [7:0]    sram_b_address;
+  logic          a_clock;
+  logic          b_clock;
+
+  assign a_access = write_valid | PORT_A_READS & a_read_valid;
+  assign a_address = PORT_A_READS & !write_valid ? a_read_address : write_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_write <= 1'b0;
-      sram_read <= 1'b0;
+      sram_b_read <= 1'b0;
     end else begin
       sram_write <= write_valid;
-      sram_read <= read_valid;
+      sram_b_read <= b_read_valid;
     end
   end
 
-  tcf_clock_gate u_write_gate (
+  tcf_clock_gate u_a_gate (
     .clk     (clk),
-    .enable  (write_valid),
+    .enable  (a_access),
     .scan_en (scan_en),
-    .gclk    (write_clock)
+    .gclk    (a_clock)
   );
 
-  always_ff @(posedge write_clock or negedge rst_n) begin
+  always_ff @(posedge a_clock or negedge rst_n) begin
     if (!rst_n) begin
-      sram_write_address <= '0;
+      sram_a_address <= '0;
       sram_write_data <= '0;
     end else begin
-      sram_write_address <= write_address;
+      sram_a_address <= a_address;
       sram_write_data <= write_data;
     end
   end
 
-  tcf_clock_gate u_read_gate (
+  tcf_clock_gate u_b_gate (
     .clk     (clk),
-    .enable  (read_valid),
+    .enable  (b_read_valid),
     .scan_en (scan_en),
-    .gclk    (read_clock)
+    .gclk    (b_clock)
   );
 
-  always_ff @(posedge read_clock or negedge rst_n) begin
+  always_ff @(posedge b_clock or negedge rst_n) begin
     if (!rst_n) begin
-      sram_read_address <= '0;
+      sram_b_address <= '0;
     end else begin
-      sram_read_address <= read_address;
+      sram_b_address <= b_read_address;
     end
   end
 
@@ -98,17 +110,18 @@ module tcf_point_buffer
   end
 
   // SRAM
-  logic [31:0] sram_data;
+  logic [31:0] sram_a_data;
+  logic [31:0] sram_b_data;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_sram (
     .A_CLK       (clk),
-    .A_MEN       (sram_write),
+    .A_MEN       (sram_write | sram_a_read),
     .A_WEN       (sram_write),
-    .A_REN       (1'b0),
-    .A_ADDR      (sram_write_address),
+    .A_REN       (sram_a_read),
+    .A_ADDR      (sram_a_address),
     .A_DIN       (sram_write_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (),
+    .A_DOUT      (sram_a_data),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (bist_enable),
@@ -119,13 +132,13 @@ module tcf_point_buffer
     .A_BIST_DIN  ({32{bist_pattern}}),
     .A_BIST_BM   ({32{1'b1}}),
     .B_CLK       (clk),
-    .B_MEN       (sram_read),
+    .B_MEN       (sram_b_read),
     .B_WEN       (1'b0),
-    .B_REN       (sram_read),
-    .B_ADDR      (sram_read_address),
+    .B_REN       (sram_b_read),
+    .B_ADDR      (sram_b_address),
     .B_DIN       ('0),
     .B_DLY       (1'b1),
-    .B_DOUT      (sram_data),
+    .B_DOUT      (sram_b_data),
     .B_BM        ('0),
     .B_BIST_CLK  (clk),
     .B_BIST_EN   (bist_enable),
@@ -137,29 +150,59 @@ module tcf_point_buffer
     .B_BIST_BM   ('0)
   );
 
-  // Capture register
+  // Capture registers
   // The macro's clock-to-output leaves under 1 ns of the cycle, so its data go straight into these
-  // flops. The clock gate opens in the cycle after a read reached the macro.
-  logic read_sampled;
-  logic capture_clock;
+  // flops. A clock gate opens in the cycle after a read reached the macro.
+  logic b_read_sampled;
+  logic b_capture_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_sampled <= 1'b0;
+      b_read_sampled <= 1'b0;
     end else begin
-      read_sampled <= sram_read | bist_read;
+      b_read_sampled <= sram_b_read | bist_read;
     end
   end
 
-  tcf_clock_gate u_capture_gate (
+  tcf_clock_gate u_b_capture_gate (
     .clk     (clk),
-    .enable  (read_sampled),
+    .enable  (b_read_sampled),
     .scan_en (scan_en),
-    .gclk    (capture_clock)
+    .gclk    (b_capture_clock)
   );
 
-  always_ff @(posedge capture_clock) begin
-    read_data <= sram_data;
+  always_ff @(posedge b_capture_clock) begin
+    b_read_data <= sram_b_data;
+  end
+
+  // The advancer needs only the bin of an entry.
+  if (PORT_A_READS) begin : g_port_a_read
+    logic a_read_sampled;
+    logic a_capture_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sram_a_read <= 1'b0;
+        a_read_sampled <= 1'b0;
+      end else begin
+        sram_a_read <= a_read_valid;
+        a_read_sampled <= sram_a_read;
+      end
+    end
+
+    tcf_clock_gate u_a_capture_gate (
+      .clk     (clk),
+      .enable  (a_read_sampled),
+      .scan_en (scan_en),
+      .gclk    (a_capture_clock)
+    );
+
+    always_ff @(posedge a_capture_clock) begin
+      a_read_bin <= sram_a_data[7:0];
+    end
+  end else begin : g_port_a_write_only
+    assign sram_a_read = 1'b0;
+    assign a_read_bin = '0;
   end
 
   // BIST compare, aligned with the capture register
@@ -182,7 +225,7 @@ module tcf_point_buffer
       expect_capture <= expect_sram;
       if (bist.en & !bist_enable) begin
         bist_fail <= 1'b0;
-      end else if (check_capture & read_data != {32{expect_capture}}) begin
+      end else if (check_capture & b_read_data != {32{expect_capture}}) begin
         bist_fail <= 1'b1;
       end
     end
@@ -191,13 +234,17 @@ module tcf_point_buffer
   // Memory enables stay low in the cycles on either side of a change of BIST_EN.
   logic memory_enabled;
 
-  assign memory_enabled = sram_write | sram_read | bist_write | bist_read;
+  assign memory_enabled = sram_write | sram_a_read | sram_b_read | bist_write | bist_read;
 
   bist_enable_rule: assert property (@(posedge clk) disable iff (!rst_n)
     $changed(bist_enable) |-> !memory_enabled & $past(!memory_enabled));
 
-  // The macro has no same-address handling between its ports.
+  // The macro has no same-address handling between its ports. The builder never issues a port B
+  // read at the address that port A writes in the same cycle, and port A either writes or reads.
   read_not_written: assert property (@(posedge clk) disable iff (!rst_n)
-    sram_write & sram_read |-> sram_write_address != sram_read_address);
+    write_valid & b_read_valid |-> write_address != b_read_address);
+
+  port_a_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+    !(write_valid & a_read_valid));
 
 endmodule

@@ -405,7 +405,9 @@ module tcf_top
   logic [15:0] tracklet_overflows;
   logic [3:0]  buffer_bist_fail;
 
-  tcf_tracklet_builder u_tracklet (
+  tcf_tracklet_builder #(
+    .PADS (PADS_PER_LANE)
+  ) u_tracklet (
     .clk                (clk_core),
     .rst_n              (tracklet_rst_n),
     .scan_en            (scan_en),

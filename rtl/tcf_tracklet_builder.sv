@@ -1,14 +1,15 @@
 // Tracklet builder
 //
-// Every corrected point is written in arrival order into the ring buffer of its row, and the row-0
-// points are seeds, searched one at a time once the front end is G + 6 bins past them (at once while
-// flushing). A search scans rows 1, 2 and 3 in turn from their low pointers, reading one entry per
-// cycle ahead of the decisions, and takes the first entry inside the pad and time windows of the
-// previous match. Three matches give a tracklet word for the output queue, and a flush that has
-// searched every seed empties the rows.
+// Every corrected point is written in arrival order into the ring buffer of its row. The seed loader
+// gathers the row 0 points of one bin into a group, and the group passes three search stages, one
+// each for rows 1, 2 and 3, which read their row once for all seeds of the group. An advancer per row
+// keeps a middle pointer on the first entry of the next group's bin, where the stage starts. Stage 3
+// pushes the tracklets of a group in slot order into the tracklet queue.
 module tcf_tracklet_builder
   import tcf_pkg::*;
-(
+#(
+  parameter int PADS = 20
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -34,394 +35,356 @@ module tcf_tracklet_builder
   output logic [3:0]  bist_fail
 );
 
-  // Bins between a seed and the front end beyond the span, to cover the pipeline
-  localparam int LAG = 6;
-  localparam logic [7:0] ROW_FULL = 8'd255;
-
-  typedef struct packed {
-    logic [9:0]  pad;
-    logic [13:0] timestamp;
-    logic [7:0]  bin;
-  } entry_t;
+  // No two maxima of one bin are adjacent, so a bin holds at most ceil(P/2) seeds.
+  localparam int SLOTS = (PADS + 1) / 2;
+  localparam int COUNT_WIDTH = $clog2(SLOTS + 1);
 
   // Row occupancy
-  // A row keeps at most 255 live entries, so its write slot is never one that a search may read.
-  // While a row is full, the slot after the write pointer holds its oldest entry.
-  logic [7:0] write_pointer [4];
-  logic [7:0] live [4];
-  logic [7:0] oldest [4];
-  logic [3:0] write_row;
-  logic [3:0] drop;
-  logic [3:0] row_empty;
+  // A row keeps at most 255 live entries, from its oldest entry up to the write pointer, so the write
+  // slot is never live. A point into a full row drops the oldest entry. Row 0's oldest entry is the
+  // next seed, and a seed taken by the loader in the same cycle makes room instead.
+  buffer_entry_t point;
+  logic [7:0]    write_pointer [4];
+  logic [7:0]    oldest [4];
+  logic [7:0]    oldest_next [4];
+  logic [3:0]    write_row;
+  logic [3:0]    full;
+  logic [3:0]    drop;
+  logic [3:0]    row_empty;
+  logic [3:0]    taken;
+  logic          seed_take;
+  logic          flush_done;
+
+  assign point = '{pad: point_pad, timestamp: point_time, bin: point_bin};
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       write_row[k] = point_valid & point_lane == 2'(k);
-      drop[k] = write_row[k] & live[k] == ROW_FULL;
-      oldest[k] = write_pointer[k] + 1'b1;
-      row_empty[k] = live[k] == '0;
+      full[k] = oldest[k] == write_pointer[k] + 1'b1;
+      row_empty[k] = oldest[k] == write_pointer[k];
+      taken[k] = k == 0 & seed_take;
+      drop[k] = write_row[k] & full[k] & !taken[k];
+      oldest_next[k] = oldest[k] + 8'(drop[k] | taken[k]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        write_pointer[k] <= '0;
+        oldest[k] <= '0;
+      end
+    end else if (clear | flush_done) begin
+      for (int k = 0; k < 4; k++) begin
+        write_pointer[k] <= '0;
+        oldest[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        write_pointer[k] <= write_pointer[k] + 8'(write_row[k]);
+        oldest[k] <= oldest_next[k];
+      end
     end
   end
 
   // Point buffers
-  entry_t     point;
-  logic [3:0] read_valid;
-  logic [7:0] issue_address;
-  logic [7:0] seed_pointer;
-  entry_t     read_data [4];
+  logic [3:0]    advance_read;
+  logic [7:0]    advance_address [4];
+  logic [7:0]    advance_bin [4];
+  logic [3:0]    search_request;
+  logic [3:0]    search_issued;
+  logic [7:0]    search_address [4];
+  buffer_entry_t search_entry [4];
 
-  assign point = {point_pad, point_time, point_bin};
+  // The loader reads only a live seed, so row 0 never meets its write address. A stage read at the
+  // write address of the same cycle is not issued, which can only concern an entry just dropped.
+  assign advance_read[0] = 1'b0;
+  assign advance_address[0] = '0;
+  assign search_request[0] = seed_take;
+  assign search_address[0] = oldest[0];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      search_issued[k] = search_request[k]
+                       & !(k != 0 & write_row[k] & search_address[k] == write_pointer[k]);
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_row
-    tcf_point_buffer u_buffer (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .scan_en       (scan_en),
-      .write_valid   (write_row[k]),
-      .write_address (write_pointer[k]),
-      .write_data    (point),
-      .read_valid    (read_valid[k]),
-      .read_address  (k == 0 ? seed_pointer : issue_address),
-      .read_data     (read_data[k]),
-      .bist          (bist),
-      .bist_fail     (bist_fail[k])
+    tcf_point_buffer #(
+      .PORT_A_READS (k != 0)
+    ) u_buffer (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .write_valid    (write_row[k]),
+      .write_address  (write_pointer[k]),
+      .write_data     (point),
+      .a_read_valid   (advance_read[k]),
+      .a_read_address (advance_address[k]),
+      .a_read_bin     (advance_bin[k]),
+      .b_read_valid   (search_issued[k]),
+      .b_read_address (search_address[k]),
+      .b_read_data    (search_entry[k]),
+      .bist           (bist),
+      .bist_fail      (bist_fail[k])
     );
   end
 
-  // Seed prefetch
-  // The oldest unsearched row-0 entry is read ahead into the seed register. It still counts as
-  // unsearched there, and if a full row 0 drops it before its search starts, the load is abandoned.
-  logic [7:0] unsearched;
-  logic       seed_read_sent;
-  logic       seed_read_sampled;
-  logic       seed_read_captured;
-  logic       seed_loaded;
-  logic       seed_eligible;
-  entry_t     seed_next;
-  logic       seed_busy;
-  logic       seed_issue;
-  logic       seed_lost;
-  logic       start;
-  logic       flush_done;
+  // Seed loader
+  logic                        loader_valid;
+  logic [7:0]                  loader_bin;
+  logic                        loader_ready;
+  logic                        loader_idle;
+  logic [SLOTS-1:0]            loader_slots;
+  logic [SLOTS-1:0][23:0]      loader_seeds;
+  logic [COUNT_WIDTH-1:0]      discarded;
+  logic [3:1]                  load;
 
-  assign seed_busy = seed_read_sent | seed_read_sampled | seed_read_captured | seed_loaded;
-  assign seed_issue = !seed_busy & unsearched != '0;
-  assign seed_lost = drop[0] & unsearched == ROW_FULL & !start;
+  tcf_seed_loader #(
+    .SLOTS (SLOTS)
+  ) u_loader (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .clear       (clear),
+    .flush       (flush),
+    .front_bin   (front_bin),
+    .span        (span),
+    .seed_ready  (!row_empty[0]),
+    .seed_take   (seed_take),
+    .seed_entry  (search_entry[0]),
+    .group_valid (loader_valid),
+    .group_bin   (loader_bin),
+    .group_ready (loader_ready),
+    .group_leave (load[1]),
+    .group_slots (loader_slots),
+    .group_seeds (loader_seeds),
+    .discarded   (discarded),
+    .idle        (loader_idle)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seed_read_sent <= 1'b0;
-      seed_read_sampled <= 1'b0;
-      seed_read_captured <= 1'b0;
-      seed_loaded <= 1'b0;
-      seed_eligible <= 1'b0;
-      seed_next <= '0;
-    end else if (clear) begin
-      seed_read_sent <= 1'b0;
-      seed_read_sampled <= 1'b0;
-      seed_read_captured <= 1'b0;
-      seed_loaded <= 1'b0;
-      seed_eligible <= 1'b0;
-    end else begin
-      seed_read_sent <= seed_issue & !seed_lost;
-      seed_read_sampled <= seed_read_sent & !seed_lost;
-      seed_read_captured <= seed_read_sampled & !seed_lost;
-      seed_loaded <= (seed_read_captured | seed_loaded & !start) & !seed_lost;
-      seed_eligible <= seed_loaded & (flush | front_bin - seed_next.bin >= 8'(span) + 8'(LAG));
-      if (seed_read_captured) begin
-        seed_next <= read_data[0];
-      end
-    end
+  // Middle pointers
+  // Each row's target is the bin of the next group for its stage, in the nearest earlier stage or in
+  // the loader. With no group anywhere and row 0 empty it is F - LAG, which no later seed can be older
+  // than. While the loader fetches a seed there is no target and the pointer waits.
+  logic [3:1]       holding;
+  logic [7:0]       stage_bin [3:1];
+  logic [3:1]       target_valid;
+  logic [7:0]       target_bin [3:1];
+  logic [7:0]       middle [3:1];
+  logic [3:1]       in_place;
+
+  assign target_valid[1] = loader_valid | loader_idle & row_empty[0];
+  assign target_bin[1] = loader_valid ? loader_bin : front_bin - 8'(LINK_LAG);
+  assign target_valid[2] = holding[1] | target_valid[1];
+  assign target_bin[2] = holding[1] ? stage_bin[1] : target_bin[1];
+  assign target_valid[3] = holding[2] | target_valid[2];
+  assign target_bin[3] = holding[2] ? stage_bin[2] : target_bin[2];
+
+  for (genvar k = 1; k < 4; k++) begin : g_advancer
+    tcf_row_advancer u_advancer (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .clear         (clear | flush_done),
+      .target_valid  (target_valid[k]),
+      .target_bin    (target_bin[k]),
+      .write_pointer (write_pointer[k]),
+      .oldest        (oldest[k]),
+      .write         (write_row[k]),
+      .drop          (drop[k]),
+      .read_valid    (advance_read[k]),
+      .read_address  (advance_address[k]),
+      .read_bin      (advance_bin[k]),
+      .middle        (middle[k]),
+      .in_place      (in_place[k])
+    );
   end
 
-  // Search state
-  logic       active;
-  logic [1:0] scan_row;
-  logic [7:0] scan_pointer;
-  logic [7:0] low_pointer [1:3];
-  entry_t     seed;
+  // Search stages
+  // A chain holds the points found so far for the tracklet word, ending with the previous match:
+  // seed in stage 1, seed and row 1 in stage 2, seed, row 1 pad and row 2 in stage 3. Only the
+  // seed's time is kept as it is, and the later times are kept less Wt for the next window.
+  logic [3:1]                  finished;
+  logic [3:1]                  free;
+  logic [SLOTS-1:0]            match [3:1];
+  logic [SLOTS-1:0]            release_first;
+  logic [SLOTS-1:0]            release_second;
+  logic [SLOTS-1:0]            push_slot;
+  logic [SLOTS-1:0][23:0]      chain_first;
+  logic [SLOTS-1:0][47:0]      chain_second;
+  logic [SLOTS-1:0][57:0]      chain_third;
+  logic [SLOTS-1:0][47:0]      load_second;
+  logic [SLOTS-1:0][57:0]      load_third;
+  logic [SLOTS-1:0][9:0]       candidate_pad [3:1];
+  logic [SLOTS-1:0][13:0]      candidate_time_first;
+  logic [SLOTS-1:0][13:0]      candidate_time_second;
+  logic [SLOTS-1:0][9:0]       candidate_time_third;
 
-  // Window around the previous match
-  logic signed [10:0] pad_low;
-  logic [10:0]        pad_high;
-  logic [13:0]        time_base;
-  logic [9:0]         pad_first;
-  logic [9:0]         pad_second;
-
-  // Reads in flight and the decision stage
-  logic        sent_valid;
-  logic        sampled_valid;
-  logic        captured_valid;
-  logic        decided_valid;
-  logic [7:0]  sent_address;
-  logic [7:0]  sampled_address;
-  logic [7:0]  captured_address;
-  logic [7:0]  decided_address;
-  logic        decided_old;
-  logic        decided_new;
-  logic        decided_window;
-  logic [9:0]  decided_pad;
-  logic [13:0] decided_time;
-
-  // Window around each decided entry, formed while it is evaluated
-  logic signed [10:0] decided_pad_low;
-  logic [10:0]        decided_pad_high;
-  logic [13:0]        decided_time_base;
-
-  // Evaluation of the captured entry
-  // The bin offset is delta + 128, so the span bounds are 127 - G and 128 + G without an adder.
-  // The time base is the previous time less Wt, so the modular window is one compare with 2 Wt.
-  entry_t      candidate;
-  logic [7:0]  bin_offset;
-  logic [13:0] time_offset;
-  logic        too_old;
-  logic        too_new;
-  logic        in_window;
-
-  assign candidate = read_data[scan_row];
-  assign bin_offset = (candidate.bin - seed.bin) ^ 8'h80;
-  assign too_old = bin_offset <= {3'b011, ~span};
-  assign too_new = bin_offset > {3'b100, span};
-  assign time_offset = candidate.timestamp - time_base;
-  assign in_window = $signed({1'b0, candidate.pad}) >= pad_low
-                   & {1'b0, candidate.pad} <= pad_high
-                   & time_offset <= {6'b0, time_window, 1'b0};
-
-  // Decision
-  // An entry that a full row drops while its read is in flight is skipped, as if the drop had come
-  // first. One dropped in the cycle of its decision is still decided, which moves the low pointer
-  // the same way.
-  logic       take;
-  logic       stop;
-  logic       in_flight;
-  logic       row_finished;
-  logic       last_row;
-  logic       seed_end;
-  logic       next_row;
-  logic       redirect;
-  logic [1:0] following_row;
-  logic [7:0] following_low;
-
-  assign take = decided_valid & !decided_old & !decided_new & decided_window;
-  assign stop = decided_valid & decided_new;
-  assign in_flight = sent_valid | sampled_valid | captured_valid | decided_valid;
-  assign last_row = scan_row == 2'd3;
-  assign seed_end = stop | row_finished | take & last_row;
-  assign next_row = take & !last_row;
-  assign redirect = seed_end | next_row;
-  assign following_row = scan_row + 1'b1;
-  assign following_low = scan_row == 2'd1 ? low_pointer[2] : low_pointer[3];
-  assign start = seed_loaded & seed_eligible & (!active | seed_end);
-  assign flush_done = flush & unsearched == '0 & !active;
-
-  // Read request
-  // The three requests that a cycle can make are checked against their rows from registers alone,
-  // and the late decision only selects among them.
-  logic       continue_ready;
-  logic       following_ready;
-  logic       first_ready;
-  logic       continue_dropped;
-  logic       following_dropped;
-  logic       first_dropped;
-  logic       scan_on;
-  logic [1:0] issue_row;
-  logic       issue;
-  logic       issue_dropped;
-  logic [7:0] scan_pointer_next;
-
-  assign continue_ready = scan_pointer != write_pointer[scan_row];
-  assign following_ready = following_low != write_pointer[following_row];
-  assign first_ready = low_pointer[1] != write_pointer[1];
-  assign continue_dropped = drop[scan_row] & scan_pointer == oldest[scan_row];
-  assign following_dropped = drop[following_row] & following_low == oldest[following_row];
-  assign first_dropped = drop[1] & low_pointer[1] == oldest[1];
-  assign scan_on = next_row | start | active & !redirect;
+  assign load[1] = loader_ready & free[1] & in_place[1];
+  assign load[2] = finished[1] & |match[1] & free[2] & in_place[2];
+  assign load[3] = finished[2] & |match[2] & free[3] & in_place[3];
+  assign release_first = {SLOTS{load[2]}};
+  assign release_second = {SLOTS{load[3]}};
 
   always_comb begin
-    if (next_row) begin
-      issue_row = following_row;
-      issue_address = following_low;
-      issue = following_ready;
-      issue_dropped = following_dropped;
-      scan_pointer_next = following_low + 8'(following_ready);
-    end else if (start) begin
-      issue_row = 2'd1;
-      issue_address = low_pointer[1];
-      issue = first_ready;
-      issue_dropped = first_dropped;
-      scan_pointer_next = low_pointer[1] + 8'(first_ready);
-    end else begin
-      issue_row = scan_row;
-      issue_address = scan_pointer;
-      issue = active & !redirect & continue_ready;
-      issue_dropped = continue_dropped;
-      scan_pointer_next = scan_pointer + 8'(continue_ready);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      load_second[slot] = {chain_first[slot], candidate_pad[1][slot], candidate_time_first[slot]};
+      load_third[slot] = {chain_second[slot][47:14], candidate_pad[2][slot], candidate_time_second[slot]};
     end
   end
 
-  always_comb begin
-    read_valid[0] = seed_issue;
-    for (int k = 1; k < 4; k++) begin
-      read_valid[k] = issue & issue_row == 2'(k);
-    end
-  end
+  tcf_search_stage #(
+    .SLOTS                (SLOTS),
+    .CHAIN_WIDTH          (24),
+    .TIME_BASE            (1'b0),
+    .CANDIDATE_BASE       (1'b1),
+    .CANDIDATE_TIME_WIDTH (14)
+  ) u_stage1 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .clear          (clear),
+    .pad_window     (pad_window),
+    .time_window    (time_window),
+    .span           (span),
+    .write_pointer  (write_pointer[1]),
+    .oldest         (oldest[1]),
+    .oldest_next    (oldest_next[1]),
+    .drop           (drop[1]),
+    .read_request   (search_request[1]),
+    .read_address   (search_address[1]),
+    .read_issued    (search_issued[1]),
+    .read_entry     (search_entry[1]),
+    .load           (load[1]),
+    .load_bin       (loader_bin),
+    .load_start     (middle[1]),
+    .load_valid     (loader_slots),
+    .load_chain     (loader_seeds),
+    .holding        (holding[1]),
+    .finished       (finished[1]),
+    .free           (free[1]),
+    .group_bin      (stage_bin[1]),
+    .release_slots  (release_first),
+    .match          (match[1]),
+    .chain          (chain_first),
+    .candidate_pad  (candidate_pad[1]),
+    .candidate_time (candidate_time_first)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-      row_finished <= 1'b0;
-      scan_row <= 2'd1;
-      scan_pointer <= '0;
-      sent_valid <= 1'b0;
-      sampled_valid <= 1'b0;
-      captured_valid <= 1'b0;
-      decided_valid <= 1'b0;
-      sent_address <= '0;
-      sampled_address <= '0;
-      captured_address <= '0;
-      decided_address <= '0;
-      decided_old <= 1'b0;
-      decided_new <= 1'b0;
-      decided_window <= 1'b0;
-      decided_pad <= '0;
-      decided_time <= '0;
-      decided_pad_low <= '0;
-      decided_pad_high <= '0;
-      decided_time_base <= '0;
-    end else if (clear) begin
-      active <= 1'b0;
-      row_finished <= 1'b0;
-      sent_valid <= 1'b0;
-      sampled_valid <= 1'b0;
-      captured_valid <= 1'b0;
-      decided_valid <= 1'b0;
-    end else begin
-      active <= start | active & !seed_end;
-      // Registered to keep the end of a row off the request path: a row whose scan caught up with
-      // its newest entry ends one cycle later, and an entry written in between is left out.
-      row_finished <= active & !redirect & !in_flight & !continue_ready;
-      if (next_row | start) begin
-        scan_row <= issue_row;
-      end
-      if (scan_on) begin
-        scan_pointer <= scan_pointer_next;
-      end
+  tcf_search_stage #(
+    .SLOTS                (SLOTS),
+    .CHAIN_WIDTH          (48),
+    .TIME_BASE            (1'b1),
+    .CANDIDATE_BASE       (1'b1),
+    .CANDIDATE_TIME_WIDTH (14)
+  ) u_stage2 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .clear          (clear),
+    .pad_window     (pad_window),
+    .time_window    (time_window),
+    .span           (span),
+    .write_pointer  (write_pointer[2]),
+    .oldest         (oldest[2]),
+    .oldest_next    (oldest_next[2]),
+    .drop           (drop[2]),
+    .read_request   (search_request[2]),
+    .read_address   (search_address[2]),
+    .read_issued    (search_issued[2]),
+    .read_entry     (search_entry[2]),
+    .load           (load[2]),
+    .load_bin       (stage_bin[1]),
+    .load_start     (middle[2]),
+    .load_valid     (match[1]),
+    .load_chain     (load_second),
+    .holding        (holding[2]),
+    .finished       (finished[2]),
+    .free           (free[2]),
+    .group_bin      (stage_bin[2]),
+    .release_slots  (release_second),
+    .match          (match[2]),
+    .chain          (chain_second),
+    .candidate_pad  (candidate_pad[2]),
+    .candidate_time (candidate_time_second)
+  );
 
-      sent_valid <= issue & !issue_dropped;
-      sampled_valid <= sent_valid & !redirect & !(drop[scan_row] & sent_address == oldest[scan_row]);
-      captured_valid <= sampled_valid & !redirect & !(drop[scan_row] & sampled_address == oldest[scan_row]);
-      decided_valid <= captured_valid & !redirect & !(drop[scan_row] & captured_address == oldest[scan_row]);
-      sent_address <= issue_address;
-      sampled_address <= sent_address;
-      captured_address <= sampled_address;
-      decided_address <= captured_address;
-      decided_old <= too_old;
-      decided_new <= too_new;
-      decided_window <= in_window;
-      decided_pad <= candidate.pad;
-      decided_time <= candidate.timestamp;
-      decided_pad_low <= $signed({1'b0, candidate.pad}) - $signed({4'b0, pad_window});
-      decided_pad_high <= {1'b0, candidate.pad} + {4'b0, pad_window};
-      decided_time_base <= candidate.timestamp - {7'b0, time_window};
-    end
-  end
+  // Only the low ten bits of the row 3 time enter the tracklet word.
+  tcf_search_stage #(
+    .SLOTS                (SLOTS),
+    .CHAIN_WIDTH          (58),
+    .TIME_BASE            (1'b1),
+    .CANDIDATE_BASE       (1'b0),
+    .CANDIDATE_TIME_WIDTH (10)
+  ) u_stage3 (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .clear          (clear),
+    .pad_window     (pad_window),
+    .time_window    (time_window),
+    .span           (span),
+    .write_pointer  (write_pointer[3]),
+    .oldest         (oldest[3]),
+    .oldest_next    (oldest_next[3]),
+    .drop           (drop[3]),
+    .read_request   (search_request[3]),
+    .read_address   (search_address[3]),
+    .read_issued    (search_issued[3]),
+    .read_entry     (search_entry[3]),
+    .load           (load[3]),
+    .load_bin       (stage_bin[2]),
+    .load_start     (middle[3]),
+    .load_valid     (match[2]),
+    .load_chain     (load_third),
+    .holding        (holding[3]),
+    .finished       (finished[3]),
+    .free           (free[3]),
+    .group_bin      (stage_bin[3]),
+    .release_slots  (push_slot),
+    .match          (match[3]),
+    .chain          (chain_third),
+    .candidate_pad  (candidate_pad[3]),
+    .candidate_time (candidate_time_third)
+  );
 
-  // Seed and window of the previous match
-  // The match's window comes from the decision stage, so the late select meets no adder.
-  logic signed [10:0] seed_pad_low;
-  logic [10:0]        seed_pad_high;
-  logic [13:0]        seed_time_base;
-
-  assign seed_pad_low = $signed({1'b0, seed_next.pad}) - $signed({4'b0, pad_window});
-  assign seed_pad_high = {1'b0, seed_next.pad} + {4'b0, pad_window};
-  assign seed_time_base = seed_next.timestamp - {7'b0, time_window};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seed <= '0;
-      pad_low <= '0;
-      pad_high <= '0;
-      time_base <= '0;
-      pad_first <= '0;
-      pad_second <= '0;
-    end else begin
-      if (start) begin
-        seed <= seed_next;
-      end
-      if (start | take) begin
-        pad_low <= start ? seed_pad_low : decided_pad_low;
-        pad_high <= start ? seed_pad_high : decided_pad_high;
-        time_base <= start ? seed_time_base : decided_time_base;
-      end
-      if (take & scan_row == 2'd1) begin
-        pad_first <= decided_pad;
-      end
-      if (take & scan_row == 2'd2) begin
-        pad_second <= decided_pad;
-      end
-    end
-  end
-
-  // Pointers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 4; k++) begin
-        write_pointer[k] <= '0;
-        live[k] <= '0;
-      end
-      for (int k = 1; k < 4; k++) begin
-        low_pointer[k] <= '0;
-      end
-      seed_pointer <= '0;
-      unsearched <= '0;
-    end else if (clear | flush_done) begin
-      for (int k = 0; k < 4; k++) begin
-        write_pointer[k] <= '0;
-        live[k] <= '0;
-      end
-      for (int k = 1; k < 4; k++) begin
-        low_pointer[k] <= '0;
-      end
-      seed_pointer <= '0;
-      unsearched <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        if (write_row[k]) begin
-          write_pointer[k] <= write_pointer[k] + 1'b1;
-        end
-        if (write_row[k] & !drop[k]) begin
-          live[k] <= live[k] + 1'b1;
-        end
-      end
-
-      // An entry too old for this seed is too old for every later one.
-      for (int k = 1; k < 4; k++) begin
-        if (decided_valid & decided_old & scan_row == 2'(k)) begin
-          low_pointer[k] <= decided_address + 1'b1;
-        end else if (drop[k] & low_pointer[k] == oldest[k]) begin
-          low_pointer[k] <= low_pointer[k] + 1'b1;
-        end
-      end
-
-      if (start | seed_lost) begin
-        seed_pointer <= seed_pointer + 1'b1;
-      end
-      unsearched <= unsearched + 8'(write_row[0] & !seed_lost) - 8'(start);
-    end
-  end
-
-  // Tracklet queue
+  // Tracklets of stage 3, one per cycle in slot order
   logic        produce;
-  logic        queue_push;
-  logic        queue_popped;
-  logic        queue_empty;
-  logic [2:0]  queue_count;
+  logic [57:0] chosen_chain;
+  logic [9:0]  chosen_pad;
+  logic [9:0]  chosen_time;
   logic [63:0] tracklet;
 
-  assign produce = take & last_row;
+  always_comb begin
+    push_slot = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (finished[3] & match[3][slot]) begin
+        push_slot = SLOTS'(1) << slot;
+      end
+    end
+    chosen_chain = '0;
+    chosen_pad = '0;
+    chosen_time = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (push_slot[slot]) begin
+        chosen_chain = chosen_chain | chain_third[slot];
+        chosen_pad = chosen_pad | candidate_pad[3][slot];
+        chosen_time = chosen_time | candidate_time_third[slot];
+      end
+    end
+  end
+
+  assign produce = |push_slot;
+  assign tracklet = {chosen_chain[57:14], chosen_pad, chosen_time - chosen_chain[43:34]};
+
+  // Tracklet queue
+  logic       queue_push;
+  logic       queue_popped;
+  logic       queue_empty;
+  logic [2:0] queue_count;
+
   assign queue_push = produce & queue_count != 3'd4;
-  assign tracklet = {seed.pad, seed.timestamp, pad_first, pad_second, decided_pad,
-                     10'(decided_time - seed.timestamp)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -450,9 +413,19 @@ module tcf_tracklet_builder
     .empty     (queue_empty)
   );
 
-  assign empty = &row_empty & queue_empty;
+  // Drained and flushed
+  // Once flushing and with every seed done, the rows are emptied for the next run.
+  logic search_idle;
+
+  assign search_idle = loader_idle & !(|holding);
+  assign flush_done = flush & row_empty[0] & search_idle;
+  assign empty = &row_empty & search_idle & queue_empty;
 
   // Counters
+  logic [16:0] seeds_sum;
+
+  assign seeds_sum = {1'b0, seeds_dropped} + 17'(drop[0]) + 17'(discarded);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seeds_dropped <= '0;
@@ -461,9 +434,7 @@ module tcf_tracklet_builder
       seeds_dropped <= '0;
       tracklet_overflows <= '0;
     end else begin
-      if (seed_lost & seeds_dropped != 16'hFFFF) begin
-        seeds_dropped <= seeds_dropped + 1'b1;
-      end
+      seeds_dropped <= seeds_sum[16] ? 16'hFFFF : seeds_sum[15:0];
       if (produce & queue_count == 3'd4 & tracklet_overflows != 16'hFFFF) begin
         tracklet_overflows <= tracklet_overflows + 1'b1;
       end
@@ -472,5 +443,13 @@ module tcf_tracklet_builder
 
   // The rows are emptied at the end of a flush, so no point may arrive during one.
   flush_without_points: assert property (@(posedge clk) disable iff (!rst_n) flush |-> !point_valid);
+
+  // A group enters a stage only when the row's middle pointer was placed for its bin.
+  stage1_target: assert property (@(posedge clk) disable iff (!rst_n)
+    load[1] |-> $past(target_valid[1]) & $past(target_bin[1]) == loader_bin);
+  stage2_target: assert property (@(posedge clk) disable iff (!rst_n)
+    load[2] |-> $past(target_valid[2]) & $past(target_bin[2]) == stage_bin[1]);
+  stage3_target: assert property (@(posedge clk) disable iff (!rst_n)
+    load[3] |-> $past(target_valid[3]) & $past(target_bin[3]) == stage_bin[2]);
 
 endmodule
