@@ -140,9 +140,11 @@ signoff-timing: gds
 	signoff run $(SIGNOFF) --only slack,electrical,clocks --out $(BUILD)/signoff/timing \
 		> $(BUILD)/signoff/timing.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff/timing.log; exit $$status
 
-# Floorplan and scan targets of the placed layout
+# Floorplan and scan targets of the placed layout. The outline is frozen, and
+# the utilization may rise above the freeze's 52% up to the ceiling that the
+# specification derives (Floorplan, utilization after the freeze).
 check-floorplan: $(BUILD)/place/$(TOP).def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --max-utilization 0.65
 
 # The check must fail on a layout that breaks the floorplan.
 check-floorplan-bad:

@@ -370,11 +370,12 @@ Seed groups and search stages
 -----------------------------
 
 The search works on groups of seeds, and each row is read once for a whole group. A group is all seeds of one bin,
-at most P/2 by the tie rule, so the builder has S = P/2 slots in each stage (10 at P = 20, 14 at P = 28). The loader
-reads seeds from row 0 on port B in arrival order. A seed is taken when its read is issued, and it then leaves row
-0's live range. The loader closes a group when it reads a seed of another bin, which opens the next group, or when
+at most ceil(P/2) by the tie rule, so the builder has S = ceil(P/2) slots in each stage (10 at P = 20, 14 at P = 28).
+The loader reads seeds from row 0 on port B in arrival order, at most two ahead of the group it is filling, and holds
+them in its capture register and one register of its own. A seed is taken when its read is issued, and it then leaves
+row 0's live range. The loader closes a group when it reads a seed of another bin, which opens the next group, or when
 row 0 holds no further seed and the group is eligible. The open group waits in the loader until it is eligible and
-stage 1 is free.
+stage 1 is free. The loader fills a group of 10 in about 25 cycles and one of 14 in about 35.
 
 Three search stages follow, one for each of rows 1 to 3. A group moves from the loader to stage 1, then to stage 2,
 then to stage 3, and each stage works on a different group. A slot holds its seed, the pads found so far, the window
@@ -407,8 +408,9 @@ Each of rows 1 to 3 keeps ``mid[r]``, the first entry whose bin is not older tha
 take. The advancer moves it with reads on port A, one read in each cycle in which the row is not written, issued
 ahead of the decisions, and reads in flight are discarded when it stops. It moves ``mid[r]`` past entries with
 delta < 0 against the bin of the next group for stage r (in an earlier stage or the loader), or, when no group is
-waiting, against the oldest seed in row 0, or against F - LAG when row 0 holds none. A pointer that reaches the write
-pointer is in place there. A group enters stage r only when ``mid[r]`` is in place for it, and the stage keeps its own
+waiting, against F - LAG. While the loader is fetching a seed whose bin is not known yet, the pointer holds. A pointer
+that reaches the write pointer is in place there, and an entry that a lagging lane then writes at that pointer is
+checked again before the group enters, since it can belong to an older bin. A group enters stage r only when ``mid[r]`` is in place for it, and the stage keeps its own
 copy as the start entry, so the advancer can go on for the next group.
 
 At the peak the advancer moves past each entry once, 10 reads per 40 cycles at P = 20 with 30 cycles free, and 14 per
@@ -675,6 +677,14 @@ The RTL is frozen at commit aacb87d. Its synthesized cells take 1.143 mm2 counte
 4.000:1, which gives 52.0% at the floorplan (run record "r03 Routed layout and the first full sign-off"). After the
 clock tree, repair and hold cells the routed layout fills 57.2%. Later RTL changes need a reason from a report, a
 review or a failing test.
+
+The tracklet builder was redesigned after the freeze (review row I-1). Its 30 search slots add about 2,950 registers
+and 6,800 other cells, so the block synthesizes to 49,133 instances without buffers and ties (run record "r07 The
+grouped tracklet search laid out in the frozen outline"). The outline stays at its frozen size. Counted with scan
+flops, the synthesized cells and the SRAMs fill about 58.7% of the core, against 52.0% at the freeze, and 60.9% once
+placed with ties and buffers. The floorplan check allows up to 65% at placement. Above that the free area
+between the macro rows would fall below what the clock tree, repair and hold cells took here (about 4 points from
+placement to the routed layout), with some room left for the router.
 
 Instances are counted on the synthesized netlist without buffers and ties, before scan, the clock tree and repair, and
 the count includes the 12 SRAMs. The plan estimated about 32,000. The trial synthesis (run record "r01 Trial synthesis

@@ -174,6 +174,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--max-utilization", type=float, help="ceiling of the placed utilization (default: target + 5%%)")
     options = parser.parse_args()
 
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef"
@@ -219,10 +220,12 @@ def main():
     macro_area = sum(sizes[one[1]][0] * sizes[one[1]][1] for one in macros)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = (cell_area + macro_area) / core_area
+    # The outline stays at its frozen size, so later RTL raises the utilization up to a ceiling.
     target = settings["core_utilization"]
+    ceiling = options.max_utilization or target + 0.05
     report.check(f"utilization {100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, core {core_area:.0f} um2)", [
-        f"{100 * utilization:.1f}% lies outside {100 * target - 1:.0f}% to {100 * target + 5:.0f}%"
-    ] if not target - 0.01 <= utilization <= target + 0.05 else [])
+        f"{100 * utilization:.1f}% lies outside {100 * target - 1:.0f}% to {100 * ceiling:.0f}%"
+    ] if not target - 0.01 <= utilization <= ceiling else [])
 
     # Macros
     banks = {int(BANK.search(one[0])[1]): one for one in macros if one[1] == settings["bank_master"] and BANK.search(one[0])}
