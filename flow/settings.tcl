@@ -98,3 +98,16 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # worse than the routed extraction here, so the routed repair keeps more.
 set routed_setup_margin 0.4
 set routed_hold_margin 0.15
+
+# ECO
+# Sign-off's modes, each timed at every corner
+set eco_modes {func shift mbist}
+# The ECO times on sign-off's own parasitics, so its margins only cover the
+# nets that it routes again.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+# Hold ends that repair leaves get delay cells ahead of the pin, up to one a
+# round, where setup has this much room (ns).
+set eco_delay_cell sg13g2_dlygate4sd1_1
+set eco_delay_rounds 4
+set eco_delay_room 1.0
