@@ -14,9 +14,13 @@ r02b    aacb87d   placement, P = 20  +0.152     0.000      n/a        n/a       
 r03     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   0      2.301       r03 Routed layout
 r04     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   0      2.301       r04 Recorded sign-off
 r05     aacb87d   clean sign-off     +0.347     0.000      +0.040     0 (9 *)   0      2.301       r05 Clean checkout
+r06     aacb87d   ECO on r05 copy    +0.347     0.000      +0.054     n/a       n/a    2.301       r06 ECO demonstration
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
 the worst at the fast corner; its overflow is none over the real capacity, with nine gcell
 edges (*) one track over the derated capacity at global route. Its area counts the cells and
 SRAMs without fill. The sign-off figures of the recorded runs are in ``runs/signoff.csv``.
+Run r06 is the ECO stage on a copy of the r05 layout with hold cells taken out ahead of four
+registers. Its figures come from sign-off's slack group on the ECO's result, and its DRC was
+not run.
