@@ -127,6 +127,16 @@ Electrical limits (28 items) and clocks (24 items, port skew 0.170 ns, clock sle
 passed on the copy and after the ECO, with the same figures as r05. The ECO's own worst hold
 slack after its changes (0.0517 ns) was 2.4 ps under sign-off's (0.0541 ns).
 
+Sign-off's layout groups passed on the ECO's layout too (``--only
+routing,antenna,placement,grid --out build/eco_demo/signoff_layout``, 14 minutes):
+
+.. code-block:: text
+
+    PASS  placement    3 of 3 items passed, 37 s
+    PASS  antenna      1 of 1 items passed, 149 s
+    PASS  grid         7 of 7 items passed, 413 s
+    PASS  routing      6 of 6 items passed, 845 s
+
 The stage on the r05 layout itself found nothing missing and wrote nothing (``eco: nothing
 missed, ... is left as it was``): worst hold 0.0372 ns at the fast corner there, against
 sign-off's 0.0399. Its parasitics came from ``signoff run signoff/tcf.toml --only parasitics``,
@@ -152,9 +162,8 @@ Not checked
 - The typical corner: the flow's session defines only the slow and fast corners, and another
   Liberty cannot be read into it later. Sign-off judged it here (-0.112 ns before, 0.161 ns
   after).
-- On the ECO's layout only slack, electrical limits and clocks were judged. Routing, antennas,
-  DRC, LVS, equivalence, power and the project's own checks were not run on it, and
-  ``make signoff`` was not run. The router and ``check_antennas`` reported nothing.
+- On the ECO's layout, DRC, LVS, equivalence, power and the project's own checks were not
+  run, and neither was ``make signoff``.
 - The ECO extracts the rerouted nets with laypnr's extraction and sign-off's rules, not with
   sign-off's own extractor. All other nets keep sign-off's parasitics, although the router may
   have moved some of their neighbours.
