@@ -167,4 +167,5 @@ clean:
 include tb/tb.mk
 include checks.mk
 include ci.mk
+include eco.mk
 include handoff.mk
