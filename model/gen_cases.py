@@ -12,7 +12,7 @@ from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, C
                        FLAG_OVERFLOW_TALLY, FLAG_SAME_CYCLE, FLAG_SLVERR, LAG, LANES, LAST_NODE,
                        LAST_ROW, LINK, MAP_BASE, MBIST_START, NOMINAL, OKAY, OVERFLOW, RADIAL,
                        READ, RESET_LINK, RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
-                       SLOW, SLVERR, STATUS, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
+                       SLOW, SLVERR, STATUS, TEST_MODE, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
                        TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
                        DistortionMap, Model, ModelError, Operation, Stimulus, Window, centroid,
                        clamp, corner_nodes, correct, displacement, map_coordinates,
@@ -90,6 +90,10 @@ SHORT_RESETS = [
 
 # Cycles the outputs stay held after the lanes stop in mbist
 MBIST_HOLD = 300
+
+# Cycles from the bin start that makes a group eligible in the third run of core_reset to the
+# reset pulse, which then meets a row 0 read in the loader's capture stage
+PULSE_OFFSET = 12
 
 
 def link_word(pad_window, time_window, span):
@@ -266,6 +270,9 @@ class Case:
 
     def after_reset(self, which):
         return self.add(Operation(AFTER_RESET, 0, 0, 0, which, 0), duration=0)
+
+    def test_mode(self, level, at=0):
+        return self.add(Operation(TEST_MODE, at, 0, 0, level, 0), deadline=at or None, duration=0)
 
     def mbist_start(self, cycles, at=0):
         return self.add(Operation(MBIST_START, at, 0, 0, cycles, 0), deadline=at or None,
@@ -799,10 +806,17 @@ def core_reset():
     scatter(case, frame, range(47, 56), 3)
     track(frame, 49, 16, case.rng)
     track(frame, 52, 7, case.rng)
+
+    # Seeds without partners in bins 13 and 15. The group of bin 13 becomes eligible with the
+    # bin start of bin 27, and the loader then reads the seeds of bin 15 while the core reset
+    # below arrives.
+    for time_bin, maxima in ((13, (5, 11)), (15, range(1, pads, 2))):
+        for pad in maxima:
+            frame[0][time_bin][pad] = case.rng.randint(300, 1023)
     starts = case.lay(traffic, frame)
 
     # Core reset in mid-traffic with a write in flight
-    reset_at = starts[0][27] + 10
+    reset_at = starts[0][27] + 12
     case.write(THRESHOLD_01, 0x00300030, at=reset_at, response=SLVERR)
     case.core_reset(8, at=reset_at, concurrent=True)
     case.after_reset(1)
@@ -813,14 +827,39 @@ def core_reset():
     probe = sorted(needed_nodes(SHARED_ROWS, [0], (10, 10), (0, 0)))[0]
     case.read(MAP_BASE + 8 * probe, value=map_words(values[probe])[0])
     case.read_counters()
+    case.read(SEEDS_DROPPED, value=0)
 
-    # Second run from a mid-bin write
+    # Second run from a mid-bin write, with test_mode raised in its traffic, which must change
+    # nothing while the reset pin is high
     case.write(RADIAL, SHARED_ROWS)
     case.write(CONTROL, 1, at=starts[0][44] + 4)
+    case.test_mode(1, at=starts[0][50])
     case.write(CONTROL, 0, at=starts[0][62] + 4)
     case.wait_idle(starts[0][63] + 3000)
     case.read_counters()
     case.read(TIME_BIN, mask=0xFFFF)
+
+    # Core reset in test mode. The pin reaches every region and the slave at once, so a write
+    # issued with it waits for the reset to end and then takes effect.
+    at = case.clock + 20
+    case.core_reset(4, at=at)
+    case.write(THRESHOLD_23, 0x00660066, at=at, concurrent=True)
+    case.read(THRESHOLD_23, value=0x00660066)
+    case.read(RADIAL, value=RESET_RADIAL_WORD)
+
+    # Run 3, still in test mode, ended by a reset pulse between two clock edges while the
+    # loader reads row 0, as in the first run
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(20)
+    for time_bin, maxima in ((3, (5, 11)), (5, range(1, pads, 2))):
+        for pad in maxima:
+            frame[0][time_bin][pad] = case.rng.randint(300, 1023)
+    starts = case.lay(resume, frame)
+    case.core_reset(0, at=starts[0][17] + PULSE_OFFSET)
+    case.read(SEEDS_DROPPED, value=0)
+    case.read(CONTROL, value=0)
+    case.test_mode(0)
 
     # Core resets a few cycles into a write, some while it waits for its answer. Whether the
     # write lands depends on the latencies, so its response is not checked.

@@ -37,7 +37,7 @@ OKAY, SLVERR = 0, 2
 
 # Operation kinds and flags of ops.hex
 WRITE, READ, CORE_RESET, AXI_RESET, MBIST_START = 0x01, 0x02, 0x03, 0x04, 0x05
-WAIT_IDLE, WAIT_MBIST, END, AFTER_RESET = 0x06, 0x07, 0x08, 0x09
+WAIT_IDLE, WAIT_MBIST, END, AFTER_RESET, TEST_MODE = 0x06, 0x07, 0x08, 0x09, 0x0A
 FLAG_CHECK = 0x01
 FLAG_SLVERR = 0x04
 FLAG_SAME_CYCLE = 0x08
@@ -742,7 +742,9 @@ class Model:
             if reset:
                 if eligible is None or eligible > cycle:
                     break
-                if eligible + self.timing.pipeline + 4 * count > cycle:
+
+                # A search that the reset cuts short loses nothing when it finds no tracklet.
+                if word is not None and eligible + self.timing.pipeline + 4 * count > cycle:
                     raise ModelError(f"a seed is being searched at the core reset, cycle {cycle}")
             elif eligible is None or eligible >= cycle:
                 flush_reads += count
@@ -781,6 +783,7 @@ class Model:
         events = {}
         arm_history = deque([False] * (timing.arm_delay + 1), maxlen=timing.arm_delay + 1)
         resets = []
+        test_mode = False
         next_operation = 0
         free_at = 0
         waiting = None
@@ -811,15 +814,16 @@ class Model:
             schedule(self.bist_busy_until, self.bist_end)
 
         def start_operation(index, operation, cycle):
-            nonlocal free_at, waiting, hold_until
+            nonlocal free_at, waiting, hold_until, test_mode
             result = results[index]
             result.start = cycle
             kind = operation.kind
             if kind in (WRITE, READ):
-                # A transfer that starts after the pin falls but before the slave holds it
-                # may be caught by the reset or wait for it, depending on the latencies.
+                # A transfer that starts as the pin falls or after it, but before the slave
+                # holds it, may be caught by the reset or wait for it, depending on the
+                # latencies.
                 for fall, entry, _ in resets:
-                    if fall < cycle < entry:
+                    if fall <= cycle < entry:
                         raise ModelError(f"a transfer starts at cycle {cycle}, between the core "
                                          f"reset at {fall} and its internal reset at {entry}")
                 if operation.flags & FLAG_COLLIDE:
@@ -830,7 +834,11 @@ class Model:
                 transfer(index, operation, result.effect)
                 free_at = max(free_at, result.end)
             elif kind == CORE_RESET:
-                entry = cycle + timing.reset_entry
+                # In test mode the pin reaches every region and the slave's hold at once, and a
+                # pulse between two clock edges resets the core.
+                if not operation.data and not test_mode:
+                    raise ModelError(f"a core reset of no cycles outside test mode, cycle {cycle}")
+                entry = cycle if test_mode else cycle + timing.reset_entry
                 release = cycle + operation.data + timing.reset_exit
                 resets.append((cycle, entry, release))
                 hold_until = release
@@ -857,6 +865,9 @@ class Model:
                 free_at = result.end
             elif kind in (WAIT_IDLE, WAIT_MBIST):
                 waiting = index
+            elif kind == TEST_MODE:
+                test_mode = bool(operation.data & 1)
+                result.end = cycle
             elif kind in (END, AFTER_RESET):
                 result.end = cycle
 

@@ -3,7 +3,8 @@
 import unittest
 
 from tcf_model import (ARMED, RUNNING, STOPPED, STOPPING, CONTROL, CORE_RESET, FLAG_CONCURRENT,
-                       LINK, MAP_BASE, OKAY, READ, SLVERR, THRESHOLD_01, WRITE, Lane, Model,
+                       LINK, MAP_BASE, OKAY, READ, SLVERR, TEST_MODE, THRESHOLD_01, WRITE, Lane,
+                       Model,
                        ModelError, Operation, Point, Stimulus, Window, centroid, correct,
                        corner_nodes, displacement, is_local_maximum, lerp, map_coordinates,
                        node_number, search_tracklets, tracklet_word, DistortionMap)
@@ -283,10 +284,14 @@ class Registers(unittest.TestCase):
         self.assertEqual(model.access(False, 0x0048, 0, 0xF, 0), (SLVERR, 0))
 
 
+def run_operations(*operations):
+    return Model().execute(Stimulus(0), list(operations)).operations
+
+
 class ShortCoreReset(unittest.TestCase):
 
     def run_operations(self, *operations):
-        return Model().execute(Stimulus(0), list(operations)).operations
+        return run_operations(*operations)
 
     def test_transfer_caught_by_a_one_cycle_reset(self):
         results = self.run_operations(
@@ -309,6 +314,34 @@ class ShortCoreReset(unittest.TestCase):
             Operation(READ, 0, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
         self.assertEqual(results[1].response, OKAY)
         self.assertEqual(results[2].data, 0x00330033)
+
+    def test_transfer_started_with_the_pin(self):
+        with self.assertRaises(ModelError):
+            self.run_operations(Operation(CORE_RESET, 20, 0, 0, 4, 0),
+                                Operation(WRITE, 20, FLAG_CONCURRENT, THRESHOLD_01, 0x33, 0xF))
+
+
+class TestModeReset(unittest.TestCase):
+
+    def test_transfer_started_with_the_pin_waits(self):
+        results = run_operations(
+            Operation(TEST_MODE, 10, 0, 0, 1, 0),
+            Operation(CORE_RESET, 20, 0, 0, 4, 0),
+            Operation(WRITE, 20, FLAG_CONCURRENT, THRESHOLD_01, 0x00330033, 0xF),
+            Operation(READ, 0, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
+        self.assertEqual(results[1].effect, 20)
+        self.assertEqual(results[2].response, OKAY)
+        self.assertEqual(results[3].data, 0x00330033)
+
+    def test_pulse_only_in_test_mode(self):
+        with self.assertRaises(ModelError):
+            run_operations(Operation(CORE_RESET, 20, 0, 0, 0, 0))
+        results = run_operations(
+            Operation(TEST_MODE, 10, 0, 0, 1, 0),
+            Operation(WRITE, 12, 0, THRESHOLD_01, 0x00330033, 0xF),
+            Operation(CORE_RESET, 60, 0, 0, 0, 0),
+            Operation(READ, 0, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
+        self.assertEqual(results[3].data, 0x00140014)
 
 
 if __name__ == "__main__":

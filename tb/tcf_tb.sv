@@ -43,6 +43,7 @@ module tcf_tb;
   localparam logic [7:0] OP_WAIT_MBIST = 8'h07;
   localparam logic [7:0] OP_END = 8'h08;
   localparam logic [7:0] OP_AFTER_RESET = 8'h09;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0A;
 
   // Operation flags
   localparam int FLAG_CHECK_RESPONSE = 0;
@@ -470,6 +471,7 @@ module tcf_tb;
   bit          bist_done_before = 1'b0;
   int          bist_started_at = -1;
   int          start_since = 1000000;
+  int          test_reset_edges = 0;
 
   always @(posedge clk_core) begin
     bit in_core_reset;
@@ -517,9 +519,12 @@ module tcf_tb;
         fail("valid or BIST outputs not cleared by the reset");
       end
 
-      // Core reset seen at the ports
+      // Core reset seen at the ports. In test mode the pin reaches every region without a synchronizer.
       if (core_reset_low >= RESET_SETTLE && (cluster_valid || tracklet_valid || mbist_done || mbist_fail)) begin
         fail($sformatf("cycle %0d: an output stream or BIST output is active during the core reset", cycle));
+      end
+      if (test_mode && !rst_core_n && (cluster_valid || tracklet_valid || mbist_done || mbist_fail)) begin
+        fail($sformatf("cycle %0d: an output stream or BIST output is active in a core reset in test mode", cycle));
       end
 
       // Nothing leaves the block between a STATUS read that shows it idle and the next CONTROL write
@@ -586,9 +591,14 @@ module tcf_tb;
           fail($sformatf("cycle %0d: unknown AXI response", cycle));
         end
 
-        // No transfer is taken while the logic behind the port is in reset
+        // No transfer is taken while the logic behind the port is in reset. In test mode the readies close at the
+        // first clk_axi edge that sees the pin low, so the second one must find them low.
         if (core_reset_low >= RESET_SETTLE && (axi_awready || axi_wready || axi_arready)) begin
           fail($sformatf("cycle %0d: AXI ready during the core reset", cycle));
+        end
+        test_reset_edges = (test_mode && !rst_core_n) ? test_reset_edges + 1 : 0;
+        if (test_reset_edges >= 2 && (axi_awready || axi_wready || axi_arready)) begin
+          fail($sformatf("cycle %0d: AXI ready during a core reset in test mode", cycle));
         end
         if (axi_reset_low >= AXI_RESET_SETTLE && (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid)) begin
           fail($sformatf("cycle %0d: AXI ready or valid during the AXI reset", cycle));
@@ -1146,9 +1156,13 @@ module tcf_tb;
         axi_busy = 1'b0;
       end
 
+      // A reset of no cycles is a pulse between two clk_core edges, which only test mode passes on
       OP_CORE_RESET: begin
         staged_valid = 1'b0;
         rst_core_n = 1'b0;
+        if (data == 0) begin
+          #(period_ns / 4.0);
+        end
         repeat (data) begin
           @(negedge clk_core);
         end
@@ -1164,6 +1178,10 @@ module tcf_tb;
         end
         rst_axi_n = 1'b1;
         reset_released[1] = cycle;
+      end
+
+      OP_TEST_MODE: begin
+        test_mode = data[0];
       end
 
       // BIST leaves the map unknown, and the bench cannot see whether a start was taken
