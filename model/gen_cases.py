@@ -95,6 +95,22 @@ MBIST_HOLD = 300
 # reset pulse, which then meets a row 0 read in the loader's capture stage
 PULSE_OFFSET = 12
 
+# Frame bin of the group in tracklets whose second seed must keep its row 1 candidate against
+# a nearer one in the next bin
+LOCK_BIN = 206
+
+# Second run of tracklets: span, time shift of lane 2's pads 6 to 10 in bins, and the frame bin
+# of row 2's first point. Row 2 then takes 255 points in every second bin, ten a bin and five
+# in the last, and one more point in DROP_BIN on DROP_PAD. With the RTL's present timing that
+# point drops the oldest entry in the cycle after the sweep has issued its read of the match,
+# four entries up. The expected words hold for any timing, but the check of the discard of a
+# read in flight needs the two to meet.
+DROP_SPAN = 31
+DROP_SHIFT = 20
+DROP_FIRST = 3
+DROP_BIN = 67
+DROP_PAD = 14
+
 
 def link_word(pad_window, time_window, span):
     return pad_window | time_window << 8 | span << 16
@@ -433,22 +449,33 @@ class Case:
 
 
 def check_live_matches(run, allowance, name):
-    """Every entry of a match's bin must still be in its row when the search reads it.
+    """Every candidate of a match's bin must still be in its row when the search reads it.
 
     A row that holds 255 entries drops its oldest at each write, and the model does not see
     when a search reads. A seed's rows are taken as read at the latest allowance cycles after
     the seed became eligible, or at the end of the run for a seed searched in the flush.
-    Entries count from their window evaluation, ahead of their write.
+    Entries count from their window evaluation, ahead of their write. The other entries of the
+    bin may be gone, since they neither win nor lock anything that the part's end would not.
     """
-    span = run.link[2]
+    pad_window, time_window, span = run.link
     arrivals = [[cluster.cycle for cluster in run.clusters if cluster.lane == row]
                 for row in range(LANES)]
     run_bins = [[entry.run_bin for entry in row] for row in run.rows]
     _, _, places = search_tracklets(run.rows, run.rows[0], run.link)
+
+    def inside(entry, previous):
+        return (abs(entry.pad - previous.pad) <= pad_window
+                and abs(to_signed(entry.time - previous.time, 14)) <= time_window)
+
     for seed, chain in zip(run.rows[0], places):
         eligible = run.bin_cycles.get(seed.run_bin + span + LAG)
+        previous = seed
         for row, index in zip((1, 2, 3), chain):
-            first = bisect_left(run_bins[row], run_bins[row][index])
+            entries = run.rows[row]
+            bin_first = bisect_left(run_bins[row], run_bins[row][index])
+            first = next(candidate for candidate in range(bin_first, index + 1)
+                         if inside(entries[candidate], previous))
+            previous = entries[index]
             if eligible is None:
                 written = len(run.rows[row])
             else:
@@ -1258,6 +1285,8 @@ def shapes():
 
 def tracklets():
     case = Case("tracklets", seed=31)
+    case.allow_row_drop = True
+    pads = case.pads
     rng = case.rng
     radial = 0x20202020
     pad_window, time_window, span = 20, 40, 2
@@ -1271,7 +1300,9 @@ def tracklets():
                        1200 - 600 * (pad - 2) + 16 * drift))
     case.write(RADIAL, radial)
     case.write(LINK, link_word(pad_window, time_window, span))
-    case.load_map(values, needed_nodes(radial, range(LANES), (5, 7), (0, 600), late=True))
+    nodes = needed_nodes(radial, range(LANES), (5, 7), (0, 600), late=True)
+    nodes |= needed_nodes(radial, range(LANES), (3, 11), (LOCK_BIN - 3, LOCK_BIN + 2))
+    case.load_map(values, nodes)
     preview = DistortionMap(lambda number: values[number])
 
     # Frame bin f is run bin f - 1.
@@ -1289,13 +1320,23 @@ def tracklets():
         _, buffer_pad, buffer_time = correct(point, coordinates, shift)
         return buffer_pad, buffer_time
 
-    def find(lane, previous, pad_target, time_target, frame_bins):
-        """A cluster whose buffer entry lies at the given distances from previous."""
+    def find(lane, previous, pad_target, time_target, frame_bins, pads=(5, 7), zeros=None):
+        """A cluster whose buffer entry lies at the given distances from previous.
+
+        With zeros, every tap of the window is random except those (time, pad) places, which
+        a neighbouring cluster's window shares.
+        """
         for _ in range(50000):
             frame_bin = rng.choice(frame_bins)
-            pad = rng.randint(5, 7)
+            pad = rng.randint(*pads)
             centre = rng.randint(300, 900)
-            shape = blob(centre, *(rng.randint(0, centre - 1) for _ in range(4)))
+            if zeros is None:
+                shape = blob(centre, *(rng.randint(0, centre - 1) for _ in range(4)))
+            else:
+                shape = [[rng.randint(0, centre - 1) for _ in range(3)] for _ in range(3)]
+                shape[1][1] = centre
+                for row, column in zeros:
+                    shape[row][column] = 0
             buffer_pad, buffer_time = entry(lane, frame_bin, pad, shape)
             pad_gap = buffer_pad - previous[0]
             time_gap = to_signed(buffer_time - previous[1], 14)
@@ -1335,8 +1376,26 @@ def tracklets():
         expected.append(linked)
         frame_bin += 20
 
+    # A group of two seeds. The second one, in slot 1, finds a row 1 point of its own bin near
+    # the pad window's edge, and in the next bin a point on pad 4 and then a nearer one on pad
+    # 8. The first entry of the next bin locks the slot before the nearer one is read. The
+    # windows of pad 10 and of pad 8 in the next bin share two samples, which both keep at 0.
+    any_gap = lambda gap: True
+    place(frame, 0, LOCK_BIN, 4, blob(700, 60, 60, 60, 60))
+    seed_shape = blob(700, 60, 500, 60, 60, (0, 400, 0, 400))
+    place(frame, 0, LOCK_BIN, 8, seed_shape)
+    seed = entry(0, LOCK_BIN, 8, seed_shape)
+    _, kept = find(1, seed, lambda gap: pad_window - 4 <= gap <= pad_window, time_inside,
+                   [LOCK_BIN], pads=(10, 10), zeros=((1, 0), (2, 0)))
+    find(1, seed, any_gap, any_gap, [LOCK_BIN + 1], pads=(4, 4))
+    find(1, seed, lambda gap: abs(gap) <= pad_window - 8, time_inside, [LOCK_BIN + 1],
+         pads=(8, 8), zeros=((0, 2), (1, 2)))
+    previous = kept
+    for lane in (2, 3):
+        _, previous = find(lane, previous, pad_inside, time_inside, [LOCK_BIN], pads=(10, 10))
+
     # Plain tracks through bin 256, the last drift node and bin 512
-    for frame_bin in range(frame_bin, 535, 13):
+    for frame_bin in range(LOCK_BIN + 20, 535, 13):
         pad = rng.randint(5, 7)
         for lane in range(LANES):
             place(frame, lane, frame_bin, pad, random_blob(rng, 300, 900))
@@ -1353,6 +1412,45 @@ def tracklets():
     case.wait_idle(starts[0][bins - 2] + 3000)
     case.read_counters()
     case.read(TIME_BIN, mask=0xFFFF, value=bins - 3)
+
+    # Run 2: a full row drops its oldest entry while the backward part reads near it. Lanes 0,
+    # 1 and 3 sit on row node 0 without displacement, and lane 2 on row node 3, whose pad nodes
+    # 3 to 5 move time forward by DROP_SHIFT bins. Of lane 2's 255 points only the one on pad 9
+    # of its first bin, the fifth entry of row 2, lies in the windows of the track on pad 9
+    # DROP_SHIFT bins later. The seed's sweep reads row 2 forward to its newest entry and back
+    # down to that one. A single drop cannot reach the match.
+    drop_radial = 0x00600000
+    shifted = []
+    for number in range(2048):
+        row, pad = number >> 8, number >> 4 & 15
+        shifted.append((0, 0, 256 * DROP_SHIFT if row == 3 and 3 <= pad <= 5 else 0))
+    seed_bin = DROP_FIRST + DROP_SHIFT
+    drop_bins = DROP_BIN + 8
+    case.write(LINK, link_word(pad_window, 8, DROP_SPAN))
+    case.write(RADIAL, drop_radial)
+    case.load_map(shifted, needed_nodes(drop_radial, range(LANES), (0, pads - 1), (0, drop_bins)))
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(drop_bins)
+    row_bins = range(DROP_FIRST, DROP_FIRST + 52, 2)
+    for time_bin in row_bins:
+        last = time_bin == row_bins[-1]
+        maxima = range(1, pads, 4 if last else 2)
+        row = frame[2][time_bin]
+        for pad in maxima:
+            row[pad] = rng.randint(300, 1023)
+        for pad in range(0, pads, 2):
+            neighbours = [row[column] for column in (pad - 1, pad + 1)
+                          if 0 <= column < pads and column in maxima]
+            if neighbours:
+                row[pad] = rng.randint(QUIET + 2, min(neighbours) - 1)
+    frame[2][DROP_BIN][DROP_PAD] = rng.randint(300, 1023)
+    for lane in (0, 1, 3):
+        place(frame, lane, seed_bin, 9, blob(700, 60, 60, 60, 60))
+    starts = case.lay(resume, frame)
+    case.write(CONTROL, 0, at=starts[0][drop_bins - 3] + 4)
+    case.wait_idle(starts[0][drop_bins - 2] + 3000)
+    case.read_counters()
     case.end()
     result = case.build()
 
@@ -1362,6 +1460,20 @@ def tracklets():
     found = [word is not None for word in words[:len(edges)]]
     if found != expected:
         raise ModelError(f"tracklets: edge tracks link as {found}, planned {expected}")
+    seeds = [cluster.window for cluster in run.clusters if cluster.lane == 0]
+    second = next(index for index, window in enumerate(seeds)
+                  if (window.run_bin, window.pad) == (LOCK_BIN - 1, 8))
+    if words[second] is None or words[second] >> 30 & 0x3FF != kept[0]:
+        raise ModelError("tracklets: the second seed of the lock group must keep its row 1 "
+                         "point of its own bin")
+
+    # Run 2 has one seed, and its row 2 match is the fifth of 256 points.
+    second_run = result.runs[1]
+    words, _, places = search_tracklets(second_run.rows, second_run.rows[0], second_run.link)
+    row_points = [len(row) for row in second_run.rows]
+    if row_points != [1, 1, ROW_ENTRIES + 1, 1] or words[0] is None or places[0][1] != 4:
+        raise ModelError(f"tracklets: run 2 holds {row_points} points and links its seed "
+                         f"through {places[0]}")
     last = run.rows[0][-1]
     if (words[-1] is None or any(row[-1].run_bin >= last.run_bin for row in run.rows[1:])
             or last.run_bin + span + LAG in run.bin_cycles):
