@@ -15,8 +15,8 @@ TB_SOURCES := $(TB_RTL) tb/cells/sg13g2_slgcp_1.v tb/tcf_tb.sv
 TB_PROGRAM := $(call bench-program,$(TB_BUILD),tcf_tb)
 TB_PROGRAM_P28 := $(call bench-program,$(TB_BUILD)/p28,tcf_tb)
 
-# Prints one verdict line per run and fails if any run fails. A run listed in tb/pending
-# must fail, and its verdict is marked open.
+# Prints one verdict line per run and fails if any run fails. A run listed in tb/pending,
+# where that file exists, must fail, and its verdict is marked open.
 define tb_run
 	@failed=0; \
 	for test in $(3); do \
