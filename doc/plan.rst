@@ -750,7 +750,11 @@ Power grid
 The ASIC's core ring reaches the block only at its short ends. TopMetal2 carries three ``VDD`` and three ``VSS`` straps
 along the full length, each ending in a tap at the west and the east edge, six taps per rail. TopMetal1 straps run
 north to south about every 100 um. Metal5 straps cross each SRAM's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` to
-``VDD``, ``VSS!`` to ``VSS``). The Metal1 rails join TopMetal1 through via stacks of at least two cuts a level at each
+``VDD``, ``VSS!`` to ``VSS``). Each SRAM's Metal5 straps join TopMetal1 only under the TopMetal1 strap nearest the
+SRAM's middle, one feed per rail. With a join at every crossing, the grid's own current ran from one TopMetal1 strap to
+the next through the SRAM's supply pins, which the drop analysis takes as one node, and the Via4 arrays on the pins
+carried up to 1.35 of the LEF limit at 1.25 times the sustained peak (run record "r07 The grouped tracklet search laid
+out in the frozen outline"). Fed at one point, an SRAM carries only its own current. The Metal1 rails join TopMetal1 through via stacks of at least two cuts a level at each
 crossing. Metal2 to Metal4, and Metal5 outside the SRAMs, carry no straps, which leaves those tracks to the map data and
 the long pipelines.
 

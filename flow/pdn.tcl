@@ -60,6 +60,57 @@ foreach master [list $bank_master $buffer_master] {
 }
 pdngen
 
+# One feed per SRAM
+# Every TopMetal1 strap that crosses a macro would join its Metal5 straps, so
+# the grid's own current would run through the SRAM's supply pins from one
+# strap to the next. The sign-off's drop analysis takes a macro's pins as one
+# node, and the Via4 arrays on them then carried up to 1.35 of the LEF limit
+# at 1.25 times the peak. We keep the TopVia1 cuts of each net under the one
+# strap nearest the macro's middle, so each SRAM is fed from a single point
+# and carries only its own current.
+foreach inst [$block getInsts] {
+    if {[lsearch -exact [list $bank_master $buffer_master] [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach net_name {VDD VSS} {
+        set feeds {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia]} {
+                    continue
+                }
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$wire getTechVia]
+                }
+                if {[[$via getBottomLayer] getName] ne "Metal5" || [[$via getTopLayer] getName] ne "TopMetal1"} {
+                    continue
+                }
+                set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+                set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+                    continue
+                }
+                lappend feeds [list [expr {abs($x - $middle)}] $x $wire]
+            }
+        }
+        if {[llength $feeds] == 0} {
+            error "[$inst getName] has no TopVia1 feed on $net_name"
+        }
+        set keep [lindex [lsort -real -index 0 $feeds] 0 1]
+        set removed 0
+        foreach feed $feeds {
+            if {[lindex $feed 1] != $keep} {
+                odb::dbSBox_destroy [lindex $feed 2]
+                incr removed
+            }
+        }
+        puts "[$inst getName] $net_name: fed at x = [expr {$keep / double($dbu)}], $removed TopVia1 arrays removed"
+    }
+}
+
 # Taps
 # Each TopMetal2 strap gets a pin at the west and at the east die edge only,
 # so the grid is fed from the short ends as the chip's ring feeds it.
