@@ -262,7 +262,12 @@ if {[check_antennas] > 0} {
     detailed_placement
     detailed_route -output_drc $eco/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
-check_antennas -report_file $eco/antenna.rpt
+
+# Router markers or antenna violations stop the stage, so that the final
+# layout never takes them.
+if {[check_antennas -report_file $eco/antenna.rpt] > 0 || [file size $eco/drc.rpt] > 0} {
+    error "ECO: the route is not clean, see $eco/drc.rpt and $eco/antenna.rpt"
+}
 
 # Change list
 set dbu [$block getDbUnitsPerMicron]
