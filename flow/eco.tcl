@@ -145,7 +145,7 @@ set repair_options {}
 source_hook eco
 global_route -start_incremental
 if {"design" in $misses} {
-    repair_design -slew_margin $design_margin -cap_margin $design_margin
+    repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 }
 if {"setup" in $misses} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$repair_options

@@ -50,7 +50,10 @@ set rail_width 0.44
 set tm2_strap_width 53.0
 set tm1_strap_width 10.0
 set tm1_strap_pitch 100.0
-set m5_strap_width 5.0
+# Each SRAM is fed at one point, and the Via4 array on the pin under the feed
+# carries most of its current: 7 um straps give it 1.4 times the cuts of 5 um
+# ones and keep Metal5 over the SRAMs at 56%, under the kit's 60% density.
+set m5_strap_width 7.0
 set m5_strap_pitch 25.0
 set pad_pin_depth 10.0
 
@@ -103,9 +106,10 @@ set routed_hold_margin 0.15
 # Sign-off's modes, each timed at every corner
 set eco_modes {func shift mbist}
 # The ECO times on sign-off's own parasitics, so its margins only cover the
-# nets that it routes again.
+# nets that it routes again (ns, and percent of the slew and load limits).
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
+set eco_design_margin 5
 # Hold ends that repair leaves get delay cells ahead of the pin, up to one a
 # round, where setup has this much room (ns).
 set eco_delay_cell sg13g2_dlygate4sd1_1
