@@ -50,7 +50,10 @@ set rail_width 0.44
 set tm2_strap_width 53.0
 set tm1_strap_width 10.0
 set tm1_strap_pitch 100.0
-set m5_strap_width 5.0
+# Each SRAM is fed at one point, and the Via4 array on the pin under the feed
+# carries most of its current: 7 um straps give it 1.4 times the cuts of 5 um
+# ones and keep Metal5 over the SRAMs at 56%, under the kit's 60% density.
+set m5_strap_width 7.0
 set m5_strap_pitch 25.0
 set pad_pin_depth 10.0
 
