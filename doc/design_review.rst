@@ -195,7 +195,7 @@ review. Rows T-1 to T-10 are its findings.
        wrap, and later chains are lost.
      - Serious
      - The loader discards a group 96 bins behind the front end and counts its seeds in ``SEEDS_DROPPED``
-     - ``backlog``
+     - No committed run reaches a 96-bin backlog, so the discard is untested in the bench (open)
    * - T-4
      - The wrap part from a low pointer had no fixed bounds, and the pointer could not be in place when a group
        entered its stage without missing the peak budget.
@@ -213,7 +213,8 @@ review. Rows T-1 to T-10 are its findings.
        written there while port B reads it, which the macro does not allow.
      - Serious
      - A port B read at the port A write address of the same cycle is not issued, with an assertion in the wrapper
-     - Assertion in every run, ``peak_span`` and ``backlog`` (full rows)
+     - Assertion in every run, ``tracklets`` (a full row dropping the entry next to a sweep's read),
+       ``peak_span`` and ``backlog`` (full rows)
    * - T-7
      - ``tracklet_ready`` low for 500 cycles at the peak: the four-entry queue fills and about 121 of 125 tracklets
        are dropped, although the buffers could hold them.
