@@ -195,7 +195,8 @@ review. Rows T-1 to T-10 are its findings.
        wrap, and later chains are lost.
      - Serious
      - The loader discards a group 96 bins behind the front end and counts its seeds in ``SEEDS_DROPPED``
-     - No committed run reaches a 96-bin backlog, so the discard is untested in the bench (open)
+     - ``backlog`` run 3 (16 seeds discarded behind a sweep of 189 entries while one-sample bins carry the front
+       end past them, ``SEEDS_DROPPED`` read exactly, a later tracklet delivered), model tests of the rule
    * - T-4
      - The wrap part from a low pointer had no fixed bounds, and the pointer could not be in place when a group
        entered its stage without missing the peak budget.

@@ -14,7 +14,8 @@ from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, C
                        READ, RESET_LINK, RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
                        SLOW, SLVERR, STATUS, TEST_MODE, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
                        TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
-                       DistortionMap, Model, ModelError, Operation, Stimulus, Window, centroid,
+                       DISCARD_BINS, DistortionMap, Model, ModelError, Operation, Stimulus,
+                       Window, centroid,
                        clamp, corner_nodes, correct, displacement, map_coordinates,
                        search_tracklets, to_signed)
 
@@ -57,9 +58,6 @@ SEARCH_ALLOWANCE = 8
 # Decision latency and hand-over of one sweep, for the estimate of the builder's rate
 SWEEP_OVERHEAD = 5
 
-# The loader discards a group this many bins behind the front end.
-DISCARD_BINS = 96
-
 # Second run of backlog: span, time shift of the filler in bins, bins with seeds, the bins
 # with filler in rows 1 to 3 counted from the first seed bin, and the seeds that the
 # estimate must drop at twice its rate
@@ -68,6 +66,13 @@ BACKLOG_AWAY = 64
 BACKLOG_SEED_BINS = 200
 BACKLOG_FILLER = (10, 100)
 BACKLOG_MARGIN = 40
+
+# Third run of backlog: the blocking seed's bin, the seeds behind it, the one-sample bins
+# that carry the front end past them and the bin of the track that must still come out
+DISCARD_BLOCKER = 41
+DISCARD_SEEDS = 16
+DISCARD_BURST = 80
+DISCARD_TRACK = 165
 
 # Sparse stop of stop: rounds of map writes, the front-end pause (bin, pad, cycles) and
 # the writes that must be refused under every timing set
@@ -1560,13 +1565,56 @@ def backlog():
     case.read_counters()
     case.read(SEEDS_DROPPED, mask=0, tally=True)
     case.read(TRACKLET_OVERFLOW, mask=0, tally=True)
+    case.write(COUNTER_CLEAR, 1)
+
+    # Run 3 at G = 31 with 28-cycle bins. The blocking seed has no partner, and row 1 holds
+    # three filler points in every bin of its span, so its sweep keeps stage 1 for at least
+    # 189 cycles. It becomes eligible two bins before a run of one-sample bins on every lane,
+    # which carries the front end 96 bins past each unmatched seed behind it while stage 1 is
+    # still busy. The loader must discard all of them, and the track after the burst must
+    # still come out.
+    case.period = FRONT_END_BIN
+    blocker = DISCARD_BLOCKER
+    eligible = blocker + span + LAG
+    burst_first = eligible + 2
+    bins = DISCARD_TRACK + span + LAG + 4
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(32, 32, span))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, bins)))
+
+    resume = case.clock + 400
+    case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+    frame = case.quiet(bins)
+    for time_bin in range(blocker, blocker + DISCARD_SEEDS + 1):
+        frame[0][time_bin][2 if time_bin % 2 else 5] = rng.randint(300, 1023)
+    for time_bin in range(blocker - span, blocker + span + 1):
+        for pad in range(9 + 2 * (time_bin % 2), pads, 4):
+            frame[1][time_bin][pad] = rng.randint(300, 1023)
+    track(frame, DISCARD_TRACK, 12, rng)
+
+    before = [lane_bins[:burst_first] for lane_bins in frame]
+    after = [lane_bins[burst_first + DISCARD_BURST:] for lane_bins in frame]
+    starts = case.lay(resume, before)
+    burst = case.ends(starts, before)[0]
+    for offset in range(DISCARD_BURST):
+        for lane in range(LANES):
+            case.put(lane, burst + offset, rng.randint(0, QUIET), True)
+    starts = case.lay(burst + DISCARD_BURST, after)
+    case.write(CONTROL, 0, at=starts[0][len(after[0]) - 3] + 4)
+    case.wait_idle(starts[0][len(after[0]) - 2] + 3000)
+    case.read_counters()
+    case.read(SEEDS_DROPPED, value=DISCARD_SEEDS)
+    case.read(TRACKLET_OVERFLOW, value=0)
     case.end()
     result = case.build()
 
-    # Every seed has a tracklet, so each dropped seed costs one, and rows 1 to 3 of run 2
-    # stay under 255 entries, so every search finds what the model finds.
-    first, second = result.runs
-    for run in result.runs:
+    # Every seed of runs 1 and 2 has a tracklet, so each dropped seed costs one, and rows 1
+    # to 3 of run 2 stay under 255 entries, so every search finds what the model finds.
+    first, second, third = result.runs
+    words, _, _ = search_tracklets(third.rows, third.rows[0], third.link)
+    if len(third.tracklets) != 1 or sum(word is not None for word in words) != 1:
+        raise ModelError("backlog: run 3 must give exactly the track's tracklet")
+    for run in (first, second):
         words, _, _ = search_tracklets(run.rows, run.rows[0], run.link)
         if None in words:
             raise ModelError("backlog: a seed without a tracklet")

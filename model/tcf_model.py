@@ -12,6 +12,14 @@ LATE_BIN = 512
 LAG = 6
 ROW_ENTRIES = 255
 COUNTER_LIMIT = 0xFFFF
+DISCARD_BINS = 96
+
+# Limits on the builder's own timing, between which the seed discards must agree: a group
+# enters stage 1 at most ENTRY_LIMIT cycles after it becomes eligible, a read takes one to
+# READ_LIMIT cycles and a stage adds at most STAGE_LIMIT.
+ENTRY_LIMIT = 16
+READ_LIMIT = 3
+STAGE_LIMIT = 16
 
 # Register map
 CONTROL = 0x000
@@ -406,6 +414,61 @@ def search_tracklets(rows, seeds, link):
     return words, reads, places
 
 
+def expired(front_bin, group_bin):
+    """The loader's discard test on 8-bit bins."""
+    return (front_bin - group_bin) & 0xFF >= DISCARD_BINS
+
+
+def seed_discards(run, stop, slots):
+    """Indices of the seeds that the loader discards, or None where that depends on timing.
+
+    The loader takes the seeds of one bin as a group of up to slots seeds, in arrival order.
+    A group is eligible G + LAG bins after its own, or at the stop, and is discarded if the
+    front end is DISCARD_BINS or more behind it (on 8-bit bins) before it enters stage 1.
+    Each group is placed between the earliest entry that the reads allow (one a cycle, in
+    stage 1 only) and the latest one within the limits above, with every stage in series.
+    """
+    span = run.link[2]
+    seeds = run.rows[0]
+    _, reads, _ = search_tracklets(run.rows, seeds, run.link)
+    front = sorted(run.bin_cycles.items())
+
+    groups = []
+    for index, seed in enumerate(seeds):
+        if groups and seeds[groups[-1][0]].run_bin == seed.run_bin and len(groups[-1]) < slots:
+            groups[-1].append(index)
+        else:
+            groups.append([index])
+
+    discarded = []
+    earliest_free = 0
+    latest_free = 0
+    for members in groups:
+        first = seeds[members[0]].run_bin
+        eligible = run.bin_cycles.get(first + span + LAG, stop)
+        expiry = next((cycle for run_bin, cycle in front
+                       if run_bin > first and expired(run_bin, first)), None)
+        earliest = max(eligible, earliest_free)
+        latest = max(eligible + ENTRY_LIMIT, latest_free)
+
+        # Row 0 drops its oldest untaken seed when it would hold more than ROW_ENTRIES.
+        later = members[0] + ROW_ENTRIES
+        if later < len(seeds) and run.bin_cycles.get(seeds[later].run_bin, stop) <= latest:
+            return None
+
+        if expiry is not None and expiry + 2 <= earliest:
+            discarded.extend(members)
+        elif expiry is None or expiry > latest + 2:
+            earliest_free = earliest + max(reads[seed][0] for seed in members)
+            stages = [sum(reads[seed][row] for seed in members if len(reads[seed]) > row)
+                      for row in range(3)]
+            latest_free = latest + sum(READ_LIMIT * count + STAGE_LIMIT for count in stages)
+            latest_free += len(members)
+        else:
+            return None
+    return discarded
+
+
 def tracklet_word(chain):
     first, second, third, last = chain
     return (first.pad << 54 | first.time << 40 | second.pad << 30 | third.pad << 20
@@ -733,10 +796,22 @@ class Model:
         if reset and cluster_done + self.timing.drain_margin > cycle:
             raise ModelError(f"clusters still in flight at the core reset, cycle {cycle}")
 
+        # Discarded seeds count in SEEDS_DROPPED, which stays unknown once it depends on timing.
+        discarded = set()
+        if not reset:
+            found = seed_discards(run, cycle, (self.pads + 1) // 2)
+            if found is None or self.seeds_dropped is None:
+                self.seeds_dropped = None
+            else:
+                discarded = set(found)
+                self.seeds_dropped = min(self.seeds_dropped + len(found), COUNTER_LIMIT)
+
         # A flush searches every seed, a core reset keeps those searched before it
         tracklets = []
         flush_reads = 0
-        for seed, word, row_reads in zip(seeds, words, reads):
+        for index, (seed, word, row_reads) in enumerate(zip(seeds, words, reads)):
+            if index in discarded:
+                continue
             count = sum(row_reads)
             eligible = run.bin_cycles.get(seed.run_bin + span + LAG)
             if reset:

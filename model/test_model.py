@@ -5,7 +5,7 @@ import unittest
 from tcf_model import (ARMED, RUNNING, STOPPED, STOPPING, CONTROL, CORE_RESET, FLAG_CONCURRENT,
                        LINK, MAP_BASE, OKAY, READ, SLVERR, TEST_MODE, THRESHOLD_01, WRITE, Lane,
                        Model,
-                       ModelError, Operation, Point, Stimulus, Window, centroid, correct,
+                       ModelError, Run, expired, seed_discards, Operation, Point, Stimulus, Window, centroid, correct,
                        corner_nodes, displacement, is_local_maximum, lerp, map_coordinates,
                        node_number, search_tracklets, tracklet_word, DistortionMap)
 
@@ -342,6 +342,44 @@ class TestModeReset(unittest.TestCase):
             Operation(CORE_RESET, 60, 0, 0, 0, 0),
             Operation(READ, 0, 0, THRESHOLD_01, 0, 0xFFFFFFFF))
         self.assertEqual(results[3].data, 0x00140014)
+
+
+class SeedDiscard(unittest.TestCase):
+
+    def test_age_on_eight_bits(self):
+        self.assertFalse(expired(95, 0))
+        self.assertTrue(expired(96, 0))
+        self.assertTrue(expired(255, 0))
+        self.assertFalse(expired(0, 0))
+        self.assertTrue(expired(40, 200))
+        self.assertFalse(expired(39, 200))
+
+    def run_of(self, seeds, filler):
+        # Bins of 28 cycles up to bin 47, then one bin a cycle
+        run = Run(0, (32, 32, 31))
+        run.rows = [seeds, filler, [], []]
+        for run_bin in range(48):
+            run.bin_cycles[run_bin] = 28 * run_bin
+        for run_bin in range(48, 200):
+            run.bin_cycles[run_bin] = 28 * 48 + run_bin - 48
+        return run
+
+    def test_seeds_behind_a_long_sweep(self):
+        # The seed of bin 10 is eligible at cycle 1316 and reads 150 entries. Bins 107 and
+        # 108 come at cycles 1403 and 1404, before stage 1 can be free.
+        seeds = [point(10, 32), point(11, 80), point(12, 32)]
+        filler = [point(run_bin, 240) for run_bin in range(0, 40) for _ in range(4)][:150]
+        self.assertEqual(seed_discards(self.run_of(seeds, filler), 6000, 10), [1, 2])
+
+    def test_seed_behind_a_short_sweep(self):
+        seeds = [point(10, 32), point(11, 80)]
+        self.assertEqual(seed_discards(self.run_of(seeds, []), 6000, 10), [])
+
+    def test_rate_dependent_discard(self):
+        # Stage 1 is free between cycles 1346 and 1471, and bin 107 comes at cycle 1403.
+        seeds = [point(10, 32), point(11, 80)]
+        filler = [point(run_bin, 240) for run_bin in range(0, 40) for _ in range(3)][:30]
+        self.assertIsNone(seed_discards(self.run_of(seeds, filler), 6000, 10))
 
 
 if __name__ == "__main__":
