@@ -15,6 +15,9 @@ r03     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   
 r04     aacb87d   full sign-off      +0.347     0.000      +0.040     0 (9 *)   0      2.301       r04 Recorded sign-off
 r05     aacb87d   clean sign-off     +0.347     0.000      +0.040     0 (9 *)   0      2.301       r05 Clean checkout
 r06     aacb87d   ECO on r05 copy    +0.347     0.000      +0.054     n/a       n/a    2.301       r06 ECO demonstration
+r07a    0aa591a   full sign-off      +0.315     0.000      +0.100     0         0      2.589       r07 Grouped search
+r07b    0aa591a   power, ir only     n/a        n/a        n/a        0         n/a    2.589       r07 Grouped search
+r08     0aa591a   recorded sign-off  +0.393     0.000      +0.055     0         0      2.610       r08 Recorded sign-off
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -23,4 +26,5 @@ edges (*) one track over the derated capacity at global route. Its area counts t
 SRAMs without fill. The sign-off figures of the recorded runs are in ``runs/signoff.csv``.
 Run r06 is the ECO stage on a copy of the r05 layout with hold cells taken out ahead of four
 registers. Its figures come from sign-off's slack group on the ECO's result, and its DRC was
-not run.
+not run. Runs r07a to r08 lay out the grouped tracklet search in the frozen outline; r07b ran
+only sign-off's power and ir groups, to judge the supply grid's change.
