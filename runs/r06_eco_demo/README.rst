@@ -15,10 +15,11 @@ removed and every net routed again.
 We showed it on a copy of the r05 routed database (RTL aacb87d, route DEF sha256
 ``da598723...``), in ``build/eco_demo``, with four hold ends broken on purpose.
 
-Commands, each pinned to four cores (laypnr through a wrapper outside the project that held
-it to four threads, where ``flow/settings.tcl`` asks for eight)::
+Commands, each pinned to four cores (the layout tool through a wrapper outside the project
+that held it to four threads, where ``flow/settings.tcl`` asks for eight). The layout tool
+first ran ``runs/r06_eco_demo/remove_hold_cells.tcl`` on the copy with ``BUILD_DIR`` set to
+``build/eco_demo``, as ``tools/tools.mk`` calls it for a stage; then::
 
-    BUILD_DIR=build/eco_demo LAYOUT_HOOKS=tools/hooks laypnr -exit runs/r06_eco_demo/remove_hold_cells.tcl
     make BUILD=build/eco_demo -o build/eco_demo/route/tcf_top.odb gds
     signoff run build/eco_demo/tcf.toml --only slack,electrical,clocks --out build/eco_demo/signoff_before
     make BUILD=build/eco_demo ECO_SIGNOFF=build/eco_demo/signoff_before -o build/eco_demo/route/tcf_top.odb eco
@@ -148,7 +149,7 @@ What failed on the way
 - The first copy took out two ``sg13g2_buf_1`` ahead of each of four ``u_config.command_wdata``
   bits. Sign-off then missed by only 0.005 ns on three ends, too little to show anything, so
   the copy above takes out delay cells.
-- On that first copy, laypnr's own ``repair_timing`` found 7 ends under the margin but
+- On that first copy, the layout tool's own ``repair_timing`` found 7 ends under the margin but
   inserted 362 hold buffers and resized 116 cells, because it pads ends that already meet the
   margin and moves other cells. The hook ``tools/hooks/eco.tcl`` now keeps the ECO's repair
   to what misses.
@@ -164,6 +165,6 @@ Not checked
   after).
 - On the ECO's layout, DRC, LVS, equivalence, power and the project's own checks were not
   run, and neither was ``make signoff``.
-- The ECO extracts the rerouted nets with laypnr's extraction and sign-off's rules, not with
+- The ECO extracts the rerouted nets with the layout tool's extraction and sign-off's rules, not with
   sign-off's own extractor. All other nets keep sign-off's parasitics, although the router may
   have moved some of their neighbours.
