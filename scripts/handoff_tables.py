@@ -118,7 +118,7 @@ def power(handoff):
     macro = re.search(r"^\s*macro_power_mw = ([\d.]+)", text, re.M)
     clock = re.search(r"^\s*clock_power_mw = ([\d.]+)", text, re.M)
     if figure:
-        rows.append(("func, peak run", "sign-off", f"{float(figure[1]):.1f}",
+        rows.append(("func, steady peak", "sign-off", f"{float(figure[1]):.1f}",
                      f"{float(clock[1]):.1f}" if clock else "-", f"{float(macro[1]):.1f}" if macro else "-"))
     for mode, source in (("mbist", "BIST netlist run"), ("shift", "scan shift netlist run")):
         report = (handoff / "reports" / f"power_{mode}.rpt").read_text()
