@@ -864,7 +864,8 @@ Run              Checks
 ``peak_span``    The sustained peak at G = 31, the largest span
 ``random``       Random clusters with back pressure on both streams, delivered plus overflow equals found
 ``map``          Map load and readback, pairing by address, SLVERR cases, a write and a read together
-``core_reset``   Core reset alone in traffic, SLVERR for a transfer caught in it, an access right after it
+``core_reset``   Core reset alone in traffic, SLVERR for a transfer caught in it, an access right after it,
+                 resets in test mode through the synchronizer bypass
 ``axi_reset``    AXI reset alone in traffic, clusters keep coming, an access right after it
 ``stop``         Stop during the peak pattern, map writes refused until idle, tracklet flush, new map in the next run
 ``restart``      Restart in mid-bin, early and late bin starts, run rising between skewed lane bin starts
@@ -875,5 +876,7 @@ Run              Checks
                  partners lie only behind it at the end of a run
 ``backlog``      Rows 1 to 3 past 255 live entries with pointers moved by the drops, then sweeps that read most of
                  a span of 31 bins before their match, so that the loader falls behind and row 0 drops seeds;
-                 delivered tracklets plus the counted losses equal the model's count
+                 delivered tracklets plus the counted losses equal the model's count. A third run holds stage 1
+                 behind a long sweep while the front end moves 96 bins past 16 seeds, which are discarded and
+                 counted, and a later track still gives its tracklet
 ===============  ==================================================================================================
