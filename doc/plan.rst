@@ -435,7 +435,9 @@ Row 0 must hold the seeds of G + LAG bins and the groups being loaded, which all
 the field) at P = 20 and 28 at P = 28.
 
 At the peak pattern every match lies in the seed's own bin, so the forward part decides alone, and the builder keeps
-up at every span up to those row 0 limits. The ``peak_span`` run shows it at G = 31 and P = 20. Entries that a row
+up at every span up to those row 0 limits. The ``peak_span`` run shows it at G = 31 and P = 20. Over 150 sustained
+peak bins with the reset windows, the builder drops no seed and delivers all 1,010 tracklets of the model at P = 20
+(``peak``), and all 1,316 at P = 28 (``peak_p28``), which the runs hold it to. Entries that a row
 drops in rows 1 to 3 are not counted, and a search that needed one does not find it. The reference model assumes that
 all points of bins up to s.bin + G have arrived before seed s is searched, which holds without back pressure. Runs
 with back pressure check tracklets only as valid chains.
