@@ -18,6 +18,8 @@ r06     aacb87d   ECO on r05 copy    +0.347     0.000      +0.054     n/a       
 r07a    0aa591a   full sign-off      +0.315     0.000      +0.100     0         0      2.589       r07 Grouped search
 r07b    0aa591a   power, ir only     n/a        n/a        n/a        0         n/a    2.589       r07 Grouped search
 r08     0aa591a   recorded sign-off  +0.393     0.000      +0.055     0         0      2.610       r08 Recorded sign-off
+r09     0aa591a   DRC, extra rules   n/a        n/a        n/a        n/a       6      2.610       r09 DRC extra rules
+r10     0aa591a   release 1.0        +0.393     0.000      +0.055     0         0      2.610       r10 Release 1.0
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -27,4 +29,7 @@ SRAMs without fill. The sign-off figures of the recorded runs are in ``runs/sign
 Run r06 is the ECO stage on a copy of the r05 layout with hold cells taken out ahead of four
 registers. Its figures come from sign-off's slack group on the ECO's result, and its DRC was
 not run. Runs r07a to r08 lay out the grouped tracklet search in the frozen outline; r07b ran
-only sign-off's power and ir groups, to judge the supply grid's change.
+only sign-off's power and ir groups, to judge the supply grid's change. Run r09 is the
+DRC deck with the kit's extra rules on the r08 layout: six markers of ``Slt.c.TM2`` in the
+parts that had finished, two parts still running when it was recorded. Run r10 is release
+1.0 from a clean checkout, with the same layout as r08.
