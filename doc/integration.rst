@@ -452,11 +452,10 @@ its BIST port, each two-port buffer 1,280 writes on port A and 1,280 reads on po
 Open items
 ==========
 
-- DRC with the kit's extra rules runs on the final layout as run r09 and stays open until it reports. A trial of the
-  same rules on the r05 layout, whose TopMetal2 straps are those of the final layout, found six errors of Slt.c.TM2,
-  one on each 53 um strap at the spine, because TopMetal2 wider than 30 um needs slits. Once all its decks had
-  finished, after 2.8 hours, no other rule had failed. If the straps get slits or are split, the taps of the abstract
-  may change with them.
+- DRC with the kit's extra rules (run r09) finds six errors of Slt.c.TM2 on the final layout, one on each 53 um
+  TopMetal2 strap, because TopMetal2 wider than 30 um needs slits. Two of the deck's six parts were still running when
+  r09 was recorded. The same deck on the r05 layout, with the same straps, found nothing else once all its parts had
+  finished. If the straps get slits or are split, the taps of the abstract may change with them.
 - The kit's density rules and the stricter antenna deck were not run on the block. The abstract carries the antenna
   areas of every connected pin.
 - The block is built with 20 pads per lane, so it reads 80 pads where 112 were planned. It synthesizes to 49,133
