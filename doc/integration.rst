@@ -453,7 +453,7 @@ Open items
 ==========
 
 - DRC with the kit's extra rules (run r09) finds six errors of Slt.c.TM2 on the final layout, one on each 53 um
-  TopMetal2 strap, because TopMetal2 wider than 30 um needs slits. Two of the deck's six parts were still running when
+  TopMetal2 strap, because TopMetal2 wider than 30 um needs slits. The deck's front-end part was still running when
   r09 was recorded. The same deck on the r05 layout, with the same straps, found nothing else once all its parts had
   finished. If the straps get slits or are split, the taps of the abstract may change with them.
 - The kit's density rules and the stricter antenna deck were not run on the block. The abstract carries the antenna

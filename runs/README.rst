@@ -31,5 +31,5 @@ registers. Its figures come from sign-off's slack group on the ECO's result, and
 not run. Runs r07a to r08 lay out the grouped tracklet search in the frozen outline; r07b ran
 only sign-off's power and ir groups, to judge the supply grid's change. Run r09 is the
 DRC deck with the kit's extra rules on the r08 layout: six markers of ``Slt.c.TM2`` in the
-parts that had finished, two parts still running when it was recorded. Run r10 is release
+parts that had finished, its front-end part still running when it was recorded. Run r10 is release
 1.0 from a clean checkout, with the same layout as r08.

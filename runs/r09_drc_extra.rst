@@ -12,20 +12,21 @@ own output folder::
 The configuration copy is not committed; the release keeps ``extra_rules = false``.
 
 The run started at 00:20 UTC on four cores beside the release runs. The deck is split into
-six parts, each in a KLayout process of its own. By 02:50 UTC, after two and a half hours,
-four parts had finished:
+six parts, each in a KLayout process of its own. By 02:55 UTC, after two and a half hours,
+five parts had finished:
 
 .. code-block:: text
 
     extra1  00:33 to 01:01   Rule LU.a: 0 error(s)                   Number of DRC errors for maximum rule set: 0
     extra2  00:33 to 01:57   Rule LU.d: 0 error(s)                   Number of DRC errors for maximum rule set: 0
     extra3  01:02 to 02:23   Rule LU.d1: 0 error(s)                  Number of DRC errors for maximum rule set: 0
+    extra4  00:33 to 02:51   Rule LU.c: 0 error(s), LU.c1: 0         Number of DRC errors for maximum rule set: 0
     extra5  01:57 to 02:37   Rule Slt.c.TM2: 6 error(s)              Number of DRC errors for maximum rule set: 6
 
-The front-end part (``extra0``, well, active and poly rules) and the latch-up part
-(``extra4``, rule LU.c) were still running, so the group has no verdict yet. On the final
-layout the slit part fails exactly as on r05: six markers of ``Slt.c.TM2``, one on each
-TopMetal2 strap. Every other rule of the four finished parts passes.
+The front-end part (``extra0``, well, active and poly rules) was still running, so the group
+has no verdict yet. On the final layout the slit part fails exactly as on r05: six markers of
+``Slt.c.TM2``, one on each TopMetal2 strap. Every other rule of the five finished parts
+passes, latch-up included.
 
 A first trial of the same command on the r05 layout took 9,966 s (2 h 46 min) on three cores
 of a loaded machine, almost all of it in the one-core front-end deck. 862 rules ran and one
