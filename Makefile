@@ -3,7 +3,22 @@
 TOP := tcf_top
 DESIGN ?= design.json
 BUILD := build
+
+# Release 1.1 is release 1.0's routed layout with ECO 1 (eco.mk). Release 1.0
+# is signed off with RELEASE=1.0.
+RELEASE ?= 1.1
+ifeq ($(RELEASE),1.0)
 SIGNOFF := signoff/tcf.toml
+LAYOUT := $(BUILD)/final
+LAYOUT_DB := $(BUILD)/route/tcf_top.odb
+else ifeq ($(RELEASE),1.1)
+SIGNOFF := signoff/tcf_eco1.toml
+LAYOUT := $(BUILD)/eco1
+LAYOUT_DB := $(BUILD)/eco1/tcf_top.odb
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+SIGNOFF_CORES ?= 6
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -120,24 +135,25 @@ $(BUILD)/equiv/run.log: $(BUILD)/place/$(TOP).v $(BUILD)/synth/$(TOP).v
 	$(call run-equivalence,$(@D),$(BUILD)/place/$(TOP).v,$(BUILD)/synth)
 
 # Sign-off of constraints and taps on the placed layout
-$(BUILD)/signoff/tcf.early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF) $(CONSTRAINTS) $(DESIGN)
-	signoff run $(SIGNOFF) --early $< --out $(@D)
+$(BUILD)/signoff/tcf.early/report.json: $(BUILD)/place/$(TOP).def signoff/tcf.toml signoff/tcf_block.toml \
+	$(CONSTRAINTS) $(DESIGN)
+	signoff run signoff/tcf.toml --early $< --out $(@D)
 
 # Full sign-off of the routed layout, and its timing groups alone between layouts
-power-sources: $(BUILD)/final/$(TOP).def
+power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
 # The sign-off command, then the project's own checks on the same layout,
 # whatever the command's verdict was.
-signoff: gds power-sources
+signoff: $(LAYOUT)/$(TOP).gds power-sources
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
 		$(MAKE) --no-print-directory checks check-floorplan || status=1; exit $$status
 
-signoff-timing: gds
+signoff-timing: $(LAYOUT)/$(TOP).gds
 	@mkdir -p $(BUILD)/signoff
-	signoff run $(SIGNOFF) --only slack,electrical,clocks --out $(BUILD)/signoff/timing \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/timing \
 		> $(BUILD)/signoff/timing.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff/timing.log; exit $$status
 
 # Floorplan and scan targets of the placed layout. The outline is frozen, and

@@ -4,7 +4,7 @@ CHECKS := build/checks
 CHECK_TIMEOUT := timeout 1800
 
 # The newest netlist of the flow, unless one is named
-NETLIST ?= $(firstword $(wildcard build/final/tcf_top.v build/route/tcf_top.v build/repair/tcf_top.v \
+NETLIST ?= $(firstword $(wildcard $(LAYOUT)/tcf_top.v build/final/tcf_top.v build/route/tcf_top.v build/repair/tcf_top.v \
 	build/cts/tcf_top.v build/place/tcf_top.v))
 CHAIN_REPORT ?= build/chains/chains.rpt
 SIGNOFF_RUN ?= build/signoff/full
