@@ -6,7 +6,8 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift mbist
 HANDOFF_SCRIPTS := flow/handoff_parasitics.tcl flow/handoff_abstract.tcl flow/handoff_views.tcl \
 	flow/handoff_constraints.tcl flow/handoff_power.tcl
-HANDOFF_ENV := HANDOFF_DIR=$(HANDOFF) HANDOFF_THREADS=$(HANDOFF_THREADS)
+HANDOFF_ENV = HANDOFF_DIR=$(HANDOFF) HANDOFF_THREADS=$(HANDOFF_THREADS) HANDOFF_DB=$(LAYOUT_DB) \
+	HANDOFF_DEF=$(LAYOUT)/$(TOP).def
 HANDOFF_LOGS := $(HANDOFF)/logs
 
 HANDOFF_SDC_IN := $(patsubst constraints/%,$(HANDOFF)/constraints/%,$(CONSTRAINTS))
@@ -25,14 +26,14 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_REPORTS)
 	@cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_VIEWS) $(HANDOFF_REPORTS)) > SHA256SUMS
 	@echo "handoff: views and reports in $(HANDOFF), listed in $(HANDOFF)/SHA256SUMS"
 
-# The routed layout and what reads it
+# The signed-off layout of the release and what reads it
 # The views are redone when the layout or these scripts change in content,
 # and the layout itself is rebuilt only when it is out of date.
-$(HANDOFF)/inputs.sha: $(BUILD)/route/$(TOP).odb $(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).gds \
+$(HANDOFF)/inputs.sha: $(LAYOUT_DB) $(LAYOUT)/$(TOP).def $(LAYOUT)/$(TOP).gds \
 	$(HANDOFF_SCRIPTS) $(FLOW_BASE) $(LAYOUT_TOOL_FILES)
 
 $(HANDOFF)/$(TOP).gds: $(HANDOFF)/inputs.sha
-	cp $(BUILD)/final/$(TOP).gds $@
+	cp $(LAYOUT)/$(TOP).gds $@
 
 # Constraints without driving cells
 # The top drives the ports with its own cells, and a driving cell would be
@@ -74,8 +75,8 @@ $(HANDOFF)/reports/ir_em.txt: $(HANDOFF)/inputs.sha $(SIGNOFF_RUN)/report.json s
 
 $(HANDOFF)/reports/signoff.txt: $(HANDOFF)/inputs.sha $(SIGNOFF_RUN)/report.json scripts/signoff_excerpt.py
 	@mkdir -p $(@D)
-	python3 scripts/signoff_excerpt.py --run $(SIGNOFF_RUN) --inputs $(BUILD)/final/$(TOP).def \
-		$(BUILD)/final/$(TOP).gds --out $@
+	python3 scripts/signoff_excerpt.py --run $(SIGNOFF_RUN) --inputs $(LAYOUT)/$(TOP).def \
+		$(LAYOUT)/$(TOP).gds --out $@
 
 # Memory BIST on the delivered netlist
 $(HANDOFF)/reports/mbist_netlist.log: $(HANDOFF)/$(TOP).v $(MBIST_SOURCES)
@@ -138,15 +139,29 @@ $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/$(TOP).lef $
 		TIMING_LEF=$(HANDOFF)/$(TOP).lef TIMING_WRAPPER=$(@D)/wrapper_$*.v \
 		$(call run-layout,scripts/handoff_timing.tcl,$(@D)/view_$*.log)
 
+# From release 1.1 on, the abstract's pins must equal release 1.0's, whose
+# abstract is written into a folder of its own from the 1.0 database.
+HANDOFF_REFERENCE := $(BUILD)/handoff-1.0
+ifeq ($(RELEASE),1.0)
+HANDOFF_SAME_PINS :=
+else
+HANDOFF_SAME_PINS := $(HANDOFF_REFERENCE)/$(TOP).lef
+
+$(HANDOFF_SAME_PINS): $(BUILD)/route/$(TOP).odb flow/handoff_abstract.tcl
+	$(MAKE) --no-print-directory RELEASE=1.0 HANDOFF=$(HANDOFF_REFERENCE) $@
+endif
+
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/view_%.tsv) \
-	$(HANDOFF_CHECKED:%=$(HANDOFF_CHECK)/flat_%.tsv)
-	python3 scripts/check_handoff.py --def $(BUILD)/final/$(TOP).def --lef $(HANDOFF)/$(TOP).lef \
+	$(HANDOFF_CHECKED:%=$(HANDOFF_CHECK)/flat_%.tsv) $(HANDOFF_SAME_PINS)
+	python3 scripts/check_handoff.py --def $(LAYOUT)/$(TOP).def --lef $(HANDOFF)/$(TOP).lef \
+		$(HANDOFF_SAME_PINS:%=--same-pins %) \
 		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF)/lib/$(TOP)_$(corner).lib \
 		--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).tsv) \
 		$(foreach corner,$(HANDOFF_CHECKED),--flat $(corner)=$(HANDOFF_CHECK)/flat_$(corner).tsv)
 
-# The check on a stand-in block whose abstract has a pin on the wrong edge
-# and whose setup arc lies 0.2 ns off its flat figure. It needs no layout.
+# The check on a stand-in block whose abstract has a pin on the wrong edge,
+# a supply tap moved since its earlier release, and a setup arc 0.2 ns off
+# its flat figure. It needs no layout.
 HANDOFF_BAD_CASE := tests/cases/bad/handoff
 HANDOFF_BAD := $(CHECKS)/handoff_bad
 
@@ -158,6 +173,8 @@ check-handoff-bad:
 		$(call run-layout,scripts/handoff_timing.tcl,$(HANDOFF_BAD)/view_slow.log)
 	@python3 scripts/check_handoff.py --def $(HANDOFF_BAD_CASE)/tcf_top.def --lef $(HANDOFF_BAD_CASE)/tcf_top.lef \
 		--liberty slow=$(HANDOFF_BAD_CASE)/tcf_top_slow.lib --view slow=$(HANDOFF_BAD)/view_slow.tsv \
-		--flat slow=$(HANDOFF_BAD_CASE)/flat_slow.tsv > $(HANDOFF_BAD)/check.log 2>&1; echo $$? > $(HANDOFF_BAD)/status
+		--flat slow=$(HANDOFF_BAD_CASE)/flat_slow.tsv --same-pins $(HANDOFF_BAD_CASE)/tcf_top_earlier.lef \
+		> $(HANDOFF_BAD)/check.log 2>&1; echo $$? > $(HANDOFF_BAD)/status
 	$(call expect-fail,$(HANDOFF_BAD)/check.log,$$(cat $(HANDOFF_BAD)/status),LEF: dout has shapes)
 	$(call expect-fail,$(HANDOFF_BAD)/check.log,$$(cat $(HANDOFF_BAD)/status),slow setup of din)
+	$(call expect-fail,$(HANDOFF_BAD)/check.log,$$(cat $(HANDOFF_BAD)/status),LEF: VDD differs from)

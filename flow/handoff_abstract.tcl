@@ -1,11 +1,10 @@
 # Abstract and netlists of the routed block
 
-set build $::env(BUILD_DIR)
 set handoff $::env(HANDOFF_DIR)
 set top tcf_top
 set_thread_count $::env(HANDOFF_THREADS)
 
-read_db $build/route/$top.odb
+read_db $::env(HANDOFF_DB)
 
 # Abstract
 # Every layer that the block uses is blocked over the whole outline, so the

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set build $::env(BUILD_DIR)
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
 set top tcf_top
@@ -23,7 +22,7 @@ foreach corner $view_corners {
         read_liberty -corner $corner $sram_views/lib/${macro}_$sram_corner($corner).lib
     }
 }
-read_db $build/route/$top.odb
+read_db $::env(HANDOFF_DB)
 foreach corner $view_corners {
     read_spef -corner $corner $handoff/spef/${top}_$corner.spef
 }

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $::env(HANDOFF_THREADS)
 set out $::env(HANDOFF_DIR)/spef
 
-read_def $build/final/$top.def
+read_def $::env(HANDOFF_DEF)
 
 # Corner factors on resistance and capacitance
 # The kit has one extraction model. Sign-off scales only the capacitance of

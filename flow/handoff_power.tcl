@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set build $::env(BUILD_DIR)
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(POWER_MODE)
 set top tcf_top
@@ -15,7 +14,7 @@ read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach macro [list $bank_master $buffer_master] {
     read_liberty $sram_views/lib/${macro}_typ_1p20V_25C.lib
 }
-read_db $build/route/$top.odb
+read_db $::env(HANDOFF_DB)
 read_spef $handoff/spef/${top}_typical.spef
 
 set ::clock_tree_built 1

@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set build $::env(BUILD_DIR)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set top tcf_top
@@ -22,7 +21,7 @@ read_liberty $platform/lib/sg13g2_stdcell_$liberty_corner($corner).lib
 foreach macro [list $bank_master $buffer_master] {
     read_liberty $sram_views/lib/${macro}_$sram_corner($corner).lib
 }
-read_db $build/route/$top.odb
+read_db $::env(HANDOFF_DB)
 read_spef $handoff/spef/${top}_$corner.spef
 
 # Functional constraints without drivers

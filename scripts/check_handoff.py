@@ -200,6 +200,7 @@ def main():
     parser.add_argument("--liberty", action="append", help="CORNER=Liberty view")
     parser.add_argument("--view", action="append", help="CORNER=timer output through that view")
     parser.add_argument("--flat", action="append", help="CORNER=timer output of the flat netlist")
+    parser.add_argument("--same-pins", type=Path, help="abstract of an earlier release whose pins must not change")
     args = parser.parse_args()
 
     problems = []
@@ -246,6 +247,16 @@ def main():
             for shape in pin["shapes"]:
                 edge = side(shape, size)
                 sides[edge] = sides.get(edge, 0) + 1
+        # Pins against an earlier release
+        if args.same_pins:
+            _, old_size, old_pins, _ = read_lef(args.same_pins)
+            if old_size != lef_size:
+                fail(f"LEF: size {lef_size[0]} x {lef_size[1]} um, {args.same_pins} has {old_size[0]} x {old_size[1]} um")
+            for name in sorted(set(old_pins) | set(lef_pins)):
+                if old_pins.get(name) != lef_pins.get(name):
+                    fail(f"LEF: {name} differs from {args.same_pins}: {lef_pins.get(name)} against {old_pins.get(name)}")
+            print(f"LEF: {len(old_pins)} pins of {args.same_pins} compared, "
+                  f"{sum(len(pin['shapes']) for pin in old_pins.values())} shapes")
         print(f"LEF: {len(lef_pins)} pins, {lef_size[0]} x {lef_size[1]} um, shapes by edge "
               + ", ".join(f"{edge} {count}" for edge, count in sorted(sides.items()))
               + f", obstructions on {len(obstructions)} layers")
