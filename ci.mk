@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-model ci-sim-p28 ci-checks
+.PHONY: ci ci-signoff ci-model ci-sim-p28 ci-sim-faults ci-checks
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants
 ci-signoff:
@@ -17,9 +17,12 @@ ci-model:
 
 ci-sim-p28: sim-p28
 
+# BIST against a stuck cell in each SRAM at both levels
+ci-sim-faults: sim-faults
+
 # The project's own checks on the placed netlist, and each of them on its bad input
 ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
-ci: ci-model ci-signoff ci-sim-p28 flow-ci ci-checks
-	@echo "ci: model, sign-off groups, P = 28 peak run, flow through placement and own checks passed"
+ci: ci-model ci-signoff ci-sim-p28 ci-sim-faults flow-ci ci-checks
+	@echo "ci: model, sign-off groups, P = 28 peak run, BIST fault runs, flow through placement and own checks passed"

@@ -44,7 +44,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=peak", "+test=random", "+test=map", "+test=core_reset", "+test=axi_reset", "+test=stop", "+test=restart", "+test=mbist", "+test=shapes", "+test=tracklets", "+test=backlog", "+test=peak_span"]
+    "plusargs": ["+test=peak", "+test=random", "+test=map", "+test=core_reset", "+test=axi_reset", "+test=stop", "+test=restart", "+test=mbist +sram_faults=rotate", "+test=shapes", "+test=tracklets", "+test=backlog", "+test=peak_span"]
   },
   "spec": "doc/plan.rst",
   "model": "model/tcf_model.py",

@@ -871,7 +871,9 @@ Run              Checks
 ``axi_reset``    AXI reset alone in traffic, clusters keep coming, an access right after it
 ``stop``         Stop during the peak pattern, map writes refused until idle, tracklet flush, new map in the next run
 ``restart``      Restart in mid-bin, early and late bin starts, run rising between skewed lane bin starts
-``mbist``        BIST request in traffic ignored, then stop, BIST, reload and run
+``mbist``        BIST request in traffic ignored, then stop, BIST, reload and run. Then 12 BIST runs from idle with
+                 the testbench's SRAM models planting a stuck cell in the next SRAM each time
+                 (``+sram_faults=rotate``), and every one of them must end with ``mbist_fail`` = 1
 ``shapes``       Plateaus, an inclined saturated track, map edges, lane 3 at radial 7.0, one lane draining its last
                  windows
 ``tracklets``    Corrected times out of order within a row, window edges, a run past bin 512, a seed whose
@@ -879,6 +881,7 @@ Run              Checks
 ``backlog``      Rows 1 to 3 past 255 live entries with pointers moved by the drops, then sweeps that read most of
                  a span of 31 bins before their match, so that the loader falls behind and row 0 drops seeds;
                  delivered tracklets plus the counted losses equal the model's count. A third run holds stage 1
-                 behind a long sweep while the front end moves 96 bins past 16 seeds, which are discarded and
-                 counted, and a later track still gives its tracklet
+                 behind a long sweep while the front end moves 96 bins past 15 unmatched seeds and 95 past a
+                 16th, then pauses. Exactly the 15 are discarded and counted, so a discard one bin early or
+                 late shows, and a later track still gives its tracklet
 ===============  ==================================================================================================

@@ -12,12 +12,12 @@ from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, C
                        FLAG_OVERFLOW_TALLY, FLAG_SAME_CYCLE, FLAG_SLVERR, LAG, LANES, LAST_NODE,
                        LAST_ROW, LINK, MAP_BASE, MBIST_START, NOMINAL, OKAY, OVERFLOW, RADIAL,
                        READ, RESET_LINK, RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
-                       SLOW, SLVERR, STATUS, TEST_MODE, THRESHOLD_01, THRESHOLD_23, TIME_BIN,
-                       TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
+                       SLOW, SLVERR, SRAMS, STATUS, TEST_MODE, THRESHOLD_01, THRESHOLD_23,
+                       TIME_BIN, TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
                        DISCARD_BINS, DistortionMap, Model, ModelError, Operation, Stimulus,
                        Window, centroid,
                        clamp, corner_nodes, correct, displacement, map_coordinates,
-                       search_tracklets, to_signed)
+                       search_tracklets, seed_discards, to_signed)
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
@@ -67,11 +67,13 @@ BACKLOG_SEED_BINS = 200
 BACKLOG_FILLER = (10, 100)
 BACKLOG_MARGIN = 40
 
-# Third run of backlog: the blocking seed's bin, the seeds behind it, the one-sample bins
-# that carry the front end past them and the bin of the track that must still come out
+# Third run of backlog: the blocking seed's bin, the seeds behind it, the cycles the front end
+# pauses after the one-sample bins and the bin of the track that must still come out. The pause
+# outlasts the searches of the last two seeds' groups by far, so that with the threshold one bin
+# higher neither of them is still waiting when the front end moves on.
 DISCARD_BLOCKER = 41
 DISCARD_SEEDS = 16
-DISCARD_BURST = 80
+DISCARD_PAUSE = 1200
 DISCARD_TRACK = 165
 
 # Sparse stop of stop: rounds of map writes, the front-end pause (bin, pad, cycles) and
@@ -167,6 +169,7 @@ class Case:
         self.flags = CLUSTERS_EXACT | TRACKLETS_EXACT
         self.allow_overflow = False
         self.allow_row_drop = False
+        self.sram_faults = None
         self.search_allowance = SEARCH_ALLOWANCE * self.period
         self.window = None
         self.steady = None
@@ -304,9 +307,11 @@ class Case:
         self.clock = max(self.clock, until)
         return self.add(Operation(WAIT_IDLE), duration=SLOW.poll)
 
-    def wait_mbist(self, until):
+    def wait_mbist(self, until, fail=None):
+        """Wait for mbist_done. The model gives the expected mbist_fail, and fail checks it."""
         self.clock = max(self.clock, until)
-        return self.add(Operation(WAIT_MBIST, 0, 0, 0, 0, 0), duration=SLOW.poll)
+        return self.add(Operation(WAIT_MBIST, 0, 0, 0, 0, 0), expected=fail,
+                        duration=SLOW.poll)
 
     def end(self):
         return self.add(Operation(END), duration=0)
@@ -333,7 +338,7 @@ class Case:
         outcomes = {}
         for label, timing in VARIANTS.items():
             model = Model(self.pads, timing, allow_overflow=self.allow_overflow,
-                          allow_row_drop=self.allow_row_drop)
+                          allow_row_drop=self.allow_row_drop, sram_faults=self.sram_faults)
             try:
                 outcomes[label] = model.execute(stimulus, self.operations)
             except ModelError as error:
@@ -391,6 +396,11 @@ class Case:
                                      f"answers {result.response}, expected {expected}")
                 if result.response == SLVERR:
                     operation.flags |= FLAG_SLVERR
+            if operation.kind == WAIT_MBIST:
+                operation.data = result.data
+                if expected is not None and result.data != expected:
+                    raise ModelError(f"{self.name}: BIST wait {index} ends with mbist_fail "
+                                     f"{result.data}, expected {expected}")
         self.result = nominal
         self.outcomes = outcomes
         return nominal
@@ -1121,6 +1131,7 @@ def restart():
 
 def mbist():
     case = Case("mbist", seed=23)
+    case.sram_faults = "rotate"
     pads = case.pads
     values = random_map(case.rng, 300, 300, 300)
     nodes = needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 20))
@@ -1144,7 +1155,7 @@ def mbist():
     case.read(STATUS, mask=0x1C, value=0x4)
     case.write(CONTROL, 1, response=SLVERR)
     case.read(MAP_BASE, response=SLVERR, value=0)
-    case.wait_mbist(case.clock + SLOW.bist_cycles)
+    case.wait_mbist(case.clock + SLOW.bist_cycles, fail=0)
     case.read(STATUS, mask=0x1F, value=0xB)
     case.read(CONTROL, value=0)
 
@@ -1185,8 +1196,16 @@ def mbist():
     # A BIST start from idle runs.
     case.mbist_start(4)
     case.read(STATUS, mask=0x1C, value=0x4)
-    case.wait_mbist(case.clock + SLOW.bist_cycles)
+    case.wait_mbist(case.clock + SLOW.bist_cycles, fail=0)
     case.read(STATUS, mask=0x1F, value=0xB)
+
+    # One session for each SRAM's stuck cell (+sram_faults=rotate), so that every wrapper must
+    # read and compare for BIST to fail
+    for _ in range(SRAMS):
+        case.mbist_start(4)
+        case.read(STATUS, mask=0x1C, value=0x4)
+        case.wait_mbist(case.clock + SLOW.bist_cycles, fail=1)
+        case.read(STATUS, mask=0x1F, value=0x1B)
     case.end()
     result = case.build()
 
@@ -1202,6 +1221,21 @@ def mbist():
     if (not 0 < len(run.tracklets) <= 3 or words[-1] is None
             or last.run_bin + run.link[2] + LAG in run.bin_cycles):
         raise ModelError("mbist: the second run must end with one tracklet left for the flush")
+    return case
+
+
+def mbist_fault():
+    """BIST from idle with a stuck cell planted by plusargs in one SRAM (make sim-faults)."""
+    case = Case("mbist_fault", seed=41)
+    case.sram_faults = "fixed"
+    case.read(STATUS, mask=0x1F, value=0x3)
+    case.mbist_start(4, at=40)
+    case.read(STATUS, mask=0x1C, value=0x4)
+    case.write(CONTROL, 1, response=SLVERR)
+    case.wait_mbist(case.clock + SLOW.bist_cycles, fail=1)
+    case.read(STATUS, mask=0x1F, value=0x1B)
+    case.end()
+    case.build()
     return case
 
 
@@ -1570,13 +1604,16 @@ def backlog():
     # Run 3 at G = 31 with 28-cycle bins. The blocking seed has no partner, and row 1 holds
     # three filler points in every bin of its span, so its sweep keeps stage 1 for at least
     # 189 cycles. It becomes eligible two bins before a run of one-sample bins on every lane,
-    # which carries the front end 96 bins past each unmatched seed behind it while stage 1 is
-    # still busy. The loader must discard all of them, and the track after the burst must
-    # still come out.
+    # which carries the front end exactly DISCARD_BINS past the unmatched seeds behind it,
+    # except the last one, which it leaves one bin short, while stage 1 is still busy. The
+    # front end then pauses, so the loader must discard all but the last seed whatever its
+    # rate, and the track after the pause must still come out.
     case.period = FRONT_END_BIN
     blocker = DISCARD_BLOCKER
     eligible = blocker + span + LAG
     burst_first = eligible + 2
+    last_seed = blocker + DISCARD_SEEDS
+    burst_bins = last_seed + DISCARD_BINS - burst_first
     bins = DISCARD_TRACK + span + LAG + 4
     case.write(RADIAL, SHARED_ROWS)
     case.write(LINK, link_word(32, 32, span))
@@ -1593,17 +1630,17 @@ def backlog():
     track(frame, DISCARD_TRACK, 12, rng)
 
     before = [lane_bins[:burst_first] for lane_bins in frame]
-    after = [lane_bins[burst_first + DISCARD_BURST:] for lane_bins in frame]
+    after = [lane_bins[burst_first + burst_bins:] for lane_bins in frame]
     starts = case.lay(resume, before)
     burst = case.ends(starts, before)[0]
-    for offset in range(DISCARD_BURST):
+    for offset in range(burst_bins):
         for lane in range(LANES):
             case.put(lane, burst + offset, rng.randint(0, QUIET), True)
-    starts = case.lay(burst + DISCARD_BURST, after)
+    starts = case.lay(burst + burst_bins + DISCARD_PAUSE, after)
     case.write(CONTROL, 0, at=starts[0][len(after[0]) - 3] + 4)
     case.wait_idle(starts[0][len(after[0]) - 2] + 3000)
     case.read_counters()
-    case.read(SEEDS_DROPPED, value=DISCARD_SEEDS)
+    case.read(SEEDS_DROPPED, value=DISCARD_SEEDS - 1)
     case.read(TRACKLET_OVERFLOW, value=0)
     case.end()
     result = case.build()
@@ -1614,6 +1651,22 @@ def backlog():
     words, _, _ = search_tracklets(third.rows, third.rows[0], third.link)
     if len(third.tracklets) != 1 or sum(word is not None for word in words) != 1:
         raise ModelError("backlog: run 3 must give exactly the track's tracklet")
+    paused = max(run_bin for run_bin, cycle in third.bin_cycles.items()
+                 if cycle <= burst + burst_bins)
+    waiting = [seed.run_bin for seed in third.rows[0] if blocker < seed.run_bin < paused]
+    pause = third.bin_cycles[paused + 1] - third.bin_cycles[paused]
+    if paused - max(waiting) != DISCARD_BINS - 1 or pause < DISCARD_PAUSE:
+        raise ModelError(f"backlog: run 3 pauses {pause} cycles at bin {paused}, "
+                         f"{paused - max(waiting)} bins past its last seed")
+
+    # A loader that discards one bin early or late must give another count under every timing.
+    slots = (pads + 1) // 2
+    counts = {}
+    for threshold in (DISCARD_BINS - 1, DISCARD_BINS, DISCARD_BINS + 1):
+        found = seed_discards(third, third.closed_at, slots, threshold)
+        counts[threshold] = None if found is None else len(found)
+    if None in counts.values() or len(set(counts.values())) != 3:
+        raise ModelError(f"backlog: run 3 discards {counts} seeds by threshold")
     for run in (first, second):
         words, _, _ = search_tracklets(run.rows, run.rows[0], run.link)
         if None in words:
@@ -1646,6 +1699,7 @@ TESTS = {
     "stop": stop,
     "restart": restart,
     "mbist": mbist,
+    "mbist_fault": mbist_fault,
     "shapes": shapes,
     "tracklets": tracklets,
     "backlog": backlog,

@@ -21,6 +21,13 @@ ENTRY_LIMIT = 16
 READ_LIMIT = 3
 STAGE_LIMIT = 16
 
+# Stuck cells of the testbench's SRAM models. With "fixed" every BIST finds one. With "rotate"
+# SRAM k (map bank k, point buffer r as 8 + r) has its cell only in BIST session
+# CLEAN_SESSIONS + 1 + k, so sessions 3 to 14 fail and all others pass.
+SRAMS = 12
+CLEAN_SESSIONS = 2
+SRAM_FAULTS = (None, "fixed", "rotate")
+
 # Register map
 CONTROL = 0x000
 STATUS = 0x004
@@ -414,12 +421,12 @@ def search_tracklets(rows, seeds, link):
     return words, reads, places
 
 
-def expired(front_bin, group_bin):
+def expired(front_bin, group_bin, threshold=DISCARD_BINS):
     """The loader's discard test on 8-bit bins."""
-    return (front_bin - group_bin) & 0xFF >= DISCARD_BINS
+    return (front_bin - group_bin) & 0xFF >= threshold
 
 
-def seed_discards(run, stop, slots):
+def seed_discards(run, stop, slots, threshold=DISCARD_BINS):
     """Indices of the seeds that the loader discards, or None where that depends on timing.
 
     The loader takes the seeds of one bin as a group of up to slots seeds, in arrival order.
@@ -447,7 +454,7 @@ def seed_discards(run, stop, slots):
         first = seeds[members[0]].run_bin
         eligible = run.bin_cycles.get(first + span + LAG, stop)
         expiry = next((cycle for run_bin, cycle in front
-                       if run_bin > first and expired(run_bin, first)), None)
+                       if run_bin > first and expired(run_bin, first, threshold)), None)
         earliest = max(eligible, earliest_free)
         latest = max(eligible + ENTRY_LIMIT, latest_free)
 
@@ -560,6 +567,7 @@ class Run:
     rows: list = field(default_factory=lambda: [[] for _ in range(LANES)])
     bin_cycles: dict = field(default_factory=dict)
     closed_by: str = ""
+    closed_at: int = 0
     tracklets: list = field(default_factory=list)
     flush_reads: int = 0
     drained_at: int = 0
@@ -578,13 +586,18 @@ class Result:
 class Model:
     """The block at transaction level, stepped once per clk_core cycle."""
 
-    def __init__(self, pads=20, timing=NOMINAL, allow_overflow=False, allow_row_drop=False):
+    def __init__(self, pads=20, timing=NOMINAL, allow_overflow=False, allow_row_drop=False,
+                 sram_faults=None):
         if not 20 <= pads <= 28:
             raise ValueError("PADS_PER_LANE must lie in 20..28")
+        if sram_faults not in SRAM_FAULTS:
+            raise ValueError(f"sram_faults must be one of {SRAM_FAULTS}")
         self.pads = pads
         self.timing = timing
         self.allow_overflow = allow_overflow
         self.allow_row_drop = allow_row_drop
+        self.sram_faults = sram_faults
+        self.bist_sessions = 0
         self.lane_queue_depth = -(-(pads + 2) // 4) + 1
         self.lanes = [Lane(k, pads) for k in range(LANES)]
         self.map = DistortionMap()
@@ -784,6 +797,7 @@ class Model:
         run = self.run
         self.run = None
         run.closed_by = "reset" if reset else "flush"
+        run.closed_at = cycle
         # With row drops allowed the words assume that nothing is dropped, and the
         # case must show that no search depends on a dropped entry.
         for row in run.rows:
@@ -849,7 +863,14 @@ class Model:
         for lane in self.lanes:
             lane.clear()
         self.mbist_done = 1
-        self.mbist_fail = 0
+        self.mbist_fail = int(self.stuck_cell(self.bist_sessions))
+        self.bist_sessions += 1
+
+    def stuck_cell(self, earlier_sessions):
+        """Whether a BIST session after that many complete ones meets a stuck cell."""
+        if self.sram_faults == "rotate":
+            return CLEAN_SESSIONS <= earlier_sessions < CLEAN_SESSIONS + SRAMS
+        return self.sram_faults == "fixed"
 
     def execute(self, stimulus, operations, limit=400000):
         """Run the stimulus and the operations to the end."""
@@ -979,6 +1000,8 @@ class Model:
                     if not done and not self.bist_busy(cycle):
                         raise ModelError(f"waiting for a BIST that never started, cycle {cycle}")
                 if done:
+                    if kind == WAIT_MBIST:
+                        results[waiting].data = self.mbist_fail
                     results[waiting].effect = cycle
                     results[waiting].end = cycle + timing.poll
                     free_at = results[waiting].end

@@ -3,12 +3,15 @@
 TB_BUILD := build/tb
 TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets backlog peak_span
 
+# Plusargs of a run beyond +test, as in design.json
+TB_PLUSARGS_mbist := +sram_faults=rotate
+
+# The kit's SRAM wrappers around our own cores, which can hold a stuck cell. Sign-off
+# simulates the same files ([[macro]] model in signoff/tcf_block.toml).
 PDK_ROOT ?= /opt/pdk
 TB_SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-TB_SRAM_MODELS := $(TB_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
-                  $(TB_SRAM_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                  $(TB_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-                  $(TB_SRAM_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+TB_SRAM_MODELS := $(TB_SRAM_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v tb/faults/sram_1p_stuck_cell.v \
+                  $(TB_SRAM_DIR)/RM_IHPSG13_2P_256x32_c2_bm_bist.v tb/faults/sram_2p_stuck_cell.v
 
 TB_RTL := rtl/tcf_pkg.sv $(filter-out rtl/tcf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TB_SOURCES := $(TB_RTL) tb/cells/sg13g2_slgcp_1.v tb/tcf_tb.sv
@@ -19,8 +22,9 @@ TB_PROGRAM_P28 := $(call bench-program,$(TB_BUILD)/p28,tcf_tb)
 # where that file exists, must fail, and its verdict is marked open.
 define tb_run
 	@failed=0; \
-	for test in $(3); do \
-	  $(2) +test=$$test > $(1)/$$test.log 2>&1; \
+	for run in $(foreach test,$(3),'$(strip $(test) $(TB_PLUSARGS_$(test)))'); do \
+	  test=$${run%% *}; \
+	  $(2) +test=$$run > $(1)/$$test.log 2>&1; \
 	  verdict=$$(grep -h "^BENCH " $(1)/$$test.log | tail -n 1); \
 	  if grep -Eqs "^[^ ]*[=:]$$test[[:space:]]" tb/pending; then \
 	    echo "$$test: $${verdict:-no verdict} (open in tb/pending)"; \
@@ -48,4 +52,23 @@ sim: $(TB_PROGRAM)
 sim-p28: $(TB_PROGRAM_P28)
 	$(call tb_run,$(TB_BUILD)/p28,$(TB_PROGRAM_P28),peak_p28)
 
-.PHONY: sim sim-p28
+# BIST against a stuck cell in each SRAM at both levels. The mbist run of make sim meets
+# each SRAM's cell at one level only.
+TB_FAULT_SITES := g_bank[0] g_bank[1] g_bank[2] g_bank[3] g_bank[4] g_bank[5] g_bank[6] g_bank[7] \
+                  g_row[0] g_row[1] g_row[2] g_row[3]
+
+sim-faults: $(TB_PROGRAM)
+	@mkdir -p $(TB_BUILD)/faults
+	@failed=0; \
+	for site in $(TB_FAULT_SITES); do \
+	  for level in 0 1; do \
+	    log="$(TB_BUILD)/faults/mbist_fault_$$(echo $$site | tr -d '[]')_$$level.log"; \
+	    $(TB_PROGRAM) +test=mbist_fault "+sram_fault=$$site" +sram_stuck=$$level > "$$log" 2>&1; \
+	    verdict=$$(grep -h "^BENCH " "$$log" | tail -n 1); \
+	    echo "mbist_fault $$site stuck at $$level: $${verdict:-no verdict, see $$log}"; \
+	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+.PHONY: sim sim-p28 sim-faults
