@@ -480,6 +480,21 @@ def tap_currents(rows, boxes, scale):
     return taps
 
 
+def read_config(path):
+    """A sign-off configuration with the files that it includes, whose tables and lists add up."""
+    config = tomllib.loads(Path(path).read_text())
+    includes = config.pop("include", [])
+    for name in [includes] if isinstance(includes, str) else includes:
+        for key, value in read_config(name).items():
+            if key not in config:
+                config[key] = value
+            elif isinstance(value, list) and isinstance(config[key], list):
+                config[key] = config[key] + value
+            elif isinstance(value, dict) and isinstance(config[key], dict):
+                config[key] = {**value, **config[key]}
+    return config
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", type=Path, required=True, help="sign-off output folder holding ir/")
@@ -500,7 +515,7 @@ def main():
         lines.append(text)
 
     try:
-        config = tomllib.loads(args.config.read_text())
+        config = read_config(args.config)
         def_path = Path(config.get("files", {}).get("def", ""))
         sources = config.get("power", {}).get("sources", {})
         if not def_path.is_file():
