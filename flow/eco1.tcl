@@ -9,15 +9,18 @@ set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 
 # Slit drawing
 # Each strap becomes two bars with a gap along its middle, closed only where
-# metal must stay whole: over each TopVia2 array, with a margin, and at both
-# ends, where the taps are. The gap keeps the bars 5 um apart, as TM2.bR asks
-# of lines over 50 um long, and every closed piece stays under 30 um along the
-# strap, so no part of the metal is wider than 30 um in both directions.
+# metal must stay whole: over each TopVia2 array and 8 um to either side of it,
+# and at both ends, where the taps are. The gap keeps the bars 5 um apart, as
+# TM2.bR asks of lines over 50 um long, and every closed piece stays under 30 um
+# along the strap, so no part of the metal is wider than 30 um in both
+# directions. The bars meet the via array across 26 um of metal, because with
+# 12 um the current crowded into the cuts at the bars' edges and the Via1 to
+# Via4 stacks under them reached 0.76 of the LEF limit.
 set gap [expr {int(round(6.0 * $dbu))}]
-set via_margin [expr {int(round(1.0 * $dbu))}]
+set via_margin [expr {int(round(8.0 * $dbu))}]
 set end_length [expr {int(round(12.0 * $dbu))}]
 set min_opening [expr {int(round(6.0 * $dbu))}]
-set max_closed [expr {int(round(24.0 * $dbu))}]
+set max_closed [expr {int(round(28.0 * $dbu))}]
 
 file mkdir $build/eco1
 set report [open $build/eco1/slits.rpt w]

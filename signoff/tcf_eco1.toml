@@ -20,13 +20,14 @@ keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "p
 layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2"]
 reason = "metal-only ECO on the TopMetal2 supply straps of release 1.0"
 
-# The slits take 6 um of each 53 um strap, so TopMetal2 carries the current in
-# 47 um and its resistance rises by 53/47. Release 1.0 dropped 0.614% at the
-# workload's own current, so the drop may reach 0.614 x 53/47 = 0.692% at most,
-# if all of it were in TopMetal2.
+# Release 1.0 dropped 0.614% at the workload's own current (0.77% at 1.25
+# times). The slits lengthen the path into every TopVia2 array, and a first
+# drawing with 12 um of metal over each array dropped 0.92%. The block keeps at
+# most half of the specification's 2% at 1.25 times, so that the top has at
+# least 1% left: 0.80% at the workload's own current.
 [[goal]]
 figure = "ir_drop_pct"
-max = 0.70
+max = 0.80
 
 # Peak workload, fed at the six TopMetal2 taps of each rail at the west and
 # east edges. scripts/power_sources.py holds these points to the layout.
