@@ -17,3 +17,21 @@ tcf,setup_slack_ns,0.393473
 tcf,synth_cells,50423
 tcf,timed_endpoints,112329
 tcf,wire_length_um,5.68034e+06
+tcf_eco1,bench_clusters_per_cycle,1
+tcf_eco1,bench_cycles,34249
+tcf_eco1,bench_seeds_dropped,0
+tcf_eco1,bench_steady_end_ns,241375
+tcf_eco1,bench_steady_start_ns,219949
+tcf_eco1,bench_tracklets_missed,0
+tcf_eco1,cell_area_um2,1.65812e+06
+tcf_eco1,core_area_um2,4.02364e+06
+tcf_eco1,die_area_um2,4.13594e+06
+tcf_eco1,excepted_endpoints,0
+tcf_eco1,exceptions,2
+tcf_eco1,hold_slack_ns,0.05465
+tcf_eco1,period_ns,7.142
+tcf_eco1,power_mw,170.705
+tcf_eco1,setup_slack_ns,0.39349
+tcf_eco1,synth_cells,50423
+tcf_eco1,timed_endpoints,112329
+tcf_eco1,wire_length_um,5.68034e+06
