@@ -7,7 +7,9 @@ plan. They worked concrete cases through it step by step and reported only fault
 are the serious findings and M-1 to M-13 the minor ones. Rows S-1 to S-5 come from a second review of the revised
 plan. The specification carries each fix. Row I-1 was found later, by reasoning over the RTL and by the ``backlog``
 run. Its fix, a new tracklet builder, changed the architecture, and the changed plan went through the same kind of
-review. Rows T-1 to T-10 are its findings.
+review. Rows T-1 to T-10 are its findings. After release 1.0, rows V-1 and V-2 came from the sign-off command's
+mutant draw and from reasoning over the ``backlog`` run, and row E-1 from the drop analysis of the first drawing of
+the slits in the supply straps.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +197,7 @@ review. Rows T-1 to T-10 are its findings.
        wrap, and later chains are lost.
      - Serious
      - The loader discards a group 96 bins behind the front end and counts its seeds in ``SEEDS_DROPPED``
-     - ``backlog`` run 3 (16 seeds discarded behind a sweep of 189 entries while one-sample bins carry the front
+     - ``backlog`` run 3 (15 seeds discarded behind a sweep of 189 entries while one-sample bins carry the front
        end past them, ``SEEDS_DROPPED`` read exactly, a later tracklet delivered), model tests of the rule
    * - T-4
      - The wrap part from a low pointer had no fixed bounds, and the pointer could not be in place when a group
@@ -240,3 +242,24 @@ review. Rows T-1 to T-10 are its findings.
      - Minor
      - LINK is written only while run is 0 (interface rule)
      - None (a rule for software)
+   * - V-1
+     - A map bank whose BIST read enable is held at 0 (bank 7, bit 10 of its BIST port register) never compares, and
+       every run passed, because the kit's SRAM models never return a wrong word. The mutant survived release 1.0.
+     - Minor
+     - Testbench only: our SRAM core models act as the kit's and, with ``+sram_faults=rotate``, hold one cell stuck
+       in one SRAM for each of 12 more BIST runs. Sign-off simulates the same models.
+     - ``mbist`` (``mbist_fail`` expected after each of the 12 runs), ``make sim-faults`` (each SRAM at both stuck
+       levels)
+   * - V-2
+     - A seed loader that discards a group 95 or 97 bins behind the front end, in place of 96, passed ``backlog``,
+       because its front end ran more than 100 bins past every seed.
+     - Minor
+     - Testbench only: run 3 stops the front end exactly 96 bins past 15 seeds and 95 past the 16th, then pauses
+     - ``backlog`` run 3 (``SEEDS_DROPPED`` is 15, where 95 bins gives 16 and 97 gives 14)
+   * - E-1
+     - Slits drawn as a 6 um gap along each 53 um TopMetal2 strap, closed for 12 um over each TopVia2 array. The
+       bars fed each array from its edges, the drop at the workload's current rose from 0.61% to 0.92% and the
+       Via1 to Via4 stack under the first ``VDD`` strap of TopMetal1 reached 0.76 of the LEF limit at 1.25 times.
+     - Serious
+     - The gap is closed across 26 um over each array
+     - Run r11 (0.75% drop, worst EM 0.651), ``make check-em``

@@ -760,6 +760,13 @@ out in the frozen outline"). Fed at one point, an SRAM carries only its own curr
 crossing. Metal2 to Metal4, and Metal5 outside the SRAMs, carry no straps, which leaves those tracks to the map data and
 the long pipelines.
 
+The kit allows no TopMetal2 wider than 30 um without a slit (``Slt.c.TM2``). From release 1.1 each strap therefore has a
+6 um gap along its middle, which leaves two bars of 23.5 um. The gap is closed for 12 um at each end, under the tap,
+and across 26 um over each TopVia2 array, so that every tap and via stays where it was and the current reaches each
+array across 26 um of metal. With 12 um there, the drop at the workload's current rose from 0.61% to 0.92% (run record
+"r11 ECO 1: slits in the TopMetal2 straps"). The gap stays at 6 um because TM2.bR asks 5 um between lines that run
+side by side for over 50 um.
+
 Load
 ----
 
@@ -795,8 +802,8 @@ mid-length), with R the resistance of half the length. TopMetal2 has 0.0145 ohm 
 =====================================  ==================================================  ================
 Part (per rail, 1.25 times peak)       Derivation (estimate)                               Drop
 =====================================  ==================================================  ================
-TopMetal2, W = 160 um (3 x 53 um)      R = 0.0145 x 2,000 / 160 = 0.181 ohm, I = 135 mA    6.1 to 12.2 mV
-TopMetal1, via stacks, Metal1 rails    the rest of the budget                              up to 11.8 mV
+TopMetal2, W = 141 um (3 x 47 um)      R = 0.0145 x 2,000 / 141 = 0.206 ohm, I = 135 mA    6.9 to 13.9 mV
+TopMetal1, via stacks, Metal1 rails    the rest of the budget                              up to 10.1 mV
 Total                                  specification's limit                               24 mV
 =====================================  ==================================================  ================
 
@@ -814,7 +821,7 @@ script multiplies by the cut area instead of reading it as a current per cut.
 ============================  ==========  =================  ====================================
 Layer                         LEF limit   70% of it          Expected worst (estimate)
 ============================  ==========  =================  ====================================
-TopMetal2 strap, 53 um        16 mA/um    594 mA per strap   about 45 mA at a tap
+TopMetal2 end piece, 12 um    16 mA/um    134 mA per tap     about 45 mA at a tap
 TopMetal1 strap, 10 um        15 mA/um    105 mA per strap   a few mA
 Metal1 rail, 0.44 um          1 mA/um     0.31 mA            below 0.1 mA
 TopVia2, 0.9 um cut           10 mA/um2   5.7 mA per cut     large arrays at each crossing
