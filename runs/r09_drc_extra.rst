@@ -56,3 +56,6 @@ and 485 antenna entries in the two views), so the router's own antenna check, wh
 ``antenna`` group repeats, already sees every gate. The deck was therefore not run. At the
 chip level the hand-off abstract carries the antenna areas of the block's pins, so the top's
 router sees them as well.
+
+The front-end part finished on the ECO 1 layout of run r11, whose layers below TopMetal2 are
+this layout's, in 2 h 55 min and found nothing.
