@@ -1,6 +1,89 @@
-=================================
-Namangan-TCF release 1.0 notes
-=================================
+============================
+Namangan-TCF release notes
+============================
+
+Release 1.1
+===========
+
+Release 1.1 is commit bb0edee, tagged ``v1.1``. It is release 1.0's layout with ECO 1, a metal-only change
+that draws slits into the six TopMetal2 supply straps, because the kit's extra DRC rules allow no TopMetal2 wider
+than 30 um without one (rule ``Slt.c.TM2``). Nothing below TopMetal2 changed, nor did the RTL, constraints, flow
+scripts, netlist, pins or taps, so the top can take the new views in place of 1.0's.
+
+What changed
+------------
+
+- ``make eco1`` (``flow/eco1.tcl``) redraws each 53 um strap of release 1.0's routed database as two bars of 23.5 um
+  with a 6 um gap, closed for 12 um at each end and across 26 um over each TopVia2 array, and writes the database,
+  DEF, netlist and merged GDS into ``build/eco1``.
+- ``signoff/tcf_eco1.toml`` signs the ECO layout off with the kit's extra rules and a ``[frozen]`` table against
+  release 1.0's routed DEF. ``make signoff`` and ``make handoff`` take release 1.1; ``RELEASE=1.0`` selects 1.0,
+  which the same checkout still builds.
+- The hand-off check compares the abstract's pins with release 1.0's, and they are equal.
+- The testbench's ``mbist`` run now plants a stuck cell in each SRAM in turn through our own SRAM core models, and
+  ``backlog`` checks the 96-bin seed discard to the exact bin. The control mutant that survived release 1.0 is
+  caught, and ``make sim-faults`` runs a stuck cell at both levels in each SRAM. The RTL is unchanged.
+
+Figures
+-------
+
+Timing, power and the netlist are those of release 1.0. The supply grid's figures changed.
+
+==================================  ==============================  ==============================  =======
+Figure                              Release 1.0                     Release 1.1                     Run
+==================================  ==============================  ==============================  =======
+Static drop at 1.25 times           0.73% ``VDD``, 0.77% ``VSS``    0.91% ``VDD``, 0.94% ``VSS``    r11
+Drop at the workload's current      0.61%                           0.75%                           r11
+Electromigration at 1.25 times      worst 0.65 of the LEF limit     worst 0.65 of the LEF limit     r11
+Tap currents at 1.25 times          25.5 to 35.1 mA                 25.9 to 33.9 mA                 r11
+DRC with the kit's extra rules      six ``Slt.c.TM2`` markers       none, every part finished       r11
+Mutants, control mutants            30 of 30, 19 of 20              30 of 30, 20 of 20              r11
+Coverage, lines and branches        99.0%, 98.2%                    99.4%, 98.6%                    r11
+==================================  ==============================  ==============================  =======
+
+Release runs
+------------
+
+All were made in a fresh clone of the release commit with an empty build folder (run record
+"r12 Release 1.1 from a clean checkout"). The clone's flow rebuilt release 1.0's routed DEF byte
+for byte and ECO 1 the DEF of run r11.
+
+=========================================================  ===============================================  =========
+Run                                                        Result                                           Time
+=========================================================  ===============================================  =========
+``signoff run signoff/tcf_eco1.toml --release``            SIGNOFF PASS, nothing open, ``record`` compared  36 min
+                                                           with r11, the surviving mutant of 1.0 caught
+Own checks on the ECO layout (EM and taps, scan shift,     every check passing, and failing on its bad      10 min
+four-state reset, BIST on the netlist, floorplan)          input
+``make handoff``, then ``make check-handoff``              every view built, HANDOFF PASS, pins equal to    6 min
+                                                           release 1.0's
+``make signoff``                                           every check but DRC passing; DRC with the        over 2 h
+                                                           extra rules still in its front-end part when
+                                                           these notes were written
+=========================================================  ===============================================  =========
+
+The release run leaves the kit's extra rules out, as the sign-off command does for every
+release of over 10,000 cells. They ran on the same layout in run r11: 862 rules in nine parts,
+all finished in 3 h 6 min, no marker. CI (``.ci/run``) passed on a clean clone of the release
+commit with an empty home folder in 11 minutes.
+
+Known limits and open items
+---------------------------
+
+- ``make signoff`` from the clean checkout had not finished: its DRC's front-end part with the
+  extra rules takes about three hours on one core. Every other check of that run passed.
+- The drop at 1.25 times the peak is 0.91% and 0.94%, against 0.73% and 0.77% in release 1.0,
+  so the top has 1.09% and 1.06% of the 2% left (the integration notes give the share).
+- The block has 49,133 instances, 54% above the plan's 32,000, at 20 pads per lane.
+- The density rules were not checked, and the block carries no fill, since the top's fill
+  covers its area. The stricter antenna deck was not run.
+- A ``tracklet_ready`` stall longer than the four-entry queue drops tracklets, counted in
+  ``TRACKLET_OVERFLOW``.
+- Sign-off's BIST fault runs meet each SRAM's stuck cell at one level only; ``make sim-faults``
+  runs both levels outside sign-off.
+
+Release 1.0
+===========
 
 Release 1.0 is commit 79b15db, tagged ``v1.0``. It holds the RTL of the cluster finder at
 P = 20 with the grouped tracklet search, the bit-exact reference model and its generated
@@ -9,7 +92,7 @@ synthesis to the merged GDS with its ECO stage, the hand-off views and their che
 specification, interface, review table and integration notes in ``doc/``.
 
 Contents
-========
+--------
 
 ========================  ==============================================================================
 Part                      Where
@@ -25,7 +108,7 @@ Run records               ``runs/``
 ========================  ==============================================================================
 
 Figures
-=======
+-------
 
 Slow corner with 5% OCV unless noted.
 
@@ -46,7 +129,7 @@ Mutants, coverage                   30 of 30 and 19 of 20; 99.0% lines, 98.2% br
 ==================================  ===================================================  =======
 
 Release runs
-============
+------------
 
 All three were made in a fresh clone of the release commit with an empty build folder (run
 record "r10 Release 1.0 from a clean checkout").
@@ -65,7 +148,7 @@ The routed DEF of the clone equals that of the recorded run r08. CI (``.ci/run``
 a clean clone with an empty home folder in about 10 minutes.
 
 Known limits and open items
-===========================
+---------------------------
 
 - The block has 49,133 instances, 54% above the plan's 32,000, at 20 pads per lane.
 - DRC with the kit's extra rules fails rule ``Slt.c.TM2`` on the six 53 um TopMetal2 straps,

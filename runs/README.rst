@@ -20,6 +20,9 @@ r07b    0aa591a   power, ir only     n/a        n/a        n/a        0         
 r08     0aa591a   recorded sign-off  +0.393     0.000      +0.055     0         0      2.610       r08 Recorded sign-off
 r09     0aa591a   DRC, extra rules   n/a        n/a        n/a        n/a       6      2.610       r09 DRC extra rules
 r10     0aa591a   release 1.0        +0.393     0.000      +0.055     0         0      2.610       r10 Release 1.0
+r11a    0aa591a   ECO 1, 12 um       +0.393     0.000      +0.055     0         n/a    2.610       r11 ECO 1: slits
+r11     0aa591a   ECO 1, recorded    +0.393     0.000      +0.055     0         0      2.610       r11 ECO 1: slits
+r12     0aa591a   release 1.1        +0.393     0.000      +0.055     0         0      2.610       r12 Release 1.1
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -32,4 +35,10 @@ not run. Runs r07a to r08 lay out the grouped tracklet search in the frozen outl
 only sign-off's power and ir groups, to judge the supply grid's change. Run r09 is the
 DRC deck with the kit's extra rules on the r08 layout: six markers of ``Slt.c.TM2`` in the
 parts that had finished, its front-end part still running when it was recorded. Run r10 is release
-1.0 from a clean checkout, with the same layout as r08.
+1.0 from a clean checkout, with the same layout as r08. Run r11 is ECO 1, the slits in the TopMetal2 straps, on release 1.0's routed database:
+r11a is its first drawing, which failed the EM check, and r11 the drawing of release 1.1, signed
+off in three runs on one layout (the function group, the other groups but DRC, and DRC with the
+kit's extra rules, 0 markers). Only TopMetal2 changed, so timing and area are r08's.
+Run r12 is release 1.1 from a clean checkout: the release run, the own checks and the
+hand-off views passed, and its ``make signoff`` was still in the extra rules' front-end DRC
+part when recorded.
