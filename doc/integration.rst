@@ -11,10 +11,10 @@ still open. The ports and registers themselves are specified in the Namangan-TCF
 This note describes release 1.1: release 1.0's routed layout with ECO 1, which drew slits into the TopMetal2 supply
 straps and changed nothing else (``build/eco1``, run r11, ``runs/r11_eco_slits/README.rst``). Each figure names its
 source. Timing and power are those of run r08, which signed release 1.0 off, and r11 found them unchanged. The supply
-figures come from r11. The hand-off figures were computed by ``make handoff`` on the ECO layout, and the tables marked as generated
-were printed again by ``scripts/handoff_tables.py`` from its ``build/handoff`` and pasted in place. After any later
-layout we rerun ``make handoff`` and ``make check-handoff`` and print the tables again. Section Figures and their
-sources at the end lists the rest.
+figures come from r11. The hand-off figures were computed by ``make handoff`` on the ECO layout, and the tables marked
+as generated were printed again by ``scripts/handoff_tables.py`` from its ``build/handoff`` and pasted in place. After
+any later layout we rerun ``make handoff`` and ``make check-handoff`` and print the tables again. Section Figures and
+their sources at the end lists the rest.
 
 Views
 =====
