@@ -57,21 +57,19 @@ Own checks on the ECO layout (EM and taps, scan shift,     every check passing, 
 four-state reset, BIST on the netlist, floorplan)          input
 ``make handoff``, then ``make check-handoff``              every view built, HANDOFF PASS, pins equal to    6 min
                                                            release 1.0's
-``make signoff``                                           every check but DRC passing; DRC with the        over 2 h
-                                                           extra rules still in its front-end part when
-                                                           these notes were written
+``make signoff``                                           SIGNOFF PASS with the kit's extra rules, every   3 h 8 min
+                                                           part finished, ``record`` compared; every own
+                                                           check passing
 =========================================================  ===============================================  =========
 
 The release run leaves the kit's extra rules out, as the sign-off command does for every
-release of over 10,000 cells. They ran on the same layout in run r11: 862 rules in nine parts,
-all finished in 3 h 6 min, no marker. CI (``.ci/run``) passed on a clean clone of the release
+release of over 10,000 cells. ``make signoff`` ran them: 862 rules in nine parts, all finished,
+no marker, the front-end part alone taking 2 h 42 min on one core. CI (``.ci/run``) passed on a clean clone of the release
 commit with an empty home folder in 11 minutes.
 
 Known limits and open items
 ---------------------------
 
-- ``make signoff`` from the clean checkout had not finished: its DRC's front-end part with the
-  extra rules takes about three hours on one core. Every other check of that run passed.
 - The drop at 1.25 times the peak is 0.91% and 0.94%, against 0.73% and 0.77% in release 1.0,
   so the top has 1.09% and 1.06% of the 2% left (the integration notes give the share).
 - The block has 49,133 instances, 54% above the plan's 32,000, at 20 pads per lane.

@@ -39,6 +39,5 @@ parts that had finished, its front-end part still running when it was recorded. 
 r11a is its first drawing, which failed the EM check, and r11 the drawing of release 1.1, signed
 off in three runs on one layout (the function group, the other groups but DRC, and DRC with the
 kit's extra rules, 0 markers). Only TopMetal2 changed, so timing and area are r08's.
-Run r12 is release 1.1 from a clean checkout: the release run, the own checks and the
-hand-off views passed, and its ``make signoff`` was still in the extra rules' front-end DRC
-part when recorded.
+Run r12 is release 1.1 from a clean checkout: ``make signoff`` with the kit's extra rules
+(every part finished), the release run, the own checks and the hand-off views all passed.

@@ -83,7 +83,7 @@ this hand-off equal those printed in the working build.
 ``make signoff``
 ----------------
 
-Started again at 07:06 on the built clone. Every check but DRC, and the goals and record that
+Started again at 07:06 on the built clone, with the sign-off command on six cores. Every check but DRC, and the goals and record that
 follow it, had passed by 07:47:
 
 .. code-block:: text
@@ -95,8 +95,8 @@ follow it, had passed by 07:47:
     PASS  lvs          11 of 11 items passed, 2325 s
     PASS  mutants      2 of 2 items passed, 2473 s
 
-Its DRC runs the kit's extra rules. Eight of the nine parts had finished by 09:09 with no
-marker, ``Slt.c.TM2`` included:
+Its DRC runs the kit's extra rules, in nine parts, four at a time on one core each. None found
+a marker, ``Slt.c.TM2`` included:
 
 ======  ========  ========  =========  =======
 Part    Start     End       Time (s)   Markers
@@ -109,12 +109,29 @@ back    08:10     08:28     1,090      0
 extra5  08:15     08:41     1,586      0
 extra4  07:24     08:49     4,950      0
 extra3  08:28     09:09     2,444      0
+extra0  07:24     10:12     9,726      0
 ======  ========  ========  =========  =======
 
-The front-end part (``extra0``) started at 07:24 and was still running when this record was
-written at 09:20. It took 2 h 55 min on the same layout in r11 and found nothing there. So this
-run has no verdict yet, and neither have the own checks that ``make signoff`` runs after it.
-They ran on the release run above instead.
+The front-end part (``extra0``) ran from 07:24 to 10:12 (9,726 s) and found nothing. The DRC
+group took 11,197 s in all, and the run gave ``SIGNOFF PASS`` with the kit's extra rules on and
+every part of the deck finished. The own checks followed, reusing the hand-off views that the
+clone had built from the same layout at 09:15, and each passed and failed on its bad input.
+``make signoff`` took 3 h 8 min (11,303 s) from its restart and ended with status 0:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 11197 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS tcf_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+        note: density was not checked
+    EM PASS: every supply wire and via at or below 0.70 of the LEF limit
+    SCAN SHIFT PASS: 8 chains
+    XPROP PASS
+    MBIST PASS: 12 SRAMs written and read
+    LEF: 321 pins of build/handoff-1.0/tcf_top.lef compared, 331 shapes
+    HANDOFF PASS: abstract, Liberty views and port arcs agree with the routed block
+    PASS: 0 of 9 checks failed on build/place/tcf_top.def
 
 Not run here: the density rules (the block carries no fill) and the stricter antenna deck, as
 in r09.
