@@ -87,8 +87,15 @@ Clusters of one lane leave in the order the lane found them (by time bin, then p
 interleave in the order of arbitration, which is not specified. Tracklets leave in the order of their seeds.
 
 ``cluster_ready`` low holds the cluster queue. The lanes go on finding clusters, and windows that find their lane
-queue full are dropped and counted in ``OVERFLOW_k``. ``tracklet_ready`` low fills the four-entry tracklet queue (the word on ``tracklet_data`` is one of
-the four), and further tracklets are dropped and counted in ``TRACKLET_OVERFLOW``. Neither stream holds the other.
+queue full are dropped and counted in ``OVERFLOW_k``. ``tracklet_ready`` low fills the four-entry tracklet queue (the
+word on ``tracklet_data`` is one of the four). From release 1.2 the search then holds the next tracklet until the queue
+takes it, and the point buffers go on filling behind it, so a stall loses nothing up to the limits that the
+specification derives (section Tracklet queue and stalls): at the peak with the reset link settings, somewhat under
+740 cycles at P = 20 and 628 at P = 28. A longer stall loses seeds in row 0, counted in ``SEEDS_DROPPED``, or points
+of rows 1 to 3 that a waiting search still needed, which are not counted. Neither stream holds the other: the lanes, the cluster pipeline and the
+cluster stream never wait for ``tracklet_ready``.
+
+Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``.
 
 Cluster word
 ------------
@@ -146,7 +153,7 @@ Offset    Name                   Access  Fields                                 
 0x020     OVERFLOW_0 to _3       RO      [15:0] lane queue overflows, at 0x020 + 4k                  0x00000000
 0x030     BIN_ERROR_0 to _3      RO      [15:0] bin-length errors, at 0x030 + 4k                     0x00000000
 0x040     SEEDS_DROPPED          RO      [15:0] unsearched row 0 points overwritten                  0x00000000
-0x044     TRACKLET_OVERFLOW      RO      [15:0] tracklets dropped at a full queue                    0x00000000
+0x044     TRACKLET_OVERFLOW      RO      [15:0] cycles with a tracklet held at a full queue          0x00000000
 0x4000    MAP_LOW(n)             RW      [15:0] Dr, [31:16] Dp of node n, at 0x4000 + 8n             not reset
 0x4004    MAP_HIGH(n)            RW      [15:0] Dt of node n, [31:16] read 0, at 0x4004 + 8n         not reset
 ========  =====================  ======  ==========================================================  ===========
@@ -215,8 +222,15 @@ Counter                 Counts
 ``BIN_ERROR_k``         Bins of lane k whose length was not P, once per bin, also while the lane is stopped
 ``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before the seed loader read them, and seeds
                         discarded 96 bins behind the front end before their search
-``TRACKLET_OVERFLOW``   Tracklets dropped at a full tracklet queue
+``TRACKLET_OVERFLOW``   Cycles in which the search holds a tracklet because the tracklet queue is full (release
+                        1.2; release 1.1 counted tracklets dropped there). It measures how long the serializer held
+                        the stream while tracklets waited, and counts no loss
 ======================  ===================================================================================
+
+A ``tracklet_ready`` stall of N cycles that begins right after the handshake of the first tracklet of a group with six
+or more tracklets, with ``tracklet_ready`` high before it, adds N - 2 to ``TRACKLET_OVERFLOW``: the queue holds one word
+when the stall begins, the next three pushes fill it, the search holds from the stall's third cycle, and the cycle in
+which ``tracklet_ready`` rises still counts, because a pop makes room only from the next cycle.
 
 Memory BIST
 ===========
@@ -284,8 +298,9 @@ CONTROL write during BIST                       SLVERR, run unchanged. Other reg
 Map access during BIST                          SLVERR, because idle is low.
 MAP_LOW twice before MAP_HIGH                   The second replaces the first. MAP_HIGH of the second node writes
                                                 it, and MAP_HIGH of the first node answers SLVERR.
-A tracklet into a full tracklet queue           Dropped and counted in ``TRACKLET_OVERFLOW``, even when the queue
-                                                is popped in the same cycle. The queue is unchanged.
+A tracklet into a full tracklet queue           Held in the search until the queue has room, and the cycle counted
+                                                in ``TRACKLET_OVERFLOW``, also when the queue is popped in the same
+                                                cycle: the push then follows in the next cycle.
 A point into a full row buffer                  The row's oldest entry is dropped to make room. It counts in
                                                 ``SEEDS_DROPPED`` when it is an unsearched row 0 point.
 A window into a full lane queue                 Dropped and counted in ``OVERFLOW_k``, unless the arbiter pops the

@@ -363,8 +363,8 @@ seed's bin.
 
 The tracklet word holds the pads of all four rows, the time of row 0 and the time difference from row 0 to row 3
 (modulo 2^10). Tracklets leave in seed order through a four-entry tracklet queue, whose four entries include the word
-on ``tracklet_data``. A tracklet that finds the queue full is dropped and counted in ``TRACKLET_OVERFLOW``, even when
-the queue is popped in the same cycle. The builder never stalls the cluster pipeline.
+on ``tracklet_data``. A tracklet that finds the queue full waits in stage 3 until the queue takes it (section Tracklet
+queue and stalls). The builder never stalls the cluster pipeline.
 
 Seed groups and search stages
 -----------------------------
@@ -393,7 +393,8 @@ A slot with a candidate locks it when the sweep reads an entry of another bin, o
 as soon as every slot is locked or has passed both parts. Reads in flight at that point are discarded. Slots without a
 match in row r are emptied, and the group moves on when the next stage is free. A group with no slot left is dropped.
 Stage 3 pushes one tracklet per cycle into the tracklet queue in slot order, and takes the next group after its last
-push.
+push. A slot is released only by a push that the queue takes, so at a full queue stage 3 keeps its group and stays
+busy, and the groups behind it wait in stage 2, stage 1 and the loader at the same hand-over.
 
 At the peak pattern at P = 20 (maxima on every odd pad in alternate bins, reset windows) each row gets 10 points in
 every second bin, and a bin lasts 20 cycles. A peak bin's 10 seeds form one group, and every slot locks a partner in
@@ -439,13 +440,77 @@ up at every span up to those row 0 limits. The ``peak_span`` run shows it at G =
 peak bins with the reset windows, the builder drops no seed and delivers all 1,010 tracklets of the model at P = 20
 (``peak``), and all 1,316 at P = 28 (``peak_p28``), which the runs hold it to. Entries that a row
 drops in rows 1 to 3 are not counted, and a search that needed one does not find it. The reference model assumes that
-all points of bins up to s.bin + G have arrived before seed s is searched, which holds without back pressure. Runs
-with back pressure check tracklets only as valid chains.
+all points of bins up to s.bin + G have arrived before seed s is searched. That holds without back pressure, and
+holds under a ``tracklet_ready`` stall too, since a stall only delays searches, which then find more points written
+behind the ones they need. Runs with a stall within the limit of the next section therefore expect the model's
+tracklets exactly. Runs with random back pressure beyond such limits check tracklets only as valid chains.
 
 A sweep that finds no match reads the whole span, 2G + 1 bins. Where many seeds have no partner in dense rows, the
 loader falls behind and row 0 drops the oldest seeds, which count in ``SEEDS_DROPPED``. The ``backlog`` run shows
 this. It checks that the delivered tracklets are a subsequence of the model's, and, where rows 1 to 3 stay under 255
 entries, that delivered tracklets plus ``SEEDS_DROPPED`` reach the model's count.
+
+Tracklet queue and stalls
+-------------------------
+
+The tracklet queue holds four words. When ``tracklet_ready`` is low and the queue is full, stage 3 holds its next
+tracklet and the slot that produced it, and releases the slot only in a cycle in which the push is taken. A pop of a
+full queue makes room from the next cycle, so a push held in the cycle of a pop follows one cycle later. Stage 3 stays
+busy while it holds, so it is not free for the next group; stage 2 then keeps its finished group, stage 1 its own, and
+the loader its open group, exactly as when a stage is still sweeping. Nothing else waits: the lanes, the cluster
+pipeline, the cluster queue and the point writes into the four rows go on, and ``cluster_ready`` and
+``tracklet_ready`` never hold each other's stream.
+
+``TRACKLET_OVERFLOW`` counts the cycles in which stage 3 holds a tracklet at a full queue (16 bits, saturating, cleared
+by COUNTER_CLEAR, where a clear in the cycle of an increment wins). It counts no loss, and reads how long tracklets
+waited for the serializer.
+
+While the search waits, the rows fill. A stall that lasts too long ends in the losses that the sections above already
+state, and in no other: a seed that row 0 drops when it is full is counted in ``SEEDS_DROPPED``, so is an open group
+that reaches the 96-bin discard in the loader, and a point that rows 1 to 3 drop while a waiting group still needed it
+is not counted, and that group's search does not find it. A flush at the end of a run waits for the held tracklets as
+it waits for any search (section Drained, idle and flush).
+
+The longest stall that loses nothing follows from the rows' depth, the eligibility lag, the groups in the pipeline and
+the rate at which the search catches up. At the peak pattern the bins come back to back, T = P cycles each, and each row
+receives P/2 points in every second bin, r = 1/4 point per cycle at any P. A row's 255 live entries therefore cover
+255 / r = 1,020 cycles: once rows 1 to 3 are full, which they are in a long run since only drops and the flush empty
+them, an entry is dropped 1,020 cycles after it was written.
+
+* Row 0. A group enters stage 1 when F reaches its bin plus G + LAG, so row 0 holds the seeds of about G + LAG bins,
+  (G + LAG) P / 4 entries (70 at P = 20 and 98 at P = 28 with the reset G = 8). A stall of S cycles delays the
+  loader's hand-over by about S, and r S more seeds arrive meanwhile. Row 0 drops a seed once
+  (G + LAG) P / 4 + S / 4 > 255, that is S > 1,020 - (G + LAG) P.
+* Rows 1 to 3, matches in the seed's own bin or later (the peak pattern). The group that waits behind stage 3 needs
+  the row 3 points of its own bin, written about (G + LAG) T cycles before its search would start without the stall.
+  They are dropped after 1,020 cycles, so the stall must stay under 1,020 - (G + LAG) T. With T = P this is the row 0
+  bound again.
+* Rows 1 to 3, matches up to G bins before the seed (backward part). The oldest points needed are G bins older, so
+  the bound falls by G T: S < 1,020 - (2 G + LAG) T.
+* The 96-bin discard needs a wait of (96 - G - LAG) T, more than the 51 bins that a row covers at P = 20 (36 at
+  P = 28), so the rows always bind first.
+
+Each bound is reduced by a few tens of cycles, t, for the pipeline: the stage 3 pushes still owed when the stall ends,
+the hand-overs, and the cycles between a bin's start and the write of its points, less the time in which stage 3
+would have waited for its next group anyway. After the stall stage 3 takes a group every 26 cycles at P = 20 (34 at
+P = 28) while new groups come every 40 (56), so each later group waits 14 (22) cycles less than the one before it.
+The first group behind the stall waits longest, the same bound holds for every group, and the delay is gone after
+about 40 S / 14, 2.9 S cycles at P = 20 (2.5 S at P = 28). A second stall before then adds to what is left of the first.
+
+=================================================  ==============================  ============  ============
+Reset link settings (G = 8, LAG = 6)               Bound                           P = 20        P = 28
+=================================================  ==============================  ============  ============
+Peak pattern, matches in the seed's bin            1,020 - (G + LAG) P - t         740 - t       628 - t
+Matches up to G bins before the seed               1,020 - (2 G + LAG) P - t       580 - t       404 - t
+=================================================  ==============================  ============  ============
+
+The second row assumes traffic at the peak's rate whose matches lie before the seed. A backward part reads the rest
+of the span, which lengthens each stage's work; where a group's work exceeds the group period the search falls behind
+without any stall (section Span, live range and wrap) and no stall is free of loss. The ``peak`` run holds
+``tracklet_ready`` low for 500 cycles in mid-run at P = 20, within the bound, and expects every tracklet of the model.
+
+Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``; stage 3 released
+the slot whether or not the push was taken. A stall of 500 cycles at the peak lost about 121 of its 125 tracklets.
 
 Control and special cases
 =========================
@@ -510,8 +575,8 @@ Term                True when
 ==================  =================================================================================================
 ``flush``           All four lanes are STOPPED, and the push pipelines, lane queues, arbiter output, centroid and
                     correction pipeline are empty
-``drained``         ``flush`` holds, the tracklet builder has no live entry and no search, the tracklet and cluster
-                    queues are empty, no BIST runs, no map access is in progress and the map load port has no
+``drained``         ``flush`` holds, the tracklet builder has no live entry, no search and no held tracklet, the
+                    tracklet and cluster queues are empty, no BIST runs, no map access is in progress and the map load port has no
                     request or read in flight
 ``STATUS.idle``     run = 0 and ``drained``
 ==================  =================================================================================================
@@ -519,8 +584,12 @@ Term                True when
 When run falls, each lane stops at its next bin start and everything it found drains to the outputs. Once ``flush``
 holds, all seeds become eligible. When all seeds are done the builder empties its four rows and reports empty. The
 points of the last bins are linked in their own run and do not mix into the next one. ``idle`` rises only after the
-last cluster and tracklet have left through the ports, and a stalled serializer keeps it low. A run starts only from a
-drained block, and a write of run = 1 before that waits.
+last cluster and tracklet have left through the ports, and a stalled serializer keeps it low. From release 1.2 a
+stall also holds the flush itself: stage 3 keeps its group while the queue is full, the groups behind it wait, and the
+rows are emptied only once every seed is done, so the last bins' tracklets are all delivered once ``tracklet_ready``
+rises, and points keep their rows until then. A run starts only from a drained block, and a write of run = 1 before
+that waits, as do map accesses and ``mbist_start`` (ignored while not drained). A core reset during a stall empties
+the builder, the held tracklet included, like any other state of the core.
 
 Map loading
 -----------
