@@ -9,7 +9,10 @@ plan. The specification carries each fix. Row I-1 was found later, by reasoning 
 run. Its fix, a new tracklet builder, changed the architecture, and the changed plan went through the same kind of
 review. Rows T-1 to T-10 are its findings. After release 1.0, rows V-1 and V-2 came from the sign-off command's
 mutant draw and from reasoning over the ``backlog`` run, and row E-1 from the drop analysis of the first drawing of
-the slits in the supply straps.
+the slits in the supply straps. For release 1.2, which mends row T-7 by holding stage 3's push at a full tracklet
+queue, the changed plan was reviewed again in the same way, before the RTL change, starting from cases of stalls
+across the flush, resets, full rows, the 96-bin discard, the queue's pop cycle and the counter. Rows H-1 to H-11 are
+its findings.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +225,13 @@ the slits in the supply straps.
      - ``tracklet_ready`` low for 500 cycles at the peak: the four-entry queue fills and about 121 of 125 tracklets
        are dropped, although the buffers could hold them.
      - Minor
-     - None in this revision. The tracklet stream keeps its counted losses so that a stalled serializer never holds
-       the search. The four entries include the word on ``tracklet_data``.
-     - ``random`` (``tracklet_ready`` held low in stretches of 40 cycles)
+     - Release 1.1: none; the tracklet stream kept its counted losses. Release 1.2: stage 3 releases a slot only
+       when the queue takes its tracklet, so a full queue holds the search and the rows fill behind it, up to the
+       stall limits that the specification derives (section Tracklet queue and stalls); ``TRACKLET_OVERFLOW`` counts
+       the cycles of a held push.
+     - ``peak`` with ``+tracklet_stall=500`` (every tracklet of the model, ``SEEDS_DROPPED`` 0,
+       ``TRACKLET_OVERFLOW`` 498), ``make sim-eco2`` (stalls just inside and just past the limit at P = 20, just
+       inside at P = 28), ``random`` (stretches of 40 cycles low)
    * - T-8
      - The stage budget left out stage 3's pushes, and the advancer budget held only with reads issued ahead of
        the decisions.
@@ -240,7 +247,8 @@ the slits in the supply straps.
    * - T-10
      - LINK written during a run changes searches in progress, and the output depends on the cycle of the write.
      - Minor
-     - LINK is written only while run is 0 (interface rule)
+     - LINK is written only while run is 0 (interface rule); from release 1.2 only while ``STATUS.idle`` is 1 (row
+       H-2)
      - None (a rule for software)
    * - V-1
      - A map bank whose BIST read enable is held at 0 (bank 7, bit 10 of its BIST port register) never compares, and
@@ -263,3 +271,78 @@ the slits in the supply straps.
      - Serious
      - The gap is closed across 26 um over each array
      - Run r11 (0.75% drop, worst EM 0.651), ``make check-em``
+   * - H-1
+     - A stall across run falling: the plan said that a run = 1 write, map accesses and ``mbist_start`` wait for the
+       drained block, while the map section answers a map access SLVERR unless idle, and a held AXI response would
+       block the slave for as long as the serializer stalls.
+     - Major
+     - Text: a run = 1 write is answered OKAY at once and the lanes leave STOPPED once drained; a map access answers
+       SLVERR at once and changes nothing; an ``mbist_start`` edge is ignored and not remembered
+     - ``stall_stop`` in ``make sim-eco2``
+   * - H-2
+     - LINK written in a flush that a stall holds open changes searches of the last bins, since the rule allowed a
+       write whenever run is 0.
+     - Major
+     - Rule for software: LINK only while ``STATUS.idle`` is 1 (specification and interface)
+     - None (a rule for software, not enforced by the block); ``stall_stop`` shows ``idle`` low until the last
+       tracklet has left
+   * - H-3
+     - Past the limit, a row that drops the best point of a waiting search lets it take the next candidate inside
+       the windows: the tracklet differs from the model's and nothing counts it, where the plan said such a search
+       finds nothing.
+     - Major
+     - Text: such tracklets are valid chains by the linking rule, and runs past the limits check tracklets only as
+       valid chains; no counter is added
+     - ``stall_beyond`` in ``make sim-eco2``
+   * - H-4
+     - A group that waits in stage 1 or 2 has no age limit. After a stall of more than 256 - G bins, with no point in
+       its row for about 120 bins after its span, a point 256 bins newer reads as one of its own bins and can be
+       matched. Row 0's seeds are not affected, since the loader drops groups at 96 bins and goes on.
+     - Major
+     - None in this release: listed as a weakness in the specification. The stall needed lasts over 5,000 cycles at
+       the peak, far past the loss-free limits.
+     - None (open)
+   * - H-5
+     - The plan's second limit, for matches G bins before the seed, assumed the peak's rate, at which such a search
+       takes about 80 cycles a group against a period of 40 and falls behind without any stall.
+     - Major
+     - Row removed; the bound is given as 255 / r - (2 G + LAG) T - t for traffic whose stage 3 work W stays under
+       the group period Tg, with a catch-up of Tg - W per group
+     - Specification only
+   * - H-6
+     - The pipeline term t was not a number, and the term for the point writes' latency had the wrong sign.
+     - Minor
+     - Sign corrected; the stall runs measure the limit, and the specification gives the measured figures
+     - ``stall_inside`` and ``stall_beyond`` in ``make sim-eco2``
+   * - H-7
+     - The 96-bin discard against a hand-over in the same cycle was not decided, and "the rows always bind first"
+       holds only at the peak: below about 0.11 points per cycle and row at T = 28 the discard binds, after about
+       2,300 cycles.
+     - Minor
+     - Text: the discard wins in that cycle; the claim is restricted to the peak, and the sparse case is stated
+     - ``stall_discard`` in ``make sim-eco2``
+   * - H-8
+     - A core reset during a stall drops ``tracklet_valid`` without a handshake, which valid/ready forbids outside
+       reset.
+     - Minor
+     - Text in the specification and the interface's reset table: the word is withdrawn, and the counters read 0
+     - ``stall_core_reset`` in ``make sim-eco2``
+   * - H-9
+     - "Neither stream holds the other" reads as if ``cluster_ready`` never affects tracklets, but its back pressure
+       loses points at the lane queues and so tracklets.
+     - Minor
+     - Text: ``tracklet_ready`` never holds the cluster stream; under cluster back pressure tracklets are checked only
+       as valid chains
+     - ``random`` (both readies low in stretches)
+   * - H-10
+     - The counter's pop cycle, and its clear against an increment, were not stated precisely enough to test, and
+       the register keeps its name with a new meaning.
+     - Minor
+     - Text: the cycle of the pop counts, a clear in the cycle of an increment wins; the name and address stay, and
+       the interface and release notes state the new meaning
+     - ``peak`` with ``+tracklet_stall=500`` (N - 2 exactly), ``stall_saturate`` in ``make sim-eco2``
+   * - H-11
+     - At the largest spans the stall bound is small: 280 - t at P = 20 and G = 31, 68 - t at P = 28 and G = 28.
+     - Note
+     - Stated in the specification; ``peak_span`` runs without a stall
+     - Specification only

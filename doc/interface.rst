@@ -92,8 +92,9 @@ word on ``tracklet_data`` is one of the four). From release 1.2 the search then 
 takes it, and the point buffers go on filling behind it, so a stall loses nothing up to the limits that the
 specification derives (section Tracklet queue and stalls): at the peak with the reset link settings, somewhat under
 740 cycles at P = 20 and 628 at P = 28. A longer stall loses seeds in row 0, counted in ``SEEDS_DROPPED``, or points
-of rows 1 to 3 that a waiting search still needed, which are not counted. Neither stream holds the other: the lanes, the cluster pipeline and the
-cluster stream never wait for ``tracklet_ready``.
+of rows 1 to 3 that a waiting search still needed, which are not counted. The lanes, the cluster pipeline and the cluster stream never wait for
+``tracklet_ready``. ``cluster_ready`` low does not hold the tracklet stream, but points lost at the lane queues are
+missing from the search, so tracklets are fewer.
 
 Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``.
 
@@ -160,7 +161,9 @@ Offset    Name                   Access  Fields                                 
 
 A threshold is the value that a cluster centre must exceed. The reset thresholds are 20. The reset radial positions are
 7k/3 row nodes for lane k (0, 2.34, 4.66 and 7.0), and values above 0xE0 act as 7.0. The reset link windows are two pads
-and two bins with a span of 8 bins, and LINK is written only while run is 0. STATUS reads 0x3 after reset, because a reset block is drained and stopped. TIME_BIN
+and two bins with a span of 8 bins, and LINK is written only while STATUS.idle is 1: a search still running in the
+flush after run falls, which a stalled tracklet stream can lengthen, reads it too. STATUS reads 0x3 after reset,
+because a reset block is drained and stopped. TIME_BIN
 returns to 0 on a core reset. The remaining addresses (0x048 to 0x3FFF and 0x8000 to 0xFFFF) are unmapped.
 
 Map window
@@ -257,7 +260,7 @@ Reset behaviour at the ports
      - Ignored
      - Taken as usual
    * - ``cluster_valid``, ``tracklet_valid``
-     - Low
+     - Low, also while ready is low: a word on the port is withdrawn without a handshake
      - Words keep coming
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
      - Low from the first ``clk_axi`` edge that sees the synchronized reset until every region of the core is out

@@ -335,8 +335,9 @@ Linking rule
 Rows of one bin can reach the builder up to about 32 cycles apart, and the queues add their own delay. A seed is
 therefore searched only when the front end has moved well past it. The configuration gives a pad window Wp (1/16 pad),
 a time window Wt (1/16 bin) and a span G in bins. LAG is fixed at 6 bins, and F is lane 0's 8-bit bin count. Software
-writes LINK only while run is 0, because the builder reads it at all times and a change during a run would alter
-searches in progress.
+writes LINK only while ``STATUS.idle`` is 1, because the builder reads it at all times and a change would alter
+searches in progress: during a run, and also in the flush after run falls, which a ``tracklet_ready`` stall can
+lengthen without bound.
 
 * Seeds are row 0 entries, searched in arrival order.
 * Seed s is eligible when (F - s.bin) mod 256 >= G + LAG, or at once while the builder flushes.
@@ -443,7 +444,9 @@ drops in rows 1 to 3 are not counted, and a search that needed one does not find
 all points of bins up to s.bin + G have arrived before seed s is searched. That holds without back pressure, and
 holds under a ``tracklet_ready`` stall too, since a stall only delays searches, which then find more points written
 behind the ones they need. Runs with a stall within the limit of the next section therefore expect the model's
-tracklets exactly. Runs with random back pressure beyond such limits check tracklets only as valid chains.
+tracklets exactly. Beyond such limits, a search whose best point a row has dropped may take the next candidate
+inside the windows, and the tracklet then differs from the model's while still being a valid chain by the linking
+rule. Runs with random back pressure, and runs past the limits, check tracklets only as valid chains.
 
 A sweep that finds no match reads the whole span, 2G + 1 bins. Where many seeds have no partner in dense rows, the
 loader falls behind and row 0 drops the oldest seeds, which count in ``SEEDS_DROPPED``. The ``backlog`` run shows
@@ -458,8 +461,10 @@ tracklet and the slot that produced it, and releases the slot only in a cycle in
 full queue makes room from the next cycle, so a push held in the cycle of a pop follows one cycle later. Stage 3 stays
 busy while it holds, so it is not free for the next group; stage 2 then keeps its finished group, stage 1 its own, and
 the loader its open group, exactly as when a stage is still sweeping. Nothing else waits: the lanes, the cluster
-pipeline, the cluster queue and the point writes into the four rows go on, and ``cluster_ready`` and
-``tracklet_ready`` never hold each other's stream.
+pipeline, the cluster queue and the point writes into the four rows go on, and ``tracklet_ready`` never holds the
+cluster stream. ``cluster_ready`` does not hold the tracklet stream either, but its back pressure stops the grants, so
+points are lost at the lane queues and the builder may find fewer tracklets; runs under it check tracklets only as
+valid chains.
 
 ``TRACKLET_OVERFLOW`` counts the cycles in which stage 3 holds a tracklet at a full queue (16 bits, saturating, cleared
 by COUNTER_CLEAR, where a clear in the cycle of an increment wins). It counts no loss, and reads how long tracklets
@@ -487,27 +492,42 @@ them, an entry is dropped 1,020 cycles after it was written.
   bound again.
 * Rows 1 to 3, matches up to G bins before the seed (backward part). The oldest points needed are G bins older, so
   the bound falls by G T: S < 1,020 - (2 G + LAG) T.
-* The 96-bin discard needs a wait of (96 - G - LAG) T, more than the 51 bins that a row covers at P = 20 (36 at
-  P = 28), so the rows always bind first.
+* The 96-bin discard needs a wait of (96 - G - LAG) T, more than the 51 bins that a row covers at the peak at
+  P = 20 (36 at P = 28), so at the peak the rows bind first. In sparse traffic, below about 0.11 points per cycle and
+  row at T = 28, the discard binds instead, after about (96 - G - LAG) T cycles (2,300 at T = 28): the loader drops
+  its open group, counts its seeds and goes on with the next, so row 0 seeds never wait much more than 96 bins. In a
+  cycle in which a group reaches the discard and stage 1 becomes free, the discard wins.
 
-Each bound is reduced by a few tens of cycles, t, for the pipeline: the stage 3 pushes still owed when the stall ends,
-the hand-overs, and the cycles between a bin's start and the write of its points, less the time in which stage 3
-would have waited for its next group anyway. After the stall stage 3 takes a group every 26 cycles at P = 20 (34 at
+Each bound moves by a few tens of cycles, t, for the pipeline: the stage 3 pushes still owed when the stall ends
+and the hand-overs shorten it, and the cycles between a bin's start and the write of its points (about 47 to 87)
+and the time in which stage 3 would have waited for its next group anyway lengthen it. The stall runs measure it. After the stall stage 3 takes a group every 26 cycles at P = 20 (34 at
 P = 28) while new groups come every 40 (56), so each later group waits 14 (22) cycles less than the one before it.
 The first group behind the stall waits longest, the same bound holds for every group, and the delay is gone after
 about 40 S / 14, 2.9 S cycles at P = 20 (2.5 S at P = 28). A second stall before then adds to what is left of the first.
 
-=================================================  ==============================  ============  ============
-Reset link settings (G = 8, LAG = 6)               Bound                           P = 20        P = 28
-=================================================  ==============================  ============  ============
-Peak pattern, matches in the seed's bin            1,020 - (G + LAG) P - t         740 - t       628 - t
-Matches up to G bins before the seed               1,020 - (2 G + LAG) P - t       580 - t       404 - t
-=================================================  ==============================  ============  ============
+==================================================  ==============================  ============  ============
+Peak pattern, reset link settings (G = 8, LAG = 6)  Bound                           P = 20        P = 28
+==================================================  ==============================  ============  ============
+Matches in the seed's bin                           1,020 - (G + LAG) P - t         740 - t       628 - t
+==================================================  ==============================  ============  ============
 
-The second row assumes traffic at the peak's rate whose matches lie before the seed. A backward part reads the rest
-of the span, which lengthens each stage's work; where a group's work exceeds the group period the search falls behind
-without any stall (section Span, live range and wrap) and no stall is free of loss. The ``peak`` run holds
-``tracklet_ready`` low for 500 cycles in mid-run at P = 20, within the bound, and expects every tracklet of the model.
+At the largest spans the bound shrinks to little: 280 - t at P = 20 and G = 31, and 68 - t at P = 28 and G = 28, which
+holds no useful stall. The ``peak_span`` run therefore runs without a stall.
+
+Matches before the seed's bin cannot come at the peak's rate: a sweep that needs its backward part first reads the
+forward part to the end of the span, about 51 reads at G = 8 and P = 20, and a group then takes about 80 cycles in
+stage 3 against a period of 40, so the search falls behind without any stall (section Span, live range and wrap). For
+traffic of r points per cycle and row, a group period of Tg cycles and stage 3 work of W < Tg cycles a group, with
+matches up to G bins before the seed, the bound is 255 / r - (2 G + LAG) T - t, and a group's delay shrinks by
+Tg - W after the stall.
+
+The ``peak`` run holds ``tracklet_ready`` low for 500 cycles in mid-run at P = 20, within the bound, and expects every
+tracklet of the model.
+
+A group that waits in stage 1 or 2 has no age limit. If a stall holds it for more than 256 - G bins, and its row has
+received no point in the 120 or so bins after its span, a point about 256 bins newer reads as one of its own span,
+since bin differences are taken modulo 256, and can be matched. Such a stall lasts over 5,000 cycles at the peak, far
+past the bounds above, and the case is listed as a weakness of this revision rather than mended.
 
 Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``; stage 3 released
 the slot whether or not the push was taken. A stall of 500 cycles at the peak lost about 121 of its 125 tracklets.
@@ -588,8 +608,11 @@ last cluster and tracklet have left through the ports, and a stalled serializer 
 stall also holds the flush itself: stage 3 keeps its group while the queue is full, the groups behind it wait, and the
 rows are emptied only once every seed is done, so the last bins' tracklets are all delivered once ``tracklet_ready``
 rises, and points keep their rows until then. A run starts only from a drained block, and a write of run = 1 before
-that waits, as do map accesses and ``mbist_start`` (ignored while not drained). A core reset during a stall empties
-the builder, the held tracklet included, like any other state of the core.
+that waits: it is answered OKAY at once, and the lanes leave STOPPED once the block is drained. A map access before
+then answers SLVERR at once and changes nothing, and an ``mbist_start`` edge is ignored and not remembered. A core
+reset during a stall empties the builder and the queue, the held tracklet included: ``tracklet_valid`` falls without a
+handshake, the word is withdrawn, and ``TRACKLET_OVERFLOW`` reads 0. An AXI reset during a stall leaves the core, the
+held tracklet and the counters as they are.
 
 Map loading
 -----------
