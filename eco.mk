@@ -53,3 +53,39 @@ $(ECO1)/$(TOP).gds: $(ECO1)/$(TOP).def scripts/merge_gds.py
 $(ECO1)/tap_west.png: $(ECO1)/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_AREA="0 860 180 935" \
 		openroad -exit flow/picture.tcl > $(@D)/tap_picture.log 2>&1 || { tail -20 $(@D)/tap_picture.log; exit 1; }
+
+# ECO 2: a full tracklet queue holds stage 3's push (release 1.2)
+# The RTL, bench and model of release 1.1 stay as they are. Their changes are the patches in
+# eco/eco2, which are applied in name order to a copy in $(ECO2_SRC). The copy's design.json
+# names its own files, so that sign-off (signoff/tcf_eco2.toml) reads the patched design and
+# bench, and the patched RTL is synthesized again as the reference of the ECO netlist.
+ECO2 := $(BUILD)/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_COPIED := $(DESIGN) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/*/*.v model/*.py))
+
+.PHONY: eco2-src eco2-synth
+eco2-src: $(ECO2_SRC)/design.json
+eco2-synth: $(ECO2)/synth/$(TOP).v
+
+$(ECO2)/src.sha: $(ECO2_COPIED) $(ECO2_PATCHES) scripts/eco_design.py .FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out .FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_SRC)/design.json: $(ECO2)/src.sha
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	tar cf - $(ECO2_COPIED) | tar xf - -C $(ECO2_SRC)
+	@for patch in $(ECO2_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(ECO2_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design $(ECO2_SRC)/design.json --prefix $(ECO2_SRC)
+
+ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(ECO2_SRC)/design.json 2>/dev/null)
+
+# The patched RTL synthesized as release 1.0's RTL was: the reference of sign-off's equiv
+$(ECO2)/synth/inputs.sha: $(ECO2_SRC)/design.json $(CONSTRAINTS) $(TOOL_FILES)
+$(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha
+	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(ECO2_RTL))
