@@ -12,6 +12,63 @@ diff -ru a/rtl/tcf_corrector.sv b/rtl/tcf_corrector.sv
    always_ff @(posedge clk) begin
      if (rst_n) begin
        latency_from_centroid: assert (out_valid | !$past(centroid_valid, CORRECTION_LATENCY)
+diff -ru a/rtl/tcf_row_advancer.sv b/rtl/tcf_row_advancer.sv
+--- a/rtl/tcf_row_advancer.sv
++++ b/rtl/tcf_row_advancer.sv
+@@ -37,22 +37,32 @@
+   logic       found;
+   logic       drop_at_middle;
+   logic       restart;
++  logic       drop_sent;
++  logic       drop_sampled;
++  logic       drop_captured;
+   logic [7:0] middle_next;
+ 
+   assign retarget = target_valid != target_set | target_bin != target;
+   assign advance = decided & older;
+   assign found = decided & !older;
+   assign drop_at_middle = drop & middle == oldest;
+-  assign restart = retarget | found | drop_at_middle;
++  assign restart = retarget | found;
+   assign middle_next = middle + 8'(advance | drop_at_middle);
+ 
++  // The oldest read in flight is the read of the entry under the pointer. A drop of that entry
++  // discards this read alone, unless it is decided in the same cycle.
++  assign drop_captured = drop_at_middle & !decided & captured;
++  assign drop_sampled = drop_at_middle & !decided & !captured & sampled;
++  assign drop_sent = drop_at_middle & !decided & !captured & !sampled & sent;
++
+   assign read_valid = target_set & !checked & !write & read_pointer != write_pointer;
+   assign read_address = read_pointer;
+   assign in_place = target_set & (checked | middle == write_pointer);
+ 
+-  // A new target, a drop of the entry under the pointer and the entry that places it discard the
+-  // reads in flight. Entries arrive in bin order, so the entry after a dropped one that was not
+-  // older is not older either, and the pointer stays checked.
++  // A new target and the entry that places it discard the reads in flight. A drop of the entry under
++  // the pointer moves it on and discards only that entry's read, so a row that is written and drops
++  // faster than a read decides cannot hold the pointer back. Entries arrive in bin order, so the
++  // entry after a dropped one that was not older is not older either, and the pointer stays checked.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       target_set <= 1'b0;
+@@ -78,11 +88,12 @@
+       target <= target_bin;
+       checked <= !retarget & (checked | found);
+       middle <= middle_next;
+-      read_pointer <= restart ? middle_next : read_pointer + 8'(read_valid);
++      read_pointer <= restart | drop_at_middle & read_pointer == middle ? middle_next
++                    : read_pointer + 8'(read_valid);
+       sent <= read_valid & !restart;
+-      sampled <= sent & !restart;
+-      captured <= sampled & !restart;
+-      decided <= captured & !restart;
++      sampled <= sent & !restart & !drop_sent;
++      captured <= sampled & !restart & !drop_sampled;
++      decided <= captured & !restart & !drop_captured;
+     end
+   end
+ 
 diff -ru a/rtl/tcf_tracklet_builder.sv b/rtl/tcf_tracklet_builder.sv
 --- a/rtl/tcf_tracklet_builder.sv
 +++ b/rtl/tcf_tracklet_builder.sv
