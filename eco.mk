@@ -89,3 +89,51 @@ ECO2_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(s
 $(ECO2)/synth/inputs.sha: $(ECO2_SRC)/design.json $(CONSTRAINTS) $(TOOL_FILES)
 $(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha
 	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(ECO2_RTL))
+
+# The patched bench, built from the copy, and its own runs besides sign-off's: tracklet stalls just
+# inside and just past the specification's limits at P = 20, just inside at P = 28, and the review's
+# cases of stalls across the flush, resets, the 96-bin discard and the counter.
+ECO2_TB := $(ECO2)/tb
+ECO2_TB_PROGRAM := $(call bench-program,$(ECO2_TB),tcf_tb)
+ECO2_TB_PROGRAM_P28 := $(call bench-program,$(ECO2_TB)/p28,tcf_tb)
+ECO2_TB_SOURCES = $(ECO2_RTL) $(ECO2_SRC)/tb/cells/sg13g2_slgcp_1.v $(ECO2_SRC)/tb/tcf_tb.sv
+
+$(ECO2_TB_PROGRAM): $(ECO2_SRC)/design.json $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO2_TB)
+	$(call build-bench,$(ECO2_TB),tcf_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(ECO2_TB_SOURCES))
+
+$(ECO2_TB_PROGRAM_P28): $(ECO2_SRC)/design.json $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO2_TB)/p28
+	$(call build-bench,$(ECO2_TB)/p28,tcf_tb,FUNCTIONAL TB_PADS_PER_LANE=28,$(TB_SRAM_MODELS) $(ECO2_TB_SOURCES))
+
+# Stall runs, each name=plusargs, against the limits that the specification derives and the runs
+# measured: at P = 20 a stall of 768 cycles loses nothing, 769 loses one tracklet, which a slot
+# replaces by a valid chain that the model does not hold, and 772 starts the search's fall behind;
+# at P = 28, 664 cycles lose nothing and 666 lose one. A tracklet_ready stall of N cycles adds
+# N - 2 to TRACKLET_OVERFLOW, which every run checks.
+ECO2_STALLS_P20 := \
+	inside=+test=peak,+tracklet_stall=768 \
+	beyond=+test=peak,+tracklet_stall=769,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=520 \
+	behind=+test=peak,+tracklet_stall=772,+seeds_dropped=9,+tracklets_missed=225,+tracklets_wrong=54,+first_missed=520
+ECO2_STALLS_P28 := \
+	p28_inside=+test=peak_p28,+tracklet_stall=664 \
+	p28_beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
+
+# program, runs
+define eco2-stall-runs
+	for run in $(2); do \
+	  name=$${run%%=*}; plusargs=$$(echo $${run#*=} | tr ',' ' '); \
+	  $(1) $$plusargs +period_ns=7.142 > $(ECO2_TB)/runs/stall_$$name.log 2>&1; \
+	  verdict=$$(grep -h "^BENCH " $(ECO2_TB)/runs/stall_$$name.log | tail -n 1); \
+	  echo "stall_$$name: $${verdict:-no verdict, see $(ECO2_TB)/runs/stall_$$name.log}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+	done;
+endef
+
+.PHONY: sim-eco2
+sim-eco2: $(ECO2_TB_PROGRAM) $(ECO2_TB_PROGRAM_P28)
+	@mkdir -p $(ECO2_TB)/runs
+	@failed=0; \
+	$(call eco2-stall-runs,$(ECO2_TB_PROGRAM),$(ECO2_STALLS_P20)) \
+	$(call eco2-stall-runs,$(ECO2_TB_PROGRAM_P28),$(ECO2_STALLS_P28)) \
+	exit $$failed
