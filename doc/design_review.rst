@@ -12,7 +12,8 @@ mutant draw and from reasoning over the ``backlog`` run, and row E-1 from the dr
 the slits in the supply straps. For release 1.2, which mends row T-7 by holding stage 3's push at a full tracklet
 queue, the changed plan was reviewed again in the same way, before the RTL change, starting from cases of stalls
 across the flush, resets, full rows, the 96-bin discard, the queue's pop cycle and the counter. Rows H-1 to H-11 are
-its findings.
+its findings. Rows H-12 and H-13 came from the stall runs that measured the limits, and from tracing them inside the
+block.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +231,8 @@ its findings.
        stall limits that the specification derives (section Tracklet queue and stalls); ``TRACKLET_OVERFLOW`` counts
        the cycles of a held push.
      - ``peak`` with ``+tracklet_stall=500`` (every tracklet of the model, ``SEEDS_DROPPED`` 0,
-       ``TRACKLET_OVERFLOW`` 498), ``make sim-eco2`` (stalls just inside and just past the limit at P = 20, just
-       inside at P = 28), ``random`` (stretches of 40 cycles low)
+       ``TRACKLET_OVERFLOW`` 498), ``make sim-eco2`` (stalls just inside and just past the limit at P = 20 and at
+       P = 28), ``random`` (stretches of 40 cycles low)
    * - T-8
      - The stage budget left out stage 3's pushes, and the advancer budget held only with reads issued ahead of
        the decisions.
@@ -312,8 +313,9 @@ its findings.
    * - H-6
      - The pipeline term t was not a number, and the term for the point writes' latency had the wrong sign.
      - Minor
-     - Sign corrected; the stall runs measure the limit, and the specification gives the measured figures
-     - ``stall_inside`` and ``stall_beyond`` in ``make sim-eco2``
+     - Sign corrected; the stall runs measure the limit (768 cycles at P = 20, 664 at P = 28), and the
+       specification gives these figures
+     - ``stall_inside``, ``stall_beyond``, ``stall_p28_inside`` and ``stall_p28_beyond`` in ``make sim-eco2``
    * - H-7
      - The 96-bin discard against a hand-over in the same cycle was not decided, and "the rows always bind first"
        holds only at the peak: below about 0.11 points per cycle and row at T = 28 the discard binds, after about
@@ -346,3 +348,21 @@ its findings.
      - Note
      - Stated in the specification; ``peak_span`` runs without a stall
      - Specification only
+   * - H-12
+     - A stall of 772 cycles at the peak at P = 20, four past the limit: one slot finds no partner in its own bin,
+       reads the forward part to the end of the span and takes stage 3 for 56 cycles where 26 sufficed; the overrun
+       drops the next group's points, and the search stays behind for the rest of the peak: 225 of 1,010
+       tracklets missing, 54 not in the model, 9 seeds dropped.
+     - Minor
+     - None: a sweep without a match reads its whole span by the linking rule. The specification states that past
+       the limit the losses do not stay in proportion to the excess, and gives these figures.
+     - ``stall_behind`` in ``make sim-eco2``
+   * - H-13
+     - A stall of 767 cycles at the peak let a waiting group's bin fall out of row 3. The row advancer sat on the
+       oldest entry of a full row that was written every four cycles; each write dropped the entry under the
+       pointer and discarded every read in flight, so the pointer was never placed and the search stopped until
+       the lanes stopped (193 seeds dropped and 225 tracklets missing where one tracklet was lost).
+     - Major
+     - RTL: a drop of the entry under the pointer discards only that entry's read, which is the oldest in flight,
+       as the specification's section on the advancer already states
+     - ``stall_beyond`` in ``make sim-eco2`` (one tracklet lost at 769 cycles)

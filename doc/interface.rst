@@ -90,8 +90,8 @@ interleave in the order of arbitration, which is not specified. Tracklets leave 
 queue full are dropped and counted in ``OVERFLOW_k``. ``tracklet_ready`` low fills the four-entry tracklet queue (the
 word on ``tracklet_data`` is one of the four). From release 1.2 the search then holds the next tracklet until the queue
 takes it, and the point buffers go on filling behind it, so a stall loses nothing up to the limits that the
-specification derives (section Tracklet queue and stalls): at the peak with the reset link settings, somewhat under
-740 cycles at P = 20 and 628 at P = 28. A longer stall loses seeds in row 0, counted in ``SEEDS_DROPPED``, or points
+specification derives (section Tracklet queue and stalls): at the peak with the reset link settings, 768 cycles at
+P = 20 and 664 at P = 28, as the stall runs measured. A longer stall loses seeds in row 0, counted in ``SEEDS_DROPPED``, or points
 of rows 1 to 3 that a waiting search still needed, which are not counted. The lanes, the cluster pipeline and the cluster stream never wait for
 ``tracklet_ready``. ``cluster_ready`` low does not hold the tracklet stream, but points lost at the lane queues are
 missing from the search, so tracklets are fewer.

@@ -500,7 +500,9 @@ them, an entry is dropped 1,020 cycles after it was written.
 
 Each bound moves by a few tens of cycles, t, for the pipeline: the stage 3 pushes still owed when the stall ends
 and the hand-overs shorten it, and the cycles between a bin's start and the write of its points (about 47 to 87)
-and the time in which stage 3 would have waited for its next group anyway lengthen it. The stall runs measure it. After the stall stage 3 takes a group every 26 cycles at P = 20 (34 at
+and the time in which stage 3 would have waited for its next group anyway lengthen it. The stall runs of the peak
+case measure the limits: 768 cycles lose nothing at P = 20 and 769 lose a tracklet, and at P = 28 the figures are 664
+and 665. So t is about -28 cycles at P = 20 and -36 at P = 28, and the lengthening terms win. After the stall stage 3 takes a group every 26 cycles at P = 20 (34 at
 P = 28) while new groups come every 40 (56), so each later group waits 14 (22) cycles less than the one before it.
 The first group behind the stall waits longest, the same bound holds for every group, and the delay is gone after
 about 40 S / 14, 2.9 S cycles at P = 20 (2.5 S at P = 28). A second stall before then adds to what is left of the first.
@@ -509,6 +511,7 @@ about 40 S / 14, 2.9 S cycles at P = 20 (2.5 S at P = 28). A second stall before
 Peak pattern, reset link settings (G = 8, LAG = 6)  Bound                           P = 20        P = 28
 ==================================================  ==============================  ============  ============
 Matches in the seed's bin                           1,020 - (G + LAG) P - t         740 - t       628 - t
+Measured in the peak runs (no loss up to)                                           768           664
 ==================================================  ==============================  ============  ============
 
 At the largest spans the bound shrinks to little: 280 - t at P = 20 and G = 31, and 68 - t at P = 28 and G = 28, which
@@ -523,6 +526,16 @@ Tg - W after the stall.
 
 The ``peak`` run holds ``tracklet_ready`` low for 500 cycles in mid-run at P = 20, within the bound, and expects every
 tracklet of the model.
+
+Past the limit the losses do not stay in proportion to the excess. A slot whose partner in its own bin was dropped
+has no candidate there, and its sweep reads the forward part to the end of the span, about 51 reads at G = 8 and
+P = 20: stage 3 then needs some 56 cycles for the group where 26 sufficed. At the peak, with the rows full and the
+waiting groups at their oldest end, that overrun drops the next group's points in turn, and the search stays behind
+for as long as the peak lasts. At P = 20, a stall of 769 to 771 cycles loses one tracklet, which its slot replaces by
+the next candidate (a valid chain not in the model), while 772 cycles lose 225 of 1,010 tracklets, give 54 that the
+model does not hold and drop 9 seeds, counted, before the traffic of the run ends. At P = 28 the losses grow
+gradually (one at 665 cycles, seven at 680). All these losses are of the kinds stated above: seeds that row 0 drops,
+counted, and points of rows 1 to 3 dropped before a search, not counted.
 
 A group that waits in stage 1 or 2 has no age limit. If a stall holds it for more than 256 - G bins, and its row has
 received no point in the 120 or so bins after its span, a point about 256 bins newer reads as one of its own span,
