@@ -119,6 +119,16 @@ ECO2_STALLS_P28 := \
 	p28_inside=+test=peak_p28,+tracklet_stall=664 \
 	p28_beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
 
+# The review's stall cases, in a bench of the patched copy that makes its own traffic and takes
+# its expected tracklets from the same traffic without the stall
+ECO2_CASES := stall_stop stall_core_reset stall_axi_reset stall_discard stall_saturate
+ECO2_CASES_PROGRAM := $(call bench-program,$(ECO2_TB)/cases,tcf_stall_tb)
+
+$(ECO2_CASES_PROGRAM): $(ECO2_SRC)/design.json $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO2_TB)/cases
+	$(call build-bench,$(ECO2_TB)/cases,tcf_stall_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(ECO2_RTL) \
+		$(ECO2_SRC)/tb/cells/sg13g2_slgcp_1.v $(ECO2_SRC)/tb/tcf_stall_tb.sv)
+
 # program, runs
 define eco2-stall-runs
 	for run in $(2); do \
@@ -131,9 +141,37 @@ define eco2-stall-runs
 endef
 
 .PHONY: sim-eco2
-sim-eco2: $(ECO2_TB_PROGRAM) $(ECO2_TB_PROGRAM_P28)
+sim-eco2: $(ECO2_TB_PROGRAM) $(ECO2_TB_PROGRAM_P28) $(ECO2_CASES_PROGRAM)
 	@mkdir -p $(ECO2_TB)/runs
 	@failed=0; \
 	$(call eco2-stall-runs,$(ECO2_TB_PROGRAM),$(ECO2_STALLS_P20)) \
 	$(call eco2-stall-runs,$(ECO2_TB_PROGRAM_P28),$(ECO2_STALLS_P28)) \
+	$(call eco2-stall-runs,$(ECO2_CASES_PROGRAM),$(foreach case,$(ECO2_CASES),$(case:stall_%=%)=+test=$(case))) \
 	exit $$failed
+
+# The patched benches on release 1.1's RTL, which drops tracklets at a full queue: the T-7 run
+# and the counter's saturation must fail there.
+ECO2_BAD := $(ECO2)/tb/release_1.1
+ECO2_BAD_PROGRAM := $(call bench-program,$(ECO2_BAD),tcf_tb)
+ECO2_BAD_CASES_PROGRAM := $(call bench-program,$(ECO2_BAD)/cases,tcf_stall_tb)
+
+$(ECO2_BAD_PROGRAM): $(ECO2_SRC)/design.json $(RTL) $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO2_BAD)
+	$(call build-bench,$(ECO2_BAD),tcf_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(TB_RTL) \
+		$(ECO2_SRC)/tb/cells/sg13g2_slgcp_1.v $(ECO2_SRC)/tb/tcf_tb.sv)
+
+$(ECO2_BAD_CASES_PROGRAM): $(ECO2_SRC)/design.json $(RTL) $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO2_BAD)/cases
+	$(call build-bench,$(ECO2_BAD)/cases,tcf_stall_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(TB_RTL) \
+		$(ECO2_SRC)/tb/cells/sg13g2_slgcp_1.v $(ECO2_SRC)/tb/tcf_stall_tb.sv)
+
+.PHONY: sim-eco2-bad
+sim-eco2-bad: $(ECO2_BAD_PROGRAM) $(ECO2_BAD_CASES_PROGRAM)
+	@$(ECO2_BAD_PROGRAM) +test=peak +tracklet_stall=500 +period_ns=7.142 > $(ECO2_BAD)/peak_stall.log 2>&1; \
+	verdict=$$(grep -h "^BENCH " $(ECO2_BAD)/peak_stall.log | tail -n 1); \
+	case "$$verdict" in "BENCH FAIL"*"tracklets missed"*) echo "T-7 run on release 1.1's RTL: $$verdict";; \
+	  *) echo "T-7 run on release 1.1's RTL did not fail on missed tracklets: $${verdict:-no verdict}"; exit 1;; esac
+	@$(ECO2_BAD_CASES_PROGRAM) +test=stall_saturate +period_ns=7.142 > $(ECO2_BAD)/saturate.log 2>&1; \
+	verdict=$$(grep -h "^BENCH " $(ECO2_BAD)/saturate.log | tail -n 1); \
+	case "$$verdict" in "BENCH FAIL"*) echo "stall_saturate on release 1.1's RTL: $$verdict";; \
+	  *) echo "stall_saturate on release 1.1's RTL did not fail: $${verdict:-no verdict}"; exit 1;; esac
