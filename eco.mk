@@ -90,6 +90,30 @@ $(ECO2)/synth/inputs.sha: $(ECO2_SRC)/design.json $(CONSTRAINTS) $(TOOL_FILES)
 $(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha
 	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(ECO2_RTL))
 
+# Layout of ECO 2
+# Release 1.1's routed database takes the logic change of the patched RTL (flow/eco2.tcl): new
+# gates in filler sites beside the tracklet builder, dead gates removed, the changed nets routed
+# again. The stage writes its own database, DEF, netlist, change list and merged GDS.
+.PHONY: eco2
+eco2: $(ECO2)/$(TOP).gds $(ECO2)/$(TOP).png $(ECO2)/eco_cells.png
+
+$(ECO2)/inputs.sha: $(ECO1)/$(TOP).odb $(ECO2)/synth/$(TOP).v $(FLOW_BASE) flow/eco2.tcl $(LAYOUT_TOOL_FILES)
+$(ECO2)/$(TOP).odb: $(ECO2)/inputs.sha
+	$(call run-layout,flow/eco2.tcl,$(@D)/eco2.log)
+	@grep "^ECO 2: .* cells added" $(@D)/eco2.log
+$(ECO2)/$(TOP).def $(ECO2)/$(TOP).v $(ECO2)/changes.rpt: $(ECO2)/$(TOP).odb
+
+# The ECO's cells beside stage 3 and the tracklet queue, highlighted
+$(ECO2)/eco_cells.png: $(ECO2)/$(TOP).def $(ECO2)/changes.rpt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --changes $(ECO2)/changes.rpt \
+		--lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef --out $@
+
+$(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) --map $(KIT_CELLS)/sg13g2.map \
+		--lef $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(MACROS:%=$(KIT_SRAM)/lef/%.lef) \
+		--gds $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT_SRAM)/gds/%.gds) --out $@ > $(@D)/merge.log 2>&1 \
+		|| { tail -20 $(@D)/merge.log; exit 1; }
+
 # The patched bench, built from the copy, and its own runs besides sign-off's: tracklet stalls just
 # inside and just past the specification's limits at P = 20, just inside at P = 28, and the review's
 # cases of stalls across the flush, resets, the 96-bin discard and the counter.

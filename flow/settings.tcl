@@ -115,3 +115,19 @@ set eco_design_margin 5
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_delay_rounds 4
 set eco_delay_room 1.0
+
+# ECO 2
+# A layout net that the new cells read farther than this from its own pins
+# gets a buffer at its driver for them (um).
+set eco2_buffer_cell sg13g2_buf_4
+set eco2_buffer_distance 150.0
+# First half width of the search for filler sites around a new cell (um)
+set eco2_site_window 10.0
+# Cost of a routed Metal1 or Metal2 shape over a site, as distance (um)
+set eco2_wire_penalty 5.0
+# Setup slack that the new cells' sizes aim for (ns) on the stage's own
+# extraction, which read the loader's worst path 0.25 ns better than sign-off
+set eco2_setup_margin 0.4
+# IHP's fanout limit, and the buffer that keeps new loads within it
+set eco2_max_fanout 8
+set eco2_fanout_buffer sg13g2_buf_2
