@@ -4,9 +4,11 @@ TOP := tcf_top
 DESIGN ?= design.json
 BUILD := build
 
-# Release 1.1 is release 1.0's routed layout with ECO 1 (eco.mk). Release 1.0
-# is signed off with RELEASE=1.0.
-RELEASE ?= 1.1
+# Release 1.1 is release 1.0's routed layout with ECO 1, and release 1.2 is
+# release 1.1's with ECO 2 (eco.mk). Releases 1.0 and 1.1 are signed off with
+# RELEASE=1.0 and RELEASE=1.1. Release 1.2 is signed off on the patched copy
+# of the sources that eco.mk makes, so its own checks read that copy's RTL.
+RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0)
 SIGNOFF := signoff/tcf.toml
 LAYOUT := $(BUILD)/final
@@ -15,9 +17,17 @@ else ifeq ($(RELEASE),1.1)
 SIGNOFF := signoff/tcf_eco1.toml
 LAYOUT := $(BUILD)/eco1
 LAYOUT_DB := $(BUILD)/eco1/tcf_top.odb
+else ifeq ($(RELEASE),1.2)
+SIGNOFF := signoff/tcf_eco2.toml
+LAYOUT := $(BUILD)/eco2
+LAYOUT_DB := $(BUILD)/eco2/tcf_top.odb
+SIGNOFF_SOURCES := $(BUILD)/eco2/src/design.json $(BUILD)/eco2/synth/tcf_top.v
+CHECK_RTL_SOURCES := $(BUILD)/eco2/src/design.json
+CHECK_RTL = $(ECO2_RTL)
 else
-$(error RELEASE is 1.0 or 1.1)
+$(error RELEASE is 1.0, 1.1 or 1.2)
 endif
+CHECK_RTL ?= $(RTL)
 SIGNOFF_CORES ?= 6
 
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
@@ -145,13 +155,13 @@ power-sources: $(LAYOUT)/$(TOP).def
 
 # The sign-off command, then the project's own checks on the same layout,
 # whatever the command's verdict was.
-signoff: $(LAYOUT)/$(TOP).gds power-sources
+signoff: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES) power-sources
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
 		$(MAKE) --no-print-directory checks check-floorplan || status=1; exit $$status
 
-signoff-timing: $(LAYOUT)/$(TOP).gds
+signoff-timing: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES)
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only slack,electrical,clocks --out $(BUILD)/signoff/timing \
 		> $(BUILD)/signoff/timing.log 2>&1; status=$$?; tail -30 $(BUILD)/signoff/timing.log; exit $$status

@@ -70,8 +70,8 @@ check-scan:
 	$(call expect-pass,$(CHECKS)/scan/sim.log,$$(cat $(CHECKS)/scan/status),SCAN SHIFT PASS)
 
 # Control outputs known from reset on, in the RTL
-check-xprop:
-	$(call file-list,$(CHECKS)/xprop,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(RTL) tb/netlist/xprop_tb.sv)
+check-xprop: $(CHECK_RTL_SOURCES)
+	$(call file-list,$(CHECKS)/xprop,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECK_RTL) tb/netlist/xprop_tb.sv)
 	$(call simulate,$(CHECKS)/xprop,xprop_tb,)
 	$(call expect-pass,$(CHECKS)/xprop/sim.log,$$(cat $(CHECKS)/xprop/status),XPROP PASS)
 

@@ -2,14 +2,23 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-model ci-sim-p28 ci-sim-faults ci-checks
+.PHONY: ci ci-signoff ci-signoff-eco2 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks
 
-# The first sign-off groups on the sources: lock, design, bench, coverage and mutants
+# The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for release
+# 1.1's sources and for the patched copy of release 1.2
+CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
+
 ci-signoff:
 	@mkdir -p $(CI_OUT)
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/signoff \
+	signoff run signoff/tcf_eco1.toml --only $(CI_SOURCE_GROUPS) --out $(CI_OUT)/signoff \
 		> $(CI_OUT)/signoff.log 2>&1 || { tail -40 $(CI_OUT)/signoff.log; exit 1; }
 	@tail -3 $(CI_OUT)/signoff.log
+
+ci-signoff-eco2: $(ECO2_SRC)/design.json
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/tcf_eco2.toml --only $(CI_SOURCE_GROUPS) --out $(CI_OUT)/signoff_eco2 \
+		> $(CI_OUT)/signoff_eco2.log 2>&1 || { tail -40 $(CI_OUT)/signoff_eco2.log; exit 1; }
+	@tail -3 $(CI_OUT)/signoff_eco2.log
 
 # The model's own checks on hand-worked cases
 ci-model:
@@ -20,9 +29,12 @@ ci-sim-p28: sim-p28
 # BIST against a stuck cell in each SRAM at both levels
 ci-sim-faults: sim-faults
 
+# The patched copy's own runs: stalls of the tracklet stream and the review's cases
+ci-sim-eco2: sim-eco2 sim-eco2-bad
+
 # The project's own checks on the placed netlist, and each of them on its bad input
 ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
-ci: ci-model ci-signoff ci-sim-p28 ci-sim-faults flow-ci ci-checks
-	@echo "ci: model, sign-off groups, P = 28 peak run, BIST fault runs, flow through placement and own checks passed"
+ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 flow-ci ci-checks
+	@echo "ci: model, sign-off groups of releases 1.1 and 1.2, P = 28 peak run, BIST fault runs, stall runs, flow through placement and own checks passed"

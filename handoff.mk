@@ -139,16 +139,18 @@ $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/$(TOP).lef $
 		TIMING_LEF=$(HANDOFF)/$(TOP).lef TIMING_WRAPPER=$(@D)/wrapper_$*.v \
 		$(call run-layout,scripts/handoff_timing.tcl,$(@D)/view_$*.log)
 
-# From release 1.1 on, the abstract's pins must equal release 1.0's, whose
-# abstract is written into a folder of its own from the 1.0 database.
-HANDOFF_REFERENCE := $(BUILD)/handoff-1.0
+# From release 1.1 on, the abstract's pins must equal those of the release
+# before, whose abstract is written into a folder of its own from that
+# release's database.
 ifeq ($(RELEASE),1.0)
 HANDOFF_SAME_PINS :=
 else
+HANDOFF_EARLIER := $(if $(filter 1.1,$(RELEASE)),1.0,1.1)
+HANDOFF_REFERENCE := $(BUILD)/handoff-$(HANDOFF_EARLIER)
 HANDOFF_SAME_PINS := $(HANDOFF_REFERENCE)/$(TOP).lef
 
-$(HANDOFF_SAME_PINS): $(BUILD)/route/$(TOP).odb flow/handoff_abstract.tcl
-	$(MAKE) --no-print-directory RELEASE=1.0 HANDOFF=$(HANDOFF_REFERENCE) $@
+$(HANDOFF_SAME_PINS): flow/handoff_abstract.tcl .FORCE
+	$(MAKE) --no-print-directory RELEASE=$(HANDOFF_EARLIER) HANDOFF=$(HANDOFF_REFERENCE) $@
 endif
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/view_%.tsv) \

@@ -1,4 +1,5 @@
 include = ["signoff/tcf.limits.toml", "signoff/tcf_block.toml"]
+design = "design.json"
 
 # Release 1.0: the routed layout of the flow
 [files]

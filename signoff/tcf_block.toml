@@ -1,5 +1,5 @@
-# Block settings that every release of the layout shares
-design = "design.json"
+# Block settings that every release of the layout shares. Each release names
+# its own design, since release 1.2 reads a patched copy.
 
 # clk_axi is clk_core divided by two at the source, with aligned rising edges.
 related_clocks = [["clk_core", "clk_axi"]]

@@ -1,4 +1,5 @@
 include = ["signoff/tcf.limits.toml", "signoff/tcf_block.toml"]
+design = "design.json"
 
 # The DRC deck's front-end part runs on one core for about three hours on this
 # layout, past the default time-outs.
