@@ -95,7 +95,7 @@ $(ECO2)/synth/$(TOP).v: $(ECO2)/synth/inputs.sha
 # gates in filler sites beside the tracklet builder, dead gates removed, the changed nets routed
 # again. The stage writes its own database, DEF, netlist, change list and merged GDS.
 .PHONY: eco2
-eco2: $(ECO2)/$(TOP).gds $(ECO2)/$(TOP).png $(ECO2)/eco_cells.png
+eco2: $(ECO2)/$(TOP).gds $(ECO2)/$(TOP).png $(ECO2)/eco_cells.png $(ECO2)/eco_stage3.png
 
 $(ECO2)/inputs.sha: $(ECO1)/$(TOP).odb $(ECO2)/synth/$(TOP).v $(FLOW_BASE) flow/eco2.tcl $(LAYOUT_TOOL_FILES)
 $(ECO2)/$(TOP).odb: $(ECO2)/inputs.sha
@@ -104,9 +104,15 @@ $(ECO2)/$(TOP).odb: $(ECO2)/inputs.sha
 $(ECO2)/$(TOP).def $(ECO2)/$(TOP).v $(ECO2)/changes.rpt: $(ECO2)/$(TOP).odb
 
 # The ECO's cells beside stage 3 and the tracklet queue, highlighted
+ECO2_PICTURE_LEF := $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(MACROS:%=$(KIT_SRAM)/lef/%.lef)
+
 $(ECO2)/eco_cells.png: $(ECO2)/$(TOP).def $(ECO2)/changes.rpt scripts/eco_picture.py
-	python3 scripts/eco_picture.py --def $< --changes $(ECO2)/changes.rpt \
-		--lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef --out $@
+	python3 scripts/eco_picture.py --def $< --changes $(ECO2)/changes.rpt --lef $(ECO2_PICTURE_LEF) --out $@
+
+# Close-up of stage 3 and the tracklet queue
+$(ECO2)/eco_stage3.png: $(ECO2)/$(TOP).def $(ECO2)/changes.rpt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --changes $(ECO2)/changes.rpt --lef $(ECO2_PICTURE_LEF) \
+		--area 3660 690 3790 800 --width 1300 --out $@
 
 $(ECO2)/$(TOP).gds: $(ECO2)/$(TOP).def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) --map $(KIT_CELLS)/sg13g2.map \
@@ -199,3 +205,16 @@ sim-eco2-bad: $(ECO2_BAD_PROGRAM) $(ECO2_BAD_CASES_PROGRAM)
 	verdict=$$(grep -h "^BENCH " $(ECO2_BAD)/saturate.log | tail -n 1); \
 	case "$$verdict" in "BENCH FAIL"*) echo "stall_saturate on release 1.1's RTL: $$verdict";; \
 	  *) echo "stall_saturate on release 1.1's RTL did not fail: $${verdict:-no verdict}"; exit 1;; esac
+
+# Worst paths through ECO 2's cells in every mode and corner, on the parasitics of the sign-off
+# run that judged the ECO layout, and the same endpoints in release 1.1 on those of its own run
+ECO2_PATHS_SIGNOFF ?= $(BUILD)/signoff/full
+ECO1_PATHS_SIGNOFF ?= $(BUILD)/signoff/release-1.1
+
+.PHONY: eco2-paths
+eco2-paths: $(ECO2)/$(TOP).odb $(ECO1)/$(TOP).odb flow/eco2_paths.tcl
+	PATHS_STAGE=eco2 PATHS_PARASITICS=$(ECO2_PATHS_SIGNOFF)/parasitics PATHS_ENDS=$(ECO2)/paths.ends \
+		PATHS_REPORT=$(ECO2)/paths.rpt $(call run-layout,flow/eco2_paths.tcl,$(ECO2)/paths.log)
+	PATHS_STAGE=eco1 PATHS_PARASITICS=$(ECO1_PATHS_SIGNOFF)/parasitics PATHS_ENDS=$(ECO2)/paths.ends \
+		PATHS_REPORT=$(ECO2)/paths_release_1.1.rpt $(call run-layout,flow/eco2_paths.tcl,$(ECO2)/paths_release_1.1.log)
+	@cat $(ECO2)/paths.rpt $(ECO2)/paths_release_1.1.rpt

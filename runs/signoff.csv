@@ -35,3 +35,22 @@ tcf_eco1,setup_slack_ns,0.39349
 tcf_eco1,synth_cells,50423
 tcf_eco1,timed_endpoints,112329
 tcf_eco1,wire_length_um,5.68034e+06
+tcf_eco2,bench_clusters_per_cycle,1
+tcf_eco2,bench_cycles,34249
+tcf_eco2,bench_seeds_dropped,0
+tcf_eco2,bench_steady_end_ns,241375
+tcf_eco2,bench_steady_start_ns,219949
+tcf_eco2,bench_tracklet_overflow,498
+tcf_eco2,bench_tracklets_missed,0
+tcf_eco2,cell_area_um2,1.6591e+06
+tcf_eco2,core_area_um2,4.02364e+06
+tcf_eco2,die_area_um2,4.13594e+06
+tcf_eco2,excepted_endpoints,0
+tcf_eco2,exceptions,2
+tcf_eco2,hold_slack_ns,0.054684
+tcf_eco2,period_ns,7.142
+tcf_eco2,power_mw,170.737
+tcf_eco2,setup_slack_ns,0.059122
+tcf_eco2,synth_cells,50733
+tcf_eco2,timed_endpoints,112329
+tcf_eco2,wire_length_um,5.6921e+06

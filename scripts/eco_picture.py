@@ -98,6 +98,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--margin", type=float, default=15.0, help="um around the changed cells")
     parser.add_argument("--width", type=int, default=1800, help="picture width in pixels")
+    parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="area to draw in um, in place of the one around every change")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -112,6 +114,8 @@ def main():
     y0 = min(y for _, y, _ in marked) - args.margin
     x1 = max(x + size[0] for x, _, size in marked) + args.margin
     y1 = max(y + size[1] for _, y, size in marked) + args.margin
+    if args.area:
+        x0, y0, x1, y1 = args.area
     scale = args.width / (x1 - x0)
     width, height = args.width, max(1, int(round((y1 - y0) * scale)))
     pixels = bytearray(BACKGROUND * (width * height))
@@ -143,7 +147,7 @@ def main():
         box(x, y, size[0], size[1], ADDED, least=5)
 
     write_png(args.out, width, height, pixels)
-    print(f"eco_picture.py: {len(added)} added and {len(removed)} removed cells in "
+    print(f"eco_picture.py: {len(added)} added and {len(removed)} removed cells of the change, drawn in "
           f"{x0:.1f} {y0:.1f} {x1:.1f} {y1:.1f} um, {width} x {height} pixels, {args.out}")
 
 

@@ -68,11 +68,26 @@ max = 0.758
 # east edges. scripts/power_sources.py holds these points to the layout.
 [power]
 mode = "func"
-workload = "test=peak"
+workload = "+test=peak"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
 sources.VDD = [["TopMetal2", 5.0, 233.375], ["TopMetal2", 5.0, 564.755], ["TopMetal2", 5.0, 896.135], ["TopMetal2", 4062.52, 233.375], ["TopMetal2", 4062.52, 564.755], ["TopMetal2", 4062.52, 896.135]]
 sources.VSS = [["TopMetal2", 5.0, 67.685], ["TopMetal2", 5.0, 399.065], ["TopMetal2", 5.0, 730.445], ["TopMetal2", 4062.52, 67.685], ["TopMetal2", 4062.52, 399.065], ["TopMetal2", 4062.52, 730.445]]
+
+# Runs of the patched bench past the stall limit, which the sign-off bench
+# cannot hold since its T-7 run must lose nothing: one tracklet lost at 769
+# cycles, the search falling behind at 772. They reach the row advancers' drop
+# handling, which no run of the sign-off bench meets. With the stall bench's
+# scenarios they count for coverage and mutants, though not at a release.
+[[extra_bench]]
+top = "tcf_tb"
+files = ["build/eco2/src/tb/tcf_tb.sv"]
+plusargs = ["+test=peak +tracklet_stall=769 +tracklets_missed=1 +tracklets_wrong=1 +first_missed=520", "+test=peak +tracklet_stall=772 +seeds_dropped=9 +tracklets_missed=225 +tracklets_wrong=54 +first_missed=520"]
+
+[[extra_bench]]
+top = "tcf_stall_tb"
+files = ["build/eco2/src/tb/tcf_stall_tb.sv"]
+plusargs = ["+test=stall_stop", "+test=stall_core_reset", "+test=stall_axi_reset", "+test=stall_discard", "+test=stall_saturate"]
 
 # The ECO changes base layers, so the kit's extra rules run again.
 [decks]
