@@ -280,6 +280,29 @@ ns in ``shift``, and 0.05 ns for hold in every mode, with 5% derates early and l
 specification's and describe the environment in which the block was signed off. In ``shift`` every input is driven by
 ``sg13g2_buf_4``.
 
+Tracklet stream
+===============
+
+From release 1.2 a low ``tracklet_ready`` holds the tracklet search instead of costing tracklets. The four-entry
+tracklet queue (the word on ``tracklet_data`` is one of the four) fills, stage 3 of the search holds its next tracklet,
+and the groups behind it wait, while the lanes, the cluster pipeline and the point buffers go on. The serializer may
+therefore pause the tracklet stream, for a frame header or while the cluster stream has the link, without loss:
+
+- at the sustained peak with the reset link settings, a pause of up to 768 cycles (5.5 us) at P = 20 loses nothing,
+  and up to 664 at P = 28 (run r13; the specification derives the bound from the point buffers' depth);
+- a longer pause loses seeds, counted in ``SEEDS_DROPPED``, and points that a waiting search still needed, not counted.
+  Past the bound at the peak the search may stay behind until the traffic eases (772 cycles lost 225 of 1,010
+  tracklets in r13), so the serializer should keep its pauses well inside it;
+- the cluster stream never waits for ``tracklet_ready``, and the tracklet stream never waits for ``cluster_ready``,
+  though cluster back pressure loses points at the lane queues and so tracklets.
+
+``TRACKLET_OVERFLOW`` (0x044) keeps its name and address, but counts the cycles in which a tracklet waited at a full
+queue, not lost tracklets as in releases 1.0 and 1.1. A pause of N cycles that begins just after the first tracklet of
+a group adds N - 2. The flush at the end of a run waits for the held tracklets, so ``STATUS.idle`` rises only after the
+last tracklet has left; until then a map access answers SLVERR, ``mbist_start`` is ignored and a write of run = 1 is
+answered and waits. LINK may be written only while ``STATUS.idle`` is 1. A core reset during a pause withdraws the word
+on ``tracklet_data``: ``tracklet_valid`` falls without a handshake, and the serializer must drop that word.
+
 Resets
 ======
 
