@@ -14,7 +14,7 @@ ci-signoff:
 		> $(CI_OUT)/signoff.log 2>&1 || { tail -40 $(CI_OUT)/signoff.log; exit 1; }
 	@tail -3 $(CI_OUT)/signoff.log
 
-ci-signoff-eco2: $(ECO2_SRC)/design.json
+ci-signoff-eco2: eco2-src
 	@mkdir -p $(CI_OUT)
 	signoff run signoff/tcf_eco2.toml --only $(CI_SOURCE_GROUPS) --out $(CI_OUT)/signoff_eco2 \
 		> $(CI_OUT)/signoff_eco2.log 2>&1 || { tail -40 $(CI_OUT)/signoff_eco2.log; exit 1; }
