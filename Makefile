@@ -47,7 +47,8 @@ space := $(empty) $(empty)
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global chains place timing routed-timing cts repair groute route gds picture \
-	sram-hold equiv early signoff signoff-timing power-sources check-floorplan check-floorplan-bad flow-ci clean
+	sram-hold equiv early signoff signoff-timing power-sources check-floorplan check-floorplan-final \
+	check-floorplan-bad flow-ci clean
 .DELETE_ON_ERROR:
 
 all: gds picture sram-hold routed-timing
@@ -159,7 +160,7 @@ signoff: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES) power-sources
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
-		$(MAKE) --no-print-directory checks check-floorplan || status=1; exit $$status
+		$(MAKE) --no-print-directory checks check-floorplan check-floorplan-final || status=1; exit $$status
 
 signoff-timing: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES)
 	@mkdir -p $(BUILD)/signoff
@@ -171,6 +172,12 @@ signoff-timing: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES)
 # specification derives (Floorplan, utilization after the freeze).
 check-floorplan: $(BUILD)/place/$(TOP).def
 	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --max-utilization 0.65
+
+# The same check on the release's routed layout, whose chains pass through hold
+# delay cells. The ceiling adds the 4 points that the clock tree, repair and
+# hold cells took from placement to the routed layout (Floorplan).
+check-floorplan-final: $(LAYOUT)/$(TOP).def
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --max-utilization 0.69
 
 # The check must fail on a layout that breaks the floorplan.
 check-floorplan-bad:

@@ -791,7 +791,8 @@ grouped tracklet search laid out in the frozen outline"). The outline stays at i
 flops, the synthesized cells and the SRAMs fill about 58.7% of the core, against 52.0% at the freeze, and 60.9% once
 placed with ties and buffers. The floorplan check allows up to 65% at placement. Above that the free area
 between the macro rows would fall below what the clock tree, repair and hold cells took here (about 4 points from
-placement to the routed layout), with some room left for the router.
+placement to the routed layout), with some room left for the router. On the routed layout of a release the same check
+allows 69%, the placement ceiling and those 4 points; it follows the scan chains through the hold delay cells.
 
 Instances are counted on the synthesized netlist without buffers and ties, before scan, the clock tree and repair, and
 the count includes the 12 SRAMs. The plan estimated about 32,000. The trial synthesis (run record "r01 Trial synthesis

@@ -89,13 +89,15 @@ def read_def(path):
 
 
 def trace_chains(layout, count):
-    """Follows each chain from scan_in[k] through scan data pins, lockup latches and buffers to scan_out[k]."""
+    """Follows each chain from scan_in[k] through scan data pins, lockup latches, buffers and delay cells to scan_out[k]."""
     masters = {name: master for name, master, *_ in layout["components"]}
     pin_net = {}
     for net, pins in layout["nets"].items():
         for pin in pins:
             pin_net[pin] = net
-    outputs = {"sg13g2_sdf": "Q", "sg13g2_dllrq": "Q", "sg13g2_buf": "X", "sg13g2_inv": "Y"}
+    # Cells that pass the scan data on: buffers and inverters of the repair, and
+    # the delay cells of hold repair on the routed layout.
+    passing = {"buf": "X", "inv": "Y", "dlygate": "X"}
 
     def next_links(net):
         found, seen, queue = [], {net}, [net]
@@ -109,8 +111,8 @@ def trace_chains(layout, count):
                     found.append(("flop", inst))
                 elif master.startswith("sg13g2_dllrq") and pin == "D":
                     found.append(("lockup", inst))
-                elif re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
-                    out = pin_net.get((inst, outputs[master[:master.index("_", 7)]]))
+                elif (kind := re.match(r"sg13g2_(buf|inv|dlygate)[a-z0-9]*_\d+$", master)) and pin == "A":
+                    out = pin_net.get((inst, passing[kind[1]]))
                     if out and out not in seen:
                         seen.add(out)
                         queue.append(out)

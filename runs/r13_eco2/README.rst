@@ -98,8 +98,8 @@ Pins of kept cells rewired               46
 Nets routed again                        272 in the stage (21 of them neighbours that the
                                          router moved, no clock net); sign-off counts 274
 Fillers removed, placed again            133, 113
-Registers added                          none, so the eight scan chains keep their 1,747
-                                         to 1,750 flops
+Registers added                          none, so the eight scan chains keep their 2,117
+                                         to 2,119 flops
 Router and antenna markers               0 and 0
 =======================================  =================================================
 
