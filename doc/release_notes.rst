@@ -2,6 +2,83 @@
 Namangan-TCF release notes
 ============================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's layout with ECO 2, a functional change: a full tracklet queue now holds the search
+instead of dropping tracklets (review row T-7). A serializer that pauses the tracklet stream for a few microseconds
+(a frame header, the cluster stream taking the link) no longer loses tracklets that the block has already found.
+Ports, pins, taps, outline, clock tree and supply grid are release 1.1's, so the top can take the new views in place
+of 1.1's.
+
+What changed
+------------
+
+- Search stage 3 releases a slot only when the tracklet queue takes its tracklet. At a full queue it holds the
+  tracklet, and stages 2 and 1 and the seed loader wait behind it; the lanes, the cluster pipeline, the point writes
+  into the four rows and the cluster stream never wait for ``tracklet_ready``.
+- A stall loses nothing up to 768 cycles at the sustained peak at P = 20, and 664 at P = 28, with the reset link
+  settings (the specification derives the bound; the stall runs measured these). A longer stall loses seeds in row 0,
+  counted in ``SEEDS_DROPPED``, and points of rows 1 to 3 that a waiting search still needed, not counted; past the
+  limit at P = 20 the search can stay behind for the rest of the peak (772 cycles lost 225 of 1,010 tracklets).
+- The row advancer's drop handling is mended: a drop of the entry under its pointer discards only that entry's read
+  (review row H-13).
+- To software: ``TRACKLET_OVERFLOW`` (0x044) keeps its name, address and width, but from release 1.2 it counts the
+  cycles in which a tracklet waited at a full queue, not lost tracklets. A stall of N cycles that begins after the
+  first tracklet of a group adds N - 2. LINK may be written only while ``STATUS.idle`` is 1, since a stalled flush
+  still reads it. A core reset during a stall withdraws the word on ``tracklet_data`` without a handshake.
+- The flush at the end of a run waits for held tracklets, so ``STATUS.idle`` stays 0 until the last tracklet has
+  left; map accesses answer SLVERR and ``mbist_start`` is ignored until then, as for any undrained block.
+- The layout: ``make eco2`` adds 112 cells in filler sites beside stage 3 and the three row advancers, removes 12,
+  rewires 46 pins and reroutes 274 nets on release 1.1's routed database; no cell of release 1.1 moved and no register
+  was added (run r13). Release 1.1's RTL, bench, model, constraints and flow stay as they were: the changes are
+  patches in ``eco/eco2``, applied to a copy. ``make signoff`` and ``make handoff`` take release 1.2;
+  ``RELEASE=1.1`` and ``RELEASE=1.0`` still build and sign off the earlier layouts.
+
+Figures
+-------
+
+==================================  ==============================  ==============================  =======
+Figure                              Release 1.1                     Release 1.2                     Run
+==================================  ==============================  ==============================  =======
+Setup slack, ``clk_core`` (slow)    +0.393 ns                       +0.059 ns (loader clock gate    r13
+                                                                    behind stage 3's free term)
+Hold slack (fast)                   +0.055 ns                       +0.055 ns                       r13
+``tracklet_ready`` stall, no loss   4 words (queue depth)           768 cycles (P = 20), 664        r13
+                                                                    (P = 28)
+T-7 case, 500 cycles at the peak    121 of 125 tracklets dropped    all 1,010 tracklets, 498 held   r13
+                                                                    cycles counted
+Power, steady state of the peak     170.7 mW                        170.74 mW                       r13
+Drop at 1.25 times                  0.91% ``VDD``, 0.94% ``VSS``    0.91%, 0.94%                    r13
+Electromigration at 1.25 times      worst 0.651 of the LEF limit    worst 0.651                     r13
+Tap currents at 1.25 times          25.9 to 33.9 mA                 25.9 to 33.9 mA                 r13
+Synthesized cells                   50,423                          50,733                          r13
+Mutants, control mutants            30 of 30, 20 of 20              30 of 30, 20 of 20 (19 of 20    r13
+                                                                    by the design's own bench)
+Coverage, lines and branches        99.4%, 98.6%                    99.4%, 98.6%                    r13
+==================================  ==============================  ==============================  =======
+
+Release runs
+------------
+
+The release runs from a fresh clone of commit 90ca127 (run r14) were still running at this commit.
+
+Known limits and open items
+---------------------------
+
+- Setup slack is +0.059 ns at the slow corner, on the seed loader's clock-gate enable, which now waits for stage 3's
+  free term. Any later change near stage 3 or the loader needs timing again.
+- A group that waits in stage 1 or 2 through a stall of more than 256 - G bins (over 5,000 cycles at the peak) can
+  match a point 256 bins newer where its row was empty for about 120 bins (review row H-4, open).
+- Past the stall limit the losses are not in proportion to the excess (review row H-12).
+- The drop at 1.25 times the peak is 0.91% and 0.94%, so the top has 1.09% and 1.06% of the 2% left.
+- The block has 49,133 instances at synthesis of release 1.0's RTL, 54% above the plan's 32,000, at 20 pads per
+  lane; ECO 2 added 112.
+- The density rules were not checked, and the block carries no fill, since the top's fill covers its area. The
+  stricter antenna deck was not run.
+- Sign-off's BIST fault runs meet each SRAM's stuck cell at one level only; ``make sim-faults`` runs both levels
+  outside sign-off. A BIST read or compare enable held at 1 changes nothing that any run can see.
+
 Release 1.1
 ===========
 
