@@ -229,7 +229,8 @@ block.
      - Release 1.1: none; the tracklet stream kept its counted losses. Release 1.2: stage 3 releases a slot only
        when the queue takes its tracklet, so a full queue holds the search and the rows fill behind it, up to the
        stall limits that the specification derives (section Tracklet queue and stalls); ``TRACKLET_OVERFLOW`` counts
-       the cycles of a held push.
+       the cycles of a held push. Closed in release 1.2 (runs r13 and r14: the T-7 case is sign-off's peak run, and
+       ``SIGNOFF PASS`` from a clean checkout).
      - ``peak`` with ``+tracklet_stall=500`` (every tracklet of the model, ``SEEDS_DROPPED`` 0,
        ``TRACKLET_OVERFLOW`` 498), ``make sim-eco2`` (stalls just inside and just past the limit at P = 20 and at
        P = 28), ``random`` (stretches of 40 cycles low)

@@ -8,13 +8,15 @@ north edge. The AXI4-Lite controller sits across the die and reaches the west ed
 only at its short ends. This note tells the top what it gets, how to clock, reset, feed and test the block, and what is
 still open. The ports and registers themselves are specified in the Namangan-TCF interface (``doc/interface.rst``).
 
-This note describes release 1.1: release 1.0's routed layout with ECO 1, which drew slits into the TopMetal2 supply
-straps and changed nothing else (``build/eco1``, run r11, ``runs/r11_eco_slits/README.rst``). Each figure names its
-source. Timing and power are those of run r08, which signed release 1.0 off, and r11 found them unchanged. The supply
-figures come from r11. The hand-off figures were computed by ``make handoff`` on the ECO layout, and the tables marked
-as generated were printed again by ``scripts/handoff_tables.py`` from its ``build/handoff`` and pasted in place. After
-any later layout we rerun ``make handoff`` and ``make check-handoff`` and print the tables again. Section Figures and
-their sources at the end lists the rest.
+This note describes release 1.2: release 1.1's routed layout with ECO 2, a functional change in which a full tracklet
+queue holds the search instead of dropping tracklets (``build/eco2``, run r13, ``runs/r13_eco2/README.rst``; section
+Tracklet stream). Release 1.1 is release 1.0's layout with ECO 1, which drew slits into the TopMetal2 supply straps
+(run r11). ECO 2 added 112 cells and removed 12 beside the tracklet builder, and kept the ports, pins, taps, outline,
+clock tree and supply grid of release 1.1. Each figure names its source. Timing, power and supply figures come from
+r13 and from the clean-checkout release runs of r14. The hand-off figures were computed by ``make handoff`` on the ECO
+2 layout in r14, and the tables marked as generated were printed again by ``scripts/handoff_tables.py`` from its
+``build/handoff`` and pasted in place. After any later layout we rerun ``make handoff`` and ``make check-handoff`` and
+print the tables again. Section Figures and their sources at the end lists the rest.
 
 Views
 =====
@@ -30,7 +32,7 @@ layout that is up to date.
    * - File
      - Content
    * - ``tcf_top.gds``
-     - Merged GDS of the block, a copy of ``build/eco1/tcf_top.gds``
+     - Merged GDS of the block, a copy of ``build/eco2/tcf_top.gds``
    * - ``tcf_top.lef``
      - Abstract: outline, signal pins, six ``VDD`` and six ``VSS`` taps on TopMetal2, obstructions on Metal1 to
        TopMetal2 over the whole outline
@@ -187,9 +189,9 @@ the fast corner the worst hold slack from ``clk_axi`` to ``clk_core`` registers 
 =======  =================  ================  =================  ================  ===========  ==========
 Corner   core to AXI setup  core to AXI hold  AXI to core setup  AXI to core hold  Worst setup  Worst hold
 =======  =================  ================  =================  ================  ===========  ==========
-slow     1.452              0.569             1.806              0.511             0.356        0.320
-typical  2.105              0.355             3.913              0.273             1.683        0.185
-fast     2.501              0.213             5.083              0.148             2.250        0.089
+slow     1.452              0.569             1.806              0.511             0.033        0.320
+typical  2.105              0.355             3.913              0.273             1.682        0.185
+fast     2.501              0.213             5.083              0.148             2.275        0.089
 =======  =================  ================  =================  ================  ===========  ==========
 
 The top's clock tree must treat the block's clock pins as sinks with the insertion delay below, and bring its own
@@ -203,10 +205,10 @@ skew, which the views' setup and hold arcs already contain.
 ========  =======  ===============  =====  =========  =============  ===========  ===================
 Clock     Corner   Sinks            Count  Mean (ns)  Earliest (ns)  Latest (ns)  View tree path (ns)
 ========  =======  ===============  =====  =========  =============  ===========  ===================
-clk_core  slow     registers        16849  2.727      2.453          3.780        1.614 to 3.600
+clk_core  slow     registers        16849  2.728      2.453          3.780        1.614 to 3.600
 clk_core  slow     SRAM clock pins  32     1.660      1.533          1.788        -
 clk_axi   slow     registers        101    2.623      2.488          2.759        2.619 to 2.628
-clk_core  typical  registers        16849  1.753      1.555          2.449        1.030 to 2.332
+clk_core  typical  registers        16849  1.754      1.555          2.449        1.030 to 2.332
 clk_core  typical  SRAM clock pins  32     1.076      0.979          1.162        -
 clk_axi   typical  registers        101    1.660      1.573          1.747        1.656 to 1.664
 clk_core  fast     registers        16849  1.197      1.046          1.681        0.697 to 1.601
@@ -377,7 +379,8 @@ VSS  west  TopMetal2  0.00 to 10.00       372.565 to 425.565  53.0        32.8
 VSS  west  TopMetal2  0.00 to 10.00       703.945 to 756.945  53.0        33.0
 ===  ====  =========  ==================  ==================  ==========  =================
 
-Each rail carries 177.8 mA in total at 1.25 times the peak workload of run r11, and the west taps carry a little more
+Each rail carries 177.9 mA (``VDD``) and 177.8 mA (``VSS``) in total at 1.25 times the peak workload of runs r13 and
+r14, and the west taps carry a little more
 than the east ones. Inside the block each SRAM is fed from a single TopMetal1 strap, which reaches its supply pins
 through 7 um Metal5 straps. The worst current density on the block's grid is 0.65 of the LEF limit, on the Via4 array
 of a map bank's pin right under its feed, against the specification's 0.70. The Via1 to Via4 stacks under the first
@@ -387,7 +390,7 @@ Static drop
 -----------
 
 The specification allows 2% of the 1.2 V supply (24 mV) per rail at 1.25 times the peak power, and the drops of the
-block and of the top add. Run r11 measured the drop from the taps, with ideal supplies at them. Both worst points lie
+block and of the top add. Runs r13 and r14 measured the drop from the taps, with ideal supplies at them. Both worst points lie
 mid-length, within 400 um of the spine, where a feed from the short ends puts them.
 
 ====  ==================  ================  ================================  =========================
@@ -398,8 +401,8 @@ VSS   9.01 mV (0.75%)     11.26 mV (0.94%)  a repair buffer (2,123.0, 374.0)  12
 ====  ==================  ================  ================================  =========================
 
 Release 1.0, with solid straps, dropped 0.73% and 0.77% at 1.25 times, so the top had 1.27% and 1.23% left. The
-slits take 0.18 points of that. ECO 1's sign-off holds the block to 0.80% at the workload's own power (1.0% at 1.25
-times), which leaves the top at least 1%.
+slits of ECO 1 take 0.18 points of that, and ECO 2 changed the drop by less than 0.001 points. ECO 2's sign-off holds
+the block to 0.758% at the workload's own power (0.95% at 1.25 times), which leaves the top at least 1.05%.
 
 The block's share is its measured drop at 1.25 times. The top's ring and grid must hold their own drop up to the taps
 within the rest of the 2% at the same load, as in the last column. Note that the block's sign-off limit
@@ -423,7 +426,7 @@ Mode               Activity from           Total (mW)  Clock (mW)  SRAMs (mW)
 =================  ======================  ==========  ==========  ==========
 func, steady peak  sign-off                170.7       26.5        49.1
 mbist              BIST netlist run        96.4        21.3        52.3
-shift              scan shift netlist run  33.1        10.1        2.0
+shift              scan shift netlist run  33.2        10.1        2.0
 =================  ======================  ==========  ==========  ==========
 
 We ask the top to plan for 171 mW in ``func`` and about 96 mW in ``mbist``, where all twelve SRAMs are accessed in
@@ -465,7 +468,7 @@ Mode           ``scan_en``  ``test_mode``  Clocks
 
 In ``test_mode`` the reset synchronizers and the reset copy registers are bypassed, so the tester drives the resets.
 The scan shift check (``make check-scan``) shifts a pattern through every chain of the final netlist and sees it come
-out after exactly the chain's length. It passed on the final netlist in run r08.
+out after exactly the chain's length. It passed on ECO 2's netlist in run r14.
 
 Memory BIST
 -----------
@@ -487,8 +490,8 @@ its BIST port, each two-port buffer 1,280 writes on port A and 1,280 reads on po
 Open items
 ==========
 
-- The kit's extra DRC rules found nothing on the ECO layout, every part of the deck finished (run r11). The top's
-  own DRC reads the block's GDS with the same deck.
+- The kit's extra DRC rules found nothing on ECO 2's layout, every part of the deck finished (run r14; 862 rules).
+  The top's own DRC reads the block's GDS with the same deck.
 - The kit's density rules were not run on the block, which carries no fill. The stricter antenna deck was not run
   either. The abstract carries the antenna areas of every connected pin.
 - The block is built with 20 pads per lane, so it reads 80 pads where 112 were planned. It synthesizes to 49,133
@@ -500,9 +503,15 @@ Open items
   ``sdc/tcf_top_shift.sdc``.
 - The views have no ``pg_pin`` groups. The supplies are named only in the abstract and the netlist with supplies.
 - The factor of 1.12 on resistance in the slow SPEF is our choice, since the kit has a single model. Flat timing with it
-  reads a worst setup slack of 0.356 ns at the slow corner, where sign-off, with nominal resistance, read 0.393 ns.
-- The hold slack of the block is small: 0.055 ns at the fast corner in r08, and 0.089 ns flat with the hand-off's fast
-  SPEF.
+  reads a worst setup slack of 0.033 ns at the slow corner, where sign-off, with nominal resistance, read 0.059 ns
+  (r13, r14). Since ECO 2 sign-off's worst path runs from stage 3's state into the seed loader's clock gate (r13);
+  the hand-off report gives the flat figure without its path. In release 1.1 these figures were 0.356 and 0.393 ns.
+  A top that times the block flat with the slow SPEF has 33 ps in hand.
+- The hold slack of the block is small: 0.055 ns at the fast corner in r13 and r14, and 0.089 ns flat with the
+  hand-off's fast SPEF.
+- A ``tracklet_ready`` pause past the limits of section Tracklet stream loses tracklets out of proportion to the
+  excess (review row H-12). A group that waits in stage 1 or 2 through a pause of more than 256 - G bins (over 5,000
+  cycles at the peak) can match a point 256 bins newer (review row H-4, open).
 - The SDC files name registers of the block as reference pins, so they serve the block's netlist and not its views.
 
 Figures and their sources
@@ -517,43 +526,46 @@ Figures and their sources
      - Run
    * - Outline, pins, taps (tables)
      - ``build/handoff/tcf_top.lef``
-     - ECO 1 layout, hand-off
-   * - Clock insertion, crossing slack, worst flat slack (0.356 and 0.089 ns)
+     - r14, hand-off
+   * - Clock insertion, crossing slack, worst flat slack (0.033 and 0.089 ns)
      - ``build/handoff/reports/clocks_*.rpt``
-     - ECO 1 layout, hand-off
-   * - Tap currents, 177.8 mA per rail, 0.65 of the LEF limit
+     - r14, hand-off
+   * - Tap currents, 177.9 and 177.8 mA per rail, 0.65 of the LEF limit
      - ``build/handoff/reports/ir_em.txt``
-     - r11
+     - r13, r14
    * - Drop of 8.70 and 9.01 mV, 0.91% and 0.94% at 1.25 times, worst points
      - ``build/handoff/reports/ir_em.txt``
-     - r11
+     - r13, r14
    * - Release 1.0's drop, 0.73% and 0.77% at 1.25 times
      - ``runs/r08_recorded_signoff.rst``
      - r08
    * - Power 170.7 mW, clock 26.5 mW, SRAMs 49.1 mW, the steady window
      - ``build/handoff/reports/signoff.txt``
-     - r08, r11
+     - r13, r14
    * - BIST and shift power
      - ``build/handoff/reports/power_*.rpt``
-     - ECO 1 layout, hand-off
-   * - Setup 0.393 ns, hold 0.055 ns
+     - r14, hand-off
+   * - Setup 0.059 ns, hold 0.055 ns
      - ``runs/signoff.csv``
-     - r08, r11
+     - r13, r14
    * - Scan chains
-     - ``build/chains/chains.rpt``
-     - ECO 1 layout
+     - ``build/chains/chains.rpt``, and the floorplan check on ECO 2's DEF
+     - r14
    * - BIST outcome, 2,566 cycles
      - ``build/handoff/reports/mbist_netlist.log``
-     - ECO 1 layout, hand-off
+     - r14, hand-off
    * - Differences between the views and flat timing
      - ``make check-handoff``
-     - ECO 1 layout, hand-off
+     - r14, hand-off
    * - Slit drawing, 26 um over each via array
      - ``runs/r11_eco_slits/README.rst``
      - r11
+   * - Tracklet stall limits, 768 and 664 cycles
+     - ``runs/r13_eco2/README.rst``, ``make sim-eco2``
+     - r13
    * - DRC with the kit's extra rules
      - Sign-off's DRC with the kit's extra rules, all nine parts
-     - r11
+     - r14
    * - 49,133 instances
      - ``runs/r07_grouped_search.rst``
      - r07

@@ -61,13 +61,32 @@ Coverage, lines and branches        99.4%, 98.6%                    99.4%, 98.6%
 Release runs
 ------------
 
-The release runs from a fresh clone of commit 90ca127 (run r14) were still running at this commit.
+Release 1.2 is commit 90ca127, tagged ``v1.2``. Run r14 made the release runs in a fresh clone of it, with an empty
+build folder:
+
+===============================================  ===============================================================  ==========
+Run                                              Result                                                           Time
+===============================================  ===============================================================  ==========
+``make signoff``                                 ``SIGNOFF PASS`` on ``signoff/tcf_eco2.toml``, 30 checks, the    1 h 52 min
+                                                 kit's extra rules on (862 rules, every part finished, no
+                                                 marker), ``[frozen]`` 11 of 11; every own check passing on
+                                                 ECO 2's layout and netlist (EM and taps, scan shift, four-state
+                                                 reset, BIST, floorplan on the placed and the routed layout)
+``signoff run signoff/tcf_eco2.toml --release``  ``SIGNOFF PASS``, 30 passed, nothing open                        22 min
+``make handoff``                                 every view and report of release 1.2                             251 s
+``make check-handoff``                           ``HANDOFF PASS``, the abstract's 321 pins equal to release       5 s
+                                                 1.1's
+===============================================  ===============================================================  ==========
+
+The clone rebuilt release 1.0's routed DEF, ECO 1's DEF and ECO 2's DEF byte for byte equal to those of the working
+build (r08, r11, r13).
 
 Known limits and open items
 ---------------------------
 
 - Setup slack is +0.059 ns at the slow corner, on the seed loader's clock-gate enable, which now waits for stage 3's
-  free term. Any later change near stage 3 or the loader needs timing again.
+  free term. Any later change near stage 3 or the loader needs timing again. Flat timing with the hand-off's slow SPEF,
+  whose resistance is scaled by 1.12, reads +0.033 ns (r14; +0.356 ns in release 1.1).
 - A group that waits in stage 1 or 2 through a stall of more than 256 - G bins (over 5,000 cycles at the peak) can
   match a point 256 bins newer where its row was empty for about 120 bins (review row H-4, open).
 - Past the stall limit the losses are not in proportion to the excess (review row H-12).

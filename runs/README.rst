@@ -24,6 +24,7 @@ r11a    0aa591a   ECO 1, 12 um       +0.393     0.000      +0.055     0         
 r11     0aa591a   ECO 1, recorded    +0.393     0.000      +0.055     0         0      2.610       r11 ECO 1: slits
 r12     0aa591a   release 1.1        +0.393     0.000      +0.055     0         0      2.610       r12 Release 1.1
 r13     e7eb7d5   ECO 2, recorded    +0.059     0.000      +0.055     0         n/a    2.611       r13 ECO 2: held push
+r14     e7eb7d5   release 1.2        +0.059     0.000      +0.055     0         0      2.611       r14 Release 1.2
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -44,4 +45,6 @@ Run r12 is release 1.1 from a clean checkout: ``make signoff`` with the kit's ex
 (every part finished), the release run, the own checks and the hand-off views all passed. Run r13 is ECO 2, the held tracklet push, on release 1.1's routed database: the RTL is the
 patched copy of ``eco/eco2`` (last RTL change in commit e7eb7d5), 112 cells were added and 12
 removed, and four sign-off runs of its groups on one layout passed every check but DRC and LVS,
-which ran in the release run.
+which ran in the release run. Run r14 is release 1.2 from a clean checkout of commit 90ca127,
+with the same layout as r13: ``make signoff`` with the kit's extra rules (every part finished,
+no marker), the release run, the own checks and the hand-off views all passed.
