@@ -1,8 +1,16 @@
 # Namangan-TCF build: synthesis, layout through placement, checks
 
+# Block: tcf, whose releases are 1.0 to 1.2, or the derivative tcf28 at 28
+# pads per lane (BLOCK=tcf28, see tcf28.mk). Both go through the same flow
+# scripts; tcf28 has its own build folder and a settings file that flow/setup.tcl
+# reads after flow/settings.tcl.
+BLOCK ?= tcf
+ifeq ($(BLOCK),tcf)
 TOP := tcf_top
 DESIGN ?= design.json
 BUILD := build
+BLOCK_SETTINGS :=
+PADS_PER_LANE := 20
 
 # Release 1.1 is release 1.0's routed layout with ECO 1, and release 1.2 is
 # release 1.1's with ECO 2 (eco.mk). Releases 1.0 and 1.1 are signed off with
@@ -27,13 +35,40 @@ CHECK_RTL = $(ECO2_RTL)
 else
 $(error RELEASE is 1.0, 1.1 or 1.2)
 endif
+SIGNOFF_EARLY := signoff/tcf.toml
+# Floorplan check: ceilings of the utilization on the placed and the routed layout
+PLACED_UTILIZATION := 0.65
+ROUTED_UTILIZATION := 0.69
+else ifeq ($(BLOCK),tcf28)
+# tcf28 is built from release 1.2's sources with its wrapper, a patched copy
+# that tcf28.mk makes in $(BUILD)/src.
+TOP := tcf28_top
+BUILD := build/tcf28
+DESIGN := $(BUILD)/src/design.json
+BLOCK_SETTINGS := flow/tcf28.tcl
+PADS_PER_LANE := 28
+SIGNOFF := signoff/tcf28.toml
+SIGNOFF_EARLY := signoff/tcf28.toml
+LAYOUT := $(BUILD)/final
+LAYOUT_DB := $(BUILD)/route/$(TOP).odb
+SIGNOFF_SOURCES := $(DESIGN)
+CHECK_RTL_SOURCES := $(DESIGN)
+PLACED_UTILIZATION := 0.65
+ROUTED_UTILIZATION := 0.69
+else
+$(error BLOCK is tcf or tcf28)
+endif
 CHECK_RTL ?= $(RTL)
 SIGNOFF_CORES ?= 6
 
-RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 THREADS := $(shell sed -n 's/^set threads //p' flow/settings.tcl)
-FLOW_BASE := flow/setup.tcl flow/settings.tcl $(CONSTRAINTS)
+FLOW_BASE := flow/setup.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(CONSTRAINTS)
+
+# The layout scripts learn the block from these.
+export LAYOUT_TOP := $(TOP)
+export LAYOUT_SETTINGS := $(BLOCK_SETTINGS)
 
 # Views of the kit for the GDS merge
 KIT_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -70,7 +105,7 @@ gds: $(BUILD)/final/$(TOP).gds
 picture: $(BUILD)/final/$(TOP).png
 sram-hold: $(foreach stage,cts repair route,$(foreach mode,func mbist,$(BUILD)/$(stage)/sram_hold_$(mode).rpt))
 equiv: $(BUILD)/equiv/run.log
-early: $(BUILD)/signoff/tcf.early/report.json
+early: $(BUILD)/signoff/$(BLOCK).early/report.json
 
 # Content stamps
 # Each stage depends on a file holding the hashes of its inputs, which is
@@ -146,9 +181,9 @@ $(BUILD)/equiv/run.log: $(BUILD)/place/$(TOP).v $(BUILD)/synth/$(TOP).v
 	$(call run-equivalence,$(@D),$(BUILD)/place/$(TOP).v,$(BUILD)/synth)
 
 # Sign-off of constraints and taps on the placed layout
-$(BUILD)/signoff/tcf.early/report.json: $(BUILD)/place/$(TOP).def signoff/tcf.toml signoff/tcf_block.toml \
+$(BUILD)/signoff/$(BLOCK).early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF_EARLY) signoff/tcf_block.toml \
 	$(CONSTRAINTS) $(DESIGN)
-	signoff run signoff/tcf.toml --early $< --out $(@D)
+	signoff run $(SIGNOFF_EARLY) --early $< --out $(@D)
 
 # Full sign-off of the routed layout, and its timing groups alone between layouts
 power-sources: $(LAYOUT)/$(TOP).def
@@ -171,13 +206,15 @@ signoff-timing: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES)
 # the utilization may rise above the freeze's 52% up to the ceiling that the
 # specification derives (Floorplan, utilization after the freeze).
 check-floorplan: $(BUILD)/place/$(TOP).def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --max-utilization 0.65
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl $(BLOCK_SETTINGS) \
+		--max-utilization $(PLACED_UTILIZATION)
 
 # The same check on the release's routed layout, whose chains pass through hold
 # delay cells. The ceiling adds the 4 points that the clock tree, repair and
 # hold cells took from placement to the routed layout (Floorplan).
 check-floorplan-final: $(LAYOUT)/$(TOP).def
-	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl --max-utilization 0.69
+	python3 scripts/check_floorplan.py --def $< --settings flow/settings.tcl $(BLOCK_SETTINGS) \
+		--max-utilization $(ROUTED_UTILIZATION)
 
 # The check must fail on a layout that breaks the floorplan.
 check-floorplan-bad:
@@ -194,7 +231,7 @@ flow-ci: place timing check-floorplan check-floorplan-bad equiv early
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/global $(BUILD)/chains \
 		$(BUILD)/place $(BUILD)/timing $(BUILD)/cts $(BUILD)/repair $(BUILD)/groute $(BUILD)/route $(BUILD)/final \
-		$(BUILD)/equiv $(BUILD)/signoff/tcf.early $(BUILD)/check_floorplan_bad.log
+		$(BUILD)/equiv $(BUILD)/signoff/$(BLOCK).early $(BUILD)/check_floorplan_bad.log
 
 # Simulation and continuous integration
 include tb/tb.mk
@@ -202,3 +239,4 @@ include checks.mk
 include ci.mk
 include eco.mk
 include handoff.mk
+include tcf28.mk

@@ -1,13 +1,12 @@
 # Checks of the netlists and the power grid that sign-off does not make
 
-CHECKS := build/checks
+CHECKS := $(BUILD)/checks
 CHECK_TIMEOUT := timeout 1800
 
 # The newest netlist of the flow, unless one is named
-NETLIST ?= $(firstword $(wildcard $(LAYOUT)/tcf_top.v build/final/tcf_top.v build/route/tcf_top.v build/repair/tcf_top.v \
-	build/cts/tcf_top.v build/place/tcf_top.v))
-CHAIN_REPORT ?= build/chains/chains.rpt
-SIGNOFF_RUN ?= build/signoff/full
+NETLIST ?= $(firstword $(wildcard $(foreach stage,$(LAYOUT) $(addprefix $(BUILD)/,final route repair cts place),$(stage)/$(TOP).v)))
+CHAIN_REPORT ?= $(BUILD)/chains/chains.rpt
+SIGNOFF_RUN ?= $(BUILD)/signoff/full
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # Kit models of the cells and SRAMs
@@ -21,10 +20,25 @@ SRAM_MODELS := $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
 
 MBIST_SOURCES := tb/netlist/sram_access_counter.sv tb/netlist/mbist_tb.sv
 
+# The netlist benches instantiate TB_DUT, which this file names for the block,
+# and send bins of its pads per lane.
+DUT_DEFINE := $(CHECKS)/dut.svh
+
+$(DUT_DEFINE): .FORCE
+	@mkdir -p $(@D)
+	@printf '`define TB_DUT %s\n`define TB_PADS_PER_LANE %s\n' $(TOP) $(PADS_PER_LANE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The hand-off views are made for tcf only so far.
+ifeq ($(BLOCK),tcf)
+HANDOFF_CHECKS := check-handoff
+HANDOFF_CHECKS_BAD := check-handoff-bad
+endif
+
 .PHONY: checks check-em check-scan check-xprop check-mbist-netlist check-handoff check-bad \
 	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad check-handoff-bad
 
-checks: check-em check-scan check-xprop check-mbist-netlist check-handoff check-bad
+checks: check-em check-scan check-xprop check-mbist-netlist $(HANDOFF_CHECKS) check-bad
 
 # File list: $(1) folder, $(2) sources
 define file-list
@@ -61,30 +75,30 @@ check-em:
 # chain report. Stages are redone on new content only, so a netlist may be
 # older than a report of the same stitch; a netlist of another stitch fails
 # the shift itself, since each pattern must come out after exactly its length.
-check-scan:
+check-scan: $(DUT_DEFINE)
 	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
 	@echo "netlist $(NETLIST)"
-	$(call file-list,$(CHECKS)/scan,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(NETLIST) tb/netlist/scan_shift_tb.sv)
+	$(call file-list,$(CHECKS)/scan,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(NETLIST) $(DUT_DEFINE) tb/netlist/scan_shift_tb.sv)
 	python3 tb/netlist/scan_lengths.py $(CHAIN_REPORT) > $(CHECKS)/scan/lengths.args
 	$(call simulate,$(CHECKS)/scan,scan_shift_tb,$$(cat $(CHECKS)/scan/lengths.args))
 	$(call expect-pass,$(CHECKS)/scan/sim.log,$$(cat $(CHECKS)/scan/status),SCAN SHIFT PASS)
 
 # Control outputs known from reset on, in the RTL
-check-xprop: $(CHECK_RTL_SOURCES)
-	$(call file-list,$(CHECKS)/xprop,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECK_RTL) tb/netlist/xprop_tb.sv)
+check-xprop: $(CHECK_RTL_SOURCES) $(DUT_DEFINE)
+	$(call file-list,$(CHECKS)/xprop,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECK_RTL) $(DUT_DEFINE) tb/netlist/xprop_tb.sv)
 	$(call simulate,$(CHECKS)/xprop,xprop_tb,)
 	$(call expect-pass,$(CHECKS)/xprop/sim.log,$$(cat $(CHECKS)/xprop/status),XPROP PASS)
 
 # Memory BIST on the netlist
-check-mbist-netlist:
+check-mbist-netlist: $(DUT_DEFINE)
 	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
 	@echo "netlist $(NETLIST)"
-	$(call file-list,$(CHECKS)/mbist,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(NETLIST) $(MBIST_SOURCES))
+	$(call file-list,$(CHECKS)/mbist,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(NETLIST) $(DUT_DEFINE) $(MBIST_SOURCES))
 	$(call simulate,$(CHECKS)/mbist,mbist_tb,)
 	$(call expect-pass,$(CHECKS)/mbist/sim.log,$$(cat $(CHECKS)/mbist/status),MBIST PASS)
 
 # Each check on an input that it must reject
-check-bad: check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad check-handoff-bad
+check-bad: check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad $(HANDOFF_CHECKS_BAD)
 
 check-em-bad:
 	@mkdir -p $(CHECKS)/em_bad
@@ -92,32 +106,34 @@ check-em-bad:
 		--report $(CHECKS)/em_bad/report.txt > $(CHECKS)/em_bad/check.log 2>&1; echo $$? > $(CHECKS)/em_bad/status
 	$(call expect-fail,$(CHECKS)/em_bad/check.log,$$(cat $(CHECKS)/em_bad/status),EM FAIL: TopMetal1)
 
-check-scan-bad:
+check-scan-bad: $(DUT_DEFINE)
 	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
 	@mkdir -p $(CHECKS)/scan_bad
 	python3 tests/cases/bad/cut_chain.py --netlist $(NETLIST) --chains $(CHAIN_REPORT) --chain 3 \
 		--out $(CHECKS)/scan_bad/netlist.v
 	$(call file-list,$(CHECKS)/scan_bad,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECKS)/scan_bad/netlist.v \
-		tb/netlist/scan_shift_tb.sv)
+		$(DUT_DEFINE) tb/netlist/scan_shift_tb.sv)
 	python3 tb/netlist/scan_lengths.py $(CHAIN_REPORT) > $(CHECKS)/scan_bad/lengths.args
 	$(call simulate,$(CHECKS)/scan_bad,scan_shift_tb,$$(cat $(CHECKS)/scan_bad/lengths.args))
 	$(call expect-fail,$(CHECKS)/scan_bad/sim.log,$$(cat $(CHECKS)/scan_bad/status),SCAN SHIFT FAIL: 1 of 8)
 
-# The RTL copy keeps axi_bvalid out of reset.
-check-xprop-bad:
+# The RTL copy keeps axi_bvalid out of reset. tcf28's RTL lies in its patched
+# copy of the sources.
+XPROP_BAD_ROOT := $(if $(filter tcf28,$(BLOCK)),$(BUILD)/src)
+check-xprop-bad: $(DUT_DEFINE)
 	@rm -rf $(CHECKS)/xprop_bad && mkdir -p $(CHECKS)/xprop_bad
 	@cp --parents $(RTL) $(CHECKS)/xprop_bad/
-	patch -s -d $(CHECKS)/xprop_bad -p1 < tests/cases/bad/xprop_axi_bvalid_no_reset.patch
+	patch -s -d $(CHECKS)/xprop_bad/$(XPROP_BAD_ROOT) -p1 < tests/cases/bad/xprop_axi_bvalid_no_reset.patch
 	$(call file-list,$(CHECKS)/xprop_bad,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) \
-		$(addprefix $(CHECKS)/xprop_bad/,$(RTL)) tb/netlist/xprop_tb.sv)
+		$(addprefix $(CHECKS)/xprop_bad/,$(RTL)) $(DUT_DEFINE) tb/netlist/xprop_tb.sv)
 	$(call simulate,$(CHECKS)/xprop_bad,xprop_tb,)
 	$(call expect-fail,$(CHECKS)/xprop_bad/sim.log,$$(cat $(CHECKS)/xprop_bad/status),axi_bvalid is x)
 
 # The single-port SRAMs get a core model with a stuck bit.
-check-mbist-bad:
+check-mbist-bad: $(DUT_DEFINE)
 	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
 	$(call file-list,$(CHECKS)/mbist_bad,$(CELL_MODELS) tests/cases/bad/sram_1p_stuck_bit.v $(SRAM_MODELS) $(NETLIST) \
-		$(MBIST_SOURCES))
+		$(DUT_DEFINE) $(MBIST_SOURCES))
 	$(call simulate,$(CHECKS)/mbist_bad,mbist_tb,)
 	$(call expect-fail,$(CHECKS)/mbist_bad/sim.log,$$(cat $(CHECKS)/mbist_bad/status),mbist_fail = 1)
 

@@ -2,9 +2,18 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
+# A block other than tcf_top names its top and a settings file of its own,
+# whose settings replace those above (the Makefile's BLOCK).
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
+
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build $::env(BUILD_DIR)
 set top tcf_top
+if {[info exists ::env(LAYOUT_TOP)] && $::env(LAYOUT_TOP) ne ""} {
+    set top $::env(LAYOUT_TOP)
+}
 
 # Cells as sign-off takes them, from the platform. The SRAM views come from
 # the kit, because the platform's copy of the 1P Liberty gives its outputs a

@@ -175,18 +175,21 @@ def overlaps(one, other):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="layout", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+",
+                        help="flow/settings.tcl, then a block's own settings, each overriding the ones before")
     parser.add_argument("--max-utilization", type=float, help="ceiling of the placed utilization (default: target + 5%%)")
     options = parser.parse_args()
 
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lef"
     sram = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/lef"
     try:
-        settings = read_settings(options.settings)
+        settings = {}
+        for path in options.settings:
+            settings.update(read_settings(path))
         for key in ("core_utilization", "outline_aspect", "core_margin_x", "core_margin_y", "bank_master", "buffer_master",
                     "bank_gap", "buffer_gap", "macro_halo", "stream_pin_span", "signal_layers"):
             if key not in settings:
-                raise Unreadable(f"{options.settings} has no setting {key}")
+                raise Unreadable(f"{' '.join(options.settings)} has no setting {key}")
         lefs = [platform / "sg13g2_stdcell.lef"]
         for master in (settings["bank_master"], settings["buffer_master"]):
             lefs.append(sram / f"{master}.lef")

@@ -1,6 +1,11 @@
 // Memory BIST on the netlist with the kit's SRAM models
 `timescale 1ns/1ps
 
+// The block under test, tcf_top unless a file ahead of this one names another
+`ifndef TB_DUT
+`define TB_DUT tcf_top
+`endif
+
 module mbist_tb;
 
   localparam real CORE_PERIOD_NS = 7.142;
@@ -65,7 +70,7 @@ module mbist_tb;
     end
   end
 
-  tcf_top dut (
+  `TB_DUT dut (
     .fe0_sample     ('0),
     .fe0_valid      (1'b0),
     .fe0_bin_start  (1'b0),

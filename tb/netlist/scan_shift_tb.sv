@@ -1,6 +1,11 @@
 // Scan shift through every chain of the netlist at the 40 ns shift period
 `timescale 1ns/1ps
 
+// The block under test, tcf_top unless a file ahead of this one names another
+`ifndef TB_DUT
+`define TB_DUT tcf_top
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -20,7 +25,7 @@ module scan_shift_tb;
 
   // Both clocks run in phase at the shift period. The resets stay high, so
   // test_mode hands them to the pins and no flop is cleared while shifting.
-  tcf_top dut (
+  `TB_DUT dut (
     .fe0_sample     ('0),
     .fe0_valid      (1'b0),
     .fe0_bin_start  (1'b0),

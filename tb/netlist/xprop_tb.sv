@@ -1,10 +1,19 @@
 // Four-state run from reset: no control output may be unknown once reset is released
 `timescale 1ns/1ps
 
+// The block under test and its pads per lane, tcf_top at 20 unless a file ahead
+// of this one names another
+`ifndef TB_DUT
+`define TB_DUT tcf_top
+`endif
+`ifndef TB_PADS_PER_LANE
+`define TB_PADS_PER_LANE 20
+`endif
+
 module xprop_tb;
 
   localparam real CORE_PERIOD_NS = 7.142;
-  localparam int PADS = 20;
+  localparam int PADS = `TB_PADS_PER_LANE;
   localparam int BIN_CYCLES = 28;
   localparam int RESET_CYCLES = 24;
   localparam int TRAFFIC_BINS = 24;
@@ -73,7 +82,7 @@ module xprop_tb;
     end
   end
 
-  tcf_top dut (
+  `TB_DUT dut (
     .fe0_sample     (fe_sample[0]),
     .fe0_valid      (fe_valid[0]),
     .fe0_bin_start  (fe_bin_start[0]),
