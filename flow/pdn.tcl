@@ -146,6 +146,14 @@ foreach net_name {VDD VSS} {
     }
 }
 
+# Slits
+# Where tm2_slits is set, the straps get ECO 1's slits in this first pass
+# (flow/slits.tcl), after their taps are made.
+if {$tm2_slits} {
+    source [file join [file dirname [info script]] slits.tcl]
+    draw_slits $build/pdn/slits.rpt
+}
+
 # Via stacks
 # Every level of every supply via needs two cuts at least.
 foreach net_name {VDD VSS} {

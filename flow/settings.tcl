@@ -56,6 +56,9 @@ set tm1_strap_pitch 100.0
 set m5_strap_width 7.0
 set m5_strap_pitch 25.0
 set pad_pin_depth 10.0
+# ECO 1's slits in the TopMetal2 straps, drawn by the power grid stage itself
+# (1) or left to ECO 1 on the routed layout (0, releases 1.0 to 1.2)
+set tm2_slits 0
 
 # Placement
 set signal_layers Metal2-Metal5
