@@ -5,6 +5,7 @@ import argparse
 import random
 import sys
 from bisect import bisect_left, bisect_right
+from collections import namedtuple
 from pathlib import Path
 
 from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, COUNTER_CLEAR,
@@ -55,6 +56,11 @@ STEADY_BINS = 150
 # became eligible (at the peak a group leaves stage 3 within four peak-bin periods).
 SEARCH_ALLOWANCE = 8
 
+# At P = 28 and G = 28 the match of a straight track leaves its row 92 cycles after the seed
+# became eligible, counted from the window evaluation, so the span run there allows the
+# builder 90 cycles. The testbench fails that run on any missed tracklet.
+SPAN_P28_ALLOWANCE = 90
+
 # Decision latency and hand-over of one sweep, for the estimate of the builder's rate
 SWEEP_OVERHEAD = 5
 
@@ -64,8 +70,23 @@ SWEEP_OVERHEAD = 5
 BACKLOG_SPAN = 31
 BACKLOG_AWAY = 64
 BACKLOG_SEED_BINS = 200
-BACKLOG_FILLER = (10, 100)
 BACKLOG_MARGIN = 40
+
+# Pads of the second run of backlog by P: lane 0's seeds lie below seed_end, rows 1 to 3 take
+# their served points on the served pads and their filler between the filler pads, and the
+# map moves the time of the pad nodes below back_nodes back by G. The filler bins count from
+# the first seed bin. With 28-cycle bins three seeds a bin leave the estimate no drop at twice
+# its rate, so P = 28 serves two pads and has five seeds a bin. Its filler takes ten bins
+# less, so that rows 1 to 3 stay under 255 entries with the second served pad.
+Backlog = namedtuple("Backlog", "seed_end served back_nodes filler_pads filler_bins")
+BACKLOG_PADS = {
+    20: Backlog(12, (5,), 5, (11, 20), (10, 100)),
+    28: Backlog(20, (5, 14), 9, (19, 28), (10, 90)),
+}
+
+# Row 1's filler in the third run of backlog lies below this pad at any P, so that it holds
+# 189 entries at P = 28 as well.
+DISCARD_FILLER_END = 20
 
 # Third run of backlog: the blocking seed's bin, the seeds behind it, the cycles the front end
 # pauses after the one-sample bins and the bin of the track that must still come out. The pause
@@ -626,9 +647,11 @@ def track(frame, time_bin, pad, rng):
 
 # Tests
 
-def sustained_peak(name, pads, seed, span=RESET_LINK[2]):
+def sustained_peak(name, pads, seed, span=RESET_LINK[2], allowance=None):
     # Every lane at one sample per cycle, so bins follow back to back.
     case = Case(name, pads, seed=seed, bin_cycles=pads)
+    if allowance:
+        case.search_allowance = allowance
     case.flags = CLUSTERS_EXACT | TRACKLETS_COMPLETE | THROUGHPUT
     case.allow_row_drop = True
     values = random_map(case.rng, 400, 40, 200)
@@ -682,8 +705,8 @@ def sustained_peak(name, pads, seed, span=RESET_LINK[2]):
     return case
 
 
-def random_traffic():
-    case = Case("random", seed=7)
+def random_traffic(name="random", pads=20):
+    case = Case(name, pads, seed=7)
     case.flags = CLUSTERS_SUBSEQUENCE | TRACKLETS_CHAINS
     case.allow_overflow = True
     values = random_map(case.rng, 300, 200, 300)
@@ -724,8 +747,8 @@ def random_traffic():
     return case
 
 
-def map_access():
-    case = Case("map", seed=3)
+def map_access(name="map", pads=20):
+    case = Case(name, pads, seed=3)
     case.lines = 64
 
     # Reset values
@@ -831,8 +854,8 @@ def map_access():
     return case
 
 
-def core_reset():
-    case = Case("core_reset", seed=11)
+def core_reset(name="core_reset", pads=20):
+    case = Case(name, pads, seed=11)
     pads = case.pads
     values = random_map(case.rng, 300, 300, 300)
     case.write(RADIAL, SHARED_ROWS)
@@ -940,8 +963,8 @@ def core_reset():
     return case
 
 
-def axi_reset():
-    case = Case("axi_reset", seed=13)
+def axi_reset(name="axi_reset", pads=20):
+    case = Case(name, pads, seed=13)
     values = random_map(case.rng, 300, 300, 300)
     case.write(RADIAL, SHARED_ROWS)
     case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, case.pads - 1), (0, 30)))
@@ -966,8 +989,8 @@ def axi_reset():
     return case
 
 
-def stop():
-    case = Case("stop", seed=17)
+def stop(name="stop", pads=20):
+    case = Case(name, pads, seed=17)
     pads = case.pads
     old = random_map(case.rng, 400, 40, 200)
     new = random_map(case.rng, 400, 40, 200)
@@ -1063,8 +1086,8 @@ def stop():
     return case
 
 
-def restart():
-    case = Case("restart", seed=19)
+def restart(name="restart", pads=20):
+    case = Case(name, pads, seed=19)
     pads = case.pads
     values = random_map(case.rng, 300, 300, 300)
     case.write(RADIAL, SHARED_ROWS)
@@ -1129,8 +1152,8 @@ def restart():
     return case
 
 
-def mbist():
-    case = Case("mbist", seed=23)
+def mbist(name="mbist", pads=20, seed=23):
+    case = Case(name, pads, seed=seed)
     case.sram_faults = "rotate"
     pads = case.pads
     values = random_map(case.rng, 300, 300, 300)
@@ -1239,8 +1262,8 @@ def mbist_fault():
     return case
 
 
-def shapes():
-    case = Case("shapes", seed=29)
+def shapes(name="shapes", pads=20):
+    case = Case(name, pads, seed=29)
     pads = case.pads
     rng = case.rng
     values = random_map(rng, 300, 300, 300)
@@ -1322,8 +1345,8 @@ def shapes():
     return case
 
 
-def tracklets():
-    case = Case("tracklets", seed=31)
+def tracklets(name="tracklets", pads=20):
+    case = Case(name, pads, seed=31)
     case.allow_row_drop = True
     pads = case.pads
     rng = case.rng
@@ -1471,10 +1494,12 @@ def tracklets():
     resume = case.clock + 400
     case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
     frame = case.quiet(drop_bins)
-    row_bins = range(DROP_FIRST, DROP_FIRST + 52, 2)
+    per_bin = pads // 2
+    tail = ROW_ENTRIES % per_bin
+    row_bins = range(DROP_FIRST, DROP_FIRST + 2 * (ROW_ENTRIES // per_bin + 1), 2)
     for time_bin in row_bins:
         last = time_bin == row_bins[-1]
-        maxima = range(1, pads, 4 if last else 2)
+        maxima = range(1, pads, 2 * (per_bin // tail))[:tail] if last else range(1, pads, 2)
         row = frame[2][time_bin]
         for pad in maxima:
             row[pad] = rng.randint(300, 1023)
@@ -1520,8 +1545,8 @@ def tracklets():
     return case
 
 
-def backlog():
-    case = Case("backlog", seed=37)
+def backlog(name="backlog", pads=20):
+    case = Case(name, pads, seed=37)
     pads = case.pads
     rng = case.rng
     case.flags = CLUSTERS_EXACT | TRACKLETS_SUBSEQUENCE | DROPS_SHOWN | LOSSES_EXACT
@@ -1554,21 +1579,22 @@ def backlog():
     # higher pad nodes move time forward by BACKLOG_AWAY bins, out of every window. Lane 0
     # has three seeds in every bin. Rows 1 to 3 hold a point on pad 5 in every eighth bin,
     # which with Wt = 7.5 bins serves the seeds of eight bins, and filler points on pads 11
-    # to 19 in the bins of BACKLOG_FILLER. The first bin of a seed's span that holds a
-    # candidate inside the windows is therefore 24 to 31 bins after the seed, so every
-    # sweep reads the filler in between before it locks.
+    # to 19 in 90 bins. The first bin of a seed's span that holds a candidate inside the
+    # windows is therefore 24 to 31 bins after the seed, so every sweep reads the filler in
+    # between before it locks. These are the pads at P = 20 (BACKLOG_PADS for P = 28).
     span = BACKLOG_SPAN
+    layout = BACKLOG_PADS[pads]
     radial = 0x20202000
     shifted = random_map(rng, 100, 20, 16)
     for number in range(2048):
         if number >> 8 == 1:
             row_shift, pad_shift, time_shift = shifted[number]
-            away = -span if (number >> 4 & 15) < 5 else BACKLOG_AWAY
+            away = -span if (number >> 4 & 15) < layout.back_nodes else BACKLOG_AWAY
             shifted[number] = (row_shift, pad_shift, time_shift + 256 * away)
     first_seed = 2
     seed_bins = range(first_seed, first_seed + BACKLOG_SEED_BINS)
     served_bins = range(first_seed + span - 7, seed_bins[-1] + span + 1, 8)
-    filler_bins = range(first_seed + BACKLOG_FILLER[0], first_seed + BACKLOG_FILLER[1])
+    filler_bins = range(first_seed + layout.filler_bins[0], first_seed + layout.filler_bins[1])
     bins = seed_bins[-1] + span + LAG + 4
     case.write(RADIAL, radial)
     case.write(LINK, link_word(127, 120, span))
@@ -1585,13 +1611,15 @@ def backlog():
     frame = case.quiet(bins)
     frame[0] = [[0] * pads for _ in range(bins)]
     for time_bin in range(seed_bins[0] - 1, seed_bins[-1] + 2):
-        plateau(0, time_bin, range(1 + 2 * (time_bin % 2), 12, 4) if time_bin in seed_bins else [])
+        seed_pads = range(1 + 2 * (time_bin % 2), layout.seed_end, 4)
+        plateau(0, time_bin, seed_pads if time_bin in seed_bins else [])
     for lane in (1, 2, 3):
         for time_bin in range(min(filler_bins[0], served_bins[0]) - 1, bins - 1):
-            maxima = [pad for pad in range(11 + 2 * (time_bin % 2), pads, 4)
+            maxima = [pad for pad in range(layout.filler_pads[0] + 2 * (time_bin % 2),
+                                           layout.filler_pads[1], 4)
                       if time_bin in filler_bins]
             if time_bin in served_bins:
-                maxima.append(5)
+                maxima.extend(layout.served)
             plateau(lane, time_bin, maxima)
     starts = case.lay(resume, frame)
     case.write(CONTROL, 0, at=starts[0][bins - 3] + 4)
@@ -1625,7 +1653,7 @@ def backlog():
     for time_bin in range(blocker, blocker + DISCARD_SEEDS + 1):
         frame[0][time_bin][2 if time_bin % 2 else 5] = rng.randint(300, 1023)
     for time_bin in range(blocker - span, blocker + span + 1):
-        for pad in range(9 + 2 * (time_bin % 2), pads, 4):
+        for pad in range(9 + 2 * (time_bin % 2), DISCARD_FILLER_END, 4):
             frame[1][time_bin][pad] = rng.randint(300, 1023)
     track(frame, DISCARD_TRACK, 12, rng)
 
@@ -1703,6 +1731,19 @@ TESTS = {
     "shapes": shapes,
     "tracklets": tracklets,
     "backlog": backlog,
+    "random_p28": lambda: random_traffic("random_p28", 28),
+    "map_p28": lambda: map_access("map_p28", 28),
+    "core_reset_p28": lambda: core_reset("core_reset_p28", 28),
+    "axi_reset_p28": lambda: axi_reset("axi_reset_p28", 28),
+    "stop_p28": lambda: stop("stop_p28", 28),
+    "restart_p28": lambda: restart("restart_p28", 28),
+    # Seed 23 leaves four tracklets for the held outputs of the second run at P = 28.
+    "mbist_p28": lambda: mbist("mbist_p28", 28, seed=24),
+    "shapes_p28": lambda: shapes("shapes_p28", 28),
+    "tracklets_p28": lambda: tracklets("tracklets_p28", 28),
+    "backlog_p28": lambda: backlog("backlog_p28", 28),
+    "peak_span_p28": lambda: sustained_peak("peak_span_p28", 28, 56, span=28,
+                                            allowance=SPAN_P28_ALLOWANCE),
 }
 
 
