@@ -998,3 +998,312 @@ Run              Checks
                  16th, then pauses. Exactly the 15 are discarded and counted, so a discard one bin early or
                  late shows, and a later track still gives its tracklet
 ===============  ==================================================================================================
+
+Derivative tcf28
+================
+
+``tcf28`` is the block at the planned 28 pads per lane, so it reads all 112 pads of the ASIC. It has release 1.2's
+function and an outline of its own. Its top module ``tcf28_top`` (``tcf28/rtl/tcf28_top.sv``) has exactly the ports of
+``tcf_top`` and holds it as ``u_tcf`` with ``PADS_PER_LANE`` = 28, so that one library can hold the views of both
+blocks. Clocks, modes, resets, supplies, port names and budgets are those of ``tcf``, and the rules of the chapters
+above hold at P = 28. Figures measured at the trial synthesis and floorplan of ``tcf28`` are from the run record "r15
+Derivative tcf28: first full pass". Figures of ``tcf`` are release 1.2's (run record "r14 Release 1.2 from a clean
+checkout"), and the estimates below are scaled from them.
+
+Sources and flow
+----------------
+
+``tcf28`` is synthesized from the copy that release 1.2 is built from, which is release 1.1's RTL with ECO 2's patches
+applied whole (the held stage 3 push, ``TRACKLET_OVERFLOW`` counting held cycles and the row advancer's drop handling,
+review row D28-4), plus the wrapper. ``make tcf28-src`` builds that copy in ``build/tcf28/src``. It applies ECO 2's
+patches first and then those of ``tcf28/patches``, which name the wrapper as the top and point the bench at P = 28.
+``rtl/`` and ECO 2's patches stay as they are, so releases 1.0 to 1.2 keep rebuilding byte for byte. A fix that
+``tcf28`` needs in its RTL goes into ``tcf28/patches`` as a further patch.
+
+The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tcf28-NAME``) in its own build folder.
+``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
+TopMetal2 and TopMetal1 strap widths and ``tm2_slits``, which makes the power grid stage draw ECO 1's slits in the
+first pass. Only ``tcf28`` sets it, so release 1.0's grid does not change (review row D28-3). The first release of
+``tcf28`` will be 2.0.
+
+Function at 28 pads per lane
+----------------------------
+
+A bin holds exactly 28 samples, and at 5 MS/s a bin starts every 28 cycles. Every lane therefore takes a sample in
+every cycle with no gap between bins, in every run and not only at the peak. The figures that depend on P are:
+
+==================================================  ==============================  ==========  ============
+Figure                                              Rule                            P = 28      P = 20
+==================================================  ==============================  ==========  ============
+Lane history (samples)                              2P + 3                          59          43
+Front-end skew bound (cycles, bins every 28)        28 - floor(P/2) - 4             10          14
+Lane queue entries                                  ceil((P+2)/4) + 1               9           7
+Slots in each search stage                          ceil(P/2)                       14          10
+Stage 3 busy at the peak (cycles)                   reads + 4 + 1 + pushes          34 of 56    26 of 40
+Loss-free ``tracklet_ready`` stall at the peak      1,020 - (G + LAG) P - t         628 - t     740 - t
+Same, measured on release 1.2's RTL                                                 664         768
+Largest span G at the peak                          row 0 within 255 entries        28          31
+Largest G with a complete backward part             rows 1 to 3 within 255          14          21
+Map pad nodes read                                  pad coordinate below 16 P       0 to 14     0 to 10
+==================================================  ==============================  ==========  ============
+
+The skew bound follows from section Run start and stop. The lanes arm once all of them have passed the middle of a
+bin, which a 28-sample bin reaches 14 cycles after its start instead of 10, while bins still start every 28 cycles.
+The front end must therefore keep the lanes' bin starts within 10 cycles of each other, and the integration notes give
+this figure to the top.
+
+The stall limits come from section Tracklet queue and stalls with the reset link settings (G = 8, LAG = 6). The peak
+runs of release 1.2's RTL at P = 28 lose nothing at 664 cycles, and at 666 cycles they lose one tracklet, which its
+slot replaces by a valid chain that the model does not hold. That makes t about -36 cycles. ``tcf28``'s bench runs
+the peak at P = 28 with stalls of 664 and 666 cycles and expects exactly these outcomes, and sign-off's peak run holds
+``tracklet_ready`` low for 500 cycles, as for ``tcf``.
+
+At the peak each row receives 7 points a bin. Row 0 must hold the seeds of G + LAG bins and a group of up to 14 seeds
+being loaded, which is 252 entries at G = 28 and 259 at G = 29, past its 255 (at G = 31 the bins alone need 259).
+The span run of ``tcf28`` (``peak_span_p28``) therefore uses G = 28. A larger G at the peak makes row 0 drop seeds,
+which are counted in ``SEEDS_DROPPED``.
+
+Size
+----
+
+Instances are counted as for ``tcf`` (section Outline), on the synthesized netlist without buffers and ties, SRAMs
+included. The architecture estimated about 55,000 instances and 19,700 registers for ``tcf28`` (Namangan-TCF
+architecture, section "Derivative tcf28: 28 pads per lane").
+
+======================================  ===================================  =================================
+Item                                    ``tcf28``, trial synthesis           Reference
+======================================  ===================================  =================================
+Instances without buffers and ties      55,593                               about 55,000 (estimate), 49,121
+                                                                             for release 1.0's RTL at P = 20
+All synthesized cells                   56,963                               ceiling 64,000
+Registers                               19,602 (19,559 ``sg13g2_dfrbpq_1``,  about 19,700 (estimate)
+                                        43 ``sg13g2_dfrbpq_2``)
+Clock gates                             194 ``sg13g2_slgcp_1``
+Cell area at the scan twins' size       1,604,820.5 um2                      1,401,008.9 um2 in ``tcf``
+SRAMs                                   951,865.7 um2                        the same 12 macros
+Total                                   2,556,686 um2                        about 2.56 mm2 (estimate)
+======================================  ===================================  =================================
+
+Against release 1.0's RTL at P = 20, counted the same way, the count grows by 6,472 (13%), mostly in the lanes, their
+queues and the twelve more search slots. The count lies 1.1% above the estimate. The synthesized cells stay 7,037 (11%) under the ceiling, which
+is twice the specification's estimate of about 32,000 instances at 28 pads per lane.
+
+Outline
+-------
+
+As for ``tcf``, the die is a 4:1 rectangle in whole sites (0.48 um) and rows (3.78 um), with core margins of 10.08 um
+at the sides and 11.34 um at the bottom and top, and the measured area fills 52% of the core:
+
+   A_core = 2,556,686 / 0.52 = 4,916,704 um2
+
+With S sites and R rows the die measures (0.48 S + 20.16) x (3.78 R + 22.68) um. A die at 4:1 needs
+S = 31.5 R + 147, and 0.48 S x 3.78 R = A_core then gives R = 290.98. We take 291 rows and 9,313 sites.
+
+============================  ==============================================  ===================================
+Item                          ``tcf28``                                       ``tcf``
+============================  ==============================================  ===================================
+Core                          9,313 sites x 291 rows, 4,470.24 x 1,099.98 um  8,432 x 263, 4,047.36 x 994.14 um
+Core area                     4,917,175 um2                                   4,023,642 um2
+Die                           4,490.40 x 1,122.66 um (5,041,192 um2),         4,067.52 x 1,016.82 um, 4.000:1
+                              3.9998:1
+Utilization at the floorplan  52.0% (0.51995)                                 52.0% at RTL freeze
+Spine                         x = 2,245.20 um                                 x = 2,033.76 um
+============================  ==============================================  ===================================
+
+The architecture's estimate was a core near 4,440 x 1,110 um. The core is 22% larger than ``tcf``'s, while the
+measured area grows by 9%, because ``tcf`` kept its outline frozen when the grouped search later added cells.
+
+Bands
+-----
+
+The macro rows keep their heights, 118.78 um for the banks and 136.97 um for the point buffers. The free height is
+
+   1,099.98 - 2 x 118.78 - 136.97 = 725.45 um
+
+and ``flow/macros.tcl`` divides it 290 : 200 : 130, as for ``tcf``. Each macro row's lower edge is snapped to a whole
+row above core_y0 = 11.34 um. The south bank row goes to 11.34 + 725.45 x 290 / 620 = 350.66, which rounds to
+351.54 um (90 rows). The north bank row goes to 351.54 + 118.78 + 725.45 x 200 / 620 = 704.34, which rounds to 703.08
+um. The point buffer row takes the highest row that holds it, 971.46 um, and 2.89 um are left above it.
+
+=================  ===================  ======  ======  ==============================================
+Band               y (um)               tcf28   tcf     Change
+=================  ===================  ======  ======  ==============================================
+Lane band          11.34 to 351.54      340.20  291.06  Four lane queues of 9 entries at the spine
+South bank row     351.54 to 470.32     118.78  118.78
+Centre channel     470.32 to 703.08     232.76  198.74  Same logic as in ``tcf``
+North bank row     703.08 to 821.86     118.78  118.78
+Tracklet band      821.86 to 971.46     149.60  126.92  Search stages of 14 slots
+Point buffer row   971.46 to 1,108.43   136.97  136.97
+=================  ===================  ======  ======  ==============================================
+
+The lane band gains the most, and needs it. Its four queues of nine 112-bit windows hold 4,032 flops at the spine,
+about 0.28 mm2 at 69 um2 a scan flop (3,136 flops and 0.22 mm2 at P = 20). The longest push pipeline, from the
+middle of lane 0 to the spine, grows from 1,518 to 1,676 um and keeps its three registers, about 420 um a hop.
+
+Macros
+------
+
+``flow/macros.tcl`` places the macros from the spine, and their offsets are those of ``tcf`` within a site. The map
+banks keep their distance from the spine, so the address path to the farthest bank stays at 1.3 mm.
+
+====================================  ===========  ======  ==========================================================
+Macros (lower-left corners)           Orientation  y (um)  x (um)
+====================================  ===========  ======  ==========================================================
+Banks 0, 2, 4, 6 (d even)             MX           351.54  948.96, 1,548.48 (west pair), 2,345.28, 2,944.80 (east
+                                                           pair)
+Banks 1, 3, 5, 7 (d odd)              R0           703.08  the same x as banks 0, 2, 4, 6
+Point buffers, rows 0 to 3            R0           971.46  685.92, 1,392.00, 2,395.20, 3,101.28
+====================================  ===========  ======  ==========================================================
+
+The bank pairs span 1,296.24 to 100.24 um west of the spine and 100.08 to 1,296.08 um east of it, around the 200 um
+gap. The point buffers span 1,559.28 to 150.37 um west and 150.00 to 1,558.91 um east, around the 300 um gap.
+
+Pins
+----
+
+=============  =================================================  =====  ===========================================
+Edge           Pins                                               Count  Place
+=============  =================================================  =====  ===========================================
+South          ``fe0`` to ``fe3``                                 48     12 per lane in the middle half of its
+                                                                         quarter (1,117.56 um), centred 1,676.34
+                                                                         and 558.78 um west and east of the spine
+North          ``cluster_*``, ``tracklet_*``                      132    within 280 um centred on the spine, about
+                                                                         2.1 um apart
+West           AXI4-Lite (114), clocks, resets, scan, test and    139    anywhere between the 20 um corner
+               BIST (25)                                                 keep-outs
+West and east  Three ``VDD`` and three ``VSS`` TopMetal2 taps at  12     at the strap centres, 10 um deep
+               each end
+=============  =================================================  =====  ===========================================
+
+The block has 319 signal pins, and its abstract has 321 with ``VDD`` and ``VSS``. The west edge takes 139 pins on
+1,122.66 um, one per 8.1 um on average against 7.3 um in ``tcf``. That is about 11% of the 1,289 places that the pin
+placer's 0.84 um pitch gives between the keep-outs. In the trial floorplan the west pins lie between y = 20.58 and
+971.46 um.
+
+Power grid
+----------
+
+The grid has ``tcf``'s structure (section Power grid), with wider straps and more cuts near the taps.
+
+===============================================  ===================================  =================================
+Element                                          ``tcf28``                            ``tcf``
+===============================================  ===================================  =================================
+TopMetal2 straps, three per rail                 64 um                                53 um
+Slit along each strap                            6 um, drawn by the power grid stage  6 um, drawn by ECO 1
+TopMetal2 bars                                   2 x 29 um                            2 x 23.5 um
+Closed pieces                                    12 um at each end, 28 um over each   12 um at each end, 26 um over
+                                                 TopVia2 array                        each TopVia2 array
+TopVia2 arrays                                   32 x 6 cuts                          27 x 5 cuts
+TopMetal1 straps, 100 um pitch                   12 um                                10 um
+Metal1 to TopMetal1 stacks                       29 cuts a level                      24 cuts a level
+===============================================  ===================================  =================================
+
+The straps of a rail are 366.66 um apart (a third of the core height), and ``VDD`` and ``VSS`` alternate. Their
+centres are at y = 71.005, 437.665 and 804.325 um for ``VSS`` and y = 254.335, 620.995 and 987.655 um for ``VDD``, and
+the taps at x = 5.0 and 4,485.4 um. The bars of 29 um stay under the slit rule's 30 um (``Slt.c.TM2``). A TopVia2
+array covers the TopMetal1 strap's 12 um along the strap, and with 8 um of metal on each side its closed piece is 28 um
+long, the most that the slit drawing allows below the rule's 30 um.
+
+The load at the peak grows less than the logic. The SRAMs draw 49.1 of ``tcf``'s 170.7 mW at the peak, and they are
+read at the same rate at P = 28. Scaling the clock's 26.5 mW with the registers (19,602 against 16,950, 1.157 times)
+and the other 95.1 mW with the cell area (1.145 times) gives about 188.7 mW, 1.105 times ``tcf``'s, or about 197 mA a
+rail at 1.25 times. This is an estimate, and we carry 1.10 to 1.15 as its range.
+
+IR drop
+-------
+
+``tcf28`` takes ``tcf``'s share of the 2%, which is 0.94% per rail at 1.25 times peak power, the larger of ``tcf``'s
+two rails (0.91% on ``VDD``, 0.94% on ``VSS``). The top's remainder of 1.06% is then unchanged (Namangan-TCF
+integration notes, section Static drop). Static drop scales with current, so ``signoff/tcf28.toml`` holds the share as a
+goal of ``ir_drop_pct`` <= 0.752 at the workload's own power (0.94 / 1.25). The specification's limit of 1.6% stays in
+``signoff/tcf28.limits.toml``.
+
+The drop along a strap fed from both ends scales with its length times its current over its width. We scale
+``tcf``'s measured figure:
+
+=============================================  ====================  ====================================
+Step (``VSS``, 1.25 times peak power)          Factor                Drop
+=============================================  ====================  ====================================
+``tcf``, release 1.2, measured                                       0.94%
+Length, 4,490.40 / 4,067.52 um                 1.104                 1.04%
+Current (estimate)                             1.105 (1.10 to 1.15)  1.15% (1.14% to 1.19%)
+Width, bars of 2 x 29 against 2 x 23.5 um      0.810                 0.93% (0.93% to 0.97%)
+=============================================  ====================  ====================================
+
+``VDD`` comes to 0.90% in the same way. Straps kept at 53 um would give about 1.15% (review row D28-2). The estimate
+meets the share with little room, and at 15% more current it passes it by 0.03 points. The rest of the grid widens by
+about as much as the bars (TopMetal1 1.2 times, the stacks 1.21 times), while the load per unit area falls by about
+10%, since the core grows by 22% and the load by about 11%. The scaling should therefore not understate the drop in
+TopMetal1 and the rails. Sign-off's drop on the first full layout decides. The bars are within 1 um of the slit rule,
+so a miss would be taken up in TopMetal1, with a closer pitch at the spine as section IR drop plans for ``tcf``.
+
+Electromigration
+----------------
+
+The via stacks under the TopMetal1 straps nearest the taps carry tap current, and in ``tcf`` they had under 8% in hand
+(review row D28-1). Their current follows the tap current, and their density falls with the number of cuts:
+
+=============================================  ===============================  ==================================
+Element (1.25 times peak power)                ``tcf``, measured                ``tcf28``, estimate
+=============================================  ===============================  ==================================
+Via1 to Via3 stacks beside the west taps       0.649 of the LEF limit, 24 cuts  0.649 x 1.105 x 24 / 29 = 0.59
+                                               (first ``VDD`` TopMetal1 strap,  (0.62 at 1.15 times)
+                                               at 85.08, 257.04 um)
+Same stack with 24 cuts                                                         0.72, over the 0.70 limit
+SRAM Via4 arrays (84 cuts)                     0.651                            about 0.651, each SRAM's own
+                                                                                current
+TopVia2 arrays                                 135 cuts                         192 cuts, 0.78 times ``tcf``'s
+                                                                                density
+TopMetal2                                      0.240                            about 0.22
+Metal1 rails                                   0.558                            about 0.56, the local load between
+                                                                                straps 100 um apart
+Tap currents                                   25.9 to 33.9 mA, 177.9 mA a      28.6 to 37.5 mA, about 197 mA a
+                                               rail                             rail
+=============================================  ===============================  ==================================
+
+The SRAMs are each fed at one point and carry only their own current, which P does not change, so their Via4 arrays
+stay the highest element at about 0.65. The EM check fails above 0.70.
+
+Clock tree
+----------
+
+The clock tree has ``tcf``'s structure (section Clock tree): a trunk of ``sg13g2_buf_16`` at most 250 um apart from
+the west pin to the spine, a balanced tree from there with 0.15 ns of skew at most, and the SRAM clock pins 1.0 ns
+ahead. The spine lies 211.44 um farther from the west pin than in ``tcf``. In the trial floorplan the ``clk_core`` pin
+is at y = 275.10 um, 2,266 um from the trunk's end at the spine (y = 586.70 um, the middle of the centre channel), so
+the trunk takes ceil(2,266 / 250) = 10 buffers against 9 over 2,038 um in ``tcf``. The extra stage and wire add the
+same delay at every register, so register-to-register paths do not see it. It raises the insertion delay that the
+top's tree must match, and ``clk_axi``, whose insertion delay follows that of ``clk_core`` at the west end within
+150 ps, gets as much more.
+
+Timing
+------
+
+The budgets are those of section Timing budgets. In release 1.2 the worst path at sign-off (+0.059 ns) runs from stage
+3's state into the seed loader's clock gate. It met timing only after ECO 2 merged an ``or4`` and an ``a22oi`` into one
+``a21oi`` on the routed layout, which gained 0.38 ns. A fresh synthesis with 14 slots does not make that merge and
+may miss by about 0.3 ns (estimate).
+
+The placed timing of ``tcf28`` at the slow corner, with ideal clocks, OCV and uncertainty, must come within 5% of the
+period, which is a WNS no worse than -0.36 ns. If it does not, or if the loader's enable misses later in the flow, the
+fix goes into ``tcf28``'s sources as a patch in ``tcf28/patches`` with the path report as its reason. The stall limits
+at P = 28 are then measured again, because a change to the loader can move them. The trial layout meets the rule.
+Its only failing endpoint is a recovery path of the tracklet builder's reset, from its reset copy to a slot of stage
+2, at -0.103 ns, and the loader's enable is not among the failing paths.
+
+Scan
+----
+
+The 19,602 flops form eight chains, seven of 2,451 flops and one of 2,445, well within the 10% balance, with one
+lockup latch where chain 0 passes from ``clk_axi`` to ``clk_core``. A chain shifts in 98 us at 25 MHz (85 us in
+``tcf``). The 194 clock gates have their test enable on ``scan_en``, as in ``tcf``.
+
+Sign-off
+--------
+
+``signoff/tcf28.toml`` includes ``signoff/tcf28.limits.toml``, which keeps ``tcf``'s limits and cell ceiling of
+64,000, and runs on the patched copy's ``design.json`` with ``tcf28_top`` as its top. Its power workload is the steady
+window of ``peak_p28``, fed at the six TopMetal2 taps of each rail. Its own goal holds the drop to ``tcf``'s share
+(``ir_drop_pct`` <= 0.752 at the workload's own power), and it runs the kit's extra DRC rules on every layout, since
+the slits are drawn in the first pass. The bench is ``tcf``'s, with the twelve runs at P = 28. The outline joins the
+limits at the derivative's freeze, as a goal on the die area of 5,041,192 um2.
