@@ -311,3 +311,27 @@ A window into a full lane queue                 Dropped and counted in ``OVERFLO
 run = 1 written before the block is drained     The run starts once the block is drained.
 run = 0 written while lanes wait for a start    The lanes return to stopped without a run.
 ==============================================  ===================================================================
+
+Derivative tcf28
+================
+
+``tcf28_top`` has exactly the ports, register map, reset values, word layouts and timing budgets of ``tcf_top``, and
+is built with ``PADS_PER_LANE`` = 28 where ``tcf_top`` has 20. No register reads back P or a figure derived from it.
+What a user sees differently follows from P alone (the specification, section Derivative tcf28):
+
+=============================================================  ========================  ========================
+Item                                                           ``tcf_top`` (P = 20)      ``tcf28_top`` (P = 28)
+=============================================================  ========================  ========================
+Samples in a bin (another length counts in ``BIN_ERROR_k``)    20, then 8 cycles         exactly 28, with no gap
+                                                               without a sample          between bins
+Front-end skew bound between the lanes' bin starts             14 cycles                 10 cycles
+Lane queue depth (windows before ``OVERFLOW_k`` counts)        7                         9
+Loss-free ``tracklet_ready`` stall at the peak                 768 cycles                664 cycles
+Largest LINK.G at which the peak drops no seed                 31                        28
+Map pad nodes that clusters read                               0 to 10                   0 to 14
+=============================================================  ========================  ========================
+
+At 5 MS/s a lane of ``tcf28_top`` therefore takes a sample with ``fe<k>_valid`` high in every cycle, and
+``fe<k>_bin_start`` is high every 28th sample. The stall limit holds at the sustained peak with the reset link
+settings, and a stall of 666 cycles loses one tracklet there. LINK.G still accepts up to 31, but above 28 row 0 of the
+point buffers overflows at the peak and the seeds it drops count in ``SEEDS_DROPPED``.
