@@ -282,6 +282,10 @@ ns in ``shift``, and 0.05 ns for hold in every mode, with 5% derates early and l
 specification's and describe the environment in which the block was signed off. In ``shift`` every input is driven by
 ``sg13g2_buf_4``.
 
+The front end must also keep the bin starts of the four lanes within 14 cycles of each other at 5 MS/s, or a lane can
+start a run one bin later than the others (the specification, section Run start and stop). For the derivative ``tcf28``,
+at 28 pads per lane, the bound is 10 cycles.
+
 Tracklet stream
 ===============
 
@@ -408,6 +412,10 @@ The block's share is its measured drop at 1.25 times. The top's ring and grid mu
 within the rest of the 2% at the same load, as in the last column. Note that the block's sign-off limit
 (``ir_drop_pct`` = 1.6 at the workload's own power) still allows it the whole 2%, so a later layout of the block could
 pass sign-off with more than this share. The share must then be agreed again.
+
+The derivative ``tcf28``, at 28 pads per lane, takes the same share, 0.94% per rail at 1.25 times, and its sign-off holds
+it by a goal of 0.752% at the workload's own power, so the top's remainder of 1.06% is unchanged (the specification,
+section Derivative tcf28).
 
 Power by mode
 =============
