@@ -2,3 +2,23 @@
 #
 # flow/setup.tcl reads these after flow/settings.tcl, and each replaces the
 # setting of tcf_top of the same name. Everything not set here is tcf_top's.
+
+# Floorplan
+# Core fixed at the derivative's freeze: 9,313 sites by 291 rows, 4,470.24 x
+# 1,099.98 um (die 4,490.40 x 1,122.66 um), which gives 52.0% with the area that
+# synthesis of tcf28_top measures (2,556,686 um2: standard cells at their scan
+# twins' size, 1,604,820.5 um2, and the twelve SRAMs, 951,865.7 um2).
+set core_sites 9313
+set core_rows 291
+
+# Power grid
+# The drop along a TopMetal2 strap grows with its length times its current, so
+# at about 10% more length and 10 to 15% more current the straps widen from 53
+# to 64 um, which holds tcf's share of the 2%. Their slits are drawn in the
+# first pass, which leaves two bars of 29 um, under the slit rule's 30 um. The TopMetal1 straps widen from 10 to 12 um, which gives
+# each Metal1 to TopMetal1 stack 20% more cuts (the stacks nearest the taps were
+# at 0.649 of the LEF limit in tcf); their TopVia2 arrays then stay inside the
+# 28 um that a closed piece of a slit may be long.
+set tm2_strap_width 64.0
+set tm1_strap_width 12.0
+set tm2_slits 1
