@@ -11,31 +11,37 @@ $(TCF28_TB_PROGRAM): $(TCF28_SRC)/design.json $(TB_SRAM_MODELS) tools/tools.mk
 	$(call build-bench,$(TCF28_TB),tcf_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(TCF28_RTL) \
 		$(TCF28_SRC)/tb/cells/sg13g2_slgcp_1.v $(TCF28_SRC)/tb/tcf_tb.sv)
 
-# The twelve runs of the copy's design.json, named after their cases
-TCF28_TESTS := peak_p28 random_p28 map_p28 core_reset_p28 axi_reset_p28 stop_p28 restart_p28 mbist_p28 \
-	shapes_p28 tracklets_p28 backlog_p28 peak_span_p28
-TB_PLUSARGS_peak_p28 := +tracklet_stall=500
-TB_PLUSARGS_mbist_p28 := +sram_faults=rotate
-
-.PHONY: sim-tcf28 sim-tcf28-stalls
-sim-tcf28: $(TCF28_TB_PROGRAM)
-	$(call tb_run,$(TCF28_TB),$(TCF28_TB_PROGRAM),$(TCF28_TESTS))
+# The runs of the copy's design.json, each as name=plusargs with commas for spaces. The
+# list is read when the recipe runs, after the copy has been made.
+TCF28_RUNS = $(shell python3 -c 'import json, sys; \
+	runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	print(" ".join(run.split()[0].removeprefix("+test=") + "=" + run.replace(" ", ",") for run in runs))' \
+	$(TCF28_SRC)/design.json)
 
 # Tracklet stalls at the limit measured on release 1.2's RTL at P = 28: 664 cycles lose
 # nothing, 666 lose one tracklet (eco.mk's ECO2_STALLS_P28). Each run checks that
 # TRACKLET_OVERFLOW reads N - 2.
 TCF28_STALLS := \
-	inside=+test=peak_p28,+tracklet_stall=664 \
-	beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
+	stall_inside=+test=peak_p28,+tracklet_stall=664 \
+	stall_beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
+
+# Prints one verdict line per run and fails if any run fails: $(1) log folder, $(2) runs
+define tcf28-runs
+@mkdir -p $(1)
+@failed=0; \
+for run in $(2); do \
+  name=$${run%%=*}; plusargs=$$(echo $${run#*=} | tr ',' ' '); \
+  $(TCF28_TB_PROGRAM) $$plusargs +period_ns=7.142 > $(1)/$$name.log 2>&1; \
+  verdict=$$(grep -h "^BENCH " $(1)/$$name.log | tail -n 1); \
+  echo "$$name: $${verdict:-no verdict, see $(1)/$$name.log}"; \
+  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+done; \
+exit $$failed
+endef
+
+.PHONY: sim-tcf28 sim-tcf28-stalls
+sim-tcf28: $(TCF28_TB_PROGRAM)
+	$(call tcf28-runs,$(TCF28_TB)/runs,$(TCF28_RUNS))
 
 sim-tcf28-stalls: $(TCF28_TB_PROGRAM)
-	@mkdir -p $(TCF28_TB)/stalls
-	@failed=0; \
-	for run in $(TCF28_STALLS); do \
-	  name=$${run%%=*}; plusargs=$$(echo $${run#*=} | tr ',' ' '); \
-	  $(TCF28_TB_PROGRAM) $$plusargs +period_ns=7.142 > $(TCF28_TB)/stalls/$$name.log 2>&1; \
-	  verdict=$$(grep -h "^BENCH " $(TCF28_TB)/stalls/$$name.log | tail -n 1); \
-	  echo "stall_$$name: $${verdict:-no verdict, see $(TCF28_TB)/stalls/$$name.log}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; \
-	exit $$failed
+	$(call tcf28-runs,$(TCF28_TB)/stalls,$(TCF28_STALLS))
