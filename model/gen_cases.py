@@ -119,6 +119,11 @@ SHORT_RESETS = [
 # Cycles the outputs stay held after the lanes stop in mbist
 MBIST_HOLD = 300
 
+# Cycles after the stop at which mbist_p28 releases tracklet_ready, and before the release of
+# cluster_ready at which it tries BIST again
+MBIST_TRACKLET_HOLD = 60
+MBIST_QUEUE_CHECK = 90
+
 # Cycles from the bin start that makes a group eligible in the third run of core_reset to the
 # reset pulse, which then meets a row 0 read in the loader's capture stage
 PULSE_OFFSET = 12
@@ -126,6 +131,11 @@ PULSE_OFFSET = 12
 # Frame bin of the group in tracklets whose second seed must keep its row 1 candidate against
 # a nearer one in the next bin
 LOCK_BIN = 206
+
+# Frame bin and seeds of the row 3 edge group of tracklets_p28: each seed's pad, and how far
+# its row 3 point lies beyond the pad window (None for a seed without partners)
+EDGE_BIN = 216
+EDGE_SEEDS = ((2, None), (12, 1), (22, 0))
 
 # Second run of tracklets: span, time shift of lane 2's pads 6 to 10 in bins, and the frame bin
 # of row 2's first point. Row 2 then takes 255 points in every second bin, ten a bin and five
@@ -1152,7 +1162,7 @@ def restart(name="restart", pads=20):
     return case
 
 
-def mbist(name="mbist", pads=20, seed=23):
+def mbist(name="mbist", pads=20, seed=23, queue_only=False):
     case = Case(name, pads, seed=seed)
     case.sram_faults = "rotate"
     pads = case.pads
@@ -1207,9 +1217,16 @@ def mbist(name="mbist", pads=20, seed=23):
     stop_at = starts[0][15]
     release = stop_at + MBIST_HOLD
     case.hold_ready(case.cluster_ready, starts[0][12], release, 0)
-    case.hold_ready(case.tracklet_ready, starts[0][14], release, 0)
+    tracklet_release = stop_at + MBIST_TRACKLET_HOLD if queue_only else release
+    case.hold_ready(case.tracklet_ready, starts[0][14], tracklet_release, 0)
     case.mbist_start(4, at=stop_at + 20)
     case.read(STATUS, mask=0x1F, value=0xA)
+
+    # With queue_only the tracklet leaves early, and later only the cluster queue holds
+    # anything, which must still keep idle low and BIST from starting.
+    if queue_only:
+        case.mbist_start(4, at=release - MBIST_QUEUE_CHECK)
+        case.read(STATUS, mask=0x1F, value=0xA)
     if case.clock > release - 40:
         raise ModelError("mbist: the ignored BIST start outlasts the held outputs")
     case.wait_idle(release + 3000)
@@ -1345,7 +1362,7 @@ def shapes(name="shapes", pads=20):
     return case
 
 
-def tracklets(name="tracklets", pads=20):
+def tracklets(name="tracklets", pads=20, late_edges=False):
     case = Case(name, pads, seed=31)
     case.allow_row_drop = True
     pads = case.pads
@@ -1364,6 +1381,8 @@ def tracklets(name="tracklets", pads=20):
     case.write(LINK, link_word(pad_window, time_window, span))
     nodes = needed_nodes(radial, range(LANES), (5, 7), (0, 600), late=True)
     nodes |= needed_nodes(radial, range(LANES), (3, 11), (LOCK_BIN - 3, LOCK_BIN + 2))
+    if late_edges:
+        nodes |= needed_nodes(radial, range(LANES), (1, 23), (EDGE_BIN - 3, EDGE_BIN + 2))
     case.load_map(values, nodes)
     preview = DistortionMap(lambda number: values[number])
 
@@ -1456,6 +1475,24 @@ def tracklets(name="tracklets", pads=20):
     for lane in (2, 3):
         _, previous = find(lane, previous, pad_inside, time_inside, [LOCK_BIN], pads=(10, 10))
 
+    # With late_edges, a group of three seeds far apart tests the lower edge of the pad window
+    # in row 3, where the last stage's slots 1 and 2 search. The first seed has no partner,
+    # the second one's row 3 point lies just outside the window and the third one's on it.
+    late = []
+    if late_edges:
+        for pad, beyond in EDGE_SEEDS:
+            seed_shape = blob(700, 60, 60, 60, 60)
+            place(frame, 0, EDGE_BIN, pad, seed_shape)
+            previous = entry(0, EDGE_BIN, pad, seed_shape)
+            if beyond is None:
+                continue
+            for lane in (1, 2):
+                _, previous = find(lane, previous, pad_inside, time_inside, [EDGE_BIN],
+                                   pads=(pad, pad))
+            find(3, previous, lambda gap, target=-pad_window - beyond: gap == target,
+                 time_inside, [EDGE_BIN], pads=(pad - 2, pad))
+            late.append((pad, not beyond))
+
     # Plain tracks through bin 256, the last drift node and bin 512
     for frame_bin in range(LOCK_BIN + 20, 535, 13):
         pad = rng.randint(5, 7)
@@ -1530,6 +1567,12 @@ def tracklets(name="tracklets", pads=20):
     if words[second] is None or words[second] >> 30 & 0x3FF != kept[0]:
         raise ModelError("tracklets: the second seed of the lock group must keep its row 1 "
                          "point of its own bin")
+    for pad, linked in late:
+        index = next(index for index, window in enumerate(seeds)
+                     if (window.run_bin, window.pad) == (EDGE_BIN - 1, pad))
+        if (words[index] is not None) != linked:
+            raise ModelError(f"tracklets: the row 3 edge of the seed on pad {pad} links as "
+                             f"{words[index] is not None}, planned {linked}")
 
     # Run 2 has one seed, and its row 2 match is the fifth of 256 points.
     second_run = result.runs[1]
@@ -1738,9 +1781,9 @@ TESTS = {
     "stop_p28": lambda: stop("stop_p28", 28),
     "restart_p28": lambda: restart("restart_p28", 28),
     # Seed 23 leaves four tracklets for the held outputs of the second run at P = 28.
-    "mbist_p28": lambda: mbist("mbist_p28", 28, seed=24),
+    "mbist_p28": lambda: mbist("mbist_p28", 28, seed=24, queue_only=True),
     "shapes_p28": lambda: shapes("shapes_p28", 28),
-    "tracklets_p28": lambda: tracklets("tracklets_p28", 28),
+    "tracklets_p28": lambda: tracklets("tracklets_p28", 28, late_edges=True),
     "backlog_p28": lambda: backlog("backlog_p28", 28),
     "peak_span_p28": lambda: sustained_peak("peak_span_p28", 28, 56, span=28,
                                             allowance=SPAN_P28_ALLOWANCE),
