@@ -367,3 +367,139 @@ block.
      - RTL: a drop of the entry under the pointer discards only that entry's read, which is the oldest in flight,
        as the specification's section on the advancer already states
      - ``stall_beyond`` in ``make sim-eco2`` (one tracklet lost at 769 cycles)
+
+Derivative tcf28
+================
+
+The chapter Derivative tcf28 of the specification was reviewed in the same way, against the requirements only.
+Rows D28-1 to D28-4 and M28-1 to M28-5 come from a first reading of the chapter and give their state against its
+current text. Rows D28-5 to D28-8 come from a second reading, which worked the chapter's cases again and recomputed
+its budgets. Runs named in the last column that do not exist yet must run on the first full pass of ``tcf28``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D28-1
+     - The Via1 to Via3 stack under the first ``VDD`` TopMetal1 strap beside the west taps was at 0.649 of the LEF
+       limit in ``tcf``, and its current follows the tap current. With 24 cuts and 1.105 times the current it
+       reaches 0.72. The chapter now gives it 29 cuts a level, which puts it at 0.649 x 1.105 x 24 / 29 = 0.59
+       (0.62 at 1.15 times). The SRAM Via4 arrays stay the closest element to the limit at about 0.651, which P
+       does not change.
+     - Serious
+     - Answered: 12 um TopMetal1 straps and 29 cuts a level in the stacks
+     - EM check on the ``tcf28`` layout at 1.25 times, with the stacks beside the west taps and the SRAM Via4
+       arrays reported
+   * - D28-2
+     - Straps of fixed width would put the block's drop at 1.12% against its share of 0.94%. The chapter now keeps
+       that share as a goal (0.752% at the workload's power) and widens the bars to 2 x 29 um, but its own estimate
+       gives 0.93% at 1.105 times the current and 0.97% at 1.15 times, so the share is met by 0.01 points at the
+       middle of the range and missed at its top. TopMetal2 alone takes I R / 4 = 0.0145 x 2,245 / 174 x 0.197 A / 4
+       = 9.2 mV, 0.77% (0.80% at 1.15 times), even with the load spread evenly. In ``tcf`` the same term is 0.78% of
+       the measured 0.94%, so TopMetal1, the stacks and the rails hold only about 0.16 points, and the fallback that
+       the chapter names (a closer TopMetal1 pitch at the spine) acts on those alone. The chapter also takes the
+       bars as fixed by the slit rule, which bounds each bar but not the number of bars in a strap.
+     - Major
+     - Size TopMetal2 now for the top of the estimate's range with room. For example, two slits per strap (three
+       bars of 29 um in a 99 um strap, still 84 um between straps) bring TopMetal2 to 0.0145 x 2,245 / 261 x 0.205
+       A / 4 = 6.4 mV, 0.53%, and the block to about 0.69% at 1.15 times.
+     - Full sign-off of ``tcf28``, ``ir`` against the goal of 0.752%, and the share table of the integration notes
+   * - D28-3
+     - Merging ECO 2 into ``rtl/`` would break the byte-for-byte rebuild of release 1.0 and ECO 2's patch, the grid
+       stage drew solid straps whose slits existed only in ECO 1, and ``tcf``'s sign-off leaves the kit's extra rules
+       out.
+     - Major
+     - Answered: ``tcf28`` is built from the patched copy of release 1.2 plus its wrapper, ``tm2_slits`` is set
+       only by ``flow/tcf28.tcl``, and ``signoff/tcf28.toml`` runs the extra rules on every layout
+     - Rebuild of releases 1.0 to 1.2 byte for byte after the flow change, and the extra DRC rules in the full
+       sign-off of ``tcf28``
+   * - D28-4
+     - Without release 1.2's change to the row advancer (row H-13), a stall near the limit stops the search until
+       the lanes stop (193 seeds dropped at P = 20).
+     - Serious
+     - Answered: ``tcf28`` takes ECO 2's patches whole, the advancer's drop handling included
+     - ``tcf28`` bench stall runs at P = 28 (see row D28-5 for their lengths)
+   * - D28-5
+     - The chapter runs the stall at P = 28 with 664 and 666 cycles, while section Tracklet queue and stalls gives
+       665 as the first length that loses a tracklet. With 665 not run, a change that moves the limit one cycle
+       later passes both runs. The loader patch that the chapter allows for the clock-gate enable is such a change,
+       and the chapter asks for the limits to be measured again after it. At P = 20 the pair 768 and 769 pins the
+       limit to the cycle.
+     - Minor
+     - Run 664 and 665 at P = 28, and give the same first losing length in the chapter and in section Tracklet
+       queue and stalls
+     - ``tcf28`` bench stall runs at 664 and 665 cycles at P = 28
+   * - D28-6
+     - The clock trunk is sized on the straight line from the ``clk_core`` pin at (0, 275.10 um) to the trunk's end
+       at (2,245.20, 586.70 um), which is 2,266 um. A routed trunk is at least 2,245.20 + 311.60 = 2,557 um long,
+       and with buffers at most 250 um apart it needs 11 stages, not 10. The insertion delay that the top must match,
+       and the delay that ``clk_axi`` must follow within 150 ps, are then one stage and 290 um of wire higher than
+       the chapter states.
+     - Minor
+     - Place the ``clk_core`` pin at the trunk's height (y = 586.70 um, the middle of the centre channel), which
+       the west edge allows. The trunk is then 2,245 um and needs 9 stages, as in ``tcf``. Otherwise count 11.
+     - Clock tree report of the first full ``tcf28`` layout (trunk length and stages), and the insertion delay
+       given in the integration notes
+   * - D28-7
+     - The skew bound is exact only to a cycle or two. Section Run start and stop requires bin starts less than
+       28 - 14 - 4 = 10 cycles apart, with ``arm`` seen "about four cycles" after the middle of the latest lane's
+       bin, while the chapter and the integration notes ask the front end to keep them "within 10 cycles". At a
+       skew of 10, ``arm`` reaches the earliest lane at 10 + 14 + 4 = 28 cycles after its bin start, the cycle of its
+       next bin start, so whether that lane starts a bin late depends on a latency that no document fixes.
+     - Minor
+     - State the latency from ``mid_bin`` to ``arm`` in cycles, derive the bound from it, and give the top the
+       largest skew that works (at most 9 cycles with the latency of four)
+     - ``tcf28`` bench run ``restart`` at P = 28 with skews at the bound and one cycle past it
+   * - D28-8
+     - Bin starts every 28 cycles, and lane 2's valid is low in one cycle, at pad 10 of bin t. Bin t holds 27
+       samples, and the lane finds this only at the bin start of t + 1. By then it has pushed the windows centred at
+       pads 9 to 25 of bin t - 1 with their later taps one pad too high (all three from pad 11 on), pads 26 and 27
+       of bin t - 1 are never evaluated, and the clear loses bin t. Bin t + 1 is then evaluated against an empty
+       bin, like the first bin of a run. Section History validity says the clear avoids the shifted taps, and "gaps
+       are allowed anywhere" hides that at P = 28 every gap has this cost, where at P = 20 the 8 idle cycles of a
+       bin can absorb one. A lost ``bin_start`` flag gives a long bin instead. The lane skips bin t + 1, and its B
+       then stays one below the other lanes' for the rest of the run, against "the four copies agree", with only
+       the bin-error counter to show it.
+     - Minor
+     - State both outcomes in the chapter and in the integration notes: at P = 28 the front end must send a sample
+       in every cycle of a bin, one gap corrupts or loses the windows of three bins on that lane, and a lost or
+       extra flag shifts that lane's B until the next run start, so software should restart the run after a bin
+       error
+     - ``tcf28`` bench run ``restart`` at P = 28 with one gap and one lost ``bin_start`` flag, compared with the
+       reference model
+   * - M28-1
+     - The span run at G = 31 cannot pass at P = 28, since row 0 would need (31 + 6) x 7 = 259 entries.
+     - Minor
+     - Answered: ``peak_span_p28`` runs at G = 28 (252 entries with a group of 14 being loaded, 259 at G = 29)
+     - ``tcf28`` bench run ``peak_span_p28`` at G = 28
+   * - M28-2
+     - The front end's skew bound falls from 14 to 10 cycles at P = 28.
+     - Minor
+     - Answered: the chapter and the integration notes give 10 (its exact value is row D28-7)
+     - ``tcf28`` bench run ``restart`` at P = 28
+   * - M28-3
+     - The size estimate started from the trial count made before the freeze.
+     - Minor
+     - Answered: 55,593 instances without buffers and ties at the trial synthesis, 1.1% above the estimate of about
+       55,000, and 56,963 synthesized cells under the ceiling of 64,000
+     - Run record "r15 Derivative tcf28: first full pass", the cell ceiling in the full sign-off of ``tcf28``
+   * - M28-4
+     - The area estimate was about 2.4% low.
+     - Minor
+     - Answered: 2,556,686 um2 measured, a core of 9,313 sites by 291 rows (4,470.24 x 1,099.98 um) at 52.0%, and a
+       die of 4,490.40 x 1,122.66 um at 3.9998:1. The arithmetic, the band heights and the macro positions check to
+       the row and the site.
+     - Floorplan check in CI on ``tcf28``, and the die area goal at the derivative's freeze
+   * - M28-5
+     - The loader's clock-gate enable met timing in release 1.2 only through ECO 2's gate merge (0.38 ns), and a
+       fresh synthesis with 14 slots may miss by about 0.3 ns.
+     - Minor
+     - Answered: a placed WNS no worse than -0.36 ns is required, a fix goes into ``tcf28/patches`` with the path
+       report as its reason, and the stall limits are measured again after it. The trial layout meets the rule.
+     - Placed timing of ``tcf28`` in CI, full sign-off of ``tcf28``, and the stall runs of row D28-5 after any
+       loader patch
