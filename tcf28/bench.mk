@@ -18,11 +18,12 @@ TCF28_RUNS = $(shell python3 -c 'import json, sys; \
 	print(" ".join(run.split()[0].removeprefix("+test=") + "=" + run.replace(" ", ",") for run in runs))' \
 	$(TCF28_SRC)/design.json)
 
-# Tracklet stalls at the limit measured on release 1.2's RTL at P = 28: 664 cycles lose
-# nothing, 666 lose one tracklet (eco.mk's ECO2_STALLS_P28). Each run checks that
-# TRACKLET_OVERFLOW reads N - 2.
+# Tracklet stalls at the limit at P = 28: 664 cycles lose nothing, 665 and 666 lose one
+# tracklet each, which a slot replaces by a chain that the model does not hold. Each run
+# checks that TRACKLET_OVERFLOW reads N - 2.
 TCF28_STALLS := \
 	stall_inside=+test=peak_p28,+tracklet_stall=664 \
+	stall_limit=+test=peak_p28,+tracklet_stall=665,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672 \
 	stall_beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
 
 # Prints one verdict line per run and fails if any run fails: $(1) log folder, $(2) runs
