@@ -2,7 +2,8 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-signoff-eco2 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks
+.PHONY: ci ci-signoff ci-signoff-eco2 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 \
+	ci-flow-tcf28
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for release
 # 1.1's sources and for the patched copy of release 1.2
@@ -20,6 +21,16 @@ ci-signoff-eco2: eco2-src
 		> $(CI_OUT)/signoff_eco2.log 2>&1 || { tail -40 $(CI_OUT)/signoff_eco2.log; exit 1; }
 	@tail -3 $(CI_OUT)/signoff_eco2.log
 
+# tcf28: the same groups on its copy of the sources, and its flow through placement with the
+# floorplan check, the equivalence proof and the early sign-off of its placed layout
+ci-signoff-tcf28: tcf28-src
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/tcf28.toml --only $(CI_SOURCE_GROUPS) --out $(CI_OUT)/signoff_tcf28 \
+		> $(CI_OUT)/signoff_tcf28.log 2>&1 || { tail -40 $(CI_OUT)/signoff_tcf28.log; exit 1; }
+	@tail -3 $(CI_OUT)/signoff_tcf28.log
+
+ci-flow-tcf28: tcf28-place tcf28-timing tcf28-check-floorplan tcf28-equiv tcf28-early
+
 # The model's own checks on hand-worked cases
 ci-model:
 	python3 model/test_model.py
@@ -36,5 +47,6 @@ ci-sim-eco2: sim-eco2 sim-eco2-bad
 ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
-ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 flow-ci ci-checks
-	@echo "ci: model, sign-off groups of releases 1.1 and 1.2, P = 28 peak run, BIST fault runs, stall runs, flow through placement and own checks passed"
+ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 flow-ci ci-checks ci-signoff-tcf28 \
+	ci-flow-tcf28
+	@echo "ci: model, sign-off groups of releases 1.1 and 1.2 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, flow through placement of tcf and tcf28, and own checks passed"

@@ -41,3 +41,6 @@ ifeq ($(BLOCK),tcf)
 tcf28-%: tcf28-src
 	$(MAKE) --no-print-directory BLOCK=tcf28 $*
 endif
+
+# Bench runs of tcf28 besides sign-off's
+include tcf28/bench.mk

@@ -1,0 +1,46 @@
+include = ["signoff/tcf28.limits.toml", "signoff/tcf_block.toml"]
+
+# The DRC deck's front-end part runs on one core for hours on a layout of this
+# size, past the default time-outs.
+patience = 6
+
+# tcf28: release 1.2's sources with the wrapper tcf28_top, a patched copy that
+# make tcf28-src builds in build/tcf28/src (tcf28.mk)
+design = "build/tcf28/src/design.json"
+
+[files]
+synth = "build/tcf28/synth/tcf28_top.v"
+def = "build/tcf28/final/tcf28_top.def"
+gds = "build/tcf28/final/tcf28_top.gds"
+
+# The block's share of the 2% drop is tcf's, 0.94% at 1.25 times the peak
+# workload's power (integration notes, Static drop), so that the top keeps the same
+# remainder. Static drop scales with current, so at the workload's own power
+# that is 0.94 / 1.25.
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.752
+
+# Peak workload at 28 pads per lane, fed at the six TopMetal2 taps of each rail
+# at the west and east edges. scripts/power_sources.py holds these points to
+# the layout.
+[power]
+mode = "func"
+workload = "+test=peak_p28"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+sources.VDD = [["TopMetal2", 5.0, 254.335], ["TopMetal2", 5.0, 620.995], ["TopMetal2", 5.0, 987.655], ["TopMetal2", 4485.4, 254.335], ["TopMetal2", 4485.4, 620.995], ["TopMetal2", 4485.4, 987.655]]
+sources.VSS = [["TopMetal2", 5.0, 71.005], ["TopMetal2", 5.0, 437.665], ["TopMetal2", 5.0, 804.325], ["TopMetal2", 4485.4, 71.005], ["TopMetal2", 4485.4, 437.665], ["TopMetal2", 4485.4, 804.325]]
+
+# The first pass draws ECO 1's slits in the TopMetal2 straps, so the kit's
+# extra rules run on every layout of tcf28.
+[decks]
+extra_rules = true
+
+# The stall runs at the limit at P = 28: 664 cycles lose nothing, 665 and 666 lose
+# one tracklet each, which a slot replaces by a valid chain that the model does not
+# hold (make sim-tcf28-stalls).
+[[extra_bench]]
+top = "tcf_tb"
+files = ["build/tcf28/src/tb/tcf_tb.sv"]
+plusargs = ["+test=peak_p28 +tracklet_stall=664", "+test=peak_p28 +tracklet_stall=665 +tracklets_missed=1 +tracklets_wrong=1 +first_missed=672", "+test=peak_p28 +tracklet_stall=666 +tracklets_missed=1 +tracklets_wrong=1 +first_missed=672"]
