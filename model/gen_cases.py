@@ -6,6 +6,7 @@ import random
 import sys
 from bisect import bisect_left, bisect_right
 from collections import namedtuple
+from dataclasses import replace
 from pathlib import Path
 
 from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, COUNTER_CLEAR,
@@ -119,6 +120,15 @@ SHORT_RESETS = [
 # Cycles the outputs stay held after the lanes stop in mbist
 MBIST_HOLD = 300
 
+# A lane is armed three cycles after the cycle in which the last lane's pad count reaches
+# floor(P/2), the model's arm_delay of 3. The cases that test the skew bound hold every
+# timing set to it, since one cycle either way moves the bound.
+ARM_LATENCY = 3
+
+# Lane skews of skew_p28 at the bound and one cycle past it (lane 3 earliest, lane 1 latest)
+SKEW_BOUND = (6, 11, 2, 0)
+SKEW_PAST = (6, 12, 2, 0)
+
 # Cycles after the stop at which mbist_p28 releases tracklet_ready, and before the release of
 # cluster_ready at which it tries BIST again
 MBIST_TRACKLET_HOLD = 60
@@ -207,6 +217,7 @@ class Case:
         self.estimate = None
         self.loose = set()
         self.unsettled = []
+        self.arm_delay = None
 
     # Stimulus
 
@@ -368,6 +379,8 @@ class Case:
         stimulus = self.stimulus()
         outcomes = {}
         for label, timing in VARIANTS.items():
+            if self.arm_delay is not None:
+                timing = replace(timing, arm_delay=self.arm_delay)
             model = Model(self.pads, timing, allow_overflow=self.allow_overflow,
                           allow_row_drop=self.allow_row_drop, sram_faults=self.sram_faults)
             try:
@@ -1162,6 +1175,98 @@ def restart(name="restart", pads=20):
     return case
 
 
+def skew_start(case, frame, skew, first, bins_run):
+    """One run on a frame laid with the given lane skew, started early in its second bin.
+
+    run = 1 reaches the lanes after every lane has left the pad count of the silence
+    before the frame and before the latest lane reaches the middle of the bin, so arm
+    rises in the cycle that the bound is derived for.
+    """
+    starts = case.lay(first, frame, skew)
+    earliest = min(range(LANES), key=lambda lane: skew[lane])
+    bin_start = starts[earliest][1]
+    case.write(CONTROL, 1, at=bin_start + 1, deadline=bin_start + 1)
+    case.write(CONTROL, 0, at=starts[earliest][1 + bins_run] + 13)
+    return starts
+
+
+def skew(name="skew_p28", pads=28):
+    case = Case(name, pads, seed=31)
+    case.arm_delay = ARM_LATENCY
+    pads = case.pads
+    values = random_map(case.rng, 300, 300, 300)
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(32, 32, 4))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 24)))
+
+    # Bins of each run: clusters from the first bin on, so a lane that starts a bin late
+    # loses some and labels the rest one bin early.
+    traffic = case.clock + 60
+    for skew_vector in (SKEW_BOUND, SKEW_PAST, SKEW_BOUND):
+        frame = case.quiet(24)
+        scatter(case, frame, range(1, 20), 3)
+        track(frame, 4, 8, case.rng)
+        track(frame, 12, 20, case.rng)
+        starts = skew_start(case, frame, skew_vector, traffic, 20)
+        after = max(case.ends(starts, frame))
+        case.wait_idle(after + 600)
+        traffic = case.clock + 200
+
+    # A skewed start counts no bin error.
+    for lane in range(LANES):
+        case.read(OVERFLOW + 4 * lane, mask=0xFFFF, value=0)
+        case.read(BIN_ERROR + 4 * lane, mask=0xFFFF, value=0)
+    case.end()
+    case.build()
+    return case
+
+
+def bin_errors(name="bin_errors_p28", pads=28):
+    case = Case(name, pads, seed=37)
+    pads = case.pads
+    values = random_map(case.rng, 300, 300, 300)
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(32, 32, 4))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 40)))
+
+    # Run 1: lane 2 loses the sample of pad 10 in bin 8 (valid low for one cycle), and
+    # lane 1 loses the bin_start flag of bin 14. Clusters lie in the bins that the errors
+    # corrupt or lose and in those after them.
+    traffic = case.clock + 300
+    case.write(CONTROL, 1, at=traffic - 200, deadline=traffic - 12)
+    frame = case.quiet(30)
+    scatter(case, frame, range(2, 28), 2)
+    for time_bin, pad in ((7, 15), (7, 26), (8, 5), (8, 20), (9, 12), (10, 18)):
+        place(frame, 2, time_bin, pad, random_blob(case.rng, 300, 900))
+    for time_bin, pad in ((12, 20), (13, 27), (14, 6), (15, 10), (16, 12), (20, 9)):
+        place(frame, 1, time_bin, pad, random_blob(case.rng, 300, 900))
+    track(frame, 22, 16, case.rng)
+    starts = case.lay(traffic, frame)
+    del case.samples[2][starts[2][8] + 10]
+    sample, _ = case.samples[1][starts[1][14]]
+    case.samples[1][starts[1][14]] = (sample, False)
+    case.write(CONTROL, 0, at=starts[0][26] + 4)
+    case.wait_idle(starts[0][29] + 800)
+    for lane in range(LANES):
+        case.read(OVERFLOW + 4 * lane, mask=0xFFFF, value=0)
+    for lane, errors in enumerate((0, 1, 1, 0)):
+        case.read(BIN_ERROR + 4 * lane, mask=0xFFFF, value=errors)
+
+    # Run 2 from a restart: every lane starts its count at the same bin again.
+    frame = case.quiet(24)
+    scatter(case, frame, range(2, 20), 3)
+    track(frame, 6, 9, case.rng)
+    track(frame, 14, 21, case.rng)
+    starts = case.lay(case.clock + 200, frame)
+    case.write(CONTROL, 1, at=starts[0][1] + 4)
+    case.write(CONTROL, 0, at=starts[0][20] + 4)
+    case.wait_idle(starts[0][23] + 800)
+    case.read_counters()
+    case.end()
+    case.build()
+    return case
+
+
 def mbist(name="mbist", pads=20, seed=23, queue_only=False):
     case = Case(name, pads, seed=seed)
     case.sram_faults = "rotate"
@@ -1787,6 +1892,8 @@ TESTS = {
     "backlog_p28": lambda: backlog("backlog_p28", 28),
     "peak_span_p28": lambda: sustained_peak("peak_span_p28", 28, 56, span=28,
                                             allowance=SPAN_P28_ALLOWANCE),
+    "skew_p28": skew,
+    "bin_errors_p28": bin_errors,
 }
 
 
