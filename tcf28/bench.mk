@@ -26,6 +26,13 @@ TCF28_STALLS := \
 	stall_limit=+test=peak_p28,+tracklet_stall=665,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672 \
 	stall_beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
 
+# Skew bound and bin errors at P = 28: lane bin starts 11 cycles apart arm at the same bin,
+# 12 cycles apart start the earliest lane one bin late, and one lane's lost sample and
+# another's lost bin_start flag are followed by a restart that recovers.
+TCF28_ERRORS := \
+	skew_p28=+test=skew_p28 \
+	bin_errors_p28=+test=bin_errors_p28
+
 # Prints one verdict line per run and fails if any run fails: $(1) log folder, $(2) runs
 define tcf28-runs
 @mkdir -p $(1)
@@ -40,9 +47,12 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim-tcf28 sim-tcf28-stalls
+.PHONY: sim-tcf28 sim-tcf28-stalls sim-tcf28-errors
 sim-tcf28: $(TCF28_TB_PROGRAM)
 	$(call tcf28-runs,$(TCF28_TB)/runs,$(TCF28_RUNS))
 
 sim-tcf28-stalls: $(TCF28_TB_PROGRAM)
 	$(call tcf28-runs,$(TCF28_TB)/stalls,$(TCF28_STALLS))
+
+sim-tcf28-errors: $(TCF28_TB_PROGRAM)
+	$(call tcf28-runs,$(TCF28_TB)/errors,$(TCF28_ERRORS))
