@@ -282,9 +282,11 @@ ns in ``shift``, and 0.05 ns for hold in every mode, with 5% derates early and l
 specification's and describe the environment in which the block was signed off. In ``shift`` every input is driven by
 ``sg13g2_buf_4``.
 
-The front end must also keep the bin starts of the four lanes within 14 cycles of each other at 5 MS/s, or a lane can
-start a run one bin later than the others (the specification, section Run start and stop). For the derivative ``tcf28``,
-at 28 pads per lane, the bound is 10 cycles.
+The front end must also keep the bin starts of the four lanes at most 15 cycles apart at 5 MS/s, or a lane can start
+a run one bin later than the others (the specification, section Run start and stop). For the derivative ``tcf28``, at
+28 pads per lane, the bound is at most 11 cycles. Even within the bound, a run start that reaches the lanes in the
+last three cycles before the earliest lane's next bin start can split the origin, so bin starts with no skew are
+the only ones that are safe in every run.
 
 Tracklet stream
 ===============

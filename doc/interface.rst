@@ -324,7 +324,7 @@ Item                                                           ``tcf_top`` (P = 
 =============================================================  ========================  ========================
 Samples in a bin (another length counts in ``BIN_ERROR_k``)    20, then 8 cycles         exactly 28, with no gap
                                                                without a sample          between bins
-Front-end skew bound between the lanes' bin starts             14 cycles                 10 cycles
+Front-end skew bound between the lanes' bin starts             at most 15 cycles         at most 11 cycles
 Lane queue depth (windows before ``OVERFLOW_k`` counts)        7                         9
 Loss-free ``tracklet_ready`` stall at the peak                 768 cycles                664 cycles
 Largest LINK.G at which the peak drops no seed                 31                        28
@@ -332,6 +332,9 @@ Map pad nodes that clusters read                               0 to 10          
 =============================================================  ========================  ========================
 
 At 5 MS/s a lane of ``tcf28_top`` therefore takes a sample with ``fe<k>_valid`` high in every cycle, and
-``fe<k>_bin_start`` is high every 28th sample. The stall limit holds at the sustained peak with the reset link
-settings, and a stall of 666 cycles loses one tracklet there. LINK.G still accepts up to 31, but above 28 row 0 of the
-point buffers overflows at the peak and the seeds it drops count in ``SEEDS_DROPPED``.
+``fe<k>_bin_start`` is high every 28th sample. A cycle with ``fe<k>_valid`` low inside a bin is then a lost
+sample, and the bin counts in ``BIN_ERROR_k``. The windows of that lane around the bin are corrupted or lost, and a
+lost or extra ``bin_start`` flag leaves the lane's time bin one off the other lanes' until the next run start.
+Software must stop and restart the run after any bin error during a run. The stall limit holds at the sustained peak
+with the reset link settings, and a stall of 666 cycles loses one tracklet there. LINK.G still accepts up to 31, but
+above 28 row 0 of the point buffers overflows at the peak and the seeds it drops count in ``SEEDS_DROPPED``.

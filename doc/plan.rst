@@ -569,13 +569,27 @@ STOPPING    Accepts samples up to and including the next ``bin_start`` sample, t
 
 The run control at the spine raises ``arm`` when all four lanes are in WAIT and report ``mid_bin``, with one register
 in each direction. Each lane then starts at the first bin start after the common middle of a bin, which gives all lanes
-the same origin for B even when their bin starts are a few cycles apart.
+the same origin for B even when their bin starts are a few cycles apart, within the bound below.
 
-The earliest lane sees ``arm`` about four cycles after the latest lane reached the middle of its bin, and it must
-still be inside that same bin. With T cycles from one bin start to the next, the origin is common only while the
-lanes' bin starts are less than T - floor(P/2) - 4 cycles apart. That is 14 cycles at 5 MS/s (T = 28) and P = 20,
-and 6 cycles with bins back to back at P = 20 (10 at P = 28). This is the specification's skew bound for the front
-end. Beyond it a lane can start one bin later than the others, and its B stays one lower for the whole run.
+The arming latency is exactly three cycles. ``mid_bin`` comes straight from the lane's pad count, the run control
+registers the four reports and then ``arm``, and a lane in WAIT is ARMED in the cycle after it sees ``arm``. Let X be
+the first cycle in which all four lanes are in WAIT and report ``mid_bin``. Every lane is then ARMED from X + 3, and
+it starts at the first ``bin_start`` sample that reaches its input register in cycle X + 3 or later. With the lanes
+already waiting, X is the cycle in which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles
+after its ``bin_start`` sample. The earliest lane's next ``bin_start`` sample comes T cycles after its own, with T
+cycles from one bin start to the next, so all lanes start at the same bin when their bin starts are at most
+T - floor(P/2) - 3 cycles apart. That is 15 cycles at 5 MS/s (T = 28) and P = 20, 7 cycles with bins back to back
+at P = 20, and 11 cycles at P = 28. This is the specification's skew bound for the front end. One cycle more, and
+the earliest lane starts one bin after the others. Its B then stays one lower for the whole run, its windows carry a
+time bin one lower, and no bin error is counted.
+
+The bound holds for lanes that wait before the latest lane reaches the middle of its bin. Note that a run whose lanes
+reach WAIT later, in the last three cycles in which all of them report ``mid_bin``, gets X in those cycles. The
+lanes are then armed only after the earliest lane's next ``bin_start`` sample has passed, while a later lane can
+still take its own, so a skew of a single cycle can split the origin in the same way. The cycle in which the lanes
+reach WAIT follows the write of run = 1, or the block becoming drained, and bears no relation to the bins. With bin
+starts three or more cycles apart, about three run starts in 28 therefore meet this case. Only lanes with no skew
+are safe from it.
 
 The first bin of a run is evaluated with an empty earlier bin, because V was cleared. On a stop, the ``bin_start``
 sample that ends STOPPING still evaluates the last centre two bins back. The last bin whose centres are all tested is
@@ -599,6 +613,22 @@ No bin yet   Samples before the first ``bin_start`` since reset or a clear are i
 
 V is also cleared on reset, when a lane starts a run and by the BIST clear. Bin errors are counted whether or not the
 lane runs. A stop and restart in mid-bin cannot mix frames, because the restart clears V and waits for a bin start.
+
+The lane finds a wrong length only at its end, so the clear protects the bins after it, not the windows evaluated
+while the wrong bin arrived. Take bin t without its sample of pad m, a short bin of P - 1 samples. The samples of
+bin t evaluate the centres of bin t - 1, and from the centre at pad m - 1 on, the later taps (dt = +1) at or past pad
+m read the sample one pad higher. The last two centres of bin t - 1 and all centres of bin t are never evaluated,
+and bin t + 1 is evaluated against an empty earlier bin, like the first bin of a run. With k samples missing, the
+taps past the gaps read k pads too high and the last k + 1 centres of bin t - 1 are lost. A long bin t loses
+the last centre of bin t - 1 and all centres of bin t, and the bin after it again starts with an empty earlier bin.
+B stays right in both cases, because the lane counts every ``bin_start`` that it accepts.
+
+A lost ``bin_start`` flag at bin t + 1 makes bin t a long bin. The lane ignores all of bin t + 1 and takes the flag
+of bin t + 2 without a second error, so it has counted one bin start fewer, and its B stays one below the other
+lanes' until the next run start. An extra flag inside a bin splits it into two short bins, both counted, and B stays
+one above. Only ``BIN_ERROR_k`` shows either case, and it does not tell a lost sample from a lost flag. Software
+must therefore stop and restart the run after any bin error that it sees during a run, which starts every lane's B
+at the same bin again.
 
 Drained, idle and flush
 -----------------------
@@ -1036,7 +1066,7 @@ every cycle with no gap between bins, in every run and not only at the peak. The
 Figure                                              Rule                            P = 28      P = 20
 ==================================================  ==============================  ==========  ============
 Lane history (samples)                              2P + 3                          59          43
-Front-end skew bound (cycles, bins every 28)        28 - floor(P/2) - 4             10          14
+Front-end skew bound (cycles, bins every 28)        28 - floor(P/2) - 3             11          15
 Lane queue entries                                  ceil((P+2)/4) + 1               9           7
 Slots in each search stage                          ceil(P/2)                       14          10
 Stage 3 busy at the peak (cycles)                   reads + 4 + 1 + pushes          34 of 56    26 of 40
@@ -1047,10 +1077,24 @@ Largest G with a complete backward part             rows 1 to 3 within 255      
 Map pad nodes read                                  pad coordinate below 16 P       0 to 14     0 to 10
 ==================================================  ==============================  ==========  ============
 
-The skew bound follows from section Run start and stop. The lanes arm once all of them have passed the middle of a
-bin, which a 28-sample bin reaches 14 cycles after its start instead of 10, while bins still start every 28 cycles.
-The front end must therefore keep the lanes' bin starts within 10 cycles of each other, and the integration notes give
-this figure to the top.
+The skew bound follows from section Run start and stop. The latest lane's pad count reaches 14 in the 14th cycle
+after its ``bin_start`` sample (10 at P = 20), and the lanes are ARMED three cycles later, in the 17th. The earliest
+lane's next ``bin_start`` sample comes 28 cycles after its own and must not come before that, so the lanes' bin
+starts may be at most 11 cycles apart. At 12 the earliest lane starts one bin after the others, and its B stays one
+lower for the run without a bin error. The integration notes give the top this figure. The bound assumes that the
+lanes wait before the latest lane reaches pad 14. A run start that reaches the lanes in the last three cycles of the
+common middle (the earliest lane at pad count 26 to 28) splits the origin even at a skew of one cycle, as section
+Run start and stop describes.
+
+A bin at P = 28 has no idle cycle. A cycle with ``valid`` low inside a bin whose successor starts on time is
+therefore a lost sample and makes a short bin, where at P = 20 the 8 idle cycles can take up a late sample. For
+example, when lane 2 misses the sample of pad 10 in bin t, the windows centred at pads 9 to 25 of bin t - 1 are
+evaluated with later taps one pad too high (all three from pad 11 on), those at pads 26 and 27 and all of bin t
+are lost, and bin t + 1 is evaluated against an empty earlier bin. B stays right. A lost ``bin_start`` flag at bin
+t + 1 loses the centre at pad 27 of bin t - 1 and all of bins t and t + 1, and that lane's B then stays one below
+the others until the next run start (section History validity and bin-length errors). After any bin error during a
+run, software must stop and restart the run. The run ``bin_errors_p28`` checks both cases and the restart, and
+``skew_p28`` checks skews of 11 and 12 cycles with the lanes waiting.
 
 The stall limits come from section Tracklet queue and stalls with the reset link settings (G = 8, LAG = 6). The peak
 runs of release 1.2's RTL at P = 28 lose nothing at 664 cycles, and at 666 cycles they lose one tracklet, which its
@@ -1305,5 +1349,7 @@ Sign-off
 64,000, and runs on the patched copy's ``design.json`` with ``tcf28_top`` as its top. Its power workload is the steady
 window of ``peak_p28``, fed at the six TopMetal2 taps of each rail. Its own goal holds the drop to ``tcf``'s share
 (``ir_drop_pct`` <= 0.752 at the workload's own power), and it runs the kit's extra DRC rules on every layout, since
-the slits are drawn in the first pass. The bench is ``tcf``'s, with the twelve runs at P = 28. The outline joins the
-limits at the derivative's freeze, as a goal on the die area of 5,041,192 um2.
+the slits are drawn in the first pass. The bench is ``tcf``'s, with the twelve runs at P = 28. Extra benches add
+the stall runs and the runs ``skew_p28`` and ``bin_errors_p28`` (``make sim-tcf28-stalls`` and
+``make sim-tcf28-errors``). The outline joins the limits at the derivative's freeze, as a goal on the die area of
+5,041,192 um2.
