@@ -433,7 +433,8 @@ its budgets. Runs named in the last column that do not exist yet must run on the
      - Minor
      - Run 664 and 665 at P = 28, and give the same first losing length in the chapter and in section Tracklet
        queue and stalls
-     - ``tcf28`` bench stall runs at 664 and 665 cycles at P = 28
+     - ``tcf28`` stall runs at 664, 665 and 666 cycles at P = 28 (``make sim-tcf28-stalls`` and sign-off's extra
+       bench)
    * - D28-6
      - The clock trunk is sized on the straight line from the ``clk_core`` pin at (0, 275.10 um) to the trunk's end
        at (2,245.20, 586.70 um), which is 2,266 um. A routed trunk is at least 2,245.20 + 311.60 = 2,557 um long,
@@ -451,10 +452,16 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        bin, while the chapter and the integration notes ask the front end to keep them "within 10 cycles". At a
        skew of 10, ``arm`` reaches the earliest lane at 10 + 14 + 4 = 28 cycles after its bin start, the cycle of its
        next bin start, so whether that lane starts a bin late depends on a latency that no document fixes.
-     - Minor
-     - State the latency from ``mid_bin`` to ``arm`` in cycles, derive the bound from it, and give the top the
-       largest skew that works (at most 9 cycles with the latency of four)
-     - ``tcf28`` bench run ``restart`` at P = 28 with skews at the bound and one cycle past it
+     - Minor, Major for the open run-start case
+     - Done: the RTL arms a lane exactly three cycles after the cycle in which the last lane reports ``mid_bin``, so
+       the bound is 28 - 14 - 3 = 11 cycles at P = 28 (15 at P = 20), stated as "at most 11 cycles" in the
+       specification and the integration notes. At 12 the earliest lane starts one bin late without a bin error.
+       Open: a run start that reaches the lanes in the last three cycles of the common middle splits the origin at
+       any skew of one cycle or more, in ``tcf`` as well. The fix needs a patch in ``tcf28/patches``, for example
+       ``mid_bin`` only up to pad count P - 3.
+     - ``tcf28`` run ``skew_p28`` (skews of 11, 12 and 11 cycles with the lanes waiting, ``make sim-tcf28-errors``
+       and sign-off's extra bench). It fails with a model latency of 2 or 4 cycles. The late run start has no run
+       yet.
    * - D28-8
      - Bin starts every 28 cycles, and lane 2's valid is low in one cycle, at pad 10 of bin t. Bin t holds 27
        samples, and the lane finds this only at the bin start of t + 1. By then it has pushed the windows centred at
@@ -466,12 +473,13 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        then stays one below the other lanes' for the rest of the run, against "the four copies agree", with only
        the bin-error counter to show it.
      - Minor
-     - State both outcomes in the chapter and in the integration notes: at P = 28 the front end must send a sample
-       in every cycle of a bin, one gap corrupts or loses the windows of three bins on that lane, and a lost or
-       extra flag shifts that lane's B until the next run start, so software should restart the run after a bin
-       error
-     - ``tcf28`` bench run ``restart`` at P = 28 with one gap and one lost ``bin_start`` flag, compared with the
-       reference model
+     - Done in the chapter, in section History validity and bin-length errors and in the interface: at P = 28 a gap
+       is a lost sample, the windows that each case corrupts or loses are listed, B stays right after a short or
+       long bin and one off after a lost or extra flag, and software must restart the run after a bin error. The
+       RTL does what the text now says.
+     - ``tcf28`` run ``bin_errors_p28`` (lane 2 misses the sample of pad 10 in bin 8, lane 1 the flag of bin 14,
+       then a restart), compared word for word with the reference model, with ``BIN_ERROR_1`` and ``_2`` at 1
+       (``make sim-tcf28-errors`` and sign-off's extra bench)
    * - M28-1
      - The span run at G = 31 cannot pass at P = 28, since row 0 would need (31 + 6) x 7 = 259 entries.
      - Minor
