@@ -28,8 +28,19 @@ add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
     -spacing [expr {$tm1_strap_pitch / 2.0 - $tm1_strap_width}] -offset [expr {$tm1_strap_pitch / 4.0}] \
     -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_pitch \
-    -spacing $tm2_spacing -offset [expr {$tm2_spacing / 2.0}] -extend_to_boundary
+if {$tm2_bars == 1} {
+    add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_strap_width -pitch $tm2_pitch \
+        -spacing $tm2_spacing -offset [expr {$tm2_spacing / 2.0}] -extend_to_boundary
+} else {
+    # A strap of bars with slits between them, each bar its own stripe, so
+    # that every bar gets its own TopVia2 arrays.
+    set tm2_bar_width [expr {($tm2_strap_width - ($tm2_bars - 1) * $tm2_bar_gap) / $tm2_bars}]
+    for {set bar 0} {$bar < $tm2_bars} {incr bar} {
+        set bar_offset [expr {($tm2_spacing - $tm2_strap_width + $tm2_bar_width) / 2.0 + $bar * ($tm2_bar_width + $tm2_bar_gap)}]
+        add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_bar_width -pitch $tm2_pitch \
+            -spacing [expr {$tm2_pitch / 2.0 - $tm2_bar_width}] -offset $bar_offset -extend_to_boundary
+    }
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -111,12 +122,65 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Straps of bars
+# The bars of a strap are joined at both ends, where the taps are, and the
+# strap gets one tap at each end across all its bars.
+set die [$block getDieArea]
+set depth [expr {int(round($pad_pin_depth * $dbu))}]
+if {$tm2_bars > 1} {
+    set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+    set end_length [expr {int(round($tm2_bar_end * $dbu))}]
+    set gap [expr {int(round($tm2_bar_gap * $dbu))}]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set bars {}
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+                    lappend bars [list [$wire yMin] [$wire yMax] $swire]
+                }
+            }
+        }
+        set straps {}
+        foreach bar [lsort -integer -index 0 $bars] {
+            if {[llength $straps] && [lindex $bar 0] - [lindex $straps end 1] <= $gap} {
+                lset straps end 1 [lindex $bar 1]
+            } else {
+                lappend straps $bar
+            }
+        }
+        if {[llength $straps] * $tm2_bars != [llength $bars]} {
+            error "$net_name has [llength $bars] TopMetal2 bars in [llength $straps] straps, expected $tm2_bars a strap"
+        }
+        set bterm [$block findBTerm $net_name]
+        if {$bterm eq "NULL"} {
+            set bterm [odb::dbBTerm_create $net $net_name]
+        }
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+        foreach strap $straps {
+            lassign $strap y0 y1 swire
+            odb::dbSBox_create $swire $tm2 [$die xMin] $y0 [expr {[$die xMin] + $end_length}] $y1 STRIPE
+            odb::dbSBox_create $swire $tm2 [expr {[$die xMax] - $end_length}] $y0 [$die xMax] $y1 STRIPE
+            foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $depth}] [expr {[$die xMax] - $depth}] [$die xMax]] {
+                set pin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $pin $tm2 $x0 $y0 $x1 $y1
+                $pin setPlacementStatus FIRM
+            }
+        }
+        if {[llength $straps] != 3} {
+            error "$net_name has [llength $straps] TopMetal2 straps, expected 3"
+        }
+    }
+}
+
 # Taps
 # Each TopMetal2 strap gets a pin at the west and at the east die edge only,
 # so the grid is fed from the short ends as the chip's ring feeds it.
-set die [$block getDieArea]
-set depth [expr {int(round($pad_pin_depth * $dbu))}]
-foreach net_name {VDD VSS} {
+foreach net_name [expr {$tm2_bars == 1 ? {VDD VSS} : {}}] {
     set net [$block findNet $net_name]
     set bterm [$block findBTerm $net_name]
     if {$bterm eq "NULL"} {
@@ -144,14 +208,6 @@ foreach net_name {VDD VSS} {
     if {$taps != 6} {
         error "$net_name has $taps TopMetal2 taps, expected 6"
     }
-}
-
-# Slits
-# Where tm2_slits is set, the straps get ECO 1's slits in this first pass
-# (flow/slits.tcl), after their taps are made.
-if {$tm2_slits} {
-    source [file join [file dirname [info script]] slits.tcl]
-    draw_slits $build/pdn/slits.rpt
 }
 
 # Via stacks

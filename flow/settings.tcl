@@ -48,6 +48,11 @@ set pin_corner_keepout 20
 # Power grid
 set rail_width 0.44
 set tm2_strap_width 53.0
+# A strap may be drawn as bars with slits between them, joined at the ends
+# (tcf28). tcf's straps are solid, and ECO 1 draws their slits.
+set tm2_bars 1
+set tm2_bar_gap 6.0
+set tm2_bar_end 12.0
 set tm1_strap_width 10.0
 set tm1_strap_pitch 100.0
 # Each SRAM is fed at one point, and the Via4 array on the pin under the feed
@@ -56,9 +61,6 @@ set tm1_strap_pitch 100.0
 set m5_strap_width 7.0
 set m5_strap_pitch 25.0
 set pad_pin_depth 10.0
-# ECO 1's slits in the TopMetal2 straps, drawn by the power grid stage itself
-# (1) or left to ECO 1 on the routed layout (0, releases 1.0 to 1.2)
-set tm2_slits 0
 
 # Placement
 set signal_layers Metal2-Metal5

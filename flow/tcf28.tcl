@@ -12,13 +12,14 @@ set core_sites 9313
 set core_rows 291
 
 # Power grid
-# The drop along a TopMetal2 strap grows with its length times its current, so
-# at about 10% more length and 10 to 15% more current the straps widen from 53
-# to 64 um, which holds tcf's share of the 2%. Their slits are drawn in the
-# first pass, which leaves two bars of 29 um, under the slit rule's 30 um. The TopMetal1 straps widen from 10 to 12 um, which gives
-# each Metal1 to TopMetal1 stack 20% more cuts (the stacks nearest the taps were
-# at 0.649 of the LEF limit in tcf); their TopVia2 arrays then stay inside the
-# 28 um that a closed piece of a slit may be long.
-set tm2_strap_width 64.0
+# The drop along a TopMetal2 strap grows with its length times its current.
+# Each strap is three bars of 29 um with slits of 6 um between them, 99 um in
+# all, under the slit rule's 30 um a bar. The bars are joined only at the ends,
+# under the taps, since sign-off's drop analysis takes a closed piece over a
+# TopVia2 array as a crossing wire that the strap's current must pass through
+# (run r15). The TopMetal1 straps widen from 10 to 12 um, which gives each
+# Metal1 to TopMetal1 stack 20% more cuts (the stacks nearest the taps were at
+# 0.649 of the LEF limit in tcf).
+set tm2_strap_width 99.0
+set tm2_bars 3
 set tm1_strap_width 12.0
-set tm2_slits 1

@@ -29,8 +29,8 @@ mode = "func"
 workload = "+test=peak_p28"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-sources.VDD = [["TopMetal2", 5.0, 254.335], ["TopMetal2", 5.0, 620.995], ["TopMetal2", 5.0, 987.655], ["TopMetal2", 4485.4, 254.335], ["TopMetal2", 4485.4, 620.995], ["TopMetal2", 4485.4, 987.655]]
-sources.VSS = [["TopMetal2", 5.0, 71.005], ["TopMetal2", 5.0, 437.665], ["TopMetal2", 5.0, 804.325], ["TopMetal2", 4485.4, 71.005], ["TopMetal2", 4485.4, 437.665], ["TopMetal2", 4485.4, 804.325]]
+sources.VDD = [["TopMetal2", 5.0, 236.835], ["TopMetal2", 5.0, 603.495], ["TopMetal2", 5.0, 970.155], ["TopMetal2", 4485.4, 236.835], ["TopMetal2", 4485.4, 603.495], ["TopMetal2", 4485.4, 970.155]]
+sources.VSS = [["TopMetal2", 5.0, 53.505], ["TopMetal2", 5.0, 420.165], ["TopMetal2", 5.0, 786.825], ["TopMetal2", 4485.4, 53.505], ["TopMetal2", 4485.4, 420.165], ["TopMetal2", 4485.4, 786.825]]
 
 # The first pass draws ECO 1's slits in the TopMetal2 straps, so the kit's
 # extra rules run on every layout of tcf28.
