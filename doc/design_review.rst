@@ -405,17 +405,21 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        the chapter names (a closer TopMetal1 pitch at the spine) acts on those alone. The chapter also takes the
        bars as fixed by the slit rule, which bounds each bar but not the number of bars in a strap.
      - Major
-     - Size TopMetal2 now for the top of the estimate's range with room. For example, two slits per strap (three
-       bars of 29 um in a 99 um strap, still 84 um between straps) bring TopMetal2 to 0.0145 x 2,245 / 261 x 0.205
-       A / 4 = 6.4 mV, 0.53%, and the block to about 0.69% at 1.15 times.
-     - Full sign-off of ``tcf28``, ``ir`` against the goal of 0.752%, and the share table of the integration notes
+     - Done: three bars of 29 um in a 99 um strap, 84 um between straps, each bar with its own TopVia2 arrays and
+       joined only at the taps. ECO 1's closed pieces over the arrays were left out, because sign-off's drop
+       analysis put the strap's current through each of them and read 0.84% at the workload with one slit or two,
+       and 1.06% with more closed pieces. With bars alone it reads 0.50% (``VDD``) and 0.53% (``VSS``), 0.63% and
+       0.66% at 1.25 times
+     - Run r15: ``ir`` and the goal of 0.752% in the full sign-off of ``tcf28``, the EM check, and the share
+       paragraph of the integration notes
    * - D28-3
      - Merging ECO 2 into ``rtl/`` would break the byte-for-byte rebuild of release 1.0 and ECO 2's patch, the grid
        stage drew solid straps whose slits existed only in ECO 1, and ``tcf``'s sign-off leaves the kit's extra rules
        out.
      - Major
-     - Answered: ``tcf28`` is built from the patched copy of release 1.2 plus its wrapper, ``tm2_slits`` is set
-       only by ``flow/tcf28.tcl``, and ``signoff/tcf28.toml`` runs the extra rules on every layout
+     - Answered: ``tcf28`` is built from the patched copy of release 1.2 plus its wrapper, the slits are drawn in
+       the first pass by ``tm2_bars``, which only ``flow/tcf28.tcl`` sets, and ``signoff/tcf28.toml`` runs the
+       extra rules on every layout
      - Rebuild of releases 1.0 to 1.2 byte for byte after the flow change, and the extra DRC rules in the full
        sign-off of ``tcf28``
    * - D28-4
@@ -442,10 +446,11 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        and the delay that ``clk_axi`` must follow within 150 ps, are then one stage and 290 um of wire higher than
        the chapter states.
      - Minor
-     - Place the ``clk_core`` pin at the trunk's height (y = 586.70 um, the middle of the centre channel), which
-       the west edge allows. The trunk is then 2,245 um and needs 9 stages, as in ``tcf``. Otherwise count 11.
-     - Clock tree report of the first full ``tcf28`` layout (trunk length and stages), and the insertion delay
-       given in the integration notes
+     - Not moved: the pin places are the placer's, as in ``tcf``. The chapter now gives the trunk as built, 10
+       stages counted on the straight line, each hop about 222 um across and 31 um up, about 253 um of wire, and
+       the 250 um spacing as a rule of the trunk script rather than a limit
+     - Run r15: the trunk's 10 buffers in the routed layout, and sign-off's clock checks (slew at every buffer,
+       arrival at the port registers) in every mode and corner
    * - D28-7
      - The skew bound is exact only to a cycle or two. Section Run start and stop requires bin starts less than
        28 - 14 - 4 = 10 cycles apart, with ``arm`` seen "about four cycles" after the middle of the latest lane's

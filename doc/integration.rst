@@ -417,7 +417,9 @@ pass sign-off with more than this share. The share must then be agreed again.
 
 The derivative ``tcf28``, at 28 pads per lane, takes the same share, 0.94% per rail at 1.25 times, and its sign-off holds
 it by a goal of 0.752% at the workload's own power, so the top's remainder of 1.06% is unchanged (the specification,
-section Derivative tcf28).
+section Derivative tcf28). Its first full layout measures 7.51 mV (0.63%) on ``VDD`` and 7.90 mV (0.66%) on ``VSS`` at
+1.25 times its peak power of 175.8 mW, with 24.5 to 37.4 mA a tap (run r15). Its taps lie at y = 53.505, 420.165 and
+786.825 um (``VSS``) and 236.835, 603.495 and 970.155 um (``VDD``) on a die 1,122.66 um high, each 99 um wide.
 
 Power by mode
 =============

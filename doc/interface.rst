@@ -336,5 +336,5 @@ At 5 MS/s a lane of ``tcf28_top`` therefore takes a sample with ``fe<k>_valid`` 
 sample, and the bin counts in ``BIN_ERROR_k``. The windows of that lane around the bin are corrupted or lost, and a
 lost or extra ``bin_start`` flag leaves the lane's time bin one off the other lanes' until the next run start.
 Software must stop and restart the run after any bin error during a run. The stall limit holds at the sustained peak
-with the reset link settings, and a stall of 666 cycles loses one tracklet there. LINK.G still accepts up to 31, but
+with the reset link settings, and a stall of 665 cycles loses one tracklet there. LINK.G still accepts up to 31, but
 above 28 row 0 of the point buffers overflows at the peak and the seeds it drops count in ``SEEDS_DROPPED``.

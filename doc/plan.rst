@@ -1052,9 +1052,9 @@ patches first and then those of ``tcf28/patches``, which name the wrapper as the
 
 The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tcf28-NAME``) in its own build folder.
 ``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
-TopMetal2 and TopMetal1 strap widths and ``tm2_slits``, which makes the power grid stage draw ECO 1's slits in the
-first pass. Only ``tcf28`` sets it, so release 1.0's grid does not change (review row D28-3). The first release of
-``tcf28`` will be 2.0.
+TopMetal2 and TopMetal1 strap widths and ``tm2_bars``, which makes the power grid stage draw each TopMetal2 strap as
+bars with slits between them in the first pass. Only ``tcf28`` sets it, so release 1.0's grid does not change (review
+row D28-3). The first release of ``tcf28`` will be 2.0.
 
 Function at 28 pads per lane
 ----------------------------
@@ -1097,10 +1097,10 @@ run, software must stop and restart the run. The run ``bin_errors_p28`` checks b
 ``skew_p28`` checks skews of 11 and 12 cycles with the lanes waiting.
 
 The stall limits come from section Tracklet queue and stalls with the reset link settings (G = 8, LAG = 6). The peak
-runs of release 1.2's RTL at P = 28 lose nothing at 664 cycles, and at 666 cycles they lose one tracklet, which its
+runs of release 1.2's RTL at P = 28 lose nothing at 664 cycles, and at 665 cycles they lose one tracklet, which its
 slot replaces by a valid chain that the model does not hold. That makes t about -36 cycles. ``tcf28``'s bench runs
-the peak at P = 28 with stalls of 664 and 666 cycles and expects exactly these outcomes, and sign-off's peak run holds
-``tracklet_ready`` low for 500 cycles, as for ``tcf``.
+the peak at P = 28 with stalls of 664, 665 and 666 cycles and expects exactly these outcomes (review row D28-5), and
+sign-off's peak run holds ``tracklet_ready`` low for 500 cycles, as for ``tcf``.
 
 At the peak each row receives 7 points a bin. Row 0 must hold the seeds of G + LAG bins and a group of up to 14 seeds
 being loaded, which is 252 entries at G = 28 and 259 at G = 29, past its 255 (at G = 31 the bins alone need 259).
@@ -1227,26 +1227,36 @@ placer's 0.84 um pitch gives between the keep-outs. In the trial floorplan the w
 Power grid
 ----------
 
-The grid has ``tcf``'s structure (section Power grid), with wider straps and more cuts near the taps.
+The grid has ``tcf``'s structure (section Power grid), with wider straps, slits drawn in the first pass and more
+cuts near the taps.
 
 ===============================================  ===================================  =================================
 Element                                          ``tcf28``                            ``tcf``
 ===============================================  ===================================  =================================
-TopMetal2 straps, three per rail                 64 um                                53 um
-Slit along each strap                            6 um, drawn by the power grid stage  6 um, drawn by ECO 1
-TopMetal2 bars                                   2 x 29 um                            2 x 23.5 um
-Closed pieces                                    12 um at each end, 28 um over each   12 um at each end, 26 um over
-                                                 TopVia2 array                        each TopVia2 array
-TopVia2 arrays                                   32 x 6 cuts                          27 x 5 cuts
+TopMetal2 straps, three per rail                 99 um                                53 um
+Slits along each strap                           two of 6 um, drawn by the power      one of 6 um, drawn by ECO 1
+                                                 grid stage
+TopMetal2 bars                                   3 x 29 um                            2 x 23.5 um
+Closed pieces                                    12 um at each end                    12 um at each end, 26 um over
+                                                                                      each TopVia2 array
+TopVia2 arrays                                   14 x 6 cuts under each bar           27 x 5 cuts
 TopMetal1 straps, 100 um pitch                   12 um                                10 um
 Metal1 to TopMetal1 stacks                       29 cuts a level                      24 cuts a level
 ===============================================  ===================================  =================================
 
 The straps of a rail are 366.66 um apart (a third of the core height), and ``VDD`` and ``VSS`` alternate. Their
-centres are at y = 71.005, 437.665 and 804.325 um for ``VSS`` and y = 254.335, 620.995 and 987.655 um for ``VDD``, and
-the taps at x = 5.0 and 4,485.4 um. The bars of 29 um stay under the slit rule's 30 um (``Slt.c.TM2``). A TopVia2
-array covers the TopMetal1 strap's 12 um along the strap, and with 8 um of metal on each side its closed piece is 28 um
-long, the most that the slit drawing allows below the rule's 30 um.
+centres are at y = 53.505, 420.165 and 786.825 um for ``VSS`` and y = 236.835, 603.495 and 970.155 um for ``VDD``, and
+the taps at x = 5.0 and 4,485.4 um. The flow places a strap's centre a quarter pitch less half its width above the
+core's lower edge, as for ``tcf``, so the wider straps sit 17.5 um lower than 64 um ones would.
+
+Each bar is a stripe of its own, 29 um wide, under the slit rule's 30 um (``Slt.c.TM2``), and 6 um from its neighbour,
+as TM2.bR asks of long lines. pdngen gives every bar its own TopVia2 array at each TopMetal1 crossing, and 12 um end
+pieces join the three bars under each tap. ECO 1's drawing also closes the slits over every TopVia2 array. We drew
+that first, and sign-off's drop analysis then took each closed piece as a wire across the strap through which the
+bars' current had to pass at every crossing. With those pieces the drop stayed at 0.84% of the supply at the
+workload's power, for 64 um straps with one slit as for 99 um straps with two, and with more closed pieces it rose to
+1.06% (run record "r15 Derivative tcf28: first full pass", review row D28-2). Without them each bar carries its share
+straight to its own arrays.
 
 The load at the peak grows less than the logic. The SRAMs draw 49.1 of ``tcf``'s 170.7 mW at the peak, and they are
 read at the same rate at P = 28. Scaling the clock's 26.5 mW with the registers (19,602 against 16,950, 1.157 times)
@@ -1262,8 +1272,8 @@ integration notes, section Static drop). Static drop scales with current, so ``s
 goal of ``ir_drop_pct`` <= 0.752 at the workload's own power (0.94 / 1.25). The specification's limit of 1.6% stays in
 ``signoff/tcf28.limits.toml``.
 
-The drop along a strap fed from both ends scales with its length times its current over its width. We scale
-``tcf``'s measured figure:
+The drop along a strap fed from both ends scales with its length times its current over its width. Scaled from
+``tcf``'s measured figure with one slit, as the review's first reading did:
 
 =============================================  ====================  ====================================
 Step (``VSS``, 1.25 times peak power)          Factor                Drop
@@ -1271,15 +1281,13 @@ Step (``VSS``, 1.25 times peak power)          Factor                Drop
 ``tcf``, release 1.2, measured                                       0.94%
 Length, 4,490.40 / 4,067.52 um                 1.104                 1.04%
 Current (estimate)                             1.105 (1.10 to 1.15)  1.15% (1.14% to 1.19%)
-Width, bars of 2 x 29 against 2 x 23.5 um      0.810                 0.93% (0.93% to 0.97%)
+Width, bars of 3 x 29 against 2 x 23.5 um      0.540                 0.62% (0.62% to 0.64%)
 =============================================  ====================  ====================================
 
-``VDD`` comes to 0.90% in the same way. Straps kept at 53 um would give about 1.15% (review row D28-2). The estimate
-meets the share with little room, and at 15% more current it passes it by 0.03 points. The rest of the grid widens by
-about as much as the bars (TopMetal1 1.2 times, the stacks 1.21 times), while the load per unit area falls by about
-10%, since the core grows by 22% and the load by about 11%. The scaling should therefore not understate the drop in
-TopMetal1 and the rails. Sign-off's drop on the first full layout decides. The bars are within 1 um of the slit rule,
-so a miss would be taken up in TopMetal1, with a closer pitch at the spine as section IR drop plans for ``tcf``.
+The first full layout measures 0.63% on ``VDD`` and 0.66% on ``VSS`` at 1.25 times (0.50% and 0.53% at the workload's
+own 175.8 mW), which meets the share with 0.28 points in hand. The load came out at 1.03 times ``tcf``'s 170.7 mW,
+below the estimate's range. The drop is worst in the middle of the length, at a bank on ``VDD`` and beside the spine
+on ``VSS``.
 
 Electromigration
 ----------------
@@ -1288,25 +1296,23 @@ The via stacks under the TopMetal1 straps nearest the taps carry tap current, an
 (review row D28-1). Their current follows the tap current, and their density falls with the number of cuts:
 
 =============================================  ===============================  ==================================
-Element (1.25 times peak power)                ``tcf``, measured                ``tcf28``, estimate
+Element (1.25 times peak power)                ``tcf``, measured                ``tcf28``, first full layout
 =============================================  ===============================  ==================================
-Via1 to Via3 stacks beside the west taps       0.649 of the LEF limit, 24 cuts  0.649 x 1.105 x 24 / 29 = 0.59
-                                               (first ``VDD`` TopMetal1 strap,  (0.62 at 1.15 times)
-                                               at 85.08, 257.04 um)
-Same stack with 24 cuts                                                         0.72, over the 0.70 limit
-SRAM Via4 arrays (84 cuts)                     0.651                            about 0.651, each SRAM's own
-                                                                                current
-TopVia2 arrays                                 135 cuts                         192 cuts, 0.78 times ``tcf``'s
-                                                                                density
-TopMetal2                                      0.240                            about 0.22
-Metal1 rails                                   0.558                            about 0.56, the local load between
-                                                                                straps 100 um apart
-Tap currents                                   25.9 to 33.9 mA, 177.9 mA a      28.6 to 37.5 mA, about 197 mA a
-                                               rail                             rail
+Via1 to Via3 stacks                            0.649 of the LEF limit, 24 cuts  0.380, 29 cuts, worst at (1,785.08,
+                                               (first ``VDD`` TopMetal1 strap,  529.20 um) in the middle of the
+                                               at 85.08, 257.04 um)             length; the stacks beside the taps
+                                                                                are no higher
+SRAM Via4 arrays (84 cuts)                     0.651                            0.632, each SRAM's own current
+TopVia2 arrays                                 135 cuts                         0.010 (84 cuts beside the west taps)
+TopMetal2                                      0.240                            0.050, at the west end piece
+Metal1 rails                                   0.558                            0.390
+Tap currents                                   25.9 to 33.9 mA, 177.9 mA a      24.5 to 37.4 mA, 183.1 mA a rail
+                                               rail
 =============================================  ===============================  ==================================
 
-The SRAMs are each fed at one point and carry only their own current, which P does not change, so their Via4 arrays
-stay the highest element at about 0.65. The EM check fails above 0.70.
+The estimate before the layout put the stacks at 0.59 with 29 cuts (0.72 with 24, over the EM check's 0.70), and the
+layout with bars measures less. The SRAMs are each fed at one point and carry only their own current, which P does not
+change, so their Via4 arrays stay the highest element. The EM check fails above 0.70.
 
 Clock tree
 ----------
@@ -1314,8 +1320,11 @@ Clock tree
 The clock tree has ``tcf``'s structure (section Clock tree): a trunk of ``sg13g2_buf_16`` at most 250 um apart from
 the west pin to the spine, a balanced tree from there with 0.15 ns of skew at most, and the SRAM clock pins 1.0 ns
 ahead. The spine lies 211.44 um farther from the west pin than in ``tcf``. In the trial floorplan the ``clk_core`` pin
-is at y = 275.10 um, 2,266 um from the trunk's end at the spine (y = 586.70 um, the middle of the centre channel), so
-the trunk takes ceil(2,266 / 250) = 10 buffers against 9 over 2,038 um in ``tcf``. The extra stage and wire add the
+is at y = 275.10 um, 2,266 um in a straight line from the trunk's end at the spine (y = 586.70 um, the middle of the
+centre channel). The trunk script counts its steps on that line and takes ceil(2,266 / 250) = 10 buffers against 9
+over 2,038 um in ``tcf``. The trunk is routed across and up, so each hop is about 222 um across and 31 um up, about
+253 um of wire, and the routed trunk is about 2,530 um long (review row D28-6). The 250 um spacing is a rule of the
+script, not a limit, and sign-off's clock checks judge the slew at every trunk buffer. The extra stage and wire add the
 same delay at every register, so register-to-register paths do not see it. It raises the insertion delay that the
 top's tree must match, and ``clk_axi``, whose insertion delay follows that of ``clk_core`` at the west end within
 150 ps, gets as much more.
