@@ -465,8 +465,11 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        any skew of one cycle or more, in ``tcf`` as well. The fix needs a patch in ``tcf28/patches``, for example
        ``mid_bin`` only up to pad count P - 3.
      - ``tcf28`` run ``skew_p28`` (skews of 11, 12 and 11 cycles with the lanes waiting, ``make sim-tcf28-errors``
-       and sign-off's extra bench). It fails with a model latency of 2 or 4 cycles. The late run start has no run
-       yet.
+       and sign-off's extra bench). It fails with a model latency of 2 or 4 cycles. The open part is the failing
+       run ``late_start_p28`` (``make sim-tcf28-open``, outside sign-off): 28 run starts, one in each cycle of a
+       bin, with bin starts up to 5 cycles apart. It fails on the RTL where arming falls at the earliest lane's
+       pad count 26 to 28, with a later lane's word one bin high, and the target passes only on that failure.
+       A trial build of the example fix passes it, but its lanes never arm at a skew of 12, so ``skew_p28`` fails.
    * - D28-8
      - Bin starts every 28 cycles, and lane 2's valid is low in one cycle, at pad 10 of bin t. Bin t holds 27
        samples, and the lane finds this only at the bin start of t + 1. By then it has pushed the windows centred at

@@ -16,7 +16,7 @@ from tcf_model import (AFTER_RESET, AXI_RESET, BIN_ERROR, CONTROL, CORE_RESET, C
                        READ, RESET_LINK, RESET_RADIAL, ROW_ENTRIES, SEEDS_DROPPED,
                        SLOW, SLVERR, SRAMS, STATUS, TEST_MODE, THRESHOLD_01, THRESHOLD_23,
                        TIME_BIN, TRACKLET_OVERFLOW, VARIANTS, WAIT_IDLE, WAIT_MBIST, WRITE, Coordinates,
-                       DISCARD_BINS, DistortionMap, Model, ModelError, Operation, Stimulus,
+                       DISCARD_BINS, DistortionMap, Lane, Model, ModelError, Operation, Stimulus,
                        Window, centroid,
                        clamp, corner_nodes, correct, displacement, map_coordinates,
                        search_tracklets, seed_discards, to_signed)
@@ -129,6 +129,12 @@ ARM_LATENCY = 3
 SKEW_BOUND = (6, 11, 2, 0)
 SKEW_PAST = (6, 12, 2, 0)
 
+# Lane skew of late_start_p28 (lane 2 earliest, lane 0 latest). Its runs time the write of
+# run = 1 to the cycle, so every timing set takes the RTL's 8 cycles from the start of that
+# write to the lanes' WAIT.
+LATE_SKEW = (5, 2, 0, 3)
+RUN_LATENCY = 8
+
 # Cycles after the stop at which mbist_p28 releases tracklet_ready, and before the release of
 # cluster_ready at which it tries BIST again
 MBIST_TRACKLET_HOLD = 60
@@ -218,6 +224,8 @@ class Case:
         self.loose = set()
         self.unsettled = []
         self.arm_delay = None
+        self.axi_latency = None
+        self.lane_type = None
 
     # Stimulus
 
@@ -381,8 +389,12 @@ class Case:
         for label, timing in VARIANTS.items():
             if self.arm_delay is not None:
                 timing = replace(timing, arm_delay=self.arm_delay)
+            if self.axi_latency is not None:
+                timing = replace(timing, axi_latency=self.axi_latency)
             model = Model(self.pads, timing, allow_overflow=self.allow_overflow,
                           allow_row_drop=self.allow_row_drop, sram_faults=self.sram_faults)
+            if self.lane_type is not None:
+                model.lanes = [self.lane_type(k, self.pads) for k in range(LANES)]
             try:
                 outcomes[label] = model.execute(stimulus, self.operations)
             except ModelError as error:
@@ -1221,6 +1233,78 @@ def skew(name="skew_p28", pads=28):
     return case
 
 
+class PromisedLane(Lane):
+    """A lane that reports mid_bin only up to pad count P - 3.
+
+    Arming that would come after the earliest lane's next bin start then waits for the next
+    common middle, so every lane starts at the same bin, as the specification promises.
+    """
+
+    @property
+    def mid_bin(self):
+        return super().mid_bin and self.pad_count <= self.pads - ARM_LATENCY
+
+
+def late_start_runs(name, pads, lane_type):
+    case = Case(name, pads, seed=41)
+    case.arm_delay = ARM_LATENCY
+    case.axi_latency = RUN_LATENCY
+    case.lane_type = lane_type
+    pads = case.pads
+
+    # A zero map, so that a word one bin late differs from the expected one in its time only
+    values = [(0, 0, 0)] * 2048
+    case.write(RADIAL, SHARED_ROWS)
+    case.write(LINK, link_word(32, 32, 4))
+    case.load_map(values, needed_nodes(SHARED_ROWS, range(LANES), (0, pads - 1), (0, 12)))
+
+    # One run for every cycle of a bin in which run = 1 can reach the lanes, from the earliest
+    # lane's pad count 14 on. A write starts on a clk_axi edge, an even cycle, so the frame is
+    # laid one cycle later for odd offsets.
+    earliest = min(range(LANES), key=lambda lane: LATE_SKEW[lane])
+    lead = FRONT_END_BIN - pads // 2 + RUN_LATENCY
+    traffic = case.clock + 60
+    for offset in range(FRONT_END_BIN):
+        first = traffic + (traffic + LATE_SKEW[earliest] - lead + offset) % 2
+        frame = case.quiet(10)
+        track(frame, 6, 2 + offset % (pads - 4), case.rng)
+        starts = case.lay(first, frame, LATE_SKEW)
+        case.write(CONTROL, 1, at=starts[earliest][2] - lead + offset)
+        case.write(CONTROL, 0, at=starts[earliest][8] + 13)
+        case.wait_idle(max(case.ends(starts, frame)) + 150)
+        traffic = case.clock + 60
+
+    # No bin error is counted in any run.
+    for lane in range(LANES):
+        case.read(OVERFLOW + 4 * lane, mask=0xFFFF, value=0)
+        case.read(BIN_ERROR + 4 * lane, mask=0xFFFF, value=0)
+    case.end()
+    case.build()
+    return case
+
+
+def late_start(name="late_start_p28", pads=28):
+    case = late_start_runs(name, pads, PromisedLane)
+
+    # The lanes of the RTL, as the model has them, must split the origin in the three runs
+    # whose arming falls in the last cycles of the common middle, and nowhere else. In the
+    # j-th of them every lane whose bin starts lie more than j cycles after the earliest
+    # lane's starts one bin early.
+    split = late_start_runs(name, pads, Lane)
+    shifts = [{cluster.lane: other.word - cluster.word
+               for cluster, other in zip(promised.clusters, seen.clusters)}
+              for promised, seen in zip(case.result.runs, split.result.runs)]
+    late = [number for number, shift in enumerate(shifts) if any(shift.values())]
+    if len(late) != ARM_LATENCY or late[-1] - late[0] != ARM_LATENCY - 1:
+        raise ModelError(f"{name}: the origin splits in runs {late}")
+    for step, number in enumerate(late):
+        expected = {lane: 1 << 8 if LATE_SKEW[lane] - min(LATE_SKEW) > step else 0
+                    for lane in shifts[number]}
+        if shifts[number] != expected:
+            raise ModelError(f"{name}: run {number} differs by {shifts[number]}")
+    return case
+
+
 def bin_errors(name="bin_errors_p28", pads=28):
     case = Case(name, pads, seed=37)
     pads = case.pads
@@ -1894,6 +1978,7 @@ TESTS = {
                                             allowance=SPAN_P28_ALLOWANCE),
     "skew_p28": skew,
     "bin_errors_p28": bin_errors,
+    "late_start_p28": late_start,
 }
 
 
