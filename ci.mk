@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-signoff-eco2 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 \
-	ci-flow-tcf28
+	ci-sim-tcf28 ci-flow-tcf28
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for release
 # 1.1's sources and for the patched copy of release 1.2
@@ -31,6 +31,10 @@ ci-signoff-tcf28: tcf28-src
 
 ci-flow-tcf28: tcf28-place tcf28-timing tcf28-check-floorplan tcf28-equiv tcf28-early
 
+# tcf28's own runs: the stalls at the limit, the skew bound and bin errors, and the open case of
+# a late run start, which must fail as the review lists it
+ci-sim-tcf28: sim-tcf28-stalls sim-tcf28-errors sim-tcf28-open
+
 # The model's own checks on hand-worked cases
 ci-model:
 	python3 model/test_model.py
@@ -48,5 +52,5 @@ ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
 ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 flow-ci ci-checks ci-signoff-tcf28 \
-	ci-flow-tcf28
-	@echo "ci: model, sign-off groups of releases 1.1 and 1.2 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, flow through placement of tcf and tcf28, and own checks passed"
+	ci-sim-tcf28 ci-flow-tcf28
+	@echo "ci: model, sign-off groups of releases 1.1 and 1.2 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, tcf28's own runs, flow through placement of tcf and tcf28, and own checks passed"
