@@ -1157,6 +1157,11 @@ Spine                         x = 2,245.20 um                                 x 
 The architecture's estimate was a core near 4,440 x 1,110 um. The core is 22% larger than ``tcf``'s, while the
 measured area grows by 9%, because ``tcf`` kept its outline frozen when the grouped search later added cells.
 
+The outline is frozen here, at 9,313 sites by 291 rows and a die of 4,490.40 x 1,122.66 um (5,041,192 um2). In the
+first full layout the cells with ties and buffers fill 54.0% of the core once placed and 57.3% once routed, with the
+clock tree, repair and hold cells (run record "r15 Derivative tcf28: first full pass"). The floorplan check allows
+``tcf``'s ceilings of 65% placed and 69% routed.
+
 Bands
 -----
 
@@ -1343,6 +1348,12 @@ fix goes into ``tcf28``'s sources as a patch in ``tcf28/patches`` with the path 
 at P = 28 are then measured again, because a change to the loader can move them. The trial layout meets the rule.
 Its only failing endpoint is a recovery path of the tracklet builder's reset, from its reset copy to a slot of stage
 2, at -0.103 ns, and the loader's enable is not among the failing paths.
+
+Routed and extracted, sign-off reads setup slack of +0.255 ns at the slow corner, on a recovery check from the
+tracklet builder's reset copy into stage 3, +0.394 ns from register to register (lane 2's window clock gate), and hold
+slack of +0.056 ns at the fast corner, in every mode (run record "r15 Derivative tcf28: first full pass"). The
+loader's enable is not among the five worst paths of ``clk_core``, so ``tcf28`` needs no patch for it, and the stall
+limits stand as measured on release 1.2's RTL.
 
 Scan
 ----
