@@ -899,7 +899,7 @@ def map_access(name="map", pads=20):
     return case
 
 
-def core_reset(name="core_reset", pads=20, reset_checks=False):
+def core_reset(name="core_reset", pads=20, reset_checks=False, release_bin=False):
     case = Case(name, pads, seed=11)
     case.reset_checks = reset_checks
     pads = case.pads
@@ -1004,6 +1004,20 @@ def core_reset(name="core_reset", pads=20, reset_checks=False):
     reset_at = case.clock + 21
     case.core_reset(1, at=reset_at)
     case.read(THRESHOLD_23, at=reset_at + SLOW.reset_entry, value=0x00140014)
+
+    # A short bin that starts at the edge where rst_core_n rises. Every lane is still in reset
+    # there and skips to the next bin start, so no lane counts a bin error.
+    if release_bin:
+        reset_at = case.clock + 40
+        first = reset_at + 8 - 3 * case.period
+        frame = case.quiet(6)
+        for lane in range(LANES):
+            frame[lane][3] = frame[lane][3][:2]
+        case.lay(first, frame)
+        case.core_reset(8, at=reset_at)
+        for lane in range(LANES):
+            case.read(BIN_ERROR + 4 * lane, mask=0xFFFF, value=0,
+                      at=first + 5 * case.period if lane == 0 else 0)
     case.end()
     case.build()
     return case
@@ -1976,7 +1990,8 @@ TESTS = {
     "backlog": backlog,
     "random_p28": lambda: random_traffic("random_p28", 28),
     "map_p28": lambda: map_access("map_p28", 28),
-    "core_reset_p28": lambda: core_reset("core_reset_p28", 28, reset_checks=True),
+    "core_reset_p28": lambda: core_reset("core_reset_p28", 28, reset_checks=True,
+                                         release_bin=True),
     "axi_reset_p28": lambda: axi_reset("axi_reset_p28", 28),
     "stop_p28": lambda: stop("stop_p28", 28),
     "restart_p28": lambda: restart("restart_p28", 28),
