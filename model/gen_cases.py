@@ -176,6 +176,14 @@ SWEEP_BIN = 67
 SWEEP_PAD = 6
 
 
+# Last MAP_HIGH write of map_p28: the RTL's cycles from its start to its effect, the cycles
+# for which it then holds off BIST, and the cycle after its start at which mbist_start rises,
+# so that the rise is seen while the write is in the bank's request register
+MAP_WRITE_LATENCY = 7
+MAP_WRITE_BUSY = 3
+MAP_BIST_OFFSET = 7
+
+
 def link_word(pad_window, time_window, span):
     return pad_window | time_window << 8 | span << 16
 
@@ -237,6 +245,7 @@ class Case:
         self.axi_latency = None
         self.lane_type = None
         self.reset_checks = False
+        self.map_write_busy = None
 
     # Stimulus
 
@@ -359,8 +368,9 @@ class Case:
     def test_mode(self, level, at=0):
         return self.add(Operation(TEST_MODE, at, 0, 0, level, 0), deadline=at or None, duration=0)
 
-    def mbist_start(self, cycles, at=0):
-        return self.add(Operation(MBIST_START, at, 0, 0, cycles, 0), deadline=at or None,
+    def mbist_start(self, cycles, at=0, concurrent=False):
+        flags = FLAG_CONCURRENT if concurrent else 0
+        return self.add(Operation(MBIST_START, at, flags, 0, cycles, 0), deadline=at or None,
                         duration=cycles)
 
     def wait_idle(self, until):
@@ -406,6 +416,7 @@ class Case:
                           allow_row_drop=self.allow_row_drop, sram_faults=self.sram_faults)
             if self.lane_type is not None:
                 model.lanes = [self.lane_type(k, self.pads) for k in range(LANES)]
+            model.map_write_busy = self.map_write_busy
             try:
                 outcomes[label] = model.execute(stimulus, self.operations)
             except ModelError as error:
@@ -802,7 +813,7 @@ def random_traffic(name="random", pads=20):
     return case
 
 
-def map_access(name="map", pads=20):
+def map_access(name="map", pads=20, bist_meets_write=False):
     case = Case(name, pads, seed=3)
     case.lines = 64
 
@@ -904,6 +915,19 @@ def map_access(name="map", pads=20):
     case.write(MAP_BASE + 8 * loaded + 4, 0x0007)
     case.read(MAP_BASE + 8 * loaded + 4, collide=True, value=0x0007)
     case.read(MAP_BASE + 8 * loaded, value=0x00050006)
+
+    # mbist_start while a MAP_HIGH write is still on its way into the bank
+    if bist_meets_write:
+        case.axi_latency = MAP_WRITE_LATENCY
+        case.map_write_busy = MAP_WRITE_BUSY
+        case.write(MAP_BASE + 8 * first, 0x00CC00DD)
+        at = case.clock + 20
+        at += at % 2
+        case.write(MAP_BASE + 8 * first + 4, 0x00EE, at=at)
+        case.mbist_start(1, at=at + MAP_BIST_OFFSET, concurrent=True)
+        case.read(STATUS, value=0x3)
+        case.read(MAP_BASE + 8 * first, value=0x00CC00DD)
+        case.read(MAP_BASE + 8 * first + 4, value=0x00EE)
     case.end()
     case.build()
     return case
@@ -2041,7 +2065,7 @@ TESTS = {
     "tracklets": tracklets,
     "backlog": backlog,
     "random_p28": lambda: random_traffic("random_p28", 28),
-    "map_p28": lambda: map_access("map_p28", 28),
+    "map_p28": lambda: map_access("map_p28", 28, bist_meets_write=True),
     "core_reset_p28": lambda: core_reset("core_reset_p28", 28, reset_checks=True,
                                          release_bin=True),
     "axi_reset_p28": lambda: axi_reset("axi_reset_p28", 28),

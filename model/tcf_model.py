@@ -603,6 +603,8 @@ class Model:
         self.map = DistortionMap()
         self.reset_configuration()
         self.bist_busy_until = -1
+        self.map_write_busy = None
+        self.map_busy_until = -1
         self.drained_at = 0
         self.run = None
         self.runs = []
@@ -737,6 +739,11 @@ class Model:
             self.staged = None
             self.map.write(number, (to_signed(low, 16), to_signed(low >> 16, 16),
                                     to_signed(data, 16)))
+
+            # Where a case times BIST against a map write, the write holds off BIST until it
+            # has reached the bank.
+            if self.map_write_busy is not None:
+                self.map_busy_until = cycle + self.map_write_busy
             return OKAY, 0
         value = self.map.nodes[number]
 
@@ -901,7 +908,7 @@ class Model:
             schedule(effect, action)
 
         def begin_bist(cycle):
-            if self.run_bit or not self.drained(cycle):
+            if self.run_bit or not self.drained(cycle) or cycle < self.map_busy_until:
                 return
             self.bist_busy_until = cycle + timing.bist_cycles
             self.mbist_done = 0
