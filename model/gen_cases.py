@@ -176,6 +176,12 @@ SWEEP_BIN = 67
 SWEEP_PAD = 6
 
 
+# Fourth run of tracklets_p28: frame bin of the blocking seed, bins of linked seeds behind it and
+# the time window that reaches from each of them to its partners
+CHAIN_BLOCKER = 34
+CHAIN_BINS = 6
+CHAIN_TIME_WINDOW = 120
+
 # Last MAP_HIGH write of map_p28: the RTL's cycles from its start to its effect, the cycles
 # for which it then holds off BIST, and the cycle after its start at which mbist_start rises,
 # so that the rise is seen while the write is in the bank's request register
@@ -1610,7 +1616,8 @@ def shapes(name="shapes", pads=20):
     return case
 
 
-def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False):
+def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False,
+              expired_chain=False):
     case = Case(name, pads, seed=31)
     case.allow_row_drop = True
     pads = case.pads
@@ -1832,6 +1839,58 @@ def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False):
         case.write(CONTROL, 0, at=starts[0][sweep_bins - 3] + 4)
         case.wait_idle(starts[0][sweep_bins - 2] + 3000)
         case.read_counters()
+
+    # Run 4 at G = 31 on the undisplaced row node 0 of the map of run 2: a blocking seed whose sweep reads the filler points
+    # of row 1 in its span, behind it CHAIN_BINS bins of seeds that all have partners in rows
+    # 1 to 3 one bin before the first of them, and a run of one-sample bins that carries the
+    # front end DISCARD_BINS past all of them while stage 1 is still busy. Every row 1 entry is
+    # older than the seeds, so the row is in place for each of their groups at once. The
+    # loader meets each group already expired, and stage 1 becomes free while it is still
+    # going through them, but every group must be discarded unsearched.
+    if expired_chain:
+        span = DROP_SPAN
+        case.write(COUNTER_CLEAR, 1)
+        case.write(RADIAL, 0)
+        chain_blocker = CHAIN_BLOCKER
+        chain = range(chain_blocker + span + 2, chain_blocker + span + 2 + CHAIN_BINS)
+        jump_first = chain[-1] + 2
+        jump_bins = chain[-1] + DISCARD_BINS + 1 - jump_first
+        chain_frame = jump_first + 6
+        case.write(LINK, link_word(32, CHAIN_TIME_WINDOW, span))
+
+        resume = case.clock + 400
+        case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
+        frame = case.quiet(chain_frame)
+        frame[0][chain_blocker][2] = rng.randint(300, 1023)
+        for time_bin in range(chain_blocker - span, chain_blocker + span + 1):
+            for pad in range(9 + 2 * (time_bin % 2), DISCARD_FILLER_END, 4):
+                frame[1][time_bin][pad] = rng.randint(300, 1023)
+        partners = chain[0] - 1
+        for time_bin in range(partners, chain[-1] + 2):
+            maxima = range(1 + 2 * (time_bin % 2), pads, 4)
+            frame[0][time_bin] = [QUIET - 4] * pads
+            if time_bin in chain:
+                for pad in maxima:
+                    frame[0][time_bin][pad] = rng.randint(300, 1023)
+            if time_bin == partners:
+                for lane in (1, 2, 3):
+                    frame[lane][time_bin] = [QUIET - 4] * pads
+                    for pad in maxima:
+                        frame[lane][time_bin][pad] = rng.randint(300, 1023)
+
+        before = [lane_bins[:jump_first] for lane_bins in frame]
+        after = [lane_bins[jump_first:] for lane_bins in frame]
+        starts = case.lay(resume, before)
+        jump_start = case.ends(starts, before)[0]
+        for offset in range(jump_bins):
+            for lane in range(LANES):
+                case.put(lane, jump_start + offset, rng.randint(0, QUIET), True)
+        starts = case.lay(jump_start + jump_bins, after)
+        case.write(CONTROL, 0, at=starts[0][len(after[0]) - 3] + 4)
+        case.wait_idle(starts[0][len(after[0]) - 2] + 3000)
+        case.read_counters()
+        case.read(SEEDS_DROPPED, value=CHAIN_BINS * len(range(1, pads, 4)))
+        case.read(TRACKLET_OVERFLOW, value=0)
     case.end()
     result = case.build()
 
@@ -1871,6 +1930,13 @@ def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False):
                 or sweep_places[0][0] != FILL_POINTS + 3):
             raise ModelError(f"tracklets: run 3 holds {sweep_points} points and links its seed "
                              f"through {sweep_places[0]}")
+    # Run 4 links every seed but the blocking one, and searches none of them.
+    if expired_chain:
+        fourth = result.runs[3]
+        chain_words, _, _ = search_tracklets(fourth.rows, fourth.rows[0], fourth.link)
+        if chain_words[0] is not None or None in chain_words[1:] or fourth.tracklets:
+            raise ModelError("tracklets: in run 4 every seed but the blocking one must link, "
+                             "and none may be searched")
     last = run.rows[0][-1]
     if (words[-1] is None or any(row[-1].run_bin >= last.run_bin for row in run.rows[1:])
             or last.run_bin + span + LAG in run.bin_cycles):
@@ -2003,6 +2069,7 @@ def backlog(name="backlog", pads=20):
     case.read_counters()
     case.read(SEEDS_DROPPED, value=DISCARD_SEEDS - 1)
     case.read(TRACKLET_OVERFLOW, value=0)
+
     case.end()
     result = case.build()
 
@@ -2074,7 +2141,8 @@ TESTS = {
     # Seed 23 leaves four tracklets for the held outputs of the second run at P = 28.
     "mbist_p28": lambda: mbist("mbist_p28", 28, seed=24, queue_only=True),
     "shapes_p28": lambda: shapes("shapes_p28", 28),
-    "tracklets_p28": lambda: tracklets("tracklets_p28", 28, late_edges=True, sweep_drop=True),
+    "tracklets_p28": lambda: tracklets("tracklets_p28", 28, late_edges=True, sweep_drop=True,
+                                       expired_chain=True),
     "backlog_p28": lambda: backlog("backlog_p28", 28),
     "peak_span_p28": lambda: sustained_peak("peak_span_p28", 28, 56, span=28,
                                             allowance=SPAN_P28_ALLOWANCE),
