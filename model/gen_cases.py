@@ -175,7 +175,6 @@ SWEEP_MATCH = 7
 SWEEP_BIN = 67
 SWEEP_PAD = 6
 
-
 # Fourth run of tracklets_p28: frame bin of the blocking seed, bins of linked seeds behind it and
 # the time window that reaches from each of them to its partners
 CHAIN_BLOCKER = 34
@@ -1840,29 +1839,31 @@ def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False,
         case.wait_idle(starts[0][sweep_bins - 2] + 3000)
         case.read_counters()
 
-    # Run 4 at G = 31 on the undisplaced row node 0 of the map of run 2: a blocking seed whose sweep reads the filler points
-    # of row 1 in its span, behind it CHAIN_BINS bins of seeds that all have partners in rows
-    # 1 to 3 one bin before the first of them, and a run of one-sample bins that carries the
-    # front end DISCARD_BINS past all of them while stage 1 is still busy. Every row 1 entry is
-    # older than the seeds, so the row is in place for each of their groups at once. The
-    # loader meets each group already expired, and stage 1 becomes free while it is still
-    # going through them, but every group must be discarded unsearched.
+    # Run 4 at G = 31 on row node 0, which the map of run 2 leaves without displacement: a
+    # blocking seed whose sweep reads the filler points of row 1 in its span, behind it
+    # CHAIN_BINS bins of seeds that all have partners in rows 1 to 3 one bin before the first
+    # of them, and a run of one-sample bins that carries the front end DISCARD_BINS past all of
+    # them while stage 1 is still busy. Every row 1 entry is older than the seeds, so the row
+    # is in place for each of their groups at once. The loader meets each group already
+    # expired, and stage 1 becomes free while it is still going through them, but every group
+    # must be discarded unsearched.
     if expired_chain:
-        span = DROP_SPAN
+        chain_span = DROP_SPAN
         case.write(COUNTER_CLEAR, 1)
         case.write(RADIAL, 0)
         chain_blocker = CHAIN_BLOCKER
-        chain = range(chain_blocker + span + 2, chain_blocker + span + 2 + CHAIN_BINS)
+        chain_first = chain_blocker + chain_span + 2
+        chain = range(chain_first, chain_first + CHAIN_BINS)
         jump_first = chain[-1] + 2
         jump_bins = chain[-1] + DISCARD_BINS + 1 - jump_first
         chain_frame = jump_first + 6
-        case.write(LINK, link_word(32, CHAIN_TIME_WINDOW, span))
+        case.write(LINK, link_word(32, CHAIN_TIME_WINDOW, chain_span))
 
         resume = case.clock + 400
         case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
         frame = case.quiet(chain_frame)
         frame[0][chain_blocker][2] = rng.randint(300, 1023)
-        for time_bin in range(chain_blocker - span, chain_blocker + span + 1):
+        for time_bin in range(chain_blocker - chain_span, chain_blocker + chain_span + 1):
             for pad in range(9 + 2 * (time_bin % 2), DISCARD_FILLER_END, 4):
                 frame[1][time_bin][pad] = rng.randint(300, 1023)
         partners = chain[0] - 1
@@ -2069,7 +2070,6 @@ def backlog(name="backlog", pads=20):
     case.read_counters()
     case.read(SEEDS_DROPPED, value=DISCARD_SEEDS - 1)
     case.read(TRACKLET_OVERFLOW, value=0)
-
     case.end()
     result = case.build()
 
