@@ -165,15 +165,15 @@ DROP_FIRST = 3
 DROP_BIN = 67
 DROP_PAD = 14
 
-# Third run of tracklets_p28, the same for row 1 and stage 1: lane 1 first puts FILL_POINTS
-# points into row 1, which leave it again before the search, so that the write pointer of the
-# later drop has bit 2 clear. The match is the fourth of the 255 points that follow, and the
-# point in SWEEP_BIN on SWEEP_PAD drops the oldest entry in the cycle in which the backward
-# part issues its read of the match.
+# Third run of tracklets_p28, as the second one: lane 2 first puts FILL_POINTS points into row
+# 2, which leave it again before the search, so that the write pointer of the later drop has
+# bit 2 clear. The match is the fourth of the 255 points that follow, and the point in
+# SWEEP_BIN on SWEEP_PAD drops the oldest entry in the cycle in which the backward part
+# issues its read of the match.
 FILL_POINTS = 4
 SWEEP_MATCH = 7
 SWEEP_BIN = 67
-SWEEP_PAD = 6
+SWEEP_PAD = 14
 
 # Fourth run of tracklets_p28: frame bin of the blocking seed, bins of linked seeds behind it and
 # the time window that reaches from each of them to its partners
@@ -1807,23 +1807,19 @@ def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False,
     case.wait_idle(starts[0][drop_bins - 2] + 3000)
     case.read_counters()
 
-    # Run 3: as run 2 with lane 1 on row node 3, so that stage 1 reads down to the fourth
-    # oldest entry of row 1 while a write drops the oldest
+    # Run 3: as run 2 with four points ahead of the 255, so that the write pointer of the drop
+    # has bit 2 clear, and with the match fourth, read in the cycle of the drop
     if sweep_drop:
-        sweep_radial = 0x00006000
         sweep_bins = SWEEP_BIN + 8
-        case.write(RADIAL, sweep_radial)
-        case.load_map(shifted, needed_nodes(sweep_radial, range(LANES), (0, pads - 1),
-                                            (0, sweep_bins)))
         resume = case.clock + 400
         case.write(CONTROL, 1, at=resume - 300, deadline=resume - 30)
         frame = case.quiet(sweep_bins)
         for pad in range(pads - 1 - 2 * (FILL_POINTS - 1), pads, 2):
-            frame[1][1][pad] = rng.randint(300, 1023)
+            frame[2][1][pad] = rng.randint(300, 1023)
         for time_bin in row_bins:
             last = time_bin == row_bins[-1]
             maxima = range(1, pads, 2 * (per_bin // tail))[:tail] if last else range(1, pads, 2)
-            row = frame[1][time_bin]
+            row = frame[2][time_bin]
             for pad in maxima:
                 row[pad] = rng.randint(300, 1023)
             for pad in range(0, pads, 2):
@@ -1831,8 +1827,8 @@ def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False,
                               if 0 <= column < pads and column in maxima]
                 if neighbours:
                     row[pad] = rng.randint(QUIET + 2, min(neighbours) - 1)
-        frame[1][SWEEP_BIN][SWEEP_PAD] = rng.randint(300, 1023)
-        for lane in (0, 2, 3):
+        frame[2][SWEEP_BIN][SWEEP_PAD] = rng.randint(300, 1023)
+        for lane in (0, 1, 3):
             place(frame, lane, seed_bin, SWEEP_MATCH, blob(700, 60, 60, 60, 60))
         starts = case.lay(resume, frame)
         case.write(CONTROL, 0, at=starts[0][sweep_bins - 3] + 4)
@@ -1921,14 +1917,14 @@ def tracklets(name="tracklets", pads=20, late_edges=False, sweep_drop=False,
     if row_points != [1, 1, ROW_ENTRIES + 1, 1] or words[0] is None or places[0][1] != 4:
         raise ModelError(f"tracklets: run 2 holds {row_points} points and links its seed "
                          f"through {places[0]}")
-    # Run 3 has one seed, and its row 1 match is the fourth point after the filling ones.
+    # Run 3 has one seed, and its row 2 match is the fourth point after the filling ones.
     if sweep_drop:
         third_run = result.runs[2]
         sweep_words, _, sweep_places = search_tracklets(third_run.rows, third_run.rows[0],
                                                         third_run.link)
         sweep_points = [len(row) for row in third_run.rows]
-        if (sweep_points != [1, FILL_POINTS + ROW_ENTRIES + 1, 1, 1] or sweep_words[0] is None
-                or sweep_places[0][0] != FILL_POINTS + 3):
+        if (sweep_points != [1, 1, FILL_POINTS + ROW_ENTRIES + 1, 1] or sweep_words[0] is None
+                or sweep_places[0][1] != FILL_POINTS + 3):
             raise ModelError(f"tracklets: run 3 holds {sweep_points} points and links its seed "
                              f"through {sweep_places[0]}")
     # Run 4 links every seed but the blocking one, and searches none of them.
