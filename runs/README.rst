@@ -25,6 +25,10 @@ r11     0aa591a   ECO 1, recorded    +0.393     0.000      +0.055     0         
 r12     0aa591a   release 1.1        +0.393     0.000      +0.055     0         0      2.610       r12 Release 1.1
 r13     e7eb7d5   ECO 2, recorded    +0.059     0.000      +0.055     0         n/a    2.611       r13 ECO 2: held push
 r14     e7eb7d5   release 1.2        +0.059     0.000      +0.055     0         0      2.611       r14 Release 1.2
+r15a    6246dcb   tcf28, one slit    +0.072     0.000      +0.068     0         n/a    n/a         r15 tcf28 first pass
+r15b    6246dcb   tcf28, two slits   n/a        n/a        n/a        0         n/a    n/a         r15 tcf28 first pass
+r15c    6246dcb   tcf28, bridged     n/a        n/a        n/a        0         n/a    n/a         r15 tcf28 first pass
+r15     6246dcb   tcf28, sign-off    +0.255     0.000      +0.056     0         0      2.819       r15 tcf28 first pass
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -47,4 +51,12 @@ patched copy of ``eco/eco2`` (last RTL change in commit e7eb7d5), 112 cells were
 removed, and four sign-off runs of its groups on one layout passed every check but DRC and LVS,
 which ran in the release run. Run r14 is release 1.2 from a clean checkout of commit 90ca127,
 with the same layout as r13: ``make signoff`` with the kit's extra rules (every part finished,
-no marker), the release run, the own checks and the hand-off views all passed.
+no marker), the release run, the own checks and the hand-off views all passed. Runs r15a to
+r15 are the first pass of the derivative ``tcf28`` at 28 pads per lane (RTL: release 1.2's
+copy with the wrapper of commit 6246dcb). r15a is the first layout, with ECO 1's slits drawn by
+the grid stage, judged by sign-off's timing groups and a run of the other groups that was
+stopped in DRC once its drop (0.835%) had missed the goal; r15b and r15c ran only the power and
+drop groups on two other drawings of the TopMetal2 straps. r15 is ``make tcf28-signoff`` from
+a clean checkout of commit 9390e6a with the straps as bars: ``SIGNOFF PASS`` with the kit's
+extra rules (every part finished, no marker) and every own check passing. Its area counts the
+routed cells and the SRAMs.
