@@ -392,9 +392,10 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        (0.62 at 1.15 times). The SRAM Via4 arrays stay the closest element to the limit at about 0.651, which P
        does not change.
      - Serious
-     - Answered: 12 um TopMetal1 straps and 29 cuts a level in the stacks
-     - EM check on the ``tcf28`` layout at 1.25 times, with the stacks beside the west taps and the SRAM Via4
-       arrays reported
+     - Answered: 12 um TopMetal1 straps and 29 cuts a level in the stacks. The layout with three bars a strap
+       measures the stacks at 0.380 at worst and the SRAM Via4 arrays at 0.632
+     - Run r15: EM check on the ``tcf28`` layout at 1.25 times, with the stacks and the SRAM Via4 arrays
+       reported
    * - D28-2
      - Straps of fixed width would put the block's drop at 1.12% against its share of 0.94%. The chapter now keeps
        that share as a goal (0.752% at the workload's power) and widens the bars to 2 x 29 um, but its own estimate
