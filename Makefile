@@ -82,7 +82,7 @@ space := $(empty) $(empty)
 include tools/tools.mk
 
 .PHONY: all synth floorplan scan pdn global chains place timing routed-timing cts repair groute route gds picture \
-	sram-hold equiv early signoff signoff-timing power-sources check-floorplan check-floorplan-final \
+	sram-hold equiv early signoff signoff-block tcf-signoff-block signoff-timing power-sources check-floorplan check-floorplan-final \
 	check-floorplan-bad flow-ci clean
 .DELETE_ON_ERROR:
 
@@ -189,9 +189,38 @@ $(BUILD)/signoff/$(BLOCK).early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF
 power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
+# make signoff judges both blocks as they are released: tcf at release 1.2
+# and tcf28. They run side by side, each with its own log in build/, at
+# SIGNOFF_PAIR_CORES each, since two full sign-offs at 6 cores would need
+# about 45 GB together. RELEASE=1.0 or 1.1, or BLOCK=tcf28, judge one block.
+ifeq ($(BLOCK)-$(RELEASE),tcf-1.2)
+SIGNOFF_BLOCKS ?= tcf tcf28
+else
+SIGNOFF_BLOCKS ?= $(BLOCK)
+endif
+SIGNOFF_PAIR_CORES ?= 4
+
+ifeq ($(words $(SIGNOFF_BLOCKS)),1)
+signoff: signoff-block
+else
+signoff:
+	@mkdir -p build
+	@pids=; for block in $(SIGNOFF_BLOCKS); do \
+		echo "signoff of $$block: log in build/signoff-$$block.log"; \
+		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) BLOCK=tcf $$block-signoff-block \
+			> build/signoff-$$block.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for block in $(SIGNOFF_BLOCKS); do echo "== $$block"; tail -n 25 build/signoff-$$block.log; done; \
+	exit $$status
+endif
+
+tcf-signoff-block:
+	$(MAKE) --no-print-directory BLOCK=tcf signoff-block
+
 # The sign-off command, then the project's own checks on the same layout,
 # whatever the command's verdict was.
-signoff: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES) power-sources
+signoff-block: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES) power-sources
 	@mkdir -p $(BUILD)/signoff
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
