@@ -36,6 +36,16 @@ $(TCF28_SRC)/design.json: $(TCF28_BUILD)/src.sha
 	done
 	python3 scripts/eco_design.py --design $(TCF28_SRC)/design.json --prefix $(TCF28_SRC)
 
+# The cases at P = 28 come from the copy's generator and model, which arm the lanes as
+# tcf28's run control does. tcf's own cases stay those of model/gen_cases.py.
+TCF28_CASES = $(shell cd $(TCF28_SRC)/model && python3 -c 'import gen_cases; \
+	print(" ".join(name for name in gen_cases.TESTS if name.endswith("_p28")))')
+
+.PHONY: cases-tcf28
+cases-tcf28: tcf28-src
+	cd $(TCF28_SRC)/model && python3 test_model.py
+	cd $(TCF28_SRC)/model && python3 gen_cases.py --output $(CURDIR)/tests/cases $(TCF28_CASES)
+
 # Any target of the Makefile for tcf28, from the default block
 ifeq ($(BLOCK),tcf)
 tcf28-%: tcf28-src
