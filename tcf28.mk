@@ -41,10 +41,20 @@ $(TCF28_SRC)/design.json: $(TCF28_BUILD)/src.sha
 TCF28_CASES = $(shell cd $(TCF28_SRC)/model && python3 -c 'import gen_cases; \
 	print(" ".join(name for name in gen_cases.TESTS if name.endswith("_p28")))')
 
-.PHONY: cases-tcf28
+.PHONY: cases-tcf28 check-cases-tcf28
 cases-tcf28: tcf28-src
 	cd $(TCF28_SRC)/model && python3 test_model.py
 	cd $(TCF28_SRC)/model && python3 gen_cases.py --output $(CURDIR)/tests/cases $(TCF28_CASES)
+
+# The committed cases at P = 28 must be exactly what the copy's generator writes.
+check-cases-tcf28: tcf28-src
+	rm -rf $(TCF28_BUILD)/cases && mkdir -p $(TCF28_BUILD)/cases
+	cd $(TCF28_SRC)/model && python3 gen_cases.py --output $(CURDIR)/$(TCF28_BUILD)/cases \
+		$(TCF28_CASES) > /dev/null
+	@for name in $(TCF28_CASES); do \
+		diff -rq $(TCF28_BUILD)/cases/$$name tests/cases/$$name || exit 1; \
+	done
+	@echo "check-cases-tcf28: the P = 28 cases are those of the copy's generator"
 
 # Any target of the Makefile for tcf28, from the default block
 ifeq ($(BLOCK),tcf)

@@ -45,10 +45,11 @@ top = "tcf_tb"
 files = ["build/tcf28/src/tb/tcf_tb.sv"]
 plusargs = ["+test=peak_p28 +tracklet_stall=664", "+test=peak_p28 +tracklet_stall=665 +tracklets_missed=1 +tracklets_wrong=1 +first_missed=672", "+test=peak_p28 +tracklet_stall=666 +tracklets_missed=1 +tracklets_wrong=1 +first_missed=672"]
 
-# Skew bound and bin errors at P = 28 (make sim-tcf28-errors): lanes 11 cycles apart
-# start at the same bin and 12 apart do not, then a lost sample and a lost bin_start
-# flag, each followed by a restart that recovers.
+# Run start, skew bound and bin errors at P = 28 (make sim-tcf28-errors): lanes up to 11
+# cycles apart start at the same bin and 12 apart do not, a lost sample and a lost
+# bin_start flag, each followed by a restart that recovers, a run start in every cycle of
+# a bin at skews 5 and 11, and the time-out where the lanes share no middle.
 [[extra_bench]]
 top = "tcf_tb"
 files = ["build/tcf28/src/tb/tcf_tb.sv"]
-plusargs = ["+test=skew_p28", "+test=bin_errors_p28"]
+plusargs = ["+test=skew_p28", "+test=bin_errors_p28", "+test=late_start_p28", "+test=arm_timeout_p28"]

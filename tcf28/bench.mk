@@ -26,12 +26,15 @@ TCF28_STALLS := \
 	stall_limit=+test=peak_p28,+tracklet_stall=665,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672 \
 	stall_beyond=+test=peak_p28,+tracklet_stall=666,+tracklets_missed=1,+tracklets_wrong=1,+first_missed=672
 
-# Skew bound and bin errors at P = 28: lane bin starts 11 cycles apart arm at the same bin,
-# 12 cycles apart start the earliest lane one bin late, and one lane's lost sample and
-# another's lost bin_start flag are followed by a restart that recovers.
+# Run start, skew bound and bin errors at P = 28: lane bin starts up to 11 cycles apart start
+# at the same bin, 12 apart start the earliest lane one bin late, a run start in every cycle
+# of a bin at skews 5 and 11, the time-out where no common middle exists, and one lane's lost
+# sample and another's lost bin_start flag followed by a restart that recovers.
 TCF28_ERRORS := \
 	skew_p28=+test=skew_p28 \
-	bin_errors_p28=+test=bin_errors_p28
+	bin_errors_p28=+test=bin_errors_p28 \
+	late_start_p28=+test=late_start_p28 \
+	arm_timeout_p28=+test=arm_timeout_p28
 
 # Prints one verdict line per run and fails if any run fails: $(1) log folder, $(2) runs
 define tcf28-runs
@@ -47,7 +50,7 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim-tcf28 sim-tcf28-stalls sim-tcf28-errors sim-tcf28-open
+.PHONY: sim-tcf28 sim-tcf28-stalls sim-tcf28-errors
 sim-tcf28: $(TCF28_TB_PROGRAM)
 	$(call tcf28-runs,$(TCF28_TB)/runs,$(TCF28_RUNS))
 
@@ -56,25 +59,3 @@ sim-tcf28-stalls: $(TCF28_TB_PROGRAM)
 
 sim-tcf28-errors: $(TCF28_TB_PROGRAM)
 	$(call tcf28-runs,$(TCF28_TB)/errors,$(TCF28_ERRORS))
-
-# Open part of review row D28-7: a run start that arms the lanes in the last three cycles of
-# the common middle of a bin splits their origin. late_start_p28 expects every lane to start
-# at the same bin, so it fails on the RTL, and this target passes only on that failure. The
-# first word that differs must come from a lane other than the earliest (lane 2) and carry a
-# time exactly one bin (0x100) above the expected one, since the case's map is zero.
-TCF28_OPEN := $(TCF28_TB)/open
-
-sim-tcf28-open: $(TCF28_TB_PROGRAM)
-	@mkdir -p $(TCF28_OPEN)
-	@$(TCF28_TB_PROGRAM) +test=late_start_p28 +period_ns=7.142 > $(TCF28_OPEN)/late_start_p28.log 2>&1; \
-	verdict=$$(grep -h "^BENCH " $(TCF28_OPEN)/late_start_p28.log | tail -n 1); \
-	echo "late_start_p28 on the RTL: $${verdict:-no verdict, see $(TCF28_OPEN)/late_start_p28.log}"; \
-	case "$$verdict" in "BENCH FAIL cluster at cycle "*": lane "[013]" word "*" expected "*", seen "*) \
-	  expected=$${verdict##*expected }; expected=$${expected%%,*}; seen=$${verdict##* };; \
-	  *) expected=; seen=;; esac; \
-	if [ -n "$$seen" ] && [ "$${seen%????????}" = "$${expected%????????}" ] \
-	    && [ $$((0x$${seen#????????} - 0x$${expected#????????})) -eq 256 ]; then \
-	  echo "late_start_p28 fails on the open case of review row D28-7: a later lane starts one bin before lane 2"; \
-	else \
-	  echo "late_start_p28 did not fail on the split origin of review row D28-7"; exit 1; \
-	fi
