@@ -457,20 +457,36 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        28 - 14 - 4 = 10 cycles apart, with ``arm`` seen "about four cycles" after the middle of the latest lane's
        bin, while the chapter and the integration notes ask the front end to keep them "within 10 cycles". At a
        skew of 10, ``arm`` reaches the earliest lane at 10 + 14 + 4 = 28 cycles after its bin start, the cycle of its
-       next bin start, so whether that lane starts a bin late depends on a latency that no document fixes.
-     - Minor, Major for the open run-start case
-     - Done: the RTL arms a lane exactly three cycles after the cycle in which the last lane reports ``mid_bin``, so
-       the bound is 28 - 14 - 3 = 11 cycles at P = 28 (15 at P = 20), stated as "at most 11 cycles" in the
-       specification and the integration notes. At 12 the earliest lane starts one bin late without a bin error.
-       Open: a run start that reaches the lanes in the last three cycles of the common middle splits the origin at
-       any skew of one cycle or more, in ``tcf`` as well. The fix needs a patch in ``tcf28/patches``, for example
-       ``mid_bin`` only up to pad count P - 3.
-     - ``tcf28`` run ``skew_p28`` (skews of 11, 12 and 11 cycles with the lanes waiting, ``make sim-tcf28-errors``
-       and sign-off's extra bench). It fails with a model latency of 2 or 4 cycles. The open part is the failing
-       run ``late_start_p28`` (``make sim-tcf28-open``, outside sign-off): 28 run starts, one in each cycle of a
-       bin, with bin starts up to 5 cycles apart. It fails on the RTL where arming falls at the earliest lane's
-       pad count 26 to 28, with a later lane's word one bin high, and the target passes only on that failure.
-       A trial build of the example fix passes it, but its lanes never arm at a skew of 12, so ``skew_p28`` fails.
+       next bin start, so whether that lane starts a bin late depends on a latency that no document fixes. Beyond
+       that, the run control raised ``arm`` in any cycle in which all four lanes waited and reported ``mid_bin``. A
+       run start whose lanes reach WAIT in the last three cycles of the common middle (the earliest lane at pad
+       count 26 to 28) is armed after the earliest lane's next bin start, so that lane alone starts a bin late, at
+       any skew of one cycle or more.
+     - Major
+     - Done for ``tcf28`` from release 2.0 (``tcf28/patches/15-run-start.patch``, which changes only the run control
+       and the copy's model and generator, and applies to release 1.2's copy as well). ``arm`` is raised only in the
+       first cycle of a common middle while all four lanes wait, or after 128 cycles in which all four waited. The
+       latency stays exactly three cycles, so the bound is 28 - 14 - 3 = 11 cycles at P = 28 (15 at P = 20), now for a
+       run start in any cycle of a bin, as the specification and the integration notes state. At 12 to 14 the
+       earliest lane starts one bin late without a bin error. Lanes that share no middle, or a lane without bin
+       starts, are armed 130 cycles after entering WAIT and each starts at its own next bin start. ``mid_bin`` only
+       up to pad count P - 3, the first idea, was not taken: its lanes never arm at a skew of 12. Release 1.2 of
+       ``tcf`` keeps the old arming until its own functional ECO, which has not been made.
+     - ``tcf28`` runs ``late_start_p28`` (a run start in each of the 28 cycles of a bin at skews of 5 and 11),
+       ``skew_p28`` (skews of 0, 1, 11, 12 and 11) and ``arm_timeout_p28`` (lane bin starts 0, 10, 20 and 5 cycles
+       apart, and a lane without bin starts with the others armed exactly at a bin start and one cycle after it),
+       in ``make sim-tcf28-errors`` and sign-off's extra bench, all passing, and the copy's model tests of the
+       bound, one past it and the time-out. For the bad inputs the copy of ``make tcf28-src`` had
+       ``rtl/tcf_run_control.sv`` copied over its run control (and for the example fix ``mid_bin`` changed in
+       ``tcf_lane.sv``), the bench was built as for ``make sim-tcf28-errors`` and run with ``+test=NAME
+       +period_ns=7.142``. On release 1.2's run control it reports
+       ``late_start_p28: BENCH FAIL cluster at cycle 6337: lane 2 word 6 (case index 24) expected
+       220fc2086700031f, seen 220fc2086700041f`` and ``arm_timeout_p28: BENCH FAIL cluster at cycle 8051: lane 0
+       word 0 (case index 5)``, the first word seen coming from run 4 because runs 1 to 3 never arm, while
+       ``skew_p28`` passes there, since it starts every run before the middle begins. With the
+       example fix (release 1.2's run control and ``mid_bin`` only up to P - 3), ``skew_p28`` reports ``BENCH FAIL
+       cluster at cycle 9118: lane 3 word 69 (case index 286)``, a word of run 5 where run 4's were expected: at a
+       skew of 12 no lane is armed. The model tests fail on the old model in all four cases.
    * - D28-8
      - Bin starts every 28 cycles, and lane 2's valid is low in one cycle, at pad 10 of bin t. Bin t holds 27
        samples, and the lane finds this only at the bin start of t + 1. By then it has pushed the windows centred at

@@ -283,10 +283,14 @@ specification's and describe the environment in which the block was signed off. 
 ``sg13g2_buf_4``.
 
 The front end must also keep the bin starts of the four lanes at most 15 cycles apart at 5 MS/s, or a lane can start
-a run one bin later than the others (the specification, section Run start and stop). For the derivative ``tcf28``, at
-28 pads per lane, the bound is at most 11 cycles. Even within the bound, a run start that reaches the lanes in the
-last three cycles before the earliest lane's next bin start can split the origin, so bin starts with no skew are
-the only ones that are safe in every run.
+a run one bin later than the others (the specification, section Run start and stop). In release 1.2 of ``tcf``, even
+within the bound, a run start that reaches the lanes in the last three cycles before the earliest lane's next bin
+start can split the origin, so bin starts with no skew are the only ones that are safe in every run.
+
+For the derivative ``tcf28``, at 28 pads per lane, the bound is at most 11 cycles, and from release 2.0 it holds for
+a run start in any cycle of a bin. At 12 to 14 cycles the earliest lane starts one bin late with no bin error. Lanes
+that share no middle of a bin, such as bin starts 10 and 20 cycles apart, or a lane without bin starts, are armed
+after 128 cycles of waiting, and each starts at its own next bin start, one bin apart at most.
 
 Tracklet stream
 ===============

@@ -317,7 +317,8 @@ Derivative tcf28
 
 ``tcf28_top`` has exactly the ports, register map, reset values, word layouts and timing budgets of ``tcf_top``, and
 is built with ``PADS_PER_LANE`` = 28 where ``tcf_top`` has 20. No register reads back P or a figure derived from it.
-What a user sees differently follows from P alone (the specification, section Derivative tcf28):
+What a user sees differently follows from P alone, apart from the run start of release 2.0 (the specification,
+section Derivative tcf28):
 
 =============================================================  ========================  ========================
 Item                                                           ``tcf_top`` (P = 20)      ``tcf28_top`` (P = 28)
@@ -325,6 +326,13 @@ Item                                                           ``tcf_top`` (P = 
 Samples in a bin (another length counts in ``BIN_ERROR_k``)    20, then 8 cycles         exactly 28, with no gap
                                                                without a sample          between bins
 Front-end skew bound between the lanes' bin starts             at most 15 cycles         at most 11 cycles
+Run start within the skew bound                                same first bin, unless    same first bin, for
+                                                               the lanes reach WAIT in   run = 1 in any cycle
+                                                               the last three cycles of  of a bin
+                                                               a common middle
+Lanes whose bin starts share no middle of a bin                never armed               armed 130 cycles after
+                                                                                         WAIT, each at its own
+                                                                                         next bin start
 Lane queue depth (windows before ``OVERFLOW_k`` counts)        7                         9
 Loss-free ``tracklet_ready`` stall at the peak                 768 cycles                664 cycles
 Largest LINK.G at which the peak drops no seed                 31                        28
@@ -335,6 +343,15 @@ At 5 MS/s a lane of ``tcf28_top`` therefore takes a sample with ``fe<k>_valid`` 
 ``fe<k>_bin_start`` is high every 28th sample. A cycle with ``fe<k>_valid`` low inside a bin is then a lost
 sample, and the bin counts in ``BIN_ERROR_k``. The windows of that lane around the bin are corrupted or lost, and a
 lost or extra ``bin_start`` flag leaves the lane's time bin one off the other lanes' until the next run start.
-Software must stop and restart the run after any bin error during a run. The stall limit holds at the sustained peak
+Software must stop and restart the run after any bin error during a run.
+
+From release 2.0 ``tcf28_top`` arms its lanes only in the first cycle of a common middle of their bins, or after they
+have waited 128 cycles (the specification, section Run start and stop). Within the skew bound every run start then
+gives all four lanes the same first bin, whichever cycle of a bin the write of run = 1 reaches them in. With bin
+starts 12 to 14 cycles apart the earliest lane starts one bin after the others, and with lanes that share no middle,
+or a lane that gets no bin starts, each lane starts at its own next bin start after the time-out, so that first bins
+differ by at most one and no run start hangs. ``tcf_top`` of release 1.2 keeps its first arming rule.
+
+The stall limit holds at the sustained peak
 with the reset link settings, and a stall of 665 cycles loses one tracklet there. LINK.G still accepts up to 31, but
 above 28 row 0 of the point buffers overflows at the peak and the seeds it drops count in ``SEEDS_DROPPED``.

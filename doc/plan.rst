@@ -567,29 +567,49 @@ RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` samp
 STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
 ==========  ===========================================================================================================
 
-The run control at the spine raises ``arm`` when all four lanes are in WAIT and report ``mid_bin``, with one register
-in each direction. Each lane then starts at the first bin start after the common middle of a bin, which gives all lanes
-the same origin for B even when their bin starts are a few cycles apart, within the bound below.
+The run control at the spine registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf28`` from release 2.0
+it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of these:
 
-The arming latency is exactly three cycles. ``mid_bin`` comes straight from the lane's pad count, the run control
-registers the four reports and then ``arm``, and a lane in WAIT is ARMED in the cycle after it sees ``arm``. Let X be
-the first cycle in which all four lanes are in WAIT and report ``mid_bin``. Every lane is then ARMED from X + 3, and
-it starts at the first ``bin_start`` sample that reaches its input register in cycle X + 3 or later. With the lanes
-already waiting, X is the cycle in which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles
-after its ``bin_start`` sample. The earliest lane's next ``bin_start`` sample comes T cycles after its own, with T
-cycles from one bin start to the next, so all lanes start at the same bin when their bin starts are at most
-T - floor(P/2) - 3 cycles apart. That is 15 cycles at 5 MS/s (T = 28) and P = 20, 7 cycles with bins back to back
-at P = 20, and 11 cycles at P = 28. This is the specification's skew bound for the front end. One cycle more, and
-the earliest lane starts one bin after the others. Its B then stays one lower for the whole run, its windows carry a
-time bin one lower, and no bin error is counted.
+- a common middle begins: all four lanes report ``mid_bin``, and in the cycle before at least one did not;
+- the time-out: all four lanes have reported WAIT in 128 consecutive cycles.
 
-The bound holds for lanes that wait before the latest lane reaches the middle of its bin. Note that a run whose lanes
-reach WAIT later, in the last three cycles in which all of them report ``mid_bin``, gets X in those cycles. The
-lanes are then armed only after the earliest lane's next ``bin_start`` sample has passed, while a later lane can
-still take its own, so a skew of a single cycle can split the origin in the same way. The cycle in which the lanes
-reach WAIT follows the write of run = 1, or the block becoming drained, and bears no relation to the bins. With bin
-starts three or more cycles apart, about three run starts in 28 therefore meet this case. Only lanes with no skew
-are safe from it.
+Each lane then starts at its next bin start. Arming only as the common middle begins gives all lanes the same origin
+for B whenever their bin starts are within the bound below, whatever the cycle of the run start.
+
+The arming latency is exactly three cycles. ``mid_bin`` and WAIT come straight from the lane's registers, the run
+control registers the four reports and then ``arm``, and a lane in WAIT is ARMED in the cycle after it sees ``arm``.
+Let X be the cycle whose reports arm the lanes. Every lane is then ARMED from X + 3, and it starts at the first
+``bin_start`` sample that reaches its input register in cycle X + 3 or later. For a common middle, X is the cycle in
+which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles after its ``bin_start`` sample. The
+earliest lane's next ``bin_start`` sample comes T cycles after its own, with T cycles from one bin start to the next,
+so all lanes start at the same bin when their bin starts are at most T - floor(P/2) - 3 cycles apart. That is 15
+cycles at 5 MS/s (T = 28) and P = 20, 7 cycles with bins back to back at P = 20, and 11 cycles at P = 28. This is the
+specification's skew bound for the front end.
+
+Lanes that reach WAIT before a common middle begins are armed at its first cycle. Lanes that reach WAIT inside a
+common middle, or in its first cycle but too late for the reports, are not armed there and wait for the next one, T
+cycles later, so they start one bin later, again all together. Take P = 28 and lanes 0 to 3 with bin starts 11, 4, 0
+and 7 cycles after lane 2's. The common middle begins when lane 0's pad count reaches 14, 25 cycles after lane 2's
+bin start, and lane 2 is ARMED from 28 cycles after it, the very cycle in which its next ``bin_start`` sample reaches
+the input register. All four lanes start at that bin. One cycle more of skew, and the earliest lane starts one bin
+after the others, as long as the four still share a middle (up to 14 cycles at P = 28). Its B then stays one lower
+for the whole run, its windows carry a time bin one lower, and no bin error is counted.
+
+Where the four lanes share no cycle of ``mid_bin``, no common middle begins and the time-out arms them. This happens
+with lane bin starts spread over a bin (at P = 28, for example, three lanes 10 and 20 cycles apart), and when a lane
+gets no bin starts, because its pad count then stays past P. The last of the 128 cycles is X, so the lanes are ARMED
+130 cycles after they entered WAIT, and each starts at its own next bin start. Their first bins therefore differ by at
+most one, and a lane without bin starts stays ARMED until run falls. The time-out is longer than four bins of 28
+cycles, so it never comes before a common middle that exists. Lanes that wait through a pause of the front end of
+more than 128 cycles are armed by it and start at the first bin start after the pause.
+
+Release 1.2 of ``tcf`` keeps its first arming rule until a functional ECO of its own, which has not been made. There
+``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
+and no time-out. A run whose lanes reach WAIT in the last three cycles in which all of them report ``mid_bin`` is
+then armed only after the earliest lane's next ``bin_start`` sample has passed, while a later lane can still take its
+own, so a skew of a single cycle can split the origin. The cycle in which the lanes reach WAIT follows the write of
+run = 1, or the block becoming drained, and bears no relation to the bins, so with bin starts three or more cycles
+apart about three run starts in 28 meet this case. Lanes that share no middle are never armed there.
 
 The first bin of a run is evaluated with an empty earlier bin, because V was cleared. On a stop, the ``bin_start``
 sample that ends STOPPING still evaluates the last centre two bins back. The last bin whose centres are all tested is
@@ -1048,7 +1068,9 @@ applied whole (the held stage 3 push, ``TRACKLET_OVERFLOW`` counting held cycles
 review row D28-4), plus the wrapper. ``make tcf28-src`` builds that copy in ``build/tcf28/src``. It applies ECO 2's
 patches first and then those of ``tcf28/patches``, which name the wrapper as the top and point the bench at P = 28.
 ``rtl/`` and ECO 2's patches stay as they are, so releases 1.0 to 1.2 keep rebuilding byte for byte. A fix that
-``tcf28`` needs in its RTL goes into ``tcf28/patches`` as a further patch.
+``tcf28`` needs in its RTL goes into ``tcf28/patches`` as a further patch. The run-start patch of release 2.0 also
+changes the copy's reference model and case generator, so the cases at P = 28 are written from the copy
+(``make cases-tcf28``), and ``tcf``'s own cases stay those of ``model/gen_cases.py``.
 
 The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tcf28-NAME``) in its own build folder.
 ``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
@@ -1078,13 +1100,15 @@ Map pad nodes read                                  pad coordinate below 16 P   
 ==================================================  ==============================  ==========  ============
 
 The skew bound follows from section Run start and stop. The latest lane's pad count reaches 14 in the 14th cycle
-after its ``bin_start`` sample (10 at P = 20), and the lanes are ARMED three cycles later, in the 17th. The earliest
-lane's next ``bin_start`` sample comes 28 cycles after its own and must not come before that, so the lanes' bin
-starts may be at most 11 cycles apart. At 12 the earliest lane starts one bin after the others, and its B stays one
-lower for the run without a bin error. The integration notes give the top this figure. The bound assumes that the
-lanes wait before the latest lane reaches pad 14. A run start that reaches the lanes in the last three cycles of the
-common middle (the earliest lane at pad count 26 to 28) splits the origin even at a skew of one cycle, as section
-Run start and stop describes.
+after its ``bin_start`` sample (10 at P = 20). The common middle begins there, and the lanes are ARMED three cycles
+later, in the 17th. The earliest lane's next ``bin_start`` sample comes 28 cycles after its own and must not come
+before that, so the lanes' bin starts may be at most 11 cycles apart. Since only the first cycle of a common middle
+arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles the earliest lane starts one bin after the
+others, and its B stays one lower for the run without a bin error. Where the lanes share no middle, the time-out arms
+them 130 cycles after they entered WAIT, and each starts at its own next bin start. The integration notes give the
+top the bound. This arming is release 2.0's and comes from ``tcf28``'s own patch of the run control
+(``tcf28/patches/15-run-start.patch``, review row D28-7). Release 1.2 of ``tcf`` still arms in any cycle of the
+common middle.
 
 A bin at P = 28 has no idle cycle. A cycle with ``valid`` low inside a bin whose successor starts on time is
 therefore a lost sample and makes a short bin, where at P = 20 the 8 idle cycles can take up a late sample. For
@@ -1093,8 +1117,10 @@ evaluated with later taps one pad too high (all three from pad 11 on), those at 
 are lost, and bin t + 1 is evaluated against an empty earlier bin. B stays right. A lost ``bin_start`` flag at bin
 t + 1 loses the centre at pad 27 of bin t - 1 and all of bins t and t + 1, and that lane's B then stays one below
 the others until the next run start (section History validity and bin-length errors). After any bin error during a
-run, software must stop and restart the run. The run ``bin_errors_p28`` checks both cases and the restart, and
-``skew_p28`` checks skews of 11 and 12 cycles with the lanes waiting.
+run, software must stop and restart the run. The run ``bin_errors_p28`` checks both cases and the restart.
+``skew_p28`` checks skews of 0, 1, 11 and 12 cycles with the lanes waiting, ``late_start_p28`` a run start in each of
+the 28 cycles of a bin at skews of 5 and 11 cycles, and ``arm_timeout_p28`` the time-out, with lane bin starts 0, 10,
+20 and 5 cycles apart and with a lane that gets no bin starts, armed exactly at a bin start and one cycle after it.
 
 The stall limits come from section Tracklet queue and stalls with the reset link settings (G = 8, LAG = 6). The peak
 runs of release 1.2's RTL at P = 28 lose nothing at 664 cycles, and at 665 cycles they lose one tracklet, which its
@@ -1370,6 +1396,6 @@ Sign-off
 window of ``peak_p28``, fed at the six TopMetal2 taps of each rail. Its own goal holds the drop to ``tcf``'s share
 (``ir_drop_pct`` <= 0.752 at the workload's own power), and it runs the kit's extra DRC rules on every layout, since
 the slits are drawn in the first pass. The bench is ``tcf``'s, with the twelve runs at P = 28. Extra benches add
-the stall runs and the runs ``skew_p28`` and ``bin_errors_p28`` (``make sim-tcf28-stalls`` and
-``make sim-tcf28-errors``). The outline joins the limits at the derivative's freeze, as a goal on the die area of
-5,041,192 um2.
+the stall runs and the runs ``skew_p28``, ``bin_errors_p28``, ``late_start_p28`` and ``arm_timeout_p28``
+(``make sim-tcf28-stalls`` and ``make sim-tcf28-errors``). The outline joins the limits at the derivative's freeze,
+as a goal on the die area of 5,041,192 um2.
