@@ -249,7 +249,6 @@ class Case:
         self.arm_delay = None
         self.axi_latency = None
         self.lane_type = None
-        self.reset_checks = False
         self.map_write_busy = None
 
     # Stimulus
@@ -480,14 +479,6 @@ class Case:
                 if result.response == SLVERR:
                     operation.flags |= FLAG_SLVERR
 
-            # The simulator shares the locals of operations that run together, so the bench
-            # checks a transfer caught by a concurrent core reset with the flags of the reset.
-            # The reset therefore carries the transfer's check.
-            if (self.reset_checks and operation.kind == CORE_RESET
-                    and operation.flags & FLAG_CONCURRENT and index > 0):
-                caught = self.operations[index - 1]
-                if caught.kind in (READ, WRITE):
-                    operation.flags |= caught.flags & (FLAG_CHECK | FLAG_SLVERR)
             if operation.kind == WAIT_MBIST:
                 operation.data = result.data
                 if expected is not None and result.data != expected:
@@ -938,9 +929,8 @@ def map_access(name="map", pads=20, bist_meets_write=False):
     return case
 
 
-def core_reset(name="core_reset", pads=20, reset_checks=False, release_bin=False):
+def core_reset(name="core_reset", pads=20, release_bin=False):
     case = Case(name, pads, seed=11)
-    case.reset_checks = reset_checks
     pads = case.pads
     values = random_map(case.rng, 300, 300, 300)
     case.write(RADIAL, SHARED_ROWS)
@@ -2129,8 +2119,7 @@ TESTS = {
     "backlog": backlog,
     "random_p28": lambda: random_traffic("random_p28", 28),
     "map_p28": lambda: map_access("map_p28", 28, bist_meets_write=True),
-    "core_reset_p28": lambda: core_reset("core_reset_p28", 28, reset_checks=True,
-                                         release_bin=True),
+    "core_reset_p28": lambda: core_reset("core_reset_p28", 28, release_bin=True),
     "axi_reset_p28": lambda: axi_reset("axi_reset_p28", 28),
     "stop_p28": lambda: stop("stop_p28", 28),
     "restart_p28": lambda: restart("restart_p28", 28),
