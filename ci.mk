@@ -31,9 +31,10 @@ ci-signoff-tcf28: tcf28-src
 
 ci-flow-tcf28: tcf28-place tcf28-timing tcf28-check-floorplan tcf28-equiv tcf28-early
 
-# tcf28's own runs: the stalls at the limit, the skew bound and bin errors, and the open case of
-# a late run start, which must fail as the review lists it
-ci-sim-tcf28: sim-tcf28-stalls sim-tcf28-errors sim-tcf28-open
+# tcf28's own runs: the stalls at the limit, the skew bound and bin errors, the open case of a
+# late run start, which must fail as the review lists it, and a planted mismatch in an
+# overlapped transfer, which must fail on that transfer
+ci-sim-tcf28: sim-tcf28-stalls sim-tcf28-errors sim-tcf28-open sim-tcf28-overlap-bad
 
 # The model's own checks on hand-worked cases
 ci-model:

@@ -47,7 +47,7 @@ done; \
 exit $$failed
 endef
 
-.PHONY: sim-tcf28 sim-tcf28-stalls sim-tcf28-errors sim-tcf28-open
+.PHONY: sim-tcf28 sim-tcf28-stalls sim-tcf28-errors sim-tcf28-open sim-tcf28-overlap-bad
 sim-tcf28: $(TCF28_TB_PROGRAM)
 	$(call tcf28-runs,$(TCF28_TB)/runs,$(TCF28_RUNS))
 
@@ -78,3 +78,20 @@ sim-tcf28-open: $(TCF28_TB_PROGRAM)
 	else \
 	  echo "late_start_p28 did not fail on the split origin of review row D28-7"; exit 1; \
 	fi
+
+# A planted mismatch in an overlapped transfer. +plant_overlap flips the expected response of the
+# first transfer that a later operation overlaps, and the run must fail on that transfer's own
+# check: in core_reset_p28 a write caught by a concurrent core reset, in map_p28 a write issued
+# together with a read.
+TCF28_OVERLAP := $(TCF28_TB)/overlap
+
+sim-tcf28-overlap-bad: $(TCF28_TB_PROGRAM)
+	@mkdir -p $(TCF28_OVERLAP)
+	@for test in core_reset_p28 map_p28; do \
+	  $(TCF28_TB_PROGRAM) +test=$$test +plant_overlap +period_ns=7.142 > $(TCF28_OVERLAP)/$$test.log 2>&1; \
+	  planted=$$(sed -n 's/^planted: operation \([0-9]*\),.*/\1/p' $(TCF28_OVERLAP)/$$test.log); \
+	  verdict=$$(grep -h "^BENCH " $(TCF28_OVERLAP)/$$test.log | tail -n 1); \
+	  case "$$verdict" in "BENCH FAIL operation $$planted, "*": response "*", expected "*) \
+	    echo "$$test with operation $$planted planted: $$verdict";; \
+	  *) echo "$$test did not fail on the planted operation $${planted:-(none)}: $${verdict:-no verdict}"; exit 1;; esac; \
+	done
