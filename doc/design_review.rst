@@ -374,7 +374,9 @@ Derivative tcf28
 The chapter Derivative tcf28 of the specification was reviewed in the same way, against the requirements only.
 Rows D28-1 to D28-4 and M28-1 to M28-5 come from a first reading of the chapter and give their state against its
 current text. Rows D28-5 to D28-8 come from a second reading, which worked the chapter's cases again and recomputed
-its budgets. Runs named in the last column that do not exist yet must run on the first full pass of ``tcf28``.
+its budgets. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
+should have shown. Runs named in the last column that do not exist yet must run on the first full pass of
+``tcf28``.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +522,22 @@ its budgets. Runs named in the last column that do not exist yet must run on the
        report as its reason, and the stall limits are measured again after it. The trial layout meets the rule.
      - Placed timing of ``tcf28`` in CI, full sign-off of ``tcf28``, and the stall runs of row D28-5 after any
        loader patch
+   * - V28-1
+     - The testbench checks a transfer that a later operation overlaps with the later operation's fields, because
+       sign-off's simulator keeps one copy, for all calls of a task, of every variable that a fork branch or a wait
+       statement in the task reads. A write or read caught by a concurrent core reset is checked with the reset's
+       fields, which hold no response check, so its SLVERR goes unchecked there, and mutant 98 (the caught
+       transfer's error response held) survived. The same shared variables carried the fields of a write and of the
+       read issued together with it. With the expected response of operation 134 of ``core_reset`` flipped, ``tcf``'s testbench passes in
+       sign-off's simulator and fails in the project's.
+     - Minor
+     - ``tcf28``: its testbench patch keeps the fields and outcome of every transfer in a record of its own
+       operation index. Each operation runs as a process that knows only its index, the transfer tasks hold no
+       fork, the write and its colliding read wait for each other in loops on an event, and every check reads its
+       own record. ``core_reset_p28`` no longer copies the caught transfer's check into the reset. ``tcf``: none,
+       release 1.2's testbench stays as released and keeps the weakness.
+     - ``make sim-tcf28-overlap-bad`` (``+plant_overlap`` flips the expected response of the first overlapped
+       transfer, a write caught by a core reset in ``core_reset_p28`` and a write issued with a read in
+       ``map_p28``, and each run must fail on that transfer), ``core_reset_p28`` in sign-off's bench and
+       ``make sim-tcf28``. With the run-start patch of row D28-7 that run fails on its clusters, not on a
+       transfer, until its case follows the patch.
