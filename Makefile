@@ -10,6 +10,7 @@ TOP := tcf_top
 DESIGN ?= design.json
 BUILD := build
 BLOCK_SETTINGS :=
+BLOCK_PINS :=
 PADS_PER_LANE := 20
 
 # Release 1.1 is release 1.0's routed layout with ECO 1, and release 1.2 is
@@ -46,6 +47,7 @@ TOP := tcf28_top
 BUILD := build/tcf28
 DESIGN := $(BUILD)/src/design.json
 BLOCK_SETTINGS := flow/tcf28.tcl
+BLOCK_PINS := flow/tcf28_pins.tcl
 PADS_PER_LANE := 28
 SIGNOFF := signoff/tcf28.toml
 SIGNOFF_EARLY := signoff/tcf28.toml
@@ -123,7 +125,8 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(RTL))
 
 # Floorplan, scan flops, power grid
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(LAYOUT_TOOL_FILES)
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(TOP).v $(FLOW_BASE) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(BLOCK_PINS) \
+	$(LAYOUT_TOOL_FILES)
 $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.sha
 	$(call run-layout,flow/floorplan.tcl,$(@D)/floorplan.log)
 

@@ -23,3 +23,9 @@ set core_rows 291
 set tm2_strap_width 99.0
 set tm2_bars 3
 set tm1_strap_width 12.0
+
+# Pins
+# Frozen at r15's places (sides, order and positions), which the chip's
+# integration reads. The list is generated from r15's routed DEF (sha256
+# 7ded5b4a805f...) by scripts/pin_places.py.
+set pin_places [file join [file dirname [info script]] tcf28_pins.tcl]
