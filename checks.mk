@@ -29,11 +29,9 @@ $(DUT_DEFINE): .FORCE
 	@printf '`define TB_DUT %s\n`define TB_PADS_PER_LANE %s\n' $(TOP) $(PADS_PER_LANE) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The hand-off views are made for tcf only so far.
-ifeq ($(BLOCK),tcf)
+# Hand-off views of either block
 HANDOFF_CHECKS := check-handoff
 HANDOFF_CHECKS_BAD := check-handoff-bad
-endif
 
 .PHONY: checks check-em check-scan check-xprop check-mbist-netlist check-handoff check-bad \
 	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad check-handoff-bad

@@ -1,4 +1,5 @@
-# Hand-off views of the routed block for chip integration: make handoff
+# Hand-off views of the routed block for chip integration: make handoff, or
+# make tcf28-handoff for the derivative
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
@@ -91,7 +92,7 @@ $(HANDOFF)/reports/mbist_netlist.log: $(HANDOFF)/$(TOP).v $(MBIST_SOURCES)
 HANDOFF_POWER := $(HANDOFF)/power
 HANDOFF_DUMP := tb/netlist/activity_dump.sv
 HANDOFF_POWER_INPUTS := $(HANDOFF)/$(TOP).v $(HANDOFF)/spef/$(TOP)_typical.spef $(HANDOFF_SDC_IN) $(HANDOFF_DUMP) \
-	$(HANDOFF)/inputs.sha
+	$(DUT_DEFINE) $(HANDOFF)/inputs.sha
 
 # Power of one mode from its dump: $(1) mode, $(2) testbench top
 define handoff-power
@@ -102,14 +103,14 @@ endef
 
 $(HANDOFF)/reports/power_mbist.rpt: $(HANDOFF_POWER_INPUTS) $(MBIST_SOURCES)
 	$(call file-list,$(HANDOFF_POWER)/mbist,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(HANDOFF)/$(TOP).v \
-		$(MBIST_SOURCES) $(HANDOFF_DUMP))
+		$(DUT_DEFINE) $(MBIST_SOURCES) $(HANDOFF_DUMP))
 	$(call simulate,$(HANDOFF_POWER)/mbist,mbist_tb,+dump=$(HANDOFF_POWER)/mbist/dump.vcd)
 	$(call expect-pass,$(HANDOFF_POWER)/mbist/sim.log,$$(cat $(HANDOFF_POWER)/mbist/status),MBIST PASS)
 	$(call handoff-power,mbist,mbist_tb)
 
 $(HANDOFF)/reports/power_shift.rpt: $(HANDOFF_POWER_INPUTS) tb/netlist/scan_shift_tb.sv $(CHAIN_REPORT)
 	$(call file-list,$(HANDOFF_POWER)/shift,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(HANDOFF)/$(TOP).v \
-		tb/netlist/scan_shift_tb.sv $(HANDOFF_DUMP))
+		$(DUT_DEFINE) tb/netlist/scan_shift_tb.sv $(HANDOFF_DUMP))
 	python3 tb/netlist/scan_lengths.py $(CHAIN_REPORT) > $(HANDOFF_POWER)/shift/lengths.args
 	$(call simulate,$(HANDOFF_POWER)/shift,scan_shift_tb,$$(cat $(HANDOFF_POWER)/shift/lengths.args) \
 		+dump=$(HANDOFF_POWER)/shift/dump.vcd)
@@ -123,28 +124,30 @@ $(HANDOFF)/reports/power_shift.rpt: $(HANDOFF_POWER_INPUTS) tb/netlist/scan_shif
 HANDOFF_CHECK := $(CHECKS)/handoff
 HANDOFF_CHECKED := slow fast
 
-# Settings of the timer script: $(1) corner, $(2) constraints, $(3) output
-HANDOFF_TIMING = TIMING_CORNER=$(1) TIMING_SDC=$(2) TIMING_OUT=$(3)
+# Settings of the timer script: $(1) top module, $(2) corner, $(3) constraints, $(4) output
+HANDOFF_TIMING = TIMING_TOP=$(1) TIMING_CORNER=$(2) TIMING_SDC=$(3) TIMING_OUT=$(4)
 
 $(HANDOFF_CHECK)/flat_%.tsv: $(HANDOFF)/$(TOP).v $(HANDOFF)/spef/$(TOP)_%.spef $(HANDOFF)/sdc/$(TOP)_func.sdc \
 	scripts/handoff_timing.tcl
 	@mkdir -p $(@D)
-	$(call HANDOFF_TIMING,$*,$(HANDOFF)/sdc/$(TOP)_func.sdc,$@) TIMING_VIEW=flat TIMING_NETLIST=$(HANDOFF)/$(TOP).v \
-		TIMING_SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef $(call run-layout,scripts/handoff_timing.tcl,$(@D)/flat_$*.log)
+	$(call HANDOFF_TIMING,$(TOP),$*,$(HANDOFF)/sdc/$(TOP)_func.sdc,$@) TIMING_VIEW=flat \
+		TIMING_NETLIST=$(HANDOFF)/$(TOP).v TIMING_SPEF=$(HANDOFF)/spef/$(TOP)_$*.spef \
+		$(call run-layout,scripts/handoff_timing.tcl,$(@D)/flat_$*.log)
 
 $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/$(TOP).lef $(HANDOFF)/sdc/$(TOP)_func.sdc \
 	scripts/handoff_timing.tcl
 	@mkdir -p $(@D)
-	$(call HANDOFF_TIMING,$*,$(HANDOFF)/sdc/$(TOP)_func.sdc,$@) TIMING_VIEW=liberty TIMING_LIBERTY=$< \
+	$(call HANDOFF_TIMING,$(TOP),$*,$(HANDOFF)/sdc/$(TOP)_func.sdc,$@) TIMING_VIEW=liberty TIMING_LIBERTY=$< \
 		TIMING_LEF=$(HANDOFF)/$(TOP).lef TIMING_WRAPPER=$(@D)/wrapper_$*.v \
 		$(call run-layout,scripts/handoff_timing.tcl,$(@D)/view_$*.log)
 
-# From release 1.1 on, the abstract's pins must equal those of the release
+# From release 1.1 on, tcf's abstract must have the pins of the release
 # before, whose abstract is written into a folder of its own from that
-# release's database.
-ifeq ($(RELEASE),1.0)
+# release's database. tcf28 has no earlier release, so its abstract is held to
+# its routed DEF alone.
 HANDOFF_SAME_PINS :=
-else
+ifeq ($(BLOCK),tcf)
+ifneq ($(RELEASE),1.0)
 HANDOFF_EARLIER := $(if $(filter 1.1,$(RELEASE)),1.0,1.1)
 HANDOFF_REFERENCE := $(BUILD)/handoff-$(HANDOFF_EARLIER)
 HANDOFF_SAME_PINS := $(HANDOFF_REFERENCE)/$(TOP).lef
@@ -152,10 +155,11 @@ HANDOFF_SAME_PINS := $(HANDOFF_REFERENCE)/$(TOP).lef
 $(HANDOFF_SAME_PINS): flow/handoff_abstract.tcl .FORCE
 	$(MAKE) --no-print-directory RELEASE=$(HANDOFF_EARLIER) HANDOFF=$(HANDOFF_REFERENCE) $@
 endif
+endif
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/view_%.tsv) \
 	$(HANDOFF_CHECKED:%=$(HANDOFF_CHECK)/flat_%.tsv) $(HANDOFF_SAME_PINS)
-	python3 scripts/check_handoff.py --def $(LAYOUT)/$(TOP).def --lef $(HANDOFF)/$(TOP).lef \
+	python3 scripts/check_handoff.py --def $(LAYOUT)/$(TOP).def --lef $(HANDOFF)/$(TOP).lef --top $(TOP) \
 		$(HANDOFF_SAME_PINS:%=--same-pins %) \
 		$(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner)=$(HANDOFF)/lib/$(TOP)_$(corner).lib \
 		--view $(corner)=$(HANDOFF_CHECK)/view_$(corner).tsv) \
@@ -163,17 +167,20 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/view_%.tsv)
 
 # The check on a stand-in block whose abstract has a pin on the wrong edge,
 # a supply tap moved since its earlier release, and a setup arc 0.2 ns off
-# its flat figure. It needs no layout.
+# its flat figure. It needs no layout, and the stand-in is named tcf_top
+# whichever block is built.
 HANDOFF_BAD_CASE := tests/cases/bad/handoff
 HANDOFF_BAD := $(CHECKS)/handoff_bad
+HANDOFF_BAD_TOP := tcf_top
 
 check-handoff-bad:
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	$(call HANDOFF_TIMING,slow,$(HANDOFF_BAD_CASE)/tcf_top_func.sdc,$(HANDOFF_BAD)/view_slow.tsv) \
+	$(call HANDOFF_TIMING,$(HANDOFF_BAD_TOP),slow,$(HANDOFF_BAD_CASE)/tcf_top_func.sdc,$(HANDOFF_BAD)/view_slow.tsv) \
 		TIMING_VIEW=liberty TIMING_LIBERTY=$(HANDOFF_BAD_CASE)/tcf_top_slow.lib \
 		TIMING_LEF=$(HANDOFF_BAD_CASE)/tcf_top.lef TIMING_WRAPPER=$(HANDOFF_BAD)/wrapper_slow.v \
 		$(call run-layout,scripts/handoff_timing.tcl,$(HANDOFF_BAD)/view_slow.log)
 	@python3 scripts/check_handoff.py --def $(HANDOFF_BAD_CASE)/tcf_top.def --lef $(HANDOFF_BAD_CASE)/tcf_top.lef \
+		--top $(HANDOFF_BAD_TOP) \
 		--liberty slow=$(HANDOFF_BAD_CASE)/tcf_top_slow.lib --view slow=$(HANDOFF_BAD)/view_slow.tsv \
 		--flat slow=$(HANDOFF_BAD_CASE)/flat_slow.tsv --same-pins $(HANDOFF_BAD_CASE)/tcf_top_earlier.lef \
 		> $(HANDOFF_BAD)/check.log 2>&1; echo $$? > $(HANDOFF_BAD)/status

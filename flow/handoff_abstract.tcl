@@ -1,7 +1,7 @@
 # Abstract and netlists of the routed block
 
 set handoff $::env(HANDOFF_DIR)
-set top tcf_top
+set top $::env(LAYOUT_TOP)
 set_thread_count $::env(HANDOFF_THREADS)
 
 read_db $::env(HANDOFF_DB)

@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(HANDOFF_MODE)
-set top tcf_top
+set top $::env(LAYOUT_TOP)
 set_thread_count $::env(HANDOFF_THREADS)
 
 set liberty_corner(typical) typ_1p20V_25C
@@ -41,7 +41,7 @@ set text [read $body]
 close $body
 file delete $written.body
 set file [open $written w]
-puts $file "# tcf_top, mode $mode, from constraints/tcf_$mode.sdc on the routed block, without driving cells"
+puts $file "# $top, mode $mode, from constraints/tcf_$mode.sdc on the routed block, without driving cells"
 puts $file "# Input and output delays count from the clock arrival at the named register, which lies near the mean."
 puts -nonewline $file $text
 close $file

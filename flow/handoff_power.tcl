@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set handoff $::env(HANDOFF_DIR)
 set mode $::env(POWER_MODE)
-set top tcf_top
+set top $::env(LAYOUT_TOP)
 set_thread_count $::env(HANDOFF_THREADS)
 
 define_corners typical

@@ -197,6 +197,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF of the block")
     parser.add_argument("--lef", type=Path, required=True, help="LEF abstract")
+    parser.add_argument("--top", required=True, help="top module, the name of the abstract's macro and Liberty cell")
     parser.add_argument("--liberty", action="append", help="CORNER=Liberty view")
     parser.add_argument("--view", action="append", help="CORNER=timer output through that view")
     parser.add_argument("--flat", action="append", help="CORNER=timer output of the flat netlist")
@@ -219,7 +220,7 @@ def main():
         # Abstract against the layout
         size, def_pins, used_layers = read_def(args.def_path)
         macro, lef_size, lef_pins, obstructions = read_lef(args.lef)
-        if macro != "tcf_top":
+        if macro != args.top:
             fail(f"LEF: the macro is {macro}")
         if any(abs(a - b) > SHAPE_TOLERANCE_UM for a, b in zip(size, lef_size)):
             fail(f"LEF: size {lef_size[0]} x {lef_size[1]} um, the DEF's die is {size[0]} x {size[1]} um")
@@ -267,7 +268,7 @@ def main():
             cell, lib_pins = read_liberty(path)
             timing = read_timing(views[corner])
             clocks = {port for port, row in timing.items() if row[0] == "clock"}
-            if cell != "tcf_top":
+            if cell != args.top:
                 fail(f"{corner}: the Liberty cell is {cell}")
             for name, pin in sorted(signals.items()):
                 lib_pin = lib_pins.get(name)

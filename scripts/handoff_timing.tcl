@@ -6,7 +6,7 @@ set view $::env(TIMING_VIEW)
 set corner $::env(TIMING_CORNER)
 set constraints $::env(TIMING_SDC)
 set output $::env(TIMING_OUT)
-set top tcf_top
+set top $::env(TIMING_TOP)
 set_thread_count 4
 
 set liberty_corner(slow) slow_1p08V_125C

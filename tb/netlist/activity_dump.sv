@@ -12,4 +12,9 @@ module activity_dump;
 
 endmodule
 
-bind tcf_top activity_dump dump ();
+// The block under test, tcf_top unless a file ahead of this one names another
+`ifndef TB_DUT
+`define TB_DUT tcf_top
+`endif
+
+bind `TB_DUT activity_dump dump ();
