@@ -16,7 +16,8 @@ clock tree and supply grid of release 1.1. Each figure names its source. Timing,
 r13 and from the clean-checkout release runs of r14. The hand-off figures were computed by ``make handoff`` on the ECO
 2 layout in r14, and the tables marked as generated were printed again by ``scripts/handoff_tables.py`` from its
 ``build/handoff`` and pasted in place. After any later layout we rerun ``make handoff`` and ``make check-handoff`` and
-print the tables again. Section Figures and their sources at the end lists the rest.
+print the tables again. Section Figures and their sources lists the rest, and section Derivative tcf28 at the end
+covers the derivative at 28 pads per lane.
 
 Views
 =====
@@ -283,10 +284,10 @@ specification's and describe the environment in which the block was signed off. 
 ``sg13g2_buf_4``.
 
 The front end must also keep the bin starts of the four lanes at most 15 cycles apart at 5 MS/s, or a lane can start
-a run one bin later than the others (the specification, section Run start and stop). For the derivative ``tcf28``, at
-28 pads per lane, the bound is at most 11 cycles. Even within the bound, a run start that reaches the lanes in the
-last three cycles before the earliest lane's next bin start can split the origin, so bin starts with no skew are
-the only ones that are safe in every run.
+a run one bin later than the others (the specification, section Run start and stop). Even within the bound, a run
+start that reaches the lanes in the last three cycles before the earliest lane's next bin start can split the origin,
+so bin starts with no skew are the only ones that are safe in every run. The derivative ``tcf28`` has its own bound
+and run start (section Derivative tcf28).
 
 Tracklet stream
 ===============
@@ -418,8 +419,7 @@ pass sign-off with more than this share. The share must then be agreed again.
 The derivative ``tcf28``, at 28 pads per lane, takes the same share, 0.94% per rail at 1.25 times, and its sign-off holds
 it by a goal of 0.752% at the workload's own power, so the top's remainder of 1.06% is unchanged (the specification,
 section Derivative tcf28). Its first full layout measures 7.51 mV (0.63%) on ``VDD`` and 7.90 mV (0.66%) on ``VSS`` at
-1.25 times its peak power of 175.8 mW, with 24.5 to 37.4 mA a tap (run r15). Its taps lie at y = 53.505, 420.165 and
-786.825 um (``VSS``) and 236.835, 603.495 and 970.155 um (``VDD``) on a die 1,122.66 um high, each 99 um wide.
+1.25 times its peak power of 175.8 mW, with 24.5 to 37.4 mA a tap (run r15). Section Derivative tcf28 gives its taps.
 
 Power by mode
 =============
@@ -581,3 +581,202 @@ Figures and their sources
    * - 49,133 instances
      - ``runs/r07_grouped_search.rst``
      - r07
+
+Derivative tcf28
+================
+
+``tcf28`` is the same block at 28 pads per lane, so that the ASIC reads all 112 pads. Its top module ``tcf28_top`` has
+exactly the ports of ``tcf_top`` and holds it with ``PADS_PER_LANE`` = 28, so one library can hold the views of both
+blocks. Clocks, modes, resets, supplies, port names, port budgets, the scan and BIST procedures and the pin sides are
+those of ``tcf``, and the sections above hold for it except where this section says otherwise. Its first release
+will be 2.0. The figures here come from its first full layout, run r15 (``runs/r15_tcf28/README.rst``), and will be
+replaced by those of the release run.
+
+Views
+-----
+
+``make tcf28-handoff`` builds the same views as ``make handoff`` into ``build/tcf28/handoff``, from the routed layout
+in ``build/tcf28/final`` and the sign-off run in ``build/tcf28/signoff/full``. Every file is named after
+``tcf28_top`` (``tcf28_top.lef``, ``lib/tcf28_top_slow.lib``, ``sdc/tcf28_top_func.sdc`` and so on), and the Liberty
+cell and the LEF macro are ``tcf28_top``. ``make tcf28-check-handoff`` reads them back with the same checks and
+tolerances as for ``tcf``, and ``make tcf28-signoff`` runs it after the sign-off command. ``tcf28`` has no earlier
+release, so its abstract is held to its own routed DEF only and not to the pins of another abstract.
+
+Outline and pins
+----------------
+
+The die is 4,490.40 x 1,122.66 um (3.9998:1) with its origin at the lower left corner, and the core is 4,470.24 x
+1,099.98 um with ``tcf``'s margins. It is placed in R0, and the abstract blocks Metal1 to TopMetal2 over the whole
+outline, as for ``tcf``. The pins keep ``tcf``'s layers, depth and order. The south pins of lane k lie in the middle
+half of its quarter of the length. The north pins lie within 280 um centred on the spine at x = 2,245.20 um, and the
+west pins between the 20 um corner keep-outs.
+
+The pin placer sets the order along the west edge from the netlist, so the west positions can move between layouts
+of the same floorplan (the clock pin lay at y = 275.10 um in the trial floorplan of r15). The table below was printed
+from the abstract of a layout of the current sources and is not a recorded run. It must be printed again from the
+release run's abstract, which alone binds.
+
+.. Generated by scripts/handoff_tables.py pins from build/tcf28/handoff/tcf28_top.lef
+
+=====  ===================  =========  ======  =====  ===========================
+Edge   Pins                 Direction  Layer   Count  Centres along the edge (um)
+=====  ===================  =========  ======  =====  ===========================
+south  fe0_sample[9:0]      input      Metal2  10     397.92 to 422.88
+south  fe0_valid            input      Metal2  1      847.20
+south  fe0_bin_start        input      Metal2  1      848.16
+south  fe1_bin_start        input      Metal2  1      1407.84
+south  fe1_sample[9:0]      input      Metal2  10     1408.80 to 1417.44
+south  fe1_valid            input      Metal2  1      1418.40
+south  fe2_bin_start        input      Metal2  1      2525.28
+south  fe2_sample[9:0]      input      Metal2  10     2526.24 to 2534.88
+south  fe2_valid            input      Metal2  1      2535.84
+south  fe3_bin_start        input      Metal2  1      3642.72
+south  fe3_sample[9:0]      input      Metal2  10     3643.68 to 3652.32
+south  fe3_valid            input      Metal2  1      3653.28
+north  tracklet_valid       output     Metal2  1      2259.36
+north  tracklet_ready       input      Metal2  1      2260.32
+north  tracklet_data[63:0]  output     Metal2  64     2261.28 to 2323.68
+north  cluster_ready        input      Metal2  1      2286.24
+north  cluster_valid        output     Metal2  1      2287.20
+north  cluster_data[63:0]   output     Metal2  64     2324.64 to 2385.12
+west   scan_in[7:0]         input      Metal3  8      20.58 to 26.46
+west   axi_awaddr[15:0]     input      Metal3  16     27.30 to 628.74
+west   axi_araddr[15:0]     input      Metal3  16     28.98 to 621.18
+west   clk_core             input      Metal3  1      483.42
+west   axi_wdata[31:0]      input      Metal3  32     535.50 to 587.58
+west   clk_axi              input      Metal3  1      536.34
+west   axi_rdata[31:0]      output     Metal3  32     539.70 to 609.42
+west   axi_wstrb[3:0]       input      Metal3  4      545.58 to 582.54
+west   axi_wready           output     Metal3  1      578.34
+west   axi_bresp[1:0]       output     Metal3  2      589.26 to 967.26
+west   axi_rresp[1:0]       output     Metal3  2      590.10 to 968.94
+west   axi_rvalid           output     Metal3  1      590.94
+west   axi_rready           input      Metal3  1      591.78
+west   axi_bready           input      Metal3  1      593.46
+west   axi_bvalid           output     Metal3  1      594.30
+west   axi_wvalid           input      Metal3  1      595.14
+west   axi_arvalid          input      Metal3  1      597.66
+west   axi_awvalid          input      Metal3  1      598.50
+west   axi_arready          output     Metal3  1      599.34
+west   axi_awready          output     Metal3  1      600.18
+west   rst_axi_n            input      Metal3  1      622.86
+west   rst_core_n           input      Metal3  1      626.22
+west   test_mode            input      Metal3  1      627.90
+west   mbist_done           output     Metal3  1      658.14
+west   mbist_fail           output     Metal3  1      658.98
+west   mbist_start          input      Metal3  1      660.66
+west   scan_en              input      Metal3  1      704.34
+west   scan_out[7:0]        output     Metal3  8      961.38 to 971.46
+=====  ===================  =========  ======  =====  ===========================
+
+Supply
+------
+
+Each rail has three TopMetal2 straps of 99 um along the full length, and each strap is drawn as three bars of 29 um
+with slits of 6 um between them. The bars are joined only by 12 um end pieces under the taps. As for ``tcf``, the ring
+must reach all twelve taps from the short ends. Each tap is 99 um wide and 10 um deep, centred on its strap.
+
+====  =============================  ==========================
+Rail  Tap centres, y (um)            x (um)
+====  =============================  ==========================
+VDD   236.835, 603.495, 970.155      5.0 (west), 4,485.4 (east)
+VSS   53.505, 420.165, 786.825       5.0 (west), 4,485.4 (east)
+====  =============================  ==========================
+
+At 1.25 times the peak workload (175.8 mW) each rail carries 183.1 mA, and the taps carry 24.5 to 37.4 mA each. The
+west taps carry more than the east ones, 30.0 to 37.4 mA on ``VDD`` against 26.2 to 27.0 mA. ``reports/ir_em.txt``
+lists the current of every tap. The worst current density on the grid is 0.632 of the LEF limit, on the Via4 array
+of an SRAM's supply pin, and the via stacks under the TopMetal1 straps reach 0.380, against the specification's 0.70.
+These are the figures of run r15.
+
+``tcf28`` takes ``tcf``'s share of the static drop, 0.94% per rail at 1.25 times its peak power, so the top keeps the
+same 1.06% (12.7 mV) for its ring and grid. The block's sign-off holds the share as a goal of 0.752% at the workload's
+own power. Run r15 measured:
+
+====  ==================  ================  =========================================  ======================
+Rail  At the steady peak  At 1.25 times     Worst point                                Share at 1.25 x
+====  ==================  ================  =========================================  ======================
+VDD   6.01 mV (0.50%)     7.51 mV (0.63%)   a map bank, mid-length                     0.94%, top 1.06%
+VSS   6.32 mV (0.53%)     7.90 mV (0.66%)   a repair buffer beside the spine           0.94%, top 1.06%
+====  ==================  ================  =========================================  ======================
+
+The measured drop leaves about 0.28 points of the share in hand, which a later layout of the block may use, but the
+share itself does not change.
+
+Front-end skew and run start
+----------------------------
+
+From release 2.0 the run control arms the lanes only in the first cycle of a common middle of a bin while all four
+lanes wait, or after 128 cycles of waiting. At P = 28 the front end must keep the four lanes' bin starts at most 11
+cycles apart, and every run then starts all lanes at the same bin, whatever the cycle in which run = 1 is written.
+With bin starts 12 to 14 cycles apart the earliest lane starts one bin late, and no bin error shows it. Where the bin
+starts lie so far apart that the lanes share no middle, the time-out arms them, and each lane starts at its own next
+bin start, so their first bins lie within one bin of each other (the specification, section Run start and stop).
+A bin at P = 28 has no idle cycle, so a cycle with ``fe<k>_valid`` low inside a bin loses a sample and counts a bin
+error, after which software must restart the run.
+
+Tracklet stream
+---------------
+
+At the sustained peak with the reset link settings, a ``tracklet_ready`` pause of up to 664 cycles (4.7 us) loses
+nothing at P = 28, and a pause of 665 cycles loses one tracklet. The serializer should keep its pauses well inside
+that bound. The remaining rules of section Tracklet stream hold unchanged.
+
+Differences from tcf
+--------------------
+
+=================================  ===============================  ===============================================
+Item                               ``tcf``, release 1.2             ``tcf28`` (run r15 where measured)
+=================================  ===============================  ===============================================
+Pads per lane                      20                               28
+Top module, view names             ``tcf_top``                      ``tcf28_top``
+Die                                4,067.52 x 1,016.82 um           4,490.40 x 1,122.66 um
+Spine                              x = 2,033.76 um                  x = 2,245.20 um
+TopMetal2 straps and taps          53 um, two bars                  99 um, three bars joined only at the taps
+Front-end skew bound               15 cycles                        11 cycles
+Run start                          a start late in the common       armed only as a common middle begins, or
+                                   middle can split the origin      after 128 waiting cycles
+Loss-free ``tracklet_ready``       768 cycles                       664 cycles
+pause
+Flops in the scan chains           16,950                           19,602, seven chains of 2,451 and one of 2,445
+Power at the steady peak           170.7 mW                         175.8 mW
+Drop at 1.25 times                 0.91% (VDD), 0.94% (VSS)         0.63% (VDD), 0.66% (VSS)
+Tap currents at 1.25 times         25.9 to 33.9 mA                  24.5 to 37.4 mA
+Worst current density              0.65 of the LEF limit            0.632 of the LEF limit
+Setup, hold slack                  +0.059 ns, +0.055 ns             +0.255 ns, +0.056 ns
+=================================  ===============================  ===============================================
+
+The clock trunk from the west pin to the spine has ten buffers, one more than in ``tcf``, so the insertion delay
+that the top's tree must match is larger. ``reports/clocks_*.rpt`` and the views give it at each corner.
+
+Figures of tcf28 and their sources
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Source
+     - Run
+   * - Outline, tap places
+     - ``signoff/tcf28.toml``, the specification, chapter Derivative tcf28
+     - r15
+   * - Pins (table)
+     - ``build/tcf28/handoff/tcf28_top.lef``, printed by ``scripts/handoff_tables.py``
+     - hand-off of the release run
+   * - Power 175.8 mW, drop, tap currents, 183.1 mA a rail, current density
+     - ``build/tcf28/checks/em/report.txt``, ``runs/r15_tcf28/README.rst``
+     - r15
+   * - Setup and hold slack
+     - ``runs/r15_tcf28/README.rst``
+     - r15
+   * - Tracklet stall limits, 664 and 665 cycles
+     - ``make sim-tcf28-stalls``, the specification, chapter Derivative tcf28
+     - r13, r15
+   * - Skew bound and run start
+     - The specification, section Run start and stop, and the bench run ``skew_p28``
+     - CI
+   * - Scan chains
+     - The specification, chapter Derivative tcf28
+     - r15
