@@ -76,3 +76,61 @@ sim-tcf28-overlap-bad: $(TCF28_TB_PROGRAM)
 	    echo "$$test with operation $$planted planted: $$verdict";; \
 	  *) echo "$$test did not fail on the planted operation $${planted:-(none)}: $${verdict:-no verdict}"; exit 1;; esac; \
 	done
+
+# Run start of the run control and lanes alone (tb/run_start), against the arming rule and the
+# skew bound: at P = 28 on tcf28's copy, at P = 20 with bins every 28 and every 20 cycles, and on
+# release 1.2's run control, where the sweep and the time-out must fail. pause_short is a listed
+# miss (review row D28-9): a pause of the front end that ends just before the time-out splits
+# the origin within the bound.
+RUN_START_TB := $(TCF28_BUILD)/run_start
+RUN_START_SOURCES = $(TCF28_SRC)/rtl/tcf_pkg.sv $(TCF28_SRC)/rtl/tcf_clock_gate.sv $(TCF28_SRC)/rtl/tcf_lane.sv \
+	$(TCF28_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_run_start_tb.sv
+RUN_START_P28 := $(call bench-program,$(RUN_START_TB)/p28,tcf_run_start_tb)
+RUN_START_P20 := $(call bench-program,$(RUN_START_TB)/p20,tcf_run_start_tb)
+RUN_START_RELEASE12 := $(call bench-program,$(RUN_START_TB)/release12,tcf_run_start_tb)
+
+$(RUN_START_P28): $(TCF28_SRC)/design.json tb/run_start/tcf_run_start_tb.sv tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_run_start_tb,PADS=28,$(RUN_START_SOURCES) $(TCF28_SRC)/rtl/tcf_run_control.sv)
+
+$(RUN_START_P20): $(TCF28_SRC)/design.json tb/run_start/tcf_run_start_tb.sv tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_run_start_tb,PADS=20,$(RUN_START_SOURCES) $(TCF28_SRC)/rtl/tcf_run_control.sv)
+
+$(RUN_START_RELEASE12): $(TCF28_SRC)/design.json rtl/tcf_run_control.sv tb/run_start/tcf_run_start_tb.sv tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_run_start_tb,PADS=28,$(RUN_START_SOURCES) rtl/tcf_run_control.sv)
+
+# name=program,plusargs and the verdict each must give
+RUN_START_PASS := \
+	sweep_p28=$(RUN_START_P28),+test=sweep \
+	timeout_p28=$(RUN_START_P28),+test=timeout \
+	bin_errors_p28=$(RUN_START_P28),+test=bin_errors \
+	restart_p28=$(RUN_START_P28),+test=restart \
+	reset_p28=$(RUN_START_P28),+test=reset \
+	pause_long_p28=$(RUN_START_P28),+test=pause_long \
+	sweep_p20_bins28=$(RUN_START_P20),+test=sweep,+period=28 \
+	sweep_p20_bins20=$(RUN_START_P20),+test=sweep,+period=20 \
+	timeout_p20=$(RUN_START_P20),+test=timeout
+RUN_START_FAIL := \
+	pause_short_p28=$(RUN_START_P28),+test=pause_short \
+	sweep_release12=$(RUN_START_RELEASE12),+test=sweep \
+	timeout_release12=$(RUN_START_RELEASE12),+test=timeout
+
+# $(1) runs, $(2) verdict word expected
+define run-start-runs
+for run in $(1); do \
+  name=$${run%%=*}; words=$$(echo $${run#*=} | tr ',' ' '); \
+  $$words > $(RUN_START_TB)/$$name.log 2>&1; \
+  verdict=$$(grep -h "^BENCH " $(RUN_START_TB)/$$name.log | tail -n 1); \
+  echo "$$name: $${verdict:-no verdict, see $(RUN_START_TB)/$$name.log}"; \
+  case "$$verdict" in "BENCH $(2) "*) ;; *) failed=1;; esac; \
+done
+endef
+
+.PHONY: sim-tcf28-run-start sim-tcf28-run-start-bad
+sim-tcf28-run-start: $(RUN_START_P28) $(RUN_START_P20)
+	@failed=0; $(call run-start-runs,$(RUN_START_PASS) $(filter pause_short%,$(RUN_START_FAIL)),PASS); exit $$failed
+
+sim-tcf28-run-start-bad: $(RUN_START_P28) $(RUN_START_RELEASE12)
+	@failed=0; $(call run-start-runs,$(filter-out pause_short%,$(RUN_START_FAIL)),FAIL); exit $$failed
