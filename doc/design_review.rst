@@ -374,7 +374,7 @@ Derivative tcf28
 The chapter Derivative tcf28 of the specification was reviewed in the same way, against the requirements only.
 Rows D28-1 to D28-4 and M28-1 to M28-5 come from a first reading of the chapter and give their state against its
 current text. Rows D28-5 to D28-8 come from a second reading, which worked the chapter's cases again and recomputed
-its budgets. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
+its budgets, and rows D28-9 to D28-12 from a review of the run-start patch against the run control and lanes alone. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
 should have shown. Runs named in the last column that do not exist yet must run on the first full pass of
 ``tcf28``.
 
@@ -507,6 +507,58 @@ should have shown. Runs named in the last column that do not exist yet must run 
      - ``tcf28`` run ``bin_errors_p28`` (lane 2 misses the sample of pad 10 in bin 8, lane 1 the flag of bin 14,
        then a restart), compared word for word with the reference model, with ``BIN_ERROR_1`` and ``_2`` at 1
        (``make sim-tcf28-errors`` and sign-off's extra bench)
+   * - D28-9
+     - Open. The time-out can split the origin within the skew bound. Take lanes 0 to 3 with bin starts 0, 5, 2
+       and 3 cycles apart, a pause of the front end of 120 cycles after each lane's bin 3, and run = 1 reaching
+       the lanes inside bin 3's common middle (WAIT in cycle 105 of the run). The pad counts hold at 28 through
+       the pause, so no common middle begins, and the time-out makes the lanes ARMED in cycle 235. Lane 0's bin 4
+       has reached its input register in cycle 233, lanes 2, 3 and 1 take theirs in cycles 235 to 238, so lane 0
+       alone starts at bin 5 and its B stays one below the others for the run, with no bin error. It happens
+       whenever a pause shorter than about 128 cycles ends so that the time-out falls between the lanes' first
+       bin starts after it, for 2 to 5 of the 28 run-start cycles at each pause of 118 to 126 cycles, at P = 20
+       as well. The RTL does what section Run start and stop states, but that section and the interface promise
+       the same first bin for every run start within the bound.
+     - Major
+     - None yet, the RTL is left as it is. Proposed: clear the time-out count in every cycle in which all four
+       lanes report ``mid_bin`` (``if (!(&waiting_seen) || &mid_bin_seen)`` in ``tcf_run_control``), so that it
+       expires only after 128 cycles without a common middle. A pause then never arms, and the lanes start
+       together at the first common middle after it, one bin later than section Run start and stop now states.
+       With that change every trial of ``make sim-tcf28-run-start`` gives the same first bin (its check of the
+       arming cycle then needs the new rule). A pause inside a bin that ends as the count expires was not tried.
+     - ``make sim-tcf28-run-start``, run ``pause_short_p28``: ``BENCH FAIL pause_short: 20 of 392 trials at P =
+       28``, first failing line ``skew 0 5 2 3, run at 103: first bins 5 4 4 4, WAIT 105, ARMED 235`` (pause 120).
+       Listed as a miss until fixed
+   * - D28-10
+     - At 12 to 14 cycles not only the earliest lane starts a bin late. Every lane whose bin starts lead the
+       latest lane's by more than 11 cycles does: with lanes 0, 13, 6 and 1 cycles after lane 0's bin start,
+       lanes 0 and 3 both start one bin after lanes 1 and 2.
+     - Minor
+     - Done in the text: the specification's chapter, the interface and the integration notes now say "every lane
+       more than 11 cycles ahead of the latest". The RTL does this
+     - ``make sim-tcf28-run-start``, runs ``sweep_p28`` (spreads 0 to 14, run = 1 in each of 56 cycles, 840
+       trials) and ``sweep_p20_bins28`` / ``sweep_p20_bins20`` (bounds 15 and 7), all passing
+   * - D28-11
+     - ``mbist_start`` and a write of run = 1 can both be taken. When the edge reaches the sequencer in the cycle
+       in which the CONTROL write executes, the block is still idle and BIST is not yet busy, so BIST starts and
+       run becomes 1. The lanes stay stopped while BIST runs (the block is not drained), are cleared at its end and
+       then start the run over the map that BIST overwrote. The interface lists neither order.
+     - Minor
+     - Open: the interface must give this outcome in its table of colliding requests, and a P = 28 case with
+       the two in one cycle belongs in the generator of the copy. Read from ``tcf_config`` and ``tcf_mbist`` only
+     - None yet. ``mbist_p28`` has no such collision (its ``mbist_start`` comes during traffic, from idle and
+       after a stop)
+   * - D28-12
+     - The other run-start cases of the review, worked through the RTL: a stop followed by run = 1 in the next
+       bin, a core reset while the lanes are ARMED before their bin start (lanes and run control take the same
+       reset copy timing, and run returns to 0), a short bin, a long bin or a lost ``bin_start`` flag in the bin
+       of arming, and the time-out with lanes that share no middle or a lane without bin starts.
+     - None
+     - Answered: all behave as section Run start and stop states. A lane that loses the flag of the bin at which
+       it would start starts at its next flag, one bin after the others, as after a lost flag during a run. The
+       run-start patch applies to release 1.2's copy (``make eco2-src``, then ``patch --dry-run``, every hunk taken)
+     - ``make sim-tcf28-run-start``: ``restart_p28`` (28 trials), ``reset_p28`` (6), ``bin_errors_p28`` (84),
+       ``timeout_p28`` (56), ``timeout_p20`` (56), ``pause_long_p28`` (112), all passing. On release 1.2's run
+       control ``make sim-tcf28-run-start-bad`` fails the sweep (210 of 840) and the time-out (56 of 56)
    * - M28-1
      - The span run at G = 31 cannot pass at P = 28, since row 0 would need (31 + 6) x 7 = 259 entries.
      - Minor

@@ -288,7 +288,7 @@ within the bound, a run start that reaches the lanes in the last three cycles be
 start can split the origin, so bin starts with no skew are the only ones that are safe in every run.
 
 For the derivative ``tcf28``, at 28 pads per lane, the bound is at most 11 cycles, and from release 2.0 it holds for
-a run start in any cycle of a bin. At 12 to 14 cycles the earliest lane starts one bin late with no bin error. Lanes
+a run start in any cycle of a bin. At 12 to 14 cycles every lane more than 11 cycles ahead of the latest starts one bin late with no bin error. Lanes
 that share no middle of a bin, such as bin starts 10 and 20 cycles apart, or a lane without bin starts, are armed
 after 128 cycles of waiting, and each starts at its own next bin start, one bin apart at most.
 

@@ -348,7 +348,7 @@ Software must stop and restart the run after any bin error during a run.
 From release 2.0 ``tcf28_top`` arms its lanes only in the first cycle of a common middle of their bins, or after they
 have waited 128 cycles (the specification, section Run start and stop). Within the skew bound every run start then
 gives all four lanes the same first bin, whichever cycle of a bin the write of run = 1 reaches them in. With bin
-starts 12 to 14 cycles apart the earliest lane starts one bin after the others, and with lanes that share no middle,
+starts 12 to 14 cycles apart every lane more than 11 cycles ahead of the latest starts one bin after the others, and with lanes that share no middle,
 or a lane that gets no bin starts, each lane starts at its own next bin start after the time-out, so that first bins
 differ by at most one and no run start hangs. ``tcf_top`` of release 1.2 keeps its first arming rule.
 

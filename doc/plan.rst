@@ -1103,8 +1103,8 @@ The skew bound follows from section Run start and stop. The latest lane's pad co
 after its ``bin_start`` sample (10 at P = 20). The common middle begins there, and the lanes are ARMED three cycles
 later, in the 17th. The earliest lane's next ``bin_start`` sample comes 28 cycles after its own and must not come
 before that, so the lanes' bin starts may be at most 11 cycles apart. Since only the first cycle of a common middle
-arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles the earliest lane starts one bin after the
-others, and its B stays one lower for the run without a bin error. Where the lanes share no middle, the time-out arms
+arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles every lane more than 11 cycles ahead of the latest
+starts one bin after the others, and its B stays one lower for the run without a bin error. Where the lanes share no middle, the time-out arms
 them 130 cycles after they entered WAIT, and each starts at its own next bin start. The integration notes give the
 top the bound. This arming is release 2.0's and comes from ``tcf28``'s own patch of the run control
 (``tcf28/patches/15-run-start.patch``, review row D28-7). Release 1.2 of ``tcf`` still arms in any cycle of the
