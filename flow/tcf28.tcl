@@ -23,3 +23,10 @@ set core_rows 291
 set tm2_strap_width 99.0
 set tm2_bars 3
 set tm1_strap_width 12.0
+
+# Placement
+# Targets of 0.50 and 0.55 filled the empty east end and corners of the core,
+# but lengthened the wires and failed sign-off's slew or load check, with no
+# better setup slack (run r16). The west taps carry more because the units at
+# the west end draw more, so spreading moved under two points of the current east.
+set place_density 0.62
