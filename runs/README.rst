@@ -29,6 +29,9 @@ r15a    6246dcb   tcf28, one slit    +0.072     0.000      +0.068     0         
 r15b    6246dcb   tcf28, two slits   n/a        n/a        n/a        0         n/a    n/a         r15 tcf28 first pass
 r15c    6246dcb   tcf28, bridged     n/a        n/a        n/a        0         n/a    n/a         r15 tcf28 first pass
 r15     6246dcb   tcf28, sign-off    +0.255     0.000      +0.056     0         0      2.819       r15 tcf28 first pass
+r16a    6d9ca43   tcf28, 0.62        -0.067     -0.067     -0.023     0 (496*)  n/a    2.837       r16 tcf28 placement
+r16b    6d9ca43   tcf28, 0.50        -0.070     -0.070     -0.025     0 (107*)  n/a    2.809       r16 tcf28 placement
+r16c    6d9ca43   tcf28, 0.55        -0.254     -0.938     +0.039     0 (170*)  n/a    2.828       r16 tcf28 placement
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -59,4 +62,8 @@ stopped in DRC once its drop (0.835%) had missed the goal; r15b and r15c ran onl
 drop groups on two other drawings of the TopMetal2 straps. r15 is ``make tcf28-signoff`` from
 a clean checkout of commit 9390e6a with the straps as bars: ``SIGNOFF PASS`` with the kit's
 extra rules (every part finished, no marker) and every own check passing. Its area counts the
-routed cells and the SRAMs.
+routed cells and the SRAMs. Runs r16a to r16c place and route ``tcf28`` at target densities
+of 0.62, 0.50 and 0.55 (RTL of commit 6d9ca43, with the run start patch), and each ran only
+sign-off's timing groups and its power and drop groups. Their overflow counts the gcell edges
+(*) over the derated capacity at the first global route, none over the real one. The router
+left no marker, and the DRC deck was not run. Their areas count the routed cells and the SRAMs.
