@@ -1054,7 +1054,9 @@ The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tc
 ``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
 TopMetal2 and TopMetal1 strap widths and ``tm2_bars``, which makes the power grid stage draw each TopMetal2 strap as
 bars with slits between them in the first pass. Only ``tcf28`` sets it, so release 1.0's grid does not change (review
-row D28-3). The first release of ``tcf28`` will be 2.0.
+row D28-3). The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
+longer wires and no better sign-off timing (run record "r16 Derivative tcf28: placement density"). The first release
+of ``tcf28`` will be 2.0.
 
 Function at 28 pads per lane
 ----------------------------
