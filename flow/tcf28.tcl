@@ -29,3 +29,10 @@ set tm1_strap_width 12.0
 # integration reads. The list is generated from r15's routed DEF (sha256
 # 7ded5b4a805f...) by scripts/pin_places.py.
 set pin_places [file join [file dirname [info script]] tcf28_pins.tcl]
+
+# Placement
+# Targets of 0.50 and 0.55 filled the empty east end and corners of the core,
+# but lengthened the wires and failed sign-off's slew or load check, with no
+# better setup slack (run r16). The west taps carry more because the units at
+# the west end draw more, so spreading moved under two points of the current east.
+set place_density 0.62
