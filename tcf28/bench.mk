@@ -79,9 +79,7 @@ sim-tcf28-overlap-bad: $(TCF28_TB_PROGRAM)
 
 # Run start of the run control and lanes alone (tb/run_start), against the arming rule and the
 # skew bound: at P = 28 on tcf28's copy, at P = 20 with bins every 28 and every 20 cycles, and on
-# release 1.2's run control, where the sweep and the time-out must fail. pause_short is a listed
-# miss (review row D28-9): a pause of the front end that ends just before the time-out splits
-# the origin within the bound.
+# release 1.2's run control, where the sweep and the time-out must fail.
 RUN_START_TB := $(TCF28_BUILD)/run_start
 RUN_START_SOURCES = $(TCF28_SRC)/rtl/tcf_pkg.sv $(TCF28_SRC)/rtl/tcf_clock_gate.sv $(TCF28_SRC)/rtl/tcf_lane.sv \
 	$(TCF28_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_run_start_tb.sv
@@ -108,12 +106,14 @@ RUN_START_PASS := \
 	bin_errors_p28=$(RUN_START_P28),+test=bin_errors \
 	restart_p28=$(RUN_START_P28),+test=restart \
 	reset_p28=$(RUN_START_P28),+test=reset \
+	pause_short_p28=$(RUN_START_P28),+test=pause_short \
 	pause_long_p28=$(RUN_START_P28),+test=pause_long \
+	pause_mid_bin_p28=$(RUN_START_P28),+test=pause_mid_bin \
 	sweep_p20_bins28=$(RUN_START_P20),+test=sweep,+period=28 \
 	sweep_p20_bins20=$(RUN_START_P20),+test=sweep,+period=20 \
-	timeout_p20=$(RUN_START_P20),+test=timeout
+	timeout_p20=$(RUN_START_P20),+test=timeout \
+	pause_short_p20=$(RUN_START_P20),+test=pause_short,+period=28
 RUN_START_FAIL := \
-	pause_short_p28=$(RUN_START_P28),+test=pause_short \
 	sweep_release12=$(RUN_START_RELEASE12),+test=sweep \
 	timeout_release12=$(RUN_START_RELEASE12),+test=timeout
 
@@ -130,7 +130,7 @@ endef
 
 .PHONY: sim-tcf28-run-start sim-tcf28-run-start-bad
 sim-tcf28-run-start: $(RUN_START_P28) $(RUN_START_P20)
-	@failed=0; $(call run-start-runs,$(RUN_START_PASS) $(filter pause_short%,$(RUN_START_FAIL)),PASS); exit $$failed
+	@failed=0; $(call run-start-runs,$(RUN_START_PASS),PASS); exit $$failed
 
-sim-tcf28-run-start-bad: $(RUN_START_P28) $(RUN_START_RELEASE12)
-	@failed=0; $(call run-start-runs,$(filter-out pause_short%,$(RUN_START_FAIL)),FAIL); exit $$failed
+sim-tcf28-run-start-bad: $(RUN_START_RELEASE12)
+	@failed=0; $(call run-start-runs,$(RUN_START_FAIL),FAIL); exit $$failed

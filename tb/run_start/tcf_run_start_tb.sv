@@ -3,8 +3,9 @@
 // Every trial lays bins with a given skew between the lanes, raises run in a chosen cycle and
 // records, for each lane, the cycle in which it became ARMED and the bin at which its run
 // started. The bench works out the arming cycle from the lanes' own reports by the rule of the
-// specification (first cycle of a common middle with all four waiting, or the 128th waiting
-// cycle, then three cycles), and checks the first bins against the skew bound.
+// specification (first cycle of a common middle with all four waiting, or the 128th consecutive
+// waiting cycle without a common middle, then three cycles), and checks the first bins against
+// the skew bound.
 `timescale 1ns/1ps
 
 module tcf_run_start_tb;
@@ -116,6 +117,7 @@ module tcf_run_start_tb;
   int skew [4];
   int period;
   int pause_bin;
+  int pause_at;
   int pause_cycles;
   int fault;
   int fault_lane;
@@ -137,7 +139,8 @@ module tcf_run_start_tb;
   logic armed_at_reset;
 
   // Front-end stream of one lane: bin n starts at skew + n * period, after a pause for the
-  // bins from pause_bin on, and a long bin delays all later ones by a cycle. The sample
+  // bins from pause_bin on, and a long bin delays all later ones by a cycle. A pause from
+  // cycle pause_at holds every lane wherever it is, inside a bin or between bins. The sample
   // value is the bin number, so the sample of a run start names its bin.
   function automatic void drive(input int lane, input int at, output logic v, output logic s,
                                 output logic [9:0] value);
@@ -145,16 +148,22 @@ module tcf_run_start_tb;
     int number;
     int pad;
     int delay;
+    int now;
     v = 1'b0;
     s = 1'b0;
     value = '0;
+    now = at;
+    if (pause_at >= 0 && at >= pause_at) begin
+      if (at < pause_at + pause_cycles) return;
+      now = at - pause_cycles;
+    end
     for (number = 0; number < 4096; number++) begin
       delay = 0;
       if (pause_bin >= 0 && number >= pause_bin) delay += pause_cycles;
       if (fault == LONG_BIN && lane == fault_lane && number > fault_bin) delay += 1;
       offset = skew[lane] + number * period + delay;
-      if (offset > at) break;
-      pad = at - offset;
+      if (offset > now) break;
+      pad = now - offset;
       if (pad < P || (pad == P && fault == LONG_BIN && lane == fault_lane && number == fault_bin)) begin
         v = 1'b1;
         s = pad == 0;
@@ -174,6 +183,7 @@ module tcf_run_start_tb;
     delay = 0;
     if (pause_bin >= 0 && number >= pause_bin) delay += pause_cycles;
     if (fault == LONG_BIN && lane == fault_lane && number > fault_bin) delay += 1;
+    if (pause_at >= 0 && skew[lane] + number * period + delay >= pause_at) delay += pause_cycles;
     return skew[lane] + number * period + delay + 1;
   endfunction
 
@@ -220,7 +230,7 @@ module tcf_run_start_tb;
   always @(posedge clk) begin
     if (rst_n) begin
       if (&waiting && wait_entry < 0) wait_entry = cycle;
-      if (!(&waiting)) begin
+      if (!(&waiting) || &mid_bin) begin
         waited = 0;
       end else begin
         waited++;
@@ -302,6 +312,10 @@ module tcf_run_start_tb;
       "own_next": begin
         for (int lane = 0; lane < 4; lane++) bad |= first_bin[lane] != own_next(lane, expected_armed);
       end
+      "same_next": begin
+        bad |= low < 0 || low != high;
+        for (int lane = 0; lane < 4; lane++) bad |= first_bin[lane] != own_next(lane, expected_armed);
+      end
       "reset": bad |= !armed_at_reset || started_before || low < 0 || low != high;
       default: bad = 1'b1;
     endcase
@@ -331,6 +345,7 @@ module tcf_run_start_tb;
     cycle = -4;
     period = 28;
     pause_bin = -1;
+    pause_at = -1;
     pause_cycles = 0;
     fault = NO_FAULT;
     fault_lane = 0;
@@ -399,13 +414,14 @@ module tcf_run_start_tb;
       end
 
       // A pause of the front end between two bins, with run = 1 in each cycle of the bin
-      // before it. A pause shorter than the time-out can end between the lanes' bin starts
-      // just before the time-out arms them.
+      // before it. Every pad count holds at P through the pause, so the time-out never runs.
+      // Lanes that reach WAIT after the middle has begun start at the second bin after the
+      // pause, those before it at the first.
       "pause_short": begin
         pause_bin = 4;
         for (pause_cycles = 100; pause_cycles <= 126; pause_cycles += 2) begin
           for (int offset = 0; offset < period; offset++) begin
-            trial("pause_short", 0, 5, 2, 3, 3 * period + offset, "same");
+            trial("pause_short", 0, 5, 2, 3, 3 * period + offset, "same_next");
           end
         end
       end
@@ -414,7 +430,19 @@ module tcf_run_start_tb;
         pause_bin = 4;
         for (pause_cycles = 130; pause_cycles <= 190; pause_cycles += 20) begin
           for (int offset = 0; offset < period; offset++) begin
-            trial("pause_long", 0, 5, 2, 3, 3 * period + offset, "same");
+            trial("pause_long", 0, 5, 2, 3, 3 * period + offset, "same_next");
+          end
+        end
+      end
+
+      // A pause of every lane at once, at pad 8 of lane 0's bin 4 and pad 3 of lane 1's, with
+      // run = 1 in each of 28 cycles from the middle of bin 3 into the pause. The time-out
+      // expires in the pause or just after its end, before the middle of bin 4 begins.
+      "pause_mid_bin": begin
+        pause_at = 4 * period + 8;
+        for (pause_cycles = 100; pause_cycles <= 160; pause_cycles += 4) begin
+          for (int offset = 0; offset < period; offset++) begin
+            trial("pause_mid_bin", 0, 5, 2, 3, 3 * period + 20 + offset, "same_next");
           end
         end
       end
