@@ -31,9 +31,11 @@ ci-signoff-tcf28: tcf28-src
 
 ci-flow-tcf28: tcf28-place tcf28-timing tcf28-check-floorplan tcf28-equiv tcf28-early
 
-# tcf28's own runs: the stalls at the limit, the run starts, skew bound and bin errors, and a
-# planted mismatch in an overlapped transfer, which must fail on that transfer
-ci-sim-tcf28: sim-tcf28-stalls sim-tcf28-errors sim-tcf28-overlap-bad
+# tcf28's own runs: the stalls at the limit, the run starts, skew bound and bin errors, a
+# planted mismatch in an overlapped transfer, which must fail on that transfer, and the run
+# control and lanes alone, which must also fail on release 1.2's run control (about 20 s)
+ci-sim-tcf28: sim-tcf28-stalls sim-tcf28-errors sim-tcf28-overlap-bad sim-tcf28-run-start \
+	sim-tcf28-run-start-bad
 
 # The model's own checks on hand-worked cases, in release 1.2's sources and in tcf28's copy,
 # whose generator must also reproduce the committed cases at P = 28
