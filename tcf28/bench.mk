@@ -79,7 +79,8 @@ sim-tcf28-overlap-bad: $(TCF28_TB_PROGRAM)
 
 # Run start of the run control and lanes alone (tb/run_start), against the arming rule and the
 # skew bound: at P = 28 on tcf28's copy, at P = 20 with bins every 28 and every 20 cycles, and on
-# release 1.2's run control, where the sweep and the time-out must fail.
+# release 1.2's run control, where the sweep and the time-out must fail. bist_run_p28 sweeps
+# mbist_start across a write of run = 1 on the whole block.
 RUN_START_TB := $(TCF28_BUILD)/run_start
 RUN_START_SOURCES = $(TCF28_SRC)/rtl/tcf_pkg.sv $(TCF28_SRC)/rtl/tcf_clock_gate.sv $(TCF28_SRC)/rtl/tcf_lane.sv \
 	$(TCF28_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_run_start_tb.sv
@@ -99,6 +100,14 @@ $(RUN_START_RELEASE12): $(TCF28_SRC)/design.json rtl/tcf_run_control.sv tb/run_s
 	@mkdir -p $(@D)
 	$(call build-bench,$(@D),tcf_run_start_tb,PADS=28,$(RUN_START_SOURCES) rtl/tcf_run_control.sv)
 
+# mbist_start swept across a write of run = 1, on the whole of tcf28_top
+RUN_START_BIST := $(call bench-program,$(RUN_START_TB)/bist_run,tcf_bist_run_tb)
+
+$(RUN_START_BIST): $(TCF28_SRC)/design.json $(TB_SRAM_MODELS) tb/run_start/tcf_bist_run_tb.sv tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_bist_run_tb,,$(TB_SRAM_MODELS) $(TCF28_RTL) \
+		$(TCF28_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_bist_run_tb.sv)
+
 # name=program,plusargs and the verdict each must give
 RUN_START_PASS := \
 	sweep_p28=$(RUN_START_P28),+test=sweep \
@@ -112,7 +121,8 @@ RUN_START_PASS := \
 	sweep_p20_bins28=$(RUN_START_P20),+test=sweep,+period=28 \
 	sweep_p20_bins20=$(RUN_START_P20),+test=sweep,+period=20 \
 	timeout_p20=$(RUN_START_P20),+test=timeout \
-	pause_short_p20=$(RUN_START_P20),+test=pause_short,+period=28
+	pause_short_p20=$(RUN_START_P20),+test=pause_short,+period=28 \
+	bist_run_p28=$(RUN_START_BIST)
 RUN_START_FAIL := \
 	sweep_release12=$(RUN_START_RELEASE12),+test=sweep \
 	timeout_release12=$(RUN_START_RELEASE12),+test=timeout
@@ -129,7 +139,7 @@ done
 endef
 
 .PHONY: sim-tcf28-run-start sim-tcf28-run-start-bad
-sim-tcf28-run-start: $(RUN_START_P28) $(RUN_START_P20)
+sim-tcf28-run-start: $(RUN_START_P28) $(RUN_START_P20) $(RUN_START_BIST)
 	@failed=0; $(call run-start-runs,$(RUN_START_PASS),PASS); exit $$failed
 
 sim-tcf28-run-start-bad: $(RUN_START_RELEASE12)
