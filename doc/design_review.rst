@@ -467,7 +467,8 @@ should have shown. Runs named in the last column that do not exist yet must run 
      - Major
      - Done for ``tcf28`` from release 2.0 (``tcf28/patches/15-run-start.patch``, which changes only the run control
        and the copy's model and generator, and applies to release 1.2's copy as well). ``arm`` is raised only in the
-       first cycle of a common middle while all four lanes wait, or after 128 cycles in which all four waited. The
+       first cycle of a common middle while all four lanes wait, or after 128 consecutive waiting cycles without a
+       common middle (a cycle of a common middle clears the count, row D28-9). The
        latency stays exactly three cycles, so the bound is 28 - 14 - 3 = 11 cycles at P = 28 (15 at P = 20), now for a
        run start in any cycle of a bin, as the specification and the integration notes state. At 12 to 14 the
        earliest lane starts one bin late without a bin error. Lanes that share no middle, or a lane without bin
@@ -508,7 +509,7 @@ should have shown. Runs named in the last column that do not exist yet must run 
        then a restart), compared word for word with the reference model, with ``BIN_ERROR_1`` and ``_2`` at 1
        (``make sim-tcf28-errors`` and sign-off's extra bench)
    * - D28-9
-     - Open. The time-out can split the origin within the skew bound. Take lanes 0 to 3 with bin starts 0, 5, 2
+     - The time-out could split the origin within the skew bound. Take lanes 0 to 3 with bin starts 0, 5, 2
        and 3 cycles apart, a pause of the front end of 120 cycles after each lane's bin 3, and run = 1 reaching
        the lanes inside bin 3's common middle (WAIT in cycle 105 of the run). The pad counts hold at 28 through
        the pause, so no common middle begins, and the time-out makes the lanes ARMED in cycle 235. Lane 0's bin 4
@@ -519,15 +520,27 @@ should have shown. Runs named in the last column that do not exist yet must run 
        as well. The RTL does what section Run start and stop states, but that section and the interface promise
        the same first bin for every run start within the bound.
      - Major
-     - None yet, the RTL is left as it is. Proposed: clear the time-out count in every cycle in which all four
-       lanes report ``mid_bin`` (``if (!(&waiting_seen) || &mid_bin_seen)`` in ``tcf_run_control``), so that it
-       expires only after 128 cycles without a common middle. A pause then never arms, and the lanes start
-       together at the first common middle after it, one bin later than section Run start and stop now states.
-       With that change every trial of ``make sim-tcf28-run-start`` gives the same first bin (its check of the
-       arming cycle then needs the new rule). A pause inside a bin that ends as the count expires was not tried.
-     - ``make sim-tcf28-run-start``, run ``pause_short_p28``: ``BENCH FAIL pause_short: 20 of 392 trials at P =
-       28``, first failing line ``skew 0 5 2 3, run at 103: first bins 5 4 4 4, WAIT 105, ARMED 235`` (pause 120).
-       Listed as a miss until fixed
+     - Done in ``tcf28/patches/15-run-start.patch``: ``tcf_run_control`` clears the time-out count in every cycle
+       in which all four lanes report ``mid_bin`` (``if (!(&waiting_seen) || &mid_bin_seen)``), and the copy's
+       model arms the same way. The time-out now needs 128 consecutive waiting cycles without a common middle, so
+       it can fire only while some lane's pad count lies outside the middle. Within the bound no lane takes a bin
+       start before the latest lane reaches P/2, where a common middle begins, clears the count and arms, so a
+       time-out always arms every lane before any of them takes its next bin start. A pause between bins never
+       arms, and lanes that reach WAIT after the middle before it has begun start together at the second bin
+       after the pause. The specification, the interface, the integration notes and the cases' README say so.
+       ``stop_p28``, ``shapes_p28``, ``tracklets_p28`` and ``backlog_p28`` were regenerated, their runs after a
+       gap starting one bin later
+     - ``make sim-tcf28-run-start`` (in CI): ``pause_short_p28`` and ``pause_short_p20`` (pauses of 100 to 126
+       cycles, 392 trials each), ``pause_long_p28`` (130 to 190, 112) and the new ``pause_mid_bin_p28`` (every
+       lane held at once inside bin 4 for 100 to 160 cycles, so that the count expires in the pause or just after
+       it, 448) all pass, with every lane's first bin following from the new rule's arming cycle. Before the fix,
+       at the previous commit, ``make sim-tcf28-run-start`` reported ``pause_short_p28: BENCH FAIL pause_short: 20
+       of 392 trials at P = 28``, first failing line ``skew 0 5 2 3, run at 103: first bins 5 4 5 5, WAIT 105,
+       ARMED 235`` (pause 120). The updated bench built on that run control, as for ``make sim-tcf28-run-start``,
+       fails ``pause_short`` in 101 of 392 trials (20 with split first bins), ``pause_long`` in 36 of 112 and
+       ``pause_mid_bin`` in 114 of 448. The copy's model test of a pause of 100 to 160 cycles passes, and fails
+       on the old model with first bins ``[5, 4, 4, 4]``. ``make sim-tcf28``, ``sim-tcf28-errors`` and
+       ``check-cases-tcf28`` pass
    * - D28-10
      - At 12 to 14 cycles not only the earliest lane starts a bin late. Every lane whose bin starts lead the
        latest lane's by more than 11 cycles does: with lanes 0, 13, 6 and 1 cycles after lane 0's bin start,

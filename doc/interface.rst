@@ -333,6 +333,10 @@ Run start within the skew bound                                same first bin, u
 Lanes whose bin starts share no middle of a bin                never armed               armed 130 cycles after
                                                                                          WAIT, each at its own
                                                                                          next bin start
+Run start while the front end pauses between bins              first bin after the       second bin after the
+                                                               pause                     pause, or the first if
+                                                                                         the middle before the
+                                                                                         pause armed the lanes
 Lane queue depth (windows before ``OVERFLOW_k`` counts)        7                         9
 Loss-free ``tracklet_ready`` stall at the peak                 768 cycles                664 cycles
 Largest LINK.G at which the peak drops no seed                 31                        28
@@ -346,8 +350,10 @@ lost or extra ``bin_start`` flag leaves the lane's time bin one off the other la
 Software must stop and restart the run after any bin error during a run.
 
 From release 2.0 ``tcf28_top`` arms its lanes only in the first cycle of a common middle of their bins, or after they
-have waited 128 cycles (the specification, section Run start and stop). Within the skew bound every run start then
-gives all four lanes the same first bin, whichever cycle of a bin the write of run = 1 reaches them in. With bin
+have waited 128 consecutive cycles without a common middle (the specification, section Run start and stop). Within the
+skew bound of 11 cycles every run start then gives all four lanes the same first bin, whichever cycle of a bin the
+write of run = 1 reaches them in, and also when the front end pauses. Lanes that wait through a pause between bins,
+and see no common middle begin before it, start at the second bin after the pause. With bin
 starts 12 to 14 cycles apart every lane more than 11 cycles ahead of the latest starts one bin after the others, and with lanes that share no middle,
 or a lane that gets no bin starts, each lane starts at its own next bin start after the time-out, so that first bins
 differ by at most one and no run start hangs. ``tcf_top`` of release 1.2 keeps its first arming rule.

@@ -571,7 +571,8 @@ The run control at the spine registers the four lanes' WAIT and ``mid_bin`` repo
 it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of these:
 
 - a common middle begins: all four lanes report ``mid_bin``, and in the cycle before at least one did not;
-- the time-out: all four lanes have reported WAIT in 128 consecutive cycles.
+- the time-out: all four lanes have reported WAIT in 128 consecutive cycles, none of them a cycle of a common middle
+  (a cycle in which all four report ``mid_bin`` restarts the count).
 
 Each lane then starts at its next bin start. Arming only as the common middle begins gives all lanes the same origin
 for B whenever their bin starts are within the bound below, whatever the cycle of the run start.
@@ -600,8 +601,19 @@ with lane bin starts spread over a bin (at P = 28, for example, three lanes 10 a
 gets no bin starts, because its pad count then stays past P. The last of the 128 cycles is X, so the lanes are ARMED
 130 cycles after they entered WAIT, and each starts at its own next bin start. Their first bins therefore differ by at
 most one, and a lane without bin starts stays ARMED until run falls. The time-out is longer than four bins of 28
-cycles, so it never comes before a common middle that exists. Lanes that wait through a pause of the front end of
-more than 128 cycles are armed by it and start at the first bin start after the pause.
+cycles, so it never comes before a common middle that exists.
+
+The time-out can only expire while some lane's pad count lies outside the middle, because every cycle of a common
+middle clears its count. Within the bound no lane takes a bin start before the latest lane reaches floor(P/2) in the
+same bin. There a common middle begins, which clears the count and arms the lanes. A time-out therefore always comes
+before that, and arms every lane before any of them takes its next bin start, so they still start together. This
+covers a pause of the front end inside a bin, however long.
+
+A pause between two bins holds every pad count at P, which is inside the middle, so the lanes wait through it without
+a time-out. If they reached WAIT before the common middle of the last bin began, that middle has armed them and they
+start at the first bin after the pause. Otherwise the first bin start after the pause ends the middle, the next
+common middle begins as the latest lane reaches floor(P/2), and all four start at the second bin after the pause. For
+example, lanes that stop after a run and see run = 1 again in the silence before the next frame start at its bin 1.
 
 Release 1.2 of ``tcf`` keeps its first arming rule until a functional ECO of its own, which has not been made. There
 ``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
@@ -1105,10 +1117,12 @@ later, in the 17th. The earliest lane's next ``bin_start`` sample comes 28 cycle
 before that, so the lanes' bin starts may be at most 11 cycles apart. Since only the first cycle of a common middle
 arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles every lane more than 11 cycles ahead of the latest
 starts one bin after the others, and its B stays one lower for the run without a bin error. Where the lanes share no middle, the time-out arms
-them 130 cycles after they entered WAIT, and each starts at its own next bin start. The integration notes give the
-top the bound. This arming is release 2.0's and comes from ``tcf28``'s own patch of the run control
-(``tcf28/patches/15-run-start.patch``, review row D28-7). Release 1.2 of ``tcf`` still arms in any cycle of the
-common middle.
+them 130 cycles after they entered WAIT, and each starts at its own next bin start. The time-out needs 128 consecutive
+waiting cycles without a common middle, so within the bound it never splits the origin, also when the front end
+pauses. Lanes that wait through a pause between bins start together at the second bin after it, or at the first if
+the middle before the pause armed them. The integration notes give the top the bound. This arming is release 2.0's
+and comes from ``tcf28``'s own patch of the run control (``tcf28/patches/15-run-start.patch``, review rows D28-7 and
+D28-9). Release 1.2 of ``tcf`` still arms in any cycle of the common middle.
 
 A bin at P = 28 has no idle cycle. A cycle with ``valid`` low inside a bin whose successor starts on time is
 therefore a lost sample and makes a short bin, where at P = 20 the 8 idle cycles can take up a late sample. For
@@ -1121,6 +1135,9 @@ run, software must stop and restart the run. The run ``bin_errors_p28`` checks b
 ``skew_p28`` checks skews of 0, 1, 11 and 12 cycles with the lanes waiting, ``late_start_p28`` a run start in each of
 the 28 cycles of a bin at skews of 5 and 11 cycles, and ``arm_timeout_p28`` the time-out, with lane bin starts 0, 10,
 20 and 5 cycles apart and with a lane that gets no bin starts, armed exactly at a bin start and one cycle after it.
+The run control and lanes alone are checked against the arming rule by ``make sim-tcf28-run-start``, including
+pauses of 100 to 190 cycles between bins and of 100 to 160 cycles inside a bin, each with run = 1 in 28 successive
+cycles.
 
 The stall limits come from section Tracklet queue and stalls with the reset link settings (G = 8, LAG = 6). The peak
 runs of release 1.2's RTL at P = 28 lose nothing at 664 cycles, and at 665 cycles they lose one tracklet, which its
