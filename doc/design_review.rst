@@ -556,10 +556,19 @@ should have shown. Runs named in the last column that do not exist yet must run 
        run becomes 1. The lanes stay stopped while BIST runs (the block is not drained), are cleared at its end and
        then start the run over the map that BIST overwrote. The interface lists neither order.
      - Minor
-     - Open: the interface must give this outcome in its table of colliding requests, and a P = 28 case with
-       the two in one cycle belongs in the generator of the copy. Read from ``tcf_config`` and ``tcf_mbist`` only
-     - None yet. ``mbist_p28`` has no such collision (its ``mbist_start`` comes during traffic, from idle and
-       after a stop)
+     - Done in the interface's table of requests that meet. The sequencer's launch and the CONTROL write are
+       compared in one cycle: a launch a cycle earlier raises busy first, and the write gets SLVERR with run
+       unchanged; a launch a cycle later sees run = 1, so idle is low and the edge is ignored. In the same cycle
+       both are taken as this row states, and the run starts over the all-zero map that BIST leaves. No P = 28
+       case was written, because the model cannot place the two in one cycle. It sets its run bit only in the
+       cycle in which the lanes enter WAIT, later than the RTL's CONTROL register, and a BIST that it starts
+       refuses a CONTROL write in the same cycle. The RTL is unchanged
+     - ``make sim-tcf28-run-start``, run ``bist_run_p28`` on the whole of ``tcf28_top``: ``mbist_start`` 0 to 12
+       cycles after the write starts, ``BENCH PASS bist_run: 13 trials, BIST first 5, both taken 1, run first
+       7``. In the trial of the collision the write executes and the edge is taken in the same cycle, the
+       response is OKAY, run reads 1, BIST takes 2,567 cycles, the lanes reach WAIT two cycles after it ends and
+       a node written before reads 0. With the CONTROL refusal during BIST removed from a copy of
+       ``tcf_config`` the bench fails 5 of 13 trials
    * - D28-12
      - The other run-start cases of the review, worked through the RTL: a stop followed by run = 1 in the next
        bin, a core reset while the lanes are ARMED before their bin start (lanes and run control take the same

@@ -296,6 +296,15 @@ Map write and a pipeline read of one bank       Cannot meet. Map accesses are se
                                                 while a map access is in progress.
 COUNTER_CLEAR and an increment in one cycle     The clear wins and the increment is lost.
 ``mbist_start`` during traffic                  Ignored. Readout and outputs are not affected.
+``mbist_start`` and a write of run = 1          Decided by the cycle in which the sequencer takes the edge (the
+                                                cycle after the first ``clk_core`` edge that samples the pin high)
+                                                against the cycle in which the CONTROL write executes. Earlier: BIST
+                                                runs and the write gets SLVERR with run unchanged. Later: the edge
+                                                is ignored and the run starts. In the same cycle both are taken. The write gets OKAY and run reads 1,
+                                                the lanes stay stopped while BIST runs, and once it has ended they
+                                                start the run over the map that BIST left (all zero), so the map
+                                                must be loaded again before such a run means anything. Software
+                                                should not issue the two together.
 ``mbist_start`` during BIST or a map access     Ignored, because the block is not drained.
 CONTROL write during BIST                       SLVERR, run unchanged. Other registers are written as usual.
 Map access during BIST                          SLVERR, because idle is low.
