@@ -534,9 +534,9 @@ should have shown. Runs named in the last column that do not exist yet must run 
        cycles, 392 trials each), ``pause_long_p28`` (130 to 190, 112) and the new ``pause_mid_bin_p28`` (every
        lane held at once inside bin 4 for 100 to 160 cycles, so that the count expires in the pause or just after
        it, 448) all pass, with every lane's first bin following from the new rule's arming cycle. Before the fix,
-       at the previous commit, ``make sim-tcf28-run-start`` reported ``pause_short_p28: BENCH FAIL pause_short: 20
+       at commit c350561, ``make sim-tcf28-run-start`` reported ``pause_short_p28: BENCH FAIL pause_short: 20
        of 392 trials at P = 28``, first failing line ``skew 0 5 2 3, run at 103: first bins 5 4 5 5, WAIT 105,
-       ARMED 235`` (pause 120). The updated bench built on that run control, as for ``make sim-tcf28-run-start``,
+       ARMED 235`` (pause 118). The updated bench built on that run control, as for ``make sim-tcf28-run-start``,
        fails ``pause_short`` in 101 of 392 trials (20 with split first bins), ``pause_long`` in 36 of 112 and
        ``pause_mid_bin`` in 114 of 448. The copy's model test of a pause of 100 to 160 cycles passes, and fails
        on the old model with first bins ``[5, 4, 4, 4]``. ``make sim-tcf28``, ``sim-tcf28-errors`` and
