@@ -374,7 +374,8 @@ Derivative tcf28
 The chapter Derivative tcf28 of the specification was reviewed in the same way, against the requirements only.
 Rows D28-1 to D28-4 and M28-1 to M28-5 come from a first reading of the chapter and give their state against its
 current text. Rows D28-5 to D28-8 come from a second reading, which worked the chapter's cases again and recomputed
-its budgets, and rows D28-9 to D28-12 from a review of the run-start patch against the run control and lanes alone. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
+its budgets, and rows D28-9 to D28-12 from a review of the run-start patch against the run control and lanes alone,
+and row D28-13 from the bench runs of row D28-9's fix. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
 should have shown. Runs named in the last column that do not exist yet must run on the first full pass of
 ``tcf28``.
 
@@ -540,7 +541,7 @@ should have shown. Runs named in the last column that do not exist yet must run 
        fails ``pause_short`` in 101 of 392 trials (20 with split first bins), ``pause_long`` in 36 of 112 and
        ``pause_mid_bin`` in 114 of 448. The copy's model test of a pause of 100 to 160 cycles passes, and fails
        on the old model with first bins ``[5, 4, 4, 4]``. ``make sim-tcf28``, ``sim-tcf28-errors`` and
-       ``check-cases-tcf28`` pass
+       ``check-cases-tcf28`` pass. A pause that falls between the lanes' bin starts is row D28-13
    * - D28-10
      - At 12 to 14 cycles not only the earliest lane starts a bin late. Every lane whose bin starts lead the
        latest lane's by more than 11 cycles does: with lanes 0, 13, 6 and 1 cycles after lane 0's bin start,
@@ -581,6 +582,26 @@ should have shown. Runs named in the last column that do not exist yet must run 
      - ``make sim-tcf28-run-start``: ``restart_p28`` (28 trials), ``reset_p28`` (6), ``bin_errors_p28`` (84),
        ``timeout_p28`` (56), ``timeout_p20`` (56), ``pause_long_p28`` (112), all passing. On release 1.2's run
        control ``make sim-tcf28-run-start-bad`` fails the sweep (210 of 840) and the time-out (56 of 56)
+   * - D28-13
+     - The fix of row D28-9 does not cover a pause of the front end that holds all lanes at once while their bin
+       starts of one bin are under way. Take lanes 0 to 3 with bin starts 0, 5, 2 and 3 cycles apart, a pause that
+       begins 2 cycles after lane 0's bin 4 start (lanes 0 and 2 have taken theirs, lanes 1 and 3 not) and lasts 128
+       cycles, and run = 1 reaching the lanes late in bin 3 or in the pause. No common middle begins after lane 0's
+       bin start, the count expires in the pause, and lanes 0 and 2 start at bin 5, lanes 1 and 3 at bin 4, with no
+       bin error. At a skew of 11 a pause of 120 cycles is enough. The run control of commit c350561, before row
+       D28-9's fix, splits the same way. A pause that each lane sees at the same point of its own stream never
+       falls between the bin starts
+     - Major
+     - Open, the RTL is left as it is. The specification, the interface and the integration notes state the case
+       and ask the front end not to pause there. A possible fix is to count only cycles in which the lanes take
+       samples, so that a pause holds the count, which needs the lanes' ``valid`` at the run control. It was not
+       tried
+     - ``make sim-tcf28-run-start``, run ``pause_in_skew_p28`` (pauses of 100 to 160 cycles, run = 1 in each of 28
+       cycles from bin 3's pad 20): ``BENCH FAIL pause_in_skew: 207 of 448 trials at P = 28``, no failure up to a
+       pause of 124 cycles, 11 of 28 at 128, all 28 from 148. It is a listed miss there, required to fail and
+       marked open, so the target passes. At a skew of 11 a trial run of the same bench failed from a pause of
+       120 cycles on. Built on the run control of commit c350561 the run fails 249 trials, 217 of them with split
+       first bins
    * - M28-1
      - The span run at G = 31 cannot pass at P = 28, since row 0 would need (31 + 6) x 7 = 259 entries.
      - Minor

@@ -289,8 +289,8 @@ within the bound, a run start that reaches the lanes in the last three cycles be
 start can split the origin, so bin starts with no skew are the only ones that are safe in every run.
 
 For the derivative ``tcf28``, at 28 pads per lane, the bound is at most 11 cycles (28 - 14 - 3), and from release 2.0
-it holds for a run start in any cycle of a bin and through pauses of the front end. At 12 to 14 cycles every lane more
-than 11 cycles ahead of the latest starts one bin late with no bin error. Lanes that share no middle of a bin, such as
+it holds for a run start in any cycle of a bin and through most pauses of the front end (section Derivative tcf28).
+At 12 to 14 cycles every lane more than 11 cycles ahead of the latest starts one bin late with no bin error. Lanes that share no middle of a bin, such as
 bin starts 10 and 20 cycles apart, or a lane without bin starts, are armed after 128 consecutive waiting cycles without
 a common middle, and each starts at its own next bin start, one bin apart at most. Its other figures are in section
 Derivative tcf28.
@@ -713,20 +713,25 @@ Front-end skew and run start
 ----------------------------
 
 From release 2.0 the run control arms the lanes only in the first cycle of a common middle of a bin while all four
-lanes wait, or after 128 consecutive waiting cycles without a common middle. At P = 28 the front end must keep the four
-lanes' bin starts at most 11 cycles apart, and every run then starts all lanes at the same bin, whatever the cycle in
-which run = 1 is written and also when the front end pauses. With bin starts 12 to 14 cycles apart every lane more
-than 11 cycles ahead of the latest starts one bin late, and no bin error shows it. Where the bin starts lie so far
-apart that the lanes share no middle, the time-out arms them, and each lane starts at its own next bin start, so their
-first bins lie within one bin of each other (the specification, section Run start and stop).
+lanes wait, or after 128 consecutive waiting cycles without a common middle. At P = 28 the front end must keep the
+four lanes' bin starts at most 11 cycles apart, and every run then starts all lanes at the same bin, whatever the
+cycle in which run = 1 is written. With bin starts 12 to 14 cycles apart every lane more than 11 cycles ahead of the
+latest starts one bin late, and no bin error shows it. Where the bin starts lie so far apart that the lanes share no
+middle, the time-out arms them, and each lane starts at its own next bin start, so their first bins lie within one
+bin of each other (the specification, section Run start and stop). A bin at P = 28 has no idle cycle, so a cycle
+with ``fe<k>_valid`` low inside a bin loses a sample and counts a bin error, after which software must restart the
+run.
 
-A pause of the front end between bins holds every pad count at 28, inside the middle, so the lanes wait through it
-without a time-out. A run started in the silence before a frame, or after the common middle of the bin before a
-pause has begun, therefore starts at the second bin after the pause (bin 1 of the frame), and bin 0 is not recorded. A front end that must have
-its first bin recorded should let run = 1 reach the lanes before the pause, or start the frame with one bin of no
-interest.
-A bin at P = 28 has no idle cycle, so a cycle with ``fe<k>_valid`` low inside a bin loses a sample and counts a bin
-error, after which software must restart the run.
+A pause of the front end of any length keeps the lanes together when it holds all four inside one bin or each lane
+between its own bins, that is when every lane sees it at the same point of its own stream. The front end must not
+hold the lanes between their bin starts of one bin, after some lanes have taken the bin start and before the others
+have, long enough for 128 cycles to pass from the earliest lane's bin start to the latest lane's (about 120 cycles of
+pause at a skew of 11), because the time-out then starts the early lanes one bin after the others (the specification,
+section Run start and stop, open). A pause between bins holds every pad count at 28, inside the
+middle, so the lanes wait through it without a time-out. A run started in the silence before a frame, or after the
+common middle of the bin before a pause has begun, therefore starts at the second bin after the pause (bin 1 of the
+frame), and bin 0 is not recorded. A front end that needs its first bin recorded should let run = 1 reach the lanes
+before the pause, or start the frame with one bin of no interest.
 
 Tracklet stream
 ---------------

@@ -361,8 +361,11 @@ Software must stop and restart the run after any bin error during a run.
 From release 2.0 ``tcf28_top`` arms its lanes only in the first cycle of a common middle of their bins, or after they
 have waited 128 consecutive cycles without a common middle (the specification, section Run start and stop). Within the
 skew bound of 11 cycles every run start then gives all four lanes the same first bin, whichever cycle of a bin the
-write of run = 1 reaches them in, and also when the front end pauses. Lanes that wait through a pause between bins,
-and see no common middle begin before it, start at the second bin after the pause. With bin
+write of run = 1 reaches them in. This also holds through pauses of the front end, except a pause that holds the
+lanes after some of them have taken a bin start and before the others have, long enough for 128 cycles to pass from
+the earliest lane's bin start to the latest lane's (open).
+Lanes that wait through a pause between bins, and see no common middle begin before it, start at the second bin
+after the pause. With bin
 starts 12 to 14 cycles apart every lane more than 11 cycles ahead of the latest starts one bin after the others, and with lanes that share no middle,
 or a lane that gets no bin starts, each lane starts at its own next bin start after the time-out, so that first bins
 differ by at most one and no run start hangs. ``tcf_top`` of release 1.2 keeps its first arming rule.

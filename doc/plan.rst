@@ -604,10 +604,20 @@ most one, and a lane without bin starts stays ARMED until run falls. The time-ou
 cycles, so it never comes before a common middle that exists.
 
 The time-out can only expire while some lane's pad count lies outside the middle, because every cycle of a common
-middle clears its count. Within the bound no lane takes a bin start before the latest lane reaches floor(P/2) in the
-same bin. There a common middle begins, which clears the count and arms the lanes. A time-out therefore always comes
-before that, and arms every lane before any of them takes its next bin start, so they still start together. This
-covers a pause of the front end inside a bin, however long.
+middle clears its count. The middle of a bin lasts until the earliest lane's next bin start, so the count starts
+from there at the earliest. Within the bound the latest lane reaches floor(P/2) of the new bin before any lane takes
+its following bin start, a common middle begins there, and it clears the count and arms the lanes. A time-out
+therefore always comes before that middle and arms every lane before any of them takes its next bin start, so they
+still start together. This holds when the front end pauses while all four lanes are inside one bin, however long
+the pause.
+
+One case is left open (review row D28-13). If the front end holds all lanes at once while their bin starts of one
+bin are under way, some lanes are already in the new bin and the others still in the old one. The count runs from
+the earliest lane's bin start, and a pause that lets 128 cycles pass from there to the latest lane's bin start (a
+pause of about 120 cycles at a skew of 11) lets it expire before the later lanes take theirs.
+The lanes that had already taken their bin start then start one bin after the others. A pause that every lane sees
+at the same point of its own stream, as when the skew arises behind the point where the front end pauses, never
+falls between the bin starts in this way.
 
 A pause between two bins holds every pad count at P, which is inside the middle, so the lanes wait through it without
 a time-out. If they reached WAIT before the common middle of the last bin began, that middle has armed them and they
@@ -1118,9 +1128,11 @@ before that, so the lanes' bin starts may be at most 11 cycles apart. Since only
 arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles every lane more than 11 cycles ahead of the latest
 starts one bin after the others, and its B stays one lower for the run without a bin error. Where the lanes share no middle, the time-out arms
 them 130 cycles after they entered WAIT, and each starts at its own next bin start. The time-out needs 128 consecutive
-waiting cycles without a common middle, so within the bound it never splits the origin, also when the front end
-pauses. Lanes that wait through a pause between bins start together at the second bin after it, or at the first if
-the middle before the pause armed them. The integration notes give the top the bound. This arming is release 2.0's
+waiting cycles without a common middle, so within the bound a pause of the front end splits the origin only when it
+holds the lanes between their bin starts of one bin long enough for 128 cycles to pass from the earliest lane's bin
+start to the latest lane's (review row D28-13, open). Lanes that
+wait through a pause between bins start together at the second bin after it, or at the first if the middle before
+the pause armed them. The integration notes give the top the bound. This arming is release 2.0's
 and comes from ``tcf28``'s own patch of the run control (``tcf28/patches/15-run-start.patch``, review rows D28-7 and
 D28-9). Release 1.2 of ``tcf`` still arms in any cycle of the common middle.
 

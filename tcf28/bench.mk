@@ -80,7 +80,11 @@ sim-tcf28-overlap-bad: $(TCF28_TB_PROGRAM)
 # Run start of the run control and lanes alone (tb/run_start), against the arming rule and the
 # skew bound: at P = 28 on tcf28's copy, at P = 20 with bins every 28 and every 20 cycles, and on
 # release 1.2's run control, where the sweep and the time-out must fail. bist_run_p28 sweeps
-# mbist_start across a write of run = 1 on the whole block.
+# mbist_start across a write of run = 1 on the whole block. pause_in_skew_p28 is a listed miss
+# (review row D28-13): a pause of the front end that begins between the lanes' bin starts of
+# one bin and lets 128 cycles pass before the latest lane's bin start splits the origin within
+# the bound. It must fail until mended,
+# and its verdict is marked open.
 RUN_START_TB := $(TCF28_BUILD)/run_start
 RUN_START_SOURCES = $(TCF28_SRC)/rtl/tcf_pkg.sv $(TCF28_SRC)/rtl/tcf_clock_gate.sv $(TCF28_SRC)/rtl/tcf_lane.sv \
 	$(TCF28_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_run_start_tb.sv
@@ -123,24 +127,27 @@ RUN_START_PASS := \
 	timeout_p20=$(RUN_START_P20),+test=timeout \
 	pause_short_p20=$(RUN_START_P20),+test=pause_short,+period=28 \
 	bist_run_p28=$(RUN_START_BIST)
+RUN_START_OPEN := \
+	pause_in_skew_p28=$(RUN_START_P28),+test=pause_in_skew
 RUN_START_FAIL := \
 	sweep_release12=$(RUN_START_RELEASE12),+test=sweep \
 	timeout_release12=$(RUN_START_RELEASE12),+test=timeout
 
-# $(1) runs, $(2) verdict word expected
+# $(1) runs, $(2) verdict word expected, $(3) note after each verdict
 define run-start-runs
 for run in $(1); do \
   name=$${run%%=*}; words=$$(echo $${run#*=} | tr ',' ' '); \
   $$words > $(RUN_START_TB)/$$name.log 2>&1; \
   verdict=$$(grep -h "^BENCH " $(RUN_START_TB)/$$name.log | tail -n 1); \
-  echo "$$name: $${verdict:-no verdict, see $(RUN_START_TB)/$$name.log}"; \
+  echo "$$name: $${verdict:-no verdict, see $(RUN_START_TB)/$$name.log}$(3)"; \
   case "$$verdict" in "BENCH $(2) "*) ;; *) failed=1;; esac; \
 done
 endef
 
 .PHONY: sim-tcf28-run-start sim-tcf28-run-start-bad
 sim-tcf28-run-start: $(RUN_START_P28) $(RUN_START_P20) $(RUN_START_BIST)
-	@failed=0; $(call run-start-runs,$(RUN_START_PASS),PASS); exit $$failed
+	@failed=0; $(call run-start-runs,$(RUN_START_PASS),PASS); \
+	$(call run-start-runs,$(RUN_START_OPEN),FAIL, (open, review row D28-13)); exit $$failed
 
 sim-tcf28-run-start-bad: $(RUN_START_RELEASE12)
 	@failed=0; $(call run-start-runs,$(RUN_START_FAIL),FAIL); exit $$failed

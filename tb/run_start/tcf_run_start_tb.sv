@@ -438,6 +438,19 @@ module tcf_run_start_tb;
       // A pause of every lane at once, at pad 8 of lane 0's bin 4 and pad 3 of lane 1's, with
       // run = 1 in each of 28 cycles from the middle of bin 3 into the pause. The time-out
       // expires in the pause or just after its end, before the middle of bin 4 begins.
+      // A pause of every lane at once that begins between the lanes' bin starts of bin 4, when
+      // lanes 0 and 2 have taken theirs and lanes 1 and 3 not. The count runs from lane 0's bin
+      // start, so a pause that lets 128 cycles pass from there lets it expire before lanes 1 and 3
+      // take theirs.
+      "pause_in_skew": begin
+        pause_at = 4 * period + 2;
+        for (pause_cycles = 100; pause_cycles <= 160; pause_cycles += 4) begin
+          for (int offset = 0; offset < period; offset++) begin
+            trial("pause_in_skew", 0, 5, 2, 3, 3 * period + 20 + offset, "same_next");
+          end
+        end
+      end
+
       "pause_mid_bin": begin
         pause_at = 4 * period + 8;
         for (pause_cycles = 100; pause_cycles <= 160; pause_cycles += 4) begin
