@@ -374,7 +374,8 @@ Derivative tcf28
 The chapter Derivative tcf28 of the specification was reviewed in the same way, against the requirements only.
 Rows D28-1 to D28-4 and M28-1 to M28-5 come from a first reading of the chapter and give their state against its
 current text. Rows D28-5 to D28-8 come from a second reading, which worked the chapter's cases again and recomputed
-its budgets, and rows D28-9 to D28-12 from a review of the run-start patch against the run control and lanes alone. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
+its budgets, and rows D28-9 to D28-12 from a review of the run-start patch against the run control and lanes alone,
+and row D28-13 from the bench runs of row D28-9's fix. Row V28-1 came from mutant 98 of the sign-off of ``tcf28``, which a transfer caught by a core reset
 should have shown. Runs named in the last column that do not exist yet must run on the first full pass of
 ``tcf28``.
 
@@ -467,7 +468,8 @@ should have shown. Runs named in the last column that do not exist yet must run 
      - Major
      - Done for ``tcf28`` from release 2.0 (``tcf28/patches/15-run-start.patch``, which changes only the run control
        and the copy's model and generator, and applies to release 1.2's copy as well). ``arm`` is raised only in the
-       first cycle of a common middle while all four lanes wait, or after 128 cycles in which all four waited. The
+       first cycle of a common middle while all four lanes wait, or after 128 consecutive waiting cycles without a
+       common middle (a cycle of a common middle clears the count, row D28-9). The
        latency stays exactly three cycles, so the bound is 28 - 14 - 3 = 11 cycles at P = 28 (15 at P = 20), now for a
        run start in any cycle of a bin, as the specification and the integration notes state. At 12 to 14 the
        earliest lane starts one bin late without a bin error. Lanes that share no middle, or a lane without bin
@@ -508,7 +510,7 @@ should have shown. Runs named in the last column that do not exist yet must run 
        then a restart), compared word for word with the reference model, with ``BIN_ERROR_1`` and ``_2`` at 1
        (``make sim-tcf28-errors`` and sign-off's extra bench)
    * - D28-9
-     - Open. The time-out can split the origin within the skew bound. Take lanes 0 to 3 with bin starts 0, 5, 2
+     - The time-out could split the origin within the skew bound. Take lanes 0 to 3 with bin starts 0, 5, 2
        and 3 cycles apart, a pause of the front end of 120 cycles after each lane's bin 3, and run = 1 reaching
        the lanes inside bin 3's common middle (WAIT in cycle 105 of the run). The pad counts hold at 28 through
        the pause, so no common middle begins, and the time-out makes the lanes ARMED in cycle 235. Lane 0's bin 4
@@ -519,15 +521,27 @@ should have shown. Runs named in the last column that do not exist yet must run 
        as well. The RTL does what section Run start and stop states, but that section and the interface promise
        the same first bin for every run start within the bound.
      - Major
-     - None yet, the RTL is left as it is. Proposed: clear the time-out count in every cycle in which all four
-       lanes report ``mid_bin`` (``if (!(&waiting_seen) || &mid_bin_seen)`` in ``tcf_run_control``), so that it
-       expires only after 128 cycles without a common middle. A pause then never arms, and the lanes start
-       together at the first common middle after it, one bin later than section Run start and stop now states.
-       With that change every trial of ``make sim-tcf28-run-start`` gives the same first bin (its check of the
-       arming cycle then needs the new rule). A pause inside a bin that ends as the count expires was not tried.
-     - ``make sim-tcf28-run-start``, run ``pause_short_p28``: ``BENCH FAIL pause_short: 20 of 392 trials at P =
-       28``, first failing line ``skew 0 5 2 3, run at 103: first bins 5 4 4 4, WAIT 105, ARMED 235`` (pause 120).
-       Listed as a miss until fixed
+     - Done in ``tcf28/patches/15-run-start.patch``: ``tcf_run_control`` clears the time-out count in every cycle
+       in which all four lanes report ``mid_bin`` (``if (!(&waiting_seen) || &mid_bin_seen)``), and the copy's
+       model arms the same way. The time-out now needs 128 consecutive waiting cycles without a common middle, so
+       it can fire only while some lane's pad count lies outside the middle. Within the bound no lane takes a bin
+       start before the latest lane reaches P/2, where a common middle begins, clears the count and arms, so a
+       time-out always arms every lane before any of them takes its next bin start. A pause between bins never
+       arms, and lanes that reach WAIT after the middle before it has begun start together at the second bin
+       after the pause. The specification, the interface, the integration notes and the cases' README say so.
+       ``stop_p28``, ``shapes_p28``, ``tracklets_p28`` and ``backlog_p28`` were regenerated, their runs after a
+       gap starting one bin later
+     - ``make sim-tcf28-run-start`` (in CI): ``pause_short_p28`` and ``pause_short_p20`` (pauses of 100 to 126
+       cycles, 392 trials each), ``pause_long_p28`` (130 to 190, 112) and the new ``pause_mid_bin_p28`` (every
+       lane held at once inside bin 4 for 100 to 160 cycles, so that the count expires in the pause or just after
+       it, 448) all pass, with every lane's first bin following from the new rule's arming cycle. Before the fix,
+       at commit c350561, ``make sim-tcf28-run-start`` reported ``pause_short_p28: BENCH FAIL pause_short: 20
+       of 392 trials at P = 28``, first failing line ``skew 0 5 2 3, run at 103: first bins 5 4 5 5, WAIT 105,
+       ARMED 235`` (pause 118). The updated bench built on that run control, as for ``make sim-tcf28-run-start``,
+       fails ``pause_short`` in 101 of 392 trials (20 with split first bins), ``pause_long`` in 36 of 112 and
+       ``pause_mid_bin`` in 114 of 448. The copy's model test of a pause of 100 to 160 cycles passes, and fails
+       on the old model with first bins ``[5, 4, 4, 4]``. ``make sim-tcf28``, ``sim-tcf28-errors`` and
+       ``check-cases-tcf28`` pass. A pause that falls between the lanes' bin starts is row D28-13
    * - D28-10
      - At 12 to 14 cycles not only the earliest lane starts a bin late. Every lane whose bin starts lead the
        latest lane's by more than 11 cycles does: with lanes 0, 13, 6 and 1 cycles after lane 0's bin start,
@@ -543,10 +557,19 @@ should have shown. Runs named in the last column that do not exist yet must run 
        run becomes 1. The lanes stay stopped while BIST runs (the block is not drained), are cleared at its end and
        then start the run over the map that BIST overwrote. The interface lists neither order.
      - Minor
-     - Open: the interface must give this outcome in its table of colliding requests, and a P = 28 case with
-       the two in one cycle belongs in the generator of the copy. Read from ``tcf_config`` and ``tcf_mbist`` only
-     - None yet. ``mbist_p28`` has no such collision (its ``mbist_start`` comes during traffic, from idle and
-       after a stop)
+     - Done in the interface's table of requests that meet. The sequencer's launch and the CONTROL write are
+       compared in one cycle: a launch a cycle earlier raises busy first, and the write gets SLVERR with run
+       unchanged; a launch a cycle later sees run = 1, so idle is low and the edge is ignored. In the same cycle
+       both are taken as this row states, and the run starts over the all-zero map that BIST leaves. No P = 28
+       case was written, because the model cannot place the two in one cycle. It sets its run bit only in the
+       cycle in which the lanes enter WAIT, later than the RTL's CONTROL register, and a BIST that it starts
+       refuses a CONTROL write in the same cycle. The RTL is unchanged
+     - ``make sim-tcf28-run-start``, run ``bist_run_p28`` on the whole of ``tcf28_top``: ``mbist_start`` 0 to 12
+       cycles after the write starts, ``BENCH PASS bist_run: 13 trials, BIST first 5, both taken 1, run first
+       7``. In the trial of the collision the write executes and the edge is taken in the same cycle, the
+       response is OKAY, run reads 1, BIST takes 2,567 cycles, the lanes reach WAIT two cycles after it ends and
+       a node written before reads 0. With the CONTROL refusal during BIST removed from a copy of
+       ``tcf_config`` the bench fails 5 of 13 trials
    * - D28-12
      - The other run-start cases of the review, worked through the RTL: a stop followed by run = 1 in the next
        bin, a core reset while the lanes are ARMED before their bin start (lanes and run control take the same
@@ -559,6 +582,26 @@ should have shown. Runs named in the last column that do not exist yet must run 
      - ``make sim-tcf28-run-start``: ``restart_p28`` (28 trials), ``reset_p28`` (6), ``bin_errors_p28`` (84),
        ``timeout_p28`` (56), ``timeout_p20`` (56), ``pause_long_p28`` (112), all passing. On release 1.2's run
        control ``make sim-tcf28-run-start-bad`` fails the sweep (210 of 840) and the time-out (56 of 56)
+   * - D28-13
+     - The fix of row D28-9 does not cover a pause of the front end that holds all lanes at once while their bin
+       starts of one bin are under way. Take lanes 0 to 3 with bin starts 0, 5, 2 and 3 cycles apart, a pause that
+       begins 2 cycles after lane 0's bin 4 start (lanes 0 and 2 have taken theirs, lanes 1 and 3 not) and lasts 128
+       cycles, and run = 1 reaching the lanes late in bin 3 or in the pause. No common middle begins after lane 0's
+       bin start, the count expires in the pause, and lanes 0 and 2 start at bin 5, lanes 1 and 3 at bin 4, with no
+       bin error. At a skew of 11 a pause of 120 cycles is enough. The run control of commit c350561, before row
+       D28-9's fix, splits the same way. A pause that each lane sees at the same point of its own stream never
+       falls between the bin starts
+     - Major
+     - Open, the RTL is left as it is. The specification, the interface and the integration notes state the case
+       and ask the front end not to pause there. A possible fix is to count only cycles in which the lanes take
+       samples, so that a pause holds the count, which needs the lanes' ``valid`` at the run control. It was not
+       tried
+     - ``make sim-tcf28-run-start``, run ``pause_in_skew_p28`` (pauses of 100 to 160 cycles, run = 1 in each of 28
+       cycles from bin 3's pad 20): ``BENCH FAIL pause_in_skew: 207 of 448 trials at P = 28``, no failure up to a
+       pause of 124 cycles, 11 of 28 at 128, all 28 from 148. It is a listed miss there, required to fail and
+       marked open, so the target passes. At a skew of 11 a trial run of the same bench failed from a pause of
+       120 cycles on. Built on the run control of commit c350561 the run fails 249 trials, 217 of them with split
+       first bins
    * - M28-1
      - The span run at G = 31 cannot pass at P = 28, since row 0 would need (31 + 6) x 7 = 259 entries.
      - Minor

@@ -296,6 +296,15 @@ Map write and a pipeline read of one bank       Cannot meet. Map accesses are se
                                                 while a map access is in progress.
 COUNTER_CLEAR and an increment in one cycle     The clear wins and the increment is lost.
 ``mbist_start`` during traffic                  Ignored. Readout and outputs are not affected.
+``mbist_start`` and a write of run = 1          Decided by the cycle in which the sequencer takes the edge (the
+                                                cycle after the first ``clk_core`` edge that samples the pin high)
+                                                against the cycle in which the CONTROL write executes. Earlier: BIST
+                                                runs and the write gets SLVERR with run unchanged. Later: the edge
+                                                is ignored and the run starts. In the same cycle both are taken. The write gets OKAY and run reads 1,
+                                                the lanes stay stopped while BIST runs, and once it has ended they
+                                                start the run over the map that BIST left (all zero), so the map
+                                                must be loaded again before such a run means anything. Software
+                                                should not issue the two together.
 ``mbist_start`` during BIST or a map access     Ignored, because the block is not drained.
 CONTROL write during BIST                       SLVERR, run unchanged. Other registers are written as usual.
 Map access during BIST                          SLVERR, because idle is low.
@@ -333,6 +342,10 @@ Run start within the skew bound                                same first bin, u
 Lanes whose bin starts share no middle of a bin                never armed               armed 130 cycles after
                                                                                          WAIT, each at its own
                                                                                          next bin start
+Run start while the front end pauses between bins              first bin after the       second bin after the
+                                                               pause                     pause, or the first if
+                                                                                         the middle before the
+                                                                                         pause armed the lanes
 Lane queue depth (windows before ``OVERFLOW_k`` counts)        7                         9
 Loss-free ``tracklet_ready`` stall at the peak                 768 cycles                664 cycles
 Largest LINK.G at which the peak drops no seed                 31                        28
@@ -346,8 +359,13 @@ lost or extra ``bin_start`` flag leaves the lane's time bin one off the other la
 Software must stop and restart the run after any bin error during a run.
 
 From release 2.0 ``tcf28_top`` arms its lanes only in the first cycle of a common middle of their bins, or after they
-have waited 128 cycles (the specification, section Run start and stop). Within the skew bound every run start then
-gives all four lanes the same first bin, whichever cycle of a bin the write of run = 1 reaches them in. With bin
+have waited 128 consecutive cycles without a common middle (the specification, section Run start and stop). Within the
+skew bound of 11 cycles every run start then gives all four lanes the same first bin, whichever cycle of a bin the
+write of run = 1 reaches them in. This also holds through pauses of the front end, except a pause that holds the
+lanes after some of them have taken a bin start and before the others have, long enough for 128 cycles to pass from
+the earliest lane's bin start to the latest lane's (open).
+Lanes that wait through a pause between bins, and see no common middle begin before it, start at the second bin
+after the pause. With bin
 starts 12 to 14 cycles apart every lane more than 11 cycles ahead of the latest starts one bin after the others, and with lanes that share no middle,
 or a lane that gets no bin starts, each lane starts at its own next bin start after the time-out, so that first bins
 differ by at most one and no run start hangs. ``tcf_top`` of release 1.2 keeps its first arming rule.
