@@ -94,6 +94,10 @@ set clock_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4
 set setup_margin 0.1
 set hold_margin 0.1
 
+# Cut resistances (ohms) that replace the platform's wire model for every
+# estimate and extraction, by layer; empty keeps the platform's.
+set cut_resistance {}
+
 # Global route
 set route_layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
 set antenna_cell sg13g2_antennanp

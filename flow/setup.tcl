@@ -125,6 +125,9 @@ proc check_supplies {} {
 # Parasitics
 proc set_parasitics {} {
     source $::platform/setRC.tcl
+    foreach {layer ohms} $::cut_resistance {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
     source_hook parasitics
 }
 

@@ -36,3 +36,11 @@ set pin_places [file join [file dirname [info script]] tcf28_pins.tcl]
 # better setup slack (run r16). The west taps carry more because the units at
 # the west end draw more, so spreading moved under two points of the current east.
 set place_density 0.62
+
+# Parasitics
+# The platform's wire model gives each cut a tenth of the kit's resistance,
+# and sign-off extracts with the kit's (20 ohms a cut on Via1 to Via4). The
+# long wires of tcf28's configuration fan-out then read up to 1 ns faster in
+# the flow than in sign-off, and repair left them alone (run r16d). The kit's
+# values make the flow's estimates and extraction see those wires.
+set cut_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
