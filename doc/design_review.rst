@@ -590,8 +590,10 @@ should have shown. Runs named in the last column that do not exist yet must run 
        bin start, the count expires in the pause, and lanes 0 and 2 start at bin 5, lanes 1 and 3 at bin 4, with no
        bin error. At a skew of 11 a pause of 120 cycles is enough. The run control of commit c350561, before row
        D28-9's fix, splits the same way. A pause that each lane sees at the same point of its own stream never
-       falls between the bin starts
-     - Major
+       falls between the bin starts. Measured as section Run start and stop measures skew, from one lane's bin
+       start to another's, the bin starts of bin 4 then lie up to 133 cycles apart, far past the bound of 11, so
+       the rule that lanes within the bound share their first bin still holds
+     - Minor (past the bound)
      - Open, the RTL is left as it is. The specification, the interface and the integration notes state the case
        and ask the front end not to pause there. A possible fix is to count only cycles in which the lanes take
        samples, so that a pause holds the count, which needs the lanes' ``valid`` at the run control. It was not
