@@ -32,6 +32,8 @@ r15     6246dcb   tcf28, sign-off    +0.255     0.000      +0.056     0         
 r16a    6d9ca43   tcf28, 0.62        -0.067     -0.067     -0.023     0 (496*)  n/a    2.837       r16 tcf28 placement
 r16b    6d9ca43   tcf28, 0.50        -0.070     -0.070     -0.025     0 (107*)  n/a    2.809       r16 tcf28 placement
 r16c    6d9ca43   tcf28, 0.55        -0.254     -0.938     +0.039     0 (170*)  n/a    2.828       r16 tcf28 placement
+r16d    c350561   tcf28, frozen pins -0.634     -0.715     +0.057     0         n/a    n/a         r16 tcf28 layout
+r16e    da0ced2   tcf28, cut R       +0.354     0.000      +0.146     0         n/a    2.885       r16 tcf28 layout
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -66,4 +68,8 @@ routed cells and the SRAMs. Runs r16a to r16c place and route ``tcf28`` at targe
 of 0.62, 0.50 and 0.55 (RTL of commit 6d9ca43, with the run start patch), and each ran only
 sign-off's timing groups and its power and drop groups. Their overflow counts the gcell edges
 (*) over the derated capacity at the first global route, none over the real one. The router
-left no marker, and the DRC deck was not run. Their areas count the routed cells and the SRAMs.
+left no marker, and the DRC deck was not run. Their areas count the routed cells and the SRAMs. r16d
+is the layout with the pins frozen at r15's places (RTL of commit c350561), and r16e the layout
+of the final run-start patch with the kit's cut resistances in the flow (flow of commit
+c7aceb6); both ran only sign-off's timing groups, and r16e also its power and drop groups
+(``runs/r16_tcf28/README.rst``).
