@@ -1286,6 +1286,10 @@ The block has 319 signal pins, and its abstract has 321 with ``VDD`` and ``VSS``
 placer's 0.84 um pitch gives between the keep-outs. In the trial floorplan the west pins lie between y = 20.58 and
 971.46 um.
 
+The pin placer orders the pins within their sides by the netlist, so a new netlist moves them. From release 2.0 every
+signal pin of ``tcf28`` stays where r15's routed layout has it: ``flow/tcf28_pins.tcl``, generated from that DEF by
+``scripts/pin_places.py``, places each pin in place of the placer, and the integration notes list the positions.
+
 Power grid
 ----------
 
@@ -1349,7 +1353,8 @@ Width, bars of 3 x 29 against 2 x 23.5 um      0.540                 0.62% (0.62
 The first full layout measures 0.63% on ``VDD`` and 0.66% on ``VSS`` at 1.25 times (0.50% and 0.53% at the workload's
 own 175.8 mW), which meets the share with 0.28 points in hand. The load came out at 1.03 times ``tcf``'s 170.7 mW,
 below the estimate's range. The drop is worst in the middle of the length, at a bank on ``VDD`` and beside the spine
-on ``VSS``.
+on ``VSS``. Release 2.0 (run r17) measures 0.64% and 0.62% at 1.25 times (0.51% and 0.50% at its own
+181.5 mW), with the worst points again in the middle of the length.
 
 Electromigration
 ----------------
@@ -1373,7 +1378,9 @@ Tap currents                                   25.9 to 33.9 mA, 177.9 mA a      
 =============================================  ===============================  ==================================
 
 The estimate before the layout put the stacks at 0.59 with 29 cuts (0.72 with 24, over the EM check's 0.70), and the
-layout with bars measures less. The SRAMs are each fed at one point and carry only their own current, which P does not
+layout with bars measures less. The layout of release 2.0 (run r17) reads 0.581 on the stacks, worst at (2,835.08, 487.62 um) on
+``VSS``, 0.641 on the SRAM Via4 arrays and 25.4 to 38.3 mA a tap, 189.0 mA a rail: its placement puts more of the
+datapath's current beside that stack, close to the estimate. The SRAMs are each fed at one point and carry only their own current, which P does not
 change, so their Via4 arrays stay the highest element. The EM check fails above 0.70.
 
 Clock tree
@@ -1412,11 +1419,21 @@ slack of +0.056 ns at the fast corner, in every mode (run record "r15 Derivative
 loader's enable is not among the five worst paths of ``clk_core``, so ``tcf28`` needs no patch for it, and the stall
 limits stand as measured on release 1.2's RTL.
 
+The layout of release 2.0 (RTL with the run-start patch) first missed setup by 0.634 ns in sign-off on a
+configuration read-back path whose wires run out to the lanes, while the flow's own routed timing read +0.42 ns
+(run r16d). The platform's wire model gives each cut of Via1 to Via4 2 ohms where the kit's LEF and sign-off's
+extraction give 20, so the flow saw long, via-rich wires as too fast and repair left them. ``flow/tcf28.tcl`` sets the
+kit's cut resistances (``cut_resistance``) for every estimate and extraction of ``tcf28``. The release layout then
+reads setup slack of +0.354 ns at the slow corner (lane 0's ``bin_count`` into its window), recovery +0.888 ns and
+hold +0.146 ns at the fast corner, in every mode, with a placed WNS of -0.074 ns (run record "r17 Release 2.0 from a
+clean checkout").
+
 Scan
 ----
 
-The 19,602 flops form eight chains, seven of 2,451 flops and one of 2,445, well within the 10% balance, with one
-lockup latch where chain 0 passes from ``clk_axi`` to ``clk_core``. A chain shifts in 98 us at 25 MHz (85 us in
+The 19,602 flops of r15 form eight chains, seven of 2,451 flops and one of 2,445, well within the 10% balance, with
+one lockup latch where chain 0 passes from ``clk_axi`` to ``clk_core``. The run-start patch of release 2.0 adds eight
+flops to the run control, and the chains hold 19,610, seven of 2,452 and one of 2,446. A chain shifts in 98 us at 25 MHz (85 us in
 ``tcf``). The 194 clock gates have their test enable on ``scan_en``, as in ``tcf``.
 
 Sign-off

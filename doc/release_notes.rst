@@ -2,6 +2,112 @@
 Namangan-TCF release notes
 ============================
 
+Release 2.0
+===========
+
+Release 2.0 is the derivative ``tcf28``, the block at 28 pads per lane, so that the ASIC reads all 112 pads. Its top
+``tcf28_top`` has exactly ``tcf_top``'s ports, and its die is 4,490.40 x 1,122.66 um with the pins, taps and supply
+drawing of its first full layout (run r15). ``tcf`` stays at release 1.2 in the same release, built and signed off
+from the same checkout, with its own views.
+
+What changed from release 1.2
+-----------------------------
+
+- 28 pads per lane. ``tcf28_top`` sets ``PADS_PER_LANE`` to 28 over release 1.2's sources, which ``make tcf28-src``
+  copies and patches (``tcf28/patches``); ``rtl/`` and ECO 2's patches are unchanged, and releases 1.0 to 1.2 still
+  rebuild byte for byte. The outline grows from 4,067.52 x 1,016.82 um to 4,490.40 x 1,122.66 um at the same 4:1
+  and 52% at the freeze, the TopMetal2 straps from 53 um in two bars to 99 um in three, and the front-end skew bound
+  falls from 15 cycles to 11.
+- The run start (review rows D28-7 and D28-9). The lanes are armed only in the first cycle of a common middle of a
+  bin while all four wait, or after 128 consecutive waiting cycles without a common middle. Every run start, in any
+  cycle of a bin, with bin starts at most 11 cycles apart, gives all four lanes the same first bin. With bin starts
+  12 to 14 cycles apart every lane more than 11 cycles ahead of the latest starts one bin late, and where the lanes
+  share no middle the time-out arms them, each starting at its own next bin start. A run that reaches the lanes
+  after the common middle of the bin before a pause has begun starts at the second bin after the pause. The change is
+  a patch of ``tcf_run_control`` (``tcf28/patches/15-run-start.patch``) with the model and case generator, written
+  so that it also applies to release 1.2's copy; ``tcf`` keeps its old arming until an ECO of its own.
+- The bench's operations carry their own fields. Each transfer is checked against its own address, data and
+  response, also where another operation overlaps it, and ``make sim-tcf28-overlap-bad`` shows the bench failing on
+  a planted mismatch in an overlapped transfer (review row V28-1). ``core_reset_p28`` no longer needs its workaround.
+- Pins frozen at r15's places (``flow/tcf28_pins.tcl``), and the kit's cut resistances in the flow's estimates and
+  extraction for ``tcf28`` (run r16).
+- ``make signoff`` judges both blocks side by side, and ``make tcf28-handoff`` builds ``tcf28``'s views.
+
+Figures
+-------
+
+``tcf28`` at release 2.0 against its first full layout. Setup is at the slow corner, hold at the fast corner, in every
+mode; EM, drop and taps at 1.25 times the workload's power unless noted.
+
+==================================  ==============================  ==============================  =======
+Figure                              ``tcf28``, run r15              Release 2.0                     Run
+==================================  ==============================  ==============================  =======
+Setup slack, ``clk_core``           +0.255 ns (recovery), +0.394    +0.354 ns (lane 0's window),    r17
+                                    register to register            recovery +0.888 ns
+Hold slack                          +0.056 ns                       +0.146 ns                       r17
+Synthesized cells                   56,951                          56,977                          r17
+Scan flops                          19,602                          19,610                          r17
+Utilization, placed and routed      54.0%, 57.3%                    54.1%, 58.7%                    r17
+Power, steady state of the peak     175.8 mW                        181.5 mW                        r17
+Drop at the workload (goal 0.752%)  0.50%, 0.53%                    0.51%, 0.50%                    r17
+Drop at 1.25 times                  0.63%, 0.66%                    0.64%, 0.62%                    r17
+Electromigration, worst element     0.632 (SRAM Via4 array)         0.641 (SRAM Via4 array)         r17
+Via1 to Via3 stacks                 0.380                           0.581                           r17
+Tap currents at 1.25 times          24.5 to 37.4 mA                 25.4 to 38.3 mA                 r17
+Mutants, control mutants            30 of 30, 18 of 20 (aa50d2d)    30 of 30, 18 of 20              r17
+Coverage, lines and branches        99.2%, 98.4%                    99.4%, 98.7%                    r17
+Skew bound at P = 28                11 cycles, with the late-start  11 cycles, for a run start in   CI
+                                    fault                           any cycle of a bin
+==================================  ==============================  ==============================  =======
+
+The stacks' current rose with the new placement, which puts more of the datapath's current beside one stack in the
+middle of the length; they stay under the limit of 0.70, and the layout gained 0.09 ns of hold and 0.10 ns of setup
+(run record "r16 Derivative tcf28: layout of the patched sources"). ``tcf`` at release 1.2 keeps the figures of
+release 1.2 below, and r17 judged it again with the same results (setup +0.059 ns, hold +0.055 ns, drop 0.751% at
+the workload).
+
+Release runs
+------------
+
+Release 2.0 is commit c54381f, tagged ``v2.0``. Run r17 made the release runs in a fresh clone of it, with an
+empty build folder:
+
+===============================================  ===============================================================  ==========
+Run                                              Result                                                           Time
+===============================================  ===============================================================  ==========
+``make signoff``                                 both blocks side by side, four sign-off cores each:              1 h 31 min
+                                                 ``SIGNOFF PASS`` on ``signoff/tcf28.toml`` (28 passed) and on
+                                                 ``signoff/tcf_eco2.toml`` (29 passed), the kit's extra rules on
+                                                 (862 rules, every part finished, no marker); every own check
+                                                 of each block passing (EM and taps, scan shift, four-state
+                                                 reset, BIST on the final netlist, hand-off views, floorplan on
+                                                 the placed and the routed layout)
+``signoff run signoff/tcf28.toml --release``     ``SIGNOFF PASS``, 29 passed, nothing open, ``record`` compared    18 min
+``signoff run signoff/tcf_eco2.toml --release``  ``SIGNOFF PASS``, 30 passed, nothing open, ``record`` compared    16 min
+``make tcf28-handoff tcf28-check-handoff``       every view and report of ``tcf28``, ``HANDOFF PASS``             4 min
+``make handoff check-handoff``                   every view and report of ``tcf`` 1.2, ``HANDOFF PASS``, pins     5 min
+                                                 equal to release 1.1's
+===============================================  ===============================================================  ==========
+
+The clone rebuilt release 1.0's routed DEF, ECO 1's DEF and ECO 2's DEF byte for byte (r08, r11, r13), and
+``tcf28``'s routed DEF equal to that of r16e. CI (``.ci/run``) passed on a clean clone with an empty home folder.
+
+Known limits and open items
+---------------------------
+
+- A front-end pause between the lanes' bin starts of one bin, long enough for 128 cycles to pass from the earliest
+  lane's bin start to the latest's (about 120 cycles at a skew of 11), starts the early lanes one bin late (review row
+  D28-13). Such bin starts lie far past the skew bound; the integration notes ask the front end not to pause there.
+- A run that reaches the lanes after the common middle of the bin before a pause starts at the second bin after it.
+- ``tcf`` at release 1.2 keeps its old arming (review row D28-7), so a run start late in the common middle can still
+  split its origin; a functional ECO of its own has not been made. Its bench keeps the shared fields of overlapped
+  operations, and release 1.2 is judged with that bench.
+- Two control mutants (90, 97) survive the design's own bench at P = 28; the case notes say why no case shows them.
+- A group that waits through a stall of more than 256 - G bins can match a point 256 bins newer (review row H-4), and
+  past the stall limit the losses are not in proportion to the excess (row H-12). The stall limit at P = 28 is 664
+  cycles at the peak.
+- The density rules were not checked, the block carries no fill, and the stricter antenna deck was not run.
+
 Release 1.2
 ===========
 

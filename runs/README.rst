@@ -32,8 +32,9 @@ r15     6246dcb   tcf28, sign-off    +0.255     0.000      +0.056     0         
 r16a    6d9ca43   tcf28, 0.62        -0.067     -0.067     -0.023     0 (496*)  n/a    2.837       r16 tcf28 placement
 r16b    6d9ca43   tcf28, 0.50        -0.070     -0.070     -0.025     0 (107*)  n/a    2.809       r16 tcf28 placement
 r16c    6d9ca43   tcf28, 0.55        -0.254     -0.938     +0.039     0 (170*)  n/a    2.828       r16 tcf28 placement
-r16d    c350561   tcf28, frozen pins -0.634     -0.715     +0.057     0         n/a    n/a         r16 tcf28 layout
+r16d    c350561   tcf28, r15 pins    -0.634     -0.715     +0.057     0         n/a    n/a         r16 tcf28 layout
 r16e    da0ced2   tcf28, cut R       +0.354     0.000      +0.146     0         n/a    2.885       r16 tcf28 layout
+r17     da0ced2   release 2.0        +0.354     0.000      +0.146     0         0      2.885       r17 Release 2.0
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -72,4 +73,8 @@ left no marker, and the DRC deck was not run. Their areas count the routed cells
 is the layout with the pins frozen at r15's places (RTL of commit c350561), and r16e the layout
 of the final run-start patch with the kit's cut resistances in the flow (flow of commit
 c7aceb6); both ran only sign-off's timing groups, and r16e also its power and drop groups
-(``runs/r16_tcf28/README.rst``).
+(``runs/r16_tcf28/README.rst``). Run r17 is release 2.0 from a clean checkout of commit c54381f: ``make signoff``
+judged ``tcf28`` and ``tcf`` at release 1.2 side by side, both ``SIGNOFF PASS`` with the kit's
+extra rules (every part finished, no marker) and every own check passing, then both release
+runs and both blocks' hand-off views; its row gives ``tcf28``'s figures, whose routed DEF equals
+r16e's.

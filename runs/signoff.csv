@@ -24,18 +24,18 @@ tcf28,bench_steady_end_ns,291026
 tcf28,bench_steady_start_ns,261029
 tcf28,bench_tracklet_overflow,498
 tcf28,bench_tracklets_missed,0
-tcf28,cell_area_um2,1.86738e+06
+tcf28,cell_area_um2,1.9327e+06
 tcf28,core_area_um2,4.91717e+06
 tcf28,die_area_um2,5.04119e+06
 tcf28,excepted_endpoints,0
 tcf28,exceptions,2
-tcf28,hold_slack_ns,0.056265
+tcf28,hold_slack_ns,0.145593
 tcf28,period_ns,7.142
-tcf28,power_mw,175.8
-tcf28,setup_slack_ns,0.254492
-tcf28,synth_cells,56951
-tcf28,timed_endpoints,128493
-tcf28,wire_length_um,6.07931e+06
+tcf28,power_mw,181.466
+tcf28,setup_slack_ns,0.353886
+tcf28,synth_cells,56977
+tcf28,timed_endpoints,128565
+tcf28,wire_length_um,6.73065e+06
 tcf_eco1,bench_clusters_per_cycle,1
 tcf_eco1,bench_cycles,34249
 tcf_eco1,bench_seeds_dropped,0
