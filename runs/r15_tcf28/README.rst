@@ -158,7 +158,7 @@ and the synthesized netlist (``bfe6af785e8d...``) equal those of the working bui
 .. code-block:: text
 
     signoff 1.6d: tcf28 (block, ihp-sg13g2); logs in /var/cache/tcf-r15/build/tcf28/signoff/full
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 18 s
     PASS  bench        16 of 16 items passed, 59 s
