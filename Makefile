@@ -193,41 +193,78 @@ power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
 # make signoff judges both blocks as they are released: tcf at release 1.2
-# and tcf28. They run side by side, each with its own log in build/, at
-# SIGNOFF_PAIR_CORES each, since two full sign-offs at 6 cores would need
-# about 45 GB together. RELEASE=1.0 or 1.1, or BLOCK=tcf28, judge one block.
+# and tcf28. One sign-off at four cores holds 20 to 24 GB for its first 50
+# minutes and about 14 GB in the DRC that ends it, so two started together
+# need more than the machine's 47 GB. tcf28 starts first; tcf's command waits
+# at least SIGNOFF_STAGGER minutes, and then until SIGNOFF_FREE_GB are free,
+# which comes when tcf28 is down to its DRC. Each block has its own log in
+# build/, build/signoff-mem.log holds the memory of both, and the blocks' own
+# checks take turns (the lock file). RELEASE=1.0 or 1.1, or BLOCK=tcf28,
+# judge one block.
 ifeq ($(BLOCK)-$(RELEASE),tcf-1.2)
-SIGNOFF_BLOCKS ?= tcf tcf28
+SIGNOFF_BLOCKS ?= tcf28 tcf
 else
 SIGNOFF_BLOCKS ?= $(BLOCK)
 endif
 SIGNOFF_PAIR_CORES ?= 4
+SIGNOFF_STAGGER ?= 15
+SIGNOFF_FREE_GB ?= 30
+OWN_CHECKS_LOCK := $(CURDIR)/build/own-checks.lock
 
 ifeq ($(words $(SIGNOFF_BLOCKS)),1)
-signoff: signoff-block
+signoff: tool-versions signoff-block
 else
-signoff:
+signoff: tool-versions
 	@mkdir -p build
-	@pids=; for block in $(SIGNOFF_BLOCKS); do \
+	@start=$$(date +%s); pids=; watch=; delay=0; free=0; \
+	for block in $(SIGNOFF_BLOCKS); do \
 		echo "signoff of $$block: log in build/signoff-$$block.log"; \
-		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) BLOCK=tcf $$block-signoff-block \
-			> build/signoff-$$block.log 2>&1 & pids="$$pids $$!"; \
+		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) SIGNOFF_START=$$((start + delay)) \
+			SIGNOFF_FREE=$$free BLOCK=tcf $$block-signoff-block > build/signoff-$$block.log 2>&1 & \
+		pids="$$pids $$!"; watch="$$watch --watch $$block=$$!"; \
+		delay=$$((delay + $(SIGNOFF_STAGGER) * 60)); free=$(SIGNOFF_FREE_GB); \
 	done; \
+	python3 scripts/mem_watch.py $$watch --log build/signoff-mem.log > build/signoff-mem.txt 2>&1 & memory=$$!; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$memory; \
 	for block in $(SIGNOFF_BLOCKS); do echo "== $$block"; tail -n 25 build/signoff-$$block.log; done; \
+	cat build/signoff-mem.txt; \
+	echo "make signoff: $(SIGNOFF_BLOCKS) in $$(( ($$(date +%s) - start) / 60 )) min, exit $$status"; \
 	exit $$status
 endif
+
+# The open tools that the sign-off command calls, against those of the recorded runs
+.PHONY: tool-versions
+tool-versions:
+	@mkdir -p build
+	@python3 scripts/tool_versions.py --write build/tool_versions.txt
+	@python3 scripts/tool_versions.py --check signoff/tool_versions.txt | tee build/tool_versions.diff
 
 tcf-signoff-block:
 	$(MAKE) --no-print-directory BLOCK=tcf signoff-block
 
 # The sign-off command, then the project's own checks on the same layout,
 # whatever the command's verdict was.
+# Once the layout is built, SIGNOFF_START (seconds since the epoch) holds the
+# command back until then, and SIGNOFF_FREE until that many GB of memory have
+# been free in two samples a minute apart.
+SIGNOFF_START ?= 0
+SIGNOFF_FREE ?= 0
 signoff-block: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES) power-sources
 	@mkdir -p $(BUILD)/signoff
+	@wait=$$(( $(SIGNOFF_START) - $$(date +%s) )); if [ $$wait -gt 0 ]; then \
+		echo "signoff-block: the command starts in $$((wait / 60)) min at the earliest"; sleep $$wait; fi
+	@seen=0; while [ $(SIGNOFF_FREE) -gt 0 ]; do \
+		free=$$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo); \
+		if [ $$free -ge $(SIGNOFF_FREE) ]; then seen=$$((seen + 1)); else seen=0; fi; \
+		[ $$seen -ge 2 ] && { echo "signoff-block: $$free GB free at $$(date +%H:%M)"; break; }; \
+		sleep 60; \
+	done
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
-		$(MAKE) --no-print-directory checks check-floorplan check-floorplan-final || status=1; exit $$status
+		mkdir -p $(dir $(OWN_CHECKS_LOCK)); \
+		flock $(OWN_CHECKS_LOCK) $(MAKE) --no-print-directory checks check-floorplan check-floorplan-final \
+			|| status=1; exit $$status
 
 signoff-timing: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES)
 	@mkdir -p $(BUILD)/signoff
