@@ -654,3 +654,44 @@ should have shown. Runs named in the last column that do not exist yet must run 
        ``map_p28``, and each run must fail on that transfer), ``core_reset_p28`` in sign-off's bench and
        ``make sim-tcf28``. With the run-start patch of row D28-7 that run fails on its clusters, not on a
        transfer, until its case follows the patch.
+
+Sign-off from a clean checkout
+==============================
+
+Rows C-1 and C-2 come from a ``make signoff`` of release 2.0's blocks in a fresh clone on another
+machine of the project's kind, not from a reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - Sign-off's ``rtl`` group failed on both blocks. That machine's read of the RTL named the 64 flops of the
+       tracklet builder's unpacked arrays ``oldest [4]`` and ``write_pointer [4]`` after the submodule ports that
+       they feed (``g_advancer[k].u_advancer.oldest``, ``g_row[0].u_buffer.a_address``), while the netlist keeps
+       ``u_tracklet.oldest[k]``, so the check found no partner for them and 1,831 next states differed. The same
+       commit and layouts pass on this machine, whose tools print the same Yosys version line, and no earlier
+       record named its tools.
+     - Major
+     - No design change. ``make tool-versions`` records the open tools that the sign-off command calls with the
+       checksums of their programs and compares them with ``signoff/tool_versions.txt`` at every ``make
+       signoff``. The arrays can be declared packed from the next release's sources, which leaves a reader
+       nothing to infer a memory from; released sources stay as they are. Not shown on the failing read, which
+       this machine does not have.
+     - Run r18a: the ``rtl`` group alone on releases 1.0, 1.1, 1.2 and 2.0 in a fresh clone, 7 of 7 items each;
+       run r18: ``make signoff`` and the release runs
+   * - C-2
+     - Two full sign-offs started together need about 45 GB of the machine's 47 for their first 50 minutes
+       (45.4 GB with 2.9 GB free in the failing run, 43 GB in r17 with a swap file added). Without a swap file
+       the kernel may end one of them.
+     - Major
+     - ``make signoff`` starts ``tcf28`` first, holds ``tcf``'s sign-off until 30 GB are free (``tcf28`` is then
+       in its closing DRC), and lets the blocks' own checks take turns. ``build/signoff-mem.log`` records the
+       memory of both.
+     - Run r18a: one sign-off alone, peak 24.2 GiB; run r18: ``make signoff`` of both blocks passed in 131 min with
+       a peak of 35.5 GiB of 47.2, without a swap file

@@ -92,6 +92,39 @@ Run                                              Result                         
 The clone rebuilt release 1.0's routed DEF, ECO 1's DEF and ECO 2's DEF byte for byte (r08, r11, r13), and
 ``tcf28``'s routed DEF equal to that of r16e. CI (``.ci/run``) passed on a clean clone with an empty home folder.
 
+Signed off again from a clean checkout (run r18)
+------------------------------------------------
+
+A ``make signoff`` of a later commit with only documents changed (8e77b4c), in a fresh clone on another machine of
+the project's kind, failed sign-off's ``rtl`` group on both blocks and nothing else. That machine's read of the RTL
+named the 64 flops of the tracklet builder's arrays ``oldest`` and ``write_pointer`` after the submodule ports that
+they feed, so they found no partner in the netlist, and the two sign-offs side by side left 2.9 GB of memory free.
+On this machine a fresh clone of the same commit passed the ``rtl`` group alone on releases 1.0, 1.1, 1.2 and 2.0,
+7 of 7 items each, with the same undecided points as r17 (run r18a). The cause lies in that machine's tools, whose
+Yosys printed the same version line; the design, its layouts and the build are not at fault, and nothing was
+changed in them. Commit 2d9d274 adds ``make tool-versions``, which records the open tools that sign-off calls with
+the checksums of their programs and compares them at every ``make signoff``, and rearranges ``make signoff`` to fit
+the machine without a swap file (review rows C-1 and C-2). No input of a release run changed, so release 2.0 stays
+commit c54381f and no new tag was made.
+
+A fresh clone of 2d9d274 with an empty build folder then gave (runs r18 and r18b, ``runs/r18_rtl_group``):
+
+===============================================  ==============================================================
+Run                                              Result
+===============================================  ==============================================================
+``make signoff`` (r18)                           ``SIGNOFF PASS`` for ``tcf28`` and for ``tcf`` at release 1.2
+                                                 (``tcf_eco2``), every own check passing on both; exit 0 in
+                                                 130 min 53 s, peak memory 35.5 GiB of 47.2, no swap file
+``signoff/tcf28.toml --release`` (r18)           ``SIGNOFF PASS``, 29 passed
+``signoff/tcf_eco2.toml --release`` (r18b)       ``SIGNOFF PASS``, 30 passed
+Hand-off views of both blocks and checks (r18)   ``HANDOFF PASS`` for each
+rtl group of releases 1.0 (r18b) and 1.1 (r18)   7 of 7 items each
+Routed DEFs of releases 1.0 to 1.2 and 2.0       r17's byte for byte
+===============================================  ==============================================================
+
+The machine stopped before r18 had finished its release run of ``tcf_eco2``, the rtl group of release 1.0 and the
+DEF checksums; r18b ran those again from the same commit in a new clone.
+
 Known limits and open items
 ---------------------------
 

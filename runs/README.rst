@@ -35,6 +35,9 @@ r16c    6d9ca43   tcf28, 0.55        -0.254     -0.938     +0.039     0 (170*)  
 r16d    c350561   tcf28, r15 pins    -0.634     -0.715     +0.057     0         n/a    n/a         r16 tcf28 layout
 r16e    da0ced2   tcf28, cut R       +0.354     0.000      +0.146     0         n/a    2.885       r16 tcf28 layout
 r17     da0ced2   release 2.0        +0.354     0.000      +0.146     0         0      2.885       r17 Release 2.0
+r18a    da0ced2   rtl group, alone   +0.354     0.000      +0.146     0         0      2.885       r18 rtl group
+r18     da0ced2   2.0, signed again  +0.354     0.000      +0.146     0         0      2.885       r18 rtl group
+r18b    da0ced2   2.0, release runs  +0.354     0.000      +0.146     0         0      2.885       r18 rtl group
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -77,4 +80,11 @@ c7aceb6); both ran only sign-off's timing groups, and r16e also its power and dr
 judged ``tcf28`` and ``tcf`` at release 1.2 side by side, both ``SIGNOFF PASS`` with the kit's
 extra rules (every part finished, no marker) and every own check passing, then both release
 runs and both blocks' hand-off views; its row gives ``tcf28``'s figures, whose routed DEF equals
-r16e's.
+r16e's. Run r18a is a fresh clone of commit 8e77b4c, in which sign-off's ``rtl`` group
+passed alone on releases 1.0 to 2.0 after another machine had failed it there, followed by a
+full sign-off of ``tcf28`` alone with its memory sampled; r18 is release 2.0 signed off again
+from a clean checkout of commit 2d9d274 with ``make signoff`` in its new arrangement, both
+release runs and the ``rtl`` group of releases 1.0 and 1.1; r18b ran in a new clone of the same
+commit what the machine's stop cut off in r18 (the release run of ``tcf_eco2``, the ``rtl`` group
+of release 1.0 and the DEF checksums) (``runs/r18_rtl_group/README.rst``).
+Both rows give ``tcf28``'s figures, whose routed DEF equals r16e's.
