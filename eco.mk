@@ -218,3 +218,33 @@ eco2-paths: $(ECO2)/$(TOP).odb $(ECO1)/$(TOP).odb flow/eco2_paths.tcl
 	PATHS_STAGE=eco1 PATHS_PARASITICS=$(ECO1_PATHS_SIGNOFF)/parasitics PATHS_ENDS=$(ECO2)/paths.ends \
 		PATHS_REPORT=$(ECO2)/paths_release_1.1.rpt $(call run-layout,flow/eco2_paths.tcl,$(ECO2)/paths_release_1.1.log)
 	@cat $(ECO2)/paths.rpt $(ECO2)/paths_release_1.1.rpt
+
+# ECO 3: release 2.0's run start for tcf (release 1.3)
+# Release 1.2's copy takes tcf28's run-start patch as it stands, since one file serves both blocks,
+# and then the patches of eco/eco3: the bench keeps every transfer's fields in a record of its own,
+# the model takes mbist_start and a write of run = 1 in one cycle as the RTL does, and the generator
+# writes release 1.3's cases at P = 20 under names ending in _eco3, which the copy's design.json
+# names. The copy lies in $(ECO3_SRC). rtl/, eco/eco2 and tcf28/ stay as they are.
+ECO3 := $(BUILD)/eco3
+ECO3_SRC := $(ECO3)/src
+ECO3_PATCHES := $(ECO2_PATCHES) tcf28/patches/15-run-start.patch $(sort $(wildcard eco/eco3/*.patch))
+
+.PHONY: eco3-src
+eco3-src: $(ECO3_SRC)/design.json
+
+$(ECO3)/src.sha: $(ECO2_COPIED) $(ECO3_PATCHES) scripts/eco_design.py .FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out .FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO3_SRC)/design.json: $(ECO3)/src.sha
+	rm -rf $(ECO3_SRC) && mkdir -p $(ECO3_SRC)
+	tar cf - $(ECO2_COPIED) | tar xf - -C $(ECO3_SRC)
+	@for patch in $(ECO3_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -d $(ECO3_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	python3 scripts/eco_design.py --design $(ECO3_SRC)/design.json --prefix $(ECO3_SRC)
+
+ECO3_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+	$(ECO3_SRC)/design.json 2>/dev/null)
