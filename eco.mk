@@ -229,7 +229,7 @@ ECO3 := $(BUILD)/eco3
 ECO3_SRC := $(ECO3)/src
 ECO3_PATCHES := $(ECO2_PATCHES) tcf28/patches/15-run-start.patch $(sort $(wildcard eco/eco3/*.patch))
 
-.PHONY: eco3-src
+.PHONY: eco3-src cases-eco3 check-cases-eco3 check-cases-eco3-bad
 eco3-src: $(ECO3_SRC)/design.json
 
 $(ECO3)/src.sha: $(ECO2_COPIED) $(ECO3_PATCHES) scripts/eco_design.py .FORCE
@@ -248,3 +248,37 @@ $(ECO3_SRC)/design.json: $(ECO3)/src.sha
 
 ECO3_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(ECO3_SRC)/design.json 2>/dev/null)
+
+# Release 1.3's cases are the copy's generator's names that end in _eco3. Release 1.1's and 1.2's
+# folders of the same cases stay as model/gen_cases.py wrote them.
+ECO3_CASES = $(shell cd $(ECO3_SRC)/model && python3 -c 'import gen_cases; \
+	print(" ".join(name for name in gen_cases.TESTS if name.endswith("_eco3")))')
+
+cases-eco3: eco3-src
+	cd $(ECO3_SRC)/model && python3 test_model.py
+	cd $(ECO3_SRC)/model && python3 gen_cases.py --output $(CURDIR)/tests/cases $(ECO3_CASES)
+
+# The committed folders in ECO3_CASE_DIR must be exactly what the copy's generator writes.
+ECO3_CASE_DIR ?= tests/cases
+
+check-cases-eco3: eco3-src
+	@[ -n "$(ECO3_CASES)" ] || { echo "check-cases-eco3: the copy's generator names no _eco3 case"; exit 1; }
+	rm -rf $(ECO3)/cases && mkdir -p $(ECO3)/cases
+	cd $(ECO3_SRC)/model && python3 gen_cases.py --output $(CURDIR)/$(ECO3)/cases $(ECO3_CASES) > /dev/null
+	@for name in $(ECO3_CASES); do \
+		diff -rq $(ECO3)/cases/$$name $(ECO3_CASE_DIR)/$$name || exit 1; \
+	done
+	@echo "check-cases-eco3: the $(words $(ECO3_CASES)) _eco3 cases in $(ECO3_CASE_DIR) are those of the copy's generator"
+
+# The check on a copy of the committed folders in which the first expected cluster word of
+# stop_eco3 has every digit changed. It must fail on that file.
+ECO3_BAD_CASES := $(ECO3)/bad_cases
+
+check-cases-eco3-bad: eco3-src
+	@rm -rf $(ECO3_BAD_CASES) && mkdir -p $(ECO3_BAD_CASES)
+	@cp -r $(addprefix tests/cases/,$(ECO3_CASES)) $(ECO3_BAD_CASES)/
+	@sed -i '1y/0123456789abcdef/123456789abcdef0/' $(ECO3_BAD_CASES)/stop_eco3/clusters.hex
+	@if $(MAKE) --no-print-directory check-cases-eco3 ECO3_CASE_DIR=$(ECO3_BAD_CASES) > $(ECO3)/check_cases_bad.log 2>&1; then \
+		echo "check-cases-eco3 passed a changed case"; exit 1; fi
+	@grep -q "stop_eco3/clusters.hex.* differ" $(ECO3)/check_cases_bad.log || { cat $(ECO3)/check_cases_bad.log; exit 1; }
+	@echo "check-cases-eco3 rejects the changed case: $$(grep ' differ' $(ECO3)/check_cases_bad.log)"
