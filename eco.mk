@@ -282,3 +282,84 @@ check-cases-eco3-bad: eco3-src
 		echo "check-cases-eco3 passed a changed case"; exit 1; fi
 	@grep -q "stop_eco3/clusters.hex.* differ" $(ECO3)/check_cases_bad.log || { cat $(ECO3)/check_cases_bad.log; exit 1; }
 	@echo "check-cases-eco3 rejects the changed case: $$(grep ' differ' $(ECO3)/check_cases_bad.log)"
+
+# The copy's bench, built as release 1.2's is, and the same bench on release 1.2's run control
+ECO3_TB := $(ECO3)/tb
+ECO3_TB_PROGRAM := $(call bench-program,$(ECO3_TB),tcf_tb)
+ECO3_TB_SOURCES = $(ECO3_SRC)/tb/cells/sg13g2_slgcp_1.v $(ECO3_SRC)/tb/tcf_tb.sv
+ECO3_BAD_TB := $(ECO3)/tb/release_1.2
+ECO3_BAD_TB_PROGRAM := $(call bench-program,$(ECO3_BAD_TB),tcf_tb)
+
+$(ECO3_TB_PROGRAM): $(ECO3_SRC)/design.json $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO3_TB)
+	$(call build-bench,$(ECO3_TB),tcf_tb,FUNCTIONAL,$(TB_SRAM_MODELS) $(ECO3_RTL) $(ECO3_TB_SOURCES))
+
+$(ECO3_BAD_TB_PROGRAM): $(ECO3_SRC)/design.json rtl/tcf_run_control.sv $(TB_SRAM_MODELS) tools/tools.mk
+	@mkdir -p $(ECO3_BAD_TB)
+	$(call build-bench,$(ECO3_BAD_TB),tcf_tb,FUNCTIONAL,$(TB_SRAM_MODELS) \
+		$(subst $(ECO3_SRC)/rtl/tcf_run_control.sv,rtl/tcf_run_control.sv,$(ECO3_RTL)) $(ECO3_TB_SOURCES))
+
+# The runs of the copy's design.json, each as name=plusargs with commas for spaces
+ECO3_RUNS = $(shell python3 -c 'import json, sys; \
+	runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+	print(" ".join(run.split()[0].removeprefix("+test=") + "=" + run.replace(" ", ",") for run in runs))' \
+	$(ECO3_SRC)/design.json)
+
+# Run start at P = 20: skews 0, 1, 12 (the bound), 13 and 12; a run start in each of the 28 cycles
+# of a bin at skews 5 and 12; the time-out with bin starts spread over a bin and with a lane
+# without bin starts; a long bin, a lost sample and a lost flag in the bin of arming; and
+# mbist_start 4, 5 and 6 cycles after the start of a write of run = 1, the second in the cycle in
+# which the write executes.
+ECO3_ERRORS := \
+	skew_eco3=+test=skew_eco3 \
+	late_start_eco3=+test=late_start_eco3 \
+	arm_timeout_eco3=+test=arm_timeout_eco3 \
+	arming_errors_eco3=+test=arming_errors_eco3 \
+	bist_run_eco3=+test=bist_run_eco3
+
+# Prints one verdict line per run and fails if any run fails: $(1) program, $(2) log folder, $(3) runs
+define eco3-runs
+@mkdir -p $(2)
+@failed=0; \
+for run in $(3); do \
+  name=$${run%%=*}; plusargs=$$(echo $${run#*=} | tr ',' ' '); \
+  $(1) $$plusargs +period_ns=7.142 > $(2)/$$name.log 2>&1; \
+  verdict=$$(grep -h "^BENCH " $(2)/$$name.log | tail -n 1); \
+  echo "$$name: $${verdict:-no verdict, see $(2)/$$name.log}"; \
+  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+done; \
+exit $$failed
+endef
+
+.PHONY: sim-eco3 sim-eco3-errors sim-eco3-errors-bad sim-eco3-overlap-bad
+sim-eco3: $(ECO3_TB_PROGRAM)
+	$(call eco3-runs,$(ECO3_TB_PROGRAM),$(ECO3_TB)/runs,$(ECO3_RUNS))
+
+sim-eco3-errors: $(ECO3_TB_PROGRAM)
+	$(call eco3-runs,$(ECO3_TB_PROGRAM),$(ECO3_TB)/errors,$(ECO3_ERRORS))
+
+# The late start and the time-out on release 1.2's run control, which arms in any cycle of a common
+# middle and has no time-out. Both must fail on their clusters.
+sim-eco3-errors-bad: $(ECO3_BAD_TB_PROGRAM)
+	@mkdir -p $(ECO3_BAD_TB)/runs
+	@for test in late_start_eco3 arm_timeout_eco3; do \
+	  $(ECO3_BAD_TB_PROGRAM) +test=$$test +period_ns=7.142 > $(ECO3_BAD_TB)/runs/$$test.log 2>&1; \
+	  verdict=$$(grep -h "^BENCH " $(ECO3_BAD_TB)/runs/$$test.log | tail -n 1); \
+	  case "$$verdict" in "BENCH FAIL cluster "*) echo "$$test on release 1.2's run control: $$verdict";; \
+	  *) echo "$$test on release 1.2's run control did not fail on a cluster: $${verdict:-no verdict}"; exit 1;; esac; \
+	done
+
+# A planted mismatch in an overlapped transfer. +plant_overlap flips the expected response of the
+# first transfer that a later operation overlaps, and the run must fail on that transfer's own
+# check: in core_reset_eco3 a write caught by a concurrent core reset, in map_eco3 a write issued
+# together with a read.
+sim-eco3-overlap-bad: $(ECO3_TB_PROGRAM)
+	@mkdir -p $(ECO3_TB)/overlap
+	@for test in core_reset_eco3 map_eco3; do \
+	  $(ECO3_TB_PROGRAM) +test=$$test +plant_overlap +period_ns=7.142 > $(ECO3_TB)/overlap/$$test.log 2>&1; \
+	  planted=$$(sed -n 's/^planted: operation \([0-9]*\),.*/\1/p' $(ECO3_TB)/overlap/$$test.log); \
+	  verdict=$$(grep -h "^BENCH " $(ECO3_TB)/overlap/$$test.log | tail -n 1); \
+	  case "$$verdict" in "BENCH FAIL operation $$planted, "*": response "*", expected "*) \
+	    echo "$$test with operation $$planted planted: $$verdict";; \
+	  *) echo "$$test did not fail on the planted operation $${planted:-(none)}: $${verdict:-no verdict}"; exit 1;; esac; \
+	done
