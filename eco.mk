@@ -363,3 +363,74 @@ sim-eco3-overlap-bad: $(ECO3_TB_PROGRAM)
 	    echo "$$test with operation $$planted planted: $$verdict";; \
 	  *) echo "$$test did not fail on the planted operation $${planted:-(none)}: $${verdict:-no verdict}"; exit 1;; esac; \
 	done
+
+# Run start of the run control and lanes alone (tb/run_start) at P = 20 on release 1.3's copy, and
+# on release 1.2's run control, where the phase sweep and the time-out must fail. The phase sweep
+# places the four bin starts in every way within a spread and starts a run in each cycle of a bin,
+# and it measures the bound as the largest spread at which no run splits the first bins: 12 cycles
+# with bins every 28 cycles, 7 with 8 idle cycles before pad 10 on every lane or on the latest lane
+# alone, and 7 with bins back to back. bist_run_p20 sweeps mbist_start across a write of run = 1 on
+# the whole of tcf_top. pause_in_skew_p20 is the listed miss of review row D28-13 at P = 20 and
+# must fail, and its verdict is marked open.
+ECO3_RUN_START := $(ECO3)/run_start
+ECO3_RUN_START_SOURCES = $(ECO3_SRC)/rtl/tcf_pkg.sv $(ECO3_SRC)/rtl/tcf_clock_gate.sv $(ECO3_SRC)/rtl/tcf_lane.sv \
+	$(ECO3_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_run_start_tb.sv
+ECO3_RUN_START_P20 := $(call bench-program,$(ECO3_RUN_START)/p20,tcf_run_start_tb)
+ECO3_RUN_START_RELEASE12 := $(call bench-program,$(ECO3_RUN_START)/release12,tcf_run_start_tb)
+ECO3_BIST_RUN := $(call bench-program,$(ECO3_RUN_START)/bist_run,tcf_bist_run_tb)
+
+$(ECO3_RUN_START_P20): $(ECO3_SRC)/design.json tb/run_start/tcf_run_start_tb.sv tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_run_start_tb,PADS=20,$(ECO3_RUN_START_SOURCES) $(ECO3_SRC)/rtl/tcf_run_control.sv)
+
+$(ECO3_RUN_START_RELEASE12): $(ECO3_SRC)/design.json rtl/tcf_run_control.sv tb/run_start/tcf_run_start_tb.sv \
+	tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_run_start_tb,PADS=20,$(ECO3_RUN_START_SOURCES) rtl/tcf_run_control.sv)
+
+$(ECO3_BIST_RUN): $(ECO3_SRC)/design.json $(TB_SRAM_MODELS) tb/run_start/tcf_bist_run_tb.sv tools/tools.mk
+	@mkdir -p $(@D)
+	$(call build-bench,$(@D),tcf_bist_run_tb,TCF_TOP,$(TB_SRAM_MODELS) $(ECO3_RTL) \
+		$(ECO3_SRC)/tb/cells/sg13g2_slgcp_1.v tb/run_start/tcf_bist_run_tb.sv)
+
+# name=program,plusargs. Each phase sweep runs trials of 8 bins, which outlast the time-out.
+ECO3_PHASES := +test=sweep_phases,+trial_bins=8
+ECO3_RUN_START_PASS := \
+	phases_p20_bins28=$(ECO3_RUN_START_P20),$(ECO3_PHASES),+period=28,+spread=16,+bound=12 \
+	phases_p20_idle8=$(ECO3_RUN_START_P20),$(ECO3_PHASES),+period=28,+early_idle=8,+bound=7 \
+	phases_p20_idle8_latest=$(ECO3_RUN_START_P20),$(ECO3_PHASES),+period=28,+early_idle=8,+idle_lanes=2,+spread=12,+bound=7 \
+	phases_p20_bins20=$(ECO3_RUN_START_P20),$(ECO3_PHASES),+period=20,+bound=7 \
+	timeout_p20=$(ECO3_RUN_START_P20),+test=timeout,+period=28 \
+	timeout_spread_p20=$(ECO3_RUN_START_P20),+test=timeout_spread,+period=28 \
+	bin_errors_p20=$(ECO3_RUN_START_P20),+test=bin_errors,+period=28 \
+	restart_p20=$(ECO3_RUN_START_P20),+test=restart,+period=28 \
+	reset_p20=$(ECO3_RUN_START_P20),+test=reset,+period=28 \
+	pause_short_p20=$(ECO3_RUN_START_P20),+test=pause_short,+period=28 \
+	pause_long_p20=$(ECO3_RUN_START_P20),+test=pause_long,+period=28 \
+	pause_mid_bin_p20=$(ECO3_RUN_START_P20),+test=pause_mid_bin,+period=28 \
+	bist_run_p20=$(ECO3_BIST_RUN)
+ECO3_RUN_START_OPEN := \
+	pause_in_skew_p20=$(ECO3_RUN_START_P20),+test=pause_in_skew,+period=28
+ECO3_RUN_START_FAIL := \
+	phases_release12=$(ECO3_RUN_START_RELEASE12),$(ECO3_PHASES),+period=28,+spread=16,+bound=12 \
+	timeout_spread_release12=$(ECO3_RUN_START_RELEASE12),+test=timeout_spread,+period=28
+
+# $(1) runs, $(2) verdict word expected, $(3) note after each verdict
+define eco3-run-start-runs
+for run in $(1); do \
+  name=$${run%%=*}; words=$$(echo $${run#*=} | tr ',' ' '); \
+  $$words > $(ECO3_RUN_START)/$$name.log 2>&1; \
+  verdict=$$(grep -h "^BENCH " $(ECO3_RUN_START)/$$name.log | tail -n 1); \
+  measured=$$(sed -n 's/^measured bound \([0-9]*\) cycles.*/, measured bound \1/p' $(ECO3_RUN_START)/$$name.log); \
+  echo "$$name: $${verdict:-no verdict, see $(ECO3_RUN_START)/$$name.log}$$measured$(3)"; \
+  case "$$verdict" in "BENCH $(2) "*) ;; *) failed=1;; esac; \
+done
+endef
+
+.PHONY: sim-eco3-run-start sim-eco3-run-start-bad
+sim-eco3-run-start: $(ECO3_RUN_START_P20) $(ECO3_BIST_RUN)
+	@failed=0; $(call eco3-run-start-runs,$(ECO3_RUN_START_PASS),PASS); \
+	$(call eco3-run-start-runs,$(ECO3_RUN_START_OPEN),FAIL, (open, review row D28-13)); exit $$failed
+
+sim-eco3-run-start-bad: $(ECO3_RUN_START_RELEASE12)
+	@failed=0; $(call eco3-run-start-runs,$(ECO3_RUN_START_FAIL),FAIL); exit $$failed

@@ -1,4 +1,5 @@
-// mbist_start against a write of run = 1 on tcf28_top, the edge swept across the write
+// mbist_start against a write of run = 1 on tcf28_top, or on tcf_top with TCF_TOP defined, the edge swept
+// across the write
 //
 // Each trial writes a map node, then CONTROL = 1 from an idle block, and raises mbist_start a
 // chosen number of cycles after the write starts. The bench finds the cycle in which the
@@ -6,6 +7,14 @@
 // checks the outcome of the interface's table: L < X gives SLVERR and BIST, L = X takes both
 // and starts the run after BIST, and a later edge is ignored.
 `timescale 1ns/1ps
+
+`ifdef TCF_TOP
+`define BIST_RUN_DUT tcf_top
+`define BIST_RUN_CORE dut
+`else
+`define BIST_RUN_DUT tcf28_top
+`define BIST_RUN_CORE dut.u_tcf
+`endif
 
 module tcf_bist_run_tb;
 
@@ -40,7 +49,7 @@ module tcf_bist_run_tb;
   logic        axi_rvalid;
   logic        axi_rready = 1'b0;
 
-  tcf28_top dut (
+  `BIST_RUN_DUT dut (
     .clk_core       (clk_core),
     .clk_axi        (clk_axi),
     .rst_core_n     (rst_core_n),
@@ -112,14 +121,14 @@ module tcf_bist_run_tb;
   logic busy;
   logic [3:0] waiting;
 
-  assign launch = dut.u_tcf.u_mbist.launch;
-  assign control_execute = dut.u_tcf.u_config.state == 2'd1 && dut.u_tcf.u_config.command_write &&
-                           dut.u_tcf.u_config.index == 5'd0;
-  assign busy = dut.u_tcf.mbist_busy;
-  assign waiting[0] = dut.u_tcf.g_lane[0].u_lane.waiting;
-  assign waiting[1] = dut.u_tcf.g_lane[1].u_lane.waiting;
-  assign waiting[2] = dut.u_tcf.g_lane[2].u_lane.waiting;
-  assign waiting[3] = dut.u_tcf.g_lane[3].u_lane.waiting;
+  assign launch = `BIST_RUN_CORE.u_mbist.launch;
+  assign control_execute = `BIST_RUN_CORE.u_config.state == 2'd1 && `BIST_RUN_CORE.u_config.command_write &&
+                           `BIST_RUN_CORE.u_config.index == 5'd0;
+  assign busy = `BIST_RUN_CORE.mbist_busy;
+  assign waiting[0] = `BIST_RUN_CORE.g_lane[0].u_lane.waiting;
+  assign waiting[1] = `BIST_RUN_CORE.g_lane[1].u_lane.waiting;
+  assign waiting[2] = `BIST_RUN_CORE.g_lane[2].u_lane.waiting;
+  assign waiting[3] = `BIST_RUN_CORE.g_lane[3].u_lane.waiting;
 
   always @(posedge clk_core) begin
     if (launch && launched_at < 0) launched_at = cycle;
@@ -169,7 +178,7 @@ module tcf_bist_run_tb;
   task automatic wait_idle();
     int polled;
     polled = 0;
-    while (!(dut.u_tcf.idle && !busy)) begin
+    while (!(`BIST_RUN_CORE.idle && !busy)) begin
       @(negedge clk_core);
       polled++;
       if (polled > 20000) begin

@@ -126,6 +126,9 @@ module tcf_run_start_tb;
   int run_low_at;
   int run_high_again_at;
   int reset_at;
+  int trial_bins;
+  int early_idle;
+  logic [3:0] idle_lanes;
   int cycle;
 
   // Recorded per trial
@@ -140,8 +143,10 @@ module tcf_run_start_tb;
 
   // Front-end stream of one lane: bin n starts at skew + n * period, after a pause for the
   // bins from pause_bin on, and a long bin delays all later ones by a cycle. A pause from
-  // cycle pause_at holds every lane wherever it is, inside a bin or between bins. The sample
-  // value is the bin number, so the sample of a run start names its bin.
+  // cycle pause_at holds every lane wherever it is, inside a bin or between bins. The lanes of
+  // idle_lanes send early_idle of a bin's idle cycles right after its bin start sample and
+  // the rest after its last sample. The sample value is the bin number, so the sample of a
+  // run start names its bin.
   function automatic void drive(input int lane, input int at, output logic v, output logic s,
                                 output logic [9:0] value);
     int offset;
@@ -164,6 +169,8 @@ module tcf_run_start_tb;
       offset = skew[lane] + number * period + delay;
       if (offset > now) break;
       pad = now - offset;
+      if (idle_lanes[lane] && pad > 0 && pad <= early_idle) continue;
+      if (idle_lanes[lane] && pad > early_idle) pad -= early_idle;
       if (pad < P || (pad == P && fault == LONG_BIN && lane == fault_lane && number == fault_bin)) begin
         v = 1'b1;
         s = pad == 0;
@@ -250,9 +257,12 @@ module tcf_run_start_tb;
     cycle++;
   end
 
-  // One trial
+  // One trial, and whether its lanes started at different bins, the late ones leading the latest
+  // lane by at least late_lead cycles
   int failures = 0;
   int trials = 0;
+  logic split;
+  int late_lead;
 
   task automatic trial(input string name, input int skew0, input int skew1, input int skew2,
                        input int skew3, input int run_cycle, input string outcome);
@@ -277,7 +287,7 @@ module tcf_run_start_tb;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    while (cycle < run_cycle + 40 * period + pause_cycles) @(posedge clk);
+    while (cycle < run_cycle + trial_bins * period + pause_cycles) @(posedge clk);
 
     latest = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -309,7 +319,21 @@ module tcf_run_start_tb;
         bad |= high != low + 1;
       end
       "within_one": bad |= high > low + 1;
+
+      // Past the bound: the same first bin, or the earliest lanes one bin after the others
+      "ordered": begin
+        bad |= low < 0 || high > low + 1;
+        for (int lane = 0; lane < 4; lane++) begin
+          for (int other = 0; other < 4; other++) begin
+            if (skew[lane] < skew[other] && first_bin[lane] < first_bin[other]) bad = 1'b1;
+          end
+        end
+      end
       "own_next": begin
+        for (int lane = 0; lane < 4; lane++) bad |= first_bin[lane] != own_next(lane, expected_armed);
+      end
+      "timed_out": begin
+        bad |= expected_armed - wait_entry < TIMEOUT;
         for (int lane = 0; lane < 4; lane++) bad |= first_bin[lane] != own_next(lane, expected_armed);
       end
       "same_next": begin
@@ -320,6 +344,13 @@ module tcf_run_start_tb;
       default: bad = 1'b1;
     endcase
     trials++;
+    split = low >= 0 && high != low;
+    late_lead = 1 << 30;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (split && first_bin[lane] == high && skew[latest] - skew[lane] < late_lead) begin
+        late_lead = skew[latest] - skew[lane];
+      end
+    end
     if (bad) begin
       failures++;
       $display("FAIL %s: skew %0d %0d %0d %0d, run at %0d: %s", name, skew0, skew1, skew2, skew3,
@@ -337,6 +368,14 @@ module tcf_run_start_tb;
 
   string test;
 
+  // Phase sweep: splits and the smallest lead of a late lane at each spread
+  int expected_bound;
+  int spread_trials [64];
+  int spread_splits [64];
+  int spread_lead [64];
+  int measured_bound;
+  int largest_spread;
+
   initial begin
     valid = '0;
     bin_start = '0;
@@ -353,6 +392,9 @@ module tcf_run_start_tb;
     run_low_at = 1 << 30;
     run_high_again_at = 1 << 30;
     reset_at = -100;
+    if (!$value$plusargs("trial_bins=%d", trial_bins)) trial_bins = 40;
+    if (!$value$plusargs("early_idle=%d", early_idle)) early_idle = 0;
+    if (!$value$plusargs("idle_lanes=%h", idle_lanes)) idle_lanes = 4'hF;
     if (!$value$plusargs("test=%s", test)) test = "sweep";
     if (!$value$plusargs("period=%d", period)) period = 28;
 
@@ -368,6 +410,44 @@ module tcf_run_start_tb;
         end
       end
 
+      // Every placement of four bin starts within a spread (lane 0 earliest, lane 1 latest,
+      // lanes 2 and 3 anywhere between), with a run start in each cycle of a bin. The bound is
+      // measured as the largest spread up to which no trial splits the first bins, and must
+      // equal +bound. Past it a trial may split, but only with the earliest lanes one bin late.
+      "sweep_phases": begin
+        if (!$value$plusargs("bound=%d", expected_bound)) expected_bound = bound(period) - early_idle;
+        if (!$value$plusargs("spread=%d", largest_spread)) largest_spread = period - P / 2 - early_idle;
+        measured_bound = -1;
+        for (int spread = 0; spread <= largest_spread; spread++) begin
+          spread_trials[spread] = 0;
+          spread_splits[spread] = 0;
+          spread_lead[spread] = 1 << 30;
+          for (int second = 0; second <= spread; second++) begin
+            for (int third = second; third <= spread; third++) begin
+              for (int offset = 0; offset < period; offset++) begin
+                trial("phases", 0, spread, second, third, 2 * period + offset,
+                      spread <= expected_bound ? "same" : "ordered");
+                spread_trials[spread]++;
+                if (split) begin
+                  spread_splits[spread]++;
+                  if (late_lead < spread_lead[spread]) spread_lead[spread] = late_lead;
+                end
+              end
+            end
+          end
+          if (spread_splits[spread] == 0 && measured_bound == spread - 1) measured_bound = spread;
+          if (spread_splits[spread] == 0) begin
+            $display("spread %0d: %0d trials, none split", spread, spread_trials[spread]);
+          end else begin
+            $display("spread %0d: %0d trials, %0d split, late lanes at least %0d cycles ahead of the latest",
+                     spread, spread_trials[spread], spread_splits[spread], spread_lead[spread]);
+          end
+        end
+        $display("measured bound %0d cycles with %0d idle cycles before pad %0d on lanes %h, stated %0d",
+                 measured_bound, early_idle, P / 2, idle_lanes, expected_bound);
+        if (measured_bound != expected_bound) failures++;
+      end
+
       // Lanes that share no middle and a lane without bin starts are armed by the time-out.
       "timeout": begin
         for (int offset = 0; offset < period; offset++) begin
@@ -377,6 +457,14 @@ module tcf_run_start_tb;
         fault_lane = 3;
         for (int offset = 0; offset < period; offset++) begin
           trial("no_flags", 0, 0, 0, 0, 2 * period + offset, "own_next");
+        end
+      end
+
+      // Bin starts spread evenly over a bin, so that some lane is outside its middle in every
+      // cycle. Only the time-out arms the lanes.
+      "timeout_spread": begin
+        for (int offset = 0; offset < period; offset++) begin
+          trial("spread", 0, period / 4, period / 2, 3 * period / 4, 2 * period + offset, "timed_out");
         end
       end
 
