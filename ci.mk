@@ -3,7 +3,7 @@
 CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-signoff-eco2 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 \
-	ci-sim-tcf28 ci-flow-tcf28
+	ci-sim-tcf28 ci-flow-tcf28 ci-sim-eco3
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for release
 # 1.1's sources and for the patched copy of release 1.2
@@ -37,12 +37,15 @@ ci-flow-tcf28: tcf28-place tcf28-timing tcf28-check-floorplan tcf28-equiv tcf28-
 ci-sim-tcf28: sim-tcf28-stalls sim-tcf28-errors sim-tcf28-overlap-bad sim-tcf28-run-start \
 	sim-tcf28-run-start-bad
 
-# The model's own checks on hand-worked cases, in release 1.2's sources and in tcf28's copy,
-# whose generator must also reproduce the committed cases at P = 28
-ci-model: tcf28-src
+# The model's own checks on hand-worked cases, in release 1.2's sources and in the copies of
+# tcf28 and release 1.3, whose generators must also reproduce the committed cases at P = 28 and
+# release 1.3's cases at P = 20 (the latter check also on its bad input)
+ci-model: tcf28-src eco3-src
 	python3 model/test_model.py
 	cd $(TCF28_SRC)/model && python3 test_model.py
+	cd $(ECO3_SRC)/model && python3 test_model.py
 	$(MAKE) --no-print-directory check-cases-tcf28
+	$(MAKE) --no-print-directory check-cases-eco3 check-cases-eco3-bad
 
 ci-sim-p28: sim-p28
 
@@ -52,10 +55,16 @@ ci-sim-faults: sim-faults
 # The patched copy's own runs: stalls of the tracklet stream and the review's cases
 ci-sim-eco2: sim-eco2 sim-eco2-bad
 
+# Release 1.3's copy at P = 20: sign-off's twelve runs on its own cases, the run-start cases, a
+# planted mismatch in an overlapped transfer, and the run control and lanes alone, with the late
+# start, the time-out and the phase sweep also failing on release 1.2's run control (about 2 min)
+ci-sim-eco3: sim-eco3 sim-eco3-errors sim-eco3-errors-bad sim-eco3-overlap-bad sim-eco3-run-start \
+	sim-eco3-run-start-bad
+
 # The project's own checks on the placed netlist, and each of them on its bad input
 ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
-ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 flow-ci ci-checks ci-signoff-tcf28 \
-	ci-sim-tcf28 ci-flow-tcf28
-	@echo "ci: model, sign-off groups of releases 1.1 and 1.2 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, tcf28's own runs, flow through placement of tcf and tcf28, and own checks passed"
+ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-sim-eco3 flow-ci ci-checks \
+	ci-signoff-tcf28 ci-sim-tcf28 ci-flow-tcf28
+	@echo "ci: model, sign-off groups of releases 1.1 and 1.2 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, release 1.3's and tcf28's own runs, flow through placement of tcf and tcf28, and own checks passed"
