@@ -647,10 +647,90 @@ should have shown. Runs named in the last column that do not exist yet must run 
      - ``tcf28``: its testbench patch keeps the fields and outcome of every transfer in a record of its own
        operation index. Each operation runs as a process that knows only its index, the transfer tasks hold no
        fork, the write and its colliding read wait for each other in loops on an event, and every check reads its
-       own record. ``core_reset_p28`` no longer copies the caught transfer's check into the reset. ``tcf``: none,
-       release 1.2's testbench stays as released and keeps the weakness.
+       own record. ``core_reset_p28`` no longer copies the caught transfer's check into the reset. ``tcf``: none in
+       release 1.2, whose testbench stays as released and keeps the weakness. Release 1.3's copy takes the same
+       records (row E3-4).
      - ``make sim-tcf28-overlap-bad`` (``+plant_overlap`` flips the expected response of the first overlapped
        transfer, a write caught by a core reset in ``core_reset_p28`` and a write issued with a read in
        ``map_p28``, and each run must fail on that transfer), ``core_reset_p28`` in sign-off's bench and
        ``make sim-tcf28``. With the run-start patch of row D28-7 that run fails on its clusters, not on a
        transfer, until its case follows the patch.
+
+Functional ECO 3 of tcf, release 1.3
+====================================
+
+Release 1.3 gives ``tcf`` the run start and the bench of release 2.0. Its plan was reviewed in the same way, against
+the requirements, the plan and release 1.2's records. Rows E3-2 to E3-4 cover its sources and bench, which
+``make eco3-src`` builds from release 1.2's copy, ``tcf28/patches/15-run-start.patch`` and the patches of
+``eco/eco3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3-2
+     - The run-start patch changes the generator's P = 20 cases. A run started in a gap of the front end now starts
+       at bin 1 of the next frame, so ``stop``, ``restart``, ``core_reset``, ``mbist``, ``shapes``, ``tracklets``
+       and ``backlog`` change, while every release reads the same folders. Regenerating them breaks releases 1.1
+       and 1.2, and keeping them breaks 1.3: release 1.2's ``stop`` on release 1.3's copy gives ``BENCH FAIL cluster
+       at cycle 11142: lane 0 word 100 (case index 400)``. The patched generator also refuses ``core_reset`` and
+       ``restart`` at P = 20 (outcome depends on timing), because their writes of run = 1 one cycle after a bin
+       start reach WAIT after pad 10 in the slowest timing set.
+     - Major
+     - Done: the copy's generator (``eco/eco3/30-cases.patch``) writes release 1.3's cases into folders ending in
+       ``_eco3``, which the copy's ``design.json`` names, and releases 1.1 and 1.2 keep theirs unchanged. A write of
+       run = 1 meant for the middle of a bin is issued floor(P/2) - 13 cycles after its bin start, which keeps every
+       ``_p28`` case byte for byte. Five of the twelve sign-off cases come out identical to release 1.2's
+     - ``make check-cases-eco3`` in CI (17 folders), and ``make check-cases-eco3-bad``, which changes the first
+       cluster word of ``stop_eco3`` and must fail: ``Files build/eco3/cases/stop_eco3/clusters.hex and
+       build/eco3/bad_cases/stop_eco3/clusters.hex differ``. ``make sim-eco3``: the twelve runs of the copy's
+       ``design.json`` pass. Sign-off's bench of release 1.3 runs once ``signoff/tcf_eco3.toml`` exists
+   * - E3-3
+     - The 15-cycle bound at P = 20 assumes no idle cycle before pad 10. With lanes 0 to 2 at cycle 0 and lane 3 at
+       cycle 8 sending its 8 idle cycles before pads 1 to 19, lane 3's count reaches 10 at cycle 26 and lanes 0 to 2
+       start one bin after lane 3, with no bin error. The sweep at P = 20 found that 15 fails without idle cycles
+       too. A lane reports ``mid_bin`` until its next bin start, so with lanes 0, 2 and 3 together and lane 1 13
+       cycles behind, a common middle begins as lanes 0, 2 and 3 reach pad count 10 while lane 1 is in the idle end
+       of its previous bin. ``arm`` reaches lane 1 in the cycle of its bin start, and it starts one bin before the
+       others (``skew 0 13 0 0, run at 56: first bins 3 2 3 3, WAIT 58, ARMED 70 70 70 70``). The P = 20 sweep of
+       ``make sim-tcf28-run-start`` passes at 15 only because its lanes lie at 0, 1, d/2 and d cycles, which never
+       leaves a lane 13 cycles behind the others.
+     - Major
+     - Done in the specification, the interface and the integration notes for ``tcf`` from release 1.3, with the
+       RTL unchanged: the bound is the smaller of T - floor(P/2) - 3 and floor(P/2) + 2 cycles, 12 at P = 20 when
+       every lane's first 10 samples of a bin follow its bin start without a gap, 7 when idle cycles may fall
+       before pad 10, and 7 with bins back to back. Past the bound the lanes' first bins differ by at most one,
+       and the late lanes are always those with the earlier bin starts. The open pause case of row D28-13 applies
+       at P = 20 too and stays excluded
+     - ``make sim-eco3-run-start`` (CI, about 56 s): the phase sweep places the four bin starts in every way within
+       a spread, with run = 1 in each cycle of a bin, and measures the bound. ``phases_p20_bins28`` gives 12
+       (27,132 trials), ``phases_p20_idle8`` and ``phases_p20_idle8_latest`` 7, ``phases_p20_bins20`` 7. With the
+       bound stated as 15 the same sweep reported ``BENCH FAIL sweep_phases: 1177 of 37240 trials`` (spreads 0 to
+       18). On release 1.2's run control ``make sim-eco3-run-start-bad`` fails it (6,193 of 27,132, measured bound
+       0). The copy's model tests at P = 20 (bound, one past it, idle cycles before pad 10, time-out) pass, and
+       three of the four fail on release 1.2's model. ``pause_in_skew_p20`` fails 207 of 448 trials, as at P = 28,
+       and is marked open
+   * - E3-4
+     - No run holds the run start at P = 20. The sign-off bench already has its twelve runs, and the ``_p28``
+       run-start cases cannot run at P = 20, so goals on their figures would have nothing to read.
+     - Major
+     - Done: no goals. An extra bench of the copy's ``tcf_tb`` at P = 20, from the copy's generator:
+       ``skew_eco3`` (skews 0, 1, 12, 13 and 12), ``late_start_eco3`` (a run start in each of the 28 cycles of a
+       bin at skews 5 and 12), ``arm_timeout_eco3`` (bin starts 0, 7, 14 and 21 cycles apart, and a lane without
+       bin starts), ``arming_errors_eco3`` (a long bin, a lost sample and a lost flag in the bin of arming) and
+       ``bist_run_eco3`` (``mbist_start`` 4, 5 and 6 cycles after the start of a write of run = 1). For the last
+       the copy's model executes the write one cycle before the lanes see it and takes both when BIST starts in
+       that cycle, as the RTL does. The bench also keeps each transfer's fields in a record of its own (row
+       V28-1). ``timeout_spread_p20`` was added to the run-control sweep, since the bin starts 0, 10, 20 and 5 of
+       ``timeout_p20`` share a one-cycle middle at P = 20 and never reach the time-out
+     - ``make sim-eco3-errors`` (CI), all five passing, and ``make sim-eco3-errors-bad`` on release 1.2's run
+       control: ``late_start_eco3: BENCH FAIL cluster at cycle 5569: lane 2 word 6 (case index 24) expected
+       22e2820807000332, seen 22e2820807000432`` and ``arm_timeout_eco3: BENCH FAIL cluster at cycle 7283: lane 0
+       word 0 (case index 3)``. ``make sim-eco3-overlap-bad`` fails ``core_reset_eco3`` on operation 134 and
+       ``map_eco3`` on operation 166, as planted. ``bist_run_p20`` on the whole of ``tcf_top``: BIST first 5, both
+       taken 1, run first 7. The extra bench joins ``signoff/tcf_eco3.toml`` when that is written

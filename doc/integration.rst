@@ -283,10 +283,21 @@ ns in ``shift``, and 0.05 ns for hold in every mode, with 5% derates early and l
 specification's and describe the environment in which the block was signed off. In ``shift`` every input is driven by
 ``sg13g2_buf_4``.
 
-The front end must also keep the bin starts of the four lanes at most 15 cycles apart at 5 MS/s, or a lane can start
-a run one bin later than the others (the specification, section Run start and stop). In release 1.2 of ``tcf``, even
-within the bound, a run start that reaches the lanes in the last three cycles before the earliest lane's next bin
-start can split the origin, so bin starts with no skew are the only ones that are safe in every run.
+The front end must also keep the bin starts of the four lanes close together, or some lanes can start a run one bin
+after the others, with no bin error to show it (the specification, section Run start and stop). In release 1.2 of
+``tcf`` the bound was taken as 15 cycles at 5 MS/s, but even within it a run start that reaches the lanes in the last
+three cycles before the earliest lane's next bin start can split the origin, so bin starts with no skew are the only
+ones that are safe in every run.
+
+From release 1.3, ``tcf`` arms its lanes as ``tcf28`` does, and at 5 MS/s the bound is 12 cycles when every lane sends
+the first 10 samples of each bin right after its ``bin_start`` sample, and 7 cycles when the front end may put any of a
+bin's 8 idle cycles before pad 10. Within it every run starts all four lanes at the same bin, whatever the cycle in
+which run = 1 reaches them. The 15 cycles of the first derivation do not hold: with three lanes together and the
+fourth 13 cycles behind them, a run start can arm the lanes while the fourth is still in its previous bin, and the
+three start one bin after it. The run-control sweep at P = 20 measured both bounds (``make sim-eco3-run-start``, runs
+``phases_p20_bins28`` and ``phases_p20_idle8``). Lanes that share no middle, such as bin starts 0, 7, 14 and 21 cycles
+apart, are armed by the time-out and start within one bin of each other. A pause of the front end that holds the lanes
+between their bin starts of one bin can still split them, as in ``tcf28`` (section Front-end skew and run start).
 
 For the derivative ``tcf28``, at 28 pads per lane, the bound is at most 11 cycles (28 - 14 - 3), and from release 2.0
 it holds for a run start in any cycle of a bin and through most pauses of the front end (section Derivative tcf28).
@@ -587,6 +598,10 @@ Figures and their sources
    * - 49,133 instances
      - ``runs/r07_grouped_search.rst``
      - r07
+   * - Skew bound from release 1.3, 12 and 7 cycles
+     - ``make sim-eco3-run-start``, runs ``phases_p20_bins28``, ``phases_p20_idle8``, ``phases_p20_idle8_latest`` and
+       ``phases_p20_bins20``, and the bench runs ``skew_eco3`` and ``late_start_eco3`` (``make sim-eco3-errors``)
+     - CI
 
 Derivative tcf28
 ================

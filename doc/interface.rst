@@ -72,7 +72,10 @@ sample may fall anywhere. A bin must hold exactly ``PADS_PER_LANE`` samples (20 
 8 cycles without a sample. A bin of another length is counted in ``BIN_ERROR_k`` and clears the lane's history.
 
 The lanes' bin starts must stay within the front-end skew bound (the specification, section Run start and stop) for a
-run to start with one common time-bin origin. Samples that arrive while a lane is stopped or in reset are ignored,
+run to start with one common time-bin origin. For ``tcf_top`` from release 1.3 the bound is 12 cycles when every lane
+sends the first 10 samples of each bin right after its ``bin_start`` sample, with no cycle between them, and 7 cycles
+when idle cycles may come before pad 10. With bins back to back (20 cycles) it is 7 cycles. Past the bound some lanes
+may start one bin after the others, and those lanes always have the earlier bin starts. Samples that arrive while a lane is stopped or in reset are ignored,
 apart from the bin-length check, which runs whenever the block is out of reset.
 
 Output streams
@@ -334,16 +337,17 @@ Item                                                           ``tcf_top`` (P = 
 =============================================================  ========================  ========================
 Samples in a bin (another length counts in ``BIN_ERROR_k``)    20, then 8 cycles         exactly 28, with no gap
                                                                without a sample          between bins
-Front-end skew bound between the lanes' bin starts             at most 15 cycles         at most 11 cycles
-Run start within the skew bound                                same first bin, unless    same first bin, for
-                                                               the lanes reach WAIT in   run = 1 in any cycle
-                                                               the last three cycles of  of a bin
-                                                               a common middle
-Lanes whose bin starts share no middle of a bin                never armed               armed 130 cycles after
-                                                                                         WAIT, each at its own
+Front-end skew bound between the lanes' bin starts             12 cycles, 7 with idle    at most 11 cycles
+                                                               cycles before pad 10
+                                                               (release 1.3)
+Run start within the skew bound                                same first bin, for       same first bin, for
+                                                               run = 1 in any cycle of   run = 1 in any cycle
+                                                               a bin (release 1.3)       of a bin
+Lanes whose bin starts share no middle of a bin                as ``tcf28_top``          armed 130 cycles after
+                                                               (release 1.3)             WAIT, each at its own
                                                                                          next bin start
-Run start while the front end pauses between bins              first bin after the       second bin after the
-                                                               pause                     pause, or the first if
+Run start while the front end pauses between bins              as ``tcf28_top``          second bin after the
+                                                               (release 1.3)             pause, or the first if
                                                                                          the middle before the
                                                                                          pause armed the lanes
 Lane queue depth (windows before ``OVERFLOW_k`` counts)        7                         9
@@ -368,7 +372,13 @@ Lanes that wait through a pause between bins, and see no common middle begin bef
 after the pause. With bin
 starts 12 to 14 cycles apart every lane more than 11 cycles ahead of the latest starts one bin after the others, and with lanes that share no middle,
 or a lane that gets no bin starts, each lane starts at its own next bin start after the time-out, so that first bins
-differ by at most one and no run start hangs. ``tcf_top`` of release 1.2 keeps its first arming rule.
+differ by at most one and no run start hangs. ``tcf_top`` arms its lanes in the same way from release 1.3, with the
+bounds of section Sample streams.
+
+Release 1.2 of ``tcf_top`` arms its lanes in any cycle of a common middle and has no time-out. A run whose lanes reach
+WAIT in the last three cycles of a common middle can then start the earliest lanes one bin late at any skew, so only
+bin starts with no skew are safe in every run, and lanes that share no middle are never armed. Its nominal bound was
+15 cycles, and a run start during a pause between bins started at the first bin after the pause.
 
 The stall limit holds at the sustained peak
 with the reset link settings, and a stall of 665 cycles loses one tracklet there. LINK.G still accepts up to 31, but

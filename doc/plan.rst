@@ -567,8 +567,9 @@ RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` samp
 STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
 ==========  ===========================================================================================================
 
-The run control at the spine registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf28`` from release 2.0
-it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of these:
+The run control at the spine registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf`` from release 1.3 and
+in ``tcf28`` from release 2.0 it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of
+these:
 
 - a common middle begins: all four lanes report ``mid_bin``, and in the cycle before at least one did not;
 - the time-out: all four lanes have reported WAIT in 128 consecutive cycles, none of them a cycle of a common middle
@@ -581,11 +582,47 @@ The arming latency is exactly three cycles. ``mid_bin`` and WAIT come straight f
 control registers the four reports and then ``arm``, and a lane in WAIT is ARMED in the cycle after it sees ``arm``.
 Let X be the cycle whose reports arm the lanes. Every lane is then ARMED from X + 3, and it starts at the first
 ``bin_start`` sample that reaches its input register in cycle X + 3 or later. For a common middle, X is the cycle in
-which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles after its ``bin_start`` sample. The
-earliest lane's next ``bin_start`` sample comes T cycles after its own, with T cycles from one bin start to the next,
-so all lanes start at the same bin when their bin starts are at most T - floor(P/2) - 3 cycles apart. That is 15
-cycles at 5 MS/s (T = 28) and P = 20, 7 cycles with bins back to back at P = 20, and 11 cycles at P = 28. This is the
-specification's skew bound for the front end.
+which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles after its ``bin_start`` sample when
+its first floor(P/2) samples follow that sample without a gap. The earliest lane's next ``bin_start`` sample comes T
+cycles after its own, with T cycles from one bin start to the next, so all lanes start at the same bin only when
+their bin starts are at most T - floor(P/2) - 3 cycles apart.
+
+A second limit comes from lanes that are still in their previous bin. A lane reports ``mid_bin`` from pad count
+floor(P/2) until its next bin start, so a lane late in its previous bin counts toward a common middle. A common middle
+can therefore begin as the earlier lanes reach floor(P/2) while a later lane has not yet taken its bin start. ``arm``
+then reaches the later lane before that bin start when it comes floor(P/2) + 3 or more cycles after the earlier lanes'
+bin starts, and the later lane starts one bin before them. Take P = 20 with a bin every 28 cycles, lanes 0, 2 and 3 with
+bin starts together and lane 1 13 cycles after them. The common middle begins as lanes 0, 2 and 3 reach pad count 10,
+while lane 1 is in the idle end of its previous bin with its count at 20. All four are ARMED 3 cycles later, in the very
+cycle in which lane 1's ``bin_start`` sample reaches its input register, so lane 1 starts at that bin and the other
+three at their next one. The skew bound for the front end is the smaller of the two limits, T - floor(P/2) - 3 and
+floor(P/2) + 2 cycles: 11 cycles at P = 28, and at P = 20 12 cycles with a bin every 28 cycles (5 MS/s) and 7 cycles
+with bins back to back.
+
+At P = 20 and 5 MS/s a bin has 8 idle cycles, and the interface lets them fall anywhere in the bin. Idle cycles before
+pad 10 delay the lane's pad count of 10 by as many cycles, which shortens the first limit by the same amount when they
+fall in the latest lane, and lengthens the second when they fall in the earlier lanes. With up to 8 idle cycles before
+pad 10 allowed in any lane, the bound of ``tcf`` from release 1.3 is therefore 7 cycles. The run control and lanes
+alone measure these bounds in ``make sim-eco3-run-start``: every placement of the four bin starts within a spread,
+each with run = 1 in every cycle of a bin, and the bound taken as the largest spread at which no run start splits the
+first bins.
+
+=================================================  ==========  ============================================
+Front end at P = 20                                Skew bound  Run of ``make sim-eco3-run-start``
+=================================================  ==========  ============================================
+Bins every 28 cycles, no idle cycle before pad 10  12 cycles   ``phases_p20_bins28`` (27,132 trials)
+Bins every 28 cycles, 8 idle cycles before pad 10  7 cycles    ``phases_p20_idle8`` (8,008 trials)
+The same in the latest lane alone                  7 cycles    ``phases_p20_idle8_latest`` (12,740 trials)
+Bins back to back (20 cycles)                      7 cycles    ``phases_p20_bins20`` (5,720 trials)
+=================================================  ==========  ============================================
+
+The same bench with k idle cycles before pad 10 in every lane, run once by hand for k = 1 to 7 (``+early_idle=k``, not
+part of the target), measured 13, 13, 12, 11, 10, 9 and 8 cycles, the smaller of 12 + k and 15 - k. Run once by hand at
+P = 28 on ``tcf28``'s run control, it measured 11 cycles, with only lanes at least 12 cycles ahead of the latest
+starting late, as stated in chapter Derivative tcf28. Past the bound at P = 20 the runs show two outcomes only: all four
+lanes start at the same bin, or some lanes start one bin after the others, and those are always the lanes with the
+earlier bin starts. Unlike at P = 28, a late lane can lead the latest by as little as one cycle: with lane bin starts 0,
+13, 12 and 12 cycles after lane 0's, lanes 0, 2 and 3 can start one bin after lane 1.
 
 Lanes that reach WAIT before a common middle begins are armed at its first cycle. Lanes that reach WAIT inside a
 common middle, or in its first cycle but too late for the reports, are not armed there and wait for the next one, T
@@ -597,10 +634,11 @@ after the others, as long as the four still share a middle (up to 14 cycles at P
 for the whole run, its windows carry a time bin one lower, and no bin error is counted.
 
 Where the four lanes share no cycle of ``mid_bin``, no common middle begins and the time-out arms them. This happens
-with lane bin starts spread over a bin (at P = 28, for example, three lanes 10 and 20 cycles apart), and when a lane
-gets no bin starts, because its pad count then stays past P. The last of the 128 cycles is X, so the lanes are ARMED
-130 cycles after they entered WAIT, and each starts at its own next bin start. Their first bins therefore differ by at
-most one, and a lane without bin starts stays ARMED until run falls. The time-out is longer than four bins of 28
+with lane bin starts spread over a bin (at P = 28, for example, three lanes 10 and 20 cycles apart, and at P = 20 four
+lanes 0, 7, 14 and 21 cycles apart, since a lane there is outside its middle for only 9 cycles of a bin), and when a
+lane gets no bin starts, because its pad count then stays past P. The last of the 128 cycles is X, so the lanes are
+ARMED 130 cycles after they entered WAIT, and each starts at its own next bin start. Their first bins therefore differ
+by at most one, and a lane without bin starts stays ARMED until run falls. The time-out is longer than four bins of 28
 cycles, so it never comes before a common middle that exists.
 
 The time-out can only expire while some lane's pad count lies outside the middle, because every cycle of a common
@@ -625,8 +663,8 @@ start at the first bin after the pause. Otherwise the first bin start after the 
 common middle begins as the latest lane reaches floor(P/2), and all four start at the second bin after the pause. For
 example, lanes that stop after a run and see run = 1 again in the silence before the next frame start at its bin 1.
 
-Release 1.2 of ``tcf`` keeps its first arming rule until a functional ECO of its own, which has not been made. There
-``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
+Release 1.2 of ``tcf`` has the first arming rule, which release 1.3 replaces by the rule above (functional ECO 3,
+whose sources take ``tcf28``'s patch of the run control as it stands). In release 1.2 ``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
 and no time-out. A run whose lanes reach WAIT in the last three cycles in which all of them report ``mid_bin`` is
 then armed only after the earliest lane's next ``bin_start`` sample has passed, while a later lane can still take its
 own, so a skew of a single cycle can split the origin. The cycle in which the lanes reach WAIT follows the write of
@@ -1112,7 +1150,7 @@ every cycle with no gap between bins, in every run and not only at the peak. The
 Figure                                              Rule                            P = 28      P = 20
 ==================================================  ==============================  ==========  ============
 Lane history (samples)                              2P + 3                          59          43
-Front-end skew bound (cycles, bins every 28)        28 - floor(P/2) - 3             11          15
+Front-end skew bound (cycles, bins every 28)        see section Run start and stop  11          12
 Lane queue entries                                  ceil((P+2)/4) + 1               9           7
 Slots in each search stage                          ceil(P/2)                       14          10
 Stage 3 busy at the peak (cycles)                   reads + 4 + 1 + pushes          34 of 56    26 of 40
@@ -1124,7 +1162,7 @@ Map pad nodes read                                  pad coordinate below 16 P   
 ==================================================  ==============================  ==========  ============
 
 The skew bound follows from section Run start and stop. The latest lane's pad count reaches 14 in the 14th cycle
-after its ``bin_start`` sample (10 at P = 20). The common middle begins there, and the lanes are ARMED three cycles
+after its ``bin_start`` sample. The common middle begins there, and the lanes are ARMED three cycles
 later, in the 17th. The earliest lane's next ``bin_start`` sample comes 28 cycles after its own and must not come
 before that, so the lanes' bin starts may be at most 11 cycles apart. Since only the first cycle of a common middle
 arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles every lane more than 11 cycles ahead of the latest
@@ -1136,7 +1174,7 @@ start to the latest lane's (review row D28-13, open). Lanes that
 wait through a pause between bins start together at the second bin after it, or at the first if the middle before
 the pause armed them. The integration notes give the top the bound. This arming is release 2.0's
 and comes from ``tcf28``'s own patch of the run control (``tcf28/patches/15-run-start.patch``, review rows D28-7 and
-D28-9). Release 1.2 of ``tcf`` still arms in any cycle of the common middle.
+D28-9). Release 1.2 of ``tcf`` still arms in any cycle of the common middle, and release 1.3 takes the same patch.
 
 A bin at P = 28 has no idle cycle. A cycle with ``valid`` low inside a bin whose successor starts on time is
 therefore a lost sample and makes a short bin, where at P = 20 the 8 idle cycles can take up a late sample. For
