@@ -229,8 +229,9 @@ ECO3 := $(BUILD)/eco3
 ECO3_SRC := $(ECO3)/src
 ECO3_PATCHES := $(ECO2_PATCHES) tcf28/patches/15-run-start.patch $(sort $(wildcard eco/eco3/*.patch))
 
-.PHONY: eco3-src cases-eco3 check-cases-eco3 check-cases-eco3-bad
+.PHONY: eco3-src eco3-synth cases-eco3 check-cases-eco3 check-cases-eco3-bad
 eco3-src: $(ECO3_SRC)/design.json
+eco3-synth: $(ECO3)/synth/$(TOP).v
 
 $(ECO3)/src.sha: $(ECO2_COPIED) $(ECO3_PATCHES) scripts/eco_design.py .FORCE
 	@mkdir -p $(@D)
@@ -248,6 +249,12 @@ $(ECO3_SRC)/design.json: $(ECO3)/src.sha
 
 ECO3_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(ECO3_SRC)/design.json 2>/dev/null)
+
+# The copy's RTL synthesized as release 1.0's RTL was. Registers keep their RTL names, so the ECO takes
+# the run control's new registers and their cones from this netlist.
+$(ECO3)/synth/inputs.sha: $(ECO3_SRC)/design.json $(CONSTRAINTS) $(TOOL_FILES)
+$(ECO3)/synth/$(TOP).v: $(ECO3)/synth/inputs.sha
+	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(ECO3_RTL))
 
 # Release 1.3's cases are the copy's generator's names that end in _eco3. Release 1.1's and 1.2's
 # folders of the same cases stay as model/gen_cases.py wrote them.
