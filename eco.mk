@@ -256,6 +256,23 @@ $(ECO3)/synth/inputs.sha: $(ECO3_SRC)/design.json $(CONSTRAINTS) $(TOOL_FILES)
 $(ECO3)/synth/$(TOP).v: $(ECO3)/synth/inputs.sha
 	$(call run-synthesis,$(@D),constraints/tcf_func.sdc,$(ECO3_RTL))
 
+# Release 1.2's layout around the run control, read as text for the ECO's plan: the registers and
+# gates that the copy's synthesis adds and removes there, the run control's clock leaves, chain,
+# reset and scan-enable nets, and the free sites around it. ECO3_SURVEY_LAYOUT may name another
+# build's eco2 folder, whose DEF and netlist are only read.
+ECO3_SURVEY_LAYOUT ?= $(ECO2)
+
+.PHONY: eco3-survey
+eco3-survey: $(ECO3)/survey.rpt
+
+$(ECO3)/survey.rpt: $(ECO2)/synth/$(TOP).v $(ECO3)/synth/$(TOP).v $(ECO3_SURVEY_LAYOUT)/$(TOP).def \
+	$(ECO3_SURVEY_LAYOUT)/$(TOP).v scripts/eco3_survey.py
+	python3 scripts/eco3_survey.py --old-synth $(ECO2)/synth/$(TOP).v --new-synth $(ECO3)/synth/$(TOP).v \
+		--layout-def $(ECO3_SURVEY_LAYOUT)/$(TOP).def --layout-netlist $(ECO3_SURVEY_LAYOUT)/$(TOP).v \
+		--liberty $(KIT_CELLS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib --lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef \
+		--out $@
+	@grep "^plan: cells added\|^plan: chain" $@
+
 # Release 1.3's cases are the copy's generator's names that end in _eco3. Release 1.1's and 1.2's
 # folders of the same cases stay as model/gen_cases.py wrote them.
 ECO3_CASES = $(shell cd $(ECO3_SRC)/model && python3 -c 'import gen_cases; \
