@@ -1109,6 +1109,199 @@ Run              Checks
                  late shows, and a later track still gives its tracklet
 ===============  ==================================================================================================
 
+Functional ECO 3 (release 1.3)
+==============================
+
+Release 1.3 is release 1.2's routed layout with the run start of release 2.0 (section Run start and stop). The change
+lies in ``tcf_run_control`` alone. Its arming rule needs the common-middle report of the cycle before and a count of
+waiting cycles, so the run control gains eight registers and ``arm`` gets new input logic, while every other register
+keeps its function. As in ECO 2 the change is a script on the routed database that puts new cells into filler sites
+and keeps every other cell where it is. Unlike ECO 2 it places flops, so it also adds a clock leaf and lengthens one
+scan chain.
+
+The figures below come from two make targets, and no layout was changed or timed for them. ``make eco3-synth``
+synthesizes release 1.3's copy as release 1.0's RTL was, into ``build/eco3/synth``. ``make eco3-survey`` reads release
+1.2's routed DEF and netlist as text together with both syntheses and writes ``build/eco3/survey.rpt``. It read the
+build of a clean clone of commit 8e77b4c, whose ECO 2 DEF is byte for byte that of runs r13 and r14 (sha256
+a1b4817a54e3). ``make eco2-synth`` rebuilt release 1.2's copy for the comparison, byte for byte as in r14
+(48905b27ef24).
+
+Logic change
+------------
+
+The copy synthesizes to 50,710 cells with 16,958 registers, against 50,745 cells and 16,950 registers for release
+1.2's copy. Synthesis maps the block as a whole, so the gate mix differs everywhere, and the ECO takes only the cones
+of the registers whose inputs change. Registers keep their names in both netlists. The survey compares the input of
+every register of the run control, and of every register that reads one, between the new synthesis and the routed
+netlist over every assignment of its leaves. Only ``arm`` changes. The other nine registers of the run control and the
+eight lane state registers that read ``arm`` keep their functions, and eight registers are new.
+
+============================================  ====  ========================================  =====
+New register (instance, k = 0 to 6)           Bits  Holds                                     Reset
+============================================  ====  ========================================  =====
+``u_run_control.middle_before$_DFF_PP0_``     1     all four lanes reported ``mid_bin`` in    0
+                                                    the cycle before
+``u_run_control.wait_cycles[k]$_DFFE_PP0P_``  7     cycles in which all four lanes wait       0
+                                                    outside a common middle, held at 127
+============================================  ====  ========================================  =====
+
+Synthesis maps them to ``sg13g2_dfrbpq_1``. The ECO places them as ``sg13g2_sdfrbpq_1``, the scan flop of the run
+control's ten present flops, as the scan stage would have. All eight take the new clock leaf, and the run control's
+reset and scan enable through one new buffer each (section Nets below). The reset is asynchronous and the run
+control's own. In the synthesis every register of the run control has its reset on one net, and in the layout the run
+control's three reset nets all lead back to the copy register ``u_control_reset`` behind its test-mode mux
+(``_038103_``).
+
+=====================  =====  =======
+Cell                   Added  Removed
+=====================  =====  =======
+``sg13g2_sdfrbpq_1``   8
+``sg13g2_buf_2``       3
+``sg13g2_a21oi_1``     6
+``sg13g2_o21ai_1``     4
+``sg13g2_nand2_1``     4
+``sg13g2_nand2b_1``    3
+``sg13g2_inv_1``       3
+``sg13g2_and2_1``      2
+``sg13g2_nor2_1``      2      1
+``sg13g2_nor2b_1``     2
+``sg13g2_and4_1``      1
+``sg13g2_nor3_1``      1
+``sg13g2_nand4_1``            1
+Total                  39     2
+=====================  =====  =======
+
+The 28 gates are the wait count with its clear and its hold at 127, the start of a common middle and ``arm``'s new
+input, at most nine gates deep. The three buffers are the new clock leaf and one buffer each for the new flops' reset
+and scan enable. Of release 1.2's arming logic, the ``nand4`` of the waiting reports (``_063911_``) has the function
+of a gate of the new netlist, so it stays and feeds two new gates. The ``nand4`` of the middle reports (``_063910_``)
+and the ``nor2`` behind both (``_063912_``) are removed, since the new netlist takes the middle as an ``and4``. The
+hold buffer ``hold27281`` ahead of ``arm``'s D pin stays and takes the new ``a21oi``, so ``arm`` keeps its D net with
+its hold repair, its output net and its loads.
+
+Place and free sites
+--------------------
+
+Nine of the run control's flops lie in the lane band at x = 1,181 to 1,271 um and y = 251 to 278 um, about 790 um west
+of the spine, and ``start`` lies in the centre channel at (1,245.84, 451.71) um. The placer put them beside the eight
+lane state registers that read ``arm``, which all lie within 91 um of it. ``arm`` drives a ``nand2`` 14 um away and
+the next flop of its chain 39 um away. Every net of ``arm`` is therefore local, and each path from ``arm`` to a lane
+passes one of those state registers, which the ECO does not touch.
+
+Within 60 um in x and y of the run control's median (1,245.84, 266.49 um), fillers hold 2,641 sites (1,267.7 um of
+row) in 154 runs. Of these, 27 runs are wide enough for a scan flop (16.80 um), and 17 of those have no Metal1 or
+Metal2 of a clock net over them. The new cells need 426 sites (204.48 um), and the removed ones free 10. The eight
+flops take the tightest group of those 17 runs, which keeps them within 19 um in x and 15 um in y:
+
+==========  ========================  =====  =========
+Row y (um)  Filler run, x (um)        Sites  New flops
+==========  ========================  =====  =========
+272.16      1,187.52 to 1,206.24      39     1
+275.94      1,186.08 to 1,204.80      39     1
+279.72      1,186.08 to 1,231.68      95     2
+283.50      1,184.16 to 1,246.08      129    2
+287.28      1,186.56 to 1,241.76      115    2
+==========  ========================  =====  =========
+
+The runs are given as the 60 um window cuts them. The gates, the leaf and the two buffers take the filler runs nearest
+their loads, as in ECO 2, with every cell of the layout locked while the new ones are legalized.
+
+Clock leaf
+----------
+
+The ten flops hang on five leaves of the ``clk_core`` tree, with at most three of them on one leaf. Leaf N below is
+the buffer ``clkbuf_leaf_N_clock_spine``, and parent M is ``clkbuf_M_clock_spine``.
+
+====  ============  =====  ==================================  ==========  ============  ======
+Leaf  Cell          Sinks  Flops of the run control            Parent      Parent cell   Fanout
+====  ============  =====  ==================================  ==========  ============  ======
+362   ``buf_2``     5      ``mid_bin_seen[1]``, ``[2]``        10_42__f    ``buf_8``     7
+365   ``buf_2``     5      ``arm``, ``waiting_seen[0]``        10_42__f    ``buf_8``     7
+366   ``buf_2``     5      ``waiting_seen[1]`` to ``[3]``      10_42__f    ``buf_8``     7
+769   ``buf_2``     5      ``mid_bin_seen[0]``, ``[3]``        10_113__f   ``buf_16``    7
+762   ``buf_4``     7      ``start``                           10_112__f   ``buf_8``     7
+====  ============  =====  ==================================  ==========  ============  ======
+
+Eight more sinks on any of these leaves would pass the fanout limit of 8 (review row E3-1). The new flops therefore
+get a leaf of their own, an ``sg13g2_buf_2``, which is the cell of four of the run control's five leaves and of 838 of
+the tree's 1,306. Its input goes on ``clkbuf_10_42__f_clock_spine`` (``sg13g2_buf_8`` at (1,234.80, 251.37) um, 26 um
+from the run control's median), whose fanout then reaches 8. The other two parents lie 236 and 264 um away. The leaf
+is placed at the middle of its eight flops, near (1,200.6, 283.0) um and 66 um from the parent, and it drives only
+them, well within the tree's cluster diameter of 60 um. The new input also loads the parent's net, so the clock
+reaches the parent's seven present leaves a little later. The ECO's run record gives the new leaf's skew to the run
+control's present flops and its clock-pin slew at the slow and the fast corner.
+
+Scan chain
+----------
+
+The survey traces each chain backwards from every scan data pin through buffers, delay cells and inverter pairs. It
+finds 2,119 flops in chains 0 to 6 and 2,117 in chain 7, as the release run r14 reported. All ten flops of the run
+control are in chain 3, at places 1,092 to 1,110 of its 2,119 and ``start`` at 1,244. The new flops join chain 3
+between ``mid_bin_seen[1]`` and ``mid_bin_seen[2]``, whose leaf 362 hangs on the new leaf's parent, so that the new
+scan links stay within one branch of the tree. Chain 3 then holds 2,127 flops and the other seven keep their lengths,
+0.47% above the shortest where the chains stage allows 10%. The ECO writes its own chain report,
+``build/eco3/chains.rpt``, in the form of the chains stage's, and release 1.3's scan-shift check (``CHAIN_REPORT``)
+and the hand-off tables (``scripts/handoff_tables.py --chains``) read it, not the chains stage's (review row E3-5).
+
+Nets
+----
+
+The new logic reads the run control's registers and ``_063911_``. Its flops need a clock, a reset and a scan enable.
+Distances are taken from the middle of the new flops to the net's nearest pin in the layout.
+
+=================================  ==========================  ======  =========  ===========  ====================
+Net of the layout                  Driver                      Fanout  New loads  Nearest pin  Action
+=================================  ==========================  ======  =========  ===========  ====================
+``u_run_control.mid_bin_seen[k]``  its flop                    2       1          17 to 22 um  none
+``_030607_``                       ``_063911_`` (``nand4``)    1       2          45 um        none
+``clknet_10_42__f_clock_spine``    parent 10_42__f             7       1          25 um        new leaf
+``net17049``                       ``rebuffer17049``           5       1          17 um        ``buf_2`` for the
+                                                                                               8 reset pins
+``net22831``                       ``fanout22831``             7       1          16 um        ``buf_2`` for the
+                                                                                               8 scan-enable pins
+=================================  ==========================  ======  =========  ===========  ====================
+
+``net17049`` carries the reset of ``arm`` and ``mid_bin_seen``, and ``net22831`` the scan enable of ``arm``. The run
+control's reset pins are on three nets with room for two or three more loads, and its scan-enable pins on six nets,
+five of which already drive 8. Eight new pins on any of them would pass the fanout limit. By ECO 2's rule each group
+of up to eight new loads therefore gets an ``sg13g2_buf_2`` placed among them, which hangs on the net with room
+nearest the new flops, ``net17049`` for the reset and ``net22831`` for the scan enable. No net that the new cells read
+has its nearest pin beyond ECO 2's 150 um, so no buffer at a driver is needed. The new nets have at most five loads
+each, and a new flop's output one more for its scan link.
+
+The plan routes 47 nets again: 39 new ones (28 gate outputs, 8 flop outputs and the outputs of the leaf and the two
+buffers) and the eight nets of the layout above, where ``mid_bin_seen[1]`` also takes the chain's new link. The nets
+of the two removed gates go with them. The router will move some neighbours as well, as in ECO 2 (21 of its 272). All
+of them are routed on Metal1 to Metal5, below the frozen supply layers. ``clknet_10_42__f_clock_spine`` is the first
+clock net of ``tcf`` that an ECO routes again.
+
+Sign-off configuration and margins
+----------------------------------
+
+``signoff/tcf_eco3.toml`` is written with the ECO. Its [frozen] table starts from release 1.2's DEF
+(``build/eco2/tcf_top.def``) and keeps what ECO 2's keeps: ports, clock tree, placement, pins, pin order, outline, and
+TopVia1 to TopMetal2. Its exceptions, with their reason, are the removed gates ``_063910_`` and ``_063912_`` of
+release 1.2's arming logic, and the new leaf buffer with its eight flops. Whether the clock-tree check also names
+``clkbuf_10_42__f_clock_spine``, whose fanout grows, shows only in its first run, and it would then join the list with
+the same reason. The goals bound ``cells_added``, ``cells_removed`` and ``cells_moved`` at the record's counts. The
+plan gives 39, 2 and 0, and hold or antenna cells that the ECO's own repair adds raise the first. The drop share keeps
+ECO 2's goal of ``ir_drop_pct`` at most 0.758, against the 0.7507% that release 1.2 reads at the workload's current
+(r13), since some forty cells beside the run control should not move it by a hundredth. The run start at P = 20 is
+held by the extra bench of review row E3-4, not by goals.
+
+The ECO keeps release 1.2's margins at sign-off, which are setup +0.059 ns on the seed loader's clock-gate enable,
+hold +0.055 ns (r14: ``setup_slack_ns=0.059122``, ``hold_slack_ns=0.054684``) and a drop of 0.7507% against the goal's
+0.758%. The loader's path runs from stage 3 at (3,248, 764) um to the loader's clock gate at (3,545, 310) um (release
+1.2's DEF), over 2,000 um east of the run control and on other branches of the tree, so only a rerouted neighbour
+could reach it. The arming paths change only through the clock, whose parent with the extra leaf delays its present
+leaves a little. If a margin is lost, the record states what took it and why no better place was found.
+
+The plan leaves three things to the ECO's run. It timed nothing, so the slack of the new paths, the leaf's skew and
+slew, recovery through the new reset buffer and hold on the new scan links come from the record. The survey keeps a
+gate of the layout only where the new netlist has a gate of the same function, while the router's netlist update,
+which found ECO 2's change, may match differently (a complement, for example), so the stage's change list gives the
+final counts. Sites under clock wires were judged from the Metal1 and Metal2 shapes of clock nets alone.
+
 Derivative tcf28
 ================
 
