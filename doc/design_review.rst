@@ -662,7 +662,8 @@ Functional ECO 3 of tcf, release 1.3
 Release 1.3 gives ``tcf`` the run start and the bench of release 2.0. Its plan was reviewed in the same way, against
 the requirements, the plan and release 1.2's records. Rows E3-2 to E3-4 cover its sources and bench, which
 ``make eco3-src`` builds from release 1.2's copy, ``tcf28/patches/15-run-start.patch`` and the patches of
-``eco/eco3``.
+``eco/eco3``. Rows E3-1 and E3-5 cover its layout, which the specification plans in its section Functional ECO 3
+(release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -673,6 +674,18 @@ the requirements, the plan and release 1.2's records. Rows E3-2 to E3-4 cover it
      - Severity
      - Fix
      - Covered by
+   * - E3-1
+     - The new flops were to hang on the run control's clock leaf with no new clock buffer. The tree's leaves serve
+       at most 8 sinks, which is also the kit's fanout limit, and in release 1.2 the run control's ten flops sit on
+       five leaves of 5 to 7 sinks each. Eight more sinks pass the limit on any of them, so the ECO would have to
+       buffer a clock net or resize a frozen leaf.
+     - Major
+     - Planned: one new ``sg13g2_buf_2`` leaf, the tree's usual leaf cell, for the eight flops, driven from
+       ``clkbuf_10_42__f_clock_spine``, the parent of three of the run control's leaves, whose fanout goes from 7 to
+       8. The leaf and its sinks are exceptions of the [frozen] table, with their reason
+     - ``make eco3-survey`` (leaves, parents and fanouts in release 1.2's layout). Not run yet: sign-off's
+       electrical and clock groups on release 1.3, and the leaf's skew and slew at the slow and fast corners in the
+       ECO's record
    * - E3-2
      - The run-start patch changes the generator's P = 20 cases. A run started in a gap of the front end now starts
        at bin 1 of the next frame, so ``stop``, ``restart``, ``core_reset``, ``mbist``, ``shapes``, ``tracklets``
@@ -734,3 +747,12 @@ the requirements, the plan and release 1.2's records. Rows E3-2 to E3-4 cover it
        word 0 (case index 3)``. ``make sim-eco3-overlap-bad`` fails ``core_reset_eco3`` on operation 134 and
        ``map_eco3`` on operation 166, as planted. ``bist_run_p20`` on the whole of ``tcf_top``: BIST first 5, both
        taken 1, run first 7. The extra bench joins ``signoff/tcf_eco3.toml`` when that is written
+   * - E3-5
+     - The scan-shift check and the hand-off's shift power read the chains stage's report, which ECO 2 could reuse
+       only because it added no register. With eight flops more in chain 3 the check would shift that chain at its
+       old length of 2,119.
+     - Major
+     - Planned: the ECO writes its own chain report (``build/eco3/chains.rpt``, chain 3 at 2,127 and the other seven
+       unchanged), and release 1.3's scan-shift check and hand-off read it
+     - ``make eco3-survey`` (release 1.2's chains traced in its DEF: seven of 2,119 and one of 2,117, the run control
+       in chain 3). Not run yet: the scan-shift check through every chain on release 1.3's netlist
