@@ -567,8 +567,9 @@ RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` samp
 STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
 ==========  ===========================================================================================================
 
-The run control at the spine registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf28`` from release 2.0
-it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of these:
+The run control at the spine registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf`` from release 1.3 and
+in ``tcf28`` from release 2.0 it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of
+these:
 
 - a common middle begins: all four lanes report ``mid_bin``, and in the cycle before at least one did not;
 - the time-out: all four lanes have reported WAIT in 128 consecutive cycles, none of them a cycle of a common middle
@@ -581,11 +582,47 @@ The arming latency is exactly three cycles. ``mid_bin`` and WAIT come straight f
 control registers the four reports and then ``arm``, and a lane in WAIT is ARMED in the cycle after it sees ``arm``.
 Let X be the cycle whose reports arm the lanes. Every lane is then ARMED from X + 3, and it starts at the first
 ``bin_start`` sample that reaches its input register in cycle X + 3 or later. For a common middle, X is the cycle in
-which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles after its ``bin_start`` sample. The
-earliest lane's next ``bin_start`` sample comes T cycles after its own, with T cycles from one bin start to the next,
-so all lanes start at the same bin when their bin starts are at most T - floor(P/2) - 3 cycles apart. That is 15
-cycles at 5 MS/s (T = 28) and P = 20, 7 cycles with bins back to back at P = 20, and 11 cycles at P = 28. This is the
-specification's skew bound for the front end.
+which the latest lane's pad count reaches floor(P/2), which is floor(P/2) cycles after its ``bin_start`` sample when
+its first floor(P/2) samples follow that sample without a gap. The earliest lane's next ``bin_start`` sample comes T
+cycles after its own, with T cycles from one bin start to the next, so all lanes start at the same bin only when
+their bin starts are at most T - floor(P/2) - 3 cycles apart.
+
+A second limit comes from lanes that are still in their previous bin. A lane reports ``mid_bin`` from pad count
+floor(P/2) until its next bin start, so a lane late in its previous bin counts toward a common middle. A common middle
+can therefore begin as the earlier lanes reach floor(P/2) while a later lane has not yet taken its bin start. ``arm``
+then reaches the later lane before that bin start when it comes floor(P/2) + 3 or more cycles after the earlier lanes'
+bin starts, and the later lane starts one bin before them. Take P = 20 with a bin every 28 cycles, lanes 0, 2 and 3 with
+bin starts together and lane 1 13 cycles after them. The common middle begins as lanes 0, 2 and 3 reach pad count 10,
+while lane 1 is in the idle end of its previous bin with its count at 20. All four are ARMED 3 cycles later, in the very
+cycle in which lane 1's ``bin_start`` sample reaches its input register, so lane 1 starts at that bin and the other
+three at their next one. The skew bound for the front end is the smaller of the two limits, T - floor(P/2) - 3 and
+floor(P/2) + 2 cycles: 11 cycles at P = 28, and at P = 20 12 cycles with a bin every 28 cycles (5 MS/s) and 7 cycles
+with bins back to back.
+
+At P = 20 and 5 MS/s a bin has 8 idle cycles, and the interface lets them fall anywhere in the bin. Idle cycles before
+pad 10 delay the lane's pad count of 10 by as many cycles, which shortens the first limit by the same amount when they
+fall in the latest lane, and lengthens the second when they fall in the earlier lanes. With up to 8 idle cycles before
+pad 10 allowed in any lane, the bound of ``tcf`` from release 1.3 is therefore 7 cycles. The run control and lanes
+alone measure these bounds in ``make sim-eco3-run-start``: every placement of the four bin starts within a spread,
+each with run = 1 in every cycle of a bin, and the bound taken as the largest spread at which no run start splits the
+first bins.
+
+=================================================  ==========  ============================================
+Front end at P = 20                                Skew bound  Run of ``make sim-eco3-run-start``
+=================================================  ==========  ============================================
+Bins every 28 cycles, no idle cycle before pad 10  12 cycles   ``phases_p20_bins28`` (27,132 trials)
+Bins every 28 cycles, 8 idle cycles before pad 10  7 cycles    ``phases_p20_idle8`` (8,008 trials)
+The same in the latest lane alone                  7 cycles    ``phases_p20_idle8_latest`` (12,740 trials)
+Bins back to back (20 cycles)                      7 cycles    ``phases_p20_bins20`` (5,720 trials)
+=================================================  ==========  ============================================
+
+The same bench with k idle cycles before pad 10 in every lane, run once by hand for k = 1 to 7 (``+early_idle=k``, not
+part of the target), measured 13, 13, 12, 11, 10, 9 and 8 cycles, the smaller of 12 + k and 15 - k. Run once by hand at
+P = 28 on ``tcf28``'s run control, it measured 11 cycles, with only lanes at least 12 cycles ahead of the latest
+starting late, as stated in chapter Derivative tcf28. Past the bound at P = 20 the runs show two outcomes only: all four
+lanes start at the same bin, or some lanes start one bin after the others, and those are always the lanes with the
+earlier bin starts. Unlike at P = 28, a late lane can lead the latest by as little as one cycle: with lane bin starts 0,
+13, 12 and 12 cycles after lane 0's, lanes 0, 2 and 3 can start one bin after lane 1.
 
 Lanes that reach WAIT before a common middle begins are armed at its first cycle. Lanes that reach WAIT inside a
 common middle, or in its first cycle but too late for the reports, are not armed there and wait for the next one, T
@@ -597,10 +634,11 @@ after the others, as long as the four still share a middle (up to 14 cycles at P
 for the whole run, its windows carry a time bin one lower, and no bin error is counted.
 
 Where the four lanes share no cycle of ``mid_bin``, no common middle begins and the time-out arms them. This happens
-with lane bin starts spread over a bin (at P = 28, for example, three lanes 10 and 20 cycles apart), and when a lane
-gets no bin starts, because its pad count then stays past P. The last of the 128 cycles is X, so the lanes are ARMED
-130 cycles after they entered WAIT, and each starts at its own next bin start. Their first bins therefore differ by at
-most one, and a lane without bin starts stays ARMED until run falls. The time-out is longer than four bins of 28
+with lane bin starts spread over a bin (at P = 28, for example, three lanes 10 and 20 cycles apart, and at P = 20 four
+lanes 0, 7, 14 and 21 cycles apart, since a lane there is outside its middle for only 9 cycles of a bin), and when a
+lane gets no bin starts, because its pad count then stays past P. The last of the 128 cycles is X, so the lanes are
+ARMED 130 cycles after they entered WAIT, and each starts at its own next bin start. Their first bins therefore differ
+by at most one, and a lane without bin starts stays ARMED until run falls. The time-out is longer than four bins of 28
 cycles, so it never comes before a common middle that exists.
 
 The time-out can only expire while some lane's pad count lies outside the middle, because every cycle of a common
@@ -625,8 +663,8 @@ start at the first bin after the pause. Otherwise the first bin start after the 
 common middle begins as the latest lane reaches floor(P/2), and all four start at the second bin after the pause. For
 example, lanes that stop after a run and see run = 1 again in the silence before the next frame start at its bin 1.
 
-Release 1.2 of ``tcf`` keeps its first arming rule until a functional ECO of its own, which has not been made. There
-``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
+Release 1.2 of ``tcf`` has the first arming rule, which release 1.3 replaces by the rule above (functional ECO 3,
+whose sources take ``tcf28``'s patch of the run control as it stands). In release 1.2 ``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
 and no time-out. A run whose lanes reach WAIT in the last three cycles in which all of them report ``mid_bin`` is
 then armed only after the earliest lane's next ``bin_start`` sample has passed, while a later lane can still take its
 own, so a skew of a single cycle can split the origin. The cycle in which the lanes reach WAIT follows the write of
@@ -1071,6 +1109,199 @@ Run              Checks
                  late shows, and a later track still gives its tracklet
 ===============  ==================================================================================================
 
+Functional ECO 3 (release 1.3)
+==============================
+
+Release 1.3 is release 1.2's routed layout with the run start of release 2.0 (section Run start and stop). The change
+lies in ``tcf_run_control`` alone. Its arming rule needs the common-middle report of the cycle before and a count of
+waiting cycles, so the run control gains eight registers and ``arm`` gets new input logic, while every other register
+keeps its function. As in ECO 2 the change is a script on the routed database that puts new cells into filler sites
+and keeps every other cell where it is. Unlike ECO 2 it places flops, so it also adds a clock leaf and lengthens one
+scan chain.
+
+The figures below come from two make targets, and no layout was changed or timed for them. ``make eco3-synth``
+synthesizes release 1.3's copy as release 1.0's RTL was, into ``build/eco3/synth``. ``make eco3-survey`` reads release
+1.2's routed DEF and netlist as text together with both syntheses and writes ``build/eco3/survey.rpt``. It read the
+build of a clean clone of commit 8e77b4c, whose ECO 2 DEF is byte for byte that of runs r13 and r14 (sha256
+a1b4817a54e3). ``make eco2-synth`` rebuilt release 1.2's copy for the comparison, byte for byte as in r14
+(48905b27ef24).
+
+Logic change
+------------
+
+The copy synthesizes to 50,710 cells with 16,958 registers, against 50,745 cells and 16,950 registers for release
+1.2's copy. Synthesis maps the block as a whole, so the gate mix differs everywhere, and the ECO takes only the cones
+of the registers whose inputs change. Registers keep their names in both netlists. The survey compares the input of
+every register of the run control, and of every register that reads one, between the new synthesis and the routed
+netlist over every assignment of its leaves. Only ``arm`` changes. The other nine registers of the run control and the
+eight lane state registers that read ``arm`` keep their functions, and eight registers are new.
+
+============================================  ====  ========================================  =====
+New register (instance, k = 0 to 6)           Bits  Holds                                     Reset
+============================================  ====  ========================================  =====
+``u_run_control.middle_before$_DFF_PP0_``     1     all four lanes reported ``mid_bin`` in    0
+                                                    the cycle before
+``u_run_control.wait_cycles[k]$_DFFE_PP0P_``  7     cycles in which all four lanes wait       0
+                                                    outside a common middle, held at 127
+============================================  ====  ========================================  =====
+
+Synthesis maps them to ``sg13g2_dfrbpq_1``. The ECO places them as ``sg13g2_sdfrbpq_1``, the scan flop of the run
+control's ten present flops, as the scan stage would have. All eight take the new clock leaf, and the run control's
+reset and scan enable through one new buffer each (section Nets below). The reset is asynchronous and the run
+control's own. In the synthesis every register of the run control has its reset on one net, and in the layout the run
+control's three reset nets all lead back to the copy register ``u_control_reset`` behind its test-mode mux
+(``_038103_``).
+
+=====================  =====  =======
+Cell                   Added  Removed
+=====================  =====  =======
+``sg13g2_sdfrbpq_1``   8
+``sg13g2_buf_2``       3
+``sg13g2_a21oi_1``     6
+``sg13g2_o21ai_1``     4
+``sg13g2_nand2_1``     4
+``sg13g2_nand2b_1``    3
+``sg13g2_inv_1``       3
+``sg13g2_and2_1``      2
+``sg13g2_nor2_1``      2      1
+``sg13g2_nor2b_1``     2
+``sg13g2_and4_1``      1
+``sg13g2_nor3_1``      1
+``sg13g2_nand4_1``            1
+Total                  39     2
+=====================  =====  =======
+
+The 28 gates are the wait count with its clear and its hold at 127, the start of a common middle and ``arm``'s new
+input, at most nine gates deep. The three buffers are the new clock leaf and one buffer each for the new flops' reset
+and scan enable. Of release 1.2's arming logic, the ``nand4`` of the waiting reports (``_063911_``) has the function
+of a gate of the new netlist, so it stays and feeds two new gates. The ``nand4`` of the middle reports (``_063910_``)
+and the ``nor2`` behind both (``_063912_``) are removed, since the new netlist takes the middle as an ``and4``. The
+hold buffer ``hold27281`` ahead of ``arm``'s D pin stays and takes the new ``a21oi``, so ``arm`` keeps its D net with
+its hold repair, its output net and its loads.
+
+Place and free sites
+--------------------
+
+Nine of the run control's flops lie in the lane band at x = 1,181 to 1,271 um and y = 251 to 278 um, about 790 um west
+of the spine, and ``start`` lies in the centre channel at (1,245.84, 451.71) um. The placer put them beside the eight
+lane state registers that read ``arm``, which all lie within 91 um of it. ``arm`` drives a ``nand2`` 14 um away and
+the next flop of its chain 39 um away. Every net of ``arm`` is therefore local, and each path from ``arm`` to a lane
+passes one of those state registers, which the ECO does not touch.
+
+Within 60 um in x and y of the run control's median (1,245.84, 266.49 um), fillers hold 2,641 sites (1,267.7 um of
+row) in 154 runs. Of these, 27 runs are wide enough for a scan flop (16.80 um), and 17 of those have no Metal1 or
+Metal2 of a clock net over them. The new cells need 426 sites (204.48 um), and the removed ones free 10. The eight
+flops take the tightest group of those 17 runs, which keeps them within 19 um in x and 15 um in y:
+
+==========  ========================  =====  =========
+Row y (um)  Filler run, x (um)        Sites  New flops
+==========  ========================  =====  =========
+272.16      1,187.52 to 1,206.24      39     1
+275.94      1,186.08 to 1,204.80      39     1
+279.72      1,186.08 to 1,231.68      95     2
+283.50      1,184.16 to 1,246.08      129    2
+287.28      1,186.56 to 1,241.76      115    2
+==========  ========================  =====  =========
+
+The runs are given as the 60 um window cuts them. The gates, the leaf and the two buffers take the filler runs nearest
+their loads, as in ECO 2, with every cell of the layout locked while the new ones are legalized.
+
+Clock leaf
+----------
+
+The ten flops hang on five leaves of the ``clk_core`` tree, with at most three of them on one leaf. Leaf N below is
+the buffer ``clkbuf_leaf_N_clock_spine``, and parent M is ``clkbuf_M_clock_spine``.
+
+====  ============  =====  ==================================  ==========  ============  ======
+Leaf  Cell          Sinks  Flops of the run control            Parent      Parent cell   Fanout
+====  ============  =====  ==================================  ==========  ============  ======
+362   ``buf_2``     5      ``mid_bin_seen[1]``, ``[2]``        10_42__f    ``buf_8``     7
+365   ``buf_2``     5      ``arm``, ``waiting_seen[0]``        10_42__f    ``buf_8``     7
+366   ``buf_2``     5      ``waiting_seen[1]`` to ``[3]``      10_42__f    ``buf_8``     7
+769   ``buf_2``     5      ``mid_bin_seen[0]``, ``[3]``        10_113__f   ``buf_16``    7
+762   ``buf_4``     7      ``start``                           10_112__f   ``buf_8``     7
+====  ============  =====  ==================================  ==========  ============  ======
+
+Eight more sinks on any of these leaves would pass the fanout limit of 8 (review row E3-1). The new flops therefore
+get a leaf of their own, an ``sg13g2_buf_2``, which is the cell of four of the run control's five leaves and of 838 of
+the tree's 1,306. Its input goes on ``clkbuf_10_42__f_clock_spine`` (``sg13g2_buf_8`` at (1,234.80, 251.37) um, 26 um
+from the run control's median), whose fanout then reaches 8. The other two parents lie 236 and 264 um away. The leaf
+is placed at the middle of its eight flops, near (1,200.6, 283.0) um and 66 um from the parent, and it drives only
+them, well within the tree's cluster diameter of 60 um. The new input also loads the parent's net, so the clock
+reaches the parent's seven present leaves a little later. The ECO's run record gives the new leaf's skew to the run
+control's present flops and its clock-pin slew at the slow and the fast corner.
+
+Scan chain
+----------
+
+The survey traces each chain backwards from every scan data pin through buffers, delay cells and inverter pairs. It
+finds 2,119 flops in chains 0 to 6 and 2,117 in chain 7, as the release run r14 reported. All ten flops of the run
+control are in chain 3, at places 1,092 to 1,110 of its 2,119 and ``start`` at 1,244. The new flops join chain 3
+between ``mid_bin_seen[1]`` and ``mid_bin_seen[2]``, whose leaf 362 hangs on the new leaf's parent, so that the new
+scan links stay within one branch of the tree. Chain 3 then holds 2,127 flops and the other seven keep their lengths,
+0.47% above the shortest where the chains stage allows 10%. The ECO writes its own chain report,
+``build/eco3/chains.rpt``, in the form of the chains stage's, and release 1.3's scan-shift check (``CHAIN_REPORT``)
+and the hand-off tables (``scripts/handoff_tables.py --chains``) read it, not the chains stage's (review row E3-5).
+
+Nets
+----
+
+The new logic reads the run control's registers and ``_063911_``. Its flops need a clock, a reset and a scan enable.
+Distances are taken from the middle of the new flops to the net's nearest pin in the layout.
+
+=================================  ==========================  ======  =========  ===========  ====================
+Net of the layout                  Driver                      Fanout  New loads  Nearest pin  Action
+=================================  ==========================  ======  =========  ===========  ====================
+``u_run_control.mid_bin_seen[k]``  its flop                    2       1          17 to 22 um  none
+``_030607_``                       ``_063911_`` (``nand4``)    1       2          45 um        none
+``clknet_10_42__f_clock_spine``    parent 10_42__f             7       1          25 um        new leaf
+``net17049``                       ``rebuffer17049``           5       1          17 um        ``buf_2`` for the
+                                                                                               8 reset pins
+``net22831``                       ``fanout22831``             7       1          16 um        ``buf_2`` for the
+                                                                                               8 scan-enable pins
+=================================  ==========================  ======  =========  ===========  ====================
+
+``net17049`` carries the reset of ``arm`` and ``mid_bin_seen``, and ``net22831`` the scan enable of ``arm``. The run
+control's reset pins are on three nets with room for two or three more loads, and its scan-enable pins on six nets,
+five of which already drive 8. Eight new pins on any of them would pass the fanout limit. By ECO 2's rule each group
+of up to eight new loads therefore gets an ``sg13g2_buf_2`` placed among them, which hangs on the net with room
+nearest the new flops, ``net17049`` for the reset and ``net22831`` for the scan enable. No net that the new cells read
+has its nearest pin beyond ECO 2's 150 um, so no buffer at a driver is needed. The new nets have at most five loads
+each, and a new flop's output one more for its scan link.
+
+The plan routes 47 nets again: 39 new ones (28 gate outputs, 8 flop outputs and the outputs of the leaf and the two
+buffers) and the eight nets of the layout above, where ``mid_bin_seen[1]`` also takes the chain's new link. The nets
+of the two removed gates go with them. The router will move some neighbours as well, as in ECO 2 (21 of its 272). All
+of them are routed on Metal1 to Metal5, below the frozen supply layers. ``clknet_10_42__f_clock_spine`` is the first
+clock net of ``tcf`` that an ECO routes again.
+
+Sign-off configuration and margins
+----------------------------------
+
+``signoff/tcf_eco3.toml`` is written with the ECO. Its [frozen] table starts from release 1.2's DEF
+(``build/eco2/tcf_top.def``) and keeps what ECO 2's keeps: ports, clock tree, placement, pins, pin order, outline, and
+TopVia1 to TopMetal2. Its exceptions, with their reason, are the removed gates ``_063910_`` and ``_063912_`` of
+release 1.2's arming logic, and the new leaf buffer with its eight flops. Whether the clock-tree check also names
+``clkbuf_10_42__f_clock_spine``, whose fanout grows, shows only in its first run, and it would then join the list with
+the same reason. The goals bound ``cells_added``, ``cells_removed`` and ``cells_moved`` at the record's counts. The
+plan gives 39, 2 and 0, and hold or antenna cells that the ECO's own repair adds raise the first. The drop share keeps
+ECO 2's goal of ``ir_drop_pct`` at most 0.758, against the 0.7507% that release 1.2 reads at the workload's current
+(r13), since some forty cells beside the run control should not move it by a hundredth. The run start at P = 20 is
+held by the extra bench of review row E3-4, not by goals.
+
+The ECO keeps release 1.2's margins at sign-off, which are setup +0.059 ns on the seed loader's clock-gate enable,
+hold +0.055 ns (r14: ``setup_slack_ns=0.059122``, ``hold_slack_ns=0.054684``) and a drop of 0.7507% against the goal's
+0.758%. The loader's path runs from stage 3 at (3,248, 764) um to the loader's clock gate at (3,545, 310) um (release
+1.2's DEF), over 2,000 um east of the run control and on other branches of the tree, so only a rerouted neighbour
+could reach it. The arming paths change only through the clock, whose parent with the extra leaf delays its present
+leaves a little. If a margin is lost, the record states what took it and why no better place was found.
+
+The plan leaves three things to the ECO's run. It timed nothing, so the slack of the new paths, the leaf's skew and
+slew, recovery through the new reset buffer and hold on the new scan links come from the record. The survey keeps a
+gate of the layout only where the new netlist has a gate of the same function, while the router's netlist update,
+which found ECO 2's change, may match differently (a complement, for example), so the stage's change list gives the
+final counts. Sites under clock wires were judged from the Metal1 and Metal2 shapes of clock nets alone.
+
 Derivative tcf28
 ================
 
@@ -1112,7 +1343,7 @@ every cycle with no gap between bins, in every run and not only at the peak. The
 Figure                                              Rule                            P = 28      P = 20
 ==================================================  ==============================  ==========  ============
 Lane history (samples)                              2P + 3                          59          43
-Front-end skew bound (cycles, bins every 28)        28 - floor(P/2) - 3             11          15
+Front-end skew bound (cycles, bins every 28)        see section Run start and stop  11          12
 Lane queue entries                                  ceil((P+2)/4) + 1               9           7
 Slots in each search stage                          ceil(P/2)                       14          10
 Stage 3 busy at the peak (cycles)                   reads + 4 + 1 + pushes          34 of 56    26 of 40
@@ -1124,7 +1355,7 @@ Map pad nodes read                                  pad coordinate below 16 P   
 ==================================================  ==============================  ==========  ============
 
 The skew bound follows from section Run start and stop. The latest lane's pad count reaches 14 in the 14th cycle
-after its ``bin_start`` sample (10 at P = 20). The common middle begins there, and the lanes are ARMED three cycles
+after its ``bin_start`` sample. The common middle begins there, and the lanes are ARMED three cycles
 later, in the 17th. The earliest lane's next ``bin_start`` sample comes 28 cycles after its own and must not come
 before that, so the lanes' bin starts may be at most 11 cycles apart. Since only the first cycle of a common middle
 arms, this holds for a run start in any cycle of a bin. At 12 to 14 cycles every lane more than 11 cycles ahead of the latest
@@ -1136,7 +1367,7 @@ start to the latest lane's (review row D28-13, open). Lanes that
 wait through a pause between bins start together at the second bin after it, or at the first if the middle before
 the pause armed them. The integration notes give the top the bound. This arming is release 2.0's
 and comes from ``tcf28``'s own patch of the run control (``tcf28/patches/15-run-start.patch``, review rows D28-7 and
-D28-9). Release 1.2 of ``tcf`` still arms in any cycle of the common middle.
+D28-9). Release 1.2 of ``tcf`` still arms in any cycle of the common middle, and release 1.3 takes the same patch.
 
 A bin at P = 28 has no idle cycle. A cycle with ``valid`` low inside a bin whose successor starts on time is
 therefore a lost sample and makes a short bin, where at P = 20 the 8 idle cycles can take up a late sample. For
