@@ -1,6 +1,6 @@
 # Namangan-TCF build: synthesis, layout through placement, checks
 
-# Block: tcf, whose releases are 1.0 to 1.2, or the derivative tcf28 at 28
+# Block: tcf, whose releases are 1.0 to 1.3, or the derivative tcf28 at 28
 # pads per lane (BLOCK=tcf28, see tcf28.mk). Both go through the same flow
 # scripts; tcf28 has its own build folder and a settings file that flow/setup.tcl
 # reads after flow/settings.tcl.
@@ -13,11 +13,13 @@ BLOCK_SETTINGS :=
 BLOCK_PINS :=
 PADS_PER_LANE := 20
 
-# Release 1.1 is release 1.0's routed layout with ECO 1, and release 1.2 is
-# release 1.1's with ECO 2 (eco.mk). Releases 1.0 and 1.1 are signed off with
-# RELEASE=1.0 and RELEASE=1.1. Release 1.2 is signed off on the patched copy
-# of the sources that eco.mk makes, so its own checks read that copy's RTL.
-RELEASE ?= 1.2
+# Release 1.1 is release 1.0's routed layout with ECO 1, release 1.2 is
+# release 1.1's with ECO 2, and release 1.3 is release 1.2's with ECO 3
+# (eco.mk). Releases 1.0 to 1.2 are signed off with RELEASE=1.0, 1.1 and 1.2.
+# Releases 1.2 and 1.3 are signed off on the patched copies of the sources that
+# eco.mk makes, so their own checks read that copy's RTL. Release 1.3 adds
+# scan flops, so its checks and hand-off read the ECO's own chain report.
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.0)
 SIGNOFF := signoff/tcf.toml
 LAYOUT := $(BUILD)/final
@@ -33,8 +35,16 @@ LAYOUT_DB := $(BUILD)/eco2/tcf_top.odb
 SIGNOFF_SOURCES := $(BUILD)/eco2/src/design.json $(BUILD)/eco2/synth/tcf_top.v
 CHECK_RTL_SOURCES := $(BUILD)/eco2/src/design.json
 CHECK_RTL = $(ECO2_RTL)
+else ifeq ($(RELEASE),1.3)
+SIGNOFF := signoff/tcf_eco3.toml
+LAYOUT := $(BUILD)/eco3
+LAYOUT_DB := $(BUILD)/eco3/tcf_top.odb
+SIGNOFF_SOURCES := $(BUILD)/eco3/src/design.json $(BUILD)/eco3/synth/tcf_top.v
+CHECK_RTL_SOURCES := $(BUILD)/eco3/src/design.json
+CHECK_RTL = $(ECO3_RTL)
+CHAIN_REPORT := $(BUILD)/eco3/chains.rpt
 else
-$(error RELEASE is 1.0, 1.1 or 1.2)
+$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
 endif
 SIGNOFF_EARLY := signoff/tcf.toml
 # Floorplan check: ceilings of the utilization on the placed and the routed layout
@@ -192,16 +202,16 @@ $(BUILD)/signoff/$(BLOCK).early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF
 power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
-# make signoff judges both blocks as they are released: tcf at release 1.2
+# make signoff judges both blocks as they are released: tcf at release 1.3
 # and tcf28. One sign-off at four cores holds 20 to 24 GB for its first 50
 # minutes and about 14 GB in the DRC that ends it, so two started together
 # need more than the machine's 47 GB. tcf28 starts first; tcf's command waits
 # at least SIGNOFF_STAGGER minutes, and then until SIGNOFF_FREE_GB are free,
 # which comes when tcf28 is down to its DRC. Each block has its own log in
 # build/, build/signoff-mem.log holds the memory of both, and the blocks' own
-# checks take turns (the lock file). RELEASE=1.0 or 1.1, or BLOCK=tcf28,
+# checks take turns (the lock file). RELEASE=1.0, 1.1 or 1.2, or BLOCK=tcf28,
 # judge one block.
-ifeq ($(BLOCK)-$(RELEASE),tcf-1.2)
+ifeq ($(BLOCK)-$(RELEASE),tcf-1.3)
 SIGNOFF_BLOCKS ?= tcf28 tcf
 else
 SIGNOFF_BLOCKS ?= $(BLOCK)

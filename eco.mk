@@ -458,3 +458,38 @@ sim-eco3-run-start: $(ECO3_RUN_START_P20) $(ECO3_BIST_RUN)
 
 sim-eco3-run-start-bad: $(ECO3_RUN_START_RELEASE12)
 	@failed=0; $(call eco3-run-start-runs,$(ECO3_RUN_START_FAIL),FAIL); exit $$failed
+
+# Layout of ECO 3
+# Release 1.2's routed database takes the run control's change from the copy's synthesis
+# (flow/eco3.tcl): new gates and scan flops in filler sites beside the run control, a new
+# clock leaf on the parent of the run control's leaves, the new flops stitched into the
+# chain that passes the run control, dead gates removed, the changed nets routed again.
+# The stage writes its own database, DEF, netlist, change list, chain report and timing
+# report, and the GDS is merged from its DEF.
+.PHONY: eco3 eco3-equiv
+eco3: $(ECO3)/$(TOP).gds $(ECO3)/$(TOP).png $(ECO3)/eco_cells.png
+
+$(ECO3)/inputs.sha: $(ECO2)/$(TOP).odb $(ECO3)/synth/$(TOP).v $(FLOW_BASE) flow/eco3.tcl $(LAYOUT_TOOL_FILES)
+$(ECO3)/$(TOP).odb: $(ECO3)/inputs.sha
+	$(call run-layout,flow/eco3.tcl,$(@D)/eco3.log)
+	@grep "^ECO 3: .* cells added" $(@D)/eco3.log
+	@cat $(@D)/chains.rpt
+	@grep "worst slack" $(@D)/timing.rpt
+$(ECO3)/$(TOP).def $(ECO3)/$(TOP).v $(ECO3)/changes.rpt $(ECO3)/chains.rpt $(ECO3)/timing.rpt: $(ECO3)/$(TOP).odb
+
+$(ECO3)/eco_cells.png: $(ECO3)/$(TOP).def $(ECO3)/changes.rpt scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $< --changes $(ECO3)/changes.rpt --lef $(ECO2_PICTURE_LEF) --out $@
+
+$(ECO3)/$(TOP).gds: $(ECO3)/$(TOP).def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) --map $(KIT_CELLS)/sg13g2.map \
+		--lef $(KIT_CELLS)/lef/sg13g2_tech.lef $(KIT_CELLS)/lef/sg13g2_stdcell.lef $(MACROS:%=$(KIT_SRAM)/lef/%.lef) \
+		--gds $(KIT_CELLS)/gds/sg13g2_stdcell.gds $(MACROS:%=$(KIT_SRAM)/gds/%.gds) --out $@ > $(@D)/merge.log 2>&1 \
+		|| { tail -20 $(@D)/merge.log; exit 1; }
+
+# Equivalence of the ECO's netlist with the copy's RTL, as make equiv checks the placed
+# netlist of release 1.0 with its RTL. Sign-off's equiv group checks the same pair.
+eco3-equiv: $(ECO3)/equiv/run.log
+
+$(ECO3)/equiv/run.log: private RTL = $(ECO3_RTL)
+$(ECO3)/equiv/run.log: $(ECO3)/$(TOP).v $(ECO3)/synth/$(TOP).v
+	$(call run-equivalence,$(@D),$(ECO3)/$(TOP).v,$(ECO3)/synth)

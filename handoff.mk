@@ -148,7 +148,7 @@ $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/$(TOP).lef $
 HANDOFF_SAME_PINS :=
 ifeq ($(BLOCK),tcf)
 ifneq ($(RELEASE),1.0)
-HANDOFF_EARLIER := $(if $(filter 1.1,$(RELEASE)),1.0,1.1)
+HANDOFF_EARLIER := $(word 2,$(subst :, ,$(filter $(RELEASE):%,1.1:1.0 1.2:1.1 1.3:1.2)))
 HANDOFF_REFERENCE := $(BUILD)/handoff-$(HANDOFF_EARLIER)
 HANDOFF_SAME_PINS := $(HANDOFF_REFERENCE)/$(TOP).lef
 
