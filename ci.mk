@@ -2,11 +2,11 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-signoff-eco2 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 \
+.PHONY: ci ci-signoff ci-signoff-eco2 ci-signoff-eco3 ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 \
 	ci-sim-tcf28 ci-flow-tcf28 ci-sim-eco3
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for release
-# 1.1's sources and for the patched copy of release 1.2
+# 1.1's sources and for the patched copies of releases 1.2 and 1.3
 CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
 
 ci-signoff:
@@ -20,6 +20,13 @@ ci-signoff-eco2: eco2-src
 	signoff run signoff/tcf_eco2.toml --only $(CI_SOURCE_GROUPS) --out $(CI_OUT)/signoff_eco2 \
 		> $(CI_OUT)/signoff_eco2.log 2>&1 || { tail -40 $(CI_OUT)/signoff_eco2.log; exit 1; }
 	@tail -3 $(CI_OUT)/signoff_eco2.log
+
+# The same groups for release 1.3's copy, with its extra bench of the run start at P = 20
+ci-signoff-eco3: eco3-src
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/tcf_eco3.toml --only $(CI_SOURCE_GROUPS) --out $(CI_OUT)/signoff_eco3 \
+		> $(CI_OUT)/signoff_eco3.log 2>&1 || { tail -40 $(CI_OUT)/signoff_eco3.log; exit 1; }
+	@tail -3 $(CI_OUT)/signoff_eco3.log
 
 # tcf28: the same groups on its copy of the sources, and its flow through placement with the
 # floorplan check, the equivalence proof and the early sign-off of its placed layout
@@ -65,6 +72,6 @@ ci-sim-eco3: sim-eco3 sim-eco3-errors sim-eco3-errors-bad sim-eco3-overlap-bad s
 ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
-ci: ci-model ci-signoff ci-signoff-eco2 ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-sim-eco3 flow-ci ci-checks \
+ci: ci-model ci-signoff ci-signoff-eco2 ci-signoff-eco3 ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-sim-eco3 flow-ci ci-checks \
 	ci-signoff-tcf28 ci-sim-tcf28 ci-flow-tcf28
-	@echo "ci: model, sign-off groups of releases 1.1 and 1.2 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, release 1.3's and tcf28's own runs, flow through placement of tcf and tcf28, and own checks passed"
+	@echo "ci: model, sign-off groups of releases 1.1 to 1.3 and of tcf28, P = 28 peak run, BIST fault runs, stall runs, release 1.3's and tcf28's own runs, flow through placement of tcf and tcf28, and own checks passed"
