@@ -22,12 +22,15 @@ gds = "build/eco3/tcf_top.gds"
 # leaf eco3_clock_leaf with seven new flops (wait_cycles), hung on
 # clkbuf_10_42__f_clock_spine, whose fanout goes from 7 to 8, and the new flop
 # middle_before on clkbuf_leaf_769_clock_spine, whose fanout goes from 5 to 6
-# (the stage's change list, build/eco3/changes.rpt). No cell is removed.
+# (the stage's change list, build/eco3/changes.rpt). No cell is removed. The
+# two buffers that take a new load are not changes of the clock-tree comparison
+# (its first run named them as exceptions that match no change), so they are
+# not listed.
 [frozen]
 start = "build/eco2/tcf_top.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["eco3_clock_leaf", "u_run_control.wait_cycles*", "u_run_control.middle_before*", "clkbuf_10_42__f_clock_spine", "clkbuf_leaf_769_clock_spine"]
+except = ["eco3_clock_leaf", "u_run_control.wait_cycles*", "u_run_control.middle_before*"]
 reason = "functional ECO on release 1.2's routed layout: eight new scan flops of the run control with a new clock leaf on the parent of its leaves, one of them on an existing leaf, new cells in filler sites, changed nets rerouted"
 
 # The ECO as the run record states it: 38 cells added, none removed, none moved.
