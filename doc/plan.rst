@@ -567,7 +567,7 @@ RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` samp
 STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
 ==========  ===========================================================================================================
 
-The run control at the spine registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf`` from release 1.3 and
+The run control registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf`` from release 1.3 and
 in ``tcf28`` from release 2.0 it raises ``arm`` in a cycle in which the reports show all four lanes in WAIT and one of
 these:
 
@@ -1301,6 +1301,46 @@ slew, recovery through the new reset buffer and hold on the new scan links come 
 gate of the layout only where the new netlist has a gate of the same function, while the router's netlist update,
 which found ECO 2's change, may match differently (a complement, for example), so the stage's change list gives the
 final counts. Sites under clock wires were judged from the Metal1 and Metal2 shapes of clock nets alone.
+
+The change as made
+------------------
+
+``make eco3`` (``flow/eco3.tcl``) made the change on release 1.2's routed database in run r19 (run record "r19
+Functional ECO 3: release 1.3's layout"). Where it departs from the plan above, the stage's change list
+(``build/eco3/changes.rpt``) and its reports hold, for these reasons:
+
+- Cells. The router's netlist update matched the arming logic differently from the survey. It keeps the ``nand4``
+  of the middle reports (``_063910_``) and the ``nor2`` behind both (``_063912_``), and moves the ``nor2``'s first
+  input onto a new inverter of the ``nand4``'s output, so the ``nor2`` gives "all four lanes wait and not all four
+  are in the middle". Nothing is removed, and 38 cells are added: 27 gates (six ``a21oi``, four each of ``o21ai``,
+  ``nand2`` and ``inv_1``, three ``nand2b``, two each of ``nor2b`` and ``and2``, one ``nor3`` and one ``nor2``), the
+  eight ``sg13g2_sdfrbpq_1`` and three ``sg13g2_buf_2`` (the leaf and the reset and scan-enable buffers). No cell of
+  release 1.2 moved, and the repair of the new gates resized none.
+- ``arm``'s D pin. The netlist update moves it straight onto the new ``a21oi``. The stage moves the input of the
+  hold buffer ``hold27281``, which fed that pin alone, instead, so ``arm`` keeps its D net and its hold repair, as
+  planned.
+- Clock of ``middle_before``. Its D comes from the middle reports, and two of the four ``mid_bin_seen`` bits sit on
+  leaf 769. It takes that leaf (fanout 5 to 6) rather than the new one, so its capture clock is that of its own
+  launching flops (review row E3-6). The new leaf drives the seven ``wait_cycles`` flops.
+- Nets. 55 nets were routed again: the 46 whose pins changed (the 27 gate outputs, the 8 flop outputs, the three
+  buffer outputs, the three clock nets ``clknet_10_42__f_clock_spine``, ``clknet_leaf_769_clock_spine`` and
+  ``eco3_clock_leaf_net``, ``net17049``, ``net22831``, ``mid_bin_seen[1]``'s output, which takes the chain's new
+  link, and ``_030606_`` to ``_030608_``) and 9 neighbours that the router moved. The new cells took 81 filler
+  cells, and 48 fillers were placed again in what they left.
+- Scan chain. The chain runs ``mid_bin_seen[1]``, ``wait_cycles[3]``, ``[2]``, ``[0]``, ``middle_before``,
+  ``wait_cycles[1]``, ``[6]``, ``[5]``, ``[4]``, ``mid_bin_seen[2]``, in the order of the shortest hops. The stage
+  traces all eight chains from their ports and writes ``build/eco3/chains.rpt``: chain 3 holds 2,127 flops, the
+  others keep 2,119 (2,117 for chain 7), 16,958 in all.
+- Frozen exceptions. The first run of the ``frozen`` group with the two parent buffers listed failed on "frozen.except
+  names that match no change" for both: the clock-tree comparison does not count a buffer that gains a load. The
+  exceptions are the leaf and the eight flops alone (review row E3-7).
+- Places. The gates and flops took the filler runs nearest the middle of what they connect to, which spread the
+  eight flops over 76 by 53 um between x = 1,207 and 1,283 um rather than the 19 by 15 um of the table above. The new
+  leaf sits at (1,271.04, 272.16) um.
+
+The stage's own timing of the change, on its own extraction in the functional mode with ``scan_en`` free (so that
+the scan links are timed as well), is in ``build/eco3/timing.rpt`` and the record. Sign-off's figures are those of
+the record and the release run.
 
 Derivative tcf28
 ================
