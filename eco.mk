@@ -493,3 +493,12 @@ eco3-equiv: $(ECO3)/equiv/run.log
 $(ECO3)/equiv/run.log: private RTL = $(ECO3_RTL)
 $(ECO3)/equiv/run.log: $(ECO3)/$(TOP).v $(ECO3)/synth/$(TOP).v
 	$(call run-equivalence,$(@D),$(ECO3)/$(TOP).v,$(ECO3)/synth)
+
+# Setup and hold into the D and SCD pins of the new flops and of arm at both corners, on the
+# ECO database's own extraction (report only)
+.PHONY: eco3-paths
+eco3-paths: $(ECO3)/paths.rpt
+
+$(ECO3)/paths.rpt: $(ECO3)/$(TOP).odb flow/eco3_paths.tcl $(FLOW_BASE)
+	$(call run-layout,flow/eco3_paths.tcl,$(ECO3)/paths.log)
+	@sort -k4 -g $@ | head -5
