@@ -68,9 +68,11 @@ ci-sim-eco2: sim-eco2 sim-eco2-bad
 ci-sim-eco3: sim-eco3 sim-eco3-errors sim-eco3-errors-bad sim-eco3-overlap-bad sim-eco3-run-start \
 	sim-eco3-run-start-bad
 
-# The project's own checks on the placed netlist, and each of them on its bad input
+# The project's own checks on the placed netlist, and each of them on its bad input. The placed
+# netlist has the chains stage's chains, while release 1.3, the default, reads the chain report of
+# its ECO layout, which CI does not build; so they run as for release 1.2, as before release 1.3.
 ci-checks: flow-ci
-	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
+	$(MAKE) --no-print-directory RELEASE=1.2 check-xprop check-scan check-mbist-netlist check-bad
 
 ci: ci-model ci-signoff ci-signoff-eco2 ci-signoff-eco3 ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-sim-eco3 flow-ci ci-checks \
 	ci-signoff-tcf28 ci-sim-tcf28 ci-flow-tcf28

@@ -831,20 +831,27 @@ legalize
 global_connect
 
 # Scan chain
-# The new flops go between eco3_chain_after and eco3_chain_before, in the order of
-# the shortest hops from the first, so the chain keeps one branch of the tree.
+# The new flops go between eco3_chain_after and eco3_chain_before: first those of
+# the new leaf, then the one on leaf 769, each group in the order of the shortest
+# hops. The new leaf's clock comes latest, so no scan link runs from a flop on
+# leaf 769 into one on the new leaf, which would leave the least hold of the
+# change (+0.052 ns at sign-off's fast corner with middle_before ahead of a
+# wait_cycles flop).
 set link_net [[$chain_before findITerm SCD] getNet]
 set chain_order {}
 set from [position $chain_after]
-set left $flop_insts
-while {[llength $left]} {
-    set best [lindex [lsort -integer -index 1 [lmap inst $left {
-        lassign [position $inst] x y
-        list $inst [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
-    }]] 0 0]
-    lappend chain_order $best
-    set from [position $best]
-    set left [lsearch -all -inline -not -exact $left $best]
+set shared_leaf_flops [lmap inst $flop_insts {expr {$inst in $own_leaf_flops ? [continue] : $inst}}]
+foreach group [list $own_leaf_flops $shared_leaf_flops] {
+    set left $group
+    while {[llength $left]} {
+        set best [lindex [lsort -integer -index 1 [lmap inst $left {
+            lassign [position $inst] x y
+            list $inst [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+        }]] 0 0]
+        lappend chain_order $best
+        set from [position $best]
+        set left [lsearch -all -inline -not -exact $left $best]
+    }
 }
 set previous $link_net
 foreach inst $chain_order {
