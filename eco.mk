@@ -477,8 +477,10 @@ $(ECO3)/$(TOP).odb: $(ECO3)/inputs.sha
 	@grep "worst slack" $(@D)/timing.rpt
 $(ECO3)/$(TOP).def $(ECO3)/$(TOP).v $(ECO3)/changes.rpt $(ECO3)/chains.rpt $(ECO3)/timing.rpt: $(ECO3)/$(TOP).odb
 
+# The ECO's cells in red, and the new leaf, its parent and leaf 769 in cyan
 $(ECO3)/eco_cells.png: $(ECO3)/$(TOP).def $(ECO3)/changes.rpt scripts/eco_picture.py
-	python3 scripts/eco_picture.py --def $< --changes $(ECO3)/changes.rpt --lef $(ECO2_PICTURE_LEF) --out $@
+	python3 scripts/eco_picture.py --def $< --changes $(ECO3)/changes.rpt --lef $(ECO2_PICTURE_LEF) --out $@ \
+		--highlight eco3_clock_leaf clkbuf_10_42__f_clock_spine clkbuf_leaf_769_clock_spine --area 1165 215 1320 310
 
 $(ECO3)/$(TOP).gds: $(ECO3)/$(TOP).def scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(TOP) --map $(KIT_CELLS)/sg13g2.map \

@@ -3,7 +3,8 @@
 
 Reads the DEF's components and the cell sizes of the LEF, and draws the area around every cell
 that the change list (changes.rpt of the ECO stage) names: cells of the layout in grey, fill in
-dark grey, SRAMs in blue, added cells in red, and the places of removed cells outlined in yellow.
+dark grey, SRAMs in blue, added cells in red, and the places of removed cells outlined in yellow. Cells
+named with --highlight, added or not, are drawn in cyan, such as a clock leaf and its parent.
 The PNG is written with zlib alone, so the script needs no imaging package.
 """
 import argparse
@@ -18,6 +19,7 @@ FILL = (45, 45, 45)
 MACRO = (40, 90, 170)
 ADDED = (230, 40, 40)
 REMOVED = (240, 210, 40)
+HIGHLIGHT = (40, 220, 230)
 
 
 def read_sizes(lef_paths):
@@ -100,6 +102,7 @@ def main():
     parser.add_argument("--width", type=int, default=1800, help="picture width in pixels")
     parser.add_argument("--area", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="area to draw in um, in place of the one around every change")
+    parser.add_argument("--highlight", nargs="+", default=[], help="cells to draw in cyan")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -145,6 +148,13 @@ def main():
         box(x, y, w, h, REMOVED, outline=True, least=6)
     for x, y, size in marked[:len(added)]:
         box(x, y, size[0], size[1], ADDED, least=5)
+
+    highlighted = [(x, y, sizes.get(master, (1.0, 1.0))) for name, master, x, y, _ in components
+                   if name in args.highlight]
+    if len(highlighted) != len(args.highlight):
+        sys.exit("eco_picture.py: a cell named with --highlight is not in the DEF")
+    for x, y, size in highlighted:
+        box(x, y, size[0], size[1], HIGHLIGHT, least=6)
 
     write_png(args.out, width, height, pixels)
     print(f"eco_picture.py: {len(added)} added and {len(removed)} removed cells of the change, drawn in "
