@@ -664,7 +664,9 @@ the requirements, the plan and release 1.2's records. Rows E3-2 to E3-4 cover it
 ``make eco3-src`` builds from release 1.2's copy, ``tcf28/patches/15-run-start.patch`` and the patches of
 ``eco/eco3``. Rows E3-1 and E3-5 cover its layout, which the specification plans in its section Functional ECO 3
 (release 1.3). Rows E3-6 to E3-9 come from a review of that plan chapter against the specification's section
-Run start and stop and ECO 2's record, by a reader who had not written it; the layout change has not been made yet.
+Run start and stop and ECO 2's record, by a reader who had not written it. ``make eco3`` made the layout change in run
+r19 (run record "r19 Functional ECO 3: release 1.3's layout"), and the rows give what it and that run's sign-off
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -681,12 +683,15 @@ Run start and stop and ECO 2's record, by a reader who had not written it; the l
        five leaves of 5 to 7 sinks each. Eight more sinks pass the limit on any of them, so the ECO would have to
        buffer a clock net or resize a frozen leaf.
      - Major
-     - Planned: one new ``sg13g2_buf_2`` leaf, the tree's usual leaf cell, for the eight flops, driven from
+     - Done: one new ``sg13g2_buf_2`` leaf, ``eco3_clock_leaf``, the tree's usual leaf cell, driven from
        ``clkbuf_10_42__f_clock_spine``, the parent of three of the run control's leaves, whose fanout goes from 7 to
-       8. The leaf and its sinks are exceptions of the [frozen] table, with their reason
-     - ``make eco3-survey`` (leaves, parents and fanouts in release 1.2's layout). Not run yet: sign-off's
-       electrical and clock groups on release 1.3, and the leaf's skew and slew at the slow and fast corners in the
-       ECO's record
+       8. It clocks the seven ``wait_cycles`` flops; ``middle_before`` went to leaf 769 (row E3-6). The leaf and the
+       eight flops are the exceptions of the [frozen] table, with their reason
+     - ``make eco3-survey`` (leaves, parents and fanouts in release 1.2's layout). ``make eco3`` (r19,
+       ``build/eco3/timing.rpt``): the new leaf's flops see the clock at most 0.051 ns from the run control's ten
+       present flops at the slow corner and 0.075 ns at the fast corner, with a clock-pin slew of 0.136 and 0.061 ns
+       against at most 0.119 and 0.054 ns on the present flops. Sign-off of release 1.3 (r19): ``electrical`` 28 of
+       28, ``clocks`` 24 of 24, ``frozen`` 11 of 11
    * - E3-2
      - The run-start patch changes the generator's P = 20 cases. A run started in a gap of the front end now starts
        at bin 1 of the next frame, so ``stop``, ``restart``, ``core_reset``, ``mbist``, ``shapes``, ``tracklets``
@@ -753,38 +758,48 @@ Run start and stop and ECO 2's record, by a reader who had not written it; the l
        only because it added no register. With eight flops more in chain 3 the check would shift that chain at its
        old length of 2,119.
      - Major
-     - Planned: the ECO writes its own chain report (``build/eco3/chains.rpt``, chain 3 at 2,127 and the other seven
-       unchanged), and release 1.3's scan-shift check and hand-off read it
+     - Done: the ECO traces all eight chains from their ports on its own database and writes
+       ``build/eco3/chains.rpt`` (chain 3 at 2,127, the other seven unchanged, 16,958 flops), and ``RELEASE=1.3``
+       points the scan-shift check and the hand-off's shift power at it (``CHAIN_REPORT``)
      - ``make eco3-survey`` (release 1.2's chains traced in its DEF: seven of 2,119 and one of 2,117, the run control
-       in chain 3). Not run yet: the scan-shift check through every chain on release 1.3's netlist
+       in chain 3). ``make check-scan`` on release 1.3's netlist: ``SCAN SHIFT PASS: 8 chains`` at those lengths; the
+       floorplan check of the routed DEF traced ``[2119, 2119, 2119, 2127, 2119, 2119, 2119, 2117]`` flops (r19)
    * - E3-6
      - Hold into ``middle_before``. Its D comes through one and4 from ``mid_bin_seen`` bits that sit on another
        branch of the tree (leaf 769). On the new leaf its clock may arrive later than theirs, and the fast corner's
        hold then has only the and4 and a short wire to spend; release 1.2 needed a hold buffer on the same kind of
        path into ``arm``.
      - Major
-     - Open. Either clock ``middle_before`` from the leaf of the ``mid_bin_seen`` bits, which keeps that leaf
-       within 8 sinks but adds a sink to an existing leaf and an exception to ``[frozen]``, or keep it on the new
-       leaf behind a delay cell with a hold step in the ECO stage. The choice and its reason go into the plan
-     - Not run yet: the ECO stage's fast-corner hold report and sign-off of release 1.3
+     - Done: ``middle_before`` is clocked from leaf 769, which clocks ``mid_bin_seen[0]`` and ``[3]`` and goes from
+       5 to 6 sinks, so no delay cell is needed; the flop is an exception of ``[frozen]``, the leaf buffer is not
+       (row E3-7). The plan's section The change as made gives the reason
+     - ``make eco3-paths`` on the stage's extraction (r19): hold into ``middle_before``'s D +0.272 ns at the fast
+       corner and +0.640 ns at the slow corner, into ``arm``'s D +0.282 and +0.829 ns. A scan link from
+       ``middle_before`` into a flop of the new leaf, as the first layout had it, read +0.052 ns at sign-off's fast
+       corner (r19a), so ``middle_before`` now ends the new flops' part of the chain and feeds ``mid_bin_seen[2]``:
+       the least hold of the change is then +0.121 ns at the stage's fast corner, on that link. Sign-off's ``slack``
+       in r19
    * - E3-7
      - The parent of the new leaf, ``clkbuf_10_42__f_clock_spine``, gains a load (fanout 7 to 8), which
        ``[frozen]``'s clock-tree comparison would count as a change.
      - Minor
-     - List the parent in the exceptions of ``[frozen]``, with its reason
-     - Not run yet: the ``frozen`` group of release 1.3's sign-off
+     - Not needed. The first ``frozen`` run with the parent and leaf 769 listed failed on ``2 frozen.except names
+       that match no change``: the clock-tree comparison does not count a buffer that gains a load. Both left the
+       list, whose comment says why
+     - The ``frozen`` group of release 1.3: 11 of 11 with the leaf and the eight flops listed (r19)
    * - E3-8
      - The specification calls the run control's nets local paths "at the spine". In ``tcf`` the run control and
        ``arm``'s nets lie about 790 um west of the spine (``make eco3-survey``), so the wording misplaces them.
      - Minor
-     - Reword the plan: the new logic and its nets are local to the run control
-     - Plan chapter Functional ECO 3 (release 1.3), on its next change
+     - Done: section Run start and stop no longer places the run control at the spine, and the plan chapter says
+       that the new logic and its nets are local to the run control
+     - The specification, section Run start and stop and chapter Functional ECO 3 (release 1.3)
    * - E3-9
      - The integration notes still give release 1.2's 16,950 flops and its chain lengths as ``tcf``'s.
      - Minor
-     - Give release 1.3's counts (16,958 registers, chain 3 at 2,127) where the notes speak of release 1.3, and
-       keep 1.2's for release 1.2
-     - Not run yet: the ECO stage's chain report and release 1.3's hand-off
+     - Done: the integration notes describe release 1.3, with 16,958 flops and chain 3 at 2,127 (the chain table
+       printed again from the ECO's chain report), and name release 1.2's counts where they speak of it
+     - The ECO's chain report (r19) and release 1.3's hand-off
 
 Sign-off from a clean checkout
 ==============================

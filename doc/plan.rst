@@ -1322,15 +1322,19 @@ Functional ECO 3: release 1.3's layout"). Where it departs from the plan above, 
 - Clock of ``middle_before``. Its D comes from the middle reports, and two of the four ``mid_bin_seen`` bits sit on
   leaf 769. It takes that leaf (fanout 5 to 6) rather than the new one, so its capture clock is that of its own
   launching flops (review row E3-6). The new leaf drives the seven ``wait_cycles`` flops.
-- Nets. 55 nets were routed again: the 46 whose pins changed (the 27 gate outputs, the 8 flop outputs, the three
-  buffer outputs, the three clock nets ``clknet_10_42__f_clock_spine``, ``clknet_leaf_769_clock_spine`` and
-  ``eco3_clock_leaf_net``, ``net17049``, ``net22831``, ``mid_bin_seen[1]``'s output, which takes the chain's new
-  link, and ``_030606_`` to ``_030608_``) and 9 neighbours that the router moved. The new cells took 81 filler
+- Nets. The new logic and its nets are local to the run control, about 790 um west of the spine. 55 nets were routed
+  again: the 46 whose pins changed (the 27 gate outputs, the 8 flop outputs, the outputs of the leaf and the two
+  buffers, the two clock nets that gain a load, ``clknet_10_42__f_clock_spine`` and ``clknet_leaf_769_clock_spine``,
+  the reset and scan-enable nets ``net17049`` and ``net22831``, ``mid_bin_seen[1]``'s output, which takes the chain's
+  new link, and ``_030606_`` to ``_030608_``) and 9 neighbours that the router moved. The new cells took 81 filler
   cells, and 48 fillers were placed again in what they left.
-- Scan chain. The chain runs ``mid_bin_seen[1]``, ``wait_cycles[3]``, ``[2]``, ``[0]``, ``middle_before``,
-  ``wait_cycles[1]``, ``[6]``, ``[5]``, ``[4]``, ``mid_bin_seen[2]``, in the order of the shortest hops. The stage
-  traces all eight chains from their ports and writes ``build/eco3/chains.rpt``: chain 3 holds 2,127 flops, the
-  others keep 2,119 (2,117 for chain 7), 16,958 in all.
+- Scan chain. The chain runs ``mid_bin_seen[1]``, ``wait_cycles[3]``, ``[2]``, ``[0]``, ``[1]``, ``[6]``, ``[5]``,
+  ``[4]``, ``middle_before``, ``mid_bin_seen[2]``: the new leaf's flops first, in the order of the shortest hops, and
+  ``middle_before`` last. The new leaf's clock comes latest, so no scan link runs from leaf 769 into it. The first
+  layout took the eight flops in hop order alone, which put ``middle_before`` ahead of ``wait_cycles[1]``, and
+  sign-off's slack group read a hold of +0.052 ns on that link at the fast corner, below release 1.2's +0.055 ns.
+  The stage traces all eight chains from their ports and writes ``build/eco3/chains.rpt``: chain 3 holds 2,127 flops,
+  the others keep 2,119 (2,117 for chain 7), 16,958 in all.
 - Frozen exceptions. The first run of the ``frozen`` group with the two parent buffers listed failed on "frozen.except
   names that match no change" for both: the clock-tree comparison does not count a buffer that gains a load. The
   exceptions are the leaf and the eight flops alone (review row E3-7).
