@@ -805,7 +805,8 @@ Sign-off from a clean checkout
 ==============================
 
 Rows C-1 and C-2 come from a ``make signoff`` of release 2.0's blocks in a fresh clone on another
-machine of the project's kind, not from a reading of the plan.
+machine of the project's kind, not from a reading of the plan. Row C-3 comes from the release run of release 1.3
+(r20) on this machine.
 
 .. list-table::
    :header-rows: 1
@@ -841,3 +842,20 @@ machine of the project's kind, not from a reading of the plan.
        memory of both.
      - Run r18a: one sign-off alone, peak 24.2 GiB; run r18: ``make signoff`` of both blocks passed in 131 min with
        a peak of 35.5 GiB of 47.2, without a swap file
+   * - C-3
+     - The ``rtl`` group's verdict depends on the load of the machine. In r20 ``make signoff`` started ``tcf``'s
+       sign-off 16 minutes after ``tcf28``'s, when 35 GB were free because ``tcf28`` had not yet reached its peak,
+       so both ran their heavy groups together, with CI on another clone beside them. ``tcf``'s ``rtl`` group then
+       took 5,470 s and failed as on the machine of row C-1: 1,828 of 16,894 next states differ, all through the
+       64 flops of ``oldest`` and ``write_pointer``, named after the submodule ports. Its folder holds a third read
+       of the RTL (``read_slang-optimised``) that the passing runs never made (r19a, 2,293 s, 7 of 7); that read
+       names the arrays after the ports. The same group alone in the same clone, right after, passed 7 of 7 in
+       379 s. The design, layout and tools were the same (``make tool-versions``: all 9 as recorded)
+     - Major
+     - Open. The first comparison of the group runs long under load, and the command then reads the RTL in
+       another way whose names do not match the netlist; that is the command's behaviour, not the design's, and
+       the command is not changed here. ``make signoff``'s gate on free memory did not hold ``tcf`` back, since
+       ``tcf28`` was still below its peak; a gate on ``tcf28`` having reached its DRC is the next step, not yet
+       made. Until then nothing else should run beside ``make signoff``
+     - r20: ``make signoff`` (``tcf`` failed on ``rtl`` alone), ``signoff run signoff/tcf_eco3.toml --only rtl`` in
+       the same clone (pass), and the release run of ``signoff/tcf_eco3.toml``

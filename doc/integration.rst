@@ -194,7 +194,7 @@ Corner   core to AXI setup  core to AXI hold  AXI to core setup  AXI to core hol
 =======  =================  ================  =================  ================  ===========  ==========
 slow     1.452              0.569             1.806              0.511             0.033        0.320
 typical  2.105              0.355             3.913              0.273             1.682        0.185
-fast     2.501              0.213             5.083              0.148             2.275        0.089
+fast     2.501              0.213             5.083              0.148             2.249        0.089
 =======  =================  ================  =================  ================  ===========  ==========
 
 The top's clock tree must treat the block's clock pins as sinks with the insertion delay below, and bring its own
@@ -208,13 +208,13 @@ skew, which the views' setup and hold arcs already contain.
 ========  =======  ===============  =====  =========  =============  ===========  ===================
 Clock     Corner   Sinks            Count  Mean (ns)  Earliest (ns)  Latest (ns)  View tree path (ns)
 ========  =======  ===============  =====  =========  =============  ===========  ===================
-clk_core  slow     registers        16849  2.728      2.453          3.780        1.614 to 3.600
+clk_core  slow     registers        16857  2.728      2.453          3.780        1.614 to 3.600
 clk_core  slow     SRAM clock pins  32     1.660      1.533          1.788        -
 clk_axi   slow     registers        101    2.623      2.488          2.759        2.619 to 2.628
-clk_core  typical  registers        16849  1.754      1.555          2.449        1.030 to 2.332
+clk_core  typical  registers        16857  1.754      1.555          2.449        1.030 to 2.332
 clk_core  typical  SRAM clock pins  32     1.076      0.979          1.162        -
 clk_axi   typical  registers        101    1.660      1.573          1.747        1.656 to 1.664
-clk_core  fast     registers        16849  1.197      1.046          1.681        0.697 to 1.601
+clk_core  fast     registers        16857  1.198      1.046          1.681        0.697 to 1.601
 clk_core  fast     SRAM clock pins  32     0.745      0.662          0.808        -
 clk_axi   fast     registers        101    1.128      1.067          1.189        1.123 to 1.132
 ========  =======  ===============  =====  =========  =============  ===========  ===================
@@ -378,7 +378,7 @@ Supply
 
 Three ``VDD`` and three ``VSS`` straps of 53 um on TopMetal2 run along the full length, and each ends in a tap at the
 west and the east edge, 10 um deep. The ring must reach all twelve taps from the short ends only. The currents below
-are those of sign-off's steady peak (170.7 mW, section Power by mode) scaled by 1.25.
+are those of sign-off's steady peak (170.8 mW, section Power by mode) scaled by 1.25.
 
 The kit wants a slit in TopMetal2 wider than 30 um, so each strap is drawn as two bars of 23.5 um with a 6 um gap
 along its middle. The gap is closed for 12 um at each end, under the tap, and across 26 um over each TopVia2 array,
@@ -394,7 +394,7 @@ Net  Edge  Layer      x (um)              y (um)              Width (um)  mA at 
 VDD  east  TopMetal2  4057.52 to 4067.52  206.875 to 259.875  53.0        29.1
 VDD  east  TopMetal2  4057.52 to 4067.52  538.255 to 591.255  53.0        28.1
 VDD  east  TopMetal2  4057.52 to 4067.52  869.635 to 922.635  53.0        25.9
-VDD  west  TopMetal2  0.00 to 10.00       206.875 to 259.875  53.0        33.9
+VDD  west  TopMetal2  0.00 to 10.00       206.875 to 259.875  53.0        34.0
 VDD  west  TopMetal2  0.00 to 10.00       538.255 to 591.255  53.0        32.4
 VDD  west  TopMetal2  0.00 to 10.00       869.635 to 922.635  53.0        28.4
 VSS  east  TopMetal2  4057.52 to 4067.52  41.185 to 94.185    53.0        26.4
@@ -402,11 +402,11 @@ VSS  east  TopMetal2  4057.52 to 4067.52  372.565 to 425.565  53.0        27.7
 VSS  east  TopMetal2  4057.52 to 4067.52  703.945 to 756.945  53.0        28.9
 VSS  west  TopMetal2  0.00 to 10.00       41.185 to 94.185    53.0        29.0
 VSS  west  TopMetal2  0.00 to 10.00       372.565 to 425.565  53.0        32.8
-VSS  west  TopMetal2  0.00 to 10.00       703.945 to 756.945  53.0        33.0
+VSS  west  TopMetal2  0.00 to 10.00       703.945 to 756.945  53.0        33.1
 ===  ====  =========  ==================  ==================  ==========  =================
 
-Each rail carries 177.9 mA (``VDD``) and 177.8 mA (``VSS``) in total at 1.25 times the peak workload of runs r13 and
-r14, and the west taps carry a little more
+Each rail carries 177.9 mA in total at 1.25 times the peak workload of run r20 (177.9 and 177.8 mA in runs r13 and
+r14 for release 1.2), and the west taps carry a little more
 than the east ones. Inside the block each SRAM is fed from a single TopMetal1 strap, which reaches its supply pins
 through 7 um Metal5 straps. The worst current density on the block's grid is 0.65 of the LEF limit, on the Via4 array
 of a map bank's pin right under its feed, against the specification's 0.70. The Via1 to Via4 stacks under the first
@@ -416,7 +416,8 @@ Static drop
 -----------
 
 The specification allows 2% of the 1.2 V supply (24 mV) per rail at 1.25 times the peak power, and the drops of the
-block and of the top add. Runs r13 and r14 measured the drop from the taps, with ideal supplies at them. Both worst points lie
+block and of the top add. Run r20 measured the drop from the taps, with ideal supplies at them, with the same
+figures as runs r13 and r14 for release 1.2. Both worst points lie
 mid-length, within 400 um of the spine, where a feed from the short ends puts them.
 
 ====  ==================  ================  ================================  =========================
@@ -427,7 +428,8 @@ VSS   9.01 mV (0.75%)     11.26 mV (0.94%)  a repair buffer (2,123.0, 374.0)  12
 ====  ==================  ================  ================================  =========================
 
 Release 1.0, with solid straps, dropped 0.73% and 0.77% at 1.25 times, so the top had 1.27% and 1.23% left. The
-slits of ECO 1 take 0.18 points of that, and ECO 2 changed the drop by less than 0.001 points. ECO 2's sign-off holds
+slits of ECO 1 take 0.18 points of that, and ECO 2 and ECO 3 each changed the drop by less than 0.001 points (0.7509%
+at the workload in r20). The sign-offs of ECO 2 and ECO 3 hold
 the block to 0.758% at the workload's own power (0.95% at 1.25 times), which leaves the top at least 1.05%.
 
 The block's share is its measured drop at 1.25 times. The top's ring and grid must hold their own drop up to the taps
@@ -455,8 +457,8 @@ testbenches of ``checks.mk``, run again with a dump that the timer reads over th
 =================  ======================  ==========  ==========  ==========
 Mode               Activity from           Total (mW)  Clock (mW)  SRAMs (mW)
 =================  ======================  ==========  ==========  ==========
-func, steady peak  sign-off                170.7       26.5        49.1
-mbist              BIST netlist run        96.4        21.3        52.3
+func, steady peak  sign-off                170.8       26.5        49.1
+mbist              BIST netlist run        96.5        21.3        52.3
 shift              scan shift netlist run  33.2        10.1        2.0
 =================  ======================  ==========  ==========  ==========
 
@@ -523,7 +525,8 @@ its BIST port, each two-port buffer 1,280 writes on port A and 1,280 reads on po
 Open items
 ==========
 
-- The kit's extra DRC rules found nothing on ECO 2's layout, every part of the deck finished (run r14; 862 rules).
+- The kit's extra DRC rules found nothing on ECO 3's layout, every part of the deck finished (run r20; 862 rules),
+  as on ECO 2's (r14).
   The top's own DRC reads the block's GDS with the same deck.
 - The kit's density rules were not run on the block, which carries no fill. The stricter antenna deck was not run
   either. The abstract carries the antenna areas of every connected pin.
@@ -537,11 +540,12 @@ Open items
 - The views have no ``pg_pin`` groups. The supplies are named only in the abstract and the netlist with supplies.
 - The factor of 1.12 on resistance in the slow SPEF is our choice, since the kit has a single model. Flat timing with it
   reads a worst setup slack of 0.033 ns at the slow corner, where sign-off, with nominal resistance, read 0.059 ns
-  (r13, r14). Since ECO 2 sign-off's worst path runs from stage 3's state into the seed loader's clock gate (r13);
+  (r13, r14, and for release 1.3 r19 and r20). Since ECO 2 sign-off's worst path runs from stage 3's state into the seed loader's clock gate (r13);
   the hand-off report gives the flat figure without its path. In release 1.1 these figures were 0.356 and 0.393 ns.
   A top that times the block flat with the slow SPEF has 33 ps in hand.
-- The hold slack of the block is small: 0.055 ns at the fast corner in r13 and r14, and 0.089 ns flat with the
-  hand-off's fast SPEF.
+- The hold slack of the block is small: 0.055 ns at the fast corner in r13 and r14 and again in r19 and r20, and
+  0.089 ns flat with the hand-off's fast SPEF. ECO 3's least hold is on the scan link from ``middle_before`` into
+  ``mid_bin_seen[2]``, +0.121 ns on the ECO stage's own extraction (r19).
 - A ``tracklet_ready`` pause past the limits of section Tracklet stream loses tracklets out of proportion to the
   excess (review row H-12). A group that waits in stage 1 or 2 through a pause of more than 256 - G bins (over 5,000
   cycles at the peak) can match a point 256 bins newer (review row H-4, open).
@@ -559,37 +563,37 @@ Figures and their sources
      - Run
    * - Outline, pins, taps (tables)
      - ``build/handoff/tcf_top.lef``
-     - r14, hand-off
+     - r20, hand-off
    * - Clock insertion, crossing slack, worst flat slack (0.033 and 0.089 ns)
      - ``build/handoff/reports/clocks_*.rpt``
-     - r14, hand-off
-   * - Tap currents, 177.9 and 177.8 mA per rail, 0.65 of the LEF limit
+     - r20, hand-off
+   * - Tap currents, 177.9 mA per rail, 0.65 of the LEF limit
      - ``build/handoff/reports/ir_em.txt``
-     - r13, r14
+     - r20 (r13 and r14 for release 1.2: 177.9 and 177.8 mA)
    * - Drop of 8.70 and 9.01 mV, 0.91% and 0.94% at 1.25 times, worst points
      - ``build/handoff/reports/ir_em.txt``
-     - r13, r14
+     - r20, as in r13 and r14
    * - Release 1.0's drop, 0.73% and 0.77% at 1.25 times
      - ``runs/r08_recorded_signoff.rst``
      - r08
-   * - Power 170.7 mW, clock 26.5 mW, SRAMs 49.1 mW, the steady window
+   * - Power 170.8 mW, clock 26.5 mW, SRAMs 49.1 mW, the steady window
      - ``build/handoff/reports/signoff.txt``
-     - r13, r14
+     - r20 (r13, r14: 170.7 mW)
    * - BIST and shift power
      - ``build/handoff/reports/power_*.rpt``
-     - r14, hand-off
+     - r20, hand-off
    * - Setup 0.059 ns, hold 0.055 ns
      - ``runs/signoff.csv``
-     - r13, r14
-   * - Scan chains
-     - ``build/chains/chains.rpt``, and the floorplan check on ECO 2's DEF
-     - r14
+     - r19, r20, as in r13 and r14
+   * - Scan chains, 16,958 flops, chain 3 at 2,127
+     - ``build/eco3/chains.rpt``, and the floorplan check on ECO 3's DEF
+     - r19, r20
    * - BIST outcome, 2,566 cycles
      - ``build/handoff/reports/mbist_netlist.log``
-     - r14, hand-off
+     - r20, hand-off
    * - Differences between the views and flat timing
      - ``make check-handoff``
-     - r14, hand-off
+     - r20, hand-off
    * - Slit drawing, 26 um over each via array
      - ``runs/r11_eco_slits/README.rst``
      - r11
@@ -598,7 +602,7 @@ Figures and their sources
      - r13
    * - DRC with the kit's extra rules
      - Sign-off's DRC with the kit's extra rules, all nine parts
-     - r14
+     - r20 (r14 for release 1.2)
    * - 49,133 instances
      - ``runs/r07_grouped_search.rst``
      - r07
@@ -805,22 +809,30 @@ Differences from tcf
 --------------------
 
 =================================  ===============================  ===============================================
-Item                               ``tcf``, release 1.2             ``tcf28``, release 2.0 (run r17)   
+Item                               ``tcf``, release 1.3 (run r20)   ``tcf28``, release 2.0 (run r17)
 =================================  ===============================  ===============================================
 Pads per lane                      20                               28
 Top module, view names             ``tcf_top``                      ``tcf28_top``
 Die                                4,067.52 x 1,016.82 um           4,490.40 x 1,122.66 um
 Spine                              x = 2,033.76 um                  x = 2,245.20 um
 TopMetal2 straps and taps          53 um, two bars                  99 um, three bars joined only at the taps
-Front-end skew bound               15 cycles                        11 cycles
-Run start                          a start late in the common       armed only as a common middle begins, or
-                                   middle can split the origin      after 128 waiting cycles
+Front-end skew bound               12 cycles at 5 MS/s when the     11 cycles
+                                   first 10 samples of a bin
+                                   follow its bin start, else 7;
+                                   7 with bins back to back
+Run start                          armed only as a common middle    the same
+                                   begins, or after 128 waiting
+                                   cycles (release 1.2 armed in
+                                   any cycle of a common middle)
 Loss-free ``tracklet_ready``       768 cycles                       664 cycles
 pause
-Flops in the scan chains           16,950                           19,610, seven chains of 2,452 and one of 2,446
-Power at the steady peak           170.7 mW                         181.5 mW
+Flops in the scan chains           16,958, chain 3 of 2,127, six    19,610, seven chains of 2,452 and one of 2,446
+                                   of 2,119 and one of 2,117
+Clock leaves                       one more, ``eco3_clock_leaf``,   as built by the tree
+                                   added by ECO 3
+Power at the steady peak           170.8 mW                         181.5 mW
 Drop at 1.25 times                 0.91% (VDD), 0.94% (VSS)         0.64% (VDD), 0.62% (VSS)
-Tap currents at 1.25 times         25.9 to 33.9 mA                  25.4 to 38.3 mA
+Tap currents at 1.25 times         25.9 to 34.0 mA                  25.4 to 38.3 mA
 Worst current density              0.65 of the LEF limit            0.641 of the LEF limit
 Setup, hold slack                  +0.059 ns, +0.055 ns             +0.354 ns, +0.146 ns
 =================================  ===============================  ===============================================

@@ -2,6 +2,80 @@
 Namangan-TCF release notes
 ============================
 
+Release 1.3
+===========
+
+Release 1.3 is ``tcf``, the block at 20 pads per lane, with the run start of release 2.0: release 1.2's routed
+layout with functional ECO 3. Release 2.0 stays current for ``tcf28``, and ``make signoff`` judges ``tcf`` at release
+1.3 beside ``tcf28`` at release 2.0 from the same checkout. ``RELEASE=1.2`` still builds and judges release 1.2.
+
+What changed from release 1.2
+-----------------------------
+
+- The run start (review rows D28-7 and D28-9, as for ``tcf28``). The run control arms the lanes only in the first
+  cycle of a common middle of a bin while all four wait, or after 128 consecutive waiting cycles without a common
+  middle. At 5 MS/s every run start, in any cycle of a bin, gives all four lanes the same first bin when their bin
+  starts are at most 12 cycles apart and every lane sends the first 10 samples of a bin right after its
+  ``bin_start`` sample, or at most 7 cycles apart when idle cycles may fall before pad 10 or bins come back to back
+  (review row E3-3). The change is ``tcf28``'s patch of ``tcf_run_control`` (``tcf28/patches/15-run-start.patch``),
+  applied as it stands to release 1.2's copy by ``make eco3-src``; ``rtl/``, ``eco/eco2`` and ``tcf28/`` did not
+  change.
+- The bench keeps each transfer's fields in a record of its own, as ``tcf28``'s does (row V28-1), and release 1.3's
+  cases at P = 20 are written by the copy's generator into folders of their own (``*_eco3``), held to it by ``make
+  check-cases-eco3`` (row E3-2). Releases 1.1 and 1.2 keep their cases.
+- The layout (``make eco3``, run r19): 38 cells added beside the run control in filler sites, none removed, no cell
+  of release 1.2 moved; eight new scan flops, seven of them on a new clock leaf (``eco3_clock_leaf``) hung on the
+  parent of the run control's leaves and one on leaf 769; a buffer each for the new flops' reset and scan enable;
+  55 nets routed again on Metal2 to Metal5. Chain 3 grows from 2,119 to 2,127 flops, 16,958 in all, and the ECO
+  writes its own chain report, which the scan-shift check and the hand-off read (row E3-5).
+- ``signoff/tcf_eco3.toml`` with the extra bench of the run start at P = 20 (``skew_eco3``, ``late_start_eco3``,
+  ``arm_timeout_eco3``, ``arming_errors_eco3``, ``bist_run_eco3``, row E3-4) and release 1.2's stall benches.
+
+Figures
+-------
+
+Setup at the slow corner, hold at the fast corner, in every mode; drop at the workload's power unless noted.
+
+==================================  ==============================  ==============================  =======
+Figure                              Release 1.2 (r14)               Release 1.3                     Run
+==================================  ==============================  ==============================  =======
+Setup slack, ``clk_core``           +0.059 ns                       +0.059 ns, the same path        r19, r20
+Hold slack                          +0.055 ns                       +0.055 ns                       r19, r20
+Cells added, removed, moved         112, 12, 0 (ECO 2)              38, 0, 0                        r19
+Scan flops, chain 3                 16,950, 2,119                   16,958, 2,127                   r19
+Drop at the workload (goal 0.758%)  0.7507%                         0.7509%                         r20
+Mutants, control by the own bench   30 of 30, 19 of 20              30 of 30, 19 of 20              r20
+Coverage, lines and branches        99.4%, 98.6%                    99.2%, 98.4%                    r20
+Skew bound at P = 20, 5 MS/s        15 cycles taken, not safe       12 cycles, 7 with idle cycles   CI
+                                                                    before pad 10
+==================================  ==============================  ==============================  =======
+
+Coverage is of release 1.3's copy with its own cases, whose runs start a bin later after a gap, so it is not the
+same measure as release 1.2's. The surviving control mutant is 106, an inverted ``captured`` in the row advancer's
+drop handling, which only a stall past the limit reaches; the extra stall bench catches it, as in release 1.2.
+
+Release runs
+------------
+
+Release 1.3 is commit 4622020. Run r20 (``runs/r20_release/README.rst``) made the release runs in a fresh clone of it
+with an empty build folder. ``make signoff`` passed every group of both blocks, the kit's extra DRC rules included
+(862 rules, every part finished, no marker), and every own check of both (EM and taps, scan shift, four-state reset,
+BIST on the final netlist, the hand-off views with ``tcf``'s abstract pins equal to release 1.2's, the floorplan
+placed and routed), but the ``rtl`` group failed on both blocks under the load of two sign-offs and CI side by side,
+as on the machine of review row C-1 (row C-3); ``tcf``'s, run alone in the same clone, passed 7 of 7. The clone rebuilt the
+routed DEFs of releases 1.0 to 1.2 and 2.0 byte for byte, and ECO 3's DEF equal to r19's. The release runs of both
+configurations were running when these notes were written.
+
+Known limits and open items
+---------------------------
+
+- The new leaf's seven flops are spread over 76 by 53 um, wider than the plan's tightest group of filler runs; the
+  leaf's skew to the run control's present flops is at most 0.051 ns (slow) and 0.075 ns (fast).
+- A front-end pause between the lanes' bin starts of one bin can split the origin (review row D28-13), at P = 20 as
+  at P = 28: ``pause_in_skew_p20`` fails 207 of 448 trials and is listed as open.
+- The other open items of release 1.2 stay: review rows H-4 and H-12, the instance count above the plan, density
+  rules not checked and no metal fill, the stricter antenna deck not run.
+
 Release 2.0
 ===========
 

@@ -38,6 +38,9 @@ r17     da0ced2   release 2.0        +0.354     0.000      +0.146     0         
 r18a    da0ced2   rtl group, alone   +0.354     0.000      +0.146     0         0      2.885       r18 rtl group
 r18     da0ced2   2.0, signed again  +0.354     0.000      +0.146     0         0      2.885       r18 rtl group
 r18b    da0ced2   2.0, release runs  +0.354     0.000      +0.146     0         0      2.885       r18 rtl group
+r19a    c7fe5b8   ECO 3, first       +0.059     0.000      +0.052     0         n/a    2.612       r19 ECO 3: run start
+r19     c7fe5b8   ECO 3, reordered   +0.059     0.000      +0.055     0         n/a    2.612       r19 ECO 3: run start
+r20     c7fe5b8   release 1.3        +0.059     0.000      +0.055     0         0      2.612       r20 Release 1.3
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -88,3 +91,13 @@ release runs and the ``rtl`` group of releases 1.0 and 1.1; r18b ran in a new cl
 commit what the machine's stop cut off in r18 (the release run of ``tcf_eco2``, the ``rtl`` group
 of release 1.0 and the DEF checksums) (``runs/r18_rtl_group/README.rst``).
 Both rows give ``tcf28``'s figures, whose routed DEF equals r16e's.
+Runs r19a and r19 are ECO 3, the run start of release 2.0 for ``tcf``, on release 1.2's routed
+database: 38 cells added, none removed, eight of them scan flops (RTL: release 1.2's copy with the
+run-start patch and the patches of ``eco/eco3``, last changed in commit c7fe5b8). r19a is the
+first layout, judged by a full sign-off that was stopped in DRC once its slack group had read a
+hold of +0.052 ns on a new scan link, below release 1.2's +0.055 ns; r19 is the layout with the
+new flops' chain order changed, judged by the ``frozen`` and ``slack`` groups
+(``runs/r19_eco3/README.rst``). Run r20 is release 1.3 from a clean checkout of commit 4622020:
+``make signoff`` judged ``tcf`` at release 1.3 and ``tcf28`` at release 2.0, then both release
+runs and both blocks' hand-off views (``runs/r20_release/README.rst``); its row gives ``tcf``'s
+figures, whose ECO 3 DEF equals r19's.

@@ -73,3 +73,22 @@ tcf_eco2,setup_slack_ns,0.059122
 tcf_eco2,synth_cells,50733
 tcf_eco2,timed_endpoints,112329
 tcf_eco2,wire_length_um,5.6921e+06
+tcf_eco3,bench_clusters_per_cycle,1
+tcf_eco3,bench_cycles,34249
+tcf_eco3,bench_seeds_dropped,0
+tcf_eco3,bench_steady_end_ns,241375
+tcf_eco3,bench_steady_start_ns,219949
+tcf_eco3,bench_tracklet_overflow,498
+tcf_eco3,bench_tracklets_missed,0
+tcf_eco3,cell_area_um2,1.65986e+06
+tcf_eco3,core_area_um2,4.02364e+06
+tcf_eco3,die_area_um2,4.13594e+06
+tcf_eco3,excepted_endpoints,0
+tcf_eco3,exceptions,2
+tcf_eco3,hold_slack_ns,0.054684
+tcf_eco3,period_ns,7.142
+tcf_eco3,power_mw,170.799
+tcf_eco3,setup_slack_ns,0.059122
+tcf_eco3,synth_cells,50698
+tcf_eco3,timed_endpoints,112401
+tcf_eco3,wire_length_um,5.69451e+06
