@@ -37,7 +37,7 @@ Run                                            Result                           
 ``signoff run signoff/tcf28.toml --release``   running when this record was written                            -
 release run of ``signoff/tcf_eco3.toml``       running when this record was written                            -
 ``make handoff check-handoff``                 ``HANDOFF PASS``, abstract pins equal to release 1.2's          5 min
-``make tcf28-handoff tcf28-check-handoff``     ``HANDOFF PASS`` in ``make signoff``'s own checks              -
+``make tcf28-handoff tcf28-check-handoff``     ``HANDOFF PASS`` in ``make signoff``'s own checks               -
 =============================================  ==============================================================  ==========
 
 The two full sign-offs failed on the ``rtl`` group alone, with every other group passing, the
