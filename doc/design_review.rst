@@ -857,5 +857,5 @@ machine of the project's kind, not from a reading of the plan. Row C-3 comes fro
        the command is not changed here. ``make signoff``'s gate on free memory did not hold ``tcf`` back, since
        ``tcf28`` was still below its peak; a gate on ``tcf28`` having reached its DRC is the next step, not yet
        made. Until then nothing else should run beside ``make signoff``
-     - r20: ``make signoff`` (``tcf`` failed on ``rtl`` alone), ``signoff run signoff/tcf_eco3.toml --only rtl`` in
-       the same clone (pass), and the release run of ``signoff/tcf_eco3.toml``
+     - r20: ``make signoff`` (both blocks failed on ``rtl`` alone), ``signoff run signoff/tcf_eco3.toml --only rtl``
+       in the same clone (pass, 379 s), and both release runs afterwards (``rtl`` 7 of 7 each, ``SIGNOFF PASS``)

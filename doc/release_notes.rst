@@ -5,7 +5,7 @@ Namangan-TCF release notes
 Release 1.3
 ===========
 
-Release 1.3 is ``tcf``, the block at 20 pads per lane, with the run start of release 2.0: release 1.2's routed
+Release 1.3 (commit 4622020, tag ``v1.3``) is ``tcf``, the block at 20 pads per lane, with the run start of release 2.0: release 1.2's routed
 layout with functional ECO 3. Release 2.0 stays current for ``tcf28``, and ``make signoff`` judges ``tcf`` at release
 1.3 beside ``tcf28`` at release 2.0 from the same checkout. ``RELEASE=1.2`` still builds and judges release 1.2.
 
@@ -64,7 +64,12 @@ BIST on the final netlist, the hand-off views with ``tcf``'s abstract pins equal
 placed and routed), but the ``rtl`` group failed on both blocks under the load of two sign-offs and CI side by side,
 as on the machine of review row C-1 (row C-3); ``tcf``'s, run alone in the same clone, passed 7 of 7. The clone rebuilt the
 routed DEFs of releases 1.0 to 1.2 and 2.0 byte for byte, and ECO 3's DEF equal to r19's. The release runs of both
-configurations were running when these notes were written.
+configurations then passed with nothing open, ``rtl`` included: ``signoff/tcf_eco3.toml --release``
+gave ``SIGNOFF PASS``, 30 passed, ``record`` compared (53 min), and ``signoff/tcf28.toml --release`` ``SIGNOFF
+PASS``, 29 passed (62 min), the two side by side. ``make handoff check-handoff`` and ``make tcf28-handoff
+tcf28-check-handoff`` gave ``HANDOFF PASS``. CI passed on a clean clone of the commit (32 min 38 s, with sign-offs
+running beside it). Release 1.3 is tagged ``v1.3``. The commits of the releases: 1.0 is 79b15db, 1.1 bb0edee, 1.2
+90ca127, 2.0 c54381f and 1.3 4622020; a clone carries no tags.
 
 Known limits and open items
 ---------------------------
@@ -73,6 +78,8 @@ Known limits and open items
   leaf's skew to the run control's present flops is at most 0.051 ns (slow) and 0.075 ns (fast).
 - A front-end pause between the lanes' bin starts of one bin can split the origin (review row D28-13), at P = 20 as
   at P = 28: ``pause_in_skew_p20`` fails 207 of 448 trials and is listed as open.
+- ``make signoff`` in the release clone failed the ``rtl`` group on both blocks under load, and was not run again;
+  the release runs passed it (review row C-3, open).
 - The other open items of release 1.2 stay: review rows H-4 and H-12, the instance count above the plan, density
   rules not checked and no metal fill, the stricter antenna deck not run.
 

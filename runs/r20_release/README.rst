@@ -34,10 +34,12 @@ Run                                            Result                           
                                                each fails on its bad input
 ``rtl`` group of ``tcf_eco3`` alone            ``PASS rtl 7 of 7 items passed``, same clone, right after the   6 min
 (``--only rtl``)                               failure, with the other block's DRC still running
-``signoff run signoff/tcf28.toml --release``   running when this record was written                            -
-release run of ``signoff/tcf_eco3.toml``       running when this record was written                            -
+``signoff run signoff/tcf28.toml --release``   ``SIGNOFF PASS tcf28: 29 passed``, nothing open, ``record``     62 min
+                                               compared (21 of 21)
+release run of ``signoff/tcf_eco3.toml``       ``SIGNOFF PASS tcf_eco3: 30 passed``, nothing open,             53 min
+                                               ``record`` compared (21 of 21), ``goals`` 11 of 11
 ``make handoff check-handoff``                 ``HANDOFF PASS``, abstract pins equal to release 1.2's          5 min
-``make tcf28-handoff tcf28-check-handoff``     ``HANDOFF PASS`` in ``make signoff``'s own checks               -
+``make tcf28-handoff tcf28-check-handoff``     ``HANDOFF PASS``, after the release run                         6 min
 =============================================  ==============================================================  ==========
 
 The two full sign-offs failed on the ``rtl`` group alone, with every other group passing, the
@@ -55,7 +57,31 @@ swap file was added at 20:02, when 4 GB were left, and was never used (a sample 
 the end). The layouts, sources and tools were the same as in the passing runs (``make
 tool-versions``: all 9 tools as recorded), and the group alone passed in the same clone. The
 release runs, which run every group but the kit's extra DRC rules, judged both blocks again.
-Review row C-3 holds the finding; ``make signoff`` did not pass as a whole in this run.
+Review row C-3 holds the finding; ``make signoff`` did not pass as a whole in this run. The release
+runs ran afterwards with the two of them and the hand-off views beside each other and nothing
+else, and both passed every group, ``rtl`` included (7 of 7 after 3,703 s for ``tcf28`` and
+3,083 s for ``tcf``), with nothing open and ``record`` compared against the figures that
+``make signoff`` had recorded. Tag ``v1.3`` was set on commit 4622020 once both had passed.
+
+Excerpt of the release run of ``signoff/tcf_eco3.toml`` (``/var/cache/rel13/release_eco3.log``):
+
+.. code-block:: text
+
+    PASS  frozen       11 of 11 items passed, 732 s
+    PASS  slack        63 of 63 items passed, 1106 s
+    PASS  bench        16 of 16 items passed, 2211 s
+    PASS  lvs          11 of 11 items passed, 2439 s
+    PASS  ir           2 of 2 items passed, 2711 s
+    PASS  rtl          7 of 7 items passed, 3083 s
+    PASS  drc          3 of 3 items passed, 3150 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 3188 s
+            note: survivor 106 (control): build/eco3/src/rtl/tcf_row_advancer.sv:55: ...
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tcf_eco3: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with the other 18 groups passing as in ``make signoff``.
 
 The layouts came out byte for byte equal to the working build's:
 
@@ -122,7 +148,8 @@ Not run or not met
 ------------------
 
 - ``make signoff`` did not give ``SIGNOFF PASS`` for either block in this run: the ``rtl`` group
-  failed under load as above (review row C-3, open).
+  failed under load as above (review row C-3, open), and ``make signoff`` was not run again; the
+  release runs passed every group on the same layouts. ``tcf28``'s ``rtl`` group was not run alone.
 - ``lock`` and ``record`` are N/A in ``make signoff``: the clone has no lock folder beside it,
   and ``--record`` writes the figures instead of comparing them.
 - The release runs leave the kit's extra DRC rules out, as the command does for a release of
