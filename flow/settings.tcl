@@ -47,13 +47,18 @@ set pin_corner_keepout 20
 
 # Power grid
 set rail_width 0.44
-set tm2_strap_width 53.0
-# A strap may be drawn as bars with slits between them, joined at the ends
-# (tcf28). tcf's straps are solid, and ECO 1 draws their slits.
-set tm2_bars 1
+# Each TopMetal2 strap is three bars of 29 um with slits of 6 um between
+# them, 99 um in all, under the slit rule's 30 um a bar. The bars are joined
+# only at the ends, under the taps, since sign-off's drop analysis takes a
+# closed piece over a TopVia2 array as a crossing wire that the strap's
+# current must pass through. The TopMetal1 straps are 12 um, which gives each
+# Metal1 to TopMetal1 stack 20% more cuts than the 10 um of the earlier
+# releases, whose stacks nearest the taps reached 0.65 of the LEF limit.
+set tm2_strap_width 99.0
+set tm2_bars 3
 set tm2_bar_gap 6.0
 set tm2_bar_end 12.0
-set tm1_strap_width 10.0
+set tm1_strap_width 12.0
 set tm1_strap_pitch 100.0
 # Each SRAM is fed at one point, and the Via4 array on the pin under the feed
 # carries most of its current: 7 um straps give it 1.4 times the cuts of 5 um
@@ -95,8 +100,10 @@ set setup_margin 0.1
 set hold_margin 0.1
 
 # Cut resistances (ohms) that replace the platform's wire model for every
-# estimate and extraction, by layer; empty keeps the platform's.
-set cut_resistance {}
+# estimate and extraction, by layer. The platform gives each cut a tenth of
+# the kit's resistance, while sign-off extracts with the kit's, so long wires
+# read faster in the flow than at sign-off unless the kit's values are used.
+set cut_resistance {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # Global route
 set route_layer_adjustment {Metal2 0.3 Metal3 0.2 Metal4 0.05 Metal5 0.05}
