@@ -5,10 +5,14 @@
 # scripts; tcf28 has its own build folder and a settings file that flow/setup.tcl
 # reads after flow/settings.tcl.
 BLOCK ?= tcf
+
+# The RTL fix that both blocks take last, in name order
+FIX_PATCHES := $(sort $(wildcard fix/*.patch))
+
 ifeq ($(BLOCK),tcf)
 TOP := tcf_top
-DESIGN ?= design.json
 BUILD := build
+DESIGN := $(BUILD)/eco3/src/design.json
 BLOCK_SETTINGS :=
 BLOCK_PINS :=
 PADS_PER_LANE := 20
@@ -73,7 +77,15 @@ endif
 CHECK_RTL ?= $(RTL)
 SIGNOFF_CORES ?= 6
 
+# tcf's copy of the sources may be missing or out of date when this file is
+# read. Its file list is then made first (eco.mk), and make reads the Makefile
+# again with the new list.
+ifeq ($(BLOCK),tcf)
+include $(BUILD)/eco3/files.mk
+else
 RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
+endif
+
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 THREADS := $(shell sed -n 's/^set threads //p' flow/settings.tcl)
 FLOW_BASE := flow/setup.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(CONSTRAINTS)

@@ -62,7 +62,7 @@ $(ECO1)/tap_west.png: $(ECO1)/$(TOP).def flow/picture.tcl
 ECO2 := $(BUILD)/eco2
 ECO2_SRC := $(ECO2)/src
 ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
-ECO2_COPIED := $(DESIGN) $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/*/*.v model/*.py))
+ECO2_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/*/*.v model/*.py))
 
 .PHONY: eco2-src eco2-synth
 eco2-src: $(ECO2_SRC)/design.json
@@ -225,9 +225,10 @@ eco2-paths: $(ECO2)/$(TOP).odb $(ECO1)/$(TOP).odb flow/eco2_paths.tcl
 # the model takes mbist_start and a write of run = 1 in one cycle as the RTL does, and the generator
 # writes release 1.3's cases at P = 20 under names ending in _eco3, which the copy's design.json
 # names. The copy lies in $(ECO3_SRC). rtl/, eco/eco2 and tcf28/ stay as they are.
+# Release 1.4 adds the patches of fix/ last and lays the copy out with the flow (Makefile).
 ECO3 := $(BUILD)/eco3
 ECO3_SRC := $(ECO3)/src
-ECO3_PATCHES := $(ECO2_PATCHES) tcf28/patches/15-run-start.patch $(sort $(wildcard eco/eco3/*.patch))
+ECO3_PATCHES := $(ECO2_PATCHES) tcf28/patches/15-run-start.patch $(sort $(wildcard eco/eco3/*.patch)) $(FIX_PATCHES)
 
 .PHONY: eco3-src eco3-synth cases-eco3 check-cases-eco3 check-cases-eco3-bad
 eco3-src: $(ECO3_SRC)/design.json
@@ -249,6 +250,10 @@ $(ECO3_SRC)/design.json: $(ECO3)/src.sha
 
 ECO3_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
 	$(ECO3_SRC)/design.json 2>/dev/null)
+
+# The copy's RTL list for the Makefile, which reads it as RTL
+$(ECO3)/files.mk: $(ECO3_SRC)/design.json
+	python3 -c 'import json, sys; print("RTL :=", " ".join(json.load(open(sys.argv[1]))["files"]))' $< > $@
 
 # The copy's RTL synthesized as release 1.0's RTL was. Registers keep their RTL names, so the ECO takes
 # the run control's new registers and their cones from this netlist.

@@ -14,7 +14,7 @@
 
 TCF28_BUILD := build/tcf28
 TCF28_SRC := $(TCF28_BUILD)/src
-TCF28_PATCHES := $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard tcf28/patches/*.patch))
+TCF28_PATCHES := $(sort $(wildcard eco/eco2/*.patch)) $(sort $(wildcard tcf28/patches/*.patch)) $(FIX_PATCHES)
 TCF28_COPIED := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.mk tb/*/*.v model/*.py tcf28/rtl/*.sv))
 
 .PHONY: tcf28-src
@@ -26,7 +26,7 @@ $(TCF28_BUILD)/src.sha: $(TCF28_COPIED) $(TCF28_PATCHES) scripts/eco_design.py .
 	@sha256sum $(filter-out .FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# ECO 2's patches first, in name order, then tcf28's
+# ECO 2's patches first, in name order, then tcf28's, then the fix
 $(TCF28_SRC)/design.json: $(TCF28_BUILD)/src.sha
 	rm -rf $(TCF28_SRC) && mkdir -p $(TCF28_SRC)
 	tar cf - $(TCF28_COPIED) | tar xf - -C $(TCF28_SRC)
