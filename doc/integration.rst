@@ -512,10 +512,12 @@ BIST runs March C- over all 12 SRAMs through their BIST ports at the functional 
 procedure at the ports is:
 
 #. Write 0 to ``CONTROL.run`` and wait until ``STATUS.idle`` reads 1.
-#. Raise ``mbist_start``. Only a rising edge while the block is stopped and drained starts BIST, and the pin is
-   sampled by a ``clk_core`` register.
-#. Wait for ``mbist_done``, 2,566 ``clk_core`` cycles (18.3 us) after the start. ``mbist_fail`` is valid with it and
-   is 1 when any SRAM failed. Both hold until the next start, and ``STATUS`` mirrors them.
+#. Raise ``mbist_start`` from a ``clk_core`` register of the top, within its 50% budget. Only a rising edge while
+   the block is stopped and drained starts BIST. The pin has no synchronizer, so an edge that meets the sampling edge
+   can be missed, and BIST then never starts and leaves no trace.
+#. Wait for ``mbist_done``, which rises 2,567 ``clk_core`` cycles (18.3 us) after the edge at which
+   ``STATUS.mbist_busy`` rises, and 2,568 after the first edge that samples ``mbist_start`` high. ``mbist_fail`` is
+   valid with it and is 1 when any SRAM failed. Both hold until the next start, and ``STATUS`` mirrors them.
 #. Load the map again, because BIST leaves march data in every SRAM, and start readout.
 
 On the delivered netlist ``tcf_top.v`` the BIST run passes: each single-port bank sees 1,280 writes and 1,280 reads on
@@ -588,8 +590,8 @@ Figures and their sources
    * - Scan chains, 16,958 flops, chain 3 at 2,127
      - ``build/eco3/chains.rpt``, and the floorplan check on ECO 3's DEF
      - r19, r20
-   * - BIST outcome, 2,566 cycles
-     - ``build/handoff/reports/mbist_netlist.log``
+   * - BIST outcome, ``mbist_done`` 2,568 cycles after ``mbist_start`` is first sampled high
+     - ``build/handoff/reports/mbist_netlist.log``, whose count of 2,566 starts some cycles after the pin rises
      - r20, hand-off
    * - Differences between the views and flat timing
      - ``make check-handoff``

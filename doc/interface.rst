@@ -58,9 +58,11 @@ Port                        Dir  Width  Clock       Budget        Meaning
 ``VDD``, ``VSS``            sup                                   Three TopMetal2 taps each at the west and east edges
 ==========================  ===  =====  ==========  ============  =========================================================
 
-The resets, ``scan_en``, ``test_mode`` and ``mbist_start`` change far more slowly than the clocks and are synchronized
-or sampled by a register at the west pins, and half a period is ample for them. ``scan_en`` and ``test_mode`` are held
-for a whole mode (1 in ``shift``, 0 in ``func`` and ``mbist``).
+The resets, ``scan_en`` and ``test_mode`` change far more slowly than the clocks and are synchronized or sampled by a
+register at the west pins, and half a period is ample for them. ``scan_en`` and ``test_mode`` are held for a whole mode
+(1 in ``shift``, 0 in ``func`` and ``mbist``). The top must drive ``mbist_start`` from a ``clk_core`` register within
+its 50% budget. Two ``clk_core`` registers sample the pin in parallel without a synchronizer, so an edge that meets the
+sampling edge can be missed, and BIST then never starts and leaves no trace.
 
 Sample streams
 ==============
@@ -138,14 +140,16 @@ Register map
 
 Registers are 32 bits wide at 16-bit byte addresses. The decode uses address bits [15:2], and bits [1:0] are ignored.
 Unused bits read 0 and ignore writes. Writes to RW registers honour ``axi_wstrb`` per byte. The configuration registers
-live on ``clk_core`` and take effect in the core cycle in which the write is taken.
+live on ``clk_core`` and take effect in the core cycle in which the write is taken. A RADIAL write applies to the
+clusters whose correction starts after that cycle, and clusters already in the correction pipeline keep the old value.
 
 ========  =====================  ======  ==========================================================  ===========
 Offset    Name                   Access  Fields                                                      Reset
 ========  =====================  ======  ==========================================================  ===========
 0x000     CONTROL                RW      [0] run                                                     0x00000000
-0x004     STATUS                 RO      [0] idle, [1] lanes_stopped, [2] mbist_busy,                0x00000003
-                                         [3] mbist_done, [4] mbist_fail
+0x004     STATUS                 RO      [0] idle, [1] lanes_stopped, 1 when all four lanes are      0x00000003
+                                         STOPPED (0 while they wait for a run start),
+                                         [2] mbist_busy, [3] mbist_done, [4] mbist_fail
 0x008     THRESHOLD_01           RW      [9:0] lane 0, [25:16] lane 1                                0x00140014
 0x00C     THRESHOLD_23           RW      [9:0] lane 2, [25:16] lane 3                                0x00140014
 0x010     RADIAL                 RW      [7:0] lane 0, [15:8] lane 1, [23:16] lane 2,                0xE0954B00
@@ -185,8 +189,9 @@ Every map access answers SLVERR and changes nothing unless CONTROL.run = 0 and S
 MAP_HIGH write of node n writes Dr, Dp and Dt to the map when node n is staged, and clears the staging. When another
 node or nothing is staged it answers SLVERR, writes nothing and leaves the staging as it was. Every other refused map
 write also leaves the staging as it was (a MAP_LOW or MAP_HIGH without all four strobes, or any map write while the
-window is closed), and a core reset clears it. Map reads return the stored node, not the staging register. The map keeps
-its contents through a core reset and an AXI reset. After BIST it holds march data and must be loaded again.
+window is closed), and a core reset clears it but an AXI reset keeps it. Map reads return the stored node, not the
+staging register. The map keeps its contents through a core reset and an AXI reset. After BIST it holds march data
+and must be loaded again.
 
 AXI4-Lite responses
 ===================
@@ -212,7 +217,12 @@ MAP_LOW, window open                                        OKAY, staged        
 MAP_HIGH of the staged node, window open                    OKAY, node written            OKAY, Dt
 MAP_HIGH of another node or with nothing staged             SLVERR, nothing written,
                                                             staging kept
-Transfer accepted before a core reset and not yet answered  SLVERR                        SLVERR
+Transfer accepted before a core reset and not yet answered  SLVERR. A caught MAP_HIGH      SLVERR
+                                                            may still have written its
+                                                            node.
+Write whose address or data was taken before a core reset   SLVERR when the other half
+                                                            comes after the reset,
+                                                            nothing written
 ==========================================================  ============================  ===============================
 
 Counters
@@ -244,7 +254,8 @@ Memory BIST
 ``mbist_start`` is registered, and its rising edge starts BIST only while CONTROL.run = 0 and the block is drained
 (STATUS.idle = 1). Any other rising edge is ignored. The edge detector resets high, so a pin held high through a core
 reset does not start BIST until it has fallen and risen again. ``mbist_done`` and ``mbist_fail`` are 0 after a core
-reset. At the start both fall and STATUS.mbist_busy rises. BIST takes about 2,570 ``clk_core`` cycles (18.3 us). At the
+reset. At the start both fall and STATUS.mbist_busy rises. BIST takes 2,567 ``clk_core`` cycles (18.3 us) from that
+edge, and 2,568 from the first edge that samples ``mbist_start`` high. At the
 end ``mbist_done`` rises, ``mbist_fail`` is 1 when any of the 12 SRAMs failed, and both hold until the next start.
 STATUS mirrors them. When BIST ends the lanes, queues and tracklet buffers are empty, the configuration, counters and
 TIME_BIN are kept, and the map must be loaded again.
@@ -293,7 +304,9 @@ Requests that meet
 Requests                                        Outcome
 ==============================================  ===================================================================
 A write and a read in the same cycle            When AW or W has arrived, the write is served first, and a read of
-                                                the same register returns the new value.
+                                                the same register returns the new value. A read that the slave
+                                                takes before AW or W has arrived is served first and returns the
+                                                old value.
 Map write and a pipeline read of one bank       Cannot meet. Map accesses are served only while idle, when the
                                                 lanes are stopped and the pipeline is empty, and a run cannot start
                                                 while a map access is in progress.
@@ -382,4 +395,4 @@ bin starts with no skew are safe in every run, and lanes that share no middle ar
 
 The stall limit holds at the sustained peak
 with the reset link settings, and a stall of 665 cycles loses one tracklet there. LINK.G still accepts up to 31, but
-above 28 row 0 of the point buffers overflows at the peak and the seeds it drops count in ``SEEDS_DROPPED``.
+above 28 row 0 of the point buffers can overflow at the peak and the seeds it drops count in ``SEEDS_DROPPED``.

@@ -726,7 +726,9 @@ Term                True when
 
 When run falls, each lane stops at its next bin start and everything it found drains to the outputs. Once ``flush``
 holds, all seeds become eligible. When all seeds are done the builder empties its four rows and reports empty. The
-points of the last bins are linked in their own run and do not mix into the next one. ``idle`` rises only after the
+flush ends when the search of every remaining seed has ended, whether or not it gives a tracklet, so the block can
+become drained well after the last tracklet has left. The points of the last bins are linked in their own run and do
+not mix into the next one. ``idle`` rises only after the
 last cluster and tracklet have left through the ports, and a stalled serializer keeps it low. From release 1.2 a
 stall also holds the flush itself: stage 3 keeps its group while the queue is full, the groups behind it wait, and the
 rows are emptied only once every seed is done, so the last bins' tracklets are all delivered once ``tracklet_ready``
