@@ -72,6 +72,8 @@ high, and ``fe<k>_bin_start`` is looked at only then. A lane takes at most one s
 sample may fall anywhere. A bin must hold exactly ``PADS_PER_LANE`` samples (20 by default), the first one with
 ``bin_start`` high, in pad order. At 5 MS/s a bin starts every 28 cycles, so at P = 20 its 20 samples are followed by
 8 cycles without a sample. A bin of another length is counted in ``BIN_ERROR_k`` and clears the lane's history.
+After run falls, a lane stops at its next ``bin_start`` sample, or after 256 cycles without a sample, so a stop also
+ends when the front end falls silent, in mid-bin too.
 
 The lanes' bin starts must stay within the front-end skew bound (the specification, section Run start and stop) for a
 run to start with one common time-bin origin. For ``tcf_top`` from release 1.3 the bound is 12 cycles when every lane
@@ -97,9 +99,13 @@ word on ``tracklet_data`` is one of the four). From release 1.2 the search then 
 takes it, and the point buffers go on filling behind it, so a stall loses nothing up to the limits that the
 specification derives (section Tracklet queue and stalls): at the peak with the reset link settings, 768 cycles at
 P = 20 and 664 at P = 28, as the stall runs measured. A longer stall loses seeds in row 0, counted in ``SEEDS_DROPPED``, or points
-of rows 1 to 3 that a waiting search still needed, which are not counted. The lanes, the cluster pipeline and the cluster stream never wait for
-``tracklet_ready``. ``cluster_ready`` low does not hold the tracklet stream, but points lost at the lane queues are
-missing from the search, so tracklets are fewer.
+of rows 1 to 3 that a waiting search still needed, which are not counted. A stall of more than about 4,100 cycles
+drops the groups that wait in the search 160 bins behind the front end, and counts their seeds with a match in
+``SEEDS_DROPPED``; the seeds after the stall are searched in full. The lanes, the cluster pipeline and the cluster
+stream never wait for ``tracklet_ready``. ``cluster_ready`` low does not hold the tracklet stream, but points lost at
+the lane queues are missing from the search, so tracklets are fewer. The points that the lane queues held through the
+stall are still searched, unless they reach the search 224 bins late (a stall of about 6,200 cycles at 28 cycles a
+bin), and the seeds after the stall find their tracklets as without it.
 
 Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``.
 
@@ -236,8 +242,10 @@ Counter                 Counts
 ======================  ===================================================================================
 ``OVERFLOW_k``          Windows of lane k dropped at a full lane queue
 ``BIN_ERROR_k``         Bins of lane k whose length was not P, once per bin, also while the lane is stopped
-``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before the seed loader read them, and seeds
-                        discarded 96 bins behind the front end before their search
+``SEEDS_DROPPED``       Row 0 points overwritten in their buffer before the seed loader read them, seeds
+                        discarded 96 bins behind the front end before their search, seeds with a match whose
+                        group waits in the search until 160 bins behind it, and row 0 points that reach the
+                        search 224 or more bins behind it
 ``TRACKLET_OVERFLOW``   Cycles in which the search holds a tracklet because the tracklet queue is full (release
                         1.2; release 1.1 counted tracklets dropped there). It measures how long the serializer held
                         the stream while tracklets waited, and counts no loss

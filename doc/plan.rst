@@ -341,8 +341,8 @@ lengthen without bound.
 
 * Seeds are row 0 entries, searched in arrival order.
 * Seed s is eligible when (F - s.bin) mod 256 >= G + LAG, or at once while the builder flushes.
-* For an entry c of row r, delta = (c.bin - s.bin) taken as a signed 8-bit number. Only entries with -G <= delta <= G
-  are candidates, and a candidate is inside the windows when abs(c.pad - prev.pad) <= Wp and
+* For an entry c of row r, delta = c.bin - s.bin, taken from the two bins' ages behind F, which are exact (section
+  Span, live range and wrap). Only entries with -G <= delta <= G are candidates, and a candidate is inside the windows when abs(c.pad - prev.pad) <= Wp and
   abs(c.time - prev.time) <= Wt, with the time difference taken as a signed 14-bit number. prev starts as the seed and
   becomes the match.
 * Row r = 1, 2, 3 is searched bin by bin in the order s.bin, s.bin + 1, ..., s.bin + G, then s.bin - 1, s.bin - 2,
@@ -415,6 +415,10 @@ that reaches the write pointer is in place there, and an entry that a lagging la
 checked again before the group enters, since it can belong to an older bin. A group enters stage r only when ``mid[r]`` is in place for it, and the stage keeps its own
 copy as the start entry, so the advancer can go on for the next group.
 
+A second advancer of the same kind keeps the row's floor, ``floor[r]``, the first entry less than 224 bins behind F.
+Its target is F - 223, and it reads on port A only in cycles that the row's writes and ``mid[r]`` leave free. The
+backward part of a sweep never reads below the floor.
+
 At the peak the advancer moves past each entry once, 10 reads per 40 cycles at P = 20 with 30 cycles free, and 14 per
 56 at P = 28 with 42 free, plus about 3 discarded reads at each stop.
 
@@ -424,11 +428,29 @@ reaches it ends, and a read of it in flight is discarded, as if the drop had com
 Span, live range and wrap
 -------------------------
 
-Bin differences are taken modulo 256 and are valid while the entries compared lie within 128 bins of each other. The
-loader therefore discards its open group, and counts its seeds in ``SEEDS_DROPPED``, when (F - s.bin) mod 256 >= 96
-before the group has entered stage 1. Groups in the stages are then less than 96 bins plus one sweep behind F,
-``mid[r]`` follows them, and the backward part stops at the first entry outside -G..-1, so no comparison that decides
-a match wraps.
+An entry keeps its bin modulo 256. The builder compares two bins by their ages behind F, (F - bin) mod 256, which
+are exact while both bins lie less than 256 bins behind F: an entry is older than a group when its age is greater,
+and delta is the difference of the ages. Four bounds keep every bin that a comparison reads that young:
+
+* The loader discards its open group, and counts its seeds in ``SEEDS_DROPPED``, when (F - s.bin) mod 256 >= 96
+  before the group has entered stage 1.
+* A group that has finished its sweep in stage 1 or 2 and still waits for the next stage is dropped when
+  (F - s.bin) mod 256 reaches 160, and its seeds that hold a match count in ``SEEDS_DROPPED``. If the next stage
+  becomes free in that cycle, the drop wins. A sweep reads each live entry of its row at most once, in under 270
+  cycles, which is under 14 bins even with bins of 20 cycles, so no group in a search lies 174 bins or more behind F.
+  A group in stage 3 is never dropped, since its search has ended.
+* The backward part never reads below ``floor[r]``, the first entry less than 224 bins behind F. A search needs
+  entries at most 174 + 31 = 205 bins behind F, so the floor never hides a candidate.
+* A point whose bin is 224 or more bins behind F when it leaves the centroid unit is not written into its row, since
+  it could link only to groups that have been dropped. The centroid unit compares the window's 16-bit bin with lane
+  0's 16-bit bin count, and a seed lost so counts in ``SEEDS_DROPPED``. Without this, a point held in a lane queue
+  through a long ``cluster_ready`` stall could reach its row more than 256 bins late.
+
+Entries that rows 1 to 3 receive late, after a ``cluster_ready`` stall, lie in bin order like all others. The advancers
+pass them once they are older than their targets, and a forward part that meets one older than its group reads on.
+So no comparison that decides a candidate, a window or a pointer move wraps, for entries of sparse rows, entries
+written late and groups held in any stage. A time difference is taken only between entries whose bins are candidates,
+so it stays far within the range of the 14-bit times.
 
 An entry of rows 1 to 3 must stay live until the last group within G bins of it has passed its row, about 2G + LAG
 bins plus the groups in the pipeline after its own bin. At the peak a row receives P/4 points per bin on average (5 at
@@ -464,7 +486,8 @@ the loader its open group, exactly as when a stage is still sweeping. Nothing el
 pipeline, the cluster queue and the point writes into the four rows go on, and ``tracklet_ready`` never holds the
 cluster stream. ``cluster_ready`` does not hold the tracklet stream either, but its back pressure stops the grants, so
 points are lost at the lane queues and the builder may find fewer tracklets; runs under it check tracklets only as
-valid chains.
+valid chains. The windows that the lane queues held through such a stall reach the rows late, in bin order, and the
+searches of the seeds that follow the stall find their tracklets as they would without it.
 
 ``TRACKLET_OVERFLOW`` counts the cycles in which stage 3 holds a tracklet at a full queue (16 bits, saturating, cleared
 by COUNTER_CLEAR, where a clear in the cycle of an increment wins). It counts no loss, and reads how long tracklets
@@ -472,7 +495,8 @@ waited for the serializer.
 
 While the search waits, the rows fill. A stall that lasts too long ends in the losses that the sections above already
 state, and in no other: a seed that row 0 drops when it is full is counted in ``SEEDS_DROPPED``, so is an open group
-that reaches the 96-bin discard in the loader, and a point that rows 1 to 3 drop while a waiting group still needed it
+that reaches the 96-bin discard in the loader and a finished group that waits in stage 1 or 2 until 160 bins behind F,
+and a point that rows 1 to 3 drop while a waiting group still needed it
 is not counted, and that group's search does not find it. A flush at the end of a run waits for the held tracklets as
 it waits for any search (section Drained, idle and flush).
 
@@ -537,10 +561,10 @@ model does not hold and drop 9 seeds, counted, before the traffic of the run end
 gradually (one at 665 cycles, seven at 680). All these losses are of the kinds stated above: seeds that row 0 drops,
 counted, and points of rows 1 to 3 dropped before a search, not counted.
 
-A group that waits in stage 1 or 2 has no age limit. If a stall holds it for more than 256 - G bins, and its row has
-received no point in the 120 or so bins after its span, a point about 256 bins newer reads as one of its own span,
-since bin differences are taken modulo 256, and can be matched. Such a stall lasts over 5,000 cycles at the peak, far
-past the bounds above, and the case is listed as a weakness of this revision rather than mended.
+A group enters stage 1 about G + LAG bins behind F, so a stall of about (160 - G - LAG) T cycles, 4,100 at T = 28 with
+the reset link settings, drops the groups that wait in stages 1 and 2, their matched seeds counted. Until the stall
+ends the loader discards each open group at 96 bins, and the search of every seed after the stall is whole. Where
+no row fills, the run is then short by exactly the seeds that ``SEEDS_DROPPED`` counts.
 
 Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``; stage 3 released
 the slot whether or not the push was taken. A stall of 500 cycles at the peak lost about 121 of its 125 tracklets.
@@ -564,7 +588,9 @@ ARMED       At its next ``bin_start`` sample, clears V, sets B = 0, clears the l
             to RUNNING. Goes to STOPPED when run = 0, and a ``bin_start`` sample in that cycle is not accepted.
 RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` sample in that cycle is accepted as usual,
             and the lane stops at the bin start after it.
-STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED.
+STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED. After 256 cycles
+            without a sample it takes a bin start of its own, a zero sample with the flag, exactly as if the front
+            end had sent one, so a stop ends within 256 cycles of the front end's last sample.
 ==========  ===========================================================================================================
 
 The run control registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf`` from release 1.3 and
@@ -673,7 +699,8 @@ apart about three run starts in 28 meet this case. Lanes that share no middle ar
 
 The first bin of a run is evaluated with an empty earlier bin, because V was cleared. On a stop, the ``bin_start``
 sample that ends STOPPING still evaluates the last centre two bins back. The last bin whose centres are all tested is
-therefore the one before the last complete bin.
+therefore the one before the last complete bin, also when the lane takes the bin start itself. One that it takes in
+a silence in mid-bin ends a short bin, which counts in ``BIN_ERROR_k`` as a short bin from the front end does.
 
 History validity and bin-length errors
 --------------------------------------
@@ -724,7 +751,8 @@ Term                True when
 ``STATUS.idle``     run = 0 and ``drained``
 ==================  =================================================================================================
 
-When run falls, each lane stops at its next bin start and everything it found drains to the outputs. Once ``flush``
+When run falls, each lane stops at its next bin start, or 256 cycles after its last sample if the front end falls
+silent, and everything it found drains to the outputs. Once ``flush``
 holds, all seeds become eligible. When all seeds are done the builder empties its four rows and reports empty. The
 flush ends when the search of every remaining seed has ended, whether or not it gives a tracklet, so the block can
 become drained well after the last tracklet has left. The points of the last bins are linked in their own run and do
