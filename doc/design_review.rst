@@ -801,6 +801,66 @@ showed.
        printed again from the ECO's chain report), and name release 1.2's counts where they speak of it
      - The ECO's chain report (r19) and release 1.3's hand-off
 
+Bin ages and the stop, releases 1.4 and 2.1
+===========================================
+
+Rows A-1 to A-4 come from test inputs worked through the RTL that ``tcf`` release 1.3 and ``tcf28`` release 2.0
+share, and row A-5 from reading the project's own checks against what the documents claimed. Each input of rows A-1
+to A-4 is a run of the builder bench (``make sim-builder``) on both blocks, and each run fails on the RTL of
+release 1.3 and 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 26 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - An entry of rows 1 to 3 leaves only when its row is full or at the flush, so in a sparse row it can lie more
+       than 256 bins behind a later group. With single points in all four rows at bin 10 and seeds alone in row 0
+       from bin 1,031 on, the seed of bin 1,035 read the bin-10 points as one bin older than itself (1,025 bins
+       apart, and 16 units apart in the 14-bit times) and gave the tracklet 0x1400B014050143F0.
+     - Major
+     - RTL: bins are compared by their ages behind F, and a second advancer per row keeps a floor 224 bins behind
+       F, below which the backward part never reads (specification, section Span, live range and wrap)
+     - ``sparse`` on both blocks
+   * - A-2
+     - A ``cluster_ready`` stall of about 200 bins leaves the windows held in the lane queues to be written some 180
+       bins behind F. Row 1's advancer read the first of them (bin 46) against the next group (bin 230) as newer,
+       since 46 - 230 is +72 modulo 256, and stopped on it; every later forward part ended there, and the seeds of
+       some 70 bins lost their tracklets (17 of 45 at P = 20 and 19 at P = 28 in the bench).
+     - Major
+     - RTL: the advancers and the stages compare by ages; a point written 224 or more bins late is not written, a
+       seed so lost counted in ``SEEDS_DROPPED``
+     - ``cluster_stall`` on both blocks
+   * - A-3
+     - A ``tracklet_ready`` stall of about 260 bins holds groups in stages 1 and 2 while the loader discards at 96
+       bins. When it ends, row 2's advancer target jumps from bin 26 to bin 166, the bin-26 entry reads as newer
+       and every later group's sweep ends at once: all 50 seeds after the stall lost, uncounted, for the rest of
+       the run. Row H-4's false match after 256 - G bins comes from the same missing bound.
+     - Major
+     - RTL: a finished group that waits in stage 1 or 2 is dropped 160 bins behind F, its matched seeds counted
+     - ``tracklet_stall`` on both blocks: 81 tracklets and 36 seeds counted for the 117 seeds
+   * - A-4
+     - A stop written while the front end is silent never completed: a lane in STOPPING left only on a
+       ``bin_start`` sample, so ``STATUS`` read 0, a map write answered SLVERR, and a write of run = 1 and an
+       ``mbist_start`` edge waited until the next bin start.
+     - Major
+     - RTL: after 256 cycles without a sample a stopping lane takes a bin start of its own, as if the front end
+       had sent one
+     - ``silent_stop`` on both blocks: idle 293 cycles after the last sample
+   * - A-5
+     - The four-state reset check simulated the RTL, while the README and the release notes reported it on the
+       netlist. An RTL ``if`` or ``case`` takes an unknown condition as false, so a register without reset that
+       steers a control output can pass there and be unknown in the gates.
+     - Minor
+     - The check runs on the netlist with the cell and SRAM models: the placed netlist in CI, the final netlist in
+       ``make signoff``, and its bad input is a netlist whose register loses its reset
+     - ``make check-xprop``, ``make check-xprop-bad``
+
 Sign-off from a clean checkout
 ==============================
 
