@@ -141,20 +141,19 @@ $(HANDOFF_CHECK)/view_%.tsv: $(HANDOFF)/lib/$(TOP)_%.lib $(HANDOFF)/$(TOP).lef $
 		TIMING_LEF=$(HANDOFF)/$(TOP).lef TIMING_WRAPPER=$(@D)/wrapper_$*.v \
 		$(call run-layout,scripts/handoff_timing.tcl,$(@D)/view_$*.log)
 
-# From release 1.1 on, tcf's abstract must have the pins of the release
-# before, whose abstract is written into a folder of its own from that
-# release's database. tcf28 has no earlier release, so its abstract is held to
-# its routed DEF alone.
-HANDOFF_SAME_PINS :=
+# Each release's abstract must keep the pins of the release before. Release
+# 1.3 of tcf is no longer built, so its pins are kept as a table made from its
+# routed DEF (signoff/tcf_pins_1.3.tsv, whose head says how). Release 2.0 of
+# tcf28 froze its signal pins in flow/tcf28_pins.tcl, which the flow places and
+# the table here is made from.
 ifeq ($(BLOCK),tcf)
-ifneq ($(RELEASE),1.0)
-HANDOFF_EARLIER := $(word 2,$(subst :, ,$(filter $(RELEASE):%,1.1:1.0 1.2:1.1 1.3:1.2)))
-HANDOFF_REFERENCE := $(BUILD)/handoff-$(HANDOFF_EARLIER)
-HANDOFF_SAME_PINS := $(HANDOFF_REFERENCE)/$(TOP).lef
+HANDOFF_SAME_PINS := signoff/tcf_pins_1.3.tsv
+else
+HANDOFF_SAME_PINS := $(HANDOFF_CHECK)/pins_2.0.tsv
 
-$(HANDOFF_SAME_PINS): flow/handoff_abstract.tcl .FORCE
-	$(MAKE) --no-print-directory RELEASE=$(HANDOFF_EARLIER) HANDOFF=$(HANDOFF_REFERENCE) $@
-endif
+$(HANDOFF_SAME_PINS): flow/tcf28_pins.tcl scripts/pin_reference.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_reference.py --place-pins $< --source "release 2.0's frozen pins, $<" --out $@
 endif
 
 check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/view_%.tsv) \
@@ -167,7 +166,8 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK)/view_%.tsv)
 
 # The check on a stand-in block whose abstract has a pin on the wrong edge,
 # a supply tap moved since its earlier release, and a setup arc 0.2 ns off
-# its flat figure. It needs no layout, and the stand-in is named tcf_top
+# its flat figure, and again with a pin table of its DEF as the earlier
+# release, which the misplaced pin must fail. It needs no layout, and the stand-in is named tcf_top
 # whichever block is built.
 HANDOFF_BAD_CASE := tests/cases/bad/handoff
 HANDOFF_BAD := $(CHECKS)/handoff_bad
@@ -187,3 +187,11 @@ check-handoff-bad:
 	$(call expect-fail,$(HANDOFF_BAD)/check.log,$$(cat $(HANDOFF_BAD)/status),LEF: dout has shapes)
 	$(call expect-fail,$(HANDOFF_BAD)/check.log,$$(cat $(HANDOFF_BAD)/status),slow setup of din)
 	$(call expect-fail,$(HANDOFF_BAD)/check.log,$$(cat $(HANDOFF_BAD)/status),LEF: VDD differs from)
+	python3 scripts/pin_reference.py --def $(HANDOFF_BAD_CASE)/tcf_top.def --source "the stand-in's DEF" \
+		--out $(HANDOFF_BAD)/pins.tsv > /dev/null
+	@python3 scripts/check_handoff.py --def $(HANDOFF_BAD_CASE)/tcf_top.def --lef $(HANDOFF_BAD_CASE)/tcf_top.lef \
+		--top $(HANDOFF_BAD_TOP) \
+		--liberty slow=$(HANDOFF_BAD_CASE)/tcf_top_slow.lib --view slow=$(HANDOFF_BAD)/view_slow.tsv \
+		--flat slow=$(HANDOFF_BAD_CASE)/flat_slow.tsv --same-pins $(HANDOFF_BAD)/pins.tsv \
+		> $(HANDOFF_BAD)/check_table.log 2>&1; echo $$? > $(HANDOFF_BAD)/status_table
+	$(call expect-fail,$(HANDOFF_BAD)/check_table.log,$$(cat $(HANDOFF_BAD)/status_table),LEF: dout differs from)

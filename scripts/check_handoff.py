@@ -95,6 +95,36 @@ def read_lef(path):
     return macro[1], (float(size[1]), float(size[2])), pins, obstructions
 
 
+# Pin table of an earlier release
+
+def read_pin_table(path):
+    """Die size (or None) and {pin: {use, shapes}} of a table that scripts/pin_reference.py wrote."""
+    size, pins = None, {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if fields[0] == "size" and len(fields) == 3:
+            size = (float(fields[1]), float(fields[2]))
+        elif fields[0] == "pin" and len(fields) == 8:
+            name, use, layer = fields[1:4]
+            pin = pins.setdefault(name, {"use": use, "shapes": []})
+            pin["shapes"].append((layer, *(float(value) for value in fields[4:])))
+        else:
+            raise CannotRun(f"{path}: cannot read the line '{line}'")
+    if not pins:
+        raise CannotRun(f"{path} lists no pin")
+    return size, pins
+
+
+def pin_kind(pin):
+    return "supply" if pin["use"] in ("POWER", "GROUND") else "signal"
+
+
+def rounded(shapes):
+    return sorted((layer, *(round(value, 3) for value in rect)) for layer, *rect in shapes)
+
+
 def layer_rects(text):
     found, layer = [], None
     for keyword, rest in re.findall(r"^\s*(LAYER|RECT)\s+([^;]*);", text, re.M):
@@ -201,7 +231,7 @@ def main():
     parser.add_argument("--liberty", action="append", help="CORNER=Liberty view")
     parser.add_argument("--view", action="append", help="CORNER=timer output through that view")
     parser.add_argument("--flat", action="append", help="CORNER=timer output of the flat netlist")
-    parser.add_argument("--same-pins", type=Path, help="abstract of an earlier release whose pins must not change")
+    parser.add_argument("--same-pins", type=Path, help="abstract (.lef) or pin table of an earlier release whose pins must not change")
     args = parser.parse_args()
 
     problems = []
@@ -249,7 +279,7 @@ def main():
                 edge = side(shape, size)
                 sides[edge] = sides.get(edge, 0) + 1
         # Pins against an earlier release
-        if args.same_pins:
+        if args.same_pins and args.same_pins.suffix == ".lef":
             _, old_size, old_pins, _ = read_lef(args.same_pins)
             if old_size != lef_size:
                 fail(f"LEF: size {lef_size[0]} x {lef_size[1]} um, {args.same_pins} has {old_size[0]} x {old_size[1]} um")
@@ -257,6 +287,20 @@ def main():
                 if old_pins.get(name) != lef_pins.get(name):
                     fail(f"LEF: {name} differs from {args.same_pins}: {lef_pins.get(name)} against {old_pins.get(name)}")
             print(f"LEF: {len(old_pins)} pins of {args.same_pins} compared, "
+                  f"{sum(len(pin['shapes']) for pin in old_pins.values())} shapes")
+        elif args.same_pins:
+            # A table may hold the signal pins alone, and then the supply pins are not compared.
+            old_size, old_pins = read_pin_table(args.same_pins)
+            if old_size and any(abs(a - b) > SHAPE_TOLERANCE_UM for a, b in zip(old_size, lef_size)):
+                fail(f"LEF: size {lef_size[0]} x {lef_size[1]} um, {args.same_pins} has {old_size[0]} x {old_size[1]} um")
+            kinds = {pin_kind(pin) for pin in old_pins.values()}
+            compared = set(old_pins) | {name for name, pin in lef_pins.items() if pin_kind(pin) in kinds}
+            for name in sorted(compared):
+                old_shapes = rounded(old_pins[name]["shapes"]) if name in old_pins else None
+                new_shapes = rounded(lef_pins[name]["shapes"]) if name in lef_pins else None
+                if old_shapes != new_shapes:
+                    fail(f"LEF: {name} differs from {args.same_pins}: {new_shapes} against {old_shapes}")
+            print(f"LEF: {len(compared)} {' and '.join(sorted(kinds))} pins compared with {args.same_pins}, "
                   f"{sum(len(pin['shapes']) for pin in old_pins.values())} shapes")
         print(f"LEF: {len(lef_pins)} pins, {lef_size[0]} x {lef_size[1]} um, shapes by edge "
               + ", ".join(f"{edge} {count}" for edge, count in sorted(sides.items()))
