@@ -1,12 +1,14 @@
 # Namangan-TCF build: synthesis, layout through placement, checks
 
-# Block: tcf, whose releases are 1.0 to 1.3, or the derivative tcf28 at 28
-# pads per lane (BLOCK=tcf28, see tcf28.mk). Both go through the same flow
-# scripts; tcf28 has its own build folder and a settings file that flow/setup.tcl
-# reads after flow/settings.tcl.
+# Block: tcf at 20 pads per lane, now at release 1.4, or the derivative tcf28 at
+# 28 (BLOCK=tcf28, see tcf28.mk), now at release 2.1. Each is laid out by the
+# same flow scripts from its own patched copy of the sources (tcf.mk and
+# tcf28.mk). tcf28 has its own build folder and a settings file that
+# flow/setup.tcl reads after flow/settings.tcl. tcf's releases 1.1 to 1.3 were
+# ECOs on the routed layout, whose rules are kept in eco/layouts.mk.
 BLOCK ?= tcf
 
-# The RTL fix that both blocks take last, in name order
+# The RTL fix that both copies take last, in name order
 FIX_PATCHES := $(sort $(wildcard fix/*.patch))
 
 ifeq ($(BLOCK),tcf)
@@ -16,47 +18,9 @@ DESIGN := $(BUILD)/eco3/src/design.json
 BLOCK_SETTINGS :=
 BLOCK_PINS :=
 PADS_PER_LANE := 20
-
-# Release 1.1 is release 1.0's routed layout with ECO 1, release 1.2 is
-# release 1.1's with ECO 2, and release 1.3 is release 1.2's with ECO 3
-# (eco.mk). Releases 1.0 to 1.2 are signed off with RELEASE=1.0, 1.1 and 1.2.
-# Releases 1.2 and 1.3 are signed off on the patched copies of the sources that
-# eco.mk makes, so their own checks read that copy's RTL. Release 1.3 adds
-# scan flops, so its checks and hand-off read the ECO's own chain report.
-RELEASE ?= 1.3
-ifeq ($(RELEASE),1.0)
 SIGNOFF := signoff/tcf.toml
-LAYOUT := $(BUILD)/final
-LAYOUT_DB := $(BUILD)/route/tcf_top.odb
-else ifeq ($(RELEASE),1.1)
-SIGNOFF := signoff/tcf_eco1.toml
-LAYOUT := $(BUILD)/eco1
-LAYOUT_DB := $(BUILD)/eco1/tcf_top.odb
-else ifeq ($(RELEASE),1.2)
-SIGNOFF := signoff/tcf_eco2.toml
-LAYOUT := $(BUILD)/eco2
-LAYOUT_DB := $(BUILD)/eco2/tcf_top.odb
-SIGNOFF_SOURCES := $(BUILD)/eco2/src/design.json $(BUILD)/eco2/synth/tcf_top.v
-CHECK_RTL_SOURCES := $(BUILD)/eco2/src/design.json
-CHECK_RTL = $(ECO2_RTL)
-else ifeq ($(RELEASE),1.3)
-SIGNOFF := signoff/tcf_eco3.toml
-LAYOUT := $(BUILD)/eco3
-LAYOUT_DB := $(BUILD)/eco3/tcf_top.odb
-SIGNOFF_SOURCES := $(BUILD)/eco3/src/design.json $(BUILD)/eco3/synth/tcf_top.v
-CHECK_RTL_SOURCES := $(BUILD)/eco3/src/design.json
-CHECK_RTL = $(ECO3_RTL)
-CHAIN_REPORT := $(BUILD)/eco3/chains.rpt
-else
-$(error RELEASE is 1.0, 1.1, 1.2 or 1.3)
-endif
 SIGNOFF_EARLY := signoff/tcf.toml
-# Floorplan check: ceilings of the utilization on the placed and the routed layout
-PLACED_UTILIZATION := 0.65
-ROUTED_UTILIZATION := 0.69
 else ifeq ($(BLOCK),tcf28)
-# tcf28 is built from release 1.2's sources with its wrapper, a patched copy
-# that tcf28.mk makes in $(BUILD)/src.
 TOP := tcf28_top
 BUILD := build/tcf28
 DESIGN := $(BUILD)/src/design.json
@@ -65,20 +29,22 @@ BLOCK_PINS := flow/tcf28_pins.tcl
 PADS_PER_LANE := 28
 SIGNOFF := signoff/tcf28.toml
 SIGNOFF_EARLY := signoff/tcf28.toml
+else
+$(error BLOCK is tcf or tcf28)
+endif
 LAYOUT := $(BUILD)/final
 LAYOUT_DB := $(BUILD)/route/$(TOP).odb
 SIGNOFF_SOURCES := $(DESIGN)
 CHECK_RTL_SOURCES := $(DESIGN)
+# Floorplan check: ceilings of the utilization on the placed and the routed layout
 PLACED_UTILIZATION := 0.65
 ROUTED_UTILIZATION := 0.69
-else
-$(error BLOCK is tcf or tcf28)
-endif
+
 CHECK_RTL ?= $(RTL)
 SIGNOFF_CORES ?= 6
 
 # tcf's copy of the sources may be missing or out of date when this file is
-# read. Its file list is then made first (eco.mk), and make reads the Makefile
+# read. Its file list is then made first (tcf.mk), and make reads the Makefile
 # again with the new list.
 ifeq ($(BLOCK),tcf)
 include $(BUILD)/eco3/files.mk
@@ -214,16 +180,16 @@ $(BUILD)/signoff/$(BLOCK).early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF
 power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
-# make signoff judges both blocks as they are released: tcf at release 1.3
-# and tcf28. One sign-off at four cores holds 20 to 24 GB for its first 50
-# minutes and about 14 GB in the DRC that ends it, so two started together
-# need more than the machine's 47 GB. tcf28 starts first; tcf's command waits
-# at least SIGNOFF_STAGGER minutes, and then until SIGNOFF_FREE_GB are free,
-# which comes when tcf28 is down to its DRC. Each block has its own log in
-# build/, build/signoff-mem.log holds the memory of both, and the blocks' own
-# checks take turns (the lock file). RELEASE=1.0, 1.1 or 1.2, or BLOCK=tcf28,
-# judge one block.
-ifeq ($(BLOCK)-$(RELEASE),tcf-1.3)
+# make signoff judges both blocks as they are released: tcf at release 1.4 and
+# tcf28 at release 2.1. One sign-off at four cores holds 20 to 24 GB for its
+# first 50 minutes and about 14 GB in the DRC that ends it, so two started
+# together need more than the machine's 47 GB. tcf28 starts first; tcf's
+# command waits at least SIGNOFF_STAGGER minutes, and then until
+# SIGNOFF_FREE_GB are free, which comes when tcf28 is down to its DRC. Each
+# block has its own log in build/, build/signoff-mem.log holds the memory of
+# both, and the blocks' own checks take turns (the lock file). BLOCK=tcf28 or
+# SIGNOFF_BLOCKS=tcf judges one block.
+ifeq ($(BLOCK),tcf)
 SIGNOFF_BLOCKS ?= tcf28 tcf
 else
 SIGNOFF_BLOCKS ?= $(BLOCK)
@@ -330,4 +296,5 @@ include checks.mk
 include ci.mk
 include eco.mk
 include handoff.mk
+include tcf.mk
 include tcf28.mk

@@ -115,9 +115,9 @@ check-scan-bad: $(DUT_DEFINE)
 	$(call simulate,$(CHECKS)/scan_bad,scan_shift_tb,$$(cat $(CHECKS)/scan_bad/lengths.args))
 	$(call expect-fail,$(CHECKS)/scan_bad/sim.log,$$(cat $(CHECKS)/scan_bad/status),SCAN SHIFT FAIL: 1 of 8)
 
-# The RTL copy keeps axi_bvalid out of reset. tcf28's RTL lies in its patched
-# copy of the sources.
-XPROP_BAD_ROOT := $(if $(filter tcf28,$(BLOCK)),$(BUILD)/src)
+# The RTL copy keeps axi_bvalid out of reset. Each block's RTL lies in its
+# patched copy of the sources, the folder of its design.json.
+XPROP_BAD_ROOT := $(patsubst %/design.json,%,$(DESIGN))
 check-xprop-bad: $(DUT_DEFINE)
 	@rm -rf $(CHECKS)/xprop_bad && mkdir -p $(CHECKS)/xprop_bad
 	@cp --parents $(RTL) $(CHECKS)/xprop_bad/

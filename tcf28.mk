@@ -1,11 +1,11 @@
 # Derivative tcf28: the block at 28 pads per lane
 #
-# Its sources are release 1.2's: release 1.1's RTL, bench and model with the
-# patches of eco/eco2 applied whole, plus the wrapper tcf28_top
+# Release 2.1's sources are release 1.2's: release 1.1's RTL, bench and model
+# with the patches of eco/eco2 applied whole, plus the wrapper tcf28_top
 # (tcf28/rtl/tcf28_top.sv) and the patches of tcf28/patches, which name the
-# wrapper as the top and run the bench at P = 28. The copy lies in
-# build/tcf28/src, and its design.json names the copy's own files. rtl/ and
-# eco/eco2 stay as they are.
+# wrapper as the top and run the bench at P = 28, and last those of fix/. The
+# copy lies in build/tcf28/src, and its design.json names the copy's own files.
+# rtl/ and eco/eco2 stay as they are.
 #
 # The layout goes through the same flow as tcf, with BLOCK=tcf28 (Makefile):
 # its own build folder, flow/tcf28.tcl after flow/settings.tcl, and

@@ -4,8 +4,9 @@ include = ["signoff/tcf28.limits.toml", "signoff/tcf_block.toml"]
 # size, past the default time-outs.
 patience = 6
 
-# tcf28: release 1.2's sources with the wrapper tcf28_top, a patched copy that
-# make tcf28-src builds in build/tcf28/src (tcf28.mk)
+# tcf28 at release 2.1: release 1.2's sources with the wrapper tcf28_top and
+# the fix, a patched copy that make tcf28-src builds in build/tcf28/src
+# (tcf28.mk)
 design = "build/tcf28/src/design.json"
 
 [files]
@@ -53,3 +54,5 @@ plusargs = ["+test=peak_p28 +tracklet_stall=664", "+test=peak_p28 +tracklet_stal
 top = "tcf_tb"
 files = ["build/tcf28/src/tb/tcf_tb.sv"]
 plusargs = ["+test=skew_p28", "+test=bin_errors_p28", "+test=late_start_p28", "+test=arm_timeout_p28"]
+
+# Extra benches of the fix of the tracklet builder and the lanes' stop (fix/) go here.

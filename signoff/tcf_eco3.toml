@@ -1,3 +1,4 @@
+# Release 1.3 of tcf, judged at commit 4622020 (tag v1.3), where make builds its layout
 include = ["signoff/tcf.limits.toml", "signoff/tcf_block.toml"]
 
 # The DRC deck's front-end part runs on one core for about three hours on this

@@ -1,4 +1,4 @@
-# Testbench builds and runs in the simulator, from the project root
+# Testbench builds and runs in the simulator on release 1.1's RTL (rtl/), from the project root
 
 TB_BUILD := build/tb
 TB_TESTS := peak random map core_reset axi_reset stop restart mbist shapes tracklets backlog peak_span
@@ -57,18 +57,23 @@ sim-p28: $(TB_PROGRAM_P28)
 TB_FAULT_SITES := g_bank[0] g_bank[1] g_bank[2] g_bank[3] g_bank[4] g_bank[5] g_bank[6] g_bank[7] \
                   g_row[0] g_row[1] g_row[2] g_row[3]
 
+# $(1) log folder, $(2) program
+define fault-runs
+@mkdir -p $(1)
+@failed=0; \
+for site in $(TB_FAULT_SITES); do \
+  for level in 0 1; do \
+    log="$(1)/mbist_fault_$$(echo $$site | tr -d '[]')_$$level.log"; \
+    $(2) +test=mbist_fault "+sram_fault=$$site" +sram_stuck=$$level > "$$log" 2>&1; \
+    verdict=$$(grep -h "^BENCH " "$$log" | tail -n 1); \
+    echo "mbist_fault $$site stuck at $$level: $${verdict:-no verdict, see $$log}"; \
+    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
+  done; \
+done; \
+exit $$failed
+endef
+
 sim-faults: $(TB_PROGRAM)
-	@mkdir -p $(TB_BUILD)/faults
-	@failed=0; \
-	for site in $(TB_FAULT_SITES); do \
-	  for level in 0 1; do \
-	    log="$(TB_BUILD)/faults/mbist_fault_$$(echo $$site | tr -d '[]')_$$level.log"; \
-	    $(TB_PROGRAM) +test=mbist_fault "+sram_fault=$$site" +sram_stuck=$$level > "$$log" 2>&1; \
-	    verdict=$$(grep -h "^BENCH " "$$log" | tail -n 1); \
-	    echo "mbist_fault $$site stuck at $$level: $${verdict:-no verdict, see $$log}"; \
-	    [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	  done; \
-	done; \
-	exit $$failed
+	$(call fault-runs,$(TB_BUILD)/faults,$(TB_PROGRAM))
 
 .PHONY: sim sim-p28 sim-faults
