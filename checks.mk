@@ -33,7 +33,7 @@ $(DUT_DEFINE): .FORCE
 HANDOFF_CHECKS := check-handoff
 HANDOFF_CHECKS_BAD := check-handoff-bad
 
-.PHONY: checks check-em check-scan check-xprop check-mbist-netlist check-handoff check-bad \
+.PHONY: checks check-em check-scan check-xprop check-xprop-rtl check-mbist-netlist check-handoff check-bad \
 	check-em-bad check-scan-bad check-xprop-bad check-mbist-bad check-flow-bad check-handoff-bad
 
 checks: check-em check-scan check-xprop check-mbist-netlist $(HANDOFF_CHECKS) check-bad
@@ -81,11 +81,22 @@ check-scan: $(DUT_DEFINE)
 	$(call simulate,$(CHECKS)/scan,scan_shift_tb,$$(cat $(CHECKS)/scan/lengths.args))
 	$(call expect-pass,$(CHECKS)/scan/sim.log,$$(cat $(CHECKS)/scan/status),SCAN SHIFT PASS)
 
-# Control outputs known from reset on, in the RTL
-check-xprop: $(CHECK_RTL_SOURCES) $(DUT_DEFINE)
-	$(call file-list,$(CHECKS)/xprop,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECK_RTL) $(DUT_DEFINE) tb/netlist/xprop_tb.sv)
+# Control outputs known from reset on, in the netlist. Every flop and SRAM
+# word starts unknown, so a register without reset shows up at the outputs it
+# steers, where the RTL would take an unknown condition as false.
+check-xprop: $(DUT_DEFINE)
+	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
+	@echo "netlist $(NETLIST)"
+	$(call file-list,$(CHECKS)/xprop,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(NETLIST) $(DUT_DEFINE) tb/netlist/xprop_tb.sv)
 	$(call simulate,$(CHECKS)/xprop,xprop_tb,)
 	$(call expect-pass,$(CHECKS)/xprop/sim.log,$$(cat $(CHECKS)/xprop/status),XPROP PASS)
+
+# The same bench on the RTL, a quicker look that needs no layout
+check-xprop-rtl: $(CHECK_RTL_SOURCES) $(DUT_DEFINE)
+	$(call file-list,$(CHECKS)/xprop_rtl,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECK_RTL) $(DUT_DEFINE) \
+		tb/netlist/xprop_tb.sv)
+	$(call simulate,$(CHECKS)/xprop_rtl,xprop_tb,)
+	$(call expect-pass,$(CHECKS)/xprop_rtl/sim.log,$$(cat $(CHECKS)/xprop_rtl/status),XPROP PASS)
 
 # Memory BIST on the netlist
 check-mbist-netlist: $(DUT_DEFINE)
@@ -115,15 +126,14 @@ check-scan-bad: $(DUT_DEFINE)
 	$(call simulate,$(CHECKS)/scan_bad,scan_shift_tb,$$(cat $(CHECKS)/scan_bad/lengths.args))
 	$(call expect-fail,$(CHECKS)/scan_bad/sim.log,$$(cat $(CHECKS)/scan_bad/status),SCAN SHIFT FAIL: 1 of 8)
 
-# The RTL copy keeps axi_bvalid out of reset. tcf28's RTL lies in its patched
-# copy of the sources.
-XPROP_BAD_ROOT := $(if $(filter tcf28,$(BLOCK)),$(BUILD)/src)
+# The netlist copy has the reset pin of the axi_bvalid flop tied high.
 check-xprop-bad: $(DUT_DEFINE)
-	@rm -rf $(CHECKS)/xprop_bad && mkdir -p $(CHECKS)/xprop_bad
-	@cp --parents $(RTL) $(CHECKS)/xprop_bad/
-	patch -s -d $(CHECKS)/xprop_bad/$(XPROP_BAD_ROOT) -p1 < tests/cases/bad/xprop_axi_bvalid_no_reset.patch
-	$(call file-list,$(CHECKS)/xprop_bad,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) \
-		$(addprefix $(CHECKS)/xprop_bad/,$(RTL)) $(DUT_DEFINE) tb/netlist/xprop_tb.sv)
+	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
+	@mkdir -p $(CHECKS)/xprop_bad
+	python3 tests/cases/bad/drop_reset.py --netlist $(NETLIST) --register u_axi_slave.axi_bvalid \
+		--out $(CHECKS)/xprop_bad/netlist.v
+	$(call file-list,$(CHECKS)/xprop_bad,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECKS)/xprop_bad/netlist.v \
+		$(DUT_DEFINE) tb/netlist/xprop_tb.sv)
 	$(call simulate,$(CHECKS)/xprop_bad,xprop_tb,)
 	$(call expect-fail,$(CHECKS)/xprop_bad/sim.log,$$(cat $(CHECKS)/xprop_bad/status),axi_bvalid is x)
 

@@ -146,6 +146,19 @@ module xprop_tb;
     end
   endfunction
 
+  // Start state. Ahead of the first clock edge every flop is still unknown, so
+  // an output that is known there shows a model that starts its flops at a value.
+  bit started_unknown = 1'b0;
+
+  initial begin
+    #(CORE_PERIOD_NS / 4.0);
+    started_unknown = $isunknown({cluster_valid, tracklet_valid, axi_awready, axi_wready, axi_arready, axi_bvalid,
+                                  axi_rvalid, mbist_done, mbist_fail});
+    if (!started_unknown) begin
+      $error("every control output is known ahead of reset, so the run did not start from an unknown state");
+    end
+  end
+
   // Every output changes at a rising edge, so each is looked at on the falling edge.
   always @(negedge clk_core) begin
     cycle <= cycle + 1;
@@ -276,7 +289,7 @@ module xprop_tb;
 
     void'($urandom(7));
 
-    // The RTL's assertions would trip on the unknown state ahead of reset.
+    // Assertions would trip on the unknown state ahead of reset.
     $assertoff;
     repeat (RESET_CYCLES) @(posedge clk_core);
     $asserton;
@@ -329,7 +342,7 @@ module xprop_tb;
     end
     $display("%0d cycles, %0d clusters, %0d tracklets, %0d unknown control outputs", cycle, clusters, tracklets,
              unknowns);
-    if (unknowns == 0 && mbist_done === 1'b1 && clusters != 0) begin
+    if (started_unknown && unknowns == 0 && mbist_done === 1'b1 && clusters != 0) begin
       $display("XPROP PASS");
     end else begin
       $display("XPROP FAIL");
