@@ -126,11 +126,13 @@ check-scan-bad: $(DUT_DEFINE)
 	$(call simulate,$(CHECKS)/scan_bad,scan_shift_tb,$$(cat $(CHECKS)/scan_bad/lengths.args))
 	$(call expect-fail,$(CHECKS)/scan_bad/sim.log,$$(cat $(CHECKS)/scan_bad/status),SCAN SHIFT FAIL: 1 of 8)
 
-# The netlist copy has the reset pin of the axi_bvalid flop tied high.
+# The netlist copy has the reset pin of u_axi_slave.caught tied high. That flop
+# only steers axi_bvalid through an if, which an RTL run takes as false while
+# it is unknown, so the RTL with the same fault passes.
 check-xprop-bad: $(DUT_DEFINE)
 	@test -n "$(NETLIST)" || { echo "no netlist under build/"; exit 1; }
 	@mkdir -p $(CHECKS)/xprop_bad
-	python3 tests/cases/bad/drop_reset.py --netlist $(NETLIST) --register u_axi_slave.axi_bvalid \
+	python3 tests/cases/bad/drop_reset.py --netlist $(NETLIST) --register u_axi_slave.caught \
 		--out $(CHECKS)/xprop_bad/netlist.v
 	$(call file-list,$(CHECKS)/xprop_bad,$(CELL_MODELS) $(SRAM_1P_CORE) $(SRAM_MODELS) $(CHECKS)/xprop_bad/netlist.v \
 		$(DUT_DEFINE) tb/netlist/xprop_tb.sv)

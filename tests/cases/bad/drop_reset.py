@@ -10,7 +10,7 @@ from pathlib import Path
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--register", required=True, help="RTL name of a one-bit register, such as u_axi_slave.axi_bvalid")
+    parser.add_argument("--register", required=True, help="RTL name of a one-bit register, such as u_axi_slave.caught")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
