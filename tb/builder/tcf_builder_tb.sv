@@ -23,8 +23,8 @@ module tcf_builder_tb;
   localparam int CENTRE = 500;
   localparam int TRACK_PERIOD = 4;
 
-  // Age in bins behind F from which the builder refuses a point as it leaves the centroid unit
-  localparam int POINT_AGE_LIMIT = 128;
+  // Age in bins behind F from which the loader discards its open group and counts its seeds
+  localparam int LOADER_DISCARD_AGE = 96;
 
   // A lane in STOPPING makes its own bin start after this many cycles without a sample. In stops with
   // the front end running, the drain from the lanes' stop to idle (the last windows, the flush search
@@ -556,8 +556,11 @@ module tcf_builder_tb;
     // track that lane 0 lost marks the end of what the queue held, and the LANE_QUEUE_DEPTH words
     // before it are those that the queue held. The arbiter granted them only after cluster_ready
     // rose, so they reached the builder at F >= front_at_end, and at most at F of their own
-    // handshake. A seed counts in SEEDS_DROPPED when it reached the builder 128 or more bins
-    // behind F; the words that the cluster queue held went into the builder before the stall.
+    // handshake. A seed that reached the builder LOADER_DISCARD_AGE or more bins behind F is lost and
+    // counted, whether row 0 refuses it (from 224 bins on) or the loader discards its group. A
+    // seed less than 32 bins short of the discard could still reach it while the loader catches up,
+    // so the run stops there as undecided. The words that the cluster queue held went into the
+    // builder before the stall.
     for (int word = 0; word < cluster_lane.size(); word++) begin
       if (cluster_lane[word] == 0) lane0.push_back(word);
     end
@@ -576,13 +579,13 @@ module tcf_builder_tb;
       index = lane0[position];
       if (cluster_cycle[index] < stall_end) fail($sformatf("lane 0's word of bin %0d left during the stall",
                                                            cluster_bin[index]));
-      if (front_at_end - cluster_bin[index] >= POINT_AGE_LIMIT) expected_dropped++;
-      else if (cluster_front[index] - cluster_bin[index] >= POINT_AGE_LIMIT) begin
-        fail($sformatf("seed of bin %0d reached the builder between %0d and %0d bins behind F", cluster_bin[index],
-                       front_at_end - cluster_bin[index], cluster_front[index] - cluster_bin[index]));
+      if (front_at_end - cluster_bin[index] >= LOADER_DISCARD_AGE) expected_dropped++;
+      else if (cluster_front[index] - cluster_bin[index] >= LOADER_DISCARD_AGE - 32) begin
+        fail($sformatf("seed of bin %0d reached the builder between %0d and %0d bins behind F, too near the discard",
+                       cluster_bin[index], front_at_end - cluster_bin[index], cluster_front[index] - cluster_bin[index]));
       end
     end
-    $display("stall from frame bin 20 to %0d (cycle %0d), lane 0's queue held seeds of bins %0d to %0d, %0d of them 128 or more bins behind F",
+    $display("stall from frame bin 20 to %0d (cycle %0d), lane 0's queue held seeds of bins %0d to %0d, %0d of them lost",
              stall_end_bin, stall_end, cluster_bin[lane0[backlog_first]], cluster_bin[lane0[gap - 1]], expected_dropped);
 
     // Seeds from 20 bins after the stall on whose four clusters all left
@@ -613,7 +616,7 @@ module tcf_builder_tb;
     if (wrong != "") fail(wrong);
     for (int position = backlog_first; position < gap; position++) begin
       index = lane0[position];
-      if (front_at_end - cluster_bin[index] >= POINT_AGE_LIMIT && tracklet_of(cluster_bin[index]) >= 0) begin
+      if (front_at_end - cluster_bin[index] >= LOADER_DISCARD_AGE && tracklet_of(cluster_bin[index]) >= 0) begin
         fail($sformatf("dropped seed of bin %0d gave a tracklet", cluster_bin[index]));
       end
     end
