@@ -324,13 +324,17 @@ module tcf_builder_tb;
     return -1;
   endfunction
 
-  // AXI transfers, issued at a falling clk_core edge just before a clk_axi edge
+  // AXI transfers. Inputs change only at falling clk_core edges, and outputs are sampled at the
+  // rising clk_axi edge, where the slave sees the same values.
   task automatic align();
     @(negedge clk_core);
     while (clk_axi) @(negedge clk_core);
   endtask
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, output logic [1:0] response);
+    bit address_fire;
+    bit data_fire;
+    bit response_fire;
     align();
     axi_awaddr = address;
     axi_wdata = data;
@@ -338,27 +342,42 @@ module tcf_builder_tb;
     axi_wvalid = 1'b1;
     while (axi_awvalid || axi_wvalid) begin
       @(posedge clk_axi);
-      if (axi_awready) axi_awvalid <= 1'b0;
-      if (axi_wready) axi_wvalid <= 1'b0;
+      address_fire = axi_awvalid && axi_awready;
+      data_fire = axi_wvalid && axi_wready;
+      @(negedge clk_core);
+      if (address_fire) axi_awvalid = 1'b0;
+      if (data_fire) axi_wvalid = 1'b0;
     end
     axi_bready = 1'b1;
-    do @(posedge clk_axi); while (!axi_bvalid);
-    response = axi_bresp;
-    axi_bready <= 1'b0;
-    @(negedge clk_core);
+    do begin
+      @(posedge clk_axi);
+      response_fire = axi_bvalid;
+      response = axi_bresp;
+      @(negedge clk_core);
+    end while (!response_fire);
+    axi_bready = 1'b0;
   endtask
 
   task automatic axi_read(input logic [15:0] address, output logic [31:0] data);
+    bit address_fire;
+    bit response_fire;
     align();
     axi_araddr = address;
     axi_arvalid = 1'b1;
-    do @(posedge clk_axi); while (!axi_arready);
-    axi_arvalid <= 1'b0;
+    do begin
+      @(posedge clk_axi);
+      address_fire = axi_arready;
+      @(negedge clk_core);
+    end while (!address_fire);
+    axi_arvalid = 1'b0;
     axi_rready = 1'b1;
-    do @(posedge clk_axi); while (!axi_rvalid);
-    data = axi_rdata;
-    axi_rready <= 1'b0;
-    @(negedge clk_core);
+    do begin
+      @(posedge clk_axi);
+      response_fire = axi_rvalid;
+      data = axi_rdata;
+      @(negedge clk_core);
+    end while (!response_fire);
+    axi_rready = 1'b0;
   endtask
 
   task automatic write_okay(input logic [15:0] address, input logic [31:0] data);
