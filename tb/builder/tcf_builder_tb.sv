@@ -732,7 +732,7 @@ module tcf_builder_tb;
   // Case 2. A frame of 8 bins with one cluster in bin 3 of each lane, then silence, and run = 0
   // 100 cycles into it. STATUS.idle must rise within SILENCE_STOP + DRAIN_ALLOWANCE cycles of the
   // last sample. The map window must then be open, and a new run must start from run = 1 and a frame.
-  task automatic silent_frame(input int pad, input string what, output int stopped_in);
+  task automatic silent_frame(input int pad, input string what, output int stopped_in, output int first_bin);
     int idle_at;
     string problem;
     place_track(3, pad);
@@ -742,6 +742,7 @@ module tcf_builder_tb;
     wait_idle(last_sample_cycle, SILENCE_STOP + DRAIN_ALLOWANCE,
               $sformatf("the last sample of the %s, with run = 0 written 100 cycles into the silence", what), idle_at);
     stopped_in = idle_at - last_sample_cycle;
+    first_bin = origin;
     if (stopped_in > SILENCE_STOP + DRAIN_ALLOWANCE) begin
       fail($sformatf("%s: idle read %0d cycles after the last sample, bound %0d", what, stopped_in,
                      SILENCE_STOP + DRAIN_ALLOWANCE));
@@ -754,14 +755,16 @@ module tcf_builder_tb;
   task automatic run_silent_stop();
     int first_stop;
     int second_stop;
+    int first_origin;
+    int second_origin;
     start_run();
-    silent_frame(5, "first run", first_stop);
+    silent_frame(5, "first run", first_stop, first_origin);
     write_okay(MAP_LOW_0x259, 32'd0);
     write_okay(MAP_LOW_0x259 + 16'd4, 32'd0);
     start_run();
-    silent_frame(9, "second run", second_stop);
-    pass($sformatf("idle %0d and %0d cycles after the last sample (bound %0d), map write OKAY, both tracklets right",
-                   first_stop, second_stop, SILENCE_STOP + DRAIN_ALLOWANCE));
+    silent_frame(9, "second run", second_stop, second_origin);
+    pass($sformatf("idle %0d and %0d cycles after the last sample (bound %0d), map write OKAY, runs from frame bins %0d and %0d, both tracklets right",
+                   first_stop, second_stop, SILENCE_STOP + DRAIN_ALLOWANCE, first_origin, second_origin));
   endtask
 
   initial begin
