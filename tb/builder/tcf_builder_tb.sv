@@ -500,7 +500,7 @@ module tcf_builder_tb;
     return "";
   endfunction
 
-  // Case 1a. One cluster at pad 5 in each row in bin 10, then none until row 0 alone has clusters in
+  // Sparse rows. One cluster at pad 5 in each row in bin 10, then none until row 0 alone has clusters in
   // bins 1,031 to 1,037. Only the tracklet of bin 10 may come out: no point of rows 1 to 3 lies
   // within G bins of the later seeds.
   task automatic run_sparse();
@@ -526,7 +526,7 @@ module tcf_builder_tb;
     pass($sformatf("the tracklet of bin 10 alone, SEEDS_DROPPED 0, run origin at frame bin %0d", origin));
   endtask
 
-  // Case 1b. cluster_ready low from bin 20 for CLUSTER_STALL cycles. The windows that lane queues
+  // A long cluster stall. cluster_ready low from bin 20 for CLUSTER_STALL cycles. The windows that lane queues
   // hold through the stall reach the builder only after cluster_ready rises, far behind F.
   localparam int CLUSTER_STALL = 5_800;
 
@@ -643,7 +643,7 @@ module tcf_builder_tb;
     pass($sformatf("%0d seeds after the stall gave their tracklets, SEEDS_DROPPED %0d", checked, dropped));
   endtask
 
-  // Case 1c. tracklet_ready low from bin 10 for TRACKLET_STALL cycles
+  // A long tracklet stall. tracklet_ready low from bin 10 for TRACKLET_STALL cycles
   localparam int TRACKLET_STALL = 7_250;
 
   task automatic run_tracklet_stall();
@@ -729,7 +729,7 @@ module tcf_builder_tb;
                    seeds));
   endtask
 
-  // Case 2. A frame of 8 bins with one cluster in bin 3 of each lane, then silence, and run = 0
+  // A stop in a silent front end. A frame of 8 bins with one cluster in bin 3 of each lane, then silence, and run = 0
   // 100 cycles into it. STATUS.idle must rise within SILENCE_STOP + DRAIN_ALLOWANCE cycles of the
   // last sample. The map window must then be open, and a new run must start from run = 1 and a frame.
   task automatic silent_frame(input int pad, input string what, output int stopped_in, output int first_bin);
