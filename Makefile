@@ -100,12 +100,13 @@ early: $(BUILD)/signoff/$(BLOCK).early/report.json
 # Content stamps
 # Each stage depends on a file holding the hashes of its inputs, which is
 # rewritten only when they change. A stage is then redone on new content,
-# never on a new date alone.
+# never on a new date alone. make signoff runs a make for each block side by
+# side, so each writes the new stamp to a file of its own first.
 .PHONY: .FORCE
 $(BUILD)/%/inputs.sha: .FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out .FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(filter-out .FORCE,$^) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # Synthesis
 $(BUILD)/synth/inputs.sha: $(DESIGN) $(RTL) $(CONSTRAINTS) $(TOOL_FILES)
@@ -292,6 +293,7 @@ clean:
 
 # Simulation and continuous integration
 include tb/tb.mk
+include tb/builder/builder.mk
 include checks.mk
 include ci.mk
 include eco.mk

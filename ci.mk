@@ -2,7 +2,7 @@
 
 CI_OUT := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 ci-sim-tcf28 \
+.PHONY: ci ci-sim-builder ci-checks-tcf28 ci-signoff ci-model ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-checks ci-signoff-tcf28 ci-sim-tcf28 \
 	ci-flow-tcf28 ci-sim-eco3
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for tcf's
@@ -60,6 +60,14 @@ ci-sim-eco3: sim-eco3 sim-eco3-errors sim-eco3-errors-bad sim-eco3-overlap-bad s
 ci-checks: flow-ci
 	$(MAKE) --no-print-directory check-xprop check-scan check-mbist-netlist check-bad
 
-ci: ci-model ci-signoff ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-sim-eco3 flow-ci ci-checks ci-signoff-tcf28 \
-	ci-sim-tcf28 ci-flow-tcf28
-	@echo "ci: model, sign-off groups of tcf and tcf28, P = 28 peak run, BIST fault runs, stall runs, tcf's and tcf28's own runs, flow through placement of tcf and tcf28, and own checks passed"
+# The builder bench on both blocks: bin ages of sparse rows, late points and waiting groups, and a stop
+# in a silent front end, each run also failing on the sources without fix/ (about 1 min)
+ci-sim-builder: sim-builder sim-builder-bad
+
+# tcf28's own checks on its placed netlist, after its flow: the four-state reset check and its bad input
+ci-checks-tcf28: ci-flow-tcf28
+	$(MAKE) --no-print-directory tcf28-check-xprop tcf28-check-xprop-bad
+
+ci: ci-model ci-signoff ci-sim-p28 ci-sim-faults ci-sim-eco2 ci-sim-eco3 ci-sim-builder flow-ci ci-checks \
+	ci-signoff-tcf28 ci-sim-tcf28 ci-flow-tcf28 ci-checks-tcf28
+	@echo "ci: model, sign-off groups of tcf and tcf28, P = 28 peak run, BIST fault runs, stall runs, tcf's and tcf28's own runs, builder bench, flow through placement of tcf and tcf28, and own checks passed"

@@ -16,8 +16,8 @@ eco3-src: $(TCF_SRC)/design.json
 
 $(TCF_COPY)/src.sha: $(TCF_COPIED) $(TCF_PATCHES) scripts/eco_design.py .FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out .FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(filter-out .FORCE,$^) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(TCF_SRC)/design.json: $(TCF_COPY)/src.sha
 	rm -rf $(TCF_SRC) && mkdir -p $(TCF_SRC)

@@ -23,8 +23,8 @@ tcf28-src: $(TCF28_SRC)/design.json
 
 $(TCF28_BUILD)/src.sha: $(TCF28_COPIED) $(TCF28_PATCHES) scripts/eco_design.py .FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out .FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; sha256sum $(filter-out .FORCE,$^) > $$new; \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # ECO 2's patches first, in name order, then tcf28's, then the fix
 $(TCF28_SRC)/design.json: $(TCF28_BUILD)/src.sha

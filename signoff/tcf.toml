@@ -43,8 +43,8 @@ mode = "func"
 workload = "+test=peak_eco3"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-sources.VDD = [["TopMetal2", 5.0, 233.375], ["TopMetal2", 5.0, 564.755], ["TopMetal2", 5.0, 896.135], ["TopMetal2", 4062.52, 233.375], ["TopMetal2", 4062.52, 564.755], ["TopMetal2", 4062.52, 896.135]]
-sources.VSS = [["TopMetal2", 5.0, 67.685], ["TopMetal2", 5.0, 399.065], ["TopMetal2", 5.0, 730.445], ["TopMetal2", 4062.52, 67.685], ["TopMetal2", 4062.52, 399.065], ["TopMetal2", 4062.52, 730.445]]
+sources.VDD = [["TopMetal2", 5.0, 227.875], ["TopMetal2", 5.0, 559.255], ["TopMetal2", 5.0, 890.635], ["TopMetal2", 4062.52, 227.875], ["TopMetal2", 4062.52, 559.255], ["TopMetal2", 4062.52, 890.635]]
+sources.VSS = [["TopMetal2", 5.0, 62.185], ["TopMetal2", 5.0, 393.565], ["TopMetal2", 5.0, 724.945], ["TopMetal2", 4062.52, 62.185], ["TopMetal2", 4062.52, 393.565], ["TopMetal2", 4062.52, 724.945]]
 
 # The run start at P = 20, which the sign-off bench's twelve runs do not hold:
 # skews of 0, 1, the bound of 12 cycles, 13 and 12; a run start in each of the
@@ -69,8 +69,16 @@ top = "tcf_stall_tb"
 files = ["build/eco3/src/tb/tcf_stall_tb.sv"]
 plusargs = ["+test=stall_stop", "+test=stall_core_reset", "+test=stall_axi_reset", "+test=stall_discard", "+test=stall_saturate"]
 
-# Extra benches of the fix of the tracklet builder and the lanes' stop (fix/) go here.
+# Bin ages in the tracklet builder and the stop in a silent front end (review rows
+# A-1 to A-4): sparse rows, a long cluster_ready stall, a long tracklet_ready
+# stall and a stop written in a silence (make sim-builder runs the same four).
+[[extra_bench]]
+top = "tcf_builder_tb"
+files = ["tb/builder/tcf_builder_tb.sv"]
+defines = ["TCF_TOP"]
+plusargs = ["+test=sparse", "+test=cluster_stall", "+test=tracklet_stall", "+test=silent_stop"]
 
-# The straps carry ECO 1's slits, which the kit's extra rules check.
+# The TopMetal2 straps are bars with slits between them, which the kit's extra
+# rules check.
 [decks]
 extra_rules = true
