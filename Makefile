@@ -182,42 +182,46 @@ power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
 # make signoff judges both blocks as they are released: tcf at release 1.4 and
-# tcf28 at release 2.1. One sign-off at four cores holds 20 to 24 GB for its
-# first 50 minutes and about 14 GB in the DRC that ends it, so two started
-# together need more than the machine's 47 GB. tcf28 starts first; tcf's
-# command waits at least SIGNOFF_STAGGER minutes, and then until
-# SIGNOFF_FREE_GB are free, which comes when tcf28 is down to its DRC. Each
-# block has its own log in build/, build/signoff-mem.log holds the memory of
-# both, and the blocks' own checks take turns (the lock file). BLOCK=tcf28 or
+# tcf28 at release 2.1. It builds both layouts side by side and then runs the
+# two sign-offs one after the other, tcf28 first, each at SIGNOFF_SERIAL_CORES
+# cores. Side by side, two sign-offs took 131 to 191 minutes where one alone
+# takes about an hour, and under that load the rtl group of both failed in r20
+# (review row C-3). Each block has its own log in build/, and
+# build/signoff-mem.log holds the memory of the whole run. BLOCK=tcf28 or
 # SIGNOFF_BLOCKS=tcf judges one block.
 ifeq ($(BLOCK),tcf)
 SIGNOFF_BLOCKS ?= tcf28 tcf
 else
 SIGNOFF_BLOCKS ?= $(BLOCK)
 endif
-SIGNOFF_PAIR_CORES ?= 4
-SIGNOFF_STAGGER ?= 15
-SIGNOFF_FREE_GB ?= 30
-OWN_CHECKS_LOCK := $(CURDIR)/build/own-checks.lock
+SIGNOFF_SERIAL_CORES ?= 8
+
+.PHONY: tcf-gds
+tcf-gds:
+	$(MAKE) --no-print-directory BLOCK=tcf gds
 
 ifeq ($(words $(SIGNOFF_BLOCKS)),1)
 signoff: tool-versions signoff-block
 else
 signoff: tool-versions
 	@mkdir -p build
-	@start=$$(date +%s); pids=; watch=; delay=0; free=0; \
+	@start=$$(date +%s); pids=; \
 	for block in $(SIGNOFF_BLOCKS); do \
-		echo "signoff of $$block: log in build/signoff-$$block.log"; \
-		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) SIGNOFF_START=$$((start + delay)) \
-			SIGNOFF_FREE=$$free BLOCK=tcf $$block-signoff-block > build/signoff-$$block.log 2>&1 & \
-		pids="$$pids $$!"; watch="$$watch --watch $$block=$$!"; \
-		delay=$$((delay + $(SIGNOFF_STAGGER) * 60)); free=$(SIGNOFF_FREE_GB); \
+		$(MAKE) --no-print-directory BLOCK=tcf $$block-gds > build/layout-$$block.log 2>&1 & pids="$$pids $$!"; \
 	done; \
-	python3 scripts/mem_watch.py $$watch --log build/signoff-mem.log > build/signoff-mem.txt 2>&1 & memory=$$!; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	wait $$memory; \
+	[ $$status = 0 ] || { for block in $(SIGNOFF_BLOCKS); do tail -n 20 build/layout-$$block.log; done; exit 1; }; \
+	echo "make signoff: layouts of $(SIGNOFF_BLOCKS) built in $$(( ($$(date +%s) - start) / 60 )) min"; \
+	( for block in $(SIGNOFF_BLOCKS); do \
+		echo "signoff of $$block from $$(date +%H:%M): log in build/signoff-$$block.log"; \
+		$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_SERIAL_CORES) BLOCK=tcf $$block-signoff-block \
+			> build/signoff-$$block.log 2>&1 || echo $$block >> build/signoff-failed; \
+	done ) & runs=$$!; rm -f build/signoff-failed; \
+	python3 scripts/mem_watch.py --watch signoff=$$runs --log build/signoff-mem.log > build/signoff-mem.txt 2>&1 & \
+	memory=$$!; wait $$runs; wait $$memory; \
 	for block in $(SIGNOFF_BLOCKS); do echo "== $$block"; tail -n 25 build/signoff-$$block.log; done; \
 	cat build/signoff-mem.txt; \
+	status=0; [ ! -s build/signoff-failed ] || status=1; \
 	echo "make signoff: $(SIGNOFF_BLOCKS) in $$(( ($$(date +%s) - start) / 60 )) min, exit $$status"; \
 	exit $$status
 endif
@@ -233,27 +237,12 @@ tcf-signoff-block:
 	$(MAKE) --no-print-directory BLOCK=tcf signoff-block
 
 # The sign-off command, then the project's own checks on the same layout,
-# whatever the command's verdict was.
-# Once the layout is built, SIGNOFF_START (seconds since the epoch) holds the
-# command back until then, and SIGNOFF_FREE until that many GB of memory have
-# been free in two samples a minute apart.
-SIGNOFF_START ?= 0
-SIGNOFF_FREE ?= 0
+# whatever the command's verdict was
 signoff-block: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES) power-sources
 	@mkdir -p $(BUILD)/signoff
-	@wait=$$(( $(SIGNOFF_START) - $$(date +%s) )); if [ $$wait -gt 0 ]; then \
-		echo "signoff-block: the command starts in $$((wait / 60)) min at the earliest"; sleep $$wait; fi
-	@seen=0; while [ $(SIGNOFF_FREE) -gt 0 ]; do \
-		free=$$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo); \
-		if [ $$free -ge $(SIGNOFF_FREE) ]; then seen=$$((seen + 1)); else seen=0; fi; \
-		[ $$seen -ge 2 ] && { echo "signoff-block: $$free GB free at $$(date +%H:%M)"; break; }; \
-		sleep 60; \
-	done
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) $(RECORD) --out $(BUILD)/signoff/full > $(BUILD)/signoff/full.log 2>&1; \
 		status=$$?; tail -40 $(BUILD)/signoff/full.log; \
-		mkdir -p $(dir $(OWN_CHECKS_LOCK)); \
-		flock $(OWN_CHECKS_LOCK) $(MAKE) --no-print-directory checks check-floorplan check-floorplan-final \
-			|| status=1; exit $$status
+		$(MAKE) --no-print-directory checks check-floorplan check-floorplan-final || status=1; exit $$status
 
 signoff-timing: $(LAYOUT)/$(TOP).gds $(SIGNOFF_SOURCES)
 	@mkdir -p $(BUILD)/signoff
