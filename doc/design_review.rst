@@ -301,9 +301,10 @@ block.
        its row for about 120 bins after its span, a point 256 bins newer reads as one of its own bins and can be
        matched. Row 0's seeds are not affected, since the loader drops groups at 96 bins and goes on.
      - Major
-     - None in this release: listed as a weakness in the specification. The stall needed lasts over 5,000 cycles at
-       the peak, far past the loss-free limits.
-     - None (open)
+     - RTL from releases 1.4 and 2.1 (row A-3): a finished group that waits in stage 1 or 2 is dropped 160 bins
+       behind F, its matched seeds counted, and bins are compared by their ages behind F. Until then it was listed
+       as a weakness.
+     - ``tracklet_stall`` on both blocks (``make sim-builder``)
    * - H-5
      - The plan's second limit, for matches G bins before the seed, assumed the peak's rate, at which such a search
        takes about 80 cycles a group against a period of 40 and falls behind without any stall.
@@ -887,9 +888,8 @@ machine of the project's kind, not from a reading of the plan. Row C-3 comes fro
      - Major
      - No design change. ``make tool-versions`` records the open tools that the sign-off command calls with the
        checksums of their programs and compares them with ``signoff/tool_versions.txt`` at every ``make
-       signoff``. The arrays can be declared packed from the next release's sources, which leaves a reader
-       nothing to infer a memory from; released sources stay as they are. Not shown on the failing read, which
-       this machine does not have.
+       signoff``. From releases 1.4 and 2.1 the two arrays are packed vectors, which leaves a reader nothing to
+       infer a memory from. Not shown on the failing read, which this machine does not have.
      - Run r18a: the ``rtl`` group alone on releases 1.0, 1.1, 1.2 and 2.0 in a fresh clone, 7 of 7 items each;
        run r18: ``make signoff`` and the release runs
    * - C-2
