@@ -511,7 +511,8 @@ Memory BIST
 BIST runs March C- over all 12 SRAMs through their BIST ports at the functional clocks, with readout stopped. The
 procedure at the ports is:
 
-#. Write 0 to ``CONTROL.run`` and wait until ``STATUS.idle`` reads 1.
+#. Write 0 to ``CONTROL.run`` and wait until ``STATUS.idle`` reads 1. Each lane stops at its next bin start, or 256
+   cycles after its last sample when the front end is silent, and the pipeline and the search then drain.
 #. Raise ``mbist_start`` from a ``clk_core`` register of the top, within its 50% budget. Only a rising edge while
    the block is stopped and drained starts BIST. The pin has no synchronizer, so an edge that meets the sampling edge
    can be missed, and BIST then never starts and leaves no trace.
@@ -760,10 +761,12 @@ hold the lanes between their bin starts of one bin, after some lanes have taken 
 have, long enough for 128 cycles to pass from the earliest lane's bin start to the latest lane's (about 120 cycles of
 pause at a skew of 11), because the time-out then starts the early lanes one bin after the others (the specification,
 section Run start and stop, open). A pause between bins holds every pad count at 28, inside the
-middle, so the lanes wait through it without a time-out. A run started in the silence before a frame, or after the
-common middle of the bin before a pause has begun, therefore starts at the second bin after the pause (bin 1 of the
-frame), and bin 0 is not recorded. A front end that needs its first bin recorded should let run = 1 reach the lanes
-before the pause, or start the frame with one bin of no interest.
+middle, so the lanes wait through it without a time-out. A run started after the common middle of the bin before a
+pause has begun therefore starts at the second bin after the pause, and so does a run started in the silence before a
+frame by lanes that stopped at that frame's first bin start (bin 1 of the frame), so bin 0 is not recorded. Lanes that
+stopped in a silence of 256 cycles or more, at a bin start of their own, are armed by the time-out 128 cycles after a
+write of run = 1 and start at bin 0 of a frame that begins after that. A front end that needs its first bin recorded
+should let run = 1 reach the lanes before the pause, or start the frame with one bin of no interest.
 
 Tracklet stream
 ---------------

@@ -687,7 +687,10 @@ A pause between two bins holds every pad count at P, which is inside the middle,
 a time-out. If they reached WAIT before the common middle of the last bin began, that middle has armed them and they
 start at the first bin after the pause. Otherwise the first bin start after the pause ends the middle, the next
 common middle begins as the latest lane reaches floor(P/2), and all four start at the second bin after the pause. For
-example, lanes that stop after a run and see run = 1 again in the silence before the next frame start at its bin 1.
+example, lanes that stopped at the first bin start of the next frame and see run = 1 again start at its bin 1. Lanes
+that stopped in a silence of 256 cycles, at a bin start of their own, count one pad and report no middle, so a run = 1
+in that silence arms them by the time-out 128 cycles after they wait, and they start at the next frame's bin 0 if it
+begins after that.
 
 Release 1.2 of ``tcf`` has the first arming rule, which release 1.3 replaces by the rule above (functional ECO 3,
 whose sources take ``tcf28``'s patch of the run control as it stands). In release 1.2 ``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
