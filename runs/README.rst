@@ -41,6 +41,8 @@ r18b    da0ced2   2.0, release runs  +0.354     0.000      +0.146     0         
 r19a    c7fe5b8   ECO 3, first       +0.059     0.000      +0.052     0         n/a    2.612       r19 ECO 3: run start
 r19     c7fe5b8   ECO 3, reordered   +0.059     0.000      +0.055     0         n/a    2.612       r19 ECO 3: run start
 r20     c7fe5b8   release 1.3        +0.059     0.000      +0.055     0         0      2.612       r20 Release 1.3
+r21a    a0afef7   tcf 1.4, timing    +0.128     0.000      +0.088     0         n/a    2.616       r21 New layouts
+r21b    a0afef7   tcf28 2.1, timing  +0.262     0.000      +0.111     0         n/a    2.900       r21 New layouts
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -100,4 +102,7 @@ new flops' chain order changed, judged by the ``frozen`` and ``slack`` groups
 (``runs/r19_eco3/README.rst``). Run r20 is release 1.3 from a clean checkout of commit 4622020:
 ``make signoff`` judged ``tcf`` at release 1.3 and ``tcf28`` at release 2.0, then both release
 runs and both blocks' hand-off views (``runs/r20_release/README.rst``); its row gives ``tcf``'s
-figures, whose ECO 3 DEF equals r19's.
+figures, whose ECO 3 DEF equals r19's. Runs r21a and r21b are the new layouts of both blocks from the flow, with the
+tracklet builder's bin ages and the stop in a silent front end (``fix/``), judged by sign-off's slack, electrical
+and clocks groups in the working build (``runs/r21_layouts/README.rst``); their area counts cells and SRAMs from
+the routed floorplan check.
