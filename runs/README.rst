@@ -42,7 +42,7 @@ r19a    c7fe5b8   ECO 3, first       +0.059     0.000      +0.052     0         
 r19     c7fe5b8   ECO 3, reordered   +0.059     0.000      +0.055     0         n/a    2.612       r19 ECO 3: run start
 r20     c7fe5b8   release 1.3        +0.059     0.000      +0.055     0         0      2.612       r20 Release 1.3
 r21a    a0afef7   tcf 1.4, timing    +0.128     0.000      +0.088     0         n/a    2.616       r21 New layouts
-r21b    a0afef7   tcf28 2.1, timing  +0.262     0.000      +0.111     0         n/a    2.900       r21 New layouts
+r21b    a0afef7   tcf28 2.1, timing  +0.262     0.000      +0.105     0         n/a    2.900       r21 New layouts
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is

@@ -63,7 +63,7 @@ Placed utilization                     61.9%                          55.3%
 Routed utilization (floorplan check)   65.0%                          59.0%
 Router after repair: setup, hold       +0.414 ns, +0.089 ns           +0.423 ns, +0.150 ns
 Detailed route violations, antennas    0, 0                           0, 0
-Sign-off setup (slow), hold (fast)     +0.128 ns, +0.088 ns           +0.262 ns, +0.111 ns
+Sign-off setup (slow), hold (fast)     +0.128 ns, +0.088 ns           +0.262 ns, +0.105 ns
 Routed DEF (sha256)                    ``2f083bddd188...``            ``5fa8822f842b...``
 =====================================  =============================  =============================
 
@@ -76,6 +76,8 @@ slack,electrical,clocks``, four cores each, side by side)::
            figures: period_ns=7.142 setup_slack_ns=0.12798 hold_slack_ns=0.088276
     tcf28: PASS  electrical   28 of 28 items passed, 553 s
            PASS  slack        63 of 63 items passed, 556 s
+           PASS  clocks       24 of 24 items passed, 1187 s
+           figures: period_ns=7.142 setup_slack_ns=0.2621 hold_slack_ns=0.10465
 
 Release 1.3 had +0.059 ns of setup and +0.055 ns of hold, release 2.0 +0.354 ns and +0.146 ns.
 
