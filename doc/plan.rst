@@ -1009,12 +1009,13 @@ out in the frozen outline"). Fed at one point, an SRAM carries only its own curr
 crossing. Metal2 to Metal4, and Metal5 outside the SRAMs, carry no straps, which leaves those tracks to the map data and
 the long pipelines.
 
-The kit allows no TopMetal2 wider than 30 um without a slit (``Slt.c.TM2``). From release 1.1 each strap therefore has a
-6 um gap along its middle, which leaves two bars of 23.5 um. The gap is closed for 12 um at each end, under the tap,
-and across 26 um over each TopVia2 array, so that every tap and via stays where it was and the current reaches each
-array across 26 um of metal. With 12 um there, the drop at the workload's current rose from 0.61% to 0.92% (run record
-"r11 ECO 1: slits in the TopMetal2 straps"). The gap stays at 6 um because TM2.bR asks 5 um between lines that run
-side by side for over 50 um.
+The kit allows no TopMetal2 wider than 30 um without a slit (``Slt.c.TM2``). From release 1.4 the power grid stage
+draws each strap as two bars of 29 um with a 6 um slit between them, 64 um in all, joined only by 12 um end pieces
+under the taps, as ``tcf28``'s three bars are (section Power grid of the derivative). A third bar does not fit
+between the other net's straps at ``tcf``'s height. The TopMetal1 straps are 12 um wide. Releases 1.1 to 1.3 kept 53
+um straps, into which ECO 1 drew one 6 um slit, closed for 12 um at each end and across 26 um over each TopVia2 array
+(run record "r11 ECO 1: slits in the TopMetal2 straps"). The slit stays at 6 um because TM2.bR asks 5 um between
+lines that run side by side for over 50 um.
 
 Load
 ----
@@ -1405,8 +1406,8 @@ changes the copy's reference model and case generator, so the cases at P = 28 ar
 The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tcf28-NAME``) in its own build folder.
 ``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
 TopMetal2 and TopMetal1 strap widths and ``tm2_bars``, which makes the power grid stage draw each TopMetal2 strap as
-bars with slits between them in the first pass. Only ``tcf28`` sets it, so release 1.0's grid does not change (review
-row D28-3). The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
+bars with slits between them in the first pass. Releases 1.0 to 1.3 of ``tcf`` had solid straps (review row D28-3),
+and from release 1.4 ``tcf``'s own settings draw two bars. The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
 longer wires and no better sign-off timing (run record "r16 Derivative tcf28: placement density"). The first release
 of ``tcf28`` will be 2.0.
 
@@ -1605,7 +1606,7 @@ The grid has ``tcf``'s structure (section Power grid), with wider straps, slits 
 cuts near the taps.
 
 ===============================================  ===================================  =================================
-Element                                          ``tcf28``                            ``tcf``
+Element                                          ``tcf28``                            ``tcf``, releases 1.1 to 1.3
 ===============================================  ===================================  =================================
 TopMetal2 straps, three per rail                 99 um                                53 um
 Slits along each strap                           two of 6 um, drawn by the power      one of 6 um, drawn by ECO 1
