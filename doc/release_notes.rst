@@ -59,8 +59,8 @@ Release runs
 
 Release 1.3 is commit 4622020. Run r20 (``runs/r20_release/README.rst``) made the release runs in a fresh clone of it
 with an empty build folder. ``make signoff`` passed every group of both blocks, the kit's extra DRC rules included
-(862 rules, every part finished, no marker), and every own check of both (EM and taps, scan shift, four-state reset,
-BIST on the final netlist, the hand-off views with ``tcf``'s abstract pins equal to release 1.2's, the floorplan
+(862 rules, every part finished, no marker), and every own check of both (EM and taps, scan shift and BIST on the
+final netlist, the four-state reset on the copy's RTL, the hand-off views with ``tcf``'s abstract pins equal to release 1.2's, the floorplan
 placed and routed), but the ``rtl`` group failed on both blocks under the load of two sign-offs and CI side by side,
 as on the machine of review row C-1 (row C-3); ``tcf``'s, run alone in the same clone, passed 7 of 7. The clone rebuilt the
 routed DEFs of releases 1.0 to 1.2 and 2.0 byte for byte, and ECO 3's DEF equal to r19's. The release runs of both
@@ -160,9 +160,9 @@ Run                                              Result                         
                                                  ``SIGNOFF PASS`` on ``signoff/tcf28.toml`` (28 passed) and on
                                                  ``signoff/tcf_eco2.toml`` (29 passed), the kit's extra rules on
                                                  (862 rules, every part finished, no marker); every own check
-                                                 of each block passing (EM and taps, scan shift, four-state
-                                                 reset, BIST on the final netlist, hand-off views, floorplan on
-                                                 the placed and the routed layout)
+                                                 of each block passing (EM and taps, scan shift and BIST on
+                                                 the final netlist, four-state reset on the RTL, hand-off
+                                                 views, floorplan on the placed and the routed layout)
 ``signoff run signoff/tcf28.toml --release``     ``SIGNOFF PASS``, 29 passed, nothing open, ``record`` compared    18 min
 ``signoff run signoff/tcf_eco2.toml --release``  ``SIGNOFF PASS``, 30 passed, nothing open, ``record`` compared    16 min
 ``make tcf28-handoff tcf28-check-handoff``       every view and report of ``tcf28``, ``HANDOFF PASS``             4 min
@@ -290,8 +290,9 @@ Run                                              Result                         
 ``make signoff``                                 ``SIGNOFF PASS`` on ``signoff/tcf_eco2.toml``, 30 checks, the    1 h 52 min
                                                  kit's extra rules on (862 rules, every part finished, no
                                                  marker), ``[frozen]`` 11 of 11; every own check passing on
-                                                 ECO 2's layout and netlist (EM and taps, scan shift, four-state
-                                                 reset, BIST, floorplan on the placed and the routed layout)
+                                                 ECO 2's layout and netlist (EM and taps, scan shift, BIST,
+                                                 floorplan on the placed and the routed layout), and the
+                                                 four-state reset on the copy's RTL
 ``signoff run signoff/tcf_eco2.toml --release``  ``SIGNOFF PASS``, 30 passed, nothing open                        22 min
 ``make handoff``                                 every view and report of release 1.2                             251 s
 ``make check-handoff``                           ``HANDOFF PASS``, the abstract's 321 pins equal to release       5 s
@@ -370,7 +371,8 @@ Run                                                        Result               
 ``signoff run signoff/tcf_eco1.toml --release``            SIGNOFF PASS, nothing open, ``record`` compared  36 min
                                                            with r11, the surviving mutant of 1.0 caught
 Own checks on the ECO layout (EM and taps, scan shift,     every check passing, and failing on its bad      10 min
-four-state reset, BIST on the netlist, floorplan)          input
+BIST on the netlist, floorplan; four-state reset on the    input
+RTL)
 ``make handoff``, then ``make check-handoff``              every view built, HANDOFF PASS, pins equal to    6 min
                                                            release 1.0's
 ``make signoff``                                           SIGNOFF PASS with the kit's extra rules, every   3 h 8 min
