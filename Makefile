@@ -15,8 +15,8 @@ ifeq ($(BLOCK),tcf)
 TOP := tcf_top
 BUILD := build
 DESIGN := $(BUILD)/eco3/src/design.json
-BLOCK_SETTINGS :=
-BLOCK_PINS :=
+BLOCK_SETTINGS := flow/tcf.tcl
+BLOCK_PINS := flow/tcf_pins.tcl
 PADS_PER_LANE := 20
 SIGNOFF := signoff/tcf.toml
 SIGNOFF_EARLY := signoff/tcf.toml
