@@ -47,15 +47,15 @@ set pin_corner_keepout 20
 
 # Power grid
 set rail_width 0.44
-# Each TopMetal2 strap is two bars of 29 um with a slit of 6 um between
-# them, 64 um in all, under the slit rule's 30 um a bar. A third bar would not
-# fit between the straps of the other net at tcf's height. The bars are joined
+# Each TopMetal2 strap is two bars of 23.5 um with a slit of 6 um between
+# them, under the slit rule's 30 um a bar, 53 um in all, so the straps and
+# their taps lie where those of releases 1.0 to 1.3 lay. The bars are joined
 # only at the ends, under the taps, since sign-off's drop analysis takes a
 # closed piece over a TopVia2 array as a crossing wire that the strap's
 # current must pass through. The TopMetal1 straps are 12 um, which gives each
 # Metal1 to TopMetal1 stack 20% more cuts than 10 um straps, whose stacks
 # nearest the taps reached 0.65 of the LEF limit.
-set tm2_strap_width 64.0
+set tm2_strap_width 53.0
 set tm2_bars 2
 set tm2_bar_gap 6.0
 set tm2_bar_end 12.0
