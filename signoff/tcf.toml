@@ -43,8 +43,8 @@ mode = "func"
 workload = "+test=peak_eco3"
 from_ns = "steady_start_ns"
 to_ns = "steady_end_ns"
-sources.VDD = [["TopMetal2", 5.0, 227.875], ["TopMetal2", 5.0, 559.255], ["TopMetal2", 5.0, 890.635], ["TopMetal2", 4062.52, 227.875], ["TopMetal2", 4062.52, 559.255], ["TopMetal2", 4062.52, 890.635]]
-sources.VSS = [["TopMetal2", 5.0, 62.185], ["TopMetal2", 5.0, 393.565], ["TopMetal2", 5.0, 724.945], ["TopMetal2", 4062.52, 62.185], ["TopMetal2", 4062.52, 393.565], ["TopMetal2", 4062.52, 724.945]]
+sources.VDD = [["TopMetal2", 5.0, 233.375], ["TopMetal2", 5.0, 564.755], ["TopMetal2", 5.0, 896.135], ["TopMetal2", 4062.52, 233.375], ["TopMetal2", 4062.52, 564.755], ["TopMetal2", 4062.52, 896.135]]
+sources.VSS = [["TopMetal2", 5.0, 67.685], ["TopMetal2", 5.0, 399.065], ["TopMetal2", 5.0, 730.445], ["TopMetal2", 4062.52, 67.685], ["TopMetal2", 4062.52, 399.065], ["TopMetal2", 4062.52, 730.445]]
 
 # The run start at P = 20, which the sign-off bench's twelve runs do not hold:
 # skews of 0, 1, the bound of 12 cycles, 13 and 12; a run start in each of the
