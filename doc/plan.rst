@@ -995,6 +995,10 @@ West and east  Three ``VDD`` and three ``VSS`` TopMetal2 taps at each end
 
 The north pins are about 2.1 um apart. The west edge takes 139 pins on 969 um.
 
+The pin placer orders the pins within their sides by the netlist, so a new netlist moves them. From release 1.4 every
+signal pin of ``tcf`` stays where release 1.3's routed layout has it, which is where release 1.0 put it:
+``flow/tcf_pins.tcl``, generated from that DEF by ``scripts/pin_places.py``, places each pin in place of the placer.
+
 Power grid
 ==========
 
@@ -1010,12 +1014,12 @@ crossing. Metal2 to Metal4, and Metal5 outside the SRAMs, carry no straps, which
 the long pipelines.
 
 The kit allows no TopMetal2 wider than 30 um without a slit (``Slt.c.TM2``). From release 1.4 the power grid stage
-draws each strap as two bars of 29 um with a 6 um slit between them, 64 um in all, joined only by 12 um end pieces
-under the taps, as ``tcf28``'s three bars are (section Power grid of the derivative). A third bar does not fit
-between the other net's straps at ``tcf``'s height. The TopMetal1 straps are 12 um wide. Releases 1.1 to 1.3 kept 53
-um straps, into which ECO 1 drew one 6 um slit, closed for 12 um at each end and across 26 um over each TopVia2 array
-(run record "r11 ECO 1: slits in the TopMetal2 straps"). The slit stays at 6 um because TM2.bR asks 5 um between
-lines that run side by side for over 50 um.
+draws each strap as two bars of 23.5 um with a 6 um slit between them, 53 um in all, joined only by 12 um end pieces
+under the taps, as ``tcf28``'s three bars are (section Power grid of the derivative). The straps and taps lie where
+they lay in releases 1.0 to 1.3. The TopMetal1 straps are 12 um wide. Releases 1.1 to 1.3 had the same bars from
+ECO 1, which also closed the slit across 26 um over each TopVia2 array (run record "r11 ECO 1: slits in the TopMetal2
+straps"); sign-off's drop analysis takes such a piece as a wire across the strap, so the flow leaves the slit open
+there. The slit stays at 6 um because TM2.bR asks 5 um between lines that run side by side for over 50 um.
 
 Load
 ----
@@ -1406,8 +1410,8 @@ changes the copy's reference model and case generator, so the cases at P = 28 ar
 The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tcf28-NAME``) in its own build folder.
 ``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
 TopMetal2 and TopMetal1 strap widths and ``tm2_bars``, which makes the power grid stage draw each TopMetal2 strap as
-bars with slits between them in the first pass. Releases 1.0 to 1.3 of ``tcf`` had solid straps (review row D28-3),
-and from release 1.4 ``tcf``'s own settings draw two bars. The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
+bars with slits between them in the first pass. Releases 1.0 to 1.3 of ``tcf`` had solid straps in the flow (review
+row D28-3), and from release 1.4 ``tcf``'s settings draw two bars. The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
 longer wires and no better sign-off timing (run record "r16 Derivative tcf28: placement density"). The first release
 of ``tcf28`` will be 2.0.
 
