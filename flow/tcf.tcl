@@ -9,3 +9,10 @@
 # from release 1.3's routed DEF (sha256 3414c0a76c11...) by
 # scripts/pin_places.py.
 set pin_places [file join [file dirname [info script]] tcf_pins.tcl]
+
+# Timing repair
+# Sign-off read 2.54 ns of slew at the far end of the point bus into the four
+# row buffers, one inverter across 3 mm of the north edge, where the routed
+# repair had read it 20% or more under the limit of 2.51 ns. tcf repairs slew
+# and load with 30% in hand.
+set design_margin 30
