@@ -43,6 +43,8 @@ r19     c7fe5b8   ECO 3, reordered   +0.059     0.000      +0.055     0         
 r20     c7fe5b8   release 1.3        +0.059     0.000      +0.055     0         0      2.612       r20 Release 1.3
 r21a    a0afef7   tcf 1.4, timing    +0.128     0.000      +0.088     0         n/a    2.616       r21 New layouts
 r21b    a0afef7   tcf28 2.1, timing  +0.262     0.000      +0.105     0         n/a    2.900       r21 New layouts
+r21c    824976a   tcf, pins frozen   +0.146     0.000      +0.046     0         n/a    n/a         r21 New layouts
+r21d    836f85b   tcf, margin 30%    +0.030     0.000      +0.139     0         n/a    n/a         r21 New layouts
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -105,4 +107,6 @@ runs and both blocks' hand-off views (``runs/r20_release/README.rst``); its row 
 figures, whose ECO 3 DEF equals r19's. Runs r21a and r21b are the new layouts of both blocks from the flow, with the
 tracklet builder's bin ages and the stop in a silent front end (``fix/``), judged by sign-off's slack, electrical
 and clocks groups in the working build (``runs/r21_layouts/README.rst``); their area counts cells and SRAMs from
-the routed floorplan check.
+the routed floorplan check. Runs r21c and r21d are ``tcf`` with its pins frozen at release 1.3's places and its
+straps at release 1.3's taps, r21c failing sign-off's slew limit on two pins and r21d, with 30% in hand for slew and
+load, passing.

@@ -81,5 +81,30 @@ slack,electrical,clocks``, four cores each, side by side)::
 
 Release 1.3 had +0.059 ns of setup and +0.055 ns of hold, release 2.0 +0.354 ns and +0.146 ns.
 
-Not run here: the full sign-off, the own checks and the hand-off of these layouts, which the release run r22 made
-from a clean checkout.
+Pins, straps and slew
+---------------------
+
+The hand-off check holds ``tcf``'s abstract to release 1.3's pins, and the layout above failed it: the flow's pin
+placement follows the netlist, and the new one moved 174 of 321 pins along their edges (126 west, 48 north), and the
+64 um straps moved the taps. Two changes followed, laid out in a clean clone and judged by the same three groups:
+
+- r21c (commit 824976a): the signal pins frozen at release 1.3's places (``flow/tcf.tcl`` reads ``flow/tcf_pins.tcl``,
+  written by ``scripts/pin_places.py`` from release 1.3's routed DEF, sha256 ``3414c0a76c11...``), and the straps
+  drawn as two 23.5 um bars, 53 um in all, which puts straps and taps exactly where release 1.3 has them (the drop
+  analysis' sources are release 1.3's again). Setup +0.146 ns, hold +0.046 ns, but ``electrical`` failed::
+
+      fail slew/func/slow_1p08V_125C: 2 pins over; worst u_tracklet.g_row[0].u_buffer.sram_write_data[22]$_DFF_PP0_/D
+      2.535 ns (at most 2.507), u_tracklet.g_row[1].u_buffer.sram_write_data[22]$_DFF_PP0_/D 2.521 ns (at most 2.507)
+
+  The net (``net4328``) is one ``sg13g2_inv_4`` driving bit 22 of the point into all four row buffers, 3 mm along
+  the north edge. The routed repair had read its slew at least 20% under the limit, its margin, and left it.
+- r21d (commit 836f85b): ``tcf`` repairs slew and load with 30% in hand (``design_margin`` in ``flow/tcf.tcl``).
+  Routed DEF ``c60fdf9e2089...``, placed 61.9%::
+
+      PASS  electrical   28 of 28 items passed, 484 s
+      PASS  slack        63 of 63 items passed, 487 s
+
+  Setup +0.030 ns at the slow corner, from lane 0's ``in_start`` to its ``bin_count[5]``, and hold +0.139 ns at the
+  fast corner, in every mode.
+
+The release run r22 judged the r21d layout, and ``tcf28``'s r21b layout, in full.
