@@ -103,6 +103,8 @@ placement follows the netlist, and the new one moved 174 of 321 pins along their
 
       PASS  electrical   28 of 28 items passed, 484 s
       PASS  slack        63 of 63 items passed, 487 s
+      PASS  clocks       24 of 24 items passed, 1164 s
+      figures: period_ns=7.142 setup_slack_ns=0.030031 hold_slack_ns=0.13938
 
   Setup +0.030 ns at the slow corner, from lane 0's ``in_start`` to its ``bin_count[5]``, and hold +0.139 ns at the
   fast corner, in every mode.
