@@ -7,7 +7,7 @@ Release 1.3
 
 Release 1.3 (commit 4622020, tag ``v1.3``) is ``tcf``, the block at 20 pads per lane, with the run start of release 2.0: release 1.2's routed
 layout with functional ECO 3. Release 2.0 stays current for ``tcf28``, and ``make signoff`` judges ``tcf`` at release
-1.3 beside ``tcf28`` at release 2.0 from the same checkout. ``RELEASE=1.2`` still builds and judges release 1.2.
+1.3 beside ``tcf28`` at release 2.0 from the same checkout, where ``RELEASE=1.2`` builds and judges release 1.2.
 
 What changed from release 1.2
 -----------------------------
@@ -252,8 +252,8 @@ What changed
 - The layout: ``make eco2`` adds 112 cells in filler sites beside stage 3 and the three row advancers, removes 12,
   rewires 46 pins and reroutes 274 nets on release 1.1's routed database; no cell of release 1.1 moved and no register
   was added (run r13). Release 1.1's RTL, bench, model, constraints and flow stay as they were: the changes are
-  patches in ``eco/eco2``, applied to a copy. ``make signoff`` and ``make handoff`` take release 1.2;
-  ``RELEASE=1.1`` and ``RELEASE=1.0`` still build and sign off the earlier layouts.
+  patches in ``eco/eco2``, applied to a copy. At the release commit ``make signoff`` and ``make handoff`` take
+  release 1.2, and ``RELEASE=1.1`` and ``RELEASE=1.0`` build and sign off the earlier layouts.
 
 Figures
 -------
