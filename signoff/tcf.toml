@@ -70,13 +70,13 @@ files = ["build/eco3/src/tb/tcf_stall_tb.sv"]
 plusargs = ["+test=stall_stop", "+test=stall_core_reset", "+test=stall_axi_reset", "+test=stall_discard", "+test=stall_saturate"]
 
 # Bin ages in the tracklet builder and the stop in a silent front end (review rows
-# A-1 to A-4): sparse rows, a long cluster_ready stall, a long tracklet_ready
+# A-1 to A-4): sparse rows, each of rows 1 to 3 alone, a long cluster_ready stall, a long tracklet_ready
 # stall and a stop written in a silence (make sim-builder runs the same four).
 [[extra_bench]]
 top = "tcf_builder_tb"
 files = ["tb/builder/tcf_builder_tb.sv"]
 defines = ["TCF_TOP"]
-plusargs = ["+test=sparse", "+test=cluster_stall", "+test=tracklet_stall", "+test=silent_stop"]
+plusargs = ["+test=sparse", "+test=sparse_rows", "+test=cluster_stall", "+test=tracklet_stall", "+test=silent_stop"]
 
 # The TopMetal2 straps are bars with slits between them, which the kit's extra
 # rules check.

@@ -526,6 +526,37 @@ module tcf_builder_tb;
     pass($sformatf("the tracklet of bin 10 alone, SEEDS_DROPPED 0, run origin at frame bin %0d", origin));
   endtask
 
+  // Sparse rows, one row at a time. For each row r of 1 to 3, one cluster at pad 5 in row r alone, and 1,025 bins
+  // later clusters at pad 5 in every row but r. The later seed has no partner in row r within G bins, so no
+  // tracklet may come out at all. A search of row r that read the old point (one bin behind, modulo 256 and in the
+  // 14-bit times) would link it with the other rows' fresh points, so each row's own floor is seen.
+  localparam int SPARSE_ROW_GAP = 1_100;
+
+  task automatic run_sparse_rows();
+    string problem;
+    int dropped;
+    int old_bin;
+    start_run();
+    for (int row = 1; row < 4; row++) begin
+      old_bin = 10 + (row - 1) * SPARSE_ROW_GAP;
+      place(row, old_bin, 5);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane != row) place(lane, old_bin + 1025, 5);
+      end
+    end
+    send_and_stop(10 + 2 * SPARSE_ROW_GAP + 1031, 10 + 2 * SPARSE_ROW_GAP + 1031);
+    read_counter(SEEDS_DROPPED, dropped);
+
+    problem = cluster_check(1'b1);
+    if (problem != "") fail(problem);
+    if (tracklet_word.size() != 0) begin
+      fail($sformatf("%0d tracklets, expected none, the first 0x%016h at cycle %0d", tracklet_word.size(),
+                     tracklet_word[0], tracklet_cycle[0]));
+    end
+    if (dropped != 0) fail($sformatf("SEEDS_DROPPED reads %0d, expected 0", dropped));
+    pass($sformatf("no tracklet from the three seeds with an old partner in rows 1, 2 and 3, SEEDS_DROPPED 0"));
+  endtask
+
   // A long cluster stall. cluster_ready low from bin 20 for CLUSTER_STALL cycles. The windows that lane queues
   // hold through the stall reach the builder only after cluster_ready rises, far behind F.
   localparam int CLUSTER_STALL = 5_800;
@@ -772,10 +803,11 @@ module tcf_builder_tb;
     start_block();
     case (test_name)
       "sparse":         run_sparse();
+      "sparse_rows":    run_sparse_rows();
       "cluster_stall":  run_cluster_stall();
       "tracklet_stall": run_tracklet_stall();
       "silent_stop":    run_silent_stop();
-      default:          fail($sformatf("no run named '%s' (sparse, cluster_stall, tracklet_stall, silent_stop)",
+      default:          fail($sformatf("no run named '%s' (sparse, sparse_rows, cluster_stall, tracklet_stall, silent_stop)",
                                        test_name));
     endcase
   end
