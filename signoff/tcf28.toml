@@ -57,7 +57,7 @@ plusargs = ["+test=skew_p28", "+test=bin_errors_p28", "+test=late_start_p28", "+
 
 # Bin ages in the tracklet builder and the stop in a silent front end (review rows
 # A-1 to A-4): sparse rows, each of rows 1 to 3 alone, a long cluster_ready stall, a long tracklet_ready
-# stall and a stop written in a silence (make sim-builder runs the same four).
+# stall and a stop written in a silence (make sim-builder runs the same five).
 [[extra_bench]]
 top = "tcf_builder_tb"
 files = ["tb/builder/tcf_builder_tb.sv"]
