@@ -912,10 +912,10 @@ machine of the project's kind, not from a reading of the plan. Row C-3 comes fro
        names the arrays after the ports. The same group alone in the same clone, right after, passed 7 of 7 in
        379 s. The design, layout and tools were the same (``make tool-versions``: all 9 as recorded)
      - Major
-     - Open. The first comparison of the group runs long under load, and the command then reads the RTL in
-       another way whose names do not match the netlist; that is the command's behaviour, not the design's, and
-       the command is not changed here. ``make signoff``'s gate on free memory did not hold ``tcf`` back, since
-       ``tcf28`` was still below its peak; a gate on ``tcf28`` having reached its DRC is the next step, not yet
-       made. Until then nothing else should run beside ``make signoff``
+     - Open until a ``make signoff`` passes as a whole. The first comparison of the group runs long under load,
+       and the command then reads the RTL in another way whose names do not match the netlist; that is the
+       command's behaviour, not the design's, and the command is not changed. From releases 1.4 and 2.1 the two
+       arrays are packed vectors (row C-1), and ``make signoff`` runs the two sign-offs one after the other. In r22
+       the group passed on both blocks (``tcf28`` 1,282 s, ``tcf`` 935 s), but not in one whole ``make signoff``
      - r20: ``make signoff`` (both blocks failed on ``rtl`` alone), ``signoff run signoff/tcf_eco3.toml --only rtl``
-       in the same clone (pass, 379 s), and both release runs afterwards (``rtl`` 7 of 7 each, ``SIGNOFF PASS``)
+       in the same clone (pass, 379 s), and both release runs afterwards (``rtl`` 7 of 7 each, ``SIGNOFF PASS``); r22: ``rtl`` 7 of 7 on both blocks

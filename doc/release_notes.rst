@@ -2,6 +2,89 @@
 Namangan-TCF release notes
 ============================
 
+Releases 1.4 and 2.1
+====================
+
+Release 1.4 of ``tcf`` (20 pads per lane) and release 2.1 of ``tcf28`` (28 pads per lane) share one change of the RTL,
+and both are new layouts from the flow, with no ECO. ``tcf28`` passed sign-off and its own checks; ``tcf`` passed
+sign-off but failed the own EM check (section Release runs), so no commit is tagged for them yet.
+
+What changed
+------------
+
+- The tracklet builder compares bins by their ages behind the front end (review rows A-1 to A-3, and H-4). A second
+  advancer per row keeps a floor 224 bins behind F, below which the backward part never reads; a point that reaches
+  the builder 224 or more bins behind F is not written, and a seed lost so counts in ``SEEDS_DROPPED``; a group that
+  has finished its sweep in stage 1 or 2 and still waits for the next stage is dropped 160 bins behind F, its matched
+  seeds counted in ``SEEDS_DROPPED``. The loader's 96-bin discard is unchanged. Sparse rows, points written late after a
+  ``cluster_ready`` stall and groups held through a long ``tracklet_ready`` stall no longer lose or invent tracklets.
+- A lane in STOPPING takes a bin start of its own after 256 cycles without a sample, so a stop written while the front
+  end is silent completes, and lanes stopped so start the next run at the frame's bin 0 (row A-4).
+- The tracklet builder's ``write_pointer`` and ``oldest`` are packed vectors (row C-1).
+- The change is ``fix/10-rtl.patch``, applied last to both copies of the sources (``make eco3-src``, ``make
+  tcf28-src``). The builder bench (``tb/builder``, ``make sim-builder``) runs the four inputs of rows A-1 to A-4 on both
+  blocks with exact tracklets and counters, and ``sparse_rows`` an old point in each of rows 1 to 3 alone. Sign-off
+  runs it as an extra bench, and ``make sim-builder-bad`` shows
+  every run failing on the sources without the fix.
+- ``tcf`` is laid out by the flow from its copy: its signal pins are frozen at release 1.3's places
+  (``flow/tcf_pins.tcl``), its TopMetal2 straps are drawn as two 23.5 um bars with a 6 um slit, which keeps release
+  1.3's straps and taps, its TopMetal1 straps are 12 um, its estimates take the kit's cut resistances, and it repairs
+  slew and load with 30% in hand (run r21). The ECO stages of releases 1.1 to 1.3 and their sign-off configurations
+  stay in the tree outside the build and CI, and run at commit 4622020 (tag ``v1.3``). ``signoff/tcf.toml`` judges
+  release 1.4.
+- ``make signoff`` builds both layouts side by side and then runs the two sign-offs one after the other (row C-3).
+- The four-state reset check runs on the netlist: the final netlist in ``make signoff``, the placed netlist in CI, for
+  both blocks, and its bad input is a netlist whose ``u_axi_slave.caught`` lost its reset (row A-5). Up to releases
+  1.3 and 2.0 it simulated the RTL of the release's sources.
+- The interface, the integration notes and the specification state BIST's length from the ports, the staging of a map
+  write across an AXI reset, the responses to transfers caught by a core reset, a read served ahead of a write,
+  RADIAL during a run, the length of the flush, that the top drives ``mbist_start`` from a ``clk_core`` register, and
+  that above G = 28 at P = 28 row 0 can overflow.
+
+Figures
+-------
+
+Setup at the slow corner, hold at the fast corner, in every mode; drop at the workload's power unless noted.
+
+======================================  =======================  =======================  =========
+Figure                                  ``tcf`` 1.4              ``tcf28`` 2.1            Run
+======================================  =======================  =======================  =========
+Setup slack, ``clk_core``               +0.030 ns                +0.262 ns                r22
+Hold slack                              +0.139 ns                +0.105 ns                r22
+Setup slack, ``clk_axi``                +0.889 ns                +1.503 ns                r22
+Synthesized cells, registers            52,171, 17,097           59,145, 19,749           r21
+Placed, routed utilization              61.5%, 65.7%             55.3%, 59.0%             r21, r22
+Power at the peak (typical corner)      174 mW                   183 mW                   r22
+Drop at the workload, VDD and VSS       0.74%, 0.74%             0.52%, 0.56%             r22
+Coverage, lines and branches            99.2%, 98.2%             99.2%, 98.2%             r22
+Mutants, all and control, own bench     29 of 30, 20 of 20       30 of 30, 17 of 20       r22
+======================================  =======================  =======================  =========
+
+Release 1.3 had +0.059 ns of setup, +0.055 ns of hold, 170.8 mW and 0.7509% of drop; release 2.0 +0.354 ns, +0.146
+ns, 181.5 mW and 0.51%. ``tcf``'s setup now binds from lane 0's ``in_start`` to its ``bin_count[5]``.
+
+Release runs
+------------
+
+Run r21 (``runs/r21_layouts/README.rst``) laid out both blocks and judged them with sign-off's slack, electrical and
+clocks groups; ``tcf``'s first pin-frozen layout failed the slew limit on two pins of the point bus, and the flow's
+repair with 30% in hand mended it. Run r22 (``runs/r22_signoff/README.rst``) is ``make signoff`` with ``--record``: ``tcf28``'s sign-off in the
+working build and ``tcf``'s, alone, in a clean clone of commit e23d5ec. ``tcf28`` gave ``SIGNOFF PASS``, 29 passed, and
+every own check passed, its hand-off views included. ``tcf`` gave ``SIGNOFF PASS``, 28 passed, but the project's own
+EM check failed (a Metal1 rail at 0.964 of the LEF limit), and its later own checks did not run. No release run was
+made and no commit is tagged. CI passed on a clean clone of commit 836f85b with an empty home folder (24 min 27 s).
+
+Known limits and open items
+---------------------------
+
+- ``tcf``'s own EM check fails (above), and neither release has had its release run or a tag.
+- ``tcf``'s setup slack is +0.030 ns.
+- Surviving mutants of the own bench: ``tcf``'s 12 in row 3's floor advancer, and ``tcf28``'s 90, 97 and 108; the
+  builder bench's ``sparse_rows`` catches 108 when it is written into a copy by hand, but not in the draw.
+- The builder bench does not reach a seed written 224 bins late, and checks the 160-bin drop only through the total.
+- The open items of release 1.3 and 2.0 stay: review rows D28-13 and H-12, the instance count above the plan, density
+  rules not checked and no metal fill, the stricter antenna deck not run.
+
 Release 1.3
 ===========
 

@@ -45,6 +45,8 @@ r21a    a0afef7   tcf 1.4, timing    +0.128     0.000      +0.088     0         
 r21b    a0afef7   tcf28 2.1, timing  +0.262     0.000      +0.105     0         n/a    2.900       r21 New layouts
 r21c    824976a   tcf, pins frozen   +0.146     0.000      +0.046     0         n/a    n/a         r21 New layouts
 r21d    836f85b   tcf, margin 30%    +0.030     0.000      +0.139     0         n/a    n/a         r21 New layouts
+r22a    0bfc765   tcf28 2.1 sign-off +0.262     0.000      +0.105     0         0      2.900       r22 Sign-off 1.4, 2.1
+r22b    e23d5ec   tcf 1.4 sign-off   +0.030     0.000      +0.139     0         0      2.644       r22 Sign-off 1.4, 2.1
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -109,4 +111,5 @@ tracklet builder's bin ages and the stop in a silent front end (``fix/``), judge
 and clocks groups in the working build (``runs/r21_layouts/README.rst``); their area counts cells and SRAMs from
 the routed floorplan check. Runs r21c and r21d are ``tcf`` with its pins frozen at release 1.3's places and its
 straps at release 1.3's taps, r21c failing sign-off's slew limit on two pins and r21d, with 30% in hand for slew and
-load, passing.
+load, passing. Run r22 is the sign-off of both (``runs/r22_signoff/README.rst``): r22a ``tcf28`` by ``make
+signoff``, own checks passing; r22b ``tcf`` alone in a clean clone, ``SIGNOFF PASS`` with its own EM check failing.

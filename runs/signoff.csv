@@ -4,19 +4,20 @@ tcf,bench_cycles,34249
 tcf,bench_seeds_dropped,0
 tcf,bench_steady_end_ns,241375
 tcf,bench_steady_start_ns,219949
+tcf,bench_tracklet_overflow,498
 tcf,bench_tracklets_missed,0
-tcf,cell_area_um2,1.65812e+06
+tcf,cell_area_um2,1.69182e+06
 tcf,core_area_um2,4.02364e+06
 tcf,die_area_um2,4.13594e+06
 tcf,excepted_endpoints,0
 tcf,exceptions,2
-tcf,hold_slack_ns,0.05465
+tcf,hold_slack_ns,0.139383
 tcf,period_ns,7.142
-tcf,power_mw,170.705
-tcf,setup_slack_ns,0.393473
-tcf,synth_cells,50423
-tcf,timed_endpoints,112329
-tcf,wire_length_um,5.68034e+06
+tcf,power_mw,174.038
+tcf,setup_slack_ns,0.030031
+tcf,synth_cells,52159
+tcf,timed_endpoints,113607
+tcf,wire_length_um,5.85374e+06
 tcf28,bench_clusters_per_cycle,1
 tcf28,bench_cycles,41267
 tcf28,bench_seeds_dropped,0
@@ -24,18 +25,18 @@ tcf28,bench_steady_end_ns,291026
 tcf28,bench_steady_start_ns,261029
 tcf28,bench_tracklet_overflow,498
 tcf28,bench_tracklets_missed,0
-tcf28,cell_area_um2,1.9327e+06
+tcf28,cell_area_um2,1.94852e+06
 tcf28,core_area_um2,4.91717e+06
 tcf28,die_area_um2,5.04119e+06
 tcf28,excepted_endpoints,0
 tcf28,exceptions,2
-tcf28,hold_slack_ns,0.145593
+tcf28,hold_slack_ns,0.104652
 tcf28,period_ns,7.142
-tcf28,power_mw,181.466
-tcf28,setup_slack_ns,0.353886
-tcf28,synth_cells,56977
-tcf28,timed_endpoints,128565
-tcf28,wire_length_um,6.73065e+06
+tcf28,power_mw,183.087
+tcf28,setup_slack_ns,0.262099
+tcf28,synth_cells,59133
+tcf28,timed_endpoints,129771
+tcf28,wire_length_um,6.73321e+06
 tcf_eco1,bench_clusters_per_cycle,1
 tcf_eco1,bench_cycles,34249
 tcf_eco1,bench_seeds_dropped,0
