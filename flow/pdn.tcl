@@ -34,9 +34,12 @@ if {$tm2_bars == 1} {
 } else {
     # A strap of bars with slits between them, each bar its own stripe, so
     # that every bar gets its own TopVia2 arrays.
+    # A strap wider than its taps keeps its centre where a strap of the taps'
+    # width would lie.
     set tm2_bar_width [expr {($tm2_strap_width - ($tm2_bars - 1) * $tm2_bar_gap) / $tm2_bars}]
+    set tm2_shift [expr {($tm2_strap_width - $tm2_tap_width) / 2.0}]
     for {set bar 0} {$bar < $tm2_bars} {incr bar} {
-        set bar_offset [expr {($tm2_spacing - $tm2_strap_width + $tm2_bar_width) / 2.0 + $bar * ($tm2_bar_width + $tm2_bar_gap)}]
+        set bar_offset [expr {($tm2_spacing - $tm2_strap_width + $tm2_bar_width) / 2.0 + $bar * ($tm2_bar_width + $tm2_bar_gap) + $tm2_shift}]
         add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_bar_width -pitch $tm2_pitch \
             -spacing [expr {$tm2_pitch / 2.0 - $tm2_bar_width}] -offset $bar_offset -extend_to_boundary
     }
@@ -165,9 +168,16 @@ if {$tm2_bars > 1} {
             lassign $strap y0 y1 swire
             odb::dbSBox_create $swire $tm2 [$die xMin] $y0 [expr {[$die xMin] + $end_length}] $y1 STRIPE
             odb::dbSBox_create $swire $tm2 [expr {[$die xMax] - $end_length}] $y0 [$die xMax] $y1 STRIPE
+            set tap_y0 $y0
+            set tap_y1 $y1
+            if {$tm2_tap_width != $tm2_strap_width} {
+                set tap_half [expr {int(round($tm2_tap_width * $dbu / 2.0))}]
+                set tap_y0 [expr {($y0 + $y1) / 2 - $tap_half}]
+                set tap_y1 [expr {($y0 + $y1) / 2 + $tap_half}]
+            }
             foreach {x0 x1} [list [$die xMin] [expr {[$die xMin] + $depth}] [expr {[$die xMax] - $depth}] [$die xMax]] {
                 set pin [odb::dbBPin_create $bterm]
-                odb::dbBox_create $pin $tm2 $x0 $y0 $x1 $y1
+                odb::dbBox_create $pin $tm2 $x0 $tap_y0 $x1 $tap_y1
                 $pin setPlacementStatus FIRM
             }
         }

@@ -47,18 +47,24 @@ set pin_corner_keepout 20
 
 # Power grid
 set rail_width 0.44
-# Each TopMetal2 strap is two bars of 23.5 um with a slit of 6 um between
-# them, under the slit rule's 30 um a bar, 53 um in all, so the straps and
-# their taps lie where those of releases 1.0 to 1.3 lay. The bars are joined
-# only at the ends, under the taps, since sign-off's drop analysis takes a
-# closed piece over a TopVia2 array as a crossing wire that the strap's
-# current must pass through. The TopMetal1 straps are 12 um, which gives each
-# Metal1 to TopMetal1 stack 20% more cuts than 10 um straps, whose stacks
-# nearest the taps reached 0.65 of the LEF limit.
-set tm2_strap_width 53.0
-set tm2_bars 2
+# Each TopMetal2 strap is three bars of 29 um with slits of 6 um between
+# them, under the slit rule's 30 um a bar, 99 um in all. Its taps stay 53 um
+# wide, centred where those of releases 1.0 to 1.3 lay, and the strap keeps
+# that centre. With 53 um straps the grid's fall along the block drove up to
+# 0.96 of the LEF limit through the Metal1 rails at 1.25 times the peak (run
+# r22), because sign-off's solver joins the rail under each cell's supply pin
+# and the rails then carry a share of the straps' current between the
+# TopMetal1 stacks. The bars are joined only at the ends, under the taps,
+# since sign-off's drop analysis takes a closed piece over a TopVia2 array as
+# a crossing wire that the strap's current must pass through. The TopMetal1
+# straps are 12 um, which gives each Metal1 to TopMetal1 stack 20% more cuts
+# than 10 um straps, whose stacks nearest the taps reached 0.65 of the LEF
+# limit.
+set tm2_strap_width 99.0
+set tm2_bars 3
 set tm2_bar_gap 6.0
 set tm2_bar_end 12.0
+set tm2_tap_width 53.0
 set tm1_strap_width 12.0
 set tm1_strap_pitch 100.0
 # Each SRAM is fed at one point, and the Via4 array on the pin under the feed

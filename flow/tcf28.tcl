@@ -22,6 +22,7 @@ set core_rows 291
 # 0.649 of the LEF limit in tcf).
 set tm2_strap_width 99.0
 set tm2_bars 3
+set tm2_tap_width 99.0
 set tm1_strap_width 12.0
 
 # Pins
