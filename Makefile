@@ -187,8 +187,8 @@ power-sources: $(LAYOUT)/$(TOP).def
 # cores. Side by side, two sign-offs took 131 to 191 minutes where one alone
 # takes about an hour, and under that load the rtl group of both failed in r20
 # (review row C-3). Each block has its own log in build/, and
-# build/signoff-mem.log holds the memory of the whole run. BLOCK=tcf28 or
-# SIGNOFF_BLOCKS=tcf judges one block.
+# build/signoff-mem.log holds the memory of the whole run.
+# SIGNOFF_BLOCKS=tcf28 or SIGNOFF_BLOCKS=tcf judges one block.
 ifeq ($(BLOCK),tcf)
 SIGNOFF_BLOCKS ?= tcf28 tcf
 else
@@ -201,7 +201,8 @@ tcf-gds:
 	$(MAKE) --no-print-directory BLOCK=tcf gds
 
 ifeq ($(words $(SIGNOFF_BLOCKS)),1)
-signoff: tool-versions signoff-block
+signoff: tool-versions
+	$(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_SERIAL_CORES) BLOCK=tcf $(SIGNOFF_BLOCKS)-signoff-block
 else
 signoff: tool-versions
 	@mkdir -p build
