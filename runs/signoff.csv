@@ -6,18 +6,18 @@ tcf,bench_steady_end_ns,241375
 tcf,bench_steady_start_ns,219949
 tcf,bench_tracklet_overflow,498
 tcf,bench_tracklets_missed,0
-tcf,cell_area_um2,1.69182e+06
+tcf,cell_area_um2,1.76043e+06
 tcf,core_area_um2,4.02364e+06
 tcf,die_area_um2,4.13594e+06
 tcf,excepted_endpoints,0
 tcf,exceptions,2
-tcf,hold_slack_ns,0.139383
+tcf,hold_slack_ns,0.07155
 tcf,period_ns,7.142
-tcf,power_mw,174.038
-tcf,setup_slack_ns,0.030031
+tcf,power_mw,179.471
+tcf,setup_slack_ns,0.223935
 tcf,synth_cells,52159
 tcf,timed_endpoints,113607
-tcf,wire_length_um,5.85374e+06
+tcf,wire_length_um,5.98748e+06
 tcf28,bench_clusters_per_cycle,1
 tcf28,bench_cycles,41267
 tcf28,bench_seeds_dropped,0
