@@ -806,7 +806,8 @@ Bin ages and the stop, releases 1.4 and 2.1
 ===========================================
 
 Rows A-1 to A-4 come from test inputs worked through the RTL that ``tcf`` release 1.3 and ``tcf28`` release 2.0
-share, and row A-5 from reading the project's own checks against what the documents claimed. Each input of rows A-1
+share, row A-5 from reading the project's own checks against what the documents claimed, and row A-6 from the own
+EM check on ``tcf``'s first layout of release 1.4. Each input of rows A-1
 to A-4 is a run of the builder bench (``make sim-builder``) on both blocks, and each run fails on the RTL of
 release 1.3 and 2.0.
 
@@ -861,6 +862,18 @@ release 1.3 and 2.0.
      - The check runs on the netlist with the cell and SRAM models: the placed netlist in CI, the final netlist in
        ``make signoff``, and its bad input is a netlist whose register loses its reset
      - ``make check-xprop``, ``make check-xprop-bad``
+   * - A-6
+     - ``tcf``'s first layout of release 1.4 kept release 1.3's TopMetal2 straps, 53 um in two bars, and the own EM
+       check failed on it: a Metal1 ``VSS`` rail at 0.964 of the LEF limit at 1.25 times the peak, on 1.4 um of rail
+       between two flops at x = 3,221 um, y = 442 um, where no cell draws more than 0.09 mA. Sign-off's solver joins
+       the rail nodes under each cell's supply pin, so the rail between two TopMetal1 stacks takes a share of the
+       strap's current in proportion to the fall along the strap, and the short pieces of rail between cells carry
+       it. The figure therefore depends on the placement as well as on the grid.
+     - Major
+     - Layout: each TopMetal2 strap is 99 um, three bars of 29 um as in ``tcf28``, centred on release 1.3's taps,
+       which stay 53 um wide at the same places. The fall along the straps is about half.
+     - Own EM check (``make check-em``) in the release run r23: Metal1 rails at 0.476, worst element 0.642 (a
+       map bank's Via4 array), ``EM PASS``
 
 Sign-off from a clean checkout
 ==============================
@@ -912,10 +925,13 @@ machine of the project's kind, not from a reading of the plan. Row C-3 comes fro
        names the arrays after the ports. The same group alone in the same clone, right after, passed 7 of 7 in
        379 s. The design, layout and tools were the same (``make tool-versions``: all 9 as recorded)
      - Major
-     - Open until a ``make signoff`` passes as a whole. The first comparison of the group runs long under load,
+     - Closed by a whole ``make signoff`` in r23. The first comparison of the group runs long under load,
        and the command then reads the RTL in another way whose names do not match the netlist; that is the
        command's behaviour, not the design's, and the command is not changed. From releases 1.4 and 2.1 the two
-       arrays are packed vectors (row C-1), and ``make signoff`` runs the two sign-offs one after the other. In r22
-       the group passed on both blocks (``tcf28`` 1,282 s, ``tcf`` 935 s), but not in one whole ``make signoff``
+       arrays are packed vectors (row C-1), and ``make signoff`` runs the two sign-offs one after the other. In r23
+       one ``make signoff RECORD=--release`` in a clean clone passed on both blocks, the group 7 of 7 on each
+       (``tcf28`` 1,120 s, ``tcf`` 1,290 s). That run leaves the kit's extra DRC rules out, which the release bars
+       allow at this size
      - r20: ``make signoff`` (both blocks failed on ``rtl`` alone), ``signoff run signoff/tcf_eco3.toml --only rtl``
-       in the same clone (pass, 379 s), and both release runs afterwards (``rtl`` 7 of 7 each, ``SIGNOFF PASS``); r22: ``rtl`` 7 of 7 on both blocks
+       in the same clone (pass, 379 s), and both release runs afterwards (``rtl`` 7 of 7 each, ``SIGNOFF PASS``); r22: ``rtl`` 7 of 7 on both blocks; r23:
+       ``make signoff RECORD=--release``, ``SIGNOFF PASS`` on both blocks in 77 minutes

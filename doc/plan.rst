@@ -1014,9 +1014,16 @@ crossing. Metal2 to Metal4, and Metal5 outside the SRAMs, carry no straps, which
 the long pipelines.
 
 The kit allows no TopMetal2 wider than 30 um without a slit (``Slt.c.TM2``). From release 1.4 the power grid stage
-draws each strap as two bars of 23.5 um with a 6 um slit between them, 53 um in all, joined only by 12 um end pieces
-under the taps, as ``tcf28``'s three bars are (section Power grid of the derivative). The straps and taps lie where
-they lay in releases 1.0 to 1.3. The TopMetal1 straps are 12 um wide. Releases 1.1 to 1.3 had the same bars from
+draws each strap as three bars of 29 um with 6 um slits between them, 99 um in all, joined only by 12 um end pieces
+under the taps, as ``tcf28``'s are (section Power grid of the derivative). The taps stay 53 um wide and lie where they
+lay in releases 1.0 to 1.3, and each strap keeps its tap's centre. The TopMetal1 straps are 12 um wide.
+
+The straps are wider than the drop alone needs because of the Metal1 rails. Sign-off's solver joins the rail nodes
+under each cell's supply pin, so a rail between two TopMetal1 stacks carries a share of the strap's current in
+proportion to the fall along the strap, and that share crosses the short pieces of rail between cells. With 53 um
+straps in two bars a ``VSS`` rail read 0.964 of the LEF limit at 1.25 times the peak (run record "r22 Sign-off of
+releases 1.4 and 2.1"). With 99 um straps the worst rail reads 0.476 and the worst element of the grid 0.642, a map
+bank's Via4 array (run record "r23 Wider TopMetal2 straps of tcf and the release run"). Releases 1.1 to 1.3 had the same bars from
 ECO 1, which also closed the slit across 26 um over each TopVia2 array (run record "r11 ECO 1: slits in the TopMetal2
 straps"); sign-off's drop analysis takes such a piece as a wire across the strap, so the flow leaves the slit open
 there. The slit stays at 6 um because TM2.bR asks 5 um between lines that run side by side for over 50 um.
@@ -1411,7 +1418,7 @@ The layout runs through the same flow scripts with ``BLOCK=tcf28`` (or ``make tc
 ``flow/tcf28.tcl`` is read after ``flow/settings.tcl`` and replaces settings of the same name: the core size, the
 TopMetal2 and TopMetal1 strap widths and ``tm2_bars``, which makes the power grid stage draw each TopMetal2 strap as
 bars with slits between them in the first pass. Releases 1.0 to 1.3 of ``tcf`` had solid straps in the flow (review
-row D28-3), and from release 1.4 ``tcf``'s settings draw two bars. The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
+row D28-3), and from release 1.4 ``tcf``'s settings draw ``tcf28``'s three bars, with taps of release 1.3's width. The file also states the placement density, which stays at ``tcf``'s 0.62 because lower targets gave
 longer wires and no better sign-off timing (run record "r16 Derivative tcf28: placement density"). The first release
 of ``tcf28`` will be 2.0.
 

@@ -6,8 +6,8 @@ Releases 1.4 and 2.1
 ====================
 
 Release 1.4 of ``tcf`` (20 pads per lane) and release 2.1 of ``tcf28`` (28 pads per lane) share one change of the RTL,
-and both are new layouts from the flow, with no ECO. ``tcf28`` passed sign-off and its own checks; ``tcf`` passed
-sign-off but failed the own EM check (section Release runs), so no commit is tagged for them yet.
+and both are new layouts from the flow, with no ECO. Both releases are commit cc0b0ea (tags ``v1.4`` and ``v2.1``),
+signed off by one release run of both blocks (run r23).
 
 What changed
 ------------
@@ -27,9 +27,10 @@ What changed
   runs it as an extra bench, and ``make sim-builder-bad`` shows
   every run failing on the sources without the fix.
 - ``tcf`` is laid out by the flow from its copy: its signal pins are frozen at release 1.3's places
-  (``flow/tcf_pins.tcl``), its TopMetal2 straps are drawn as two 23.5 um bars with a 6 um slit, which keeps release
-  1.3's straps and taps, its TopMetal1 straps are 12 um, its estimates take the kit's cut resistances, and it repairs
-  slew and load with 30% in hand (run r21). The ECO stages of releases 1.1 to 1.3 and their sign-off configurations
+  (``flow/tcf_pins.tcl``), its TopMetal2 straps are 99 um, drawn as three 29 um bars with 6 um slits, around taps of
+  53 um at release 1.3's places, its TopMetal1 straps are 12 um, its estimates take the kit's cut resistances, and it
+  repairs slew and load with 30% in hand (runs r21 and r23). Straps of 53 um, as in release 1.3, left a Metal1 rail at
+  0.964 of the LEF limit (run r22). The ECO stages of releases 1.1 to 1.3 and their sign-off configurations
   stay in the tree outside the build and CI, and run at commit 4622020 (tag ``v1.3``). ``signoff/tcf.toml`` judges
   release 1.4.
 - ``make signoff`` builds both layouts side by side and then runs the two sign-offs one after the other (row C-3).
@@ -49,39 +50,43 @@ Setup at the slow corner, hold at the fast corner, in every mode; drop at the wo
 ======================================  =======================  =======================  =========
 Figure                                  ``tcf`` 1.4              ``tcf28`` 2.1            Run
 ======================================  =======================  =======================  =========
-Setup slack, ``clk_core``               +0.030 ns                +0.262 ns                r22
-Hold slack                              +0.139 ns                +0.105 ns                r22
-Setup slack, ``clk_axi``                +0.889 ns                +1.503 ns                r22
-Synthesized cells, registers            52,171, 17,097           59,145, 19,749           r21
-Placed, routed utilization              61.5%, 65.7%             55.3%, 59.0%             r21, r22
-Power at the peak (typical corner)      174 mW                   183 mW                   r22
-Drop at the workload, VDD and VSS       0.74%, 0.74%             0.52%, 0.56%             r22
-Coverage, lines and branches            99.2%, 98.2%             99.2%, 98.2%             r22
-Mutants, all and control, own bench     29 of 30, 20 of 20       30 of 30, 17 of 20       r22
+Setup slack, ``clk_core``               +0.224 ns                +0.262 ns                r23
+Hold slack                              +0.072 ns                +0.105 ns                r23
+Setup slack, ``clk_axi``                +0.407 ns                +1.503 ns                r23
+Synthesized cells, registers            52,159, 17,097           59,133, 19,749           r23
+Placed, routed utilization              61.5%, 67.4%             54.9%, 59.0%             r23
+Power at the peak (typical corner)      179.5 mW                 183.1 mW                 r23
+Drop at the workload, VDD and VSS       0.46%, 0.47%             0.52%, 0.56%             r23
+Worst current density, Metal1 rails     0.642, 0.476             0.668, 0.345             r23
+Coverage, lines and branches            99.2%, 98.2%             99.2%, 98.2%             r23
+Mutants, all and control, own bench     29 of 30, 20 of 20       30 of 30, 17 of 20       r23
 ======================================  =======================  =======================  =========
 
 Release 1.3 had +0.059 ns of setup, +0.055 ns of hold, 170.8 mW and 0.7509% of drop; release 2.0 +0.354 ns, +0.146
-ns, 181.5 mW and 0.51%. ``tcf``'s setup now binds from lane 0's ``in_start`` to its ``bin_count[5]``.
+ns, 181.5 mW and 0.51%. ``tcf``'s setup now binds on a reset recovery path into lane 1's bin counter, and its hold in
+``shift`` on the removal of ``rst_axi_n``; in ``func`` its hold is +0.131 ns.
 
 Release runs
 ------------
 
-Run r21 (``runs/r21_layouts/README.rst``) laid out both blocks and judged them with sign-off's slack, electrical and
-clocks groups; ``tcf``'s first pin-frozen layout failed the slew limit on two pins of the point bus, and the flow's
-repair with 30% in hand mended it. Run r22 (``runs/r22_signoff/README.rst``) is ``make signoff`` with ``--record``: ``tcf28``'s sign-off in the
-working build and ``tcf``'s, alone, in a clean clone of commit e23d5ec. ``tcf28`` gave ``SIGNOFF PASS``, 29 passed, and
-every own check passed, its hand-off views included. ``tcf`` gave ``SIGNOFF PASS``, 28 passed, but the project's own
-EM check failed (a Metal1 rail at 0.964 of the LEF limit), and its later own checks did not run. No release run was
-made and no commit is tagged. CI passed on a clean clone of commit 836f85b with an empty home folder (24 min 27 s).
+Run r21 laid out both blocks and judged them with sign-off's timing groups. In run r22 both passed sign-off, but
+``tcf``'s own EM check failed on a Metal1 rail at 0.964 of the LEF limit with release 1.3's 53 um TopMetal2 straps
+(review row A-6). Run r23 (``runs/r23_straps/README.rst``) widened ``tcf``'s straps to 99 um around the same taps,
+recorded the figures that moved, and then ran ``make signoff RECORD=--release`` in a clean clone of commit cc0b0ea:
+``SIGNOFF PASS`` on both blocks, 30 passed each, the lock compared, and every own check passing on both, the hand-off
+views included, in 77 minutes. The release runs leave the kit's extra DRC rules out at this size. They passed on
+``tcf28``'s layout in r22, and on ``tcf``'s in r23: not finished at this commit.
 
 Known limits and open items
 ---------------------------
 
-- ``tcf``'s own EM check fails (above), and neither release has had its release run or a tag.
-- ``tcf``'s setup slack is +0.030 ns.
 - Surviving mutants of the own bench: ``tcf``'s 12 in row 3's floor advancer, and ``tcf28``'s 90, 97 and 108; the
-  builder bench's ``sparse_rows`` catches 108 when it is written into a copy by hand, but not in the draw.
+  builder bench's ``sparse_rows`` catches 108 when it is written into a copy by hand, but not in the draw. Mutant 12
+  holds the floor one entry low for at most a bin, on an entry 224 bins behind F that no live group's window reaches,
+  so by reasoning it changes no output; nothing tests it.
 - The builder bench does not reach a seed written 224 bins late, and checks the 160-bin drop only through the total.
+- ``tcf``'s clock insertion grew with the new tree (3.47 ns mean at the slow corner, 2.73 ns in release 1.3), and the
+  top must balance to the new views.
 - The open items of release 1.3 and 2.0 stay: review rows D28-13 and H-12, the instance count above the plan, density
   rules not checked and no metal fill, the stricter antenna deck not run.
 

@@ -47,6 +47,8 @@ r21c    824976a   tcf, pins frozen   +0.146     0.000      +0.046     0         
 r21d    836f85b   tcf, margin 30%    +0.030     0.000      +0.139     0         n/a    n/a         r21 New layouts
 r22a    0bfc765   tcf28 2.1 sign-off +0.262     0.000      +0.105     0         0      2.900       r22 Sign-off 1.4, 2.1
 r22b    e23d5ec   tcf 1.4 sign-off   +0.030     0.000      +0.139     0         0      2.644       r22 Sign-off 1.4, 2.1
+r23a    66fc419   tcf, 99 um straps  +0.224     0.000      +0.072     0         n/a    2.712       r23 Straps, release run
+r23     cc0b0ea   1.4 and 2.1        +0.224     0.000      +0.072     0         0      2.712       r23 Straps, release run
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -112,4 +114,8 @@ and clocks groups in the working build (``runs/r21_layouts/README.rst``); their 
 the routed floorplan check. Runs r21c and r21d are ``tcf`` with its pins frozen at release 1.3's places and its
 straps at release 1.3's taps, r21c failing sign-off's slew limit on two pins and r21d, with 30% in hand for slew and
 load, passing. Run r22 is the sign-off of both (``runs/r22_signoff/README.rst``): r22a ``tcf28`` by ``make
-signoff``, own checks passing; r22b ``tcf`` alone in a clean clone, ``SIGNOFF PASS`` with its own EM check failing.
+signoff``, own checks passing; r22b ``tcf`` alone in a clean clone, ``SIGNOFF PASS`` with its own EM check failing. Run
+r23 (``runs/r23_straps/README.rst``) widens ``tcf``'s TopMetal2 straps to 99 um: r23a judges the layout with sign-off's
+timing, power and ir groups and the own EM check in the working build, and r23 is one ``make signoff
+RECORD=--release`` of both blocks in a clean clone, ``SIGNOFF PASS`` on each; the row gives ``tcf``'s figures, and
+``tcf28``'s equal r22a's.
