@@ -55,6 +55,23 @@ recovery into lane 1's ``bin_count[11]`` (+0.224 ns), and the worst ``clk_core``
 least in ``shift``, the removal of ``rst_axi_n`` at ``u_axi_slave.req_valid`` (+0.072 ns at the fast corner); in
 ``func`` it is +0.131 ns.
 
+Lines of ``build/checks/em/report.txt`` of the release run (``tcf``), the taps' totals only::
+
+    Supply grid at 1.25 times the current of the workload (+test=peak_eco3, 179.5 mW) in build/signoff/full
+    
+    Current density, worst segment per layer (fails above 0.70 of the LEF limit)
+    layer        ratio       limit  worst
+    Metal1       0.476     0.44 mA        VSS: 0.2096 mA across 0.44 um at x = 3230.33, y 442.04 to 442.48
+    Via1         0.484   0.0144 mA a cut  VDD: 0.006987 mA a cut of 0.0361 um2, 29 cuts at (785.08, 446.04)
+    Via4         0.642   0.0144 mA a cut  VDD: 0.009272 mA a cut of 0.0361 um2, 84 cuts at (2986.55, 638.67)
+    TopMetal2    0.050      192 mA        VDD: 9.514 mA across 12 um at y = 198.375, x 0 to 12
+    TopMetal2 taps
+    VDD                 total   186.941
+    VSS                 total   186.935
+    VDD      5.46 mV at the workload,    6.83 mV (0.57%) at 1.25 times, worst at rebuffer5055 (1849.07, 438.148)
+    VSS      5.63 mV at the workload,    7.03 mV (0.59%) at 1.25 times, worst at u_corrector.point\[1\]\[20\]$_DFF_P_ (2111.46, 615.837)
+    EM PASS: every supply wire and via at or below 0.70 of the LEF limit
+
 Runs
 ----
 
