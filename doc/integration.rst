@@ -524,8 +524,8 @@ its BIST port, each two-port buffer 1,280 writes on port A and 1,280 reads on po
 Open items
 ==========
 
-- The kit's extra DRC rules were run on release 1.4's layout in run r23 (section Figures and their sources gives the
-  outcome); the release runs themselves skip them at this size. The top's own DRC reads the block's GDS with the same
+- The kit's extra DRC rules found nothing on release 1.4's layout (run r23, sign-off's ``drc`` group, 3 of 3); the
+  release runs themselves skip them at this size. The top's own DRC reads the block's GDS with the same
   deck.
 - The kit's density rules were not run on the block, which carries no fill. The stricter antenna deck was not run
   either. The abstract carries the antenna areas of every connected pin.

@@ -75,7 +75,7 @@ Run r21 laid out both blocks and judged them with sign-off's timing groups. In r
 recorded the figures that moved, and then ran ``make signoff RECORD=--release`` in a clean clone of commit cc0b0ea:
 ``SIGNOFF PASS`` on both blocks, 30 passed each, the lock compared, and every own check passing on both, the hand-off
 views included, in 77 minutes. The release runs leave the kit's extra DRC rules out at this size. They passed on
-``tcf28``'s layout in r22, and on ``tcf``'s in r23: not finished at this commit.
+``tcf28``'s layout in r22, and on ``tcf``'s in r23 (``signoff run --only drc`` in the working build, 3 of 3, 8,602 s).
 
 Known limits and open items
 ---------------------------

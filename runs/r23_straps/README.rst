@@ -93,7 +93,8 @@ An earlier release run of ``tcf28`` alone, in a clone of commit 19998b1 outside 
 (29 passed, the lock not compared for want of the locked limits beside the clone).
 
 The release bars leave the kit's extra DRC rules out at this size. They ran on ``tcf``'s new layout in the working
-build (``signoff run signoff/tcf.toml --only drc``): not finished at this commit. On ``tcf28``'s layout, the same DEF, they passed in
+build (``signoff run signoff/tcf.toml --only drc``): ``PASS  drc  3 of 3 items passed, 8602 s``, with only the
+notes that the SRAMs are black boxes and density was not checked. On ``tcf28``'s layout, the same DEF, they passed in
 r22.
 
 ``tcf``::
