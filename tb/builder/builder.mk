@@ -5,7 +5,7 @@
 BUILDER_TCF_SRC ?= build/eco3/src
 BUILDER_TCF28_SRC ?= build/tcf28/src
 BUILDER_BUILD ?= build/builder
-BUILDER_RUNS ?= sparse sparse_rows cluster_stall tracklet_stall silent_stop
+BUILDER_RUNS ?= sparse sparse_rows cluster_stall tracklet_stall silent_stop stop_whole_bins stop_mid_bin
 
 BUILDER_BENCH := tb/builder/tcf_builder_tb.sv
 BUILDER_TCF_PROGRAM := $(call bench-program,$(BUILDER_BUILD)/tcf,tcf_builder_tb)

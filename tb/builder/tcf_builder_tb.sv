@@ -1,9 +1,9 @@
-// Bin ages in the tracklet builder and a stop in a silent front end, on tcf28_top or, with TCF_TOP defined,
-// on tcf_top
+// Bin ages in the tracklet builder, and stops in a silent front end with their bin-length counts, on tcf28_top
+// or, with TCF_TOP defined, on tcf_top
 //
 // Every run clears the map to zeros with BIST and uses the reset thresholds, RADIAL and LINK (G = 8,
-// Wp = Wt = 32). A cluster is a single sample of 500 with zeros around it, so with a zero map its word and
-// its tracklet follow from its lane, pad and bin alone. The bench sees only the ports: it reads the run's
+// Wp = Wt = 32). A cluster is a single sample of 500 (400 in stop_whole_bins) with zeros around it, so with a
+// zero map its word and its tracklet follow from its lane, pad and bin alone. The bench sees only the ports: it reads the run's
 // first bin from the cluster words, and F, lane 0's bin count, from the bins that it has sent since then.
 `timescale 1ns/1ps
 
@@ -23,6 +23,9 @@ module tcf_builder_tb;
   localparam int CENTRE = 500;
   localparam int TRACK_PERIOD = 4;
 
+  // Value of a cluster's single sample in the current run
+  int centre_value = CENTRE;
+
   // Age in bins behind F from which the loader discards its open group and counts its seeds
   localparam int LOADER_DISCARD_AGE = 96;
 
@@ -34,6 +37,8 @@ module tcf_builder_tb;
 
   localparam logic [15:0] CONTROL = 16'h0000;
   localparam logic [15:0] STATUS = 16'h0004;
+  localparam logic [15:0] TIME_BIN = 16'h0018;
+  localparam logic [15:0] BIN_ERROR_0 = 16'h0030;
   localparam logic [15:0] OVERFLOW_0 = 16'h0020;
   localparam logic [15:0] SEEDS_DROPPED = 16'h0040;
   localparam logic [15:0] MAP_LOW_0x259 = 16'h4000 + 16'h0259 * 16'd8;
@@ -211,11 +216,34 @@ module tcf_builder_tb;
           fe_bin_start[lane] = slot == 0;
           fe_sample[lane] = '0;
           if (slot < PADS && placed.exists(place_key(lane, bin)) && placed[place_key(lane, bin)] == slot) begin
-            fe_sample[lane] = 10'(CENTRE);
+            fe_sample[lane] = 10'(centre_value);
           end
         end
         if (slot < PADS) last_sample_cycle = cycle + 1;
       end
+    end
+    @(negedge clk_core);
+    for (int lane = 0; lane < 4; lane++) begin
+      fe_valid[lane] = 1'b0;
+      fe_bin_start[lane] = 1'b0;
+      fe_sample[lane] = '0;
+    end
+  endtask
+
+  // Slots first to last of frame bin, one sample per cycle on every lane, the bin start flag with slot 0
+  task automatic send_slots(input int bin, input int first, input int last);
+    for (int slot = first; slot <= last; slot++) begin
+      @(negedge clk_core);
+      if (slot == 0) sent_bin = bin;
+      for (int lane = 0; lane < 4; lane++) begin
+        fe_valid[lane] = 1'b1;
+        fe_bin_start[lane] = slot == 0;
+        fe_sample[lane] = '0;
+        if (placed.exists(place_key(lane, bin)) && placed[place_key(lane, bin)] == slot) begin
+          fe_sample[lane] = 10'(centre_value);
+        end
+      end
+      last_sample_cycle = cycle + 1;
     end
     @(negedge clk_core);
     for (int lane = 0; lane < 4; lane++) begin
@@ -244,7 +272,7 @@ module tcf_builder_tb;
     logic [63:0] word;
     word = '0;
     word[61:60] = 2'(lane);
-    word[59:46] = 14'(CENTRE);
+    word[59:46] = 14'(centre_value);
     word[37:24] = 14'(pad * 256);
     word[23:0] = 24'(bin * 256);
     return word;
@@ -434,14 +462,35 @@ module tcf_builder_tb;
     if (mbist_fail) fail("BIST failed");
   endtask
 
-  // run = 1 in the silence before a frame. Lanes that have no common middle are armed by the
-  // time-out, 130 cycles after they wait, so 300 cycles leave the frame's first bin start to them.
-  task automatic start_run();
+  // run = 1 in the silence before a frame, lead cycles before it. Lanes that have no common middle are
+  // armed by the time-out, 130 cycles after they wait, so 300 cycles leave the frame's first bin start to
+  // them.
+  task automatic start_run_lead(input int lead);
     int idle_at;
     wait_idle(cycle, 20_000, "the start of the run", idle_at);
     clear_run();
     write_okay(CONTROL, 32'd1);
-    repeat (300) @(negedge clk_core);
+    repeat (lead) @(negedge clk_core);
+  endtask
+
+  task automatic start_run();
+    start_run_lead(300);
+  endtask
+
+  // BIN_ERROR_0 to _3 must each read expected
+  task automatic check_bin_errors(input int expected, input string when);
+    int value;
+    for (int lane = 0; lane < 4; lane++) begin
+      read_counter(BIN_ERROR_0 + 16'(4 * lane), value);
+      if (value != expected) fail($sformatf("BIN_ERROR_%0d reads %0d %s, expected %0d", lane, value, when, expected));
+    end
+  endtask
+
+  // TIME_BIN must read expected
+  task automatic check_time_bin(input int expected, input string when);
+    int value;
+    read_counter(TIME_BIN, value);
+    if (value != expected) fail($sformatf("TIME_BIN reads %0d %s, expected %0d", value, when, expected));
   endtask
 
   // run = 0 as frame bin stop_bin is sent, four more bins, then silence until idle
@@ -798,6 +847,75 @@ module tcf_builder_tb;
                    first_stop, second_stop, SILENCE_STOP + DRAIN_ALLOWANCE, first_origin, second_origin));
   endtask
 
+  // Stops after whole bins. Reset settings and a zero map. run = 1, and 200 cycles later a frame of 8 whole bins
+  // with a single sample of 400 in bin 3 of each lane, then silence with run = 0 written 100 cycles into it. Each
+  // lane takes its own bin start 257 cycles after its last sample. Then run = 1 again in the silence and the next
+  // frame, of whole bins too, RESTART_LEADS cycles later, stopped in the same way. Every bin that the front end
+  // sent held P samples, so BIN_ERROR_0 to _3 must read 0 after every frame. TIME_BIN counts the lane's own bin
+  // start: 8 bin starts after the run's first, less the run's origin. The clusters and the tracklet of each frame
+  // are checked whole, and a frame that begins after the time-out must start its run at its bin 0.
+  localparam int RESTART_LEADS [3] = '{1, 200, 500};
+  localparam int ARM_TIMEOUT_LEAD = 150;
+
+  task automatic run_stop_whole_bins();
+    int stopped_in;
+    int first_bin;
+    int lead;
+    string origins;
+    centre_value = 400;
+    origins = "";
+    for (int frame = 0; frame <= 3; frame++) begin
+      lead = frame == 0 ? 200 : RESTART_LEADS[frame - 1];
+      start_run_lead(lead);
+      silent_frame(5 + frame, $sformatf("frame %0d", frame), stopped_in, first_bin);
+      if (lead >= ARM_TIMEOUT_LEAD && first_bin != 0) begin
+        fail($sformatf("frame %0d, %0d cycles after run = 1: the run started at its bin %0d, not at bin 0", frame, lead,
+                       first_bin));
+      end
+      check_bin_errors(0, $sformatf("after frame %0d and its stop", frame));
+      check_time_bin(8 - first_bin, $sformatf("after frame %0d and its stop", frame));
+      origins = {origins, $sformatf("%s%0d", frame == 0 ? "" : ", ", first_bin)};
+    end
+    pass($sformatf("BIN_ERROR_0 to _3 read 0 after each of 4 frames, run = 1 written 200, 1, 200 and 500 cycles before them; runs from frame bins %s",
+                   origins));
+  endtask
+
+  // Stops in mid-bin. Whole bins 0 to 5 with a cluster in bin 3, then the first m samples of bin 6 on each lane and
+  // silence for 700 cycles, with run = 0 written 100 cycles into it; then the other P - m samples of bin 6 and the
+  // whole bins 7 and 8. The stop cuts bin 6, which counts once, and nothing after it counts, so each round adds
+  // exactly 1 to BIN_ERROR_0 to _3: once the lanes have stopped, and again after the front end's next bin starts.
+  // Rounds at m = 3, P/2 and P - 4.
+  localparam int CUT_SILENCE = 700;
+
+  task automatic run_stop_mid_bin();
+    int cuts [3];
+    int idle_at;
+    string problem;
+    cuts = '{3, PADS / 2, PADS - 4};
+    for (int round = 0; round < 3; round++) begin
+      start_run();
+      place_track(3, 5 + round);
+      send_bins(0, 5);
+      send_slots(6, 0, cuts[round] - 1);
+      while (cycle < last_sample_cycle + 100) @(negedge clk_core);
+      write_okay(CONTROL, 32'd0);
+      wait_idle(last_sample_cycle, SILENCE_STOP + DRAIN_ALLOWANCE,
+                $sformatf("the last sample, m = %0d, with run = 0 written 100 cycles into the silence", cuts[round]),
+                idle_at);
+      check_bin_errors(round + 1, $sformatf("once the lanes stopped in mid-bin at m = %0d", cuts[round]));
+      check_time_bin(7 - origin, $sformatf("once the lanes stopped in mid-bin at m = %0d", cuts[round]));
+      while (cycle < last_sample_cycle + CUT_SILENCE) @(negedge clk_core);
+      send_slots(6, cuts[round], PADS - 1);
+      send_bins(7, 8);
+      check_bin_errors(round + 1, $sformatf("after the rest of the cut bin and two whole bins, m = %0d", cuts[round]));
+      problem = cluster_check(1'b1);
+      if (problem == "") problem = whole_run_check();
+      if (problem != "") fail($sformatf("m = %0d: %s", cuts[round], problem));
+    end
+    pass($sformatf("BIN_ERROR_0 to _3 read 1, 2 and 3 after the rounds at m = 3, %0d and %0d, both once stopped and after the next bins, every tracklet right",
+                   PADS / 2, PADS - 4));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     start_block();
@@ -807,7 +925,9 @@ module tcf_builder_tb;
       "cluster_stall":  run_cluster_stall();
       "tracklet_stall": run_tracklet_stall();
       "silent_stop":    run_silent_stop();
-      default:          fail($sformatf("no run named '%s' (sparse, sparse_rows, cluster_stall, tracklet_stall, silent_stop)",
+      "stop_whole_bins": run_stop_whole_bins();
+      "stop_mid_bin":   run_stop_mid_bin();
+      default:          fail($sformatf("no run named '%s' (sparse, sparse_rows, cluster_stall, tracklet_stall, silent_stop, stop_whole_bins, stop_mid_bin)",
                                        test_name));
     endcase
   end
