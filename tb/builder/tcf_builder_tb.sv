@@ -874,7 +874,8 @@ module tcf_builder_tb;
       end
       check_bin_errors(0, $sformatf("after frame %0d and its stop", frame));
       check_time_bin(8 - first_bin, $sformatf("after frame %0d and its stop", frame));
-      origins = {origins, $sformatf("%s%0d", frame == 0 ? "" : ", ", first_bin)};
+      if (frame > 0) origins = {origins, ", "};
+      origins = {origins, $sformatf("%0d", first_bin)};
     end
     pass($sformatf("BIN_ERROR_0 to _3 read 0 after each of 4 frames, run = 1 written 200, 1, 200 and 500 cycles before them; runs from frame bins %s",
                    origins));
