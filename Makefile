@@ -1,7 +1,7 @@
 # Namangan-TCF build: synthesis, layout through placement, checks
 
-# Block: tcf at 20 pads per lane, now at release 1.4, or the derivative tcf28 at
-# 28 (BLOCK=tcf28, see tcf28.mk), now at release 2.1. Each is laid out by the
+# Block: tcf at 20 pads per lane, now at release 1.5, or the derivative tcf28 at
+# 28 (BLOCK=tcf28, see tcf28.mk), now at release 2.2. Each is laid out by the
 # same flow scripts from its own patched copy of the sources (tcf.mk and
 # tcf28.mk). tcf28 has its own build folder and a settings file that
 # flow/setup.tcl reads after flow/settings.tcl. tcf's releases 1.1 to 1.3 were
@@ -181,8 +181,8 @@ $(BUILD)/signoff/$(BLOCK).early/report.json: $(BUILD)/place/$(TOP).def $(SIGNOFF
 power-sources: $(LAYOUT)/$(TOP).def
 	python3 scripts/power_sources.py --def $< --config $(SIGNOFF)
 
-# make signoff judges both blocks as they are released: tcf at release 1.4 and
-# tcf28 at release 2.1. It builds both layouts side by side and then runs the
+# make signoff judges both blocks as they are released: tcf at release 1.5 and
+# tcf28 at release 2.2. It builds both layouts side by side and then runs the
 # two sign-offs one after the other, tcf28 first, each at SIGNOFF_SERIAL_CORES
 # cores. Side by side, two sign-offs took 131 to 191 minutes where one alone
 # takes about an hour, and under that load the rtl group of both failed in r20

@@ -6,7 +6,7 @@ CI_OUT := $(BUILD)/ci
 	ci-flow-tcf28 ci-sim-eco3
 
 # The first sign-off groups on the sources: lock, design, bench, coverage and mutants, for tcf's
-# copy at release 1.4 with its extra benches
+# copy at release 1.5 with its extra benches
 CI_SOURCE_GROUPS := lock,design,bench,coverage,mutants
 
 ci-signoff: eco3-src

@@ -1,6 +1,6 @@
-# Block tcf at release 1.4: its copy of the sources, its cases and its bench runs besides sign-off's
+# Block tcf at release 1.5: its copy of the sources, its cases and its bench runs besides sign-off's
 
-# Release 1.4 is release 1.1's RTL, bench and model with the patches of release 1.2 (eco/eco2),
+# Release 1.5 is release 1.1's RTL, bench and model with the patches of release 1.2 (eco/eco2),
 # tcf28's run-start patch, those of release 1.3 (eco/eco3) and last those of fix/, each group in
 # name order. The copy stays in build/eco3/src, where release 1.3's lay, and its design.json names
 # the copy's own files. The flow synthesizes and lays it out (Makefile), and sign-off reads it

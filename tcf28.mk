@@ -1,6 +1,6 @@
 # Derivative tcf28: the block at 28 pads per lane
 #
-# Release 2.1's sources are release 1.2's: release 1.1's RTL, bench and model
+# Release 2.2's sources are release 1.2's: release 1.1's RTL, bench and model
 # with the patches of eco/eco2 applied whole, plus the wrapper tcf28_top
 # (tcf28/rtl/tcf28_top.sv) and the patches of tcf28/patches, which name the
 # wrapper as the top and run the bench at P = 28, and last those of fix/. The

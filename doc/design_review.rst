@@ -802,14 +802,15 @@ showed.
        printed again from the ECO's chain report), and name release 1.2's counts where they speak of it
      - The ECO's chain report (r19) and release 1.3's hand-off
 
-Bin ages and the stop, releases 1.4 and 2.1
-===========================================
+Bin ages and the stop, releases 1.4 to 1.5 and 2.1 to 2.2
+==========================================================
 
 Rows A-1 to A-4 come from test inputs worked through the RTL that ``tcf`` release 1.3 and ``tcf28`` release 2.0
 share, row A-5 from reading the project's own checks against what the documents claimed, and row A-6 from the own
 EM check on ``tcf``'s first layout of release 1.4. Each input of rows A-1
 to A-4 is a run of the builder bench (``make sim-builder``) on both blocks, and each run fails on the RTL of
-release 1.3 and 2.0.
+release 1.3 and 2.0. Row A-7 comes from two inputs worked through the RTL of releases 1.4 and 2.1; both are runs of
+the same bench, which fail on that RTL, and the mend is in releases 1.5 and 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -874,6 +875,17 @@ release 1.3 and 2.0.
        which stay 53 um wide at the same places. The fall along the straps is about half.
      - Own EM check (``make check-em``) in the release run r23: Metal1 rails at 0.476, worst element 0.642 (a
        map bank's Via4 array), ``EM PASS``
+   * - A-7
+     - A stop in a silent front end counted a bin error in every lane. The bin start that a stopping lane takes
+       after 256 cycles without a sample set the pad count to 1, as the front end's would, and the length check
+       went on while the lane was stopped: the front end's next ``bin_start`` sample ended a bin of 1 sample after
+       whole bins, or of 1 + P - m after a cut at m samples, so ``BIN_ERROR_k`` read 1 where it should read 0, and
+       2 where it should read 1, on both blocks.
+     - Major
+     - RTL: the input register marks the lane's own bin start, and the pad count waits for the front end's next
+       ``bin_start`` sample after it, as after reset. The bin that the stop cuts still counts once.
+     - ``stop_whole_bins`` and ``stop_mid_bin`` on both blocks (``make sim-builder``), each failing on tcf
+       release 1.4's and tcf28 release 2.1's RTL
 
 Sign-off from a clean checkout
 ==============================

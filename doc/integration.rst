@@ -508,7 +508,8 @@ BIST runs March C- over all 12 SRAMs through their BIST ports at the functional 
 procedure at the ports is:
 
 #. Write 0 to ``CONTROL.run`` and wait until ``STATUS.idle`` reads 1. Each lane stops at its next bin start, or 256
-   cycles after its last sample when the front end is silent, and the pipeline and the search then drain.
+   cycles after its last sample when the front end is silent, and the pipeline and the search then drain. A stop in
+   a silence after a whole bin counts no bin error, and one in mid-bin counts the cut bin once.
 #. Raise ``mbist_start`` from a ``clk_core`` register of the top, within its 50% budget. Only a rising edge while
    the block is stopped and drained starts BIST. The pin has no synchronizer, so an edge that meets the sampling edge
    can be missed, and BIST then never starts and leaves no trace.
@@ -760,7 +761,9 @@ middle, so the lanes wait through it without a time-out. A run started after the
 pause has begun therefore starts at the second bin after the pause, and so does a run started in the silence before a
 frame by lanes that stopped at that frame's first bin start (bin 1 of the frame), so bin 0 is not recorded. Lanes that
 stopped in a silence of 256 cycles or more, at a bin start of their own, are armed by the time-out 128 cycles after a
-write of run = 1 and start at bin 0 of a frame that begins after that. A front end that needs its first bin recorded
+write of run = 1 and start at bin 0 of a frame that begins after that. Such a stop counts no bin error after whole
+bins, and exactly one, for the bin that it cut, in mid-bin, so a stop in the pause between two frames leaves
+``BIN_ERROR_k`` as it was and calls for no restart. A front end that needs its first bin recorded
 should let run = 1 reach the lanes before the pause, or start the frame with one bin of no interest.
 
 Tracklet stream

@@ -73,7 +73,9 @@ sample may fall anywhere. A bin must hold exactly ``PADS_PER_LANE`` samples (20 
 ``bin_start`` high, in pad order. At 5 MS/s a bin starts every 28 cycles, so at P = 20 its 20 samples are followed by
 8 cycles without a sample. A bin of another length is counted in ``BIN_ERROR_k`` and clears the lane's history.
 After run falls, a lane stops at its next ``bin_start`` sample, or after 256 cycles without a sample, so a stop also
-ends when the front end falls silent, in mid-bin too.
+ends when the front end falls silent, in mid-bin too. A stop in a silence after a whole bin counts nothing in
+``BIN_ERROR_k``. A stop in a silence in mid-bin counts the bin that it cut, once: the rest of that bin, if the front
+end sends it, and the front end's next ``bin_start`` sample are not counted.
 
 The lanes' bin starts must stay within the front-end skew bound (the specification, section Run start and stop) for a
 run to start with one common time-bin origin. For ``tcf_top`` from release 1.3 the bound is 12 cycles when every lane

@@ -589,8 +589,11 @@ ARMED       At its next ``bin_start`` sample, clears V, sets B = 0, clears the l
 RUNNING     Accepts samples. Goes to STOPPING when run = 0. A ``bin_start`` sample in that cycle is accepted as usual,
             and the lane stops at the bin start after it.
 STOPPING    Accepts samples up to and including the next ``bin_start`` sample, then goes to STOPPED. After 256 cycles
-            without a sample it takes a bin start of its own, a zero sample with the flag, exactly as if the front
-            end had sent one, so a stop ends within 256 cycles of the front end's last sample.
+            without a sample it takes a bin start of its own, a zero sample with the flag, which ends the stop and
+            the bin as a ``bin_start`` sample from the front end would, so a stop ends within 256 cycles of the
+            front end's last sample. After that bin start the lane waits for the front end's next ``bin_start``
+            sample, as after reset: the rest of a bin that the stop cut is neither counted nor checked, and the
+            next ``bin_start`` sample begins a bin.
 ==========  ===========================================================================================================
 
 The run control registers the four lanes' WAIT and ``mid_bin`` reports. In ``tcf`` from release 1.3 and
@@ -688,9 +691,9 @@ a time-out. If they reached WAIT before the common middle of the last bin began,
 start at the first bin after the pause. Otherwise the first bin start after the pause ends the middle, the next
 common middle begins as the latest lane reaches floor(P/2), and all four start at the second bin after the pause. For
 example, lanes that stopped at the first bin start of the next frame and see run = 1 again start at its bin 1. Lanes
-that stopped in a silence of 256 cycles, at a bin start of their own, count one pad and report no middle, so a run = 1
-in that silence arms them by the time-out 128 cycles after they wait, and they start at the next frame's bin 0 if it
-begins after that.
+that stopped in a silence of 256 cycles, at a bin start of their own, wait for a bin start and report no middle, so a
+run = 1 in that silence arms them by the time-out 128 cycles after they wait, and they start at the next frame's bin 0
+if it begins after that, or at its bin 1 if it begins before the time-out.
 
 Release 1.2 of ``tcf`` has the first arming rule, which release 1.3 replaces by the rule above (functional ECO 3,
 whose sources take ``tcf28``'s patch of the run control as it stands). In release 1.2 ``arm`` is raised in every cycle in which all four lanes are in WAIT and report ``mid_bin``, with the same latency
@@ -703,7 +706,9 @@ apart about three run starts in 28 meet this case. Lanes that share no middle ar
 The first bin of a run is evaluated with an empty earlier bin, because V was cleared. On a stop, the ``bin_start``
 sample that ends STOPPING still evaluates the last centre two bins back. The last bin whose centres are all tested is
 therefore the one before the last complete bin, also when the lane takes the bin start itself. One that it takes in
-a silence in mid-bin ends a short bin, which counts in ``BIN_ERROR_k`` as a short bin from the front end does.
+a silence in mid-bin ends a short bin, which counts in ``BIN_ERROR_k`` as a short bin from the front end does, once.
+One that it takes after a whole bin counts nothing, and in either case the samples after it and the front end's next
+``bin_start`` sample count nothing either (section History validity and bin-length errors).
 
 History validity and bin-length errors
 --------------------------------------
@@ -719,6 +724,9 @@ Short bin    A ``bin_start`` arrives after fewer than P samples of the previous 
 Long bin     A sample without ``bin_start`` arrives after P samples. Counted, V cleared, and the lane ignores all samples
              up to the next ``bin_start``, which is not counted again.
 No bin yet   Samples before the first ``bin_start`` since reset or a clear are ignored and not counted.
+Own start    A stopping lane's bin start of its own, after 256 cycles without a sample, counts as a short bin when it
+             cuts one, like a ``bin_start`` sample. The lane then waits for a bin as after reset: samples before the
+             front end's next ``bin_start`` are ignored and not counted, and that ``bin_start`` is not an error.
 ===========  ==========================================================================================================
 
 V is also cleared on reset, when a lane starts a run and by the BIST clear. Bin errors are counted whether or not the

@@ -6,18 +6,18 @@ tcf,bench_steady_end_ns,241375
 tcf,bench_steady_start_ns,219949
 tcf,bench_tracklet_overflow,498
 tcf,bench_tracklets_missed,0
-tcf,cell_area_um2,1.76043e+06
+tcf,cell_area_um2,1.71262e+06
 tcf,core_area_um2,4.02364e+06
 tcf,die_area_um2,4.13594e+06
 tcf,excepted_endpoints,0
 tcf,exceptions,2
-tcf,hold_slack_ns,0.07155
+tcf,hold_slack_ns,0.129368
 tcf,period_ns,7.142
-tcf,power_mw,179.471
-tcf,setup_slack_ns,0.223935
-tcf,synth_cells,52159
+tcf,power_mw,174.546
+tcf,setup_slack_ns,0.341147
+tcf,synth_cells,52216
 tcf,timed_endpoints,113607
-tcf,wire_length_um,5.98748e+06
+tcf,wire_length_um,5.82422e+06
 tcf28,bench_clusters_per_cycle,1
 tcf28,bench_cycles,41267
 tcf28,bench_seeds_dropped,0
@@ -25,18 +25,18 @@ tcf28,bench_steady_end_ns,291026
 tcf28,bench_steady_start_ns,261029
 tcf28,bench_tracklet_overflow,498
 tcf28,bench_tracklets_missed,0
-tcf28,cell_area_um2,1.94852e+06
+tcf28,cell_area_um2,1.92823e+06
 tcf28,core_area_um2,4.91717e+06
 tcf28,die_area_um2,5.04119e+06
 tcf28,excepted_endpoints,0
 tcf28,exceptions,2
-tcf28,hold_slack_ns,0.104652
+tcf28,hold_slack_ns,0.131259
 tcf28,period_ns,7.142
-tcf28,power_mw,183.087
-tcf28,setup_slack_ns,0.262099
-tcf28,synth_cells,59133
+tcf28,power_mw,184.618
+tcf28,setup_slack_ns,0.109338
+tcf28,synth_cells,59210
 tcf28,timed_endpoints,129771
-tcf28,wire_length_um,6.73321e+06
+tcf28,wire_length_um,6.75645e+06
 tcf_eco1,bench_clusters_per_cycle,1
 tcf_eco1,bench_cycles,34249
 tcf_eco1,bench_seeds_dropped,0

@@ -4,7 +4,7 @@ include = ["signoff/tcf.limits.toml", "signoff/tcf_block.toml"]
 # layout, past the default time-outs.
 patience = 6
 
-# Release 1.4: the routed layout of the flow from tcf's patched copy of the
+# Release 1.5: the routed layout of the flow from tcf's patched copy of the
 # sources, release 1.3's with the fix (make eco3-src, tcf.mk). Design and bench
 # are the copy's.
 design = "build/eco3/src/design.json"

@@ -4,7 +4,7 @@ include = ["signoff/tcf28.limits.toml", "signoff/tcf_block.toml"]
 # size, past the default time-outs.
 patience = 6
 
-# tcf28 at release 2.1: release 1.2's sources with the wrapper tcf28_top and
+# tcf28 at release 2.2: release 1.2's sources with the wrapper tcf28_top and
 # the fix, a patched copy that make tcf28-src builds in build/tcf28/src
 # (tcf28.mk)
 design = "build/tcf28/src/design.json"

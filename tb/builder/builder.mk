@@ -1,6 +1,6 @@
 # Builder bench (tb/builder) on both blocks
 
-# Source copies that the bench runs on: tcf's (release 1.4) and tcf28's (release 2.1). Either can
+# Source copies that the bench runs on: tcf's (release 1.5) and tcf28's (release 2.2). Either can
 # name another patched copy with the same layout (rtl/, tb/cells/ and design.json naming its files).
 BUILDER_TCF_SRC ?= build/eco3/src
 BUILDER_TCF28_SRC ?= build/tcf28/src
