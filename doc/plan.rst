@@ -1030,8 +1030,9 @@ The straps are wider than the drop alone needs because of the Metal1 rails. Sign
 under each cell's supply pin, so a rail between two TopMetal1 stacks carries a share of the strap's current in
 proportion to the fall along the strap, and that share crosses the short pieces of rail between cells. With 53 um
 straps in two bars a ``VSS`` rail read 0.964 of the LEF limit at 1.25 times the peak (run record "r22 Sign-off of
-releases 1.4 and 2.1"). With 99 um straps the worst rail reads 0.476 and the worst element of the grid 0.642, a map
-bank's Via4 array (run record "r23 Wider TopMetal2 straps of tcf and the release run"). Releases 1.1 to 1.3 had the same bars from
+releases 1.4 and 2.1"). With 99 um straps the worst rail read 0.476 and the worst element of the grid 0.642, a map
+bank's Via4 array (run record "r23 Wider TopMetal2 straps of tcf and the release run"); on release 1.5's layout they read
+0.352 and 0.644 (run record "r24 The lane's own bin start: releases 1.5 and 2.2"). Releases 1.1 to 1.3 had the same bars from
 ECO 1, which also closed the slit across 26 um over each TopVia2 array (run record "r11 ECO 1: slits in the TopMetal2
 straps"); sign-off's drop analysis takes such a piece as a wire across the strap, so the flow leaves the slit open
 there. The slit stays at 6 um because TM2.bR asks 5 um between lines that run side by side for over 50 um.

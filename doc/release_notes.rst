@@ -2,6 +2,75 @@
 Namangan-TCF release notes
 ============================
 
+Releases 1.5 and 2.2
+====================
+
+Release 1.5 of ``tcf`` (20 pads per lane) and release 2.2 of ``tcf28`` (28 pads per lane) share one change of the lane,
+and both are new layouts from the flow, with no ECO. Both releases are commit e04852d (tags ``v1.5`` and ``v2.2``),
+signed off by one release run of both blocks (run r24).
+
+What changed
+------------
+
+- A stop in a silent front end no longer counts a bin error for a bin of the front end (review row A-7). The bin start
+  that a stopping lane takes after 256 cycles without a sample set the pad count to 1, as a bin start of the front end
+  does, and the bin-length check goes on while the lane is stopped, so the front end's next ``bin_start`` sample ended
+  a short bin: a stop in the pause between two frames counted 1 in every ``BIN_ERROR_k``, and a stop in mid-bin 2
+  instead of 1. The input register now marks that bin start as the lane's own (one register per lane), and the pad
+  count then waits for the front end's next ``bin_start`` sample, as after reset. The bin that the stop cuts still
+  counts once, the stop bound, the bins evaluated at a stop, ``TIME_BIN`` and the restart at the next frame's bin 0
+  are unchanged. The change is in ``fix/10-rtl.patch``, which both copies of the sources take last.
+- The builder bench has two more runs on both blocks, ``stop_whole_bins`` (four frames of whole bins, each stopped in
+  the silence after it, run = 1 written 200, 1, 200 and 500 cycles before them: every count 0) and ``stop_mid_bin``
+  (cuts after 3, P/2 and P - 4 samples, the rest of the bin and two whole bins after each: exactly one count per
+  cut). Both failed on releases 1.4 and 2.1 (1 after the second frame; 2 after the first cut), and both fail on the
+  sources without ``fix/`` (``make sim-builder-bad``).
+- The specification (section Run start and stop, the STOPPING row, the restart after a stop in a silence; section
+  History validity and bin-length errors), the interface (section Sample streams) and the integration notes state
+  the count.
+- Both blocks are laid out anew by the flow with release 1.4's and 2.1's settings; ``tcf``'s pins and taps stay at
+  release 1.3's places. Releases 1.4 and 2.1 build and sign off at commit cc0b0ea.
+
+Figures
+-------
+
+Setup at the slow corner, hold at the fast corner, in every mode; drop at the workload's power unless noted.
+
+======================================  =======================  =======================  =========
+Figure                                  ``tcf`` 1.5              ``tcf28`` 2.2            Run
+======================================  =======================  =======================  =========
+Setup slack, ``clk_core``               +0.341 ns                +0.109 ns                r24
+Hold slack                              +0.129 ns                +0.131 ns                r24
+Setup slack, ``clk_axi``                +1.366 ns                +1.410 ns                r24
+Synthesized cells, registers            52,216, 17,101           59,210, 19,753           r24
+Placed, routed utilization              61.5%, 66.2%             54.7%, 58.6%             r24
+Power at the peak (typical corner)      174.5 mW                 184.6 mW                 r24
+Drop at the workload, VDD and VSS       0.43%, 0.47%             0.53%, 0.51%             r24
+Worst current density, Metal1 rails     0.644, 0.352             0.633, 0.572             r24
+Coverage, lines and branches            99.2%, 98.0%             99.2%, 98.0%             r24
+Mutants, all and control, own bench     29 of 30, 20 of 20       30 of 30, 17 of 20       r24
+======================================  =======================  =======================  =========
+
+Releases 1.4 and 2.1 had +0.224 and +0.262 ns of setup, +0.072 and +0.105 ns of hold, 179.5 and 183.1 mW. Both
+worst ``clk_core`` setup paths now end at lane 3's window clock gate. ``tcf28``'s Metal1 rails read 0.572 against
+0.345 with the same grid, since the figure follows the placement (row A-6).
+
+Release run
+-----------
+
+Run r24 (``runs/r24_own_start/README.rst``) recorded the figures of both layouts in the working build and then ran
+``make signoff RECORD=--release`` in a clean clone of commit e04852d: ``SIGNOFF PASS`` on both blocks, 30 passed each,
+the lock compared, and every own check passing on both, the hand-off views included, in 50 minutes. The routed DEFs
+were the same in the working build and the clone. The release runs leave the kit's extra DRC rules out at this size;
+they passed on ``tcf``'s layout in the working build (3 of 3, 4,492 s); on ``tcf28``'s layout they were still running when these notes were written.
+
+Known limits and open items
+---------------------------
+
+- Sign-off's coverage counts the design's own bench, which never reaches a lane's own bin start: its two branches are
+  taken only in the builder bench.
+- The surviving mutants and the open items of releases 1.4 and 2.1 stay (below).
+
 Releases 1.4 and 2.1
 ====================
 

@@ -45,10 +45,14 @@ r21a    a0afef7   tcf 1.4, timing    +0.128     0.000      +0.088     0         
 r21b    a0afef7   tcf28 2.1, timing  +0.262     0.000      +0.105     0         n/a    2.900       r21 New layouts
 r21c    824976a   tcf, pins frozen   +0.146     0.000      +0.046     0         n/a    n/a         r21 New layouts
 r21d    836f85b   tcf, margin 30%    +0.030     0.000      +0.139     0         n/a    n/a         r21 New layouts
-r22a    0bfc765   tcf28 2.1 sign-off +0.262     0.000      +0.105     0         0      2.900       r22 Sign-off 1.4, 2.1
+r22a    0bfc765   tcf28 2.1, signed  +0.262     0.000      +0.105     0         0      2.900       r22 Sign-off 1.4, 2.1
 r22b    e23d5ec   tcf 1.4 sign-off   +0.030     0.000      +0.139     0         0      2.644       r22 Sign-off 1.4, 2.1
 r23a    66fc419   tcf, 99 um straps  +0.224     0.000      +0.072     0         n/a    2.712       r23 Straps, release run
 r23     cc0b0ea   1.4 and 2.1        +0.224     0.000      +0.072     0         0      2.712       r23 Straps, release run
+r24a    bddd133   tcf 1.5, record    +0.341     0.000      +0.129     0         n/a    2.665       r24 Own bin start
+r24b    bddd133   tcf28 2.2, record  +0.109     0.000      +0.131     0         n/a    2.880       r24 Own bin start
+r24     e04852d   1.5 and 2.2        +0.341     0.000      +0.129     0         0      2.665       r24 Own bin start
+r24c    bddd133   DRC, extra rules   n/a        n/a        n/a        n/a       0      2.665       r24 Own bin start
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -118,4 +122,10 @@ signoff``, own checks passing; r22b ``tcf`` alone in a clean clone, ``SIGNOFF PA
 r23 (``runs/r23_straps/README.rst``) widens ``tcf``'s TopMetal2 straps to 99 um: r23a judges the layout with sign-off's
 timing, power and ir groups and the own EM check in the working build, and r23 is one ``make signoff
 RECORD=--release`` of both blocks in a clean clone, ``SIGNOFF PASS`` on each; the row gives ``tcf``'s figures, and
-``tcf28``'s equal r22a's.
+``tcf28``'s equal r22a's. Run r24 (``runs/r24_own_start/README.rst``) mends the lane's own bin start, which made
+a stop in a silent front end count a bin error (review row A-7, RTL of commit bddd133), and lays out both blocks
+anew from the flow: r24a and r24b are ``tcf``'s and ``tcf28``'s layouts, judged and recorded by sign-off's size,
+bench, structure, placement, routing, slack, power, exceptions and corners groups in the working build; r24 is one
+``make signoff RECORD=--release`` of both blocks in a clean clone of commit e04852d, ``SIGNOFF PASS`` on each, whose
+row gives ``tcf``'s figures (``tcf28``'s are r24b's, the same DEF); r24c is sign-off's ``drc`` group with the kit's
+extra rules on ``tcf``'s layout in the working build (``tcf28``'s still running when this was written). Their areas count cells and SRAMs.
