@@ -526,9 +526,9 @@ its BIST port, each two-port buffer 1,280 writes on port A and 1,280 reads on po
 Open items
 ==========
 
-- The kit's extra DRC rules found nothing on release 1.5's layout (run r24, sign-off's ``drc`` group, 3 of 3); the
-  release runs themselves skip them at this size. The top's own DRC reads the block's GDS with the same
-  deck.
+- The kit's extra DRC rules found nothing on release 1.5's layout nor on ``tcf28``'s release 2.2 (run r24, sign-off's
+  ``drc`` group, 3 of 3 on each); the release runs themselves skip them at this size. The top's own DRC reads the
+  block's GDS with the same deck.
 - The kit's density rules were not run on the block, which carries no fill. The stricter antenna deck was not run
   either. The abstract carries the antenna areas of every connected pin.
 - The block is built with 20 pads per lane, so it reads 80 pads where 112 were planned. It synthesizes to 52,216

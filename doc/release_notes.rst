@@ -62,7 +62,7 @@ Run r24 (``runs/r24_own_start/README.rst``) recorded the figures of both layouts
 ``make signoff RECORD=--release`` in a clean clone of commit e04852d: ``SIGNOFF PASS`` on both blocks, 30 passed each,
 the lock compared, and every own check passing on both, the hand-off views included, in 50 minutes. The routed DEFs
 were the same in the working build and the clone. The release runs leave the kit's extra DRC rules out at this size;
-they passed on ``tcf``'s layout in the working build (3 of 3, 4,492 s); on ``tcf28``'s layout they were still running when these notes were written.
+they passed on ``tcf``'s layout in the working build (3 of 3, 4,492 s) and on ``tcf28``'s (3 of 3, 5,589 s).
 
 Known limits and open items
 ---------------------------

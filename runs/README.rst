@@ -52,7 +52,7 @@ r23     cc0b0ea   1.4 and 2.1        +0.224     0.000      +0.072     0         
 r24a    bddd133   tcf 1.5, record    +0.341     0.000      +0.129     0         n/a    2.665       r24 Own bin start
 r24b    bddd133   tcf28 2.2, record  +0.109     0.000      +0.131     0         n/a    2.880       r24 Own bin start
 r24     e04852d   1.5 and 2.2        +0.341     0.000      +0.129     0         0      2.665       r24 Own bin start
-r24c    bddd133   DRC, extra rules   n/a        n/a        n/a        n/a       0      2.665       r24 Own bin start
+r24c    bddd133   DRC, extra rules   n/a        n/a        n/a        n/a       0      n/a         r24 Own bin start
 ======  ========  =================  =========  =========  =========  ========  =====  ==========  ==============================
 
 Synthesis slack is the synthesis tool's own estimate before layout buffering. Hold of r03 is
@@ -128,4 +128,4 @@ anew from the flow: r24a and r24b are ``tcf``'s and ``tcf28``'s layouts, judged 
 bench, structure, placement, routing, slack, power, exceptions and corners groups in the working build; r24 is one
 ``make signoff RECORD=--release`` of both blocks in a clean clone of commit e04852d, ``SIGNOFF PASS`` on each, whose
 row gives ``tcf``'s figures (``tcf28``'s are r24b's, the same DEF); r24c is sign-off's ``drc`` group with the kit's
-extra rules on ``tcf``'s layout in the working build (``tcf28``'s still running when this was written). Their areas count cells and SRAMs.
+extra rules on both layouts in the working build, passing on each (0 markers). Their areas count cells and SRAMs.

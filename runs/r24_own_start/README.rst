@@ -114,7 +114,8 @@ pad count after it are among the branches that the own bench does not reach.
 
 The release bars leave the kit's extra DRC rules out at this size. In the working build, ``signoff run
 signoff/tcf.toml -j 4 --only drc`` gave ``PASS  drc  3 of 3 items passed, 4492 s``, with only the notes that the
-SRAMs are black boxes and density was not checked. The same group on ``tcf28``'s layout was still running when this record was written.
+SRAMs are black boxes and density was not checked. ``signoff run signoff/tcf28.toml -j 4 --only drc``, started once the release run's layouts were done,
+gave ``PASS  drc  3 of 3 items passed, 5589 s`` with the same notes.
 
 ``tcf``::
 
