@@ -320,9 +320,10 @@ therefore pause the tracklet stream, for a frame header or while the cluster str
   and up to 664 at P = 28 (run r13; the specification derives the bound from the point buffers' depth);
 - a longer pause loses seeds, counted in ``SEEDS_DROPPED``, and points that a waiting search still needed, not counted.
   From about 4,100 cycles at 28 cycles a bin it also drops the groups that wait in the search 160 bins behind the
-  front end, their seeds with a match counted, and the seeds after the pause are searched in full. Past the bound at
-  the peak the search may stay behind until the traffic eases (772 cycles lost 225 of 1,010
-  tracklets in r13), so the serializer should keep its pauses well inside it;
+  front end, their seeds with a match counted; where no row fills, the seeds after the pause are searched in full,
+  and where the rows fill, as at the peak, seeds are also lost without a count and the seeds after the pause are not
+  all searched. Past the bound at the peak the search may stay behind until the traffic eases (772 cycles lost 225 of
+  1,010 tracklets in r13), so the serializer should keep its pauses well inside it;
 - the cluster stream never waits for ``tracklet_ready``, and the tracklet stream never waits for ``cluster_ready``,
   though cluster back pressure loses points at the lane queues and so tracklets.
 

@@ -103,8 +103,9 @@ specification derives (section Tracklet queue and stalls): at the peak with the 
 P = 20 and 664 at P = 28, as the stall runs measured. A longer stall loses seeds in row 0, counted in ``SEEDS_DROPPED``, or points
 of rows 1 to 3 that a waiting search still needed, which are not counted. A stall of more than about 4,100 cycles
 drops the groups that wait in the search 160 bins behind the front end, and counts their seeds with a match in
-``SEEDS_DROPPED``; the seeds after the stall are searched in full. The lanes, the cluster pipeline and the cluster
-stream never wait for ``tracklet_ready``. ``cluster_ready`` low does not hold the tracklet stream, but points lost at
+``SEEDS_DROPPED``; where no row fills, the seeds after the stall are searched in full. Where the rows fill, as at the
+peak, seeds of the groups that leave the search without a match are lost without a count, and the seeds after the
+stall are not all searched. The lanes, the cluster pipeline and the cluster stream never wait for ``tracklet_ready``. ``cluster_ready`` low does not hold the tracklet stream, but points lost at
 the lane queues are missing from the search, so tracklets are fewer. The points that the lane queues held through the
 stall are still searched, unless they reach the search 224 bins late (a stall of about 6,200 cycles at 28 cycles a
 bin), and the seeds after the stall find their tracklets as without it.

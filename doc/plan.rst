@@ -562,9 +562,12 @@ gradually (one at 665 cycles, seven at 680). All these losses are of the kinds s
 counted, and points of rows 1 to 3 dropped before a search, not counted.
 
 A group enters stage 1 about G + LAG bins behind F, so a stall of about (160 - G - LAG) T cycles, 4,100 at T = 28 with
-the reset link settings, drops the groups that wait in stages 1 and 2, their matched seeds counted. Until the stall
-ends the loader discards each open group at 96 bins, and the search of every seed after the stall is whole. Where
-no row fills, the run is then short by exactly the seeds that ``SEEDS_DROPPED`` counts.
+the reset link settings, drops the groups that wait in stages 1 and 2, their matched seeds counted. Where no row
+fills, the loader then discards each open group at 96 bins until the stall ends, the search of every seed after the
+stall is whole, and the run is short by exactly the seeds that ``SEEDS_DROPPED`` counts. Where the rows fill, as at
+the peak, a group whose partners were dropped leaves the search without a match, so the loader's groups go on into it
+and their seeds are lost without a count, and, as past the limit above, the seeds after the stall are not all
+searched while the peak lasts.
 
 Release 1.1 dropped a tracklet that found the queue full and counted it in ``TRACKLET_OVERFLOW``; stage 3 released
 the slot whether or not the push was taken. A stall of 500 cycles at the peak lost about 121 of its 125 tracklets.
